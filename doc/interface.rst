@@ -169,9 +169,9 @@ Registering a read
 A READ takes one of 512 pool entries, which holds its descriptor and its
 received window of 64 bits, and one of the QP's 16 read entries. It covers PSNs
 ``psn`` to ``psn + npkts - 1`` (modulo 2^24). The send side never registers two
-outstanding reads of one QP whose ranges overlap. A READ waits, with
-``req_ready`` low, while the pool is full or its QP has 16 reads outstanding,
-and registrations behind it wait too.
+outstanding reads of one QP whose ranges overlap. A READ that finds the pool full, or its QP with 16 reads
+outstanding, is taken and held until a pool entry or read entry is free, and
+``req_ready`` stays low meanwhile.
 
 Taking a response
 ~~~~~~~~~~~~~~~~~
@@ -211,9 +211,9 @@ Finishing a read
 
 A read is complete when every packet of it has been accepted. It finishes with
 status done once it is complete, every earlier read of its QP has finished, and
-``hw_`` has taken the last byte of its payload. Then, in this order of
-readiness, its completion is offered on ``cq_``, an acknowledgment with its
-last PSN on ``ack_``, and its pool entry is freed. Completions and
+``hw_`` has taken the last byte of its payload. Its completion is then
+offered on ``cq_`` and an acknowledgment with its last PSN on ``ack_``, in
+either order or together, and its pool entry is freed. Completions and
 acknowledgments of one QP leave in registration order; between QPs the order is
 free. The QP's retry count is cleared when a read finishes with status done.
 
@@ -333,8 +333,8 @@ address name          kind reset       content
 0x13    STALE         RO   0           stale packets
 0x14    ERROR         RO   0           packets with an error
 0x15    REFUSED       RO   0           refused packets
-0x16    REISSUED      RO   0           requests sent on retry_
-0x17    COMPLETED     RO   0           completions sent on cq_
+0x16    REISSUED      RO   0           requests sent on ``retry_``
+0x17    COMPLETED     RO   0           completions sent on ``cq_``
 ======= ============= ==== =========== ==================================================
 
 Counters wrap at 2^32. A write to a counter clears it. Unused addresses read 0

@@ -1,0 +1,160 @@
+Design review
+=============
+
+The plan was reviewed by reading, before design work, for ordinary operation,
+limits and mode changes, and the budgets. A second reading of the plan and the
+requirements added cases C1 to C5. Each row gives the failing case, its
+severity, the fix or the reason for none, and the test or run that covers it.
+Test names are runs of the top-level testbench (``+test=NAME``) unless stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - ``core_rst_n`` falls just after an edge while ``rsp_tvalid`` and
+       ``rsp_tready`` are high; a registered ready stays high to the next edge
+       and the parser counts a beat that the input register then clears. The
+       ring had no ready at all.
+     - serious
+     - Every valid and ready output is ANDed with its domain's reset
+       synchronizer output, which falls asynchronously. The ring has
+       ``ring_in_ready`` and ``ring_out_ready``.
+     - ``resets``: each reset asserted in every cycle of a transfer on every
+       port; no transfer completes from that edge on.
+   * - R2
+     - The last packet of a read is classified long before its beats leave
+       ``hw_``, so ``cq_`` could report a read whose data is still queued.
+     - serious
+     - A read finishes only after the host-write side reports that the packet
+       that completed it has left.
+     - ``backpressure``: ``hw_tready`` low for 1,000 cycles around the end of
+       a read; ``cq_`` follows the read's last host-write beat.
+   * - R3
+     - With the pool full, a duplicate of a retired read's last packet still
+       holds its pool index, which a new read of another QP has taken, and
+       writes into that read's buffer.
+     - serious
+     - Each descriptor carries a tag of QP index and start PSN; a header whose
+       tag differs is dropped as stale. A flushed completion waits until the
+       header pipeline has drained past the flush.
+     - ``pool``: duplicate of a read's last packet as its pool index is
+       reused with the pool full; OPEN with headers in flight.
+   * - R4
+     - Pool entries 2r and 2r+1 share a window row; a read-modify-write of one
+       header loses the other's bit. Windows start random after reset.
+     - serious
+     - The window bypass compares the row (pool index bits 8:1) and forwards
+       the whole 128-bit row. A fresh flip-flop per pool entry, set at
+       registration, makes the first header take its half as zero.
+     - ``pool``: two reads sharing a window row with headers interleaved two
+       cycles apart, and first reads on several entries from random memory.
+   * - R5
+     - A lost last packet, or a lost reissued response, is never seen as a gap,
+       so the read and its pool entry are held for ever.
+     - serious
+     - A retransmit timer per QP, restarted by every accepted header, asks
+       again for the oldest read from its oldest missing packet, and counts
+       toward the retry limit.
+     - ``loss``: loss of a last packet, of a reissued response, and both
+       repeated up to the retry limit.
+   * - R6
+     - With ``SLICES`` = 3, a registration for QP index 0xC5 either blocks
+       ``req_`` or vanishes.
+     - moderate
+     - It finishes at once with status refused, in its QP's order; a response
+       for it is dropped and counted.
+     - Unit bench of the top with ``SLICES`` = 3 (tests/unit).
+   * - R7
+     - Without a write mask, a retirement writing a row from an old copy
+       clears an entry that a registration has just written.
+     - serious
+     - Entry valid bits are flip-flops, so retirement writes no row. A
+       registration is a read-modify-write of the row in two odd slots.
+     - ``samequeue``: registration and retirement on one QP in adjacent pairs;
+       two registrations on one QP back to back.
+   * - R8
+     - A saturated slice leaves no pair for OPEN or for a retirement's context
+       update, so ``req_`` blocks for every QP.
+     - serious
+     - Context B, which headers never write, takes OPEN and the retry-limit
+       close in odd slots; retirement writes no context.
+     - ``samequeue``: one QP at full rate while registrations, OPEN and
+       retirements go on in the same slice.
+   * - R9
+     - One-beat responses alternating between slices arrive at one header per
+       cycle, but the single window macro takes one header every two cycles.
+     - serious
+     - None in structure. The stated rate is one beat per cycle for packets of
+       two beats or more and one header every two cycles for one-beat packets.
+     - ``rates``: one-beat packets over several slices, rate printed.
+   * - R10
+     - A misaligned host buffer puts a two-beat packet on three host lines.
+     - moderate
+     - Bursts may span consecutive packets of one read. The throughput target
+       is measured with 128-byte-aligned buffers and the misaligned rate is
+       recorded.
+     - ``rates``: misaligned PMTU-256 run, data checked and rate printed.
+   * - R11
+     - An SRAM clock tap that is 40 ps early at SS is only about 21 ps early at
+       FF, so every SRAM input would need a hold cell.
+     - moderate
+     - The early tap is stated at FF (about 45 ps) and carried at SS (about
+       85 ps) in every SRAM input's setup budget.
+     - Clock-tree stage: hold into the SRAMs at FF and the count of hold
+       cells, in runs/.
+   * - R12
+     - A last beat needs 1,024 data bits, a last flag and a byte count, one
+       more than a FIFO row holds.
+     - minor
+     - A 64 x 8 side FIFO of flip-flops beside the macros.
+     - ``backpressure``: short last beats of every length through the FIFO
+       under a host-write stall.
+   * - R13
+     - One chain of ring flip-flops cannot match the core chains without
+       crossing clocks.
+     - minor
+     - One short ring chain and 15 balanced core chains.
+     - Scan-shift simulation and the chain-length report.
+   * - C1
+     - A flushed or retry-limit read completes while accepted payload still
+       waits for ``hw_``, and that payload is then written into a reused
+       buffer.
+     - serious
+     - A flush waits for headers past the slice, notes the packets decided so
+       far, and finishes the reads only when the host-write side has
+       finished that many.
+     - ``flush``: ``hw_tready`` low, two of four packets accepted, then OPEN;
+       and the same at the retry limit.
+   * - C2
+     - A READ of 128 packets, split into two registrations, reports done after
+       the first half.
+     - serious
+     - ``req_last`` and ``cq_last``; the completion queue engine posts one
+       completion per RDMA READ.
+     - ``flush``: two registrations of 64 packets, ``cq_last`` checked.
+   * - C3
+     - WRITE PSNs between two READs of one QP look like a gap and cause a
+       reissue of PSNs that no read owns.
+     - serious
+     - A gap is asked for only within the read that the new packet hits.
+     - ``gaps``: READ 100-103, WRITE 104-109, READ 110-113, no reissue.
+   * - C4
+     - Retirement updates take header slots, so four-packet reads from many
+       QPs on one slice run at 800 beats per 1,000 cycles.
+     - serious
+     - Retirement writes no context (see R8).
+     - ``workload``: four-packet reads from 64 QPs on one slice at one beat
+       per cycle.
+   * - C5
+     - After a core reset in mid-burst, a receiver still waiting for the old
+       burst writes the next packet at the old address.
+     - moderate
+     - Every host-write beat carries its own line address, and bit 96 of
+       ``hw_tuser`` marks a burst's first beat.
+     - ``resets``: core reset in mid-burst with a receiver that is not reset.
