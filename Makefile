@@ -1,0 +1,169 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := route
+
+SLICES ?= 4
+
+# BUILD LAYOUT
+# build/ is a link made by hand, so every path below stays relative to it.
+PLATFORM_DIR  = build/platform/asap7_m7
+STAMPS        = build/stamps
+WORK          = build/rre
+SYNTH_DIR     = $(WORK)/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/rre.v
+RESULTS       = $(WORK)/results/asap7/rre/base
+LOGS          = $(WORK)/logs/asap7/rre/base
+FLOW_SDC      = constraints/rre_flow.sdc
+SDC_FILES     = $(FLOW_SDC) constraints/rre_func.sdc
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FLOW_FILES = flow/config.mk $(sort $(wildcard flow/*.tcl)) tools/flow.mk
+
+MACROS     = fakeram7_64x28 fakeram7_64x256 fakeram7_256x256 fakeram_256x128
+SYNTH_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
+             $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+include tools/flow.mk
+
+# CONTENT STAMPS
+# A stage is redone when the content of its inputs changes, not their dates.
+# STAGE.inputs holds the hashes of the inputs and is rewritten only when they
+# differ; STAGE.done is made from it. A missing output renews STAGE.inputs.
+# Usage: $(call record,STAMP,INPUT_FILES,OUTPUT_FILES,WORDS)
+define record
+@mkdir -p $(STAMPS)
+@{ sha256sum $(2); echo '$(4)'; } > $(1).new
+@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(notdir $(1)) changed"; fi
+@for output in $(3); do if [ ! -e $$output ]; then echo "$$output is missing"; touch $(1); fi; done
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# PLATFORM
+STOCK_PLATFORM = $(FLOW_HOME)/platforms/asap7
+PLATFORM_INPUTS = scripts/derive_platform.tcl scripts/check_platform.tcl \
+	$(addprefix $(STOCK_PLATFORM)/,lef/asap7_tech_1x_201209.lef setRC.tcl openRoad/make_tracks.tcl KLayout/asap7.lyt KLayout/asap7.lyp config.mk)
+
+$(STAMPS)/platform.inputs: FORCE
+	$(call record,$@,$(PLATFORM_INPUTS),$(PLATFORM_DIR)/config.mk,)
+
+$(STAMPS)/platform.done: $(STAMPS)/platform.inputs
+	tclsh scripts/derive_platform.tcl $(PLATFORM_DIR) $(STOCK_PLATFORM)
+	tclsh scripts/check_platform.tcl $(PLATFORM_DIR)
+	touch $@
+
+.PHONY: platform check-platform
+platform: $(STAMPS)/platform.done
+
+# The derived platform must pass and the kept bad LEF must fail.
+check-platform: platform
+	tclsh scripts/check_platform.tcl $(PLATFORM_DIR)
+	if tclsh scripts/check_platform.tcl tests/cases/platform_m8_kept.lef; then \
+		echo "check-platform: the bad case passed" >&2; exit 1; fi
+	@echo "check-platform: derived platform passed, bad case failed as it must"
+
+# SYNTHESIS
+$(STAMPS)/synth.inputs: FORCE $(STAMPS)/platform.done
+	$(call record,$@,design.json $(RTL_FILES) tools/synth.tcl $(SDC_FILES) $(STAMPS)/platform.inputs,$(SYNTH_NETLIST),SLICES=$(SLICES))
+
+$(STAMPS)/synth.done: $(STAMPS)/synth.inputs
+	mkdir -p $(SYNTH_DIR)
+	$(RUN_SYNTH) $(SYNTH_DIR) $(FLOW_SDC) $(SLICES) $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	cat $(SYNTH_DIR)/reports/summary.txt
+	touch $@
+
+.PHONY: synth check-synth-rules
+synth: $(STAMPS)/synth.done
+
+# The synthesis step must refuse a flop with an asynchronous clear outside the
+# reset synchronizers.
+check-synth-rules: platform
+	mkdir -p $(WORK)
+	if $(RUN_SYNTH) $(WORK)/synth_case $(FLOW_SDC) 1 tests/cases/synth_async_flop.sv > $(WORK)/synth_case.log 2>&1; then \
+		echo "check-synth-rules: the bad case passed" >&2; exit 1; fi
+	grep -q "asynchronous set or reset outside the reset synchronizers" $(WORK)/synth_case.log
+	@echo "check-synth-rules: the bad case failed as it must"
+
+# LAYOUT STAGES
+# Each stage saves its database, DEF and Verilog in $(RESULTS).
+$(STAMPS)/floorplan.inputs: FORCE $(STAMPS)/synth.done
+	$(call record,$@,$(SYNTH_NETLIST) $(SDC_FILES) $(FLOW_FILES) $(STAMPS)/platform.inputs,$(RESULTS)/2_floorplan.odb,)
+
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.inputs
+	$(ENTER_FLOW)
+	$(call RUN_STAGE,do-floorplan,2_floorplan.odb)
+	touch $@
+
+$(STAMPS)/place.inputs: FORCE $(STAMPS)/floorplan.done
+	$(call record,$@,$(RESULTS)/2_floorplan.odb $(FLOW_FILES),$(RESULTS)/3_place.odb,)
+
+$(STAMPS)/place.done: $(STAMPS)/place.inputs
+	$(call RUN_STAGE,do-place,3_place.odb)
+	touch $@
+
+$(STAMPS)/cts.inputs: FORCE $(STAMPS)/place.done
+	$(call record,$@,$(RESULTS)/3_place.odb $(FLOW_FILES) $(SDC_FILES),$(RESULTS)/4_cts.odb,)
+
+$(STAMPS)/cts.done: $(STAMPS)/cts.inputs
+	$(call RUN_STAGE,do-cts,4_cts.odb)
+	touch $@
+
+$(STAMPS)/route.inputs: FORCE $(STAMPS)/cts.done
+	$(call record,$@,$(RESULTS)/4_cts.odb $(FLOW_FILES),$(RESULTS)/5_route.odb,)
+
+$(STAMPS)/route.done: $(STAMPS)/route.inputs
+	$(call RUN_STAGE,do-route,5_route.odb)
+	touch $@
+
+$(STAMPS)/final.inputs: FORCE $(STAMPS)/route.done
+	$(call record,$@,$(RESULTS)/5_route.odb $(FLOW_FILES),$(RESULTS)/6_final.odb $(RESULTS)/6_final.gds,)
+
+$(STAMPS)/final.done: $(STAMPS)/final.inputs
+	$(call RUN_STAGE,do-finish,6_final.odb)
+	$(RUN_GDS)
+	touch $@
+
+.PHONY: floorplan place cts route final
+floorplan: $(STAMPS)/floorplan.done
+place: $(STAMPS)/place.done
+cts: $(STAMPS)/cts.done
+route: $(STAMPS)/route.done
+final: $(STAMPS)/final.done
+
+# CHECKS
+# early: constraints and taps on the placed design. check-floorplan: the placed
+# design and the flow settings against the floorplan and scan targets, and a
+# damaged copy that the check must fail.
+.PHONY: early check-floorplan
+early: place
+	signoff run signoff/rre.toml --early $(RESULTS)/3_place.def
+
+check-floorplan: place
+	tclsh scripts/check_floorplan.tcl $(RESULTS)/3_place.def
+	PLATFORM_DIR=$(PLATFORM_DIR) tclsh scripts/check_floorplan_selftest.tcl $(RESULTS)/3_place.def
+
+# MODEL
+ifneq ($(wildcard model/model.mk),)
+include model/model.mk
+else
+.PHONY: model
+model:
+	@echo "model: model/model.mk is missing" >&2; exit 1
+endif
+
+# BENCH AND SIGN-OFF
+.PHONY: bench signoff ci
+bench:
+	signoff run signoff/rre.toml --only lock,design,bench
+
+signoff: final
+	signoff run signoff/rre.toml
+
+ci:
+	bash .ci/run
+
+.PHONY: clean
+clean:
+	rm -rf $(WORK) build/platform $(STAMPS) build/signoff/rre build/signoff/rre.early
