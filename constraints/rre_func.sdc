@@ -132,8 +132,9 @@ set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 # each sign-off mode, so it is bounded like the resets. This section does not apply
 # in sign-off.
 if {[info exists ::env(RRE_TEST_INPUTS)] && $::env(RRE_TEST_INPUTS) eq "free"} {
-    # Static scan enable reaches every scan flop within one core period.
-    set_max_delay -ignore_clock_latency $core_period -from [get_ports scan_en]
+    # The tester changes scan_en only between shift and capture, with the shift
+    # clock at 10 ns, so it has one shift period to reach its 50,000 loads.
+    set_max_delay -ignore_clock_latency 10000 -from [get_ports scan_en]
     # Static scan enable has no hold relation to either clock.
     set_false_path -hold -from [get_ports scan_en]
 }

@@ -1,0 +1,67 @@
+RRE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+RRE_FLOW := $(RRE_ROOT)/flow
+
+# DESIGN AND PLATFORM
+export DESIGN_NAME     = rre
+export DESIGN_NICKNAME = rre
+export PLATFORM        = asap7
+export PLATFORM_DIR   ?= $(RRE_ROOT)/build/platform/asap7_m7
+
+# LIBRARIES AND CORNERS
+# LVT comes first, so flops, taps, ties and clock buffers are LVT.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER       = WC
+
+RRE_MACROS = fakeram7_64x28 fakeram7_64x256 fakeram7_256x256 fakeram_256x128
+export ADDITIONAL_LEFS = $(foreach macro,$(RRE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(RRE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# The fakeram views are typical only, so the same file serves both corners.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The platform assigns DONT_USE_CELLS after this file is read, so it is overridden here.
+# DFFHQx4 and the falling-edge flops have no rising-edge scan twin. SDFH stays free
+# for repair to size the scan flops.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* DFFASRHQN* DHL* DLL* ICG*
+
+# SYNTHESIS
+# The netlist comes from our own synthesis step, so the flow does not synthesize.
+export SYNTH_NETLIST_FILES ?= $(RRE_ROOT)/build/rre/synth/rre.v
+export SDC_FILE            ?= $(RRE_ROOT)/constraints/rre_flow.sdc
+
+# FLOORPLAN
+# The stock floorplan is a placeholder: floorplan.tcl redraws the die as the L at
+# this utilization of synthesized cells and macros.
+export CORE_UTILIZATION  = 56
+export CORE_ASPECT_RATIO = 0.667
+export CORE_MARGIN       = 0
+export FOOTPRINT_TCL      = $(RRE_FLOW)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(RRE_FLOW)/post_floorplan.tcl
+export REMOVE_ABC_BUFFERS = 0
+
+# MACROS
+export MACRO_PLACEMENT_TCL = $(RRE_FLOW)/macros.tcl
+export MACRO_PLACE_HALO    = 2 2
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 1.08
+
+# TAPS AND GRID
+export TAPCELL_TCL = $(RRE_FLOW)/tapcell.tcl
+export PDN_TCL     = $(RRE_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(RRE_FLOW)/pins.tcl
+
+# PLACEMENT
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(RRE_FLOW)/post_global_place.tcl
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# RUN
+export NUM_CORES ?= 8

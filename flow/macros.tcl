@@ -1,0 +1,233 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# OUTLINE
+source [file join [file dirname [info script]] outline.tcl]
+set outline [l_outline]
+set core_x0 [dict get $outline core_x0]
+set core_y0 [dict get $outline core_y0]
+set core_x1 [dict get $outline core_x1]
+set core_y1 [dict get $outline core_y1]
+set notch_x [dict get $outline core_notch_x]
+set notch_y [dict get $outline core_notch_y]
+set core [$block getCoreArea]
+
+# MACROS BY MASTER
+proc macros_of {block master} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+set rows_and_fifo [macros_of $block fakeram7_64x256]
+set contexts [macros_of $block fakeram7_64x28]
+set descriptors [macros_of $block fakeram7_256x256]
+set windows [macros_of $block fakeram_256x128]
+
+# Slice macros carry the slice number in the hierarchy (u_slice, gen_slice[2] and the like),
+# and the payload FIFO's do not mention a slice.
+set fifo {}
+set slice_macros [dict create]
+foreach inst [concat $rows_and_fifo $contexts] {
+  if {[regexp {slice[^0-9./]*\[?([0-9]+)} [$inst getName] -> slice]} {
+    dict lappend slice_macros $slice $inst
+  } elseif {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
+    lappend fifo $inst
+  } else {
+    utl::error FLW 902 "Macros: [$inst getName] belongs to no slice."
+  }
+}
+set slices [lsort -integer [dict keys $slice_macros]]
+if {[llength $fifo] != 4 || [llength $descriptors] != 2 || [llength $windows] != 1} {
+  utl::error FLW 903 "Macros: expected 4 FIFO, 2 descriptor and 1 window macros, found\
+    [llength $fifo], [llength $descriptors] and [llength $windows]."
+}
+
+# SIZES
+proc size_of {master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
+}
+lassign [size_of fakeram7_64x256] wide_w wide_h
+lassign [size_of fakeram7_64x28] context_w context_h
+lassign [size_of fakeram7_256x256] descriptor_w descriptor_h
+lassign [size_of fakeram_256x128] window_w window_h
+lassign [size_of SDFHx1_ASAP7_75t_L] flop_w row_h
+
+# PIN COUNTS
+proc count_of {objects pattern} {
+  set count 0
+  foreach object $objects {
+    if {[string match $pattern [$object getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+set read_bits [count_of [[[ord::get_db] findMaster fakeram7_64x256] getMTerms] rd_out*]
+set response_pins [count_of [$block getBTerms] rsp_*]
+set beat [expr {[count_of [$block getBTerms] rsp_tdata*] + [count_of [$block getBTerms] rsp_tkeep*]}]
+set hw_pins [count_of [$block getBTerms] hw_*]
+
+# CHANNELS
+# A 64x256 puts its 256 read bits on consecutive M4 tracks, 12.3 um of edge. Each bit
+# goes straight into a scan flop, and those flops must sit in the rows beside that band
+# at the placement density. A channel holds two such bands, one from each side, and is
+# never narrower than 14 um, below which rows beside a macro get no taps.
+set m4_pitch 0.048
+set band_rows [expr {$read_bits * $m4_pitch / $row_h}]
+set band_w [expr {ceil($read_bits / $band_rows) * $flop_w / $::env(PLACE_DENSITY)}]
+set halo [lindex $::env(MACRO_PLACE_HALO) 0]
+set channel [expr {max(2 * $band_w, 14.0) + 2 * $halo}]
+set channel [expr {ceil($channel / 0.216) * 0.216}]
+
+# The west strip keeps the response inputs' registers next to their pins, in the lower
+# two thirds of the west edge: two register ranks, the input register and the skid
+# buffer.
+set span_rows [expr {floor(2.0 / 3.0 * ($core_y1 - $core_y0) / $row_h)}]
+set strip [expr {max(ceil(2.0 * $response_pins / $span_rows) * $flop_w / $::env(PLACE_DENSITY), 14.0) + $halo}]
+set strip [expr {ceil($strip / 0.216) * 0.216}]
+
+# Over a macro only M6 runs east and west, less its straps (13%). Open rows add M4 and
+# half of M2. Both count at the router's 75% of capacity.
+set over_tracks [expr {0.75 * 0.87 / 0.064}]
+set open_tracks [expr {0.75 * (0.5 / 0.036 + 1 / 0.048 + 0.87 / 0.064)}]
+
+# The FIFO rows open a gap between them: a whole beat (1,024 data and 128 enable bits)
+# crosses each column, written from the west and read to the east, which is more
+# than M6 carries over two macros. The gap is doubled for the wiring of its own cells.
+set fifo_w [expr {2 * $wide_w + $channel}]
+set fifo_gap [expr {2 * max(0, $beat - 2 * $wide_h * $over_tracks) / $open_tracks}]
+set fifo_gap [expr {ceil($fifo_gap / 0.048) * 0.048}]
+
+# The host-write pins run along the south edge from its west end to the middle (as
+# pins.tcl places them), partly under the FIFO. Their output registers, two ranks,
+# and the wires that reach them from the east take a strip under the FIFO.
+set die_x0 [dict get $outline die_x0]
+set die_w [expr {[dict get $outline die_x1] - $die_x0}]
+set hw_x0 [expr {$die_x0 + 2.0}]
+set hw_x1 [expr {$die_x0 + $die_w / 2 - 2.0}]
+set fifo_x [expr {$core_x0 + $strip}]
+set covered [expr {max(0.0, min($fifo_x + $fifo_w, $hw_x1) - max($fifo_x, $hw_x0))}]
+set under [expr {ceil($hw_pins * $covered / ($hw_x1 - $hw_x0))}]
+set register_rows [expr {ceil(2 * $under * $flop_w / ($fifo_w * $::env(PLACE_DENSITY)))}]
+set south [expr {max($register_rows * $row_h, $under / $open_tracks) + $halo}]
+set south [expr {ceil($south / 0.048) * 0.048}]
+
+puts "Macros: channel [format %.3f $channel] um, west strip [format %.3f $strip] um,\
+  south strip [format %.3f $south] um for $under pins, FIFO row gap [format %.3f $fifo_gap] um"
+
+# PLACEMENT
+# x goes to the site grid, and y to a multiple of the M4 pitch, which puts every fakeram
+# pin on an M4 track.
+set placed {}
+proc put_macro {inst x y orient} {
+  upvar placed placed
+  set x [expr {floor($x / 0.054 + 1e-6) * 0.054}]
+  set y [expr {ceil($y / 0.048 - 1e-6) * 0.048}]
+  place_macro -macro_name [$inst getName] -location [list [format %.3f $x] [format %.3f $y]] -orientation $orient
+  $inst setPlacementStatus FIRM
+  lappend placed $inst
+}
+
+# Payload FIFO: southwest, two rows of a facing pair around one channel.
+foreach inst $fifo index {0 1 2 3} {
+  set column [expr {$index % 2}]
+  set level [expr {$index / 2}]
+  set x [expr {$fifo_x + $column * ($wide_w + $channel)}]
+  set y [expr {$core_y0 + $south + $level * ($wide_h + $fifo_gap)}]
+  put_macro $inst $x $y [expr {$column == 0 ? "MY" : "R0"}]
+}
+set fifo_top [expr {$core_y0 + $south + 2 * $wide_h + $fifo_gap}]
+
+# Slices: the west arm, one tile a slice, flush with the north edge. A tile stacks the
+# three row macros over the two context macros, all with their pins on one side, and
+# tiles pair up mirrored around a shared channel.
+set tile_h [expr {3 * $wide_h + 2 * $context_h}]
+set tile_y [expr {floor(($core_y1 - $tile_h) / 0.048 + 1e-6) * 0.048}]
+
+# The gap between FIFO and tiles runs the full width of the arm, so its rows get taps
+# at any height; it only must not be negative.
+if {$tile_y < $fifo_top} {
+  utl::error FLW 904 "Macros: the slice tiles overlap the FIFO by [format %.3f [expr {$fifo_top - $tile_y}]] um."
+}
+puts "Macros: [format %.3f [expr {$tile_y - $fifo_top}]] um between the FIFO and the slice tiles"
+
+set tile_x $fifo_x
+foreach slice $slices {
+  set members [dict get $slice_macros $slice]
+  set tile_rows {}
+  set tile_contexts {}
+  foreach inst $members {
+    if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
+      lappend tile_rows $inst
+    } else {
+      lappend tile_contexts $inst
+    }
+  }
+  if {[llength $tile_rows] != 3 || [llength $tile_contexts] != 2} {
+    utl::error FLW 905 "Macros: slice $slice has [llength $tile_rows] row and [llength $tile_contexts] context macros."
+  }
+  set facing_east [expr {[lsearch $slices $slice] % 2 == 0}]
+  set orient [expr {$facing_east ? "MY" : "R0"}]
+  set context_x [expr {$facing_east ? $tile_x + $wide_w - $context_w : $tile_x}]
+  set y $tile_y
+  foreach inst $tile_contexts {
+    put_macro $inst $context_x $y $orient
+    set y [expr {$y + $context_h}]
+  }
+  foreach inst $tile_rows {
+    put_macro $inst $tile_x $y $orient
+    set y [expr {$y + $wide_h}]
+  }
+
+  # The pocket behind the context macros is closed to cells, so that the registers
+  # that take their read data stay in the channel in front of them.
+  set row_box [[lindex $tile_rows 0] getBBox]
+  set context_box [[lindex $tile_contexts 0] getBBox]
+  set pocket_y0 [expr {double([$context_box yMin]) / $dbu}]
+  set pocket_y1 [expr {double([[[lindex $tile_contexts end] getBBox] yMax]) / $dbu}]
+  if {$facing_east} {
+    set pocket_x0 [expr {double([$row_box xMin]) / $dbu}]
+    set pocket_x1 [expr {double([$context_box xMin]) / $dbu}]
+  } else {
+    set pocket_x0 [expr {double([$context_box xMax]) / $dbu}]
+    set pocket_x1 [expr {double([$row_box xMax]) / $dbu}]
+  }
+  create_blockage -region [list $pocket_x0 $pocket_y0 $pocket_x1 $pocket_y1]
+
+  set tile_x [expr {$tile_x + $wide_w + ($facing_east ? $channel : 0)}]
+}
+if {$tile_x > $notch_x - 14.0 - $halo} {
+  utl::error FLW 906 "Macros: the slice tiles reach into the inner corner."
+}
+
+# Pool: southeast under the notch, the descriptor pair facing one channel at the east
+# edge, and the window macro back to back with them, facing west.
+set descriptor_x [expr {$core_x1 - $descriptor_w}]
+put_macro [lindex $descriptors 1] $descriptor_x $core_y0 R0
+set descriptor_x [expr {$descriptor_x - $channel - $descriptor_w}]
+put_macro [lindex $descriptors 0] $descriptor_x $core_y0 MY
+put_macro [lindex $windows 0] [expr {$descriptor_x - $window_w}] $core_y0 R0
+
+# CHECK
+foreach inst $placed {
+  set box [$inst getBBox]
+  puts [format "Macros: %-50s %-17s %s %9.3f %9.3f" [$inst getName] [[$inst getMaster] getName] \
+    [$inst getOrient] [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    utl::error FLW 907 "Macros: [$inst getName] lies outside the core."
+  }
+  if {[$box xMax] > round($notch_x * $dbu) && [$box yMax] > round($notch_y * $dbu)} {
+    utl::error FLW 908 "Macros: [$inst getName] lies in the notch."
+  }
+}
+set all_macros [concat $rows_and_fifo $contexts $descriptors $windows]
+if {[llength $placed] != [llength $all_macros]} {
+  utl::error FLW 909 "Macros: placed [llength $placed] of [llength $all_macros] macros."
+}

@@ -1,0 +1,43 @@
+# Usage: tclsh scripts/check_floorplan_selftest.tcl PLACED.def
+# Damages a copy of the placed layout as tests/cases/floorplan_damage.tcl does and
+# requires check_floorplan.tcl to fail it on keepout, pins, macros and chains.
+set root [file normalize [file join [file dirname [info script]] ..]]
+if {[llength $argv] != 1} {
+  puts stderr "usage: check_floorplan_selftest.tcl PLACED.def"
+  exit 2
+}
+set placed [file normalize [lindex $argv 0]]
+if {[info exists ::env(PLATFORM_DIR)]} {
+  set platform [file normalize $::env(PLATFORM_DIR)]
+} else {
+  set platform [file join $root build platform asap7_m7]
+}
+set scratch [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}]
+set damaged [file join $scratch check_floorplan_[pid].def]
+
+set ::env(CHECK_PLATFORM) $platform
+set ::env(CHECK_PLACED_DEF) $placed
+set ::env(CHECK_DAMAGED_DEF) $damaged
+if {[catch {exec openroad -no_init -exit [file join $root tests cases floorplan_damage.tcl] 2>@1} output]} {
+  puts $output
+  puts "selftest: FAIL, the damaged layout could not be made"
+  exit 1
+}
+puts [join [lsearch -all -inline [split $output "\n"] damage:*] "\n"]
+
+set status [catch {exec tclsh [file join $root scripts check_floorplan.tcl] $damaged \
+  [file join [file dirname $placed] 2_1_floorplan.def] 2>@1} output]
+file delete $damaged
+puts [join [lsearch -all -inline [split $output "\n"] check_floorplan:*] "\n"]
+
+set missing {}
+foreach item {keepout pins macros chains} {
+  if {![regexp "check_floorplan: FAIL $item " $output]} {
+    lappend missing $item
+  }
+}
+if {!$status || [llength $missing] > 0} {
+  puts "selftest: FAIL, the damaged layout was passed on: [expr {$status ? $missing : "everything"}]"
+  exit 1
+}
+puts "selftest: PASS, the damaged layout failed keepout, pins, macros and chains"
