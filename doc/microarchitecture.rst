@@ -20,7 +20,8 @@ rre_slice    2 x 64x28 (context A, B),             per-QP context and 16 read en
              3 x 64x256 (rows)                     classification, gap range
 rre_pool     2 x 256x256 (descriptors),            free list, descriptors, windows, tag check,
              1 x 256x128 (windows)                 accept decision, reissue ranges
-rre_place                                          host line address and rotation of each packet
+rre_place                                          host line address and rotation of each packet,
+                                                   decision queue toward rotate
 rre_payload  4 x 64x256 (FIFO)                     alignment queue, SRAM FIFO, side FIFO
 rre_rotate                                         byte rotation, merge, host-write register,
                                                    packet-done reports
@@ -123,31 +124,33 @@ A header on the wrong phase waits one cycle, so the worst uncontended latency is
 Expected PSN and gaps
 ~~~~~~~~~~~~~~~~~~~~~
 
-A header that hits a read entry moves the expected PSN to one past its PSN when
-that lies ahead. If its PSN lies ahead of the expected PSN, the missing range
-is from the later of the expected PSN and the read's start to the PSN before
-it, within that read only. The pool turns that range into a reissue request
-with the descriptor that it reads for the header, only if the header is
-accepted.
+A header that hits a read entry, and is not an error, moves the expected PSN to
+one past its PSN when that lies ahead. If its PSN lies ahead of the expected
+PSN, the missing range is from the later of the expected PSN and the read's
+start to the PSN before it, within that read only. The pool turns that range
+into a reissue request with the descriptor that it reads for the header, only if
+the header is accepted.
 
 Timer probes
 ~~~~~~~~~~~~
 
 A QP's timer is two bits of age, advanced by a global tick of ``TIMER_TICK``
-cycles while the QP has a read outstanding and cleared by every accepted
-header. At age three the retire unit asks ingress for a probe of the QP's
-oldest read. The probe takes the place of a header in one pair, passes the
-slices untouched, and reads the descriptor and window in the pool, which finds
-the lowest missing packet and makes a reissue request from it to the read's end.
+cycles while the QP has a read outstanding and cleared by every accepted header.
+At age three the retire unit asks ingress for a probe of the QP's oldest read.
+The probe takes a pair that no header wants, or the next pair once it has waited
+16 pairs, passes the slices untouched, and reads the descriptor and window in
+the pool, which finds the lowest missing packet and makes a reissue request from
+it to the read's end.
 
 Registration
 ~~~~~~~~~~~~
 
 The retire unit takes one registration at a time. A READ reads B and the row in
-an odd slot, takes a pool entry and writes the row, the valid bit and the
-descriptor in the next. A READ on a closed QP or an unbuilt slice takes a pool
-entry but no read entry, and waits in the QP's list as finished with status
-refused. An OPEN writes B, sets the fresh bit, and flushes the QP.
+an odd slot, takes a pool entry, writes the row and the valid bit in the next
+odd slot, and writes the descriptor in the pool write slot after that. A READ on
+a closed QP or an unbuilt slice takes a pool entry but no read entry, and waits
+in the QP's list as finished with status refused. An OPEN writes B, sets the
+fresh bit, and flushes the QP.
 
 Retirement
 ~~~~~~~~~~
@@ -160,10 +163,15 @@ slot, offers ``cq_`` and then ``ack_``, frees the pool entry and the slice's
 head entry, and moves to the next read of the list.
 
 A flush (OPEN, or retry limit) clears the QP's read entries at once, so later
-headers find no read. The retire unit marks every read of the list with the
-flush status, waits ten cycles for headers already past the slice, notes the
-number of packets decided so far, and waits until the payload path has
-finished that many. The reads then retire in order like ready ones.
+headers find no read. The retire unit notes how many packets are between
+``rsp_`` and their packet-done report at that moment, marks every read of the
+list with the flush status by walking the list, and waits for that many
+packet-done reports. This covers every header that saw the entries before they
+were cleared. The reads then retire in order like ready ones.
+
+Reissue requests wait in a queue of eight ahead of the retry-count check.
+Ingress dispatches a header or probe only while five places are free, because
+the four items dispatched before it may still add a request.
 
 Payload path
 ------------

@@ -1,0 +1,99 @@
+// Host line and rotation of each packet, and the queue of decisions toward rotate.
+module rre_place
+  import rre_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+
+  // Decision from the pool
+  input  logic                 decide,
+  input  logic                 decide_accept,
+  input  logic                 decide_completes,
+  input  logic [POOL_W-1:0]    decide_pool,
+  input  logic [OFFSET_W-1:0]  decide_offset,
+  input  logic [63:0]          decide_host,
+  input  logic [31:0]          decide_lkey,
+  input  logic [2:0]           decide_pmtu,
+
+  // Decisions toward rotate, one a packet
+  output logic                 dec_valid,
+  input  logic                 dec_ready,
+  output logic                 dec_accept,
+  output logic [56:0]          dec_line,
+  output logic [6:0]           dec_rotate,
+  output logic [31:0]          dec_lkey,
+  output logic [POOL_W-1:0]    dec_pool,
+  output logic                 dec_completes
+);
+
+  // At most 16 packets are between the port and their done report, so the queue
+  // behind the head register never fills.
+  localparam int DEPTH = 16;
+  localparam int DEC_W = 1 + 57 + 7 + 32 + POOL_W + 1;
+
+  // PLACEMENT
+  // Packet k of a read starts k PMTUs past the host address, a whole number of lines.
+  logic [56:0]       line;
+  logic [DEC_W-1:0]  decision;
+
+  assign line = decide_host[63:7] + (57'(decide_offset) << decide_pmtu);
+  assign decision = {decide_accept, line, decide_host[6:0], decide_lkey, decide_pool, decide_completes};
+
+  // QUEUE
+  logic [DEC_W-1:0]  store [DEPTH];
+  logic [3:0]        store_read;
+  logic [3:0]        store_write;
+  logic [4:0]        store_count;
+  logic              head_take;
+  logic              head_load;
+  logic              store_push;
+  logic              store_pop;
+
+  assign head_take = dec_valid && dec_ready;
+  assign head_load = !dec_valid || head_take;
+  assign store_pop = head_load && store_count != '0;
+  assign store_push = decide && !(head_load && store_count == '0);
+
+  always_ff @(posedge clk) begin
+    if (store_push) begin
+      store[store_write] <= decision;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      store_read <= '0;
+      store_write <= '0;
+      store_count <= '0;
+    end else begin
+      store_write <= store_write + 4'(store_push);
+      store_read <= store_read + 4'(store_pop);
+      store_count <= store_count + 5'(store_push) - 5'(store_pop);
+    end
+  end
+
+  // HEAD REGISTER
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dec_valid <= 1'b0;
+    end else if (head_load) begin
+      dec_valid <= store_count != '0 || decide;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (store_pop) begin
+      {dec_accept, dec_line, dec_rotate, dec_lkey, dec_pool, dec_completes} <= store[store_read];
+    end else if (head_load && decide) begin
+      {dec_accept, dec_line, dec_rotate, dec_lkey, dec_pool, dec_completes} <= decision;
+    end
+  end
+
+  // The credit limit of ingress keeps the queue from overflowing.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(store_push && !store_pop && store_count == 5'(DEPTH)));
+    end
+  end
+
+endmodule

@@ -1,0 +1,526 @@
+// Pool of read descriptors and windows, tag check, accept decision and reissue ranges.
+module rre_pool
+  import rre_pkg::*;
+#(
+  parameter int SLICES = 4
+) (
+  input  logic                                clk,
+  input  logic                                rst_n,
+
+  // Items from ingress and the slices, pool read slot
+  input  logic                                late_valid,
+  input  logic [1:0]                          late_kind,
+  input  logic [QPI_W-1:0]                    late_qpi,
+  input  logic [POOL_W-1:0]                   late_pool,
+  input  logic [2:0]                          late_pmtu,
+  input  logic [SLICES-1:0]                   res_refused,
+  input  logic [SLICES-1:0]                   res_error,
+  input  logic [SLICES-1:0]                   res_stray,
+  input  logic [SLICES-1:0]                   res_hit,
+  input  logic [SLICES-1:0][POOL_W-1:0]       res_pool,
+  input  logic [SLICES-1:0][PSN_W-1:0]        res_start,
+  input  logic [SLICES-1:0][OFFSET_W-1:0]     res_offset,
+  input  logic [SLICES-1:0][NPKTS_W-1:0]      res_distance,
+  input  logic [SLICES-1:0]                   res_ahead,
+  input  logic [SLICES-1:0][2:0]              res_pmtu,
+
+  // Decision toward place, in the decision cycle
+  output logic                                decide,
+  output logic                                decide_accept,
+  output logic                                decide_completes,
+  output logic [POOL_W-1:0]                   decide_pool,
+  output logic [QPI_W-1:0]                    decide_qpi,
+  output logic [OFFSET_W-1:0]                 decide_offset,
+  output logic [63:0]                         decide_host,
+  output logic [31:0]                         decide_lkey,
+  output logic [2:0]                          decide_pmtu,
+
+  // Dispatch room, timer restart and counters
+  output logic                                item_quiet,
+  output logic                                accept_valid,
+  output logic [QPI_W-1:0]                    accept_qpi,
+  output logic                                evt_accepted,
+  output logic                                evt_duplicate,
+  output logic                                evt_stray,
+  output logic                                evt_stale,
+  output logic                                evt_error,
+  output logic                                evt_refused,
+
+  // Reissue requests toward retire
+  output logic                                retry_push,
+  output logic [QPI_W-1:0]                    retry_push_qpi,
+  output logic [PSN_W-1:0]                    retry_push_psn,
+  output logic [NPKTS_W-1:0]                  retry_push_npkts,
+  output logic [63:0]                         retry_push_remote,
+  output logic [31:0]                         retry_push_rkey,
+  output logic [DESC_LENGTH_W-1:0]            retry_push_length,
+
+  // Free list
+  output logic                                alloc_ready,
+  output logic [POOL_W-1:0]                   alloc_pool,
+  input  logic                                alloc,
+  input  logic                                free_valid,
+  input  logic [POOL_W-1:0]                   free_pool,
+  output logic [9:0]                          pool_free,
+
+  // Descriptor port of retire, pool write slot
+  input  logic                                desc_valid,
+  input  logic                                desc_write,
+  input  logic [POOL_W-1:0]                   desc_pool,
+  input  logic [DESC_W-1:0]                   desc_wdata,
+  output logic [DESC_W-1:0]                   desc_rdata
+);
+
+  // SLOT PHASE
+  logic odd;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      odd <= 1'b0;
+    end else begin
+      odd <= !odd;
+    end
+  end
+
+  // SLICE RESULTS
+  // Only the slice that holds the header drives non-zero results.
+  logic [POOL_W-1:0]   item_pool;
+  logic                any_refused;
+  logic                any_error;
+  logic                any_stray;
+  logic                any_hit;
+  logic [PSN_W-1:0]    any_start;
+  logic [OFFSET_W-1:0] any_offset;
+  logic [NPKTS_W-1:0]  any_distance;
+  logic                any_ahead;
+  logic [2:0]          any_pmtu;
+
+  always_comb begin
+    item_pool = late_pool;
+    any_pmtu = late_pmtu;
+    any_start = '0;
+    any_offset = '0;
+    any_distance = '0;
+    for (int s = 0; s < SLICES; s++) begin
+      item_pool = item_pool | res_pool[s];
+      any_pmtu = any_pmtu | res_pmtu[s];
+      any_start = any_start | res_start[s];
+      any_offset = any_offset | res_offset[s];
+      any_distance = any_distance | res_distance[s];
+    end
+  end
+
+  assign any_refused = |res_refused;
+  assign any_error = |res_error;
+  assign any_stray = |res_stray;
+  assign any_hit = |res_hit;
+  assign any_ahead = |res_ahead;
+
+  // MEMORIES
+  logic                desc_ce [2];
+  logic                desc_we;
+  logic [7:0]          desc_addr;
+  logic [DESC_W-1:0]   desc_bank_rdata [2];
+  logic                window_ce;
+  logic                window_we;
+  logic [7:0]          window_addr;
+  logic [127:0]        window_rdata;
+  logic                window_write;
+  logic [7:0]          window_row;
+  logic [127:0]        window_data;
+
+  for (genvar b = 0; b < 2; b++) begin : gen_desc
+    rre_sram #(.DEPTH(256), .WIDTH(DESC_W)) u_desc (
+      .clk   (clk),
+      .ce    (desc_ce[b]),
+      .we    (desc_we),
+      .addr  (desc_addr),
+      .wdata (desc_wdata),
+      .rdata (desc_bank_rdata[b])
+    );
+
+    assign desc_ce[b] = odd ? late_valid && item_pool[8] == 1'(b) : desc_valid && desc_pool[8] == 1'(b);
+  end
+
+  assign desc_we = !odd && desc_write;
+  assign desc_addr = odd ? item_pool[7:0] : desc_pool[7:0];
+
+  rre_sram #(.DEPTH(256), .WIDTH(128)) u_window (
+    .clk   (clk),
+    .ce    (window_ce),
+    .we    (window_we),
+    .addr  (window_addr),
+    .wdata (window_data),
+    .rdata (window_rdata)
+  );
+
+  assign window_ce = odd ? late_valid : window_write;
+  assign window_we = !odd && window_write;
+  assign window_addr = odd ? item_pool[8:1] : window_row;
+
+  // RETIRE READ
+  logic retire_bank;
+
+  always_ff @(posedge clk) begin
+    if (!odd && desc_valid && !desc_write) begin
+      retire_bank <= desc_pool[8];
+    end
+  end
+
+  assign desc_rdata = desc_bank_rdata[retire_bank];
+
+  // FREE LIST AND FRESH BITS
+  logic [POOL_SIZE-1:0] free_map;
+  logic [POOL_SIZE-1:0] fresh;
+
+  // STAGE 1, POOL READ SLOT
+  logic                s1_valid;
+  logic [1:0]          s1_kind;
+  logic [QPI_W-1:0]    s1_qpi;
+  logic [POOL_W-1:0]   s1_pool;
+  logic                s1_refused;
+  logic                s1_error;
+  logic                s1_stray;
+  logic                s1_hit;
+  logic [PSN_W-1:0]    s1_start;
+  logic [OFFSET_W-1:0] s1_offset;
+  logic [NPKTS_W-1:0]  s1_distance;
+  logic                s1_ahead;
+  logic [2:0]          s1_pmtu;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s1_valid <= 1'b0;
+    end else if (odd) begin
+      s1_valid <= late_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (odd && late_valid) begin
+      s1_kind <= late_kind;
+      s1_qpi <= late_qpi;
+      s1_pool <= item_pool;
+      s1_refused <= late_kind == KIND_UNBUILT || any_refused;
+      s1_error <= any_error;
+      s1_stray <= any_stray;
+      s1_hit <= any_hit;
+      s1_start <= any_start;
+      s1_offset <= any_offset;
+      s1_distance <= any_distance;
+      s1_ahead <= any_ahead;
+      s1_pmtu <= any_pmtu;
+    end
+  end
+
+  // STAGE 2, WORDS AND LOOK-UPS
+  logic [DESC_W-1:0]   s2_desc;
+  logic [127:0]        s2_window;
+  logic                s2_free;
+  logic                s2_fresh;
+  logic                s2_bypass;
+  logic [OFFSET_W-1:0] s2_gap_offset;
+  logic [NPKTS_W-1:0]  s2_gap_count;
+  logic                s2_gap;
+  logic [2:0]          s2_pmtu;
+
+  // The missing run ends before the header and starts at the later of the expected
+  // PSN and the read's start.
+  logic [NPKTS_W-1:0]  gap_count;
+
+  assign gap_count = s1_distance < NPKTS_W'(s1_offset) ? s1_distance : NPKTS_W'(s1_offset);
+
+  always_ff @(posedge clk) begin
+    if (!odd && s1_valid) begin
+      s2_desc <= desc_bank_rdata[s1_pool[8]];
+      s2_window <= window_rdata;
+      s2_free <= free_map[s1_pool];
+      s2_fresh <= fresh[s1_pool];
+      s2_bypass <= window_write && window_row == s1_pool[8:1];
+      s2_gap_count <= gap_count;
+      s2_gap_offset <= s1_offset - OFFSET_W'(gap_count);
+      s2_gap <= s1_ahead && s1_offset != '0;
+      s2_pmtu <= s1_pmtu;
+    end
+  end
+
+  // DECISION
+  // The window row of the previous header lands after this header read it, so the
+  // whole row is taken from the previous header's write.
+  logic [127:0]         window_base;
+  logic [WINDOW_W-1:0]  half;
+  logic [WINDOW_W-1:0]  other_half;
+  logic [WINDOW_W-1:0]  half_mask;
+  logic [WINDOW_W-1:0]  offset_bit;
+  logic [WINDOW_W-1:0]  half_next;
+  logic [NPKTS_W-1:0]   desc_npkts;
+  logic                 tag_qpi_match;
+  logic                 tag_match;
+  logic                 header_kind;
+  logic                 probe_kind;
+  logic                 stale;
+  logic                 duplicate;
+  logic                 accept;
+  logic                 completes;
+  logic                 probe_live;
+  logic                 missing_any;
+  logic [OFFSET_W-1:0]  missing_first;
+
+  assign window_base = s2_bypass ? window_data : s2_window;
+  assign other_half = s1_pool[0] ? window_base[WINDOW_W-1:0] : window_base[127:WINDOW_W];
+  assign half = s2_fresh ? '0 : (s1_pool[0] ? window_base[127:WINDOW_W] : window_base[WINDOW_W-1:0]);
+  assign desc_npkts = s2_desc[DESC_NPKTS +: NPKTS_W];
+  assign half_mask = desc_npkts[6] ? '1 : ~({WINDOW_W{1'b1}} << desc_npkts[5:0]);
+  assign offset_bit = WINDOW_W'(1) << s1_offset;
+  assign half_next = half | offset_bit;
+
+  assign tag_qpi_match = s2_desc[DESC_QPI +: QPI_W] == s1_qpi;
+  assign tag_match = tag_qpi_match && s2_desc[DESC_PSN +: PSN_W] == s1_start;
+  assign header_kind = s1_kind != KIND_PROBE;
+  assign probe_kind = s1_kind == KIND_PROBE;
+  assign stale = s1_hit && (s2_free || !tag_match);
+  assign duplicate = s1_hit && !stale && half[s1_offset];
+  assign accept = s1_hit && !stale && !half[s1_offset];
+  assign completes = &(half_next | ~half_mask);
+
+  assign probe_live = !s2_free && tag_qpi_match;
+  assign missing_any = !(&(half | ~half_mask));
+
+  always_comb begin
+    missing_first = '0;
+    for (int i = WINDOW_W - 1; i >= 0; i--) begin
+      if (!half[i]) begin
+        missing_first = OFFSET_W'(i);
+      end
+    end
+  end
+
+  assign decide = odd && s1_valid && header_kind;
+  assign decide_accept = accept;
+  assign decide_completes = accept && completes;
+  assign decide_pool = s1_pool;
+  assign decide_qpi = s1_qpi;
+  assign decide_offset = s1_offset;
+  assign decide_host = s2_desc[DESC_HOST +: 64];
+  assign decide_lkey = s2_desc[DESC_LKEY +: 32];
+  assign decide_pmtu = s2_pmtu;
+
+  // WINDOW WRITE AND FRESH BITS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      window_write <= 1'b0;
+    end else if (odd) begin
+      window_write <= s1_valid && header_kind && accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (odd && s1_valid) begin
+      window_row <= s1_pool[8:1];
+      window_data <= s1_pool[0] ? {half_next, other_half} : {other_half, half_next};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!odd && desc_valid && desc_write) begin
+      fresh[desc_pool] <= 1'b1;
+    end else if (odd && s1_valid && header_kind && accept) begin
+      fresh[s1_pool] <= 1'b0;
+    end
+  end
+
+  // An item in the pool read slot that cannot ask for a reissue no longer holds back
+  // dispatch.
+  assign item_quiet = s1_valid && header_kind && !(s1_hit && s1_ahead);
+
+  // COUNTER PULSES AND TIMER RESTART
+  logic decided;
+
+  assign decided = odd && s1_valid && header_kind;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      evt_accepted <= 1'b0;
+      evt_duplicate <= 1'b0;
+      evt_stray <= 1'b0;
+      evt_stale <= 1'b0;
+      evt_error <= 1'b0;
+      evt_refused <= 1'b0;
+      accept_valid <= 1'b0;
+    end else begin
+      evt_accepted <= decided && accept;
+      evt_duplicate <= decided && duplicate;
+      evt_stray <= decided && s1_stray;
+      evt_stale <= decided && stale;
+      evt_error <= decided && s1_error;
+      evt_refused <= decided && s1_refused;
+      accept_valid <= decided && accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (decided) begin
+      accept_qpi <= s1_qpi;
+    end
+  end
+
+  // REISSUE SEED
+  // An accepted header past a gap asks for the gap; a probe asks from its first missing
+  // packet to the read's end.
+  logic                 seed_valid;
+  logic [QPI_W-1:0]     seed_qpi;
+  logic [OFFSET_W-1:0]  seed_offset;
+  logic [NPKTS_W-1:0]   seed_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seed_valid <= 1'b0;
+    end else if (odd) begin
+      seed_valid <= s1_valid && (header_kind ? accept && s2_gap : probe_kind && probe_live && missing_any);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (odd && s1_valid) begin
+      seed_qpi <= s1_qpi;
+      seed_offset <= header_kind ? s2_gap_offset : missing_first;
+      seed_count <= header_kind ? s2_gap_count : desc_npkts - NPKTS_W'(missing_first);
+    end
+  end
+
+  // REISSUE FIELDS
+  // The descriptor word holds through this cycle, the pool write slot after the decision.
+  logic                      fields_valid;
+  logic [QPI_W-1:0]          fields_qpi;
+  logic [PSN_W-1:0]          fields_psn;
+  logic [NPKTS_W-1:0]        fields_npkts;
+  logic [63:0]               fields_remote;
+  logic [31:0]               fields_rkey;
+  logic [DESC_LENGTH_W-1:0]  fields_asked;
+  logic [DESC_LENGTH_W-1:0]  fields_rest;
+  logic [DESC_LENGTH_W-1:0]  seed_bytes;
+
+  assign seed_bytes = DESC_LENGTH_W'({seed_offset, 7'd0}) << s2_pmtu;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fields_valid <= 1'b0;
+    end else begin
+      fields_valid <= !odd && seed_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!odd && seed_valid) begin
+      fields_qpi <= seed_qpi;
+      fields_psn <= s2_desc[DESC_PSN +: PSN_W] + PSN_W'(seed_offset);
+      fields_npkts <= seed_count;
+      fields_remote <= s2_desc[DESC_REMOTE +: 64] + 64'(seed_bytes);
+      fields_rkey <= s2_desc[DESC_RKEY +: 32];
+      fields_asked <= DESC_LENGTH_W'({seed_count, 7'd0}) << s2_pmtu;
+      fields_rest <= s2_desc[DESC_LENGTH +: DESC_LENGTH_W] - seed_bytes;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retry_push <= 1'b0;
+    end else begin
+      retry_push <= fields_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fields_valid) begin
+      retry_push_qpi <= fields_qpi;
+      retry_push_psn <= fields_psn;
+      retry_push_npkts <= fields_npkts;
+      retry_push_remote <= fields_remote;
+      retry_push_rkey <= fields_rkey;
+      retry_push_length <= fields_asked < fields_rest ? fields_asked : fields_rest;
+    end
+  end
+
+  // FREE LIST
+  // A two-stage priority encoder offers the lowest free entry; its answer trails the
+  // map by two cycles, so an allocation hides it for that long.
+  localparam int GROUPS = 16;
+  localparam int GROUP_W = POOL_SIZE / GROUPS;
+
+  logic [GROUPS-1:0]  group_any;
+  logic [4:0]         group_first [GROUPS];
+  logic [1:0]         alloc_hold;
+  logic               encoder_valid;
+  logic [POOL_W-1:0]  encoder_pool;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_map <= '1;
+    end else begin
+      if (alloc) begin
+        free_map[alloc_pool] <= 1'b0;
+      end
+      if (free_valid) begin
+        free_map[free_pool] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      group_any <= '0;
+    end else begin
+      for (int g = 0; g < GROUPS; g++) begin
+        group_any[g] <= |free_map[GROUP_W * g +: GROUP_W];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < GROUPS; g++) begin
+      group_first[g] <= '0;
+      for (int i = GROUP_W - 1; i >= 0; i--) begin
+        if (free_map[GROUP_W * g + i]) begin
+          group_first[g] <= 5'(i);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      encoder_valid <= 1'b0;
+      encoder_pool <= '0;
+    end else begin
+      encoder_valid <= |group_any;
+      encoder_pool <= '0;
+      for (int g = GROUPS - 1; g >= 0; g--) begin
+        if (group_any[g]) begin
+          encoder_pool <= {4'(g), group_first[g]};
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      alloc_hold <= '0;
+    end else if (alloc) begin
+      alloc_hold <= 2'd2;
+    end else if (alloc_hold != '0) begin
+      alloc_hold <= alloc_hold - 1'b1;
+    end
+  end
+
+  assign alloc_ready = encoder_valid && alloc_hold == '0;
+  assign alloc_pool = encoder_pool;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pool_free <= 10'(POOL_SIZE);
+    end else begin
+      pool_free <= pool_free + 10'(free_valid) - 10'(alloc);
+    end
+  end
+
+endmodule

@@ -1,0 +1,1154 @@
+// Registration, in-order retirement from the slice rings, flushes, timers and retry counts.
+module rre_retire
+  import rre_pkg::*;
+#(
+  parameter int SLICES = 4
+) (
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          cleared,
+
+  // Read registration
+  input  logic                          req_valid,
+  output logic                          req_ready,
+  input  logic                          req_op,
+  input  logic [QPI_W-1:0]              req_qpi,
+  input  logic [PSN_W-1:0]              req_psn,
+  input  logic [NPKTS_W-1:0]            req_npkts,
+  input  logic [2:0]                    req_pmtu,
+  input  logic [63:0]                   req_host_addr,
+  input  logic [63:0]                   req_remote_addr,
+  input  logic [31:0]                   req_lkey,
+  input  logic [31:0]                   req_rkey,
+  input  logic [31:0]                   req_length,
+  input  logic                          req_last,
+
+  // Context and row control toward the slices, odd slot
+  output logic [SLICES-1:0]             ctl_valid,
+  output logic                          ctl_read,
+  output logic                          ctl_flush,
+  output logic                          ctl_open,
+  output logic                          ctl_check,
+  output logic                          ctl_zero,
+  output logic                          ctl_walk,
+  output logic                          ctl_write,
+  output logic [ROW_W-1:0]              ctl_row,
+  output logic [CTX_W-1:0]              ctl_context,
+  output logic [1:0]                    ctl_mark,
+  output logic [ENTRY_USED_W-1:0]       ctl_entry,
+  output logic [ROW_W-1:0]              query_row,
+  input  logic [SLICES-1:0]             query_full,
+  input  logic [SLICES-1:0]             reg_open,
+  input  logic [SLICES-1:0][2:0]        reg_pmtu,
+  input  logic [SLICES-1:0][3:0]        walk_head,
+  input  logic [SLICES-1:0][4:0]        walk_count,
+  input  logic [SLICES-1:0][ENTRIES-1:0][WALK_W-1:0] walk_entries,
+  input  logic [SLICES-1:0][2:0]        retries,
+  input  logic [SLICES-1:0][63:0]       busy_rows,
+  output logic [SLICES-1:0]             head_free,
+  output logic [ROW_W-1:0]              head_free_row,
+
+  // Pool
+  input  logic                          alloc_ready,
+  input  logic [POOL_W-1:0]             alloc_pool,
+  output logic                          alloc,
+  output logic                          pool_free_valid,
+  output logic [POOL_W-1:0]             pool_free_index,
+  output logic                          desc_valid,
+  output logic                          desc_write,
+  output logic [POOL_W-1:0]             desc_pool,
+  output logic [DESC_W-1:0]             desc_wdata,
+  input  logic [DESC_W-1:0]             desc_rdata,
+  input  logic                          decide,
+  input  logic                          decide_completes,
+  input  logic [QPI_W-1:0]              decide_qpi,
+  input  logic                          item_quiet,
+  input  logic                          accept_valid,
+  input  logic [QPI_W-1:0]              accept_qpi,
+  input  logic                          retry_push,
+  input  logic [QPI_W-1:0]              retry_push_qpi,
+  input  logic [PSN_W-1:0]              retry_push_psn,
+  input  logic [NPKTS_W-1:0]            retry_push_npkts,
+  input  logic [63:0]                   retry_push_remote,
+  input  logic [31:0]                   retry_push_rkey,
+  input  logic [DESC_LENGTH_W-1:0]      retry_push_length,
+
+  // Dispatch seen from ingress
+  input  logic                          disp_any,
+  input  logic [QPI_W-1:0]              disp_qpi,
+  output logic                          retry_room,
+
+  // Packet done reports and credits
+  input  logic                          done_valid,
+  input  logic                          done_accept,
+  input  logic [POOL_W-1:0]             done_pool,
+  input  logic                          done_completes,
+  input  logic [4:0]                    inflight,
+
+  // Timer probes toward ingress
+  output logic                          probe_valid,
+  output logic [QPI_W-1:0]              probe_qpi,
+  output logic [POOL_W-1:0]             probe_pool,
+  output logic [2:0]                    probe_pmtu,
+  input  logic                          probe_taken,
+
+  // Registers
+  input  logic [2:0]                    cfg_retry_limit,
+  input  logic [15:0]                   cfg_timer_tick,
+  output logic                          evt_reissued,
+  output logic                          evt_completed,
+
+  // Reissue, acknowledgment and completion ports
+  output logic                          retry_valid,
+  input  logic                          retry_ready,
+  output logic [QPI_W-1:0]              retry_qpi,
+  output logic [PSN_W-1:0]              retry_psn,
+  output logic [NPKTS_W-1:0]            retry_npkts,
+  output logic [63:0]                   retry_remote_addr,
+  output logic [31:0]                   retry_rkey,
+  output logic [31:0]                   retry_length,
+  output logic                          ack_valid,
+  input  logic                          ack_ready,
+  output logic [QPI_W-1:0]              ack_qpi,
+  output logic [PSN_W-1:0]              ack_psn,
+  output logic                          cq_valid,
+  input  logic                          cq_ready,
+  output logic [QPI_W-1:0]              cq_qpi,
+  output logic [PSN_W-1:0]              cq_psn,
+  output logic [31:0]                   cq_length,
+  output logic [1:0]                    cq_status,
+  output logic                          cq_last
+);
+
+  // SLOT PHASE
+  logic odd;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      odd <= 1'b0;
+    end else begin
+      odd <= !odd;
+    end
+  end
+
+  // REGISTRATION INPUT REGISTER
+  logic                     in_valid;
+  logic                     in_op;
+  logic [QPI_W-1:0]         in_qpi;
+  logic [PSN_W-1:0]         in_psn;
+  logic [NPKTS_W-1:0]       in_npkts;
+  logic [2:0]               in_pmtu;
+  logic [63:0]              in_host;
+  logic [63:0]              in_remote;
+  logic [31:0]              in_lkey;
+  logic [31:0]              in_rkey;
+  logic [DESC_LENGTH_W-1:0] in_length;
+  logic                     in_last;
+  logic                     in_take;
+  logic                     in_consume;
+  logic                     in_keep;          // the descriptor is written from here at E2
+  logic                     in_built;
+  logic [1:0]               in_slice;
+
+  assign in_take = req_valid && req_ready;
+  assign in_slice = in_qpi[7:6];
+  assign in_built = 32'(in_slice) < SLICES;
+
+  // A READ committed at E0 writes its descriptor from this register in E2, so the next
+  // registration is taken in O3 at the earliest, in time for a commit in E4.
+  logic commit_built;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+      in_keep <= 1'b0;
+      req_ready <= 1'b0;
+    end else begin
+      in_valid <= in_take || (in_valid && !in_consume);
+      in_keep <= commit_built;
+      req_ready <= cleared && !(in_take || (in_valid && !in_consume)) && !commit_built && !in_keep;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_take) begin
+      in_op <= req_op;
+      in_qpi <= req_qpi;
+      in_psn <= req_psn;
+      in_npkts <= req_npkts;
+      in_pmtu <= req_pmtu;
+      in_host <= req_host_addr;
+      in_remote <= req_remote_addr;
+      in_lkey <= req_lkey;
+      in_rkey <= req_rkey;
+      in_length <= req_length[DESC_LENGTH_W-1:0];
+      in_last <= req_last;
+    end
+  end
+
+  assign query_row = in_qpi[ROW_W-1:0];
+
+  // SLICE ANSWERS
+  logic [QPI_W-1:0]   work_qpi;
+  logic               in_full;
+  logic               work_open;
+
+  always_comb begin
+    in_full = 1'b0;
+    work_open = 1'b0;
+    for (int s = 0; s < SLICES; s++) begin
+      if (in_slice == 2'(s)) begin
+        in_full = query_full[s];
+      end
+      if (work_qpi[7:6] == 2'(s)) begin
+        work_open = reg_open[s];
+      end
+    end
+  end
+
+  // SHARED STATE, DECLARED AHEAD
+  logic                  read_valid;
+  logic                  ret_valid;
+  logic                  free_pending;
+  logic                  ret_open;
+  logic                  eng_grant;
+  logic [QPI_W-1:0]      head_qpi;
+  logic                  head_valid;
+  logic                  head_dead;
+  logic                  flush_free;
+  logic [QPI_W-1:0]      eng_qpi;
+  logic                  eng_probe;
+  logic                  zero_pending;
+  logic [QPI_W-1:0]      zero_qpi;
+  logic                  close_pending;
+
+  // SEQUENCER
+  // Every row change is a read in one odd slot and a write in the next: a registration,
+  // a flush, a check of the retry count, or a clear of it. Nothing else writes rows, so
+  // the count kept in entry 0 travels with every rewrite.
+  localparam logic [1:0] WORK_READ = 2'd0;
+  localparam logic [1:0] WORK_FLUSH = 2'd1;
+  localparam logic [1:0] WORK_CHECK = 2'd2;
+  localparam logic [1:0] WORK_ZERO = 2'd3;
+
+  logic                     seq_busy;
+  logic [1:0]               seq_step;
+  logic [1:0]               work_kind;
+  logic [POOL_W-1:0]        work_pool;
+  logic [2:0]               work_retries;
+  logic [4:0]               work_count;
+  logic                     seq_idle;
+  logic                     write_due;
+  logic                     close_go;
+  logic                     zero_go;
+  logic                     check_go;
+  logic                     register_free;
+  logic                     commit_read;
+  logic                     commit_unbuilt;
+  logic                     commit_open;
+  logic                     commit_skip;
+  logic                     flush_go;
+  logic [QPI_W-1:0]         flush_target;
+  logic                     seq_go;
+  logic [QPI_W-1:0]         seq_qpi;
+  logic                     store_now;
+  logic                     append_now;
+  logic                     append_refused;
+  logic                     check_now;
+  logic                     flush_end;
+
+  // A retirement row read goes first, then a close, a clear, a check and registration.
+  assign seq_idle = !odd && !seq_busy && !eng_grant;
+  assign write_due = !odd && seq_busy;
+  assign close_go = seq_idle && close_pending && flush_free && !head_dead;
+  assign zero_go = seq_idle && zero_pending && !close_go;
+  assign check_go = seq_idle && head_valid && !head_dead && !retry_valid && !close_pending && !zero_pending;
+  assign register_free = seq_idle && in_valid && !close_go && !zero_go && !check_go;
+  assign commit_read = register_free && !in_op && alloc_ready && !in_full && (in_built || ret_open);
+  assign commit_built = commit_read && in_built;
+  assign commit_unbuilt = commit_read && !in_built;
+  assign commit_open = register_free && in_op && in_built && flush_free;
+  assign commit_skip = register_free && in_op && !in_built;
+  assign flush_go = commit_open || close_go;
+  assign flush_target = commit_open ? in_qpi : head_qpi;
+  assign seq_go = commit_built || flush_go || zero_go || check_go;
+  assign seq_qpi = zero_go ? zero_qpi : (check_go || close_go ? head_qpi : in_qpi);
+  assign in_consume = commit_read || commit_open || commit_skip;
+  assign alloc = commit_built;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seq_busy <= 1'b0;
+      seq_step <= '0;
+    end else if (seq_go) begin
+      seq_busy <= 1'b1;
+      seq_step <= '0;
+    end else if (seq_busy) begin
+      seq_step <= seq_step + 1'b1;
+      if (seq_step == 2'd2) begin
+        seq_busy <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (seq_go) begin
+      work_qpi <= seq_qpi;
+      work_kind <= flush_go ? WORK_FLUSH : (zero_go ? WORK_ZERO : (check_go ? WORK_CHECK : WORK_READ));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (commit_built) begin
+      work_pool <= alloc_pool;
+    end
+  end
+
+  // The pool takes the PMTU of each item from B, so the descriptor leaves it zero.
+  assign desc_wdata = {2'd0, in_psn, in_qpi, 3'd0, in_last, in_npkts, in_length, in_rkey, in_lkey, in_remote, in_host};
+  assign ctl_entry = {work_pool, in_npkts, in_psn};
+
+  // The descriptor goes out in the pool write slot after the commit. The row write lands
+  // two odd slots after the read, and B and the count are known by then.
+  assign store_now = odd && seq_busy && seq_step == 2'd0 && work_kind == WORK_READ;
+  assign append_now = odd && seq_busy && seq_step == 2'd2 && work_kind == WORK_READ;
+  assign append_refused = !work_open;
+  assign check_now = odd && seq_busy && seq_step == 2'd2 && work_kind == WORK_CHECK;
+  assign flush_end = odd && seq_busy && seq_step == 2'd2 && work_kind == WORK_FLUSH;
+
+  always_comb begin
+    work_retries = '0;
+    work_count = '0;
+    for (int s = 0; s < SLICES; s++) begin
+      if (work_qpi[7:6] == 2'(s)) begin
+        work_retries = retries[s];
+        work_count = walk_count[s];
+      end
+    end
+  end
+
+  // CONTROL TOWARD THE SLICES
+  // Strobes last the odd cycle only.
+  logic [1:0] slot_slice;
+
+  assign slot_slice = write_due ? work_qpi[7:6] : (eng_grant ? eng_qpi[7:6] : seq_qpi[7:6]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ctl_valid <= '0;
+      ctl_read <= 1'b0;
+      ctl_flush <= 1'b0;
+      ctl_open <= 1'b0;
+      ctl_check <= 1'b0;
+      ctl_zero <= 1'b0;
+      ctl_walk <= 1'b0;
+      ctl_write <= 1'b0;
+    end else if (!odd) begin
+      for (int s = 0; s < SLICES; s++) begin
+        ctl_valid[s] <= (write_due || eng_grant || seq_go) && slot_slice == 2'(s);
+      end
+      ctl_read <= commit_built;
+      ctl_flush <= flush_go;
+      ctl_open <= commit_open;
+      ctl_check <= check_go;
+      ctl_zero <= zero_go;
+      ctl_walk <= eng_grant;
+      ctl_write <= write_due;
+    end else begin
+      ctl_valid <= '0;
+      ctl_read <= 1'b0;
+      ctl_flush <= 1'b0;
+      ctl_open <= 1'b0;
+      ctl_check <= 1'b0;
+      ctl_zero <= 1'b0;
+      ctl_walk <= 1'b0;
+      ctl_write <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (eng_grant) begin
+      ctl_row <= eng_qpi[ROW_W-1:0];
+    end else if (seq_go) begin
+      ctl_row <= seq_qpi[ROW_W-1:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (flush_go) begin
+      ctl_context <= commit_open ? {1'b1, in_pmtu, in_psn} : '0;
+      ctl_mark <= commit_open ? STATUS_FLUSHED : STATUS_LIMIT;
+    end
+  end
+
+  // FLUSH
+  logic                  flush_now;        // slices clear the QP's valid bits this cycle
+  logic                  flush_last;
+  logic [QPI_W-1:0]      flush_qpi;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_now <= 1'b0;
+      flush_last <= 1'b0;
+    end else begin
+      flush_now <= flush_go;
+      flush_last <= flush_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (flush_go) begin
+      flush_qpi <= flush_target;
+    end
+  end
+
+  // DRAIN RECORDS
+  // A flush counts the packets between the port and their done report when the valid
+  // bits clear. Its marked reads wait until that many reports have come. A flush that
+  // finds the ring empty drops its record when it writes the row, and a record is not
+  // released before then.
+  logic [1:0]            record_busy;
+  logic                  flush_record;
+  logic [QPI_W-1:0]      record_qpi [2];
+  logic [4:0]            record_count [2];
+  logic [1:0]            record_drained;
+  logic                  record_new;
+  logic                  release_now;
+  logic                  release_done;
+  logic                  release_record;
+  logic [QPI_W-1:0]      release_qpi;
+
+  assign flush_free = !(record_busy[0] && record_busy[1]);
+  assign record_new = record_busy[0];
+
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      record_drained[r] = record_busy[r] && record_count[r] == '0 && !(seq_busy && work_kind == WORK_FLUSH && flush_record == 1'(r));
+    end
+  end
+
+  // Releases take even cycles, so they share a request port with refused appends.
+  assign release_record = !record_drained[0];
+  assign release_qpi = record_qpi[release_record];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      record_busy <= '0;
+    end else begin
+      for (int r = 0; r < 2; r++) begin
+        if (flush_now && record_new == 1'(r)) begin
+          record_busy[r] <= 1'b1;
+        end else if ((release_done && release_record == 1'(r)) || (flush_end && work_count == '0 && flush_record == 1'(r))) begin
+          record_busy[r] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (flush_now) begin
+      flush_record <= record_new;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < 2; r++) begin
+      if (flush_now && record_new == 1'(r)) begin
+        record_qpi[r] <= flush_qpi;
+        record_count[r] <= inflight - 5'(done_valid);
+      end else if (done_valid && record_count[r] != '0) begin
+        record_count[r] <= record_count[r] - 1'b1;
+      end
+    end
+  end
+
+  // RETRY SHADOW
+  // Items leave ingress one a pair and push a request nine cycles later at most. Each is
+  // followed here to count the pushes still to come and to drop those of a flushed QP.
+  // An item stops counting once the pool finds that it cannot push.
+  // The last stage pushes in its second cycle and is counted in the queue by then.
+  localparam int SHADOW = 4;
+
+  logic [SHADOW-3:0]     shadow_valid;
+  logic                  shadow_maybe;     // stage 2 may still push
+  logic [SHADOW-1:0]     shadow_dead;
+  logic [QPI_W-1:0]      shadow_qpi [SHADOW];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      shadow_valid <= '0;
+      shadow_maybe <= 1'b0;
+    end else if (!odd) begin
+      shadow_valid <= {shadow_valid[0], disp_any};
+      shadow_maybe <= shadow_valid[1] && !item_quiet;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!odd) begin
+      shadow_qpi[0] <= disp_qpi;
+      shadow_dead[0] <= flush_last && disp_qpi == flush_qpi;
+      for (int k = 1; k < SHADOW; k++) begin
+        shadow_qpi[k] <= shadow_qpi[k-1];
+        shadow_dead[k] <= shadow_dead[k-1];
+      end
+    end else if (flush_now) begin
+      for (int k = 0; k < SHADOW; k++) begin
+        if (shadow_qpi[k] == flush_qpi) begin
+          shadow_dead[k] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // RETRY QUEUE AND LIMIT CHECK
+  // Ingress dispatches only while the queue has room for every push still possible: the
+  // two items it sent last, those the pool has not cleared, and the new one. The head is
+  // checked against the count in its QP's row, which the check increments, and then
+  // drives the reissue port until it is taken.
+  localparam int RETRY_DEPTH = 3;
+  localparam int RETRY_W = QPI_W + PSN_W + NPKTS_W + 64 + 32 + DESC_LENGTH_W;
+
+  logic [RETRY_W-1:0]    retry_store [RETRY_DEPTH];
+  logic [RETRY_W-1:0]    retry_head;
+  logic [RETRY_DEPTH-1:0] retry_dead;
+  logic [1:0]            retry_read;
+  logic [1:0]            retry_write;
+  logic [1:0]            retry_fill;
+  logic [1:0]            retry_fill_next;
+  logic                  retry_pop;
+  logic [2:0]            retry_owed;
+  logic [DESC_LENGTH_W-1:0] head_length;
+  logic                  check_drop;
+
+  always_comb begin
+    retry_head = retry_store[0];
+    head_dead = retry_dead[0];
+    for (int i = 1; i < RETRY_DEPTH; i++) begin
+      if (retry_read == 2'(i)) begin
+        retry_head = retry_store[i];
+        head_dead = retry_dead[i];
+      end
+    end
+  end
+
+  assign {head_qpi, retry_psn, retry_npkts, retry_remote_addr, retry_rkey, head_length} = retry_head;
+  assign retry_qpi = head_qpi;
+  assign retry_length = 32'(head_length);
+  assign head_valid = retry_fill != '0;
+  assign retry_fill_next = retry_fill + 2'(retry_push) - 2'(retry_pop);
+  assign retry_owed = 3'(retry_fill_next) + 3'(disp_any) + 3'(shadow_valid[0]) + 3'(shadow_valid[1] && !item_quiet) + 3'(shadow_maybe);
+
+  always_ff @(posedge clk) begin
+    if (retry_push) begin
+      retry_store[retry_write] <= {retry_push_qpi, retry_push_psn, retry_push_npkts, retry_push_remote, retry_push_rkey, retry_push_length};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < RETRY_DEPTH; i++) begin
+      if (retry_push && retry_write == 2'(i)) begin
+        retry_dead[i] <= shadow_dead[SHADOW-1];
+      end else if (flush_now && retry_store[i][RETRY_W-1 -: QPI_W] == flush_qpi) begin
+        retry_dead[i] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retry_read <= '0;
+      retry_write <= '0;
+      retry_fill <= '0;
+      retry_room <= 1'b0;
+    end else begin
+      if (retry_push) begin
+        retry_write <= retry_write == 2'(RETRY_DEPTH - 1) ? '0 : retry_write + 1'b1;
+      end
+      if (retry_pop) begin
+        retry_read <= retry_read == 2'(RETRY_DEPTH - 1) ? '0 : retry_read + 1'b1;
+      end
+      retry_fill <= retry_fill_next;
+      if (!odd) begin
+        retry_room <= retry_owed < 3'(RETRY_DEPTH);
+      end
+    end
+  end
+
+  // A request whose QP was flushed after its item left ingress is dropped unchecked. A
+  // close that waits for a drain record is forgotten if its QP is flushed meanwhile.
+  assign check_drop = !odd && head_valid && head_dead && !retry_valid && !seq_busy;
+  assign retry_pop = check_drop || close_go || (retry_valid && retry_ready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retry_valid <= 1'b0;
+      close_pending <= 1'b0;
+    end else begin
+      if (check_now && work_retries < cfg_retry_limit) begin
+        retry_valid <= 1'b1;
+      end else if (retry_ready) begin
+        retry_valid <= 1'b0;
+      end
+      if (check_now && work_retries >= cfg_retry_limit) begin
+        close_pending <= 1'b1;
+      end else if (close_go || check_drop) begin
+        close_pending <= 1'b0;
+      end
+    end
+  end
+
+  // READY BITS
+  // A read is ready once the report of the packet that completed it has come.
+  logic                 done_ready;
+  logic [POOL_SIZE-1:0] ready;
+
+  assign done_ready = done_valid && done_accept && done_completes;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < POOL_SIZE; i++) begin
+      if (done_ready && done_pool == POOL_W'(i)) begin
+        ready[i] <= 1'b1;
+      end else if (append_now && work_pool == POOL_W'(i)) begin
+        ready[i] <= 1'b0;
+      end
+    end
+  end
+
+  // QP OF EACH COMPLETING PACKET
+  // Completing packets are decided and reported in one order, at most 16 at a time.
+  localparam int TRACK_DEPTH = 16;
+
+  logic [QPI_W-1:0]     track_qpi [TRACK_DEPTH];
+  logic [3:0]           track_write;
+  logic [3:0]           track_read;
+  logic                 track_push;
+  logic [QPI_W-1:0]     track_push_qpi;
+  logic [QPI_W-1:0]     done_qpi;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      track_push <= 1'b0;
+      track_write <= '0;
+      track_read <= '0;
+    end else begin
+      track_push <= decide && decide_completes;
+      track_write <= track_write + 4'(track_push);
+      track_read <= track_read + 4'(done_ready);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (decide) begin
+      track_push_qpi <= decide_qpi;
+    end
+    if (track_push) begin
+      track_qpi[track_write] <= track_push_qpi;
+    end
+  end
+
+  assign done_qpi = track_qpi[track_read];
+
+  // RETIREMENT STAGE
+  // The descriptor is read in a pool write slot that registration leaves free and lands
+  // in the odd cycle after. The pool entry and the ring head are freed in the next even
+  // cycle. The stage is the output register of cq_ and ack_ and holds until both are
+  // taken; the acknowledgment waits one cycle for its PSN.
+  logic                     issue;
+  logic [POOL_W-1:0]        read_pool;
+  logic [1:0]               read_status;
+  logic [POOL_W-1:0]        ret_pool;
+  logic [1:0]               ret_status;
+  logic [QPI_W-1:0]         ret_qpi;
+  logic [PSN_W-1:0]         ret_psn;
+  logic [NPKTS_W-1:0]       ret_npkts;
+  logic [DESC_LENGTH_W-1:0] ret_length;
+  logic                     ret_last;
+  logic                     ret_done;
+  logic                     cq_taken;
+  logic                     ack_taken;
+  logic                     ret_clear;
+  logic                     ret_stuck;
+  logic                     free_now;
+
+  assign ret_open = !read_valid && !ret_valid && !free_pending;
+  assign ret_done = ret_status == STATUS_DONE;
+  assign free_now = !odd && free_pending;
+  assign cq_valid = ret_valid && !cq_taken;
+  assign ack_valid = ret_valid && ret_done && !ack_taken && !free_pending;
+  assign ret_clear = ret_valid && (!cq_valid || cq_ready) && (!ack_valid || ack_ready) && (ack_taken || !ret_done || (ack_valid && ack_ready));
+  assign ret_stuck = (cq_valid && !cq_ready) || (ack_valid && !ack_ready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+      ret_valid <= 1'b0;
+      free_pending <= 1'b0;
+      cq_taken <= 1'b0;
+      ack_taken <= 1'b0;
+    end else begin
+      if (issue) begin
+        read_valid <= 1'b1;
+      end else if (odd) begin
+        read_valid <= 1'b0;
+      end
+      if ((odd && read_valid) || commit_unbuilt) begin
+        ret_valid <= 1'b1;
+        cq_taken <= 1'b0;
+        ack_taken <= 1'b0;
+      end else if (ret_clear) begin
+        ret_valid <= 1'b0;
+      end else begin
+        cq_taken <= cq_taken || (cq_valid && cq_ready);
+        ack_taken <= ack_taken || (ack_valid && ack_ready);
+      end
+      if (odd && read_valid) begin
+        free_pending <= 1'b1;
+      end else if (free_now) begin
+        free_pending <= 1'b0;
+      end
+    end
+  end
+
+  // A READ of a slice that is not built finishes at once, from the input register.
+  always_ff @(posedge clk) begin
+    if (odd && read_valid) begin
+      ret_pool <= read_pool;
+      ret_status <= read_status;
+      ret_qpi <= desc_rdata[DESC_QPI +: QPI_W];
+      ret_psn <= desc_rdata[DESC_PSN +: PSN_W];
+      ret_npkts <= desc_rdata[DESC_NPKTS +: NPKTS_W];
+      ret_length <= desc_rdata[DESC_LENGTH +: DESC_LENGTH_W];
+      ret_last <= desc_rdata[DESC_LAST];
+    end else if (commit_unbuilt) begin
+      ret_status <= STATUS_REFUSED;
+      ret_qpi <= in_qpi;
+      ret_psn <= in_psn;
+      ret_length <= in_length;
+      ret_last <= in_last;
+    end
+    if (free_now) begin
+      ack_psn <= ret_psn + PSN_W'(ret_npkts) - 1'b1;
+    end
+  end
+
+  assign cq_qpi = ret_qpi;
+  assign cq_psn = ret_psn;
+  assign cq_length = 32'(ret_length);
+  assign cq_status = ret_status;
+  assign cq_last = ret_last;
+  assign ack_qpi = ret_qpi;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      evt_reissued <= 1'b0;
+      evt_completed <= 1'b0;
+    end else begin
+      evt_reissued <= retry_valid && retry_ready;
+      evt_completed <= cq_valid && cq_ready;
+    end
+  end
+
+  // DESCRIPTOR PORT
+  logic [POOL_W-1:0] sel_pool;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      desc_valid <= 1'b0;
+      desc_write <= 1'b0;
+    end else if (odd) begin
+      desc_valid <= store_now || issue;
+      desc_write <= store_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (odd) begin
+      desc_pool <= store_now ? work_pool : sel_pool;
+    end
+  end
+
+  // FREES
+  assign pool_free_valid = free_now;
+  assign pool_free_index = ret_pool;
+  assign head_free_row = ret_qpi[ROW_W-1:0];
+
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      head_free[s] = free_now && ret_qpi[7:6] == 2'(s);
+    end
+  end
+
+  // RETRANSMIT TIMERS
+  // An age runs while the QP's ring holds a read and rests at zero while it is empty.
+  // Accepted packets and the row read of a service of an expired QP restart it through
+  // one port; such a row read waits a pair for an accepted packet.
+  logic [15:0]       tick_count;
+  logic              tick;
+  logic [QPS-1:0]    nonempty;
+  logic [1:0]        age [QPS];
+  logic [QPS-1:0]    expired;
+  logic              age_clear;
+  logic [QPI_W-1:0]  age_qpi;
+  logic              pick_valid;
+  logic [QPI_W-1:0]  pick_qpi;
+  logic              pick_expired;
+  logic              eng_pick;
+
+  assign tick = tick_count == '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tick_count <= '0;
+    end else if (tick) begin
+      tick_count <= cfg_timer_tick - 1'b1;
+    end else begin
+      tick_count <= tick_count - 1'b1;
+    end
+  end
+
+  always_comb begin
+    nonempty = '0;
+    for (int s = 0; s < SLICES; s++) begin
+      nonempty[64 * s +: 64] = busy_rows[s];
+    end
+  end
+
+  assign age_clear = accept_valid || (eng_grant && eng_probe);
+  assign age_qpi = accept_valid ? accept_qpi : eng_qpi;
+
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < QPS; q++) begin
+      if (!nonempty[q] || (age_clear && age_qpi == QPI_W'(q))) begin
+        age[q] <= '0;
+      end else if (tick && age[q] != 2'd3) begin
+        age[q] <= age[q] + 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int q = 0; q < QPS; q++) begin
+      expired[q] = nonempty[q] && age[q] == 2'd3;
+    end
+  end
+
+  // SERVICE
+  // One engine serves a QP at a time: it reads the QP's row in a free odd slot, probes
+  // the head read if the QP's timer expired, and retires reads from the head while they
+  // are finished. A QP asks for service when a read of it may have become retirable. An
+  // idle engine takes such a request at once when the encoder offers none.
+  localparam int QP_GROUPS = 16;
+  localparam int QP_GROUP_W = QPS / QP_GROUPS;
+
+  localparam logic [2:0] ENG_IDLE = 3'd0;
+  localparam logic [2:0] ENG_SLOT = 3'd1;
+  localparam logic [2:0] ENG_READ = 3'd2;
+  localparam logic [2:0] ENG_CAPTURE = 3'd3;
+  localparam logic [2:0] ENG_COPY = 3'd4;
+  localparam logic [2:0] ENG_SELECT = 3'd5;
+  localparam logic [2:0] ENG_LOOK = 3'd6;
+  localparam logic [2:0] ENG_ISSUE = 3'd7;
+
+  logic [QPS-1:0]        pending;
+  logic [QPS-1:0]        need;
+  logic [QP_GROUPS-1:0]  need_group_any;
+  logic [3:0]            need_group;
+  logic                  need_word_valid;
+  logic [3:0]            need_word_group;
+  logic [QP_GROUP_W-1:0] need_word;
+  logic [2:0]            eng_state;
+  logic                  eng_idle;
+  logic                  eng_direct;
+  logic [QPI_W-1:0]      direct_qpi;
+  logic                  note_append;
+  logic                  take_done;
+  logic                  eng_abort;
+  logic                  eng_stop;
+  logic                  copy_lost;
+  logic                  eng_yield;
+  logic [3:0]            walk_pos;
+  logic [4:0]            walk_left;
+  logic [1:0]            sel_mark;
+  logic                  sel_live;
+  logic                  look_go;
+  logic                  draining;
+  logic                  finished;
+  logic [2:0]            copy_retries;
+  logic                  eng_dirty;
+  logic                  needs_zero;
+  logic                  zero_blocked;
+  logic [WALK_W-1:0]     slice_entry [ENTRIES];
+  logic [3:0]            slice_head;
+  logic [4:0]            slice_count;
+  logic [2:0]            slice_retries;
+  logic [2:0]            slice_pmtu;
+  logic [2:0]            eng_pmtu;
+
+  always_comb begin
+    for (int q = 0; q < QPS; q++) begin
+      need[q] = (pending[q] && !ret_stuck) || (expired[q] && !probe_valid);
+    end
+  end
+
+  // The encoder keeps which groups of 16 QPs ask, takes the requests of the first such
+  // group in the next cycle, and the first of them in the cycle after.
+  always_comb begin
+    need_group = '0;
+    for (int g = QP_GROUPS - 1; g >= 0; g--) begin
+      if (need_group_any[g]) begin
+        need_group = 4'(g);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      need_group_any <= '0;
+      need_word_valid <= 1'b0;
+      pick_valid <= 1'b0;
+    end else begin
+      for (int g = 0; g < QP_GROUPS; g++) begin
+        need_group_any[g] <= |need[QP_GROUP_W * g +: QP_GROUP_W];
+      end
+      need_word_valid <= |need_group_any;
+      pick_valid <= need_word_valid && |need_word;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    need_word_group <= need_group;
+    need_word <= need[QP_GROUP_W * need_group +: QP_GROUP_W];
+    pick_qpi <= {need_word_group, 4'd0};
+    for (int i = QP_GROUP_W - 1; i >= 0; i--) begin
+      if (need_word[i]) begin
+        pick_qpi <= {need_word_group, 4'(i)};
+      end
+    end
+  end
+
+  // The encoder trails the requests by three cycles, and a service lasts longer than that,
+  // so a QP that was just taken is not taken again from a stale answer. A refused append
+  // goes first, since it has no other way into the requests in that cycle. A walk held by
+  // cq_ or ack_ gives way when another QP waits, and asks for service again.
+  assign note_append = append_now && append_refused;
+  assign eng_idle = eng_state == ENG_IDLE;
+  assign pick_expired = expired[pick_qpi];
+  assign eng_pick = eng_idle && pick_valid && !note_append;
+  assign eng_direct = eng_idle && (note_append || (!pick_valid && (release_now || done_ready)));
+  assign direct_qpi = note_append ? work_qpi : (release_now ? release_qpi : done_qpi);
+  assign eng_grant = eng_state == ENG_SLOT && !odd && !seq_busy && !read_valid && !free_pending && !(eng_probe && accept_valid);
+  assign eng_abort = flush_go && !eng_idle && flush_target == eng_qpi;
+  assign eng_stop = eng_state == ENG_ISSUE && look_go && ret_stuck && pick_valid && !note_append;
+  assign issue = eng_state == ENG_ISSUE && look_go && odd && !read_valid && (!ret_valid || ret_clear) && !free_pending && !store_now &&
+                 !zero_blocked && !(copy_lost && note_append);
+  assign eng_yield = issue && copy_lost && walk_left > 5'd1;
+
+  // The walk reads later entries from the slice's copy of the row. A sequence that reads
+  // a row of the same slice meanwhile replaces that copy, so the walk stops after the
+  // read it is retiring and asks for service again.
+  always_ff @(posedge clk) begin
+    if (eng_grant) begin
+      copy_lost <= 1'b0;
+    end else if (seq_go && slot_slice == eng_qpi[7:6]) begin
+      copy_lost <= 1'b1;
+    end
+  end
+
+  // A read that finishes done clears its QP's count through a sequence of its own when
+  // the copy shows a count, or a check has run on the QP since the copy was read. One
+  // clear waits at a time, and ahead of every check.
+  assign needs_zero = sel_mark == STATUS_DONE && (copy_retries != '0 || eng_dirty);
+  assign zero_blocked = needs_zero && zero_pending && zero_qpi != eng_qpi;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      zero_pending <= 1'b0;
+    end else if (issue && needs_zero) begin
+      zero_pending <= 1'b1;
+    end else if (zero_go) begin
+      zero_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue && needs_zero) begin
+      zero_qpi <= eng_qpi;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (eng_state == ENG_COPY) begin
+      eng_pmtu <= slice_pmtu;
+    end
+    if (eng_state == ENG_COPY) begin
+      copy_retries <= slice_retries;
+    end else if (issue && needs_zero) begin
+      copy_retries <= '0;
+    end
+    if (eng_grant || (issue && needs_zero)) begin
+      eng_dirty <= 1'b0;
+    end else if (check_go && head_qpi == eng_qpi && !eng_idle && eng_state != ENG_SLOT) begin
+      eng_dirty <= 1'b1;
+    end
+  end
+
+  // A release waits while the request port is taken, and its record stays busy.
+  assign release_now = !odd && |record_drained;
+  assign release_done = release_now && (eng_direct || (!eng_abort && !eng_stop && !eng_grant));
+  assign take_done = eng_direct && !note_append && !release_now;
+
+  always_comb begin
+    draining = 1'b0;
+    for (int r = 0; r < 2; r++) begin
+      if (record_busy[r] && record_qpi[r] == eng_qpi) begin
+        draining = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    case (sel_mark)
+      STATUS_DONE:    finished = ready[sel_pool];
+      STATUS_REFUSED: finished = 1'b1;
+      default:        finished = !draining;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      eng_state <= ENG_IDLE;
+    end else if (eng_abort) begin
+      eng_state <= ENG_IDLE;
+    end else begin
+      case (eng_state)
+        ENG_IDLE:    eng_state <= eng_pick || eng_direct ? ENG_SLOT : ENG_IDLE;
+        ENG_SLOT:    eng_state <= eng_grant ? ENG_READ : ENG_SLOT;
+        ENG_READ:    eng_state <= ENG_CAPTURE;
+        ENG_CAPTURE: eng_state <= ENG_COPY;
+        ENG_COPY:    eng_state <= ENG_LOOK;
+        ENG_SELECT:  eng_state <= ENG_LOOK;
+        ENG_LOOK:    eng_state <= ENG_ISSUE;
+        default:     eng_state <= !look_go || eng_stop || eng_yield ? ENG_IDLE : (issue ? ENG_SELECT : ENG_ISSUE);
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (eng_pick || eng_direct) begin
+      eng_qpi <= eng_pick ? pick_qpi : direct_qpi;
+      eng_probe <= eng_pick && pick_expired;
+    end else if (eng_state == ENG_LOOK) begin
+      eng_probe <= 1'b0;
+    end
+  end
+
+  // ROW AND WALK
+  // The head entry, the count and the PMTU are taken once the slice holds the row.
+
+  always_comb begin
+    slice_head = '0;
+    slice_count = '0;
+    slice_retries = '0;
+    slice_pmtu = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      slice_entry[e] = '0;
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      if (eng_qpi[7:6] == 2'(s)) begin
+        slice_head = walk_head[s];
+        slice_count = walk_count[s];
+        slice_retries = retries[s];
+        slice_pmtu = reg_pmtu[s];
+        for (int e = 0; e < ENTRIES; e++) begin
+          slice_entry[e] = walk_entries[s][e];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (eng_state == ENG_COPY) begin
+      walk_pos <= slice_head;
+      walk_left <= slice_count;
+    end else if (issue) begin
+      walk_pos <= walk_pos + 1'b1;
+      walk_left <= walk_left - 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (eng_state == ENG_COPY) begin
+      {sel_mark, sel_pool} <= slice_entry[slice_head];
+      sel_live <= slice_count != '0;
+    end else if (eng_state == ENG_SELECT) begin
+      {sel_mark, sel_pool} <= slice_entry[walk_pos];
+      sel_live <= walk_left != '0;
+    end
+    if (eng_state == ENG_LOOK) begin
+      look_go <= sel_live && finished;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      read_pool <= sel_pool;
+      read_status <= sel_mark;
+    end
+  end
+
+  // SERVICE REQUESTS
+  // Done reports of completing packets set requests through their own port. Refused
+  // appends, releases and an engine that gave up set them through a second port, by
+  // which a service also clears its QP's request when it reads the row: whatever
+  // happened before that read, the walk sees.
+  logic             port_write;
+  logic             port_set;
+  logic [QPI_W-1:0] port_qpi;
+
+  assign port_set = !eng_grant;
+  assign port_write = (note_append && !eng_direct) || eng_abort || eng_stop || eng_yield || eng_grant || (release_done && !eng_direct);
+  assign port_qpi = note_append ? work_qpi : (eng_abort || eng_stop || eng_yield || eng_grant ? eng_qpi : release_qpi);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending <= '0;
+    end else begin
+      for (int q = 0; q < QPS; q++) begin
+        if (done_ready && !take_done && done_qpi == QPI_W'(q)) begin
+          pending[q] <= 1'b1;
+        end else if (port_write && port_qpi == QPI_W'(q)) begin
+          pending[q] <= port_set;
+        end
+      end
+    end
+  end
+
+  // PROBES
+  // The head read is probed while it is live and not complete. A flush of its QP or its
+  // retirement takes back a probe that ingress has not dispatched.
+  logic probe_set;
+  logic probe_cancel;
+
+  assign probe_set = eng_state == ENG_LOOK && eng_probe && sel_live && sel_mark == STATUS_DONE && !ready[sel_pool];
+  assign probe_cancel = (flush_now && probe_qpi == flush_qpi) || (free_now && probe_pool == ret_pool);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      probe_valid <= 1'b0;
+    end else if (probe_set) begin
+      probe_valid <= 1'b1;
+    end else if (probe_taken || probe_cancel) begin
+      probe_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (probe_set) begin
+      probe_qpi <= eng_qpi;
+      probe_pool <= sel_pool;
+      probe_pmtu <= eng_pmtu;
+    end
+  end
+
+endmodule

@@ -1,0 +1,1067 @@
+// Top-level checks of registration, classification, reissue and retirement.
+module tb_ctrl;
+
+  parameter int SLICES = 4;
+
+  logic          core_clk = 1'b0;
+  logic          ring_clk = 1'b0;
+  logic          core_rst_n = 1'b0;
+  logic          ring_rst_n = 1'b0;
+  logic [15:0]   scan_out;
+
+  logic          rsp_tvalid = 1'b0;
+  logic          rsp_tready;
+  logic [1023:0] rsp_tdata = '0;
+  logic [127:0]  rsp_tkeep = '0;
+  logic          rsp_tlast = 1'b0;
+  logic [34:0]   rsp_tuser = '0;
+
+  logic          req_valid = 1'b0;
+  logic          req_ready;
+  logic          req_op = 1'b0;
+  logic [7:0]    req_qpi = '0;
+  logic [23:0]   req_psn = '0;
+  logic [6:0]    req_npkts = '0;
+  logic [2:0]    req_pmtu = '0;
+  logic [63:0]   req_host_addr = '0;
+  logic [63:0]   req_remote_addr = '0;
+  logic [31:0]   req_lkey = '0;
+  logic [31:0]   req_rkey = '0;
+  logic [31:0]   req_length = '0;
+  logic          req_last = 1'b0;
+
+  logic          hw_tvalid;
+  logic          hw_tready = 1'b1;
+  logic [1023:0] hw_tdata;
+  logic [127:0]  hw_tkeep;
+  logic          hw_tlast;
+  logic [96:0]   hw_tuser;
+
+  logic          ack_valid;
+  logic          ack_ready = 1'b1;
+  logic [7:0]    ack_qpi;
+  logic [23:0]   ack_psn;
+  logic          retry_valid;
+  logic          retry_ready = 1'b1;
+  logic [7:0]    retry_qpi;
+  logic [23:0]   retry_psn;
+  logic [6:0]    retry_npkts;
+  logic [63:0]   retry_remote_addr;
+  logic [31:0]   retry_rkey;
+  logic [31:0]   retry_length;
+  logic          cq_valid;
+  logic          cq_ready = 1'b1;
+  logic [7:0]    cq_qpi;
+  logic [23:0]   cq_psn;
+  logic [31:0]   cq_length;
+  logic [1:0]    cq_status;
+  logic          cq_last;
+
+  logic          ring_in_valid = 1'b0;
+  logic          ring_in_ready;
+  logic [7:0]    ring_in_data = '0;
+  logic          ring_out_valid;
+  logic          ring_out_ready = 1'b1;
+  logic [7:0]    ring_out_data;
+
+  rre #(.SLICES(SLICES)) dut (
+    .scan_en   (1'b0),
+    .test_mode (1'b0),
+    .scan_in   (16'd0),
+    .*
+  );
+
+  always #1 core_clk = ~core_clk;
+  always #5 ring_clk = ~ring_clk;
+
+  // MONITORS
+  typedef struct {
+    logic [63:0]   line;
+    logic [31:0]   lkey;
+    logic          first;
+    logic          last;
+    logic [1023:0] data;
+    logic [127:0]  keep;
+    int            cycle;
+  } hw_beat_t;
+
+  hw_beat_t      hw_seen [$];
+  logic [63:0]   cq_seen [$];
+  int            cq_cycle [$];
+  logic [31:0]   ack_seen [$];
+  logic [166:0]  retry_seen [$];
+  int            cycle = 0;
+  int            errors = 0;
+  int            checks = 0;
+  int            count_accepted = 0;
+  int            count_duplicate = 0;
+  int            count_stray = 0;
+  int            count_stale = 0;
+  int            count_error = 0;
+  int            count_refused = 0;
+  int            req_take_cycle [$];
+
+  // Random traffic keeps a byte image of host memory instead of the beat queue.
+  bit            memory_mode = 1'b0;
+  logic [7:0]    host_memory [longint];
+  int            reads_of_cq [logic [31:0]];
+  longint        read_host [int];
+  int            read_length [int];
+
+  always @(posedge core_clk) begin
+    cycle <= cycle + 1;
+    if (hw_tvalid && hw_tready && memory_mode) begin
+      for (int b = 0; b < 128; b++) begin
+        if (hw_tkeep[b]) begin
+          longint address;
+          address = longint'(hw_tuser[63:0]) + b;
+          check(!host_memory.exists(address), $sformatf("host byte %h written twice", address));
+          host_memory[address] = hw_tdata[8 * b +: 8];
+        end
+      end
+    end else if (hw_tvalid && hw_tready) begin
+      hw_seen.push_back('{hw_tuser[63:0], hw_tuser[95:64], hw_tuser[96], hw_tlast, hw_tdata, hw_tkeep, cycle});
+    end
+    if (cq_valid && cq_ready && memory_mode && reads_of_cq.exists({cq_qpi, cq_psn})) begin
+      int read;
+      int missing;
+      read = reads_of_cq[{cq_qpi, cq_psn}];
+      missing = 0;
+      for (int i = 0; i < read_length[read]; i++) begin
+        missing += int'(!host_memory.exists(read_host[read] + i));
+      end
+      check(missing == 0, $sformatf("completion of qpi %0d psn %0d before %0d of its bytes", cq_qpi, cq_psn, missing));
+    end
+    if (cq_valid && cq_ready) begin
+      cq_seen.push_back({cq_qpi, cq_psn, cq_length[28:0], cq_status, cq_last});
+      cq_cycle.push_back(cycle);
+    end
+    if (ack_valid && ack_ready) begin
+      ack_seen.push_back({ack_qpi, ack_psn});
+    end
+    if (retry_valid && retry_ready) begin
+      retry_seen.push_back({retry_qpi, retry_psn, retry_npkts, retry_remote_addr, retry_rkey, retry_length});
+    end
+    if (req_valid && req_ready) begin
+      req_take_cycle.push_back(cycle);
+    end
+    count_accepted <= count_accepted + int'(dut.evt_accepted);
+    count_duplicate <= count_duplicate + int'(dut.evt_duplicate);
+    count_stray <= count_stray + int'(dut.evt_stray);
+    count_stale <= count_stale + int'(dut.evt_stale);
+    count_error <= count_error + int'(dut.evt_error);
+    count_refused <= count_refused + int'(dut.evt_refused);
+  end
+
+  // INTERNAL CHECKS
+  // The dispatch rule must keep the reissue queue from overflowing, which rests on a push
+  // coming nine cycles after its item left ingress, in an even cycle, from an item the
+  // pool did not find quiet. Every report of a completing packet must find the QP
+  // recorded at its decision, and the second port of service requests takes one writer
+  // a cycle.
+  int track_depth = 0;
+  logic [9:0] disp_history = '0;
+  logic [9:0] quiet_history = '0;
+
+  always @(posedge core_clk) begin
+    disp_history <= {disp_history[8:0], dut.u_retire.disp_any};
+    quiet_history <= {quiet_history[8:0], dut.u_retire.item_quiet};
+    if (!dut.u_retire.rst_n) begin
+      track_depth <= 0;
+    end else begin
+      if (dut.u_retire.retry_push && (dut.u_retire.odd || !disp_history[7] || quiet_history[3])) begin
+        check(1'b0, "reissue push out of step with its item");
+      end
+      if (int'(dut.u_retire.note_append && !dut.u_retire.eng_direct) + int'(dut.u_retire.release_done && !dut.u_retire.eng_direct) +
+          int'(dut.u_retire.eng_abort || dut.u_retire.eng_stop || dut.u_retire.eng_yield || dut.u_retire.eng_grant) > 1) begin
+        check(1'b0, "two writers on the service request port");
+      end
+      if (dut.u_retire.retry_push && !dut.u_retire.retry_pop && dut.u_retire.retry_fill == 2'd3) begin
+        check(1'b0, "reissue queue overflow");
+      end
+      if (dut.u_retire.done_ready && track_depth == 0 && !dut.u_retire.track_push) begin
+        check(1'b0, "completing packet reported with no QP recorded");
+      end
+      if (track_depth > 16) begin
+        check(1'b0, "more than 16 completing packets recorded");
+      end
+      track_depth <= track_depth + int'(dut.u_retire.track_push) - int'(dut.u_retire.done_ready);
+    end
+  end
+
+  // CHECK HELPERS
+  task automatic check(input bit condition, input string what);
+    checks++;
+    if (!condition) begin
+      errors++;
+      $display("ERROR at cycle %0d: %s", cycle, what);
+    end
+  endtask
+
+  task automatic idle(input int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  // DRIVERS
+  task automatic send_req(input bit op, input int qpi, input int psn, input int npkts, input int pmtu,
+                          input longint host, input longint remote, input int length, input bit last);
+    @(negedge core_clk);
+    req_valid = 1'b1;
+    req_op = op;
+    req_qpi = 8'(qpi);
+    req_psn = 24'(psn);
+    req_npkts = 7'(npkts);
+    req_pmtu = 3'(pmtu);
+    req_host_addr = host;
+    req_remote_addr = remote;
+    req_lkey = 32'h1100_0000 + 32'(qpi);
+    req_rkey = 32'h2200_0000 + 32'(qpi);
+    req_length = 32'(length);
+    req_last = last;
+    while (!req_ready) begin
+      @(negedge core_clk);
+    end
+    @(negedge core_clk);
+    req_valid = 1'b0;
+  endtask
+
+  task automatic open_qp(input int qpi, input int psn, input int pmtu);
+    send_req(1'b1, qpi, psn, 0, pmtu, 0, 0, 0, 1'b0);
+  endtask
+
+  function automatic logic [1023:0] pattern(input int qpi, input int psn, input int beat);
+    logic [1023:0] word;
+    for (int w = 0; w < 32; w++) begin
+      word[32 * w +: 32] = {8'(qpi), 16'(psn), 3'(beat), 5'(w)};
+    end
+    return word;
+  endfunction
+
+  int first_take_cycle [int];
+
+  // One packet of the given bytes; beats follow back to back.
+  task automatic send_packet(input int qpi, input int psn, input int opcode, input bit error, input int bytes);
+    int beats;
+    beats = (bytes + 127) / 128;
+    for (int b = 0; b < beats; b++) begin
+      @(negedge core_clk);
+      rsp_tvalid = 1'b1;
+      rsp_tdata = pattern(qpi, psn, b);
+      rsp_tlast = b == beats - 1;
+      rsp_tkeep = '1;
+      if (b == beats - 1 && bytes % 128 != 0) begin
+        rsp_tkeep = (128'd1 << (bytes % 128)) - 1;
+      end
+      rsp_tuser = {error, 2'(opcode), 24'(psn), 8'(qpi)};
+      while (!rsp_tready) begin
+        @(negedge core_clk);
+      end
+      if (b == 0) begin
+        first_take_cycle[psn] = cycle;
+      end
+    end
+    @(negedge core_clk);
+    rsp_tvalid = 1'b0;
+  endtask
+
+  function automatic int opcode_of(input int offset, input int npkts);
+    if (npkts == 1) begin
+      return 3;
+    end
+    if (offset == 0) begin
+      return 0;
+    end
+    if (offset == npkts - 1) begin
+      return 2;
+    end
+    return 1;
+  endfunction
+
+  // Checks the host-write beats of one accepted packet, aligned host buffer.
+  task automatic expect_packet_lines(input int qpi, input int psn, input longint line_address, input int bytes);
+    int beats;
+    beats = (bytes + 127) / 128;
+    for (int b = 0; b < beats; b++) begin
+      hw_beat_t beat;
+      logic [127:0] keep;
+      if (hw_seen.size() == 0) begin
+        check(1'b0, $sformatf("missing host beat %0d of qpi %0d psn %0d", b, qpi, psn));
+        return;
+      end
+      beat = hw_seen.pop_front();
+      keep = '1;
+      if (b == beats - 1 && bytes % 128 != 0) begin
+        keep = (128'd1 << (bytes % 128)) - 1;
+      end
+      check(beat.line == 64'(line_address + 128 * b), $sformatf("line %h, expected %h (qpi %0d psn %0d beat %0d)",
+            beat.line, line_address + 128 * b, qpi, psn, b));
+      check(beat.lkey == 32'h1100_0000 + 32'(qpi), "lkey");
+      check(beat.data == pattern(qpi, psn, b), $sformatf("data of qpi %0d psn %0d beat %0d", qpi, psn, b));
+      check(beat.keep == keep, $sformatf("keep of qpi %0d psn %0d beat %0d", qpi, psn, b));
+      check(beat.last == (b == beats - 1), "tlast");
+      check(!(b == 0 && !beat.first) || beat.first, "first-beat bit");
+    end
+  endtask
+
+  task automatic expect_cq(input int qpi, input int psn, input int length, input int status, input bit last);
+    logic [63:0] seen;
+    if (cq_seen.size() == 0) begin
+      check(1'b0, $sformatf("missing completion of qpi %0d psn %0d", qpi, psn));
+      return;
+    end
+    seen = cq_seen.pop_front();
+    void'(cq_cycle.pop_front());
+    check(seen == {8'(qpi), 24'(psn), 29'(length), 2'(status), last},
+          $sformatf("completion %h, expected qpi %0d psn %0d length %0d status %0d", seen, qpi, psn, length, status));
+  endtask
+
+  task automatic expect_ack(input int qpi, input int psn);
+    logic [31:0] seen;
+    if (ack_seen.size() == 0) begin
+      check(1'b0, $sformatf("missing acknowledgment of qpi %0d psn %0d", qpi, psn));
+      return;
+    end
+    seen = ack_seen.pop_front();
+    check(seen == {8'(qpi), 24'(psn)}, $sformatf("acknowledgment %h, expected qpi %0d psn %0d", seen, qpi, psn));
+  endtask
+
+  task automatic expect_retry(input int qpi, input int psn, input int npkts, input longint remote, input int length);
+    logic [166:0] seen;
+    if (retry_seen.size() == 0) begin
+      check(1'b0, $sformatf("missing reissue of qpi %0d psn %0d", qpi, psn));
+      return;
+    end
+    seen = retry_seen.pop_front();
+    check(seen == {8'(qpi), 24'(psn), 7'(npkts), 64'(remote), 32'h2200_0000 + 32'(qpi), 32'(length)},
+          $sformatf("reissue qpi %0d psn %0d npkts %0d remote %h length %0d, expected psn %0d npkts %0d remote %h length %0d",
+                    seen[166:159], seen[158:135], seen[134:128], seen[127:64], seen[31:0], psn, npkts, remote, length));
+  endtask
+
+  task automatic expect_quiet(input string what);
+    check(hw_seen.size() == 0, $sformatf("%s: %0d unexpected host beats", what, hw_seen.size()));
+    check(cq_seen.size() == 0, $sformatf("%s: %0d unexpected completions", what, cq_seen.size()));
+    check(ack_seen.size() == 0, $sformatf("%s: %0d unexpected acknowledgments", what, ack_seen.size()));
+    check(retry_seen.size() == 0, $sformatf("%s: %0d unexpected reissues", what, retry_seen.size()));
+    hw_seen.delete();
+    cq_seen.delete();
+    cq_cycle.delete();
+    ack_seen.delete();
+    retry_seen.delete();
+  endtask
+
+
+  // REGISTER RING
+  task automatic ring_byte(input logic [7:0] value);
+    @(negedge ring_clk);
+    ring_in_valid = 1'b1;
+    ring_in_data = value;
+    while (!ring_in_ready) begin
+      @(negedge ring_clk);
+    end
+    @(posedge ring_clk);
+    #1;
+    ring_in_valid = 1'b0;
+  endtask
+
+  logic [7:0] ring_received [$];
+
+  always @(posedge ring_clk) begin
+    if (ring_out_valid && ring_out_ready) begin
+      ring_received.push_back(ring_out_data);
+    end
+  end
+
+  task automatic ring_access(input bit write, input logic [7:0] address, input logic [31:0] data, output logic [31:0] value);
+    ring_received.delete();
+    ring_byte({1'b0, write, 6'd0});
+    ring_byte(address);
+    for (int i = 0; i < 4; i++) begin
+      ring_byte(data[8 * i +: 8]);
+    end
+    for (int wait_cycles = 0; wait_cycles < 200 && ring_received.size() < 6; wait_cycles++) begin
+      @(posedge ring_clk);
+    end
+    check(ring_received.size() == 6, $sformatf("ring: %0d response bytes", ring_received.size()));
+    value = '0;
+    if (ring_received.size() == 6) begin
+      check(ring_received[0] == {1'b1, write, 6'd0} && ring_received[1] == address, "ring: response header");
+      for (int i = 0; i < 4; i++) begin
+        value[8 * i +: 8] = ring_received[2 + i];
+      end
+    end
+  endtask
+
+  // SCENARIOS
+  task automatic smoke();
+    int latency;
+    open_qp(5, 100, 1);
+    send_req(1'b0, 5, 100, 4, 0, 64'h1000, 64'h9000, 1024, 1'b1);
+    idle(10);
+    for (int k = 0; k < 4; k++) begin
+      send_packet(5, 100 + k, opcode_of(k, 4), 1'b0, 256);
+    end
+    idle(60);
+    check(hw_seen.size() == 8, $sformatf("smoke: %0d host beats, expected 8", hw_seen.size()));
+    if (hw_seen.size() > 0) begin
+      latency = hw_seen[0].cycle - first_take_cycle[100];
+      $display("smoke: header to first host-write beat %0d cycles", latency);
+      check(latency <= 11, "smoke: latency over 11 cycles");
+    end
+    for (int k = 0; k < 4; k++) begin
+      expect_packet_lines(5, 100 + k, 64'h1000 + 256 * k, 256);
+    end
+    expect_cq(5, 100, 1024, 0, 1'b1);
+    expect_ack(5, 103);
+    expect_quiet("smoke");
+    check(count_accepted == 4, $sformatf("smoke: %0d accepted", count_accepted));
+  endtask
+
+  // Packet 1 lost, packet 2 asks for it; a duplicate and a stray are dropped.
+  task automatic gap_and_drops();
+    int accepted_before;
+    int stray_before;
+    int duplicate_before;
+    accepted_before = count_accepted;
+    stray_before = count_stray;
+    duplicate_before = count_duplicate;
+    open_qp(70, 0, 2);
+    send_req(1'b0, 70, 0, 4, 0, 64'h20000, 64'h50000, 2000, 1'b0);
+    idle(10);
+    send_packet(70, 0, 0, 1'b0, 512);
+    send_packet(70, 2, 1, 1'b0, 512);
+    send_packet(70, 0, 0, 1'b0, 512);
+    send_packet(70, 40, 1, 1'b0, 512);
+    idle(40);
+    expect_packet_lines(70, 0, 64'h20000, 512);
+    expect_packet_lines(70, 2, 64'h20400, 512);
+    expect_retry(70, 1, 1, 64'h50200, 512);
+    check(count_duplicate == duplicate_before + 1, "gap: duplicate not counted");
+    check(count_stray == stray_before + 1, "gap: stray not counted");
+    expect_quiet("gap, before the rest");
+    send_packet(70, 1, 1, 1'b0, 512);
+    send_packet(70, 3, 2, 1'b0, 2000 - 3 * 512);
+    idle(60);
+    expect_packet_lines(70, 1, 64'h20200, 512);
+    expect_packet_lines(70, 3, 64'h20600, 2000 - 3 * 512);
+    expect_cq(70, 0, 2000, 0, 1'b0);
+    expect_ack(70, 3);
+    expect_quiet("gap");
+    check(count_accepted == accepted_before + 4, "gap: accepted count");
+  endtask
+
+  // A lost last packet is asked for again by the timer.
+  task automatic timer_probe();
+    open_qp(9, 5000, 1);
+    send_req(1'b0, 9, 5000, 3, 0, 64'h30000, 64'h60000, 700, 1'b1);
+    idle(10);
+    send_packet(9, 5000, 0, 1'b0, 256);
+    send_packet(9, 5001, 1, 1'b0, 256);
+    idle(40);
+    hw_seen.delete();
+    idle(3200);
+    expect_retry(9, 5002, 1, 64'h60200, 700 - 512);
+    expect_quiet("timer, before the last packet");
+    send_packet(9, 5002, 2, 1'b0, 700 - 512);
+    idle(40);
+    expect_packet_lines(9, 5002, 64'h30200, 700 - 512);
+    expect_cq(9, 5000, 700, 0, 1'b1);
+    expect_ack(9, 5002);
+    expect_quiet("timer");
+  endtask
+
+  // No response at all: seven reissues by the timer, then the retry limit.
+  task automatic retry_limit();
+    open_qp(12, 77, 1);
+    send_req(1'b0, 12, 77, 2, 0, 64'h40000, 64'h70000, 300, 1'b1);
+    send_req(1'b0, 12, 79, 1, 0, 64'h41000, 64'h71000, 100, 1'b1);
+    for (int r = 0; r < 8; r++) begin
+      idle(3200);
+    end
+    for (int r = 0; r < 7; r++) begin
+      expect_retry(12, 77, 2, 64'h70000, 300);
+    end
+    expect_cq(12, 77, 300, 1, 1'b1);
+    expect_cq(12, 79, 100, 1, 1'b1);
+    expect_quiet("retry limit");
+    send_packet(12, 77, 0, 1'b0, 256);
+    idle(40);
+    expect_quiet("retry limit, late response");
+    send_req(1'b0, 12, 90, 1, 0, 64'h42000, 64'h72000, 100, 1'b1);
+    idle(20);
+    expect_cq(12, 90, 100, 3, 1'b1);
+    expect_quiet("retry limit, closed QP");
+  endtask
+
+  // OPEN with a read half received flushes it after its payload.
+  task automatic open_flush();
+    open_qp(20, 300, 1);
+    send_req(1'b0, 20, 300, 3, 0, 64'h50000, 64'h80000, 600, 1'b0);
+    send_req(1'b0, 20, 303, 1, 0, 64'h51000, 64'h81000, 50, 1'b1);
+    idle(10);
+    hw_tready = 1'b0;
+    send_packet(20, 300, 0, 1'b0, 256);
+    open_qp(20, 1000, 1);
+    idle(300);
+    check(cq_seen.size() == 0, "open flush: completion while its accepted payload waits");
+    hw_tready = 1'b1;
+    idle(60);
+    check(hw_seen.size() == 2 && cq_cycle.size() == 2 && cq_cycle[0] > hw_seen[1].cycle,
+          "open flush: completion before the payload left");
+    expect_packet_lines(20, 300, 64'h50000, 256);
+    expect_cq(20, 300, 600, 2, 1'b0);
+    expect_cq(20, 303, 50, 2, 1'b1);
+    expect_quiet("open flush");
+    send_packet(20, 301, 1, 1'b0, 256);
+    idle(30);
+    expect_quiet("open flush, old response");
+    send_req(1'b0, 20, 1000, 1, 0, 64'h52000, 64'h82000, 60, 1'b1);
+    idle(10);
+    send_packet(20, 1000, 3, 1'b0, 60);
+    idle(40);
+    expect_packet_lines(20, 1000, 64'h52000, 60);
+    expect_cq(20, 1000, 60, 0, 1'b1);
+    expect_ack(20, 1000);
+    expect_quiet("open flush, new read");
+    open_qp(20, 500, 1);
+    send_req(1'b0, 20, 500, 2, 0, 64'h53000, 64'h83000, 400, 1'b1);
+    idle(10);
+    send_packet(20, 501, 2, 1'b0, 400 - 256);
+    idle(40);
+    expect_packet_lines(20, 501, 64'h53100, 400 - 256);
+    expect_retry(20, 500, 1, 64'h83000, 256);
+    send_packet(20, 500, 0, 1'b0, 256);
+    idle(40);
+    expect_packet_lines(20, 500, 64'h53000, 256);
+    expect_cq(20, 500, 400, 0, 1'b1);
+    expect_ack(20, 501);
+    expect_quiet("reopen below the old expected PSN");
+  endtask
+
+  // A READ on a QP never opened, or on a slice not built, is refused.
+  task automatic refused();
+    int refused_before;
+    refused_before = count_refused;
+    send_req(1'b0, 33, 10, 2, 0, 64'h60000, 64'h90000, 200, 1'b1);
+    idle(20);
+    expect_cq(33, 10, 200, 3, 1'b1);
+    send_packet(33, 10, 0, 1'b0, 128);
+    send_req(1'b0, 8'hC5, 10, 1, 0, 64'h61000, 64'h91000, 20, 1'b0);
+    idle(20);
+    expect_cq(8'hC5, 10, 20, SLICES == 4 ? 3 : 3, 1'b0);
+    send_packet(8'hC5, 10, 3, 1'b0, 20);
+    idle(40);
+    check(count_refused == refused_before + 2, $sformatf("refused: %0d counted", count_refused - refused_before));
+    expect_quiet("refused");
+  endtask
+
+  // A READ refused on a QP closed by the retry limit finishes behind the closed QP's reads,
+  // which wait until their accepted payload has left.
+  task automatic refused_behind_drain();
+    logic [31:0] value;
+    ring_access(1'b1, 8'h01, 32'd0, value);
+    check(value == 32'd0, "ring: CONTROL write");
+    open_qp(40, 600, 1);
+    send_req(1'b0, 40, 600, 2, 0, 64'h70000, 64'hD0000, 400, 1'b1);
+    send_req(1'b0, 40, 602, 1, 0, 64'h71000, 64'hD1000, 90, 1'b1);
+    idle(10);
+    hw_tready = 1'b0;
+    send_packet(40, 601, 2, 1'b0, 400 - 256);
+    idle(30);
+    send_req(1'b0, 40, 603, 1, 0, 64'h72000, 64'hD2000, 70, 1'b1);
+    idle(300);
+    check(cq_seen.size() == 0, "refused behind drain: a completion while the closed QP's payload waits");
+    hw_tready = 1'b1;
+    idle(60);
+    check(hw_seen.size() == 2 && cq_cycle.size() == 3 && cq_cycle[0] > hw_seen[1].cycle,
+          "refused behind drain: completion before the payload left");
+    expect_packet_lines(40, 601, 64'h70100, 400 - 256);
+    expect_cq(40, 600, 400, 1, 1'b1);
+    expect_cq(40, 602, 90, 1, 1'b1);
+    expect_cq(40, 603, 70, 3, 1'b1);
+    expect_quiet("refused behind drain");
+    ring_access(1'b1, 8'h01, 32'd7, value);
+    check(value == 32'd7, "ring: CONTROL restored");
+  endtask
+
+  // Reads that complete behind an incomplete one retire together once it completes, and
+  // are flushed with it if an OPEN comes first.
+  task automatic walk_over_ready();
+    open_qp(60, 2000, 1);
+    for (int r = 0; r < 4; r++) begin
+      send_req(1'b0, 60, 2000 + r, 1, 0, 64'h80000 + 64'h1000 * r, 64'hE0000, 100 + r, r == 3);
+    end
+    idle(10);
+    for (int r = 3; r >= 1; r--) begin
+      send_packet(60, 2000 + r, 3, 1'b0, 100 + r);
+    end
+    idle(80);
+    check(cq_seen.size() == 0 && ack_seen.size() == 0, "walk: a read finished ahead of the oldest");
+    send_packet(60, 2000, 3, 1'b0, 100);
+    idle(80);
+    for (int r = 3; r >= 0; r--) begin
+      expect_packet_lines(60, 2000 + r, 64'h80000 + 64'h1000 * r, 100 + r);
+    end
+    for (int r = 0; r < 4; r++) begin
+      expect_cq(60, 2000 + r, 100 + r, 0, r == 3);
+      expect_ack(60, 2000 + r);
+    end
+    expect_quiet("walk over ready reads");
+    for (int r = 0; r < 4; r++) begin
+      send_req(1'b0, 60, 2100 + r, 1, 0, 64'h84000 + 64'h1000 * r, 64'hE0000, 50 + r, 1'b1);
+    end
+    idle(10);
+    for (int r = 3; r >= 1; r--) begin
+      send_packet(60, 2100 + r, 3, 1'b0, 50 + r);
+    end
+    idle(80);
+    check(cq_seen.size() == 0, "walk: a read finished ahead of the oldest before the OPEN");
+    open_qp(60, 3000, 1);
+    idle(80);
+    for (int r = 3; r >= 1; r--) begin
+      expect_packet_lines(60, 2100 + r, 64'h84000 + 64'h1000 * r, 50 + r);
+    end
+    for (int r = 0; r < 4; r++) begin
+      expect_cq(60, 2100 + r, 50 + r, 2, 1'b1);
+    end
+    expect_quiet("flush of reads complete behind an incomplete one");
+  endtask
+
+  // The timer asks again for the oldest read after the QP's ring of read entries has
+  // wrapped.
+  task automatic probe_after_wrap();
+    open_qp(75, 4000, 1);
+    for (int r = 0; r < 17; r++) begin
+      send_req(1'b0, 75, 4000 + r, 1, 0, 64'hA0000 + 64'h100 * r, 64'hF0000, 64, 1'b1);
+      idle(10);
+      send_packet(75, 4000 + r, 3, 1'b0, 64);
+    end
+    idle(60);
+    for (int r = 0; r < 17; r++) begin
+      expect_cq(75, 4000 + r, 64, 0, 1'b1);
+      expect_ack(75, 4000 + r);
+    end
+    hw_seen.delete();
+    expect_quiet("probe after wrap, first reads");
+    send_req(1'b0, 75, 4017, 3, 0, 64'hA8000, 64'hF8000, 700, 1'b1);
+    idle(10);
+    send_packet(75, 4017, 0, 1'b0, 256);
+    send_packet(75, 4018, 1, 1'b0, 256);
+    idle(40);
+    hw_seen.delete();
+    idle(3200);
+    expect_retry(75, 4019, 1, 64'hF8200, 700 - 512);
+    expect_quiet("probe after wrap, before the last packet");
+    send_packet(75, 4019, 2, 1'b0, 700 - 512);
+    idle(40);
+    expect_packet_lines(75, 4019, 64'hA8200, 700 - 512);
+    expect_cq(75, 4017, 700, 0, 1'b1);
+    expect_ack(75, 4019);
+    expect_quiet("probe after wrap");
+  endtask
+
+  // Back-to-back READs of one QP are taken one every four cycles, and keep their order
+  // while earlier reads of the QP retire between their registrations.
+  task automatic registrations_with_retirements();
+    int first;
+    open_qp(90, 5000, 1);
+    first = req_take_cycle.size();
+    for (int r = 0; r < 12; r++) begin
+      send_req(1'b0, 90, 5000 + r, 1, 0, 64'hC0000 + 64'h100 * r, 64'hF4000, 40 + r, 1'b1);
+    end
+    // The first READ may be taken while the OPEN still owns the sequencer.
+    for (int r = first + 2; r < req_take_cycle.size(); r++) begin
+      check(req_take_cycle[r] - req_take_cycle[r - 1] == 4,
+            $sformatf("registration: READs taken %0d cycles apart", req_take_cycle[r] - req_take_cycle[r - 1]));
+    end
+    for (int r = 0; r < 12; r++) begin
+      send_packet(90, 5000 + r, 3, 1'b0, 40 + r);
+    end
+    idle(80);
+    for (int r = 0; r < 12; r++) begin
+      expect_packet_lines(90, 5000 + r, 64'hC0000 + 64'h100 * r, 40 + r);
+      expect_cq(90, 5000 + r, 40 + r, 0, 1'b1);
+      expect_ack(90, 5000 + r);
+    end
+    expect_quiet("registration rate");
+    first = req_take_cycle.size();
+    fork
+      for (int r = 0; r < 40; r++) begin
+        send_req(1'b0, 90, 5100 + r, 1, 0, 64'hD0000 + 64'h100 * r, 64'hF6000, 60 + r, r % 5 == 4);
+      end
+      for (int r = 0; r < 40; r++) begin
+        while (req_take_cycle.size() <= first + r || cycle < req_take_cycle[first + r] + 12) begin
+          @(negedge core_clk);
+        end
+        send_packet(90, 5100 + r, 3, 1'b0, 60 + r);
+      end
+    join
+    idle(100);
+    for (int r = 0; r < 40; r++) begin
+      expect_packet_lines(90, 5100 + r, 64'hD0000 + 64'h100 * r, 60 + r);
+      expect_cq(90, 5100 + r, 60 + r, 0, r % 5 == 4);
+      expect_ack(90, 5100 + r);
+    end
+    expect_quiet("registrations with retirements between them");
+  endtask
+
+  // A read that finishes done clears its QP's retry count, so with a limit of one a gap
+  // in a later read is asked for again instead of closing the QP.
+  task automatic count_cleared_by_done();
+    logic [31:0] value;
+    ring_access(1'b1, 8'h01, 32'd1, value);
+    check(value == 32'd1, "ring: CONTROL write");
+    open_qp(110, 7000, 1);
+    send_req(1'b0, 110, 7000, 2, 0, 64'hB0000, 64'hF9000, 400, 1'b1);
+    send_req(1'b0, 110, 7002, 2, 0, 64'hB1000, 64'hFA000, 300, 1'b1);
+    idle(10);
+    send_packet(110, 7001, 2, 1'b0, 400 - 256);
+    idle(40);
+    expect_retry(110, 7000, 1, 64'hF9000, 256);
+    send_packet(110, 7000, 0, 1'b0, 256);
+    idle(40);
+    send_packet(110, 7003, 2, 1'b0, 300 - 256);
+    idle(40);
+    expect_retry(110, 7002, 1, 64'hFA000, 256);
+    send_packet(110, 7002, 0, 1'b0, 256);
+    idle(40);
+    expect_packet_lines(110, 7001, 64'hB0100, 400 - 256);
+    expect_packet_lines(110, 7000, 64'hB0000, 256);
+    expect_packet_lines(110, 7003, 64'hB1100, 300 - 256);
+    expect_packet_lines(110, 7002, 64'hB1000, 256);
+    expect_cq(110, 7000, 400, 0, 1'b1);
+    expect_ack(110, 7001);
+    expect_cq(110, 7002, 300, 0, 1'b1);
+    expect_ack(110, 7003);
+    expect_quiet("retry count cleared by a done read");
+    ring_access(1'b1, 8'h01, 32'd7, value);
+    check(value == 32'd7, "ring: CONTROL restored");
+  endtask
+
+  // Two-beat packets back to back at one beat a cycle on eight reads of one QP.
+  task automatic throughput();
+    int window_start;
+    int window_beats;
+    int packets;
+    open_qp(130, 0, 1);
+    for (int r = 0; r < 8; r++) begin
+      send_req(1'b0, 130, 64 * r, 64, 0, 64'h100000 + 64'h4000 * r, 64'hA0000, 64 * 256, 1'b0);
+    end
+    idle(10);
+    hw_seen.delete();
+    packets = 0;
+    fork
+      begin
+        for (int p = 0; p < 512; p++) begin
+          send_packet_fast(130, p, opcode_of(p % 64, 64));
+        end
+        @(negedge core_clk);
+        rsp_tvalid = 1'b0;
+      end
+    join
+    idle(100);
+    check(hw_seen.size() == 1024, $sformatf("throughput: %0d host beats", hw_seen.size()));
+    if (hw_seen.size() == 1024) begin
+      window_start = hw_seen[12].cycle;
+      window_beats = 0;
+      foreach (hw_seen[i]) begin
+        if (hw_seen[i].cycle >= window_start && hw_seen[i].cycle < window_start + 1000) begin
+          window_beats++;
+        end
+      end
+      $display("throughput: %0d host beats in 1000 cycles", window_beats);
+      check(window_beats == 1000, "throughput below one beat a cycle");
+    end
+    hw_seen.delete();
+    for (int r = 0; r < 8; r++) begin
+      expect_cq(130, 64 * r, 64 * 256, 0, 1'b0);
+      expect_ack(130, 64 * r + 63);
+    end
+    expect_quiet("throughput");
+  endtask
+
+  // Beats without returning valid low between packets.
+  task automatic send_packet_fast(input int qpi, input int psn, input int opcode);
+    for (int b = 0; b < 2; b++) begin
+      @(negedge core_clk);
+      rsp_tvalid = 1'b1;
+      rsp_tdata = pattern(qpi, psn, b);
+      rsp_tlast = b == 1;
+      rsp_tkeep = '1;
+      rsp_tuser = {1'b0, 2'(opcode), 24'(psn), 8'(qpi)};
+      while (!rsp_tready) begin
+        @(negedge core_clk);
+      end
+    end
+  endtask
+
+
+  // Several QPs on every built slice, responses interleaved with duplicates, misaligned
+  // buffers and back-pressure on every output, against a byte image of host memory.
+  task automatic random_traffic(input int seed);
+    int qps [$];
+    int qp_pmtu [int];
+    int qp_next_psn [int];
+    int reads [$];
+    int read_qpi [int];
+    int read_psn [int];
+    int read_npkts [int];
+    int pending [int][$];
+    int sent [int][$];
+    int read_count;
+    int remaining;
+    logic [31:0] value;
+    int accepted_before;
+    void'($urandom(seed));
+    accepted_before = count_accepted;
+    ring_access(1'b1, 8'h02, 32'h0000_ffff, value);
+    check(value == 32'h0000_ffff, "ring: TIMER_TICK write");
+    for (int s = 0; s < SLICES; s++) begin
+      qps.push_back(64 * s + 7);
+      qps.push_back(64 * s + 8 + s);
+    end
+    foreach (qps[i]) begin
+      qp_pmtu[qps[i]] = 1 + $urandom_range(0, 2);
+      qp_next_psn[qps[i]] = $urandom_range(0, 24'hffffff);
+      open_qp(qps[i], qp_next_psn[qps[i]], qp_pmtu[qps[i]]);
+    end
+    read_count = 0;
+    for (int round = 0; round < 6; round++) begin
+      foreach (qps[i]) begin
+        int q;
+        int npkts;
+        int pmtu_bytes;
+        int length;
+        longint host;
+        q = qps[i];
+        npkts = $urandom_range(1, 6);
+        pmtu_bytes = 128 << qp_pmtu[q];
+        length = (npkts - 1) * pmtu_bytes + $urandom_range(1, pmtu_bytes);
+        host = 64'h1_0000_0000 + 64'(read_count) * 64'h10000 + 64'($urandom_range(0, 127));
+        read_qpi[read_count] = q;
+        read_psn[read_count] = qp_next_psn[q];
+        read_npkts[read_count] = npkts;
+        read_host[read_count] = host;
+        read_length[read_count] = length;
+        reads_of_cq[{8'(q), 24'(qp_next_psn[q])}] = read_count;
+        send_req(1'b0, q, qp_next_psn[q], npkts, 0, host, 64'h7700_0000, length, round == 5);
+        for (int k = 0; k < npkts; k++) begin
+          pending[q].push_back(read_count * 64 + k);
+        end
+        qp_next_psn[q] = (qp_next_psn[q] + npkts) % (1 << 24);
+        read_count++;
+      end
+    end
+    memory_mode = 1'b1;
+    fork
+      begin
+        int stall_start;
+        stall_start = cycle + 600;
+        while (memory_mode) begin
+          @(negedge core_clk);
+          hw_tready = (cycle >= stall_start && cycle < stall_start + 1000) ? 1'b0 : $urandom_range(0, 9) < 8;
+          cq_ready = $urandom_range(0, 9) < 7;
+          ack_ready = $urandom_range(0, 9) < 7;
+        end
+        hw_tready = 1'b1;
+        cq_ready = 1'b1;
+        ack_ready = 1'b1;
+      end
+      begin
+        remaining = 0;
+        foreach (pending[q]) begin
+          remaining += pending[q].size();
+        end
+        while (remaining > 0) begin
+          int q;
+          int item;
+          int read;
+          int k;
+          int bytes;
+          q = qps[$urandom_range(0, qps.size() - 1)];
+          if (sent[q].size() > 0 && $urandom_range(0, 9) == 0) begin
+            item = sent[q][$urandom_range(0, sent[q].size() - 1)];
+          end else if (pending[q].size() > 0) begin
+            item = pending[q].pop_front();
+            sent[q].push_back(item);
+            remaining--;
+          end else begin
+            continue;
+          end
+          read = item / 64;
+          k = item % 64;
+          bytes = k == read_npkts[read] - 1 ? read_length[read] - k * (128 << qp_pmtu[q]) : 128 << qp_pmtu[q];
+          send_packet(q, (read_psn[read] + k) % (1 << 24), opcode_of(k, read_npkts[read]), 1'b0, bytes);
+          if ($urandom_range(0, 3) == 0) begin
+            idle($urandom_range(1, 6));
+          end
+        end
+        idle(3000);
+        memory_mode = 1'b0;
+      end
+    join
+    for (int read = 0; read < read_count; read++) begin
+      int q;
+      int pmtu_bytes;
+      int missing;
+      q = read_qpi[read];
+      pmtu_bytes = 128 << qp_pmtu[q];
+      missing = 0;
+      for (int i = 0; i < read_length[read]; i++) begin
+        int k;
+        int beat;
+        int byte_in_beat;
+        longint address;
+        logic [1023:0] word;
+        k = i / pmtu_bytes;
+        beat = (i % pmtu_bytes) / 128;
+        byte_in_beat = i % 128;
+        address = read_host[read] + i;
+        word = pattern(q, (read_psn[read] + k) % (1 << 24), beat);
+        if (!host_memory.exists(address)) begin
+          missing++;
+        end else begin
+          check(host_memory[address] == word[8 * byte_in_beat +: 8], $sformatf("read %0d byte %0d", read, i));
+        end
+      end
+      check(missing == 0, $sformatf("read %0d: %0d bytes never written", read, missing));
+    end
+    foreach (qps[i]) begin
+      for (int read = 0; read < read_count; read++) begin
+        if (read_qpi[read] == qps[i]) begin
+          int at;
+          at = -1;
+          foreach (cq_seen[c]) begin
+            if (at < 0 && cq_seen[c][63:56] == 8'(qps[i])) begin
+              at = c;
+            end
+          end
+          if (at < 0) begin
+            check(1'b0, $sformatf("random: no completion for read %0d", read));
+          end else begin
+            check(cq_seen[at] == {8'(qps[i]), 24'(read_psn[read]), 29'(read_length[read]), 2'd0, read >= read_count - qps.size()},
+                  $sformatf("random: completion %h for read %0d out of order or wrong", cq_seen[at], read));
+            cq_seen.delete(at);
+            cq_cycle.delete(at);
+          end
+          at = -1;
+          foreach (ack_seen[a]) begin
+            if (at < 0 && ack_seen[a][31:24] == 8'(qps[i])) begin
+              at = a;
+            end
+          end
+          if (at < 0) begin
+            check(1'b0, $sformatf("random: no acknowledgment for read %0d", read));
+          end else begin
+            check(ack_seen[at] == {8'(qps[i]), 24'((read_psn[read] + read_npkts[read] - 1) % (1 << 24))},
+                  $sformatf("random: acknowledgment for read %0d", read));
+            ack_seen.delete(at);
+          end
+        end
+      end
+    end
+    ring_access(1'b0, 8'h10, 32'd0, value);
+    check(value == 32'(count_accepted), $sformatf("ring: ACCEPTED %0d, pulses %0d", value, count_accepted));
+    $display("random seed %0d: %0d reads, %0d accepted, %0d duplicates", seed, read_count,
+             count_accepted - accepted_before, count_duplicate);
+    host_memory.delete();
+    reads_of_cq.delete();
+    expect_quiet("random");
+  endtask
+
+  // A header on either slot phase reaches the host-write port within 11 cycles.
+  task automatic latency_phases();
+    int latency [2];
+    open_qp(150, 0, 1);
+    for (int phase = 0; phase < 2; phase++) begin
+      send_req(1'b0, 150, 10 * phase, 1, 0, 64'h90000 + 64'h1000 * phase, 64'hB0000, 200, 1'b1);
+      idle(20);
+      hw_seen.delete();
+      @(negedge core_clk);
+      while (dut.u_ingress.odd != 1'(phase)) begin
+        @(negedge core_clk);
+      end
+      send_packet(150, 10 * phase, 3, 1'b0, 200);
+      idle(40);
+      latency[phase] = hw_seen.size() > 0 ? hw_seen[0].cycle - first_take_cycle[10 * phase] : 99;
+      expect_packet_lines(150, 10 * phase, 64'h90000 + 64'h1000 * phase, 200);
+      expect_cq(150, 10 * phase, 200, 0, 1'b1);
+      expect_ack(150, 10 * phase);
+      expect_quiet("latency");
+    end
+    $display("latency: %0d and %0d cycles on the two slot phases", latency[0], latency[1]);
+    check(latency[0] != latency[1], "latency: both trials on one slot phase");
+    check(latency[0] <= 11 && latency[1] <= 11, "latency over 11 cycles");
+  endtask
+
+  // Core reset asserted between edges in the middle of transfers on every core port.
+  task automatic reset_mid_transfer();
+    send_req(1'b0, 5, 200, 2, 0, 64'hA0000, 64'hC0000, 512, 1'b1);
+    idle(10);
+    @(negedge core_clk);
+    rsp_tvalid = 1'b1;
+    rsp_tuser = {1'b0, 2'd0, 24'd200, 8'd5};
+    rsp_tkeep = '1;
+    req_valid = 1'b1;
+    req_op = 1'b0;
+    req_qpi = 8'd5;
+    while (!rsp_tready) begin
+      @(negedge core_clk);
+    end
+    #0.3;
+    core_rst_n = 1'b0;
+    #0.05;
+    check(!rsp_tready && !req_ready && !hw_tvalid && !cq_valid && !ack_valid && !retry_valid,
+          "reset: a valid or ready output stays high after the reset edge");
+    rsp_tvalid = 1'b0;
+    req_valid = 1'b0;
+    idle(10);
+    check(!rsp_tready && !req_ready, "reset: ready during reset");
+    hw_seen.delete();
+    cq_seen.delete();
+    cq_cycle.delete();
+    ack_seen.delete();
+    retry_seen.delete();
+    core_rst_n = 1'b1;
+    idle(3);
+    check(!rsp_tready && !req_ready, "reset: ready before the contexts are cleared");
+    idle(80);
+    check(dut.cleared && rsp_tready && req_ready, "reset: not ready after clearing");
+    expect_quiet("after core reset");
+  endtask
+
+  initial begin
+    idle(5);
+    core_rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    idle(80);
+    check(dut.cleared, "contexts not cleared after 80 cycles");
+    smoke();
+    gap_and_drops();
+    timer_probe();
+    retry_limit();
+    open_flush();
+    refused();
+    refused_behind_drain();
+    walk_over_ready();
+    probe_after_wrap();
+    registrations_with_retirements();
+    count_cleared_by_done();
+    throughput();
+    random_traffic(1);
+    random_traffic(2);
+    latency_phases();
+    reset_mid_transfer();
+    $display("%0d passed, %0d failed", checks - errors, errors);
+    if (errors == 0) begin
+      $display("PASS tb_ctrl SLICES=%0d", SLICES);
+    end
+    $finish;
+  end
+
+  initial begin
+    #2000000;
+    $display("ERROR: time-out");
+    $finish;
+  end
+
+endmodule

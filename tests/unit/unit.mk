@@ -1,0 +1,4 @@
+.PHONY: unit
+
+unit:
+	tests/unit/run_unit.sh
