@@ -19,12 +19,28 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.714, "target_ns": 0.714},
-    {"port": "ring_clk", "period_ns": 10, "target_ns": 10}
+    {
+      "port": "core_clk",
+      "period_ns": 0.714,
+      "target_ns": 0.714
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10,
+      "target_ns": 10
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "ring_rst_n", "active": "low", "sync": false}
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "rre_tb",
@@ -40,14 +56,42 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=latency"],
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=rates",
+      "+test=protocol",
+      "+test=retry",
+      "+test=flush",
+      "+test=pool",
+      "+test=backpressure",
+      "+test=random",
+      "+test=resets",
+      "+test=ring"
+    ],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "tb/rre_ref.sv",
-  "macros": ["fakeram7_64x28", "fakeram7_64x256", "fakeram7_256x256", "fakeram_256x128"],
+  "macros": [
+    "fakeram7_64x28",
+    "fakeram7_64x256",
+    "fakeram7_256x256",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/rre_func.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/rre_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,1130 @@
+package rre_ref;
+
+  // RESPONSE CLASSES
+  localparam int CLASS_ACCEPTED  = 0;
+  localparam int CLASS_DUPLICATE = 1;
+  localparam int CLASS_STRAY     = 2;
+  localparam int CLASS_STALE     = 3;
+  localparam int CLASS_ERROR     = 4;
+  localparam int CLASS_REFUSED   = 5;
+
+  // COMPLETION STATUS
+  localparam int STATUS_DONE    = 0;
+  localparam int STATUS_LIMIT   = 1;
+  localparam int STATUS_FLUSHED = 2;
+  localparam int STATUS_REFUSED = 3;
+
+  // OPCODES
+  localparam bit [1:0] OP_FIRST  = 2'd0;
+  localparam bit [1:0] OP_MIDDLE = 2'd1;
+  localparam bit [1:0] OP_LAST   = 2'd2;
+  localparam bit [1:0] OP_ONLY   = 2'd3;
+
+  // A header taken this close to a flush, a close or a retirement of its
+  // read may be classified against the state before or after that event.
+  localparam int RACE_CYCLES = 48;
+
+  // Packets accepted this recently may not yet be seen by a timer probe.
+  localparam int PROBE_CYCLES = 24;
+
+  function automatic string class_name(int c);
+    case (c)
+      CLASS_ACCEPTED:  return "accepted";
+      CLASS_DUPLICATE: return "duplicate";
+      CLASS_STRAY:     return "stray";
+      CLASS_STALE:     return "stale";
+      CLASS_ERROR:     return "error";
+      default:         return "refused";
+    endcase
+  endfunction
+
+  function automatic string status_name(int s);
+    case (s)
+      STATUS_DONE:    return "done";
+      STATUS_LIMIT:   return "retry limit";
+      STATUS_FLUSHED: return "flushed";
+      default:        return "refused";
+    endcase
+  endfunction
+
+  // PAYLOAD CONTENT
+  // Every packet's bytes follow from its QP, PSN and the nonce of the read
+  // that the sender meant, so a retransmission repeats them exactly and a
+  // stale packet never matches another read's data.
+  function automatic bit [31:0] payload_word(bit [7:0] qpi, bit [23:0] psn, bit [31:0] nonce, int word);
+    bit [31:0] h;
+    h = {psn, qpi} ^ (nonce * 32'h9E3779B1) ^ (32'(word) * 32'h85EBCA77);
+    h = h ^ (h >> 16);
+    h = h * 32'h7FEB352D;
+    h = h ^ (h >> 15);
+    h = h * 32'h846CA68B;
+    h = h ^ (h >> 16);
+    return h;
+  endfunction
+
+  function automatic bit [7:0] payload_byte(bit [7:0] qpi, bit [23:0] psn, bit [31:0] nonce, int index);
+    bit [31:0] w;
+    w = payload_word(qpi, psn, nonce, index >> 2);
+    return w[8 * (index & 3) +: 8];
+  endfunction
+
+  // Signed distance a - b in the PSN space
+  function automatic int psn_diff(bit [23:0] a, bit [23:0] b);
+    bit [23:0] d;
+    d = a - b;
+    return d[23] ? int'(d) - (1 << 24) : int'(d);
+  endfunction
+
+  // READ REGISTRATION
+  class read_c;
+    int          id;
+    bit [31:0]   nonce;
+    bit [7:0]    qpi;
+    bit [23:0]   psn;
+    int          npkts;
+    int          pmtu;
+    bit [63:0]   host_addr;
+    bit [63:0]   remote_addr;
+    bit [31:0]   lkey;
+    bit [31:0]   rkey;
+    bit [31:0]   length;
+    bit          last;
+
+    longint      taken_cycle;
+    bit          refused;
+    bit          live;
+    longint      gone_cycle;
+    bit [63:0]   window;
+    bit [63:0]   maybe;
+    longint      accept_cycle[64];
+    bit [3:0]    status_allowed;
+    longint      bytes_due;
+    longint      bytes_taken;
+    longint      data_cycle;
+    bit          cq_seen;
+    bit          cq_taken;
+    int          cq_status;
+    bit          acked;
+    longint      cq_cycle;
+    longint      flush_cycle;
+    bit [31:0]   packet_nonce[64];
+    int          sent;
+
+    function new();
+      id = 0;
+      nonce = 0;
+      qpi = 0;
+      psn = 0;
+      npkts = 1;
+      pmtu = 256;
+      host_addr = 0;
+      remote_addr = 0;
+      lkey = 0;
+      rkey = 0;
+      length = 1;
+      last = 1;
+      taken_cycle = -1;
+      refused = 0;
+      live = 0;
+      gone_cycle = 0;
+      window = 0;
+      maybe = 0;
+      foreach (accept_cycle[i]) accept_cycle[i] = 0;
+      status_allowed = 0;
+      bytes_due = 0;
+      bytes_taken = 0;
+      data_cycle = -1;
+      cq_seen = 0;
+      cq_taken = 0;
+      cq_status = 0;
+      acked = 0;
+      cq_cycle = -1;
+      flush_cycle = -1;
+      foreach (packet_nonce[i]) packet_nonce[i] = 0;
+      sent = 0;
+    endfunction
+
+    function bit [23:0] psn_of(int k);
+      return psn + 24'(k);
+    endfunction
+
+    function bit [23:0] last_psn();
+      return psn + 24'(npkts - 1);
+    endfunction
+
+    function int offset(bit [23:0] p);
+      bit [23:0] d;
+      d = p - psn;
+      return (int'(d) < npkts) ? int'(d) : -1;
+    endfunction
+
+    function int packet_bytes(int k);
+      return (k < npkts - 1) ? pmtu : int'(length) - (npkts - 1) * pmtu;
+    endfunction
+
+    function bit [63:0] full_mask();
+      return (npkts >= 64) ? '1 : ((64'd1 << npkts) - 64'd1);
+    endfunction
+
+    function bit complete();
+      return (window & full_mask()) == full_mask();
+    endfunction
+
+    function int missing();
+      for (int k = 0; k < npkts; k++)
+        if (!window[k]) return k;
+      return -1;
+    endfunction
+
+    function bit [1:0] opcode_of(int k);
+      if (npkts == 1) return OP_ONLY;
+      if (k == 0) return OP_FIRST;
+      if (k == npkts - 1) return OP_LAST;
+      return OP_MIDDLE;
+    endfunction
+
+    function string name();
+      return $sformatf("read %0d (QP 0x%02h, PSN 0x%06h, %0d packets)", id, qpi, psn, npkts);
+    endfunction
+  endclass
+
+  // AN ACCEPTED PACKET ON ITS WAY TO THE HOST
+  class packet_c;
+    read_c       rd;
+    int          k;
+    bit [7:0]    qpi;
+    bit [23:0]   psn;
+    bit [31:0]   nonce;
+    bit [63:0]   base;
+    int          nbytes;
+    bit          optional;
+    bit [4095:0] seen;
+    int          count;
+    longint      header_cycle;
+    longint      first_cycle;
+
+    function new();
+      rd = null;
+      k = 0;
+      qpi = 0;
+      psn = 0;
+      nonce = 0;
+      base = 0;
+      nbytes = 0;
+      optional = 0;
+      seen = '0;
+      count = 0;
+      header_cycle = 0;
+      first_cycle = -1;
+    endfunction
+  endclass
+
+  // A REISSUE REQUEST
+  class retry_c;
+    bit [7:0]  qpi;
+    bit [23:0] psn;
+    int        npkts;
+    bit [63:0] remote_addr;
+    bit [31:0] rkey;
+    bit [31:0] length;
+    bit        optional;
+    bit        timer;
+    longint    cycle;
+
+    function new();
+      qpi = 0;
+      psn = 0;
+      npkts = 0;
+      remote_addr = 0;
+      rkey = 0;
+      length = 0;
+      optional = 0;
+      timer = 0;
+      cycle = 0;
+    endfunction
+
+    function string text();
+      return $sformatf("QP 0x%02h PSN 0x%06h x%0d remote 0x%016h rkey 0x%08h length %0d",
+                       qpi, psn, npkts, remote_addr, rkey, length);
+    endfunction
+  endclass
+
+  // QP CONTEXT
+  class qp_c;
+    bit        open;
+    int        pmtu;
+    bit [23:0] expected;
+    int        retries;
+    read_c     reads[$];
+    read_c     slice[$];
+    read_c     ghosts[$];
+    read_c     history[$];
+    longint    accepts[$];
+    read_c     ack_order[$];
+    retry_c    gaps[$];
+    longint    event_cycle;
+    bit        event_was_open;
+    longint    last_accept_cycle;
+    longint    busy_cycle;
+    longint    last_timer_cycle;
+    longint    last_header_cycle;
+
+    function new();
+      clear();
+    endfunction
+
+    function void clear();
+      open = 0;
+      pmtu = 256;
+      expected = 0;
+      retries = 0;
+      reads.delete();
+      slice.delete();
+      ghosts.delete();
+      history.delete();
+      accepts.delete();
+      ack_order.delete();
+      gaps.delete();
+      event_cycle = -1000000;
+      event_was_open = 0;
+      last_accept_cycle = -1000000;
+      busy_cycle = -1000000;
+      last_timer_cycle = -1000000;
+      last_header_cycle = -1000000;
+    endfunction
+
+    function void leave(read_c r);
+      ghosts.push_back(r);
+      history.push_back(r);
+      if (history.size() > 32) void'(history.pop_front());
+    endfunction
+
+    // The last accepted packet at or before a cycle
+    function longint accept_before(longint limit);
+      for (int i = accepts.size() - 1; i >= 0; i--)
+        if (accepts[i] <= limit) return accepts[i];
+      return -1000000;
+    endfunction
+  endclass
+
+  // REFERENCE MODEL
+  class model_c;
+    int          slices;
+    int          retry_limit;
+    int          timer_tick;
+    qp_c         qps[256];
+    packet_c     hwq[$];
+
+    longint      count_min[6];
+    longint      count_max[6];
+    longint      headers;
+    longint      reissued;
+    longint      completed;
+
+    // host-write receiver and host memory; neither is reset with the engine
+    bit          rx_in_burst;
+    bit          rx_reset_seen;
+    read_c       rx_read;
+    int          rx_last_k;
+    packet_c     rx_touched[$];
+    bit [63:0]   rx_lines[$];
+    bit [1023:0] rx_data[$];
+    bit [127:0]  rx_keep[$];
+    bit [1023:0] image_data[bit [63:0]];
+    bit [127:0]  image_mask[bit [63:0]];
+    bit          check_image;
+
+    bit          failed;
+    string       failure;
+    retry_c      retry_log[$];
+    longint      latency_max;
+    longint      latency_last;
+    longint      hw_beats;
+    longint      closures;
+    longint      retry_idle_cycle;
+    longint      retry_stall_cycle;
+
+    function new(int slice_count);
+      slices = slice_count;
+      retry_limit = 7;
+      timer_tick = 1024;
+      foreach (qps[i]) qps[i] = new();
+      failed = 0;
+      failure = "";
+      rx_in_burst = 0;
+      rx_reset_seen = 1;
+      rx_read = null;
+      rx_last_k = 0;
+      check_image = 1;
+      latency_max = 0;
+      latency_last = -1;
+      hw_beats = 0;
+      closures = 0;
+      retry_idle_cycle = 0;
+      retry_stall_cycle = -1000000;
+      reset_counts();
+    endfunction
+
+    function void fail(string s);
+      if (!failed) begin
+        failed = 1;
+        failure = s;
+      end
+    endfunction
+
+    function void reset_counts();
+      foreach (count_min[i]) begin
+        count_min[i] = 0;
+        count_max[i] = 0;
+      end
+      headers = 0;
+      reissued = 0;
+      completed = 0;
+    endfunction
+
+    // CORE RESET
+    // Everything the engine held is dropped. The receiver only learns that a
+    // burst may be cut short.
+    function void core_reset();
+      foreach (qps[i]) qps[i].clear();
+      hwq.delete();
+      retry_log.delete();
+      retry_limit = 7;
+      timer_tick = 1024;
+      rx_reset_seen = 1;
+      reset_counts();
+    endfunction
+
+    // REGISTRATION
+    function void open_qp(bit [7:0] qpi, bit [23:0] psn, int pmtu_code, longint cycle);
+      qp_c q;
+      q = qps[qpi];
+      // reads that a close marked a moment ago may meet this OPEN first
+      foreach (q.reads[i])
+        if (!q.reads[i].cq_taken && q.reads[i].flush_cycle >= 0 && cycle - q.reads[i].flush_cycle < RACE_CYCLES)
+          q.reads[i].status_allowed[STATUS_FLUSHED] = 1;
+      q.event_cycle = cycle;
+      q.event_was_open = q.open;
+      flush_reads(q, STATUS_FLUSHED, cycle);
+      foreach (q.gaps[i]) q.gaps[i].optional = 1;
+      if (int'(qpi[7:6]) >= slices) begin
+        q.open = 0;
+        return;
+      end
+      q.open = 1;
+      q.pmtu = 128 << pmtu_code;
+      q.expected = psn;
+      q.retries = 0;
+    endfunction
+
+    function void register_read(read_c r, longint cycle);
+      qp_c q;
+      q = qps[r.qpi];
+      r.taken_cycle = cycle;
+      q.reads.push_back(r);
+      if (int'(r.qpi[7:6]) >= slices || !q.open) begin
+        r.refused = 1;
+        r.status_allowed = 4'b1000;
+        return;
+      end
+      if (r.pmtu != q.pmtu) fail($sformatf("bench: %s built for PMTU %0d on a QP of PMTU %0d", r.name(), r.pmtu, q.pmtu));
+      r.live = 1;
+      r.status_allowed = 4'b0001;
+      if (q.slice.size() == 0) q.busy_cycle = cycle;
+      q.slice.push_back(r);
+      q.ack_order.push_back(r);
+    endfunction
+
+    // RETRY LIMIT
+    function void close_qp(qp_c q, longint cycle);
+      closures++;
+      q.event_cycle = cycle;
+      q.event_was_open = q.open;
+      q.open = 0;
+      flush_reads(q, STATUS_LIMIT, cycle);
+    endfunction
+
+    // Every read still in the slice finishes with the flush status. A read
+    // that was complete, with every earlier read able to finish, may have
+    // finished as done just before; the completion check then holds its
+    // data to the race window.
+    function void flush_reads(qp_c q, int status, longint cycle);
+      bit could_finish;
+      could_finish = 1;
+      foreach (q.reads[i]) begin
+        read_c r;
+        r = q.reads[i];
+        if (r.refused || r.cq_taken || !r.live) continue;
+        if (could_finish && r.complete()) r.status_allowed = 4'(1 << status) | 4'b0001;
+        else begin
+          r.status_allowed = 4'(1 << status);
+          could_finish = 0;
+        end
+        r.flush_cycle = cycle;
+      end
+      foreach (q.slice[i]) begin
+        read_c r;
+        r = q.slice[i];
+        r.live = 0;
+        r.gone_cycle = cycle;
+        q.leave(r);
+      end
+      q.slice.delete();
+    endfunction
+
+    // CLASSIFICATION
+    function bit [5:0] class_in(bit open, read_c r, bit [23:0] psn, bit [1:0] opcode, bit error);
+      int k;
+      if (!open) return 6'(1 << CLASS_REFUSED);
+      if (error) return 6'(1 << CLASS_ERROR);
+      if (r == null) return 6'(1 << CLASS_STRAY);
+      k = r.offset(psn);
+      if (opcode != r.opcode_of(k)) return 6'(1 << CLASS_ERROR);
+      if (r.window[k]) return 6'(1 << CLASS_DUPLICATE);
+      if (r.maybe[k]) return 6'((1 << CLASS_DUPLICATE) | (1 << CLASS_ACCEPTED));
+      return 6'(1 << CLASS_ACCEPTED);
+    endfunction
+
+    function read_c find(ref read_c list[$], input bit [23:0] psn);
+      foreach (list[i])
+        if (list[i].offset(psn) >= 0) return list[i];
+      return null;
+    endfunction
+
+    function void expire_ghosts(qp_c q, longint cycle);
+      while (q.ghosts.size() > 0) begin
+        if (cycle - q.ghosts[0].gone_cycle < RACE_CYCLES) break;
+        void'(q.ghosts.pop_front());
+      end
+    endfunction
+
+    // Returns the classes that the header may take. The bench passes the
+    // nonce of the data that it sent, which placement must carry.
+    function bit [5:0] header(bit [7:0] qpi, bit [23:0] psn, bit [1:0] opcode, bit error,
+                              int nbytes, bit [31:0] nonce, longint cycle);
+      qp_c       q;
+      read_c     r;
+      read_c     target;
+      bit [5:0]  set;
+      bit [5:0]  alt;
+      q = qps[qpi];
+      headers++;
+      latency_last = -1;
+      q.last_header_cycle = cycle;
+      expire_ghosts(q, cycle);
+      if (int'(qpi[7:6]) >= slices) begin
+        count(6'(1 << CLASS_REFUSED));
+        return 6'(1 << CLASS_REFUSED);
+      end
+
+      r = find(q.slice, psn);
+      if (r != null) if (cycle - r.taken_cycle < 16)
+        fail($sformatf("bench: header PSN 0x%06h sent %0d cycles after its registration", psn, cycle - r.taken_cycle));
+      set = class_in(q.open, r, psn, opcode, error);
+      target = set[CLASS_ACCEPTED] ? r : null;
+
+      // a finished read may have left the slice already
+      if (r != null) if (r.complete() && r.bytes_taken == r.length)
+        set |= 6'((1 << CLASS_STRAY) | (1 << CLASS_STALE));
+
+      // reads that left the slice a moment ago
+      foreach (q.ghosts[i]) begin
+        if (q.ghosts[i].offset(psn) >= 0) begin
+          alt = class_in(1'b1, q.ghosts[i], psn, opcode, error);
+          if (alt[CLASS_ACCEPTED] && target == null) target = q.ghosts[i];
+          set |= alt | 6'(1 << CLASS_STALE);
+        end
+      end
+      // a read registered after the OPEN or close exists only after it
+      if (cycle - q.event_cycle < RACE_CYCLES) begin
+        bit later;
+        later = 0;
+        if (r != null) later = r.taken_cycle > q.event_cycle;
+        if (!later) set |= class_in(q.event_was_open, null, psn, opcode, error);
+      end
+
+      if (set == 6'(1 << CLASS_ACCEPTED))
+        accept(q, r, psn, nbytes, nonce, cycle, 0);
+      else if (set[CLASS_ACCEPTED] && target != null)
+        accept(q, target, psn, nbytes, nonce, cycle, 1);
+      count(set);
+      return set;
+    endfunction
+
+    function void count(bit [5:0] set);
+      for (int c = 0; c < 6; c++) begin
+        if (set == 6'(1 << c)) count_min[c]++;
+        if (set[c]) count_max[c]++;
+      end
+    endfunction
+
+    function void accept(qp_c q, read_c r, bit [23:0] psn, int nbytes, bit [31:0] nonce,
+                         longint cycle, bit optional);
+      packet_c p;
+      int      k;
+      int      d;
+      k = r.offset(psn);
+      if (nbytes != r.packet_bytes(k))
+        fail($sformatf("bench: packet PSN 0x%06h carries %0d bytes, %s wants %0d", psn, nbytes, r.name(), r.packet_bytes(k)));
+      p = new();
+      p.rd = r;
+      p.k = k;
+      p.qpi = r.qpi;
+      p.psn = psn;
+      p.nonce = nonce;
+      p.base = r.host_addr + 64'(k * r.pmtu);
+      p.nbytes = nbytes;
+      p.optional = optional;
+      p.header_cycle = cycle;
+      hwq.push_back(p);
+      r.packet_nonce[k] = nonce;
+      if (optional) begin
+        r.maybe[k] = 1;
+        return;
+      end
+
+      r.window[k] = 1;
+      r.accept_cycle[k] = cycle;
+      r.bytes_due += nbytes;
+      q.last_accept_cycle = cycle;
+      q.accepts.push_back(cycle);
+      if (q.accepts.size() > 256) void'(q.accepts.pop_front());
+
+      // gap and expected PSN
+      d = psn_diff(psn, q.expected);
+      if (d > 0) begin
+        int e;
+        int first;
+        e = r.offset(q.expected);
+        first = (e >= 0 && e < k) ? e : 0;
+        if (k - first > 0) gap(q, r, first, k - first, cycle);
+      end
+      if (d >= 0) q.expected = psn + 24'd1;
+    endfunction
+
+    function void gap(qp_c q, read_c r, int first, int n, longint cycle);
+      retry_c g;
+      if (q.retries >= retry_limit) begin
+        close_qp(q, cycle);
+        return;
+      end
+      q.retries++;
+      g = new();
+      g.qpi = r.qpi;
+      g.psn = r.psn_of(first);
+      g.npkts = n;
+      g.remote_addr = r.remote_addr + 64'(first * r.pmtu);
+      g.rkey = r.rkey;
+      g.length = 32'(n * r.pmtu);
+      g.cycle = cycle;
+      q.gaps.push_back(g);
+    endfunction
+
+    // HOST WRITE
+    function void hw_beat(bit [63:0] line, bit [31:0] lkey, bit first, bit last,
+                          bit [1023:0] data, bit [127:0] keep, longint cycle);
+      int      deepest;
+      int      touched[$];
+      hw_beats++;
+      if (line[6:0] != 0) fail($sformatf("host write line address 0x%016h is not 128-byte aligned", line));
+
+      // burst framing, as a receiver that the engine's reset does not reach
+      if (first) begin
+        if (rx_in_burst && !rx_reset_seen)
+          fail($sformatf("host write burst starts at 0x%016h before the previous one ended", line));
+        rx_lines.delete();
+        rx_data.delete();
+        rx_keep.delete();
+        rx_touched.delete();
+        rx_in_burst = 1;
+        rx_read = null;
+        rx_reset_seen = 0;
+      end else if (!rx_in_burst || rx_reset_seen) begin
+        fail($sformatf("host write beat at 0x%016h without the first-beat bit %s", line,
+                       rx_reset_seen ? "after a core reset" : "outside a burst"));
+        return;
+      end
+      rx_lines.push_back(line);
+      rx_data.push_back(data);
+      rx_keep.push_back(keep);
+
+      deepest = -1;
+      for (int i = 0; i < 128; i++) begin
+        if (keep[i]) begin
+          bit [63:0] addr;
+          int        j;
+          int        found;
+          addr = line + 64'(i);
+          found = -1;
+          for (j = 0; j < hwq.size() && j < 64; j++) begin
+            if (addr - hwq[j].base < 64'(hwq[j].nbytes)) begin
+              found = j;
+              break;
+            end
+          end
+          if (found < 0) begin
+            fail($sformatf("host write of byte 0x%016h that no accepted packet owns", addr));
+            return;
+          end else begin
+            packet_c p;
+            int      offset;
+            p = hwq[found];
+            offset = int'(addr - p.base);
+            if (p.seen[offset]) begin
+              fail($sformatf("host byte 0x%016h written twice (%s, packet %0d)", addr, p.rd.name(), p.k));
+              return;
+            end
+            if (data[8*i +: 8] != payload_byte(p.qpi, p.psn, p.nonce, offset)) begin
+              fail($sformatf("host byte 0x%016h is 0x%02h, expected 0x%02h (%s, packet %0d, offset %0d)",
+                             addr, data[8*i +: 8], payload_byte(p.qpi, p.psn, p.nonce, offset), p.rd.name(), p.k, offset));
+              return;
+            end
+            if (lkey != p.rd.lkey) begin
+              fail($sformatf("host write of %s carries lkey 0x%08h, expected 0x%08h", p.rd.name(), lkey, p.rd.lkey));
+              return;
+            end
+            if (p.rd.cq_seen) begin
+              fail($sformatf("host write of %s after its completion was offered", p.rd.name()));
+              return;
+            end
+            if (p.count == 0) begin
+              // a burst holds whole packets of one read, in host order
+              if (rx_read == null) begin
+                rx_read = p.rd;
+                rx_last_k = p.k;
+              end else if (rx_read != p.rd || p.k != rx_last_k + 1) begin
+                fail($sformatf("one burst holds %s packet %0d after %s packet %0d",
+                               p.rd.name(), p.k, rx_read.name(), rx_last_k));
+                return;
+              end
+              rx_last_k = p.k;
+              rx_touched.push_back(p);
+              p.first_cycle = cycle;
+              latency_last = cycle - p.header_cycle;
+              if (latency_last > latency_max) latency_max = latency_last;
+              if (p.optional) begin
+                p.optional = 0;
+                p.rd.bytes_due += p.nbytes;
+              end
+            end else if (!last_touched(p)) begin
+              fail($sformatf("%s packet %0d continues in another burst", p.rd.name(), p.k));
+              return;
+            end
+            p.seen[offset] = 1;
+            p.count++;
+            p.rd.bytes_taken++;
+            if (p.rd.bytes_taken == p.rd.length) p.rd.data_cycle = cycle;
+            if (found > deepest) deepest = found;
+          end
+        end
+      end
+
+      // accepted order: everything ahead of the deepest packet touched is
+      // finished, or was a race packet that was never accepted
+      for (int j = 0; j < deepest; j++) begin
+        if (hwq[j].count != hwq[j].nbytes && !(hwq[j].optional && hwq[j].count == 0)) begin
+          fail($sformatf("host write of %s packet %0d before %s packet %0d had left",
+                         hwq[deepest].rd.name(), hwq[deepest].k, hwq[j].rd.name(), hwq[j].k));
+          return;
+        end
+      end
+      for (int j = deepest - 1; j >= 0; j--) begin
+        if (hwq[j].count == 0) begin
+          hwq[j].rd.maybe[hwq[j].k] = 0;
+          hwq.delete(j);
+        end
+      end
+      while (hwq.size() > 0) begin
+        if (hwq[0].count != hwq[0].nbytes) break;
+        void'(hwq.pop_front());
+      end
+
+      if (last) begin
+        foreach (rx_touched[j])
+          if (rx_touched[j].count != rx_touched[j].nbytes) begin
+            fail($sformatf("burst ends inside %s packet %0d", rx_touched[j].rd.name(), rx_touched[j].k));
+            return;
+          end
+        foreach (rx_lines[j]) begin
+          bit [63:0] n;
+          n = rx_lines[j] >> 7;
+          if (!image_mask.exists(n)) begin
+            image_mask[n] = '0;
+            image_data[n] = '0;
+          end
+          for (int b = 0; b < 128; b++)
+            if (rx_keep[j][b]) image_data[n][8*b +: 8] = rx_data[j][8*b +: 8];
+          image_mask[n] |= rx_keep[j];
+        end
+        rx_in_burst = 0;
+        rx_read = null;
+        rx_touched.delete();
+      end
+    endfunction
+
+    function bit last_touched(packet_c p);
+      if (rx_touched.size() == 0) return 0;
+      return rx_touched[rx_touched.size() - 1] == p;
+    endfunction
+
+    // Host memory of a read that finished as done, checked line by line
+    function void check_buffer(read_c r);
+      bit [63:0] first_line;
+      bit [63:0] last_line;
+      if (!check_image) return;
+      first_line = r.host_addr >> 7;
+      last_line = (r.host_addr + 64'(r.length) - 64'd1) >> 7;
+      for (bit [63:0] n = first_line; n <= last_line; n++) begin
+        for (int b = 0; b < 128; b++) begin
+          bit [63:0] addr;
+          bit [63:0] rel;
+          addr = (n << 7) + 64'(b);
+          rel = addr - r.host_addr;
+          if (rel < 64'(r.length)) begin
+            int k;
+            int off;
+            k = int'(rel) / r.pmtu;
+            off = int'(rel) % r.pmtu;
+            if (!image_mask.exists(n) || !image_mask[n][b]) begin
+              fail($sformatf("host memory 0x%016h of %s never written", addr, r.name()));
+              return;
+            end
+            if (image_data[n][8*b +: 8] != payload_byte(r.qpi, r.psn_of(k), r.packet_nonce[k], off)) begin
+              fail($sformatf("host memory 0x%016h of %s holds 0x%02h", addr, r.name(), image_data[n][8*b +: 8]));
+              return;
+            end
+          end
+        end
+      end
+      for (bit [63:0] n = first_line; n <= last_line; n++) begin
+        image_mask.delete(n);
+        image_data.delete(n);
+      end
+    endfunction
+
+    // COMPLETIONS
+    // Called in every cycle in which cq_valid is high, before that edge's
+    // host-write beat, so a completion offered with its last beat is early.
+    function void cq_offer(bit [7:0] qpi, bit [23:0] psn, bit [31:0] length, int status, bit last,
+                           bit taken, longint cycle);
+      qp_c   q;
+      read_c r;
+      q = qps[qpi];
+      if (q.reads.size() == 0) begin
+        fail($sformatf("completion QP 0x%02h PSN 0x%06h with no read registered", qpi, psn));
+        return;
+      end
+      r = q.reads[0];
+      if (r.psn != psn || r.length != length || r.last != last) begin
+        fail($sformatf("completion QP 0x%02h PSN 0x%06h length %0d last %0d, expected %s length %0d last %0d",
+                       qpi, psn, length, last, r.name(), r.length, r.last));
+        return;
+      end
+
+      // a read that finished as done clears the retry count at once
+      if (status == STATUS_DONE && !r.cq_seen && r.status_allowed[STATUS_DONE]) q.retries = 0;
+
+      // an unforeseen retry limit is a timer expiry at the limit
+      if (status == STATUS_LIMIT && !r.status_allowed[STATUS_LIMIT] && r.live && q.open)
+        timer_close(q, r, cycle);
+      if (!r.status_allowed[status]) begin
+        fail($sformatf("completion of %s with status %s", r.name(), status_name(status)));
+        return;
+      end
+      if (r.acked && status != STATUS_DONE) begin
+        fail($sformatf("completion of %s with status %s after its acknowledgment", r.name(), status_name(status)));
+        return;
+      end
+      if (status == STATUS_DONE && r.flush_cycle >= 0 && !r.acked &&
+          (r.data_cycle < 0 || r.data_cycle > r.flush_cycle + RACE_CYCLES)) begin
+        fail($sformatf("completion of %s as done although it was still waiting for its data when its QP was flushed or closed", r.name()));
+        return;
+      end
+      if (status == STATUS_DONE && r.bytes_taken != r.length) begin
+        fail($sformatf("completion of %s offered with %0d of %0d bytes written", r.name(), r.bytes_taken, r.length));
+        return;
+      end
+      if ((status == STATUS_LIMIT || status == STATUS_FLUSHED) && r.bytes_taken < r.bytes_due) begin
+        fail($sformatf("%s completion of %s offered with %0d of its %0d accepted bytes written",
+                       status_name(status), r.name(), r.bytes_taken, r.bytes_due));
+        return;
+      end
+      r.cq_seen = 1;
+      if (taken) begin
+        void'(q.reads.pop_front());
+        r.cq_taken = 1;
+        r.cq_status = status;
+        r.cq_cycle = cycle;
+        r.status_allowed = 4'(1 << status);
+        completed++;
+        if (status == STATUS_DONE) check_buffer(r);
+        if (status != STATUS_DONE) begin
+          foreach (q.ack_order[i])
+            if (q.ack_order[i] == r) begin
+              q.ack_order.delete(i);
+              break;
+            end
+        end
+        if (status != STATUS_DONE || r.acked) retire(q, r, cycle);
+      end
+    endfunction
+
+    function void timer_close(qp_c q, read_c r, longint cycle);
+      bit missing;
+      missing = 0;
+      foreach (q.slice[i])
+        if (!q.slice[i].complete()) missing = 1;
+      if (q.retries < retry_limit || !missing) begin
+        fail($sformatf("QP 0x%02h closed by the retry limit after %0d of %0d reissues", r.qpi, q.retries, retry_limit));
+        return;
+      end
+      if (cycle < q.last_accept_cycle + 2 * timer_tick) begin
+        fail($sformatf("QP 0x%02h closed by its timer %0d cycles after an accepted packet", r.qpi, cycle - q.last_accept_cycle));
+        return;
+      end
+      close_qp(q, cycle);
+    endfunction
+
+    function void retire(qp_c q, read_c r, longint cycle);
+      foreach (q.slice[i]) begin
+        if (q.slice[i] == r) begin
+          q.slice.delete(i);
+          r.live = 0;
+          r.gone_cycle = cycle;
+          q.leave(r);
+          break;
+        end
+      end
+    endfunction
+
+    // ACKNOWLEDGMENTS
+    function void ack_offer(bit [7:0] qpi, bit [23:0] psn, bit taken, longint cycle);
+      qp_c   q;
+      int    found;
+      read_c r;
+      q = qps[qpi];
+      found = -1;
+      foreach (q.ack_order[i]) begin
+        read_c e;
+        e = q.ack_order[i];
+        if (!e.status_allowed[STATUS_DONE]) continue;
+        if (e.last_psn() == psn) begin
+          found = i;
+          break;
+        end
+        // only a read that may still finish otherwise can be passed over
+        if (e.status_allowed == 4'b0001) begin
+          fail($sformatf("acknowledgment QP 0x%02h PSN 0x%06h while %s waits for its own", qpi, psn, e.name()));
+          return;
+        end
+      end
+      if (found < 0) begin
+        fail($sformatf("acknowledgment QP 0x%02h PSN 0x%06h matches no finished read", qpi, psn));
+        return;
+      end
+      r = q.ack_order[found];
+      if (r.bytes_taken != r.length) begin
+        fail($sformatf("acknowledgment of %s offered with %0d of %0d bytes written", r.name(), r.bytes_taken, r.length));
+        return;
+      end
+      if (r.cq_taken && r.cq_status != STATUS_DONE) begin
+        fail($sformatf("acknowledgment of %s, which completed as %s", r.name(), status_name(r.cq_status)));
+        return;
+      end
+      if (!r.acked && !r.cq_seen) q.retries = 0;
+      if (taken) begin
+        for (int i = 0; i < found; i++)
+          q.ack_order[i].status_allowed[STATUS_DONE] = 0;
+        for (int i = 0; i <= found; i++) void'(q.ack_order.pop_front());
+        r.acked = 1;
+        r.status_allowed = 4'b0001;
+        if (r.cq_taken) retire(q, r, cycle);
+      end
+    endfunction
+
+    // REISSUES
+    function void retry_taken(bit [7:0] qpi, bit [23:0] psn, int npkts, bit [63:0] remote,
+                              bit [31:0] rkey, bit [31:0] length, longint cycle);
+      qp_c    q;
+      retry_c t;
+      q = qps[qpi];
+      reissued++;
+      t = new();
+      t.qpi = qpi;
+      t.psn = psn;
+      t.npkts = npkts;
+      t.remote_addr = remote;
+      t.rkey = rkey;
+      t.length = length;
+      t.cycle = cycle;
+
+      while (q.gaps.size() > 0) begin
+        retry_c g;
+        g = q.gaps[0];
+        if (g.psn == psn && g.npkts == npkts && g.remote_addr == remote && g.rkey == rkey && g.length == length) begin
+          void'(q.gaps.pop_front());
+          retry_log.push_back(t);
+          return;
+        end
+        if (!g.optional) break;
+        void'(q.gaps.pop_front());
+      end
+
+      if (timer_retry(q, t, cycle)) begin
+        t.timer = 1;
+        q.retries++;
+        q.last_timer_cycle = (cycle - retry_stall_cycle > 4 * timer_tick + 64) ? retry_idle_cycle - PROBE_CYCLES : -1000000;
+        if (q.retries > retry_limit)
+          fail($sformatf("reissue %s beyond the retry limit of %0d", t.text(), retry_limit));
+        retry_log.push_back(t);
+        return;
+      end
+      if (!failed) begin
+        if (q.gaps.size() > 0)
+          fail($sformatf("reissue %s, expected %s", t.text(), q.gaps[0].text()));
+        else begin
+          read_c r;
+          read_c list[$];
+          list = {q.history, q.slice};
+          r = find(list, psn);
+          if (r == null) fail($sformatf("reissue %s not expected: no such read", t.text()));
+          else fail($sformatf("reissue %s not expected: %s window %016h, since %0d, accepted at %0d, live %0d, left %0d",
+                              t.text(), r.name(), r.window, retry_idle_cycle - PROBE_CYCLES,
+                              r.accept_cycle[r.offset(psn)], r.live, r.gone_cycle));
+        end
+      end
+    endfunction
+
+    // A timer probe asks for the oldest read from its oldest missing packet.
+    // Without recent back-pressure on retry_ the probe was made after the
+    // port was last empty, less the pipeline, and the request is judged
+    // against the windows from then on. After a stall the engine may hold
+    // requests anywhere, so only the range itself is judged.
+    function bit timer_retry(qp_c q, retry_c t, longint cycle);
+      longint since;
+      longint earliest;
+      bit     timed;
+      read_c  r;
+      read_c  list[$];
+      int     s;
+      timed = cycle - retry_stall_cycle > 4 * timer_tick + 64;
+      since = timed ? retry_idle_cycle - PROBE_CYCLES : -1000000;
+      foreach (q.history[i])
+        if (q.history[i].gone_cycle >= since) list.push_back(q.history[i]);
+      foreach (q.slice[i]) list.push_back(q.slice[i]);
+      r = find(list, t.psn);
+      if (r == null) return 0;
+      s = r.offset(t.psn);
+      if (t.npkts != r.npkts - s || t.remote_addr != r.remote_addr + 64'(s * r.pmtu) ||
+          t.rkey != r.rkey || t.length != r.length - 32'(s * r.pmtu)) return 0;
+
+      // packet s was the oldest missing one at some point since then
+      for (int k = 0; k < s; k++)
+        if (!r.window[k]) return 0;
+      if (r.window[s] && r.accept_cycle[s] < since) return 0;
+
+      // no earlier read stood in the way throughout
+      foreach (q.slice[i]) begin
+        read_c e;
+        bit    settled;
+        e = q.slice[i];
+        if (e == r) break;
+        if (e.taken_cycle > r.taken_cycle) break;
+        settled = 1;
+        for (int k = 0; k < e.npkts; k++)
+          if (!e.window[k] || e.accept_cycle[k] >= since) settled = 0;
+        if (!e.complete()) return 0;
+        if (settled && e.bytes_taken != e.length) return 0;
+      end
+
+      // the timer ran two ticks at least
+      if (r.live && timed) begin
+        earliest = q.accept_before(since - 32);
+        if (q.busy_cycle <= since && q.busy_cycle > earliest) earliest = q.busy_cycle;
+        if (q.last_timer_cycle > earliest) earliest = q.last_timer_cycle;
+        earliest += 2 * timer_tick;
+        if (cycle < earliest) begin
+          fail($sformatf("timer reissue %s only %0d cycles after the timer restarted (tick %0d; last accept %0d, busy %0d, last probe %0d, port idle %0d)",
+                         t.text(), cycle - (earliest - 2 * timer_tick), timer_tick, q.accept_before(since),
+                         q.busy_cycle, q.last_timer_cycle, retry_idle_cycle));
+          return 0;
+        end
+      end
+      return 1;
+    endfunction
+
+    // QUIESCENCE
+    function bit idle();
+      if (hwq.size() > 0) begin
+        foreach (hwq[i])
+          if (!hwq[i].optional) return 0;
+      end
+      foreach (qps[i]) begin
+        if (qps[i].reads.size() > 0) return 0;
+        foreach (qps[i].gaps[j])
+          if (!qps[i].gaps[j].optional) return 0;
+        foreach (qps[i].ack_order[j])
+          if (qps[i].ack_order[j].cq_taken && qps[i].ack_order[j].cq_status == STATUS_DONE) return 0;
+      end
+      return !rx_in_burst || rx_reset_seen;
+    endfunction
+
+    function string pending();
+      string s;
+      s = "";
+      foreach (hwq[i])
+        if (!hwq[i].optional) begin
+          s = {s, $sformatf(" host write of %s packet %0d (%0d of %0d bytes);", hwq[i].rd.name(), hwq[i].k, hwq[i].count, hwq[i].nbytes)};
+          break;
+        end
+      foreach (qps[i]) begin
+        if (qps[i].reads.size() > 0) begin
+          read_c r;
+          r = qps[i].reads[0];
+          s = {s, $sformatf(" completion of %s (window %016h, %0d of %0d bytes out);", r.name(), r.window, r.bytes_taken, r.length)};
+        end
+        foreach (qps[i].gaps[j])
+          if (!qps[i].gaps[j].optional) s = {s, $sformatf(" reissue %s;", qps[i].gaps[j].text())};
+        foreach (qps[i].ack_order[j])
+          if (qps[i].ack_order[j].cq_taken && qps[i].ack_order[j].cq_status == STATUS_DONE)
+            s = {s, $sformatf(" acknowledgment of %s;", qps[i].ack_order[j].name())};
+        if (s.len() > 400) break;
+      end
+      if (rx_in_burst && !rx_reset_seen) s = {s, " open host-write burst;"};
+      return s;
+    endfunction
+
+    // COUNTERS
+    // values holds the registers 0x10 to 0x17 in address order
+    function string check_counters(bit [31:0] values[8]);
+      longint sum;
+      sum = 0;
+      for (int c = 0; c < 6; c++) begin
+        sum += values[c];
+        if (values[c] < count_min[c] || values[c] > count_max[c])
+          return $sformatf("%s counter reads %0d, expected %0d to %0d", class_name(c), values[c], count_min[c], count_max[c]);
+      end
+      if (sum != headers)
+        return $sformatf("packet counters add up to %0d, %0d headers were taken", sum, headers);
+      if (values[6] != reissued)
+        return $sformatf("REISSUED reads %0d, %0d reissues were taken", values[6], reissued);
+      if (values[7] != completed)
+        return $sformatf("COMPLETED reads %0d, %0d completions were taken", values[7], completed);
+      return "";
+    endfunction
+
+    function int outstanding(bit [7:0] qpi);
+      return qps[qpi].reads.size();
+    endfunction
+
+    function int pool_used();
+      int n;
+      n = 0;
+      foreach (qps[i])
+        foreach (qps[i].reads[j])
+          if (!qps[i].reads[j].cq_taken) n++;
+      return n;
+    endfunction
+  endclass
+
+endpackage

@@ -1,0 +1,2615 @@
+`timescale 1ns/1ps
+
+module rre_tb;
+  import rre_ref::*;
+  import rre_stim::*;
+
+  // A read's first response goes out this many cycles after its registration
+  localparam int SETTLE = 24;
+
+  // CLOCKS AND RESETS
+  real  period_ns;
+  real  ring_phase_ns;
+  logic core_clk;
+  logic ring_clk;
+  logic core_rst_n;
+  logic ring_rst_n;
+
+  // PORTS
+  logic          rsp_tvalid;
+  logic          rsp_tready;
+  logic [1023:0] rsp_tdata;
+  logic [127:0]  rsp_tkeep;
+  logic          rsp_tlast;
+  logic [34:0]   rsp_tuser;
+
+  logic          req_valid;
+  logic          req_ready;
+  logic          req_op;
+  logic [7:0]    req_qpi;
+  logic [23:0]   req_psn;
+  logic [6:0]    req_npkts;
+  logic [2:0]    req_pmtu;
+  logic [63:0]   req_host_addr;
+  logic [63:0]   req_remote_addr;
+  logic [31:0]   req_lkey;
+  logic [31:0]   req_rkey;
+  logic [31:0]   req_length;
+  logic          req_last;
+
+  logic          hw_tvalid;
+  logic          hw_tready;
+  logic [1023:0] hw_tdata;
+  logic [127:0]  hw_tkeep;
+  logic          hw_tlast;
+  logic [96:0]   hw_tuser;
+
+  logic          ack_valid;
+  logic          ack_ready;
+  logic [7:0]    ack_qpi;
+  logic [23:0]   ack_psn;
+
+  logic          retry_valid;
+  logic          retry_ready;
+  logic [7:0]    retry_qpi;
+  logic [23:0]   retry_psn;
+  logic [6:0]    retry_npkts;
+  logic [63:0]   retry_remote_addr;
+  logic [31:0]   retry_rkey;
+  logic [31:0]   retry_length;
+
+  logic          cq_valid;
+  logic          cq_ready;
+  logic [7:0]    cq_qpi;
+  logic [23:0]   cq_psn;
+  logic [31:0]   cq_length;
+  logic [1:0]    cq_status;
+  logic          cq_last;
+
+  logic          ring_in_valid;
+  logic          ring_in_ready;
+  logic [7:0]    ring_in_data;
+  logic          ring_out_valid;
+  logic          ring_out_ready;
+  logic [7:0]    ring_out_data;
+
+  logic          scan_en;
+  logic          test_mode;
+  logic [15:0]   scan_in;
+  logic [15:0]   scan_out;
+
+  rre dut (
+    .core_clk          (core_clk),
+    .core_rst_n        (core_rst_n),
+    .ring_clk          (ring_clk),
+    .ring_rst_n        (ring_rst_n),
+    .scan_en           (scan_en),
+    .test_mode         (test_mode),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out),
+    .rsp_tvalid        (rsp_tvalid),
+    .rsp_tready        (rsp_tready),
+    .rsp_tdata         (rsp_tdata),
+    .rsp_tkeep         (rsp_tkeep),
+    .rsp_tlast         (rsp_tlast),
+    .rsp_tuser         (rsp_tuser),
+    .req_valid         (req_valid),
+    .req_ready         (req_ready),
+    .req_op            (req_op),
+    .req_qpi           (req_qpi),
+    .req_psn           (req_psn),
+    .req_npkts         (req_npkts),
+    .req_pmtu          (req_pmtu),
+    .req_host_addr     (req_host_addr),
+    .req_remote_addr   (req_remote_addr),
+    .req_lkey          (req_lkey),
+    .req_rkey          (req_rkey),
+    .req_length        (req_length),
+    .req_last          (req_last),
+    .hw_tvalid         (hw_tvalid),
+    .hw_tready         (hw_tready),
+    .hw_tdata          (hw_tdata),
+    .hw_tkeep          (hw_tkeep),
+    .hw_tlast          (hw_tlast),
+    .hw_tuser          (hw_tuser),
+    .ack_valid         (ack_valid),
+    .ack_ready         (ack_ready),
+    .ack_qpi           (ack_qpi),
+    .ack_psn           (ack_psn),
+    .retry_valid       (retry_valid),
+    .retry_ready       (retry_ready),
+    .retry_qpi         (retry_qpi),
+    .retry_psn         (retry_psn),
+    .retry_npkts       (retry_npkts),
+    .retry_remote_addr (retry_remote_addr),
+    .retry_rkey        (retry_rkey),
+    .retry_length      (retry_length),
+    .cq_valid          (cq_valid),
+    .cq_ready          (cq_ready),
+    .cq_qpi            (cq_qpi),
+    .cq_psn            (cq_psn),
+    .cq_length         (cq_length),
+    .cq_status         (cq_status),
+    .cq_last           (cq_last),
+    .ring_in_valid     (ring_in_valid),
+    .ring_in_ready     (ring_in_ready),
+    .ring_in_data      (ring_in_data),
+    .ring_out_valid    (ring_out_valid),
+    .ring_out_ready    (ring_out_ready),
+    .ring_out_data     (ring_out_data)
+  );
+
+  // BENCH STATE
+  string       test;
+  int unsigned seed;
+  model_c      m;
+  longint      cycle;
+  bit          core_judging;
+  bit          ring_judging;
+  int          since_release;
+  bit          core_abort;
+  bit          ring_abort;
+  bit          finished;
+  bit          trace;
+  bit          keep_going;
+  int          failures;
+  string       inject;
+
+  // response driver
+  rsp_packet_c rsp_queue[$];
+  rsp_packet_c rsp_cur;
+  int          rsp_beat;
+  int          rsp_idle_pct;
+  longint      rsp_beats;
+  longint      rsp_stalls;
+  longint      rsp_headers;
+  bit [5:0]    last_classes;
+
+  // registration driver
+  req_item_c   req_queue[$];
+  req_item_c   req_cur;
+  longint      req_taken;
+
+  // output readiness: percent ready, and forced low up to a cycle
+  int          hw_pct;
+  int          ack_pct;
+  int          retry_pct;
+  int          cq_pct;
+  longint      hw_low_until;
+  longint      ack_low_until;
+  longint      retry_low_until;
+  longint      cq_low_until;
+  longint      hw_taken;
+  longint      ack_taken;
+  longint      retry_taken;
+  longint      cq_taken;
+  longint      hw_last_cycle;
+  longint      cq_first_valid;
+  retry_c      retries_seen[$];
+
+  // held outputs, for the rule that valid stays with its data until taken
+  bit            hw_held;
+  bit            ack_held;
+  bit            retry_held;
+  bit            cq_held;
+  logic [1249:0] hw_word;
+  logic [31:0]   ack_word;
+  logic [166:0]  retry_word;
+  logic [66:0]   cq_word;
+
+  // responder: answers reissues as the remote side would
+  bit          responder_on;
+  int          responder_loss_pct;
+  int          responder_delay;
+
+  // bench view of each QP
+  int          qp_code[256];
+  bit [23:0]   qp_psn[256];
+  int          next_read_id;
+  bit [63:0]   next_host;
+
+  // ring master
+  ring_frame_c ring_tx[$];
+  ring_frame_c ring_cur;
+  int          ring_byte;
+  ring_frame_c ring_expect[$];
+  bit [7:0]    ring_rx[6];
+  int          ring_rx_count;
+  int          ring_idle_pct;
+  int          ring_out_pct;
+  int          next_ticket;
+  bit [31:0]   ring_data[int];
+  bit          ring_got[int];
+  bit          ring_lost[int];
+  bit          ring_out_held;
+  logic [7:0]  ring_out_word;
+  longint      ring_cycle;
+
+  // figures and limits
+  longint      latency_max;
+  longint      watchdog;
+
+  // FAILURE
+  // +keep_going reports each failure and runs on, to see past a known
+  // fault while debugging; the run still ends in BENCH FAIL.
+  task automatic bench_fail(string reason);
+    if (keep_going && !finished) begin
+      failures++;
+      $display("BENCH FAIL %s: %s (cycle %0d, %0t)", test, reason, cycle, $realtime);
+      m.failed = 0;
+      if (failures < 20) return;
+    end
+    if (!finished) begin
+      finished = 1;
+      $display("BENCH FAIL %s: %s (cycle %0d, %0t)", test, reason, cycle, $realtime);
+      $error("%s", reason);
+      $finish;
+    end
+  endtask
+
+  function automatic int rnd(int lo, int hi);
+    return int'($urandom_range(hi, lo));
+  endfunction
+
+  function automatic bit chance(int pct);
+    return $urandom_range(99, 0) < pct;
+  endfunction
+
+  // CLOCKS
+  initial begin
+    core_clk = 0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.714;
+    forever #(period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    ring_clk = 0;
+    #0.1;
+    #(ring_phase_ns + 0.5);
+    forever #5.0 ring_clk = ~ring_clk;
+  end
+
+  // CORE SIDE, EVERY EDGE
+  // Outputs are judged first with the values before the edge, then the
+  // drivers choose the inputs for the next cycle.
+  always @(posedge core_clk) begin
+    bit in_reset;
+    in_reset = (core_rst_n !== 1'b1);
+    if (core_judging && !finished) begin
+      if (in_reset) quiet_core("while core_rst_n is low");
+      else begin
+        if (since_release < 64 && (rsp_tready !== 1'b0 || req_ready !== 1'b0))
+          bench_fail($sformatf("rsp_tready or req_ready high %0d cycles after the core reset, before the 64-cycle clear", since_release));
+        monitor_core();
+      end
+    end
+    if (in_reset) since_release = 0;
+    else if (since_release < 1000000) since_release++;
+    drive_core();
+    cycle++;
+    if (cycle > watchdog && !finished) bench_fail("watchdog");
+  end
+
+  task automatic quiet_core(string when);
+    if ({hw_tvalid, ack_valid, retry_valid, cq_valid, rsp_tready, req_ready} !== 6'b0)
+      bench_fail($sformatf("core valid/ready outputs %b (hw ack retry cq rsp_tready req_ready) %s",
+                           {hw_tvalid, ack_valid, retry_valid, cq_valid, rsp_tready, req_ready}, when));
+  endtask
+
+  task automatic monitor_core();
+    logic [1249:0] hw_now;
+    logic [31:0]   ack_now;
+    logic [166:0]  retry_now;
+    logic [66:0]   cq_now;
+    if ($isunknown({hw_tvalid, ack_valid, retry_valid, cq_valid, rsp_tready, req_ready}))
+      bench_fail($sformatf("a valid or ready output of the core is unknown after reset: hw %b ack %b retry %b cq %b rsp_tready %b req_ready %b",
+                           hw_tvalid, ack_valid, retry_valid, cq_valid, rsp_tready, req_ready));
+    hw_now = {hw_tdata, hw_tkeep, hw_tlast, hw_tuser};
+    ack_now = {ack_qpi, ack_psn};
+    retry_now = {retry_qpi, retry_psn, retry_npkts, retry_remote_addr, retry_rkey, retry_length};
+    cq_now = {cq_qpi, cq_psn, cq_length, cq_status, cq_last};
+
+    // valid holds with its data until taken
+    if (hw_held && (hw_tvalid !== 1'b1 || hw_now !== hw_word)) bench_fail("hw_ beat withdrawn or changed before it was taken");
+    if (ack_held && (ack_valid !== 1'b1 || ack_now !== ack_word)) bench_fail("ack_ withdrawn or changed before it was taken");
+    if (retry_held && (retry_valid !== 1'b1 || retry_now !== retry_word)) bench_fail("retry_ withdrawn or changed before it was taken");
+    if (cq_held && (cq_valid !== 1'b1 || cq_now !== cq_word)) bench_fail("cq_ withdrawn or changed before it was taken");
+    hw_held = hw_tvalid && !hw_tready;
+    ack_held = ack_valid && !ack_ready;
+    retry_held = retry_valid && !retry_ready;
+    cq_held = cq_valid && !cq_ready;
+    hw_word = hw_now;
+    ack_word = ack_now;
+    retry_word = retry_now;
+    cq_word = cq_now;
+
+    // completions and acknowledgments are judged before this edge's host beat
+    if (trace) trace_core();
+    if (cq_valid) begin
+      logic [1:0]  status;
+      logic [23:0] psn;
+      status = cq_status;
+      psn = cq_psn;
+      if (inject == "cq_status" && cq_taken == 2) status ^= 2'b01;
+      if (inject == "cq_psn" && cq_taken == 2) psn += 24'd1;
+      if (cq_first_valid < 0) cq_first_valid = cycle;
+      m.cq_offer(cq_qpi, psn, cq_length, int'(status), cq_last, cq_ready, cycle);
+      if (cq_ready) cq_taken++;
+    end
+    if (ack_valid) begin
+      m.ack_offer(ack_qpi, (inject == "ack_psn" && ack_taken == 2) ? ack_psn + 24'd1 : ack_psn, ack_ready, cycle);
+      if (ack_ready) ack_taken++;
+    end
+    if (hw_tvalid && hw_tready) begin
+      logic [1023:0] data;
+      logic [127:0]  keep;
+      logic [96:0]   user;
+      data = hw_tdata;
+      keep = hw_tkeep;
+      user = hw_tuser;
+      if (hw_taken == 20) begin
+        if (inject == "hw_data") data[8] = ~data[8];
+        if (inject == "hw_keep") keep[5] = 1'b0;
+        if (inject == "hw_first") user[96] = ~user[96];
+        if (inject == "hw_addr") user[63:0] += 64'd128;
+        if (inject == "hw_lkey") user[64] = ~user[64];
+      end
+      if (inject == "hw_drop" && hw_taken == 20) ;
+      else m.hw_beat(user[63:0], user[95:64], user[96], hw_tlast, data, keep, cycle);
+      hw_taken++;
+      hw_last_cycle = cycle;
+    end
+    if (retry_valid !== 1'b1) m.retry_idle_cycle = cycle;
+    if (retry_valid === 1'b1 && retry_ready !== 1'b1) m.retry_stall_cycle = cycle;
+    if (retry_valid && retry_ready) begin
+      m.retry_taken(retry_qpi, retry_psn, int'(retry_npkts) + ((inject == "retry_npkts" && retry_taken == 0) ? 1 : 0),
+                    retry_remote_addr, retry_rkey, retry_length, cycle);
+      retry_taken++;
+      if (m.retry_log.size() > 0) retries_seen.push_back(m.retry_log[m.retry_log.size() - 1]);
+    end
+
+    // registration
+    if (req_valid && req_ready) begin
+      req_cur.taken_cycle = cycle;
+      if (req_cur.op) m.open_qp(req_cur.qpi, req_cur.psn, int'(req_cur.pmtu), cycle);
+      else m.register_read(req_cur.rd, cycle);
+      req_taken++;
+      req_cur = null;
+    end
+
+    // response beats
+    if (rsp_tvalid && rsp_tready) begin
+      rsp_beats++;
+      if (rsp_beat == 0) begin
+        rsp_cur.taken_cycle = cycle;
+        rsp_cur.classes = m.header(rsp_cur.qpi, rsp_cur.psn, rsp_cur.opcode, rsp_cur.error,
+                                   rsp_cur.nbytes, rsp_cur.nonce, cycle);
+        last_classes = rsp_cur.classes;
+        rsp_headers++;
+      end
+      rsp_beat++;
+      if (rsp_beat == rsp_cur.beats()) rsp_cur = null;
+    end else if (rsp_tvalid) rsp_stalls++;
+
+    if (m.failed) bench_fail(m.failure);
+  endtask
+
+  task automatic trace_core();
+    if (cq_valid && cq_ready)
+      $display("%0d cq qpi %02h psn %06h len %0d status %0d last %0d", cycle, cq_qpi, cq_psn, cq_length, cq_status, cq_last);
+    if (ack_valid && ack_ready) $display("%0d ack qpi %02h psn %06h", cycle, ack_qpi, ack_psn);
+    if (hw_tvalid && hw_tready)
+      $display("%0d hw line %016h lkey %08h first %0d last %0d keep %032h", cycle, hw_tuser[63:0], hw_tuser[95:64], hw_tuser[96], hw_tlast, hw_tkeep);
+    if (retry_valid && retry_ready)
+      $display("%0d retry qpi %02h psn %06h n %0d remote %016h len %0d", cycle, retry_qpi, retry_psn, retry_npkts, retry_remote_addr, retry_length);
+    if (req_valid && req_ready)
+      $display("%0d req op %0d qpi %02h psn %06h n %0d", cycle, req_op, req_qpi, req_psn, req_npkts);
+    if (rsp_tvalid && rsp_tready && rsp_beat == 0)
+      $display("%0d rsp qpi %02h psn %06h op %0d err %0d bytes %0d", cycle, rsp_cur.qpi, rsp_cur.psn, rsp_cur.opcode, rsp_cur.error, rsp_cur.nbytes);
+  endtask
+
+  function automatic bit packet_ready(rsp_packet_c p);
+    if (cycle < p.not_before) return 0;
+    if (p.rd == null) return 1;
+    return p.rd.taken_cycle >= 0 && cycle >= p.rd.taken_cycle + SETTLE;
+  endfunction
+
+  task automatic drive_core();
+    bit rsp_free;
+    bit req_free;
+
+    // a core reset drops what the drivers were offering
+    if (core_abort) begin
+      rsp_cur = null;
+      req_cur = null;
+      rsp_tvalid <= 1'b0;
+      req_valid <= 1'b0;
+      core_abort = 0;
+      rsp_free = 1;
+      req_free = 1;
+    end else begin
+      rsp_free = !(rsp_tvalid === 1'b1) || (rsp_tready === 1'b1 && core_rst_n === 1'b1);
+      req_free = !(req_valid === 1'b1) || (req_ready === 1'b1 && core_rst_n === 1'b1);
+    end
+
+    // response stream
+    if (rsp_free) begin
+      if (rsp_cur == null && rsp_queue.size() > 0) begin
+        if (packet_ready(rsp_queue[0])) begin
+          rsp_cur = rsp_queue.pop_front();
+          rsp_beat = 0;
+        end
+      end
+      if (rsp_cur != null && !chance(rsp_idle_pct)) present_beat();
+      else rsp_tvalid <= 1'b0;
+    end
+
+    // registration
+    if (req_free) begin
+      if (req_cur == null && req_queue.size() > 0) req_cur = req_queue.pop_front();
+      if (req_cur != null) present_req();
+      else req_valid <= 1'b0;
+    end
+
+    // readiness of the outputs
+    hw_tready <= (cycle + 1 >= hw_low_until) && chance(hw_pct);
+    ack_ready <= (cycle + 1 >= ack_low_until) && chance(ack_pct);
+    retry_ready <= (cycle + 1 >= retry_low_until) && chance(retry_pct);
+    cq_ready <= (cycle + 1 >= cq_low_until) && chance(cq_pct);
+  endtask
+
+  task automatic present_beat();
+    logic [1023:0] data;
+    logic [127:0]  keep;
+    int            left;
+    for (int w = 0; w < 32; w++)
+      data[32*w +: 32] = payload_word(rsp_cur.qpi, rsp_cur.psn, rsp_cur.nonce, rsp_beat * 32 + w);
+    left = rsp_cur.nbytes - rsp_beat * 128;
+    keep = (left >= 128) ? '1 : ((128'd1 << left) - 128'd1);
+    rsp_tdata <= data;
+    rsp_tkeep <= keep;
+    rsp_tlast <= (rsp_beat == rsp_cur.beats() - 1);
+    if (rsp_beat == 0) rsp_tuser <= {rsp_cur.error, rsp_cur.opcode, rsp_cur.psn, rsp_cur.qpi};
+    else rsp_tuser <= {3'($urandom), $urandom};
+    rsp_tvalid <= 1'b1;
+  endtask
+
+  // Fields that the operation does not name carry noise.
+  task automatic present_req();
+    req_valid <= 1'b1;
+    req_op <= req_cur.op;
+    req_qpi <= req_cur.qpi;
+    if (req_cur.op) begin
+      req_psn <= req_cur.psn;
+      req_pmtu <= req_cur.pmtu;
+      req_npkts <= 7'($urandom);
+      req_host_addr <= {$urandom, $urandom};
+      req_remote_addr <= {$urandom, $urandom};
+      req_lkey <= $urandom;
+      req_rkey <= $urandom;
+      req_length <= $urandom;
+      req_last <= 1'($urandom);
+    end else begin
+      req_psn <= req_cur.rd.psn;
+      req_pmtu <= 3'($urandom);
+      req_npkts <= 7'(req_cur.rd.npkts);
+      req_host_addr <= req_cur.rd.host_addr;
+      req_remote_addr <= req_cur.rd.remote_addr;
+      req_lkey <= req_cur.rd.lkey;
+      req_rkey <= req_cur.rd.rkey;
+      req_length <= req_cur.rd.length;
+      req_last <= req_cur.rd.last;
+    end
+  endtask
+
+  // RESPONDER
+  always @(negedge core_clk) begin
+    if (m != null) begin
+      while (m.retry_log.size() > 0) begin
+        retry_c t;
+        t = m.retry_log.pop_front();
+        if (responder_on) answer_retry(t);
+      end
+    end
+  end
+
+  task automatic answer_retry(retry_c t);
+    read_c r;
+    int    first;
+    r = m.find(m.qps[t.qpi].slice, t.psn);
+    if (r == null) return;
+    first = r.offset(t.psn);
+    for (int k = first; k < first + t.npkts && k < r.npkts; k++) begin
+      rsp_packet_c p;
+      if (chance(responder_loss_pct)) continue;
+      p = packet(r, k);
+      p.not_before = cycle + rnd(0, responder_delay);
+      rsp_queue.push_back(p);
+    end
+  endtask
+
+  // RING MASTER
+  always @(posedge ring_clk) begin
+    bit in_reset;
+    bit taken;
+    in_reset = (ring_rst_n !== 1'b1);
+    taken = 0;
+    ring_cycle++;
+    if (ring_judging && !finished) begin
+      if (in_reset) quiet_ring("while ring_rst_n is low");
+      else monitor_ring(taken);
+    end
+    drive_ring(taken, in_reset);
+  end
+
+  task automatic quiet_ring(string when);
+    if ({ring_in_ready, ring_out_valid} !== 2'b0)
+      bench_fail($sformatf("ring_in_ready %b ring_out_valid %b %s", ring_in_ready, ring_out_valid, when));
+  endtask
+
+  task automatic monitor_ring(output bit taken);
+    taken = 0;
+    if ($isunknown({ring_in_ready, ring_out_valid}))
+      bench_fail($sformatf("ring_in_ready %b or ring_out_valid %b unknown after reset", ring_in_ready, ring_out_valid));
+    if (ring_out_held && (ring_out_valid !== 1'b1 || ring_out_data !== ring_out_word))
+      bench_fail("ring_out byte withdrawn or changed before it was taken");
+    ring_out_held = ring_out_valid && !ring_out_ready;
+    ring_out_word = ring_out_data;
+
+    if (ring_in_valid && ring_in_ready) begin
+      taken = 1;
+      if (ring_byte == 0) ring_expect.push_back(ring_cur);
+      ring_byte++;
+      if (ring_byte == 6) ring_cur = null;
+    end
+    if (ring_out_valid && ring_out_ready) begin
+      ring_rx[ring_rx_count] = ring_out_data;
+      ring_rx_count++;
+      if (ring_rx_count == 6) begin
+        ring_rx_count = 0;
+        ring_frame_done();
+      end
+    end
+  endtask
+
+  task automatic ring_frame_done();
+    ring_frame_c f;
+    bit [31:0]   got;
+    if (ring_expect.size() == 0) begin
+      bench_fail($sformatf("ring frame %02h %02h %02h %02h %02h %02h came out with none expected",
+                           ring_rx[0], ring_rx[1], ring_rx[2], ring_rx[3], ring_rx[4], ring_rx[5]));
+      return;
+    end
+    f = ring_expect.pop_front();
+    if (inject == "ring_data" && f.ticket == 3) ring_rx[3] ^= 8'h10;
+    got = {ring_rx[5], ring_rx[4], ring_rx[3], ring_rx[2]};
+    if (ring_rx[0] !== f.rx[0] || ring_rx[1] !== f.rx[1] ||
+        ((got ^ {f.rx[5], f.rx[4], f.rx[3], f.rx[2]}) & f.data_mask) != 0)
+      bench_fail($sformatf("ring frame %02h %02h data 0x%08h, expected %02h %02h data 0x%08h under mask 0x%08h",
+                           ring_rx[0], ring_rx[1], got, f.rx[0], f.rx[1], {f.rx[5], f.rx[4], f.rx[3], f.rx[2]}, f.data_mask));
+    ring_data[f.ticket] = got;
+    ring_got[f.ticket] = 1;
+  endtask
+
+  task automatic drive_ring(bit taken, bit in_reset);
+    if (ring_abort) begin
+      ring_cur = null;
+      ring_in_valid <= 1'b0;
+      ring_abort = 0;
+      taken = 1;
+    end
+    if (!(ring_in_valid === 1'b1) || taken) begin
+      if (ring_cur == null && ring_tx.size() > 0) begin
+        ring_cur = ring_tx.pop_front();
+        ring_byte = 0;
+      end
+      if (ring_cur != null && !chance(ring_idle_pct)) begin
+        ring_in_valid <= 1'b1;
+        ring_in_data <= ring_cur.tx[ring_byte];
+      end else begin
+        ring_in_valid <= 1'b0;
+        ring_in_data <= 8'($urandom);
+      end
+    end
+    ring_out_ready <= chance(ring_out_pct);
+  endtask
+
+  // RING ACCESS
+  function automatic int ring_send(bit [7:0] b0, bit [7:0] addr, bit [31:0] data,
+                                   bit [31:0] expect_data, bit [31:0] mask);
+    ring_frame_c f;
+    f = new();
+    f.tx[0] = b0;
+    f.tx[1] = addr;
+    {f.tx[5], f.tx[4], f.tx[3], f.tx[2]} = data;
+    f.ticket = next_ticket++;
+    if (!b0[7] && b0[5:0] == 6'd0) begin
+      f.rx[0] = b0 | 8'h80;
+      f.rx[1] = addr;
+      {f.rx[5], f.rx[4], f.rx[3], f.rx[2]} = expect_data;
+      f.data_mask = mask;
+    end else begin
+      f.rx = f.tx;
+      f.data_mask = '1;
+    end
+    ring_tx.push_back(f);
+    return f.ticket;
+  endfunction
+
+  task automatic ring_wait(int ticket, output bit [31:0] data, output bit lost);
+    int n;
+    n = 0;
+    lost = 0;
+    data = 0;
+    while (!ring_got.exists(ticket)) begin
+      if (ring_lost.exists(ticket)) begin
+        lost = 1;
+        return;
+      end
+      @(posedge ring_clk);
+      n++;
+      if (n > 2000) bench_fail($sformatf("ring frame %0d never came back", ticket));
+    end
+    data = ring_data[ticket];
+  endtask
+
+  task automatic reg_read(bit [7:0] addr, output bit [31:0] data);
+    int ticket;
+    bit lost;
+    ticket = ring_send(8'h00, addr, $urandom, 0, 0);
+    ring_wait(ticket, data, lost);
+    if (lost) bench_fail($sformatf("register 0x%02h read lost without a ring reset", addr));
+  endtask
+
+  task automatic reg_expect(bit [7:0] addr, bit [31:0] value, bit [31:0] mask);
+    bit [31:0] data;
+    reg_read(addr, data);
+    if (((data ^ value) & mask) != 0)
+      bench_fail($sformatf("register 0x%02h reads 0x%08h, expected 0x%08h under 0x%08h", addr, data, value, mask));
+  endtask
+
+  task automatic reg_write(bit [7:0] addr, bit [31:0] value, bit [31:0] after, bit [31:0] mask);
+    int        ticket;
+    bit        lost;
+    bit [31:0] data;
+    ticket = ring_send(8'h40, addr, value, after, mask);
+    ring_wait(ticket, data, lost);
+    if (lost) bench_fail($sformatf("register 0x%02h write lost without a ring reset", addr));
+  endtask
+
+  task automatic set_limit(int limit);
+    reg_write(8'h01, 32'(limit), 32'(limit), 32'h7);
+    m.retry_limit = limit;
+  endtask
+
+  // A new tick is only relied on once a period of the old one has passed.
+  task automatic set_tick(int tick);
+    int old;
+    old = m.timer_tick;
+    if (tick < old) m.timer_tick = tick;
+    reg_write(8'h02, 32'(tick), 32'(tick), 32'hFFFF);
+    cycles(old + 8);
+    m.timer_tick = tick;
+  endtask
+
+  task automatic check_counters(string when);
+    bit [31:0] values[8];
+    string     s;
+    for (int i = 0; i < 8; i++) reg_read(8'h10 + 8'(i), values[i]);
+    if (inject == "counter") values[0]++;
+    s = m.check_counters(values);
+    if (s != "") bench_fail($sformatf("%s: %s", when, s));
+  endtask
+
+  task automatic check_pool_free(int expected);
+    reg_expect(8'h03, {6'd0, 10'(expected), 15'd0, 1'b1}, 32'h03FF_0001);
+  endtask
+
+  // RESETS
+  task automatic core_reset(real low_ns);
+    core_rst_n = 1'b0;
+    core_judging = 1;
+    m.core_reset();
+    rsp_queue.delete();
+    req_queue.delete();
+    core_abort = 1;
+    hw_held = 0;
+    ack_held = 0;
+    retry_held = 0;
+    cq_held = 0;
+    #0.02;
+    quiet_core("just after core_rst_n fell");
+    #(low_ns - 0.02);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic ring_reset(real low_ns);
+    ring_rst_n = 1'b0;
+    ring_judging = 1;
+    foreach (ring_tx[i]) ring_lost[ring_tx[i].ticket] = 1;
+    ring_tx.delete();
+    foreach (ring_expect[i]) ring_lost[ring_expect[i].ticket] = 1;
+    if (ring_cur != null) ring_lost[ring_cur.ticket] = 1;
+    ring_expect.delete();
+    ring_rx_count = 0;
+    ring_abort = 1;
+    ring_out_held = 0;
+    #0.02;
+    quiet_ring("just after ring_rst_n fell");
+    #(low_ns - 0.02);
+    ring_rst_n = 1'b1;
+  endtask
+
+  // The core is ready after its clear; nothing may be taken before that.
+  task automatic wait_core_ready();
+    int n;
+    n = 0;
+    while (since_release < 64 || req_ready !== 1'b1) begin
+      @(negedge core_clk);
+      n++;
+      if (n > 400) bench_fail("req_ready not high 400 cycles after the core reset");
+    end
+  endtask
+
+  // Both resets from the power-up state, at their shortest where a run
+  // is about resets
+  task automatic power_on();
+    real extra;
+    extra = (test == "ring" || test == "resets") ? 0.0 : rnd(0, 20000) / 1000.0;
+    #(rnd(1000, 4000) / 1000.0);
+    fork
+      ring_reset(40.0 + extra);
+      begin
+        #(rnd(0, 3000) / 1000.0);
+        core_reset(40.0 + extra);
+      end
+    join
+    wait_core_ready();
+    check_pool_free(512);
+  endtask
+
+  // STIMULUS
+  function automatic bit [63:0] alloc_host(int length, int offset);
+    bit [63:0] a;
+    a = {8'($urandom_range(255, 1)), next_host[55:0]} + 64'(offset);
+    next_host += 64'((length + offset + 8191) & ~4095);
+    return a;
+  endfunction
+
+  function automatic read_c new_read(bit [7:0] qpi, int npkts, int length, int offset, bit last = 1);
+    read_c r;
+    r = new();
+    r.id = next_read_id++;
+    r.nonce = $urandom;
+    r.qpi = qpi;
+    r.psn = qp_psn[qpi];
+    qp_psn[qpi] += 24'(npkts);
+    r.npkts = npkts;
+    r.pmtu = 128 << qp_code[qpi];
+    r.length = 32'(length);
+    r.last = last;
+    if (length <= (npkts - 1) * r.pmtu || length > npkts * r.pmtu || npkts < 1 || npkts > 64)
+      m.fail($sformatf("bench: READ of %0d packets of %0d bytes cannot hold %0d bytes", npkts, r.pmtu, length));
+    r.host_addr = alloc_host(length, offset);
+    r.remote_addr = {$urandom, $urandom};
+    r.lkey = $urandom;
+    r.rkey = $urandom;
+    return r;
+  endfunction
+
+  // length whose last packet holds at least min_last bytes
+  function automatic int rand_length(bit [7:0] qpi, int npkts, int min_last);
+    int pmtu;
+    pmtu = 128 << qp_code[qpi];
+    return (npkts - 1) * pmtu + rnd(min_last, pmtu);
+  endfunction
+
+  function automatic read_c simple_read(bit [7:0] qpi, int npkts);
+    return new_read(qpi, npkts, rand_length(qpi, npkts, 1), rnd(0, 127));
+  endfunction
+
+  function automatic req_item_c post_read(read_c r);
+    req_item_c it;
+    it = new();
+    it.op = 0;
+    it.qpi = r.qpi;
+    it.rd = r;
+    req_queue.push_back(it);
+    return it;
+  endfunction
+
+  function automatic req_item_c post_open(bit [7:0] qpi, int code, bit [23:0] psn);
+    req_item_c it;
+    it = new();
+    it.op = 1;
+    it.qpi = qpi;
+    it.psn = psn;
+    it.pmtu = 3'(code);
+    req_queue.push_back(it);
+    qp_code[qpi] = code;
+    qp_psn[qpi] = psn;
+    return it;
+  endfunction
+
+  task automatic wait_taken(req_item_c it, int limit = 2000);
+    int n;
+    n = 0;
+    while (it.taken_cycle < 0) begin
+      @(negedge core_clk);
+      n++;
+      if (n > limit) bench_fail($sformatf("registration for QP 0x%02h not taken after %0d cycles", it.qpi, limit));
+    end
+  endtask
+
+  task automatic open_qp(bit [7:0] qpi, int code, bit [23:0] psn);
+    req_item_c it;
+    it = post_open(qpi, code, psn);
+    wait_taken(it);
+  endtask
+
+  task automatic register(read_c r);
+    req_item_c it;
+    it = post_read(r);
+    wait_taken(it);
+  endtask
+
+  function automatic rsp_packet_c packet(read_c r, int k);
+    rsp_packet_c p;
+    p = new();
+    p.qpi = r.qpi;
+    p.psn = r.psn_of(k);
+    p.opcode = r.opcode_of(k);
+    p.nbytes = r.packet_bytes(k);
+    p.nonce = r.nonce;
+    p.rd = r;
+    p.k = k;
+    return p;
+  endfunction
+
+  function automatic rsp_packet_c send(read_c r, int k);
+    rsp_packet_c p;
+    p = packet(r, k);
+    rsp_queue.push_back(p);
+    return p;
+  endfunction
+
+  task automatic send_all(read_c r);
+    for (int k = 0; k < r.npkts; k++) void'(send(r, k));
+  endtask
+
+  function automatic rsp_packet_c send_raw(bit [7:0] qpi, bit [23:0] psn, bit [1:0] opcode, bit error, int nbytes);
+    rsp_packet_c p;
+    p = new();
+    p.qpi = qpi;
+    p.psn = psn;
+    p.opcode = opcode;
+    p.error = error;
+    p.nbytes = nbytes;
+    p.nonce = $urandom;
+    rsp_queue.push_back(p);
+    return p;
+  endfunction
+
+  task automatic wait_sent(rsp_packet_c p, int limit = 4000);
+    int n;
+    n = 0;
+    while (p.taken_cycle < 0) begin
+      @(negedge core_clk);
+      n++;
+      if (n > limit) bench_fail($sformatf("packet QP 0x%02h PSN 0x%06h not taken after %0d cycles", p.qpi, p.psn, limit));
+    end
+  endtask
+
+  task automatic cycles(int n);
+    repeat (n) @(negedge core_clk);
+  endtask
+
+  function automatic bit quiet();
+    return rsp_queue.size() == 0 && rsp_cur == null && req_queue.size() == 0 && req_cur == null && m.idle();
+  endfunction
+
+  task automatic drain(int limit, string what);
+    int n;
+    n = 0;
+    while (!quiet()) begin
+      @(negedge core_clk);
+      n++;
+      if (n > limit) bench_fail($sformatf("%s: not finished after %0d cycles:%s", what, limit, m.pending()));
+    end
+  endtask
+
+  task automatic all_ready();
+    hw_pct = 100;
+    ack_pct = 100;
+    retry_pct = 100;
+    cq_pct = 100;
+    rsp_idle_pct = 0;
+  endtask
+
+  task automatic expect_class(rsp_packet_c p, int c, string what);
+    wait_sent(p);
+    if (p.classes != 6'(1 << c))
+      bench_fail($sformatf("bench: %s expected to be %s, model gives %b", what, class_name(c), p.classes));
+  endtask
+
+  // RANDOM TRAFFIC
+  int traffic_epoch;
+  bit traffic_stop;
+
+  // Random traffic loses only packets that a later packet of the same read
+  // reveals, and stops losing and swapping on a QP with two reissues in its
+  // count, so reads recover through gaps alone and the count stays far from
+  // the limit. Timer reissues are left to the directed runs.
+  function automatic bit calm(bit [7:0] q);
+    return m.qps[q].retries >= 2;
+  endfunction
+
+  function automatic int pick_npkts(int max_npkts);
+    int roll;
+    roll = rnd(0, 99);
+    if (roll < 60) return rnd(1, (max_npkts < 8) ? max_npkts : 8);
+    if (roll < 92) return rnd(1, (max_npkts < 32) ? max_npkts : 32);
+    return rnd(1, max_npkts);
+  endfunction
+
+  function automatic void queue_packet(read_c r, int k, int dup_pct);
+    rsp_packet_c p;
+        p = send(r, k);
+    if (chance(dup_pct)) begin
+      p = packet(r, k);
+      p.not_before = cycle + rnd(0, 200);
+      rsp_queue.push_back(p);
+    end
+  endfunction
+
+  // Noise: strays, errors, wrong opcodes and packets of QPs never opened
+  function automatic void queue_noise(bit [7:0] qps[$], read_c active[$]);
+    bit [7:0]    q;
+    rsp_packet_c p;
+    q = qps[rnd(0, qps.size() - 1)];
+    case (rnd(0, 3))
+      0: void'(send_raw(q, qp_psn[q] + 24'h400000 + 24'(rnd(0, 1000)), 2'(rnd(0, 3)), 1'b0, rnd(1, 128)));
+      1: if (active.size() > 0) begin
+        read_c r;
+        r = active[rnd(0, active.size() - 1)];
+                p = packet(r, rnd(0, r.npkts - 1));
+        p.error = 1'b1;
+        rsp_queue.push_back(p);
+      end
+      2: if (active.size() > 0) begin
+        read_c r;
+        r = active[rnd(0, active.size() - 1)];
+                p = packet(r, rnd(0, r.npkts - 1));
+        p.opcode = p.opcode + 2'(rnd(1, 3));
+        rsp_queue.push_back(p);
+      end
+      default: void'(send_raw(8'h3F, 24'($urandom), 2'(rnd(0, 3)), 1'($urandom), rnd(1, 300)));
+    endcase
+  endfunction
+
+  task automatic random_traffic(int duration, bit [7:0] qps[$], int loss_pct, int dup_pct, int reorder_pct,
+                                int noise_pct, int opens_per_100k, int max_npkts, bit aligned, int min_last = 1);
+    read_c  active[$];
+    int     epoch;
+    longint stop_at;
+    bit     reopening[bit [7:0]];
+    epoch = traffic_epoch;
+    foreach (qps[i]) reopening[qps[i]] = 0;
+    stop_at = cycle + duration;
+    while (cycle < stop_at && !traffic_stop && epoch == traffic_epoch) begin
+      @(negedge core_clk);
+      if (epoch != traffic_epoch) break;
+
+      // registrations
+      if (req_queue.size() < 2 && active.size() < 20) begin
+        bit [7:0] q;
+        q = qps[rnd(0, qps.size() - 1)];
+        if (m.outstanding(q) < 10) begin
+          read_c r;
+          int    n;
+          n = pick_npkts(max_npkts);
+          r = new_read(q, n, rand_length(q, n, min_last), aligned ? 0 : rnd(0, 127));
+          void'(post_read(r));
+          active.push_back(r);
+        end
+      end
+
+      // a QP closed by the retry limit is opened again
+      foreach (qps[i]) begin
+        if (!m.qps[qps[i]].open && !reopening[qps[i]] && m.qps[qps[i]].reads.size() == 0 &&
+            cycle - m.qps[qps[i]].event_cycle > RACE_CYCLES) begin
+          reopening[qps[i]] = 1;
+          void'(post_open(qps[i], rnd(1, 5), qp_psn[qps[i]] + 24'(rnd(100, 1000))));
+          for (int j = active.size() - 1; j >= 0; j--)
+            if (active[j].qpi == qps[i]) active.delete(j);
+        end
+        if (m.qps[qps[i]].open) reopening[qps[i]] = 0;
+      end
+
+      // an OPEN flushes whatever the QP has outstanding
+      if (opens_per_100k > 0 && rnd(0, 99999) < opens_per_100k) begin
+        bit [7:0] q;
+        q = qps[rnd(0, qps.size() - 1)];
+        void'(post_open(q, rnd(1, 5), qp_psn[q] + 24'(rnd(100, 1000))));
+        for (int i = active.size() - 1; i >= 0; i--)
+          if (active[i].qpi == q) active.delete(i);
+      end
+
+      // packets, in PSN order within a QP, some lost, swapped or repeated
+      if (rsp_queue.size() < 3 && active.size() > 0) begin
+        int    i;
+        read_c r;
+        i = rnd(0, active.size() - 1);
+        for (int j = 0; j < i; j++)
+          if (active[j].qpi == active[i].qpi) begin
+            i = j;
+            break;
+          end
+        r = active[i];
+        if (r.taken_cycle >= 0 && cycle >= r.taken_cycle + SETTLE) begin
+          bit lose;
+          lose = chance(loss_pct) && !calm(r.qpi) && r.sent < r.npkts - 1;
+          if (r.sent + 1 < r.npkts && chance(reorder_pct) && !calm(r.qpi)) begin
+            queue_packet(r, r.sent + 1, dup_pct);
+            if (!lose) queue_packet(r, r.sent, dup_pct);
+            r.sent += 2;
+          end else begin
+            if (!lose) queue_packet(r, r.sent, dup_pct);
+            r.sent++;
+          end
+          if (r.sent >= r.npkts) active.delete(i);
+        end
+      end
+
+      if (chance(noise_pct)) queue_noise(qps, active);
+    end
+
+    // finish what was started, unless a core reset dropped it
+    if (epoch == traffic_epoch)
+      foreach (active[i])
+        for (int k = active[i].sent; k < active[i].npkts; k++) void'(send(active[i], k));
+  endtask
+
+  function automatic void spread_qps(ref bit [7:0] qps[$], input int count, input int first);
+    qps.delete();
+    for (int i = 0; i < count; i++) qps.push_back(8'((i % 4) * 64 + first + 3 * (i / 4)));
+  endfunction
+
+  task automatic open_all(bit [7:0] qps[$], int code = 0);
+    req_item_c it;
+    foreach (qps[i]) it = post_open(qps[i], (code > 0) ? code : rnd(1, 5), 24'($urandom));
+    wait_taken(it, 4000);
+  endtask
+
+  function automatic bit head_sendable(read_c list[$], int extra);
+    if (list.size() == 0) return 0;
+    return list[0].taken_cycle >= 0 && cycle >= list[0].taken_cycle + SETTLE + extra;
+  endfunction
+
+  function automatic bit ring_sending(int ticket, int byte_index);
+    if (ring_cur == null) return 0;
+    return ring_cur.ticket == ticket && (byte_index < 0 || ring_byte == byte_index);
+  endfunction
+
+  function automatic bit ring_returning(int ticket, int byte_index);
+    if (ring_expect.size() == 0) return 0;
+    return ring_expect[0].ticket == ticket && ring_rx_count == byte_index && ring_out_valid === 1'b1;
+  endfunction
+
+  // Keeps the response stream full from reads registered well ahead
+  task automatic stream(ref read_c active[$], input int depth);
+    while (rsp_queue.size() < depth) begin
+      int found;
+      found = -1;
+      for (int t = 0; t < 8 && active.size() > 0; t++) begin
+        int i;
+        i = rnd(0, (active.size() < 16 ? active.size() : 16) - 1);
+        if (active[i].taken_cycle >= 0 && cycle >= active[i].taken_cycle + SETTLE + 4) begin
+          found = i;
+          break;
+        end
+      end
+      if (found < 0) break;
+      void'(send(active[found], active[found].sent));
+      active[found].sent++;
+      if (active[found].sent == active[found].npkts) active.delete(found);
+    end
+  endtask
+
+  // WORKLOAD
+  task automatic test_workload();
+    bit [7:0] qps[$];
+    read_c    active[$];
+    int       warm;
+    int       window;
+    longint   start;
+    longint   beats0;
+    longint   idle0;
+    longint   idle;
+    if (!$value$plusargs("window=%d", window)) window = 20000;
+    warm = 2000;
+    watchdog = cycle + warm + window + 60000;
+    all_ready();
+    set_tick(16'hFFFF);
+    spread_qps(qps, 32, 1);
+    open_all(qps);
+
+    start = cycle;
+    idle = 0;
+    beats0 = 0;
+    idle0 = 0;
+    while (cycle < start + warm + window) begin
+      @(negedge core_clk);
+      while (req_queue.size() < 4 && active.size() < 48) begin
+        bit [7:0] q;
+        read_c    r;
+        int       n;
+        q = qps[rnd(0, qps.size() - 1)];
+        if (m.outstanding(q) >= 12) break;
+        n = pick_npkts(64);
+        r = new_read(q, n, rand_length(q, n, 129), 0);
+        void'(post_read(r));
+        active.push_back(r);
+      end
+      stream(active, 6);
+      if (rsp_tvalid !== 1'b1) idle++;
+      if (cycle == start + warm) begin
+        beats0 = rsp_beats;
+        idle0 = idle;
+      end
+    end
+    if (idle - idle0 > 0) bench_fail($sformatf("bench: the response stream ran dry in %0d cycles of the window", idle - idle0));
+    $display("FIGURE beats_per_kcycle %0d", (rsp_beats - beats0) * 1000 / window);
+    $display("workload: %0d beats in %0d cycles, %0d host-write beats, %0d completions", rsp_beats - beats0, window, hw_taken, cq_taken);
+    while (active.size() > 0 || rsp_queue.size() > 0) begin
+      @(negedge core_clk);
+      stream(active, 6);
+    end
+    drain(40000, "workload drain");
+    check_counters("workload");
+  endtask
+
+  // LATENCY
+  task automatic pipeline_empty(int limit);
+    int n;
+    n = 0;
+    while (rsp_queue.size() > 0 || rsp_cur != null || m.hwq.size() > 0 || m.rx_in_burst) begin
+      @(negedge core_clk);
+      n++;
+      if (n > limit) bench_fail($sformatf("host writes pending after %0d cycles:%s", limit, m.pending()));
+    end
+  endtask
+
+  task automatic test_latency();
+    bit [7:0] qps[$];
+    int       worst[3];
+    watchdog = cycle + 40000;
+    all_ready();
+    set_tick(16'hFFFF);
+    qps = '{8'h02, 8'h47, 8'h8C, 8'hD1, 8'h15, 8'h5A, 8'hA3, 8'hEE, 8'h20, 8'h61};
+    foreach (qps[i]) void'(post_open(qps[i], 1 + i % 5, 24'($urandom)));
+    wait_taken(req_queue[req_queue.size() - 1]);
+    drain(2000, "latency open");
+    foreach (worst[i]) worst[i] = 0;
+    for (int i = 0; i < 40; i++) begin
+      bit [7:0] q;
+      read_c    r;
+      int       n;
+      int       kind;
+      q = qps[i % qps.size()];
+      n = rnd(1, 4);
+      kind = i % 3;
+      if (kind == 2) r = new_read(q, n, (n - 1) * (128 << qp_code[q]) + rnd(1, 128), rnd(0, 127));
+      else r = new_read(q, n, rand_length(q, n, 129), (kind == 1) ? rnd(1, 127) : 0);
+      register(r);
+      cycles(SETTLE);
+      for (int k = 0; k < n; k++) begin
+        rsp_packet_c p;
+        int          lat;
+        pipeline_empty(2000);
+        cycles(16 + rnd(0, 3));
+        p = send(r, k);
+        wait_sent(p);
+        pipeline_empty(2000);
+        lat = int'(m.latency_last);
+        if (lat < 0) bench_fail("bench: no host-write beat seen for the latency packet");
+        if (r.packet_bytes(k) <= 128 && k == n - 1) kind = 2;
+        if (lat > worst[kind]) worst[kind] = lat;
+        if (lat > latency_max) latency_max = lat;
+      end
+    end
+    $display("latency: aligned %0d, misaligned %0d, one-beat last packets %0d cycles", worst[0], worst[1], worst[2]);
+    $display("FIGURE latency_cycles %0d", latency_max);
+    check_counters("latency");
+  endtask
+
+  // RATES
+  task automatic test_rates();
+    watchdog = cycle + 80000;
+    all_ready();
+    set_tick(16'hFFFF);
+    rate_one_slice();
+    rate_one_beat();
+    rate_misaligned();
+    rate_saturated();
+    check_counters("rates");
+  endtask
+
+  // All traffic on slice 1, two-beat packets, four-packet reads from 64 QPs in turn
+  task automatic rate_one_slice();
+    read_c  order[$];
+    int     next_qp;
+    int     window;
+    longint start;
+    longint beats0;
+    longint stalls0;
+    int     dry;
+    bit [7:0] qps[$];
+    for (int j = 0; j < 64; j++) qps.push_back(8'(64 + j));
+    open_all(qps, 1);
+    next_qp = 0;
+    window = 4000;
+    start = cycle;
+    beats0 = 0;
+    stalls0 = 0;
+    dry = 0;
+    while (cycle < start + 800 + window) begin
+      @(negedge core_clk);
+      while (req_queue.size() < 4 && order.size() < 24) begin
+        read_c r;
+        r = new_read(qps[next_qp], 4, 1024, 0);
+        next_qp = (next_qp + 1) % 64;
+        void'(post_read(r));
+        order.push_back(r);
+      end
+      while (rsp_queue.size() < 6 && head_sendable(order, 4)) begin
+        void'(send(order[0], order[0].sent));
+        order[0].sent++;
+        if (order[0].sent == 4) void'(order.pop_front());
+      end
+      if (cycle == start + 800) begin
+        beats0 = rsp_beats;
+        stalls0 = rsp_stalls;
+      end
+      if (cycle > start + 800 && rsp_tvalid !== 1'b1) dry++;
+    end
+    if (dry > 0) bench_fail($sformatf("bench: the one-slice stream ran dry in %0d cycles", dry));
+    $display("FIGURE one_slice_beats_per_kcycle %0d", (rsp_beats - beats0) * 1000 / window);
+    if (rsp_beats - beats0 < window)
+      bench_fail($sformatf("one slice, two-beat packets from 64 QPs: %0d beats in %0d cycles, %0d stalls; one beat per cycle is specified",
+                           rsp_beats - beats0, window, rsp_stalls - stalls0));
+    while (order.size() > 0) begin
+      @(negedge core_clk);
+      while (rsp_queue.size() < 6 && head_sendable(order, 0)) begin
+        void'(send(order[0], order[0].sent));
+        order[0].sent++;
+        if (order[0].sent == 4) void'(order.pop_front());
+      end
+    end
+    drain(20000, "one-slice rate");
+  endtask
+
+  // One-beat packets over all slices, registered beforehand
+  task automatic rate_one_beat();
+    bit [7:0]    qps[$];
+    read_c       reads[$];
+    rsp_packet_c first;
+    rsp_packet_c last;
+    spread_qps(qps, 32, 5);
+    open_all(qps, 1);
+    for (int j = 0; j < 16; j++)
+      foreach (qps[i]) begin
+        read_c r;
+        r = new_read(qps[i], 1, rnd(1, 128), rnd(0, 127));
+        void'(post_read(r));
+        reads.push_back(r);
+      end
+    wait_taken(req_queue[req_queue.size() - 1], 20000);
+    cycles(SETTLE);
+    check_pool_free(0);
+    foreach (reads[i]) begin
+      rsp_packet_c p;
+      p = send(reads[i], 0);
+      if (i == 0) first = p;
+      last = p;
+    end
+    wait_sent(last, 20000);
+    $display("FIGURE one_beat_headers_per_kcycle %0d", (reads.size() - 1) * 1000 / (last.taken_cycle - first.taken_cycle));
+    drain(20000, "one-beat rate");
+  endtask
+
+  // PMTU 256 buffers 64 bytes past a line
+  task automatic rate_misaligned();
+    bit [7:0] qps[$];
+    read_c    active[$];
+    int       window;
+    longint   start;
+    longint   beats0;
+    spread_qps(qps, 8, 40);
+    open_all(qps, 1);
+    window = 3000;
+    start = cycle;
+    beats0 = 0;
+    while (cycle < start + 600 + window) begin
+      @(negedge core_clk);
+      while (req_queue.size() < 4 && active.size() < 24) begin
+        read_c r;
+        r = new_read(qps[rnd(0, qps.size() - 1)], 16, 16 * 256, 64);
+        void'(post_read(r));
+        active.push_back(r);
+      end
+      stream(active, 6);
+      if (cycle == start + 600) beats0 = rsp_beats;
+    end
+    $display("FIGURE misaligned_beats_per_kcycle %0d", (rsp_beats - beats0) * 1000 / window);
+    while (active.size() > 0) begin
+      @(negedge core_clk);
+      stream(active, 6);
+    end
+    drain(20000, "misaligned rate");
+  endtask
+
+  // One QP of slice 0 at full rate while OPEN, registrations and retirements
+  // go on for other QPs of that slice
+  task automatic rate_saturated();
+    read_c  mine[$];
+    int     window;
+    longint start;
+    longint beats0;
+    longint side_start;
+    open_qp(8'h01, 1, 24'h100000);
+    for (int j = 2; j < 10; j++) void'(post_open(8'(j), rnd(1, 5), 24'($urandom)));
+    window = 4000;
+    start = cycle;
+    beats0 = 0;
+    side_start = cq_taken;
+    while (cycle < start + 600 + window) begin
+      @(negedge core_clk);
+      if (mine.size() < 3 && req_queue.size() < 2) begin
+        read_c r;
+        r = new_read(8'h01, 64, 64 * 256, 0);
+        void'(post_read(r));
+        mine.push_back(r);
+      end
+      while (rsp_queue.size() < 6 && head_sendable(mine, 0)) begin
+        void'(send(mine[0], mine[0].sent));
+        mine[0].sent++;
+        if (mine[0].sent == mine[0].npkts) void'(mine.pop_front());
+      end
+      if (req_queue.size() < 2 && chance(8)) begin
+        bit [7:0] q;
+        q = 8'(rnd(2, 9));
+        case (rnd(0, 2))
+          0: if (m.outstanding(q) < 6) void'(post_read(simple_read(q, rnd(1, 8))));
+          1: void'(post_open(q, rnd(1, 5), qp_psn[q] + 24'd100));
+          default: void'(post_read(simple_read(8'(rnd(8'h3A, 8'h3C)), 1)));
+        endcase
+      end
+      if (cycle == start + 600) begin
+        beats0 = rsp_beats;
+        m.latency_max = 0;
+      end
+    end
+    $display("FIGURE saturated_slice_beats_per_kcycle %0d", (rsp_beats - beats0) * 1000 / window);
+    $display("FIGURE saturated_slice_latency_cycles %0d", m.latency_max);
+    $display("saturated slice: %0d side completions during the window", cq_taken - side_start);
+    while (mine.size() > 0) begin
+      @(negedge core_clk);
+      while (rsp_queue.size() < 6 && head_sendable(mine, 0)) begin
+        void'(send(mine[0], mine[0].sent));
+        mine[0].sent++;
+        if (mine[0].sent == mine[0].npkts) void'(mine.pop_front());
+      end
+    end
+    for (int j = 2; j < 10; j++) void'(post_open(8'(j), 1, qp_psn[j] + 24'd100));
+    drain(20000, "saturated slice");
+  endtask
+
+  // PROTOCOL
+  function automatic rsp_packet_c send_order(read_c r, int order[$]);
+    rsp_packet_c p;
+    foreach (order[i]) p = send(r, order[i]);
+    return p;
+  endfunction
+
+  task automatic test_protocol();
+    read_c       r;
+    read_c       a;
+    read_c       b;
+    read_c       c;
+    read_c       set[$];
+    rsp_packet_c p;
+    req_item_c   it;
+    longint      retries0;
+    watchdog = cycle + 60000;
+    all_ready();
+    set_tick(16'hFFFF);
+    void'(post_open(8'h01, 1, 24'h000100));
+    void'(post_open(8'h02, 1, 24'h000000));
+    void'(post_open(8'h45, 2, 24'h123400));
+    void'(post_open(8'h8A, 3, 24'hFFFFF0));
+    open_qp(8'hC3, 5, 24'h7FFFF8);
+
+    // headers of one QP two cycles apart, in order and with gaps
+    r = new_read(8'h01, 64, 64 * 256, 0);
+    register(r);
+    send_all(r);
+    drain(4000, "back-to-back headers");
+    r = new_read(8'h01, 12, 12 * 256, 0);
+    register(r);
+    void'(send_order(r, '{0, 1, 3, 4, 2, 7, 5, 6, 11, 8, 9, 10}));
+    drain(4000, "gaps within a read");
+
+    // one-beat reads back to back on one QP
+    set.delete();
+    for (int i = 0; i < 16; i++) begin
+      set.push_back(new_read(8'h02, 1, rnd(1, 128), rnd(0, 127)));
+      it = post_read(set[i]);
+    end
+    wait_taken(it);
+    foreach (set[i]) void'(send(set[i], 0));
+    drain(4000, "one-beat reads");
+
+    // first packet lost, then found
+    r = new_read(8'h45, 4, rand_length(8'h45, 4, 1), rnd(0, 127));
+    register(r);
+    void'(send_order(r, '{1, 0, 2, 3}));
+    drain(4000, "first packet late");
+
+    // gaps across reads: only the read's own packets are asked for
+    a = new_read(8'h45, 4, 4 * 512, 0);
+    b = new_read(8'h45, 4, rand_length(8'h45, 4, 1), 5);
+    void'(post_read(a));
+    register(b);
+    void'(send(a, 0));
+    void'(send(b, 1));
+    void'(send(a, 1));
+    void'(send(a, 2));
+    void'(send(a, 3));
+    void'(send(b, 0));
+    void'(send(b, 2));
+    void'(send(b, 3));
+    drain(4000, "gaps across reads");
+
+    // READ 100-103, a WRITE's PSNs 104-109, READ 110-113: no reissue
+    open_qp(8'h46, 1, 24'd100);
+    a = new_read(8'h46, 4, 4 * 256, 0);
+    qp_psn[8'h46] += 24'd6;
+    b = new_read(8'h46, 4, 4 * 256, 0);
+    void'(post_read(a));
+    register(b);
+    retries0 = retry_taken;
+    send_all(a);
+    send_all(b);
+    drain(4000, "READ, WRITE, READ");
+    if (retry_taken != retries0) bench_fail("a reissue for PSNs between two reads");
+    p = send_raw(8'h46, 24'd106, OP_ONLY, 1'b0, 64);
+    expect_class(p, CLASS_STRAY, "a PSN between two reads");
+
+    // duplicates and strays
+    r = new_read(8'h01, 6, rand_length(8'h01, 6, 1), rnd(0, 127));
+    register(r);
+    void'(send(r, 0));
+    void'(send(r, 1));
+    p = send(r, 1);
+    void'(send(r, 2));
+    void'(send(r, 0));
+    void'(send(r, 3));
+    void'(send(r, 4));
+    void'(send(r, 5));
+    expect_class(p, CLASS_DUPLICATE, "a repeated packet");
+    drain(4000, "duplicates");
+    cycles(100);
+    p = send(r, 2);
+    expect_class(p, CLASS_STRAY, "a packet of a finished read");
+    void'(send_raw(8'h01, qp_psn[8'h01] + 24'd50, OP_ONLY, 1'b0, 100));
+    void'(send_raw(8'h01, r.psn - 24'd1000, OP_FIRST, 1'b0, 256));
+    drain(4000, "strays");
+
+    // errors: the error bit, opcodes out of place, and an error packet ahead
+    r = new_read(8'h01, 4, 4 * 256, 0);
+    register(r);
+    p = packet(r, 1);
+    p.error = 1'b1;
+    rsp_queue.push_back(p);
+    p = packet(r, 0);
+    p.opcode = OP_MIDDLE;
+    rsp_queue.push_back(p);
+    p = packet(r, 3);
+    p.opcode = OP_FIRST;
+    rsp_queue.push_back(p);
+    p = packet(r, 2);
+    p.opcode = OP_ONLY;
+    rsp_queue.push_back(p);
+    p = packet(r, 1);
+    p.opcode = OP_LAST;
+    rsp_queue.push_back(p);
+    expect_class(p, CLASS_ERROR, "an opcode out of place");
+    send_all(r);
+    drain(4000, "errors");
+    r = new_read(8'h02, 1, 100, 3);
+    register(r);
+    for (int i = 0; i < 3; i++) begin
+      p = packet(r, 0);
+      p.opcode = 2'(i);
+      rsp_queue.push_back(p);
+    end
+    void'(send(r, 0));
+    drain(4000, "one-packet opcodes");
+    r = new_read(8'h01, 8, 8 * 256, 0);
+    register(r);
+    void'(send(r, 0));
+    p = packet(r, 5);
+    p.error = 1'b1;
+    rsp_queue.push_back(p);
+    void'(send(r, 3));
+    void'(send_order(r, '{1, 2, 4, 5, 6, 7}));
+    drain(4000, "an error packet ahead");
+
+    // refused: a QP never opened
+    p = send_raw(8'h30, 24'd5, OP_ONLY, 1'b0, 64);
+    expect_class(p, CLASS_REFUSED, "a packet of a QP never opened");
+    r = new_read(8'h31, 2, 300, 0);
+    register(r);
+    drain(4000, "refused READ");
+
+    // an RDMA READ of 128 packets in two registrations
+    open_qp(8'h47, 1, 24'h00AB00);
+    a = new_read(8'h47, 64, 64 * 256, 0, 1'b0);
+    b = new_read(8'h47, 64, 64 * 256 - 77, 0, 1'b1);
+    b.host_addr = a.host_addr + 64'(a.length);
+    b.remote_addr = a.remote_addr + 64'(a.length);
+    b.lkey = a.lkey;
+    b.rkey = a.rkey;
+    void'(post_read(a));
+    register(b);
+    send_all(a);
+    send_all(b);
+    drain(6000, "split RDMA READ");
+
+    // registration and retirement on one QP in adjacent slots
+    for (int d = 0; d < 24; d++) begin
+      a = new_read(8'h01, 1, rnd(129, 256), 0);
+      register(a);
+      cycles(SETTLE);
+      p = send(a, 0);
+      wait_sent(p);
+      cycles(d);
+      b = new_read(8'h01, 2, rand_length(8'h01, 2, 1), rnd(0, 127));
+      c = new_read(8'h01, 1, rnd(1, 256), rnd(0, 127));
+      void'(post_read(b));
+      if (d % 2 == 0) void'(post_read(c));
+      send_all(b);
+      if (d % 2 == 0) send_all(c);
+      drain(4000, "registration beside retirement");
+    end
+
+    // reads that share window rows, headers interleaved two cycles apart
+    for (int pass = 0; pass < 2; pass++) begin
+      set.delete();
+      for (int i = 0; i < 8; i++) begin
+        bit [7:0] q;
+        q = (pass == 0) ? ((i % 2) ? 8'h45 : 8'h01) : 8'h01;
+        if (pass == 0 && i >= 4) q = (i % 2) ? 8'h8A : 8'hC3;
+        set.push_back(new_read(q, 4, 4 * (128 << qp_code[q]), 0));
+        it = post_read(set[i]);
+      end
+      wait_taken(it);
+      for (int k = 0; k < 4; k++)
+        for (int i = 0; i < 8; i++) void'(send(set[(pass == 0) ? i : 7 - i], k));
+      drain(8000, "shared window rows");
+    end
+
+    // PSNs across the wrap, with a gap at the wrap
+    r = new_read(8'h8A, 32, 32 * 1024, 0);
+    register(r);
+    for (int k = 0; k < 32; k++)
+      if (r.psn_of(k) != 24'hFFFFFF) void'(send(r, k));
+    for (int k = 0; k < 32; k++)
+      if (r.psn_of(k) == 24'hFFFFFF) void'(send(r, k));
+    drain(8000, "PSN wrap");
+
+    // every PMTU, odd lengths and host offsets
+    for (int i = 0; i < 20; i++) begin
+      bit [7:0] q;
+      q = (i % 4 == 0) ? 8'h01 : (i % 4 == 1) ? 8'h45 : (i % 4 == 2) ? 8'h8A : 8'hC3;
+      r = simple_read(q, rnd(1, 6));
+      void'(post_read(r));
+      send_all(r);
+    end
+    drain(20000, "PMTU and offsets");
+    check_counters("protocol");
+
+    // sixteen reads on one QP, then the next waits, and so does the one behind it
+    set.delete();
+    for (int i = 0; i < 16; i++) begin
+      set.push_back(new_read(8'h02, 2, rand_length(8'h02, 2, 1), 0));
+      it = post_read(set[i]);
+    end
+    wait_taken(it);
+    c = new_read(8'h02, 1, 64, 0);
+    it = post_read(c);
+    r = new_read(8'h01, 1, 64, 0);
+    void'(post_read(r));
+    cycles(300);
+    // The seventeenth READ may be taken and held; nothing behind it may be.
+    if (r.taken_cycle >= 0) bench_fail("a registration behind a held READ was taken");
+    if (req_valid !== 1'b1) bench_fail("bench: the waiting READ is not on the port");
+    foreach (set[i]) send_all(set[i]);
+    void'(send(c, 0));
+    void'(send(r, 0));
+    drain(8000, "seventeenth read");
+    if (c.taken_cycle > r.taken_cycle) bench_fail("registrations taken out of order");
+    check_counters("protocol, sixteen reads");
+  endtask
+
+  // RETRY
+  task automatic wait_retry(longint count, int limit, string what);
+    int n;
+    n = 0;
+    while (retry_taken < count) begin
+      @(negedge core_clk);
+      n++;
+      if (n > limit) bench_fail($sformatf("%s: no reissue within %0d cycles", what, limit));
+    end
+  endtask
+
+  task automatic test_retry();
+    int          tick;
+    read_c       r;
+    read_c       r2;
+    rsp_packet_c p;
+    longint      since;
+    longint      count0;
+    watchdog = cycle + 50000;
+    all_ready();
+    tick = 32;
+    set_tick(tick);
+    set_limit(3);
+    open_qp(8'h11, 2, 24'h001000);
+
+    // the last packet lost: the timer asks for it
+    r = new_read(8'h11, 4, rand_length(8'h11, 4, 1), 7);
+    register(r);
+    p = send_order(r, '{0, 1, 2});
+    wait_sent(p);
+    since = p.taken_cycle;
+    count0 = retry_taken;
+    wait_retry(count0 + 1, 4 * tick + 100, "lost last packet");
+    if (retries_seen[retries_seen.size() - 1].cycle - since > 3 * tick + 40)
+      bench_fail($sformatf("timer reissue %0d cycles after the last accepted packet, tick %0d",
+                           retries_seen[retries_seen.size() - 1].cycle - since, tick));
+    void'(send(r, 3));
+    drain(2000, "lost last packet");
+
+    // a reissued response lost as well
+    r = new_read(8'h11, 4, rand_length(8'h11, 4, 1), 0);
+    register(r);
+    void'(send_order(r, '{0, 1}));
+    count0 = retry_taken;
+    wait_retry(count0 + 1, 4 * tick + 100, "lost packets");
+    void'(send(r, 2));
+    wait_retry(count0 + 2, 4 * tick + 100, "lost reissue");
+    void'(send(r, 3));
+    drain(2000, "lost reissue");
+
+    // lost again and again up to the retry limit of three
+    r = new_read(8'h11, 4, rand_length(8'h11, 4, 1), 0);
+    r2 = new_read(8'h11, 2, rand_length(8'h11, 2, 1), 0);
+    void'(post_read(r));
+    register(r2);
+    count0 = retry_taken;
+    void'(send_order(r, '{0, 1, 2}));
+    send_all(r2);
+    drain(20 * tick + 2000, "retry limit by timer");
+    if (retry_taken - count0 != 3) bench_fail($sformatf("%0d reissues before the retry limit of 3", retry_taken - count0));
+    if (m.closures == 0) bench_fail("bench: the retry limit was not reached");
+    cycles(RACE_CYCLES);
+    p = send(r, 3);
+    expect_class(p, CLASS_REFUSED, "a packet of a QP closed by the retry limit");
+    r = new_read(8'h11, 1, 64, 0);
+    register(r);
+    drain(2000, "READ on a closed QP");
+    open_qp(8'h11, 2, 24'h002000);
+    r = simple_read(8'h11, 3);
+    register(r);
+    send_all(r);
+    drain(2000, "QP opened again");
+
+    // gaps up to the retry limit of two: the third gap closes the QP
+    set_limit(2);
+    open_qp(8'h12, 1, 24'hABC000);
+    r = new_read(8'h12, 16, 16 * 256, 0);
+    r2 = new_read(8'h12, 2, 300, 0);
+    void'(post_read(r));
+    register(r2);
+    count0 = retry_taken;
+    void'(send_order(r, '{0, 2, 4, 6}));
+    drain(4000, "retry limit by gaps");
+    if (retry_taken - count0 != 2) bench_fail($sformatf("%0d gap reissues before the retry limit of 2", retry_taken - count0));
+
+    // a retry limit of zero sends nothing
+    set_limit(0);
+    open_qp(8'h13, 1, 24'h000040);
+    r = new_read(8'h13, 4, 4 * 256, 0);
+    register(r);
+    count0 = retry_taken;
+    void'(send_order(r, '{0, 2}));
+    drain(4000, "retry limit of zero");
+    if (retry_taken != count0) bench_fail("a reissue with a retry limit of zero");
+
+    // a read finished as done clears the count, and so does OPEN
+    set_limit(1);
+    open_qp(8'h14, 1, 24'h000200);
+    r = new_read(8'h14, 4, 4 * 256, 0);
+    register(r);
+    void'(send_order(r, '{0, 2, 1, 3}));
+    drain(4000, "count before done");
+    r = new_read(8'h14, 4, 4 * 256, 0);
+    register(r);
+    void'(send_order(r, '{0, 2, 1, 3}));
+    drain(4000, "count after done");
+    r = new_read(8'h14, 4, 4 * 256, 0);
+    register(r);
+    count0 = retry_taken;
+    void'(send_order(r, '{0, 2}));
+    wait_retry(count0 + 1, 200, "gap before OPEN");
+    open_qp(8'h14, 1, 24'h000300);
+    drain(4000, "OPEN flush");
+    r = new_read(8'h14, 4, 4 * 256, 0);
+    register(r);
+    count0 = retry_taken;
+    void'(send_order(r, '{0, 2, 1, 3}));
+    drain(4000, "count after OPEN");
+    if (retry_taken != count0 + 1) bench_fail("no reissue for a gap after OPEN cleared the retry count");
+
+    // accepted data stuck on hw_ while OPEN flushes the read
+    set_limit(7);
+    set_tick(2000);
+    open_qp(8'h15, 3, 24'h000500);
+    r = new_read(8'h15, 4, 4 * 1024, 0);
+    register(r);
+    hw_low_until = cycle + 100000;
+    p = send_order(r, '{0, 1});
+    wait_sent(p);
+    cycles(60);
+    open_qp(8'h15, 3, 24'h000600);
+    cycles(600);
+    if (r.cq_seen) bench_fail("flushed completion offered while its accepted data waits");
+    hw_low_until = cycle;
+    drain(4000, "flush with data waiting");
+
+    // the same with the retry limit reached by the timer, and by a gap
+    set_tick(tick);
+    set_limit(0);
+    open_qp(8'h16, 3, 24'h000700);
+    r = new_read(8'h16, 4, 4 * 1024, 0);
+    register(r);
+    hw_low_until = cycle + 100000;
+    void'(send_order(r, '{0, 1}));
+    cycles(6 * tick + 200);
+    if (r.cq_seen) bench_fail("retry-limit completion offered while its accepted data waits");
+    hw_low_until = cycle;
+    drain(4000, "timer limit with data waiting");
+    open_qp(8'h16, 3, 24'h000800);
+    r = new_read(8'h16, 4, 4 * 1024, 0);
+    register(r);
+    hw_low_until = cycle + 100000;
+    void'(send_order(r, '{0, 2}));
+    cycles(400);
+    if (r.cq_seen) bench_fail("retry-limit completion offered while its accepted data waits");
+    hw_low_until = cycle;
+    drain(4000, "gap limit with data waiting");
+
+    // a complete oldest read held on hw_ blocks the timer's probe
+    set_limit(7);
+    open_qp(8'h17, 1, 24'h000900);
+    r = new_read(8'h17, 2, 512, 0);
+    r2 = new_read(8'h17, 4, 4 * 256, 0);
+    void'(post_read(r));
+    register(r2);
+    hw_low_until = cycle + 100000;
+    send_all(r);
+    void'(send_order(r2, '{0, 1, 2}));
+    cycles(8 * tick);
+    hw_low_until = cycle;
+    count0 = retry_taken;
+    wait_retry(count0 + 1, 4 * tick + 200, "timer after the oldest read finished");
+    void'(send(r2, 3));
+    drain(4000, "timer behind a complete read");
+
+    // several reads missing packets, answered by the responder
+    responder_on = 1;
+    open_qp(8'h18, 2, 24'h000A00);
+    for (int i = 0; i < 4; i++) begin
+      r = new_read(8'h18, 6, rand_length(8'h18, 6, 1), rnd(0, 127));
+      register(r);
+      for (int k = 0; k < 6; k++)
+        if (k != (i + 1) % 6) void'(send(r, k));
+    end
+    drain(40 * tick + 4000, "reissues answered");
+    responder_on = 0;
+    check_counters("retry");
+  endtask
+
+  // FLUSH
+  task automatic test_flush();
+    read_c       r;
+    read_c       set[$];
+    rsp_packet_c p;
+    req_item_c   it;
+    watchdog = cycle + 40000;
+    all_ready();
+    set_tick(16'hFFFF);
+
+    // OPEN with reads outstanding in every state
+    open_qp(8'h21, 1, 24'h010000);
+    for (int i = 0; i < 5; i++) begin
+      set.push_back(new_read(8'h21, 4, rand_length(8'h21, 4, 1), rnd(0, 127)));
+      it = post_read(set[i]);
+    end
+    wait_taken(it);
+    void'(send_order(set[0], '{0, 1, 3}));
+    send_all(set[1]);
+    void'(send_order(set[2], '{0}));
+    void'(send_order(set[4], '{0, 1, 2}));
+    drain_sent(4000);
+    cycles(RACE_CYCLES);
+    open_qp(8'h21, 1, 24'h020000);
+    drain(4000, "OPEN with reads outstanding");
+    r = simple_read(8'h21, 4);
+    register(r);
+    send_all(r);
+    drain(4000, "read after OPEN");
+
+    // OPEN while headers of the QP are in flight, at every offset
+    for (int d = 0; d < 12; d++) begin
+      open_qp(8'h22, 1, 24'h100000 + 24'(d * 256));
+      r = new_read(8'h22, 16, 16 * 256, 0);
+      register(r);
+      send_all(r);
+      p = rsp_queue[5];
+      wait_sent(p);
+      cycles(d);
+      it = post_open(8'h22, 1, 24'h100000 + 24'(d * 256) + 24'd128);
+      drain(6000, "OPEN with headers in flight");
+      r = simple_read(8'h22, 3);
+      register(r);
+      send_all(r);
+      drain(4000, "read after OPEN in flight");
+    end
+
+    // hw_tready low for 1,000 cycles around the end of a read
+    open_qp(8'h23, 5, 24'h030000);
+    for (int pass = 0; pass < 3; pass++) begin
+      r = new_read(8'h23, 4, rand_length(8'h23, 4, 1), pass * 40);
+      register(r);
+      send_all(r);
+      p = rsp_queue[pass];
+      wait_sent(p);
+      hw_low_until = cycle + 1000;
+      drain(4000, "host write held at the end of a read");
+    end
+
+    // READ straight after OPEN, OPEN twice, and a new PMTU
+    void'(post_open(8'h24, 1, 24'h040000));
+    r = new_read(8'h24, 3, rand_length(8'h24, 3, 1), 0);
+    void'(post_read(r));
+    send_all(r);
+    drain(4000, "READ behind OPEN");
+    void'(post_open(8'h24, 2, 24'h050000));
+    void'(post_open(8'h24, 5, 24'h060000));
+    r = new_read(8'h24, 3, rand_length(8'h24, 3, 1), 33);
+    void'(post_read(r));
+    send_all(r);
+    drain(4000, "two OPENs and a new PMTU");
+
+    // a flushed read's packet arriving long after
+    p = packet(set[4], 3);
+    rsp_queue.push_back(p);
+    expect_class(p, CLASS_STRAY, "a packet of a flushed read");
+    drain(4000, "late packet");
+    check_counters("flush");
+  endtask
+
+  task automatic drain_sent(int limit);
+    int n;
+    n = 0;
+    while (rsp_queue.size() > 0 || rsp_cur != null) begin
+      @(negedge core_clk);
+      n++;
+      if (n > limit) bench_fail("bench: packets not sent");
+    end
+  endtask
+
+  // POOL
+  task automatic fill_pool(bit [7:0] qps[$], ref read_c reads[$]);
+    req_item_c it;
+    reads.delete();
+    for (int j = 0; j < 16; j++)
+      foreach (qps[i]) begin
+        read_c r;
+        r = new_read(qps[i], 2, rand_length(qps[i], 2, 1), rnd(0, 127));
+        it = post_read(r);
+        reads.push_back(r);
+      end
+    wait_taken(it, 20000);
+    cycles(20);
+    check_pool_free(0);
+  endtask
+
+  task automatic test_pool();
+    bit [7:0]    qps[$];
+    read_c       reads[$];
+    read_c       extra;
+    read_c       c;
+    read_c       waiting[$];
+    rsp_packet_c p;
+    rsp_packet_c last;
+    req_item_c   it;
+    watchdog = cycle + 80000;
+    all_ready();
+    set_tick(16'hFFFF);
+    spread_qps(qps, 32, 16);
+
+    // windows and rows left dirty by a core reset
+    for (int i = 0; i < 16; i++) void'(post_open(qps[i], 2, 24'($urandom)));
+    for (int j = 0; j < 4; j++)
+      for (int i = 0; i < 16; i++) begin
+        read_c r;
+        r = new_read(qps[i], 8, 8 * 512, 0);
+        it = post_read(r);
+        reads.push_back(r);
+      end
+    wait_taken(it, 4000);
+    foreach (reads[i]) void'(send_order(reads[i], '{0, 1, 2, 3, 4, 5}));
+    drain_sent(20000);
+    cycles(100);
+    core_reset(40.0 + rnd(0, 30000) / 1000.0);
+    wait_core_ready();
+
+    // the first reads on many pool entries after the reset
+    set_tick(16'hFFFF);
+    for (int i = 0; i < 16; i++) void'(post_open(qps[i], 2, 24'($urandom)));
+    reads.delete();
+    for (int j = 0; j < 4; j++)
+      for (int i = 0; i < 16; i++) begin
+        read_c r;
+        r = new_read(qps[i], 8, 8 * 512, 0);
+        it = post_read(r);
+        reads.push_back(r);
+      end
+    wait_taken(it, 4000);
+    for (int k = 0; k < 8; k++)
+      foreach (reads[i]) void'(send(reads[i], k));
+    drain(40000, "first reads after reset");
+    check_pool_free(512);
+    check_counters("pool after reset");
+
+    // With every entry in use, each read retires while a duplicate of its
+    // last packet chases the registration that takes its pool entry at once.
+    open_all(qps, 1);
+    void'(post_open(8'h46, 1, 24'h777000));
+    void'(post_open(8'h47, 1, 24'h888000));
+    open_qp(8'h48, 1, 24'h999000);
+    fill_pool(qps, reads);
+    for (int j = 0; j < 24; j++) begin
+      read_c r;
+      r = reads[j];
+      void'(send(r, 0));
+      last = send(r, 1);
+      wait_sent(last);
+      p = packet(r, 1);
+      p.not_before = cycle + j % 16;
+      rsp_queue.push_back(p);
+      while (!r.cq_seen) @(negedge core_clk);
+      extra = new_read(8'h46 + 8'(j % 3), 2, rnd(257, 512), rnd(0, 127));
+      void'(post_read(extra));
+      waiting.push_back(extra);
+      drain_sent(2000);
+    end
+    for (int j = 24; j < reads.size(); j++) send_all(reads[j]);
+    foreach (waiting[i]) send_all(waiting[i]);
+    drain(40000, "pool full");
+    check_pool_free(512);
+    check_counters("pool full");
+
+    // and one READ more must wait
+    fill_pool(qps, reads);
+    // The first READ beyond a full pool may be taken and held; the next may not.
+    extra = new_read(8'h46, 2, 400, 0);
+    void'(post_read(extra));
+    c = new_read(8'h47, 2, 300, 0);
+    it = post_read(c);
+    cycles(300);
+    if (it.taken_cycle >= 0) bench_fail("a READ taken behind a READ held by a full pool");
+    foreach (reads[i]) send_all(reads[i]);
+    send_all(extra);
+    send_all(c);
+    drain(40000, "READ behind a full pool");
+    check_pool_free(512);
+    check_counters("pool");
+  endtask
+
+  // BACK-PRESSURE
+  task automatic stall_outputs(int duration);
+    longint stop_at;
+    stop_at = cycle + duration;
+    while (cycle < stop_at) begin
+      @(negedge core_clk);
+      if (chance(1)) begin
+        longint t;
+        t = cycle + rnd(100, 500);
+        case (rnd(0, 3))
+          0: hw_low_until = t;
+          1: ack_low_until = t;
+          2: retry_low_until = t;
+          default: cq_low_until = t;
+        endcase
+      end
+    end
+  endtask
+
+  task automatic test_backpressure();
+    bit [7:0] qps[$];
+    read_c    set[$];
+    req_item_c it;
+    watchdog = cycle + 100000;
+    set_tick(4096);
+    hw_pct = 60;
+    ack_pct = 50;
+    retry_pct = 50;
+    cq_pct = 40;
+    rsp_idle_pct = 5;
+    responder_on = 1;
+    responder_delay = 100;
+    spread_qps(qps, 12, 9);
+    open_all(qps);
+    fork
+      random_traffic(14000, qps, 1, 2, 4, 1, 0, 64, 0);
+      stall_outputs(14000);
+    join
+    drain(40000, "back-pressure");
+
+    // short last beats of every length through the FIFO under a host-write stall
+    open_qp(8'h33, 1, 24'h00C000);
+    for (int len = 1; len <= 128; len++) begin
+      set.push_back(new_read(8'h33, 2, 256 + len + ((len % 2) ? 128 : 0), (len % 3 == 0) ? rnd(1, 127) : 0));
+      it = post_read(set[set.size() - 1]);
+      if (len % 8 == 0) begin
+        wait_taken(it);
+        cycles(SETTLE);
+        hw_low_until = cycle + 300;
+        for (int i = 0; i < 8; i++) send_all(set[i]);
+        set.delete();
+        drain(6000, "short last beats");
+      end
+    end
+    responder_on = 0;
+    check_counters("back-pressure");
+  endtask
+
+  // RANDOM
+  task automatic test_random();
+    bit [7:0] qps[$];
+    int       duration;
+    if (!$value$plusargs("cycles=%d", duration)) duration = 40000;
+    watchdog = cycle + duration + 60000;
+    set_tick(16'hFFFF);
+    hw_pct = 85;
+    ack_pct = 80;
+    retry_pct = 80;
+    cq_pct = 80;
+    rsp_idle_pct = 10;
+    responder_on = 1;
+    responder_loss_pct = 0;
+    responder_delay = 60;
+    spread_qps(qps, 16, rnd(0, 8));
+    open_all(qps);
+    fork
+      random_traffic(duration, qps, 3, 3, 5, 3, 40, 64, 0);
+      stall_outputs(duration);
+    join
+    drain(60000, "random traffic");
+    responder_on = 0;
+    check_counters("random");
+  endtask
+
+  // RESETS
+  // The core reset falls somewhere inside the current cycle. An OPEN and a
+  // packet for a QP never opened wait at their ports when it ends.
+  task automatic core_reset_waiting(real low_ns, bit [7:0] qpi, int code);
+    fork
+      core_reset(low_ns);
+      begin
+        #(low_ns / 2.0);
+        void'(post_open(qpi, code, 24'($urandom)));
+        void'(send_raw(8'h3E, 24'($urandom), OP_ONLY, 1'b0, rnd(1, 300)));
+      end
+    join
+    wait_core_ready();
+  endtask
+
+  task automatic inside_cycle();
+    #(period_ns * rnd(3, 97) / 100.0);
+  endtask
+
+  task automatic r1_case(int port, int k);
+    read_c       r;
+    rsp_packet_c p;
+    longint      base;
+    case (port)
+      0: begin
+        r = new_read(8'h05, 1, 4096, 0);
+        register(r);
+        p = send(r, 0);
+        wait_sent(p);
+        cycles(k);
+      end
+      1: begin
+        r = new_read(8'h05, 1, 4096, 0);
+        register(r);
+        base = hw_taken;
+        void'(send(r, 0));
+        while (hw_taken == base) @(negedge core_clk);
+        cycles(k);
+      end
+      2: begin
+        base = req_taken;
+        for (int i = 0; i < 12; i++) void'(post_read(simple_read(8'h05, 1)));
+        while (req_taken == base) @(negedge core_clk);
+        cycles(k);
+      end
+      3: begin
+        ack_pct = 0;
+        r = new_read(8'h05, 1, 200, 0);
+        register(r);
+        void'(send(r, 0));
+        while (ack_valid !== 1'b1) @(negedge core_clk);
+        ack_low_until = cycle + 3;
+        ack_pct = 100;
+        cycles(k);
+      end
+      4: begin
+        retry_pct = 0;
+        r = new_read(8'h05, 4, 4 * 4096, 0);
+        register(r);
+        void'(send_order(r, '{0, 2}));
+        while (retry_valid !== 1'b1) @(negedge core_clk);
+        retry_low_until = cycle + 3;
+        retry_pct = 100;
+        cycles(k);
+      end
+      default: begin
+        cq_pct = 0;
+        r = new_read(8'h05, 1, 200, 0);
+        register(r);
+        void'(send(r, 0));
+        while (cq_valid !== 1'b1) @(negedge core_clk);
+        cq_low_until = cycle + 3;
+        cq_pct = 100;
+        cycles(k);
+      end
+    endcase
+    inside_cycle();
+    core_reset_waiting((k % 2) ? 40.0 : 40.0 + rnd(0, 20000) / 1000.0, 8'h05, 5);
+    all_ready();
+    drain(3000, "after a core reset");
+  endtask
+
+  task automatic test_resets();
+    bit [7:0] qps[$];
+    int       n;
+    watchdog = cycle + 150000;
+    all_ready();
+
+    // each core port cut by the reset in every cycle of a transfer
+    open_qp(8'h05, 5, 24'($urandom));
+    for (int port = 0; port < 6; port++)
+      for (int k = 0; k < 6; k++) r1_case(port, k);
+    check_counters("after the reset sweep");
+
+    // core resets in mid-traffic, cutting a host-write burst
+    spread_qps(qps, 8, 2);
+    for (int i = 0; i < 6; i++) begin
+      hw_pct = 50;
+      responder_on = 1;
+      open_all(qps);
+      traffic_stop = 0;
+      fork
+        random_traffic(100000, qps, 2, 2, 3, 2, 0, 16, 0, 129);
+        begin
+          cycles(rnd(300, 1200));
+          n = 0;
+          while (!(m.rx_in_burst && hw_tvalid === 1'b1) && n < 5000) begin
+            @(negedge core_clk);
+            n++;
+          end
+          if (n >= 5000) bench_fail("bench: no host-write burst to cut");
+          inside_cycle();
+          traffic_epoch++;
+          core_reset((i % 2 == 0) ? 40.0 : 40.0 + rnd(0, 60000) / 1000.0);
+        end
+      join
+      wait_core_ready();
+      all_ready();
+      hw_pct = 70;
+      open_all(qps);
+      random_traffic(1500, qps, 0, 2, 3, 2, 0, 16, 0, 129);
+      drain(20000, "traffic after a core reset");
+      check_counters("traffic after a core reset");
+    end
+
+    // ring resets in mid-traffic leave the core alone
+    set_tick(16'hFFFF);
+    hw_pct = 80;
+    open_all(qps);
+    fork
+      random_traffic(6000, qps, 0, 2, 3, 2, 0, 16, 0);
+      begin
+        for (int i = 0; i < 4; i++) begin
+          int        ticket;
+          bit [31:0] data;
+          bit        lost;
+          ticket = ring_send(8'h00, 8'h10 + 8'(i), 0, 0, 0);
+          repeat (rnd(1, 14)) @(posedge ring_clk);
+          #(rnd(100, 9900) / 1000.0);
+          ring_reset(40.0);
+          ring_wait(ticket, data, lost);
+          repeat (rnd(20, 80)) @(posedge ring_clk);
+        end
+      end
+    join
+    responder_on = 0;
+    drain(20000, "traffic across ring resets");
+    reg_expect(8'h02, 32'hFFFF, 32'hFFFF);
+    check_counters("ring resets");
+  endtask
+
+  // RING
+  task automatic ring_cycles(int n);
+    repeat (n) @(negedge ring_clk);
+  endtask
+
+  // A frame waits at ring_in when the ring reset ends, and must be answered.
+  task automatic ring_reset_waiting(real low_ns);
+    int        ticket;
+    bit [31:0] data;
+    bit        lost;
+    fork
+      ring_reset(low_ns);
+      begin
+        #(low_ns / 2.0);
+        ticket = ring_send(8'h00, 8'h00, $urandom, 32'h52524501, '1);
+      end
+    join
+    ring_wait(ticket, data, lost);
+    if (lost) bench_fail("ring frame sent as the ring reset ended was lost");
+  endtask
+
+  task automatic read_control(output bit [31:0] value);
+    reg_read(8'h01, value);
+    value &= 32'h7;
+  endtask
+
+  task automatic test_ring();
+    bit [7:0]    unused[$];
+    int          ticket;
+    int          tickets[$];
+    bit [31:0]   data;
+    bit [31:0]   earlier;
+    bit          lost;
+    int          span;
+    longint      start;
+    read_c       r;
+    rsp_packet_c p;
+    watchdog = cycle + 250000;
+    all_ready();
+    ring_idle_pct = 30;
+    ring_out_pct = 70;
+
+    // reset values
+    reg_expect(8'h00, 32'h52524501, '1);
+    reg_expect(8'h01, 32'h00000007, '1);
+    reg_expect(8'h02, 32'h00000400, '1);
+    check_pool_free(512);
+    for (int a = 8'h10; a <= 8'h17; a++) reg_expect(8'(a), 0, '1);
+
+    // unused addresses read 0 and ignore writes
+    unused = '{8'h04, 8'h07, 8'h0F, 8'h18, 8'h1F, 8'h20, 8'h7F, 8'h80, 8'hC3, 8'hFF};
+    foreach (unused[i]) begin
+      reg_expect(unused[i], 0, '1);
+      reg_write(unused[i], $urandom | 32'h1, 0, '1);
+      reg_expect(unused[i], 0, '1);
+    end
+
+    // read-only registers ignore writes
+    reg_write(8'h00, 32'hFFFF_FFFF, 32'h52524501, '1);
+    reg_expect(8'h00, 32'h52524501, '1);
+    reg_write(8'h03, 32'hFFFF_FFFF, 32'h0200_0001, 32'h03FF_0001);
+    check_pool_free(512);
+
+    // read-write registers
+    foreach (unused[i]) begin
+      bit [31:0] v;
+      v = 32'(i % 8);
+      reg_write(8'h01, v, v, 32'h7);
+      reg_expect(8'h01, v, 32'h7);
+    end
+    reg_write(8'h02, 32'h0010, 32'h0010, 32'hFFFF);
+    reg_expect(8'h02, 32'h0010, 32'hFFFF);
+    reg_write(8'h02, 32'hFFFF, 32'hFFFF, 32'hFFFF);
+    reg_expect(8'h02, 32'hFFFF, 32'hFFFF);
+    reg_write(8'h02, 32'h1234, 32'h1234, 32'hFFFF);
+    set_tick(16'hFFFF);
+    set_limit(7);
+
+    // counters count, and a write clears each
+    open_qp(8'h07, 1, 24'h000100);
+    r = new_read(8'h07, 2, 300, 0);
+    register(r);
+    void'(send(r, 0));
+    void'(send(r, 0));
+    p = packet(r, 1);
+    p.error = 1'b1;
+    rsp_queue.push_back(p);
+    void'(send(r, 1));
+    void'(send_raw(8'h07, 24'h005000, OP_ONLY, 1'b0, 64));
+    for (int i = 0; i < 3; i++) void'(send_raw(8'h3D, 24'($urandom), OP_ONLY, 1'b0, 64));
+    register(new_read(8'h3C, 1, 64, 0));
+    drain(4000, "counted traffic");
+    check_counters("ring counters");
+    for (int a = 8'h10; a <= 8'h17; a++) begin
+      reg_write(8'(a), $urandom, 0, '1);
+      reg_expect(8'(a), 0, '1);
+    end
+    m.reset_counts();
+
+    // frames for other nodes, and responses, pass unchanged and in order
+    for (int i = 0; i < 32; i++) begin
+      case (rnd(0, 3))
+        0: tickets.push_back(ring_send(8'h00, 8'h00, $urandom, 32'h52524501, '1));
+        1: tickets.push_back(ring_send({1'b0, 1'($urandom), 6'(rnd(1, 63))}, 8'($urandom), $urandom, 0, 0));
+        2: tickets.push_back(ring_send({1'b1, 1'($urandom), 6'(rnd(0, 63))}, 8'($urandom), $urandom, 0, 0));
+        default: tickets.push_back(ring_send(8'h00, 8'h02, $urandom, 32'hFFFF, 32'hFFFF));
+      endcase
+    end
+    foreach (tickets[i]) begin
+      ring_wait(tickets[i], data, lost);
+      if (lost) bench_fail("ring frame lost without a reset");
+    end
+
+    // the ring reset in every cycle of a frame going in, and coming out
+    ring_idle_pct = 0;
+    ring_out_pct = 100;
+    for (int k = 0; k < 6; k++) begin
+      ticket = ring_send(8'h00, 8'h02, $urandom, 32'hFFFF, 32'hFFFF);
+      while (!ring_sending(ticket, k)) @(negedge ring_clk);
+      #(rnd(100, 9900) / 1000.0);
+      ring_reset_waiting(40.0);
+    end
+    for (int k = 0; k < 6; k++) begin
+      ticket = ring_send(8'h00, 8'h02, $urandom, 32'hFFFF, 32'hFFFF);
+      while (!ring_returning(ticket, k)) @(negedge ring_clk);
+      #(rnd(100, 9900) / 1000.0);
+      ring_reset_waiting(40.0);
+    end
+
+    // the span of one register write, first byte in to last byte out
+    ticket = ring_send(8'h40, 8'h01, 32'h5, 32'h5, 32'h7);
+    start = ring_cycle;
+    ring_wait(ticket, data, lost);
+    span = int'(ring_cycle - start) + 2;
+    $display("ring: a register write takes %0d ring cycles", span);
+
+    // the ring reset alone at 40 ns in each cycle of an access crossing the clocks
+    earlier = 32'h5;
+    for (int k = 0; k < span; k++) begin
+      bit [31:0] v;
+      v = 32'(1 + (k % 6));
+      if (v == earlier) v = 32'h7;
+      ticket = ring_send(8'h40, 8'h01, v, v, 32'h7);
+      while (!ring_sending(ticket, -1)) @(negedge ring_clk);
+      ring_cycles(k);
+      #(rnd(100, 9900) / 1000.0);
+      ring_reset_waiting(40.0);
+      read_control(data);
+      if (data != earlier && data != v)
+        bench_fail($sformatf("CONTROL reads %0d after a write of %0d cut by a ring reset (before %0d)", data, v, earlier));
+      reg_write(8'h01, v, v, 32'h7);
+      reg_expect(8'h01, v, 32'h7);
+      earlier = v;
+    end
+
+    // the core reset alone at 40 ns in each cycle of an access
+    for (int k = 0; k < span; k++) begin
+      bit [31:0] v;
+      v = 32'(k % 7);
+      ticket = ring_send(8'h40, 8'h01, v, v, 32'h7);
+      while (!ring_sending(ticket, -1)) @(negedge ring_clk);
+      ring_cycles(k);
+      #(rnd(100, 9900) / 1000.0);
+      core_reset_waiting(40.0, 8'h07, 1);
+      ring_wait(ticket, data, lost);
+      if (lost) bench_fail("register write lost across a core reset");
+      read_control(data);
+      if (data != v && data != 32'h7)
+        bench_fail($sformatf("CONTROL reads %0d after a write of %0d met a core reset", data, v));
+      m.retry_limit = int'(data);
+      drain(2000, "after a core reset under a ring access");
+    end
+
+    // both resets at 40 ns, together and a little apart, in each cycle of an access
+    for (int k = 0; k < span; k++) begin
+      bit [31:0] v;
+      real       skew;
+      v = 32'(k % 7);
+      skew = (k % 3 == 0) ? 0.0 : rnd(0, 8000) / 1000.0;
+      ticket = ring_send(8'h40, 8'h01, v, v, 32'h7);
+      while (!ring_sending(ticket, -1)) @(negedge ring_clk);
+      ring_cycles(k);
+      #(rnd(100, 9900) / 1000.0);
+      fork
+        begin
+          if (k % 2) #(skew);
+          ring_reset_waiting(40.0);
+        end
+        begin
+          if (!(k % 2)) #(skew);
+          core_reset_waiting(40.0, 8'h07, 1);
+        end
+      join
+      read_control(data);
+      if (data != v && data != 32'h7)
+        bench_fail($sformatf("CONTROL reads %0d after a write of %0d met both resets", data, v));
+      m.retry_limit = int'(data);
+      drain(2000, "after both resets");
+    end
+
+    // the core still works
+    set_tick(16'hFFFF);
+    r = simple_read(8'h07, 5);
+    register(r);
+    send_all(r);
+    drain(4000, "traffic after the ring sweeps");
+    check_counters("ring");
+  endtask
+
+
+  // MAIN
+  initial begin
+    core_rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    rsp_tvalid = 1'b0;
+    rsp_tdata = '0;
+    rsp_tkeep = '0;
+    rsp_tlast = 1'b0;
+    rsp_tuser = '0;
+    req_valid = 1'b0;
+    req_op = 1'b0;
+    req_qpi = '0;
+    req_psn = '0;
+    req_npkts = '0;
+    req_pmtu = '0;
+    req_host_addr = '0;
+    req_remote_addr = '0;
+    req_lkey = '0;
+    req_rkey = '0;
+    req_length = '0;
+    req_last = 1'b0;
+    hw_tready = 1'b0;
+    ack_ready = 1'b0;
+    retry_ready = 1'b0;
+    cq_ready = 1'b0;
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+    ring_out_ready = 1'b0;
+
+    cycle = 0;
+    core_judging = 0;
+    ring_judging = 0;
+    since_release = 0;
+    core_abort = 0;
+    ring_abort = 0;
+    finished = 0;
+    rsp_cur = null;
+    rsp_beat = 0;
+    rsp_idle_pct = 0;
+    rsp_beats = 0;
+    rsp_stalls = 0;
+    rsp_headers = 0;
+    last_classes = 0;
+    req_cur = null;
+    req_taken = 0;
+    hw_pct = 100;
+    ack_pct = 100;
+    retry_pct = 100;
+    cq_pct = 100;
+    hw_low_until = 0;
+    ack_low_until = 0;
+    retry_low_until = 0;
+    cq_low_until = 0;
+    hw_taken = 0;
+    ack_taken = 0;
+    retry_taken = 0;
+    cq_taken = 0;
+    hw_last_cycle = -1;
+    cq_first_valid = -1;
+    hw_held = 0;
+    ack_held = 0;
+    retry_held = 0;
+    cq_held = 0;
+    hw_word = '0;
+    ack_word = '0;
+    retry_word = '0;
+    cq_word = '0;
+    responder_on = 0;
+    responder_loss_pct = 0;
+    responder_delay = 0;
+    foreach (qp_code[i]) begin
+      qp_code[i] = 1;
+      qp_psn[i] = 0;
+    end
+    next_read_id = 1;
+    next_host = 64'h0000_1000_0000;
+    ring_cur = null;
+    ring_byte = 0;
+    ring_rx_count = 0;
+    ring_idle_pct = 0;
+    ring_out_pct = 100;
+    next_ticket = 1;
+    ring_out_held = 0;
+    ring_out_word = '0;
+    ring_cycle = 0;
+    latency_max = 0;
+    watchdog = 100000;
+    traffic_epoch = 0;
+    traffic_stop = 0;
+
+    trace = $test$plusargs("trace");
+    keep_going = $test$plusargs("keep_going");
+    if (!$value$plusargs("inject=%s", inject)) inject = "";
+    failures = 0;
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+    ring_phase_ns = rnd(0, 9000) / 1000.0;
+    m = new(4);
+
+    power_on();
+    case (test)
+      "workload":     test_workload();
+      "latency":      test_latency();
+      "rates":        test_rates();
+      "protocol":     test_protocol();
+      "retry":        test_retry();
+      "flush":        test_flush();
+      "pool":         test_pool();
+      "backpressure": test_backpressure();
+      "random":       test_random();
+      "resets":       test_resets();
+      "ring":         test_ring();
+      default:        bench_fail($sformatf("no test named %s", test));
+    endcase
+    keep_going = 0;
+    if (!finished && failures > 0) bench_fail($sformatf("%0d failures", failures));
+    if (!finished) begin
+      finished = 1;
+      $display("%s: %0d core cycles, %0d response beats, %0d host-write beats, %0d completions", test, cycle, rsp_beats, hw_taken, cq_taken);
+      $display("BENCH PASS");
+      $finish;
+    end
+  end
+
+  // WATCHDOG
+  initial begin
+    longint limit_ns;
+    if (!$value$plusargs("watchdog_ns=%d", limit_ns)) limit_ns = 400000;
+    #(limit_ns * 1.0);
+    bench_fail("watchdog");
+  end
+
+endmodule
