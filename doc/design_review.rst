@@ -33,8 +33,8 @@ Test names are runs of the top-level testbench (``+test=NAME``) unless stated.
      - serious
      - A read finishes only after the host-write side reports that the packet
        that completed it has left.
-     - ``backpressure``: ``hw_tready`` low for 1,000 cycles around the end of
-       a read; ``cq_`` follows the read's last host-write beat.
+     - ``flush``: ``hw_tready`` low for 1,000 cycles around the end of a
+       read; ``cq_`` follows the read's last host-write beat.
    * - R3
      - With the pool full, a duplicate of a retired read's last packet still
        holds its pool index, which a new read of another QP has taken, and
@@ -44,7 +44,8 @@ Test names are runs of the top-level testbench (``+test=NAME``) unless stated.
        tag differs is dropped as stale. A flushed completion waits until the
        header pipeline has drained past the flush.
      - ``pool``: duplicate of a read's last packet as its pool index is
-       reused with the pool full; OPEN with headers in flight.
+       reused with the pool full. ``flush``: OPEN with headers in flight at
+       every offset.
    * - R4
      - Pool entries 2r and 2r+1 share a window row; a read-modify-write of one
        header loses the other's bit. Windows start random after reset.
@@ -52,8 +53,9 @@ Test names are runs of the top-level testbench (``+test=NAME``) unless stated.
      - The window bypass compares the row (pool index bits 8:1) and forwards
        the whole 128-bit row. A fresh flip-flop per pool entry, set at
        registration, makes the first header take its half as zero.
-     - ``pool``: two reads sharing a window row with headers interleaved two
-       cycles apart, and first reads on several entries from random memory.
+     - ``protocol``: two reads sharing window rows with headers interleaved
+       two cycles apart. ``pool``: first reads on many entries after a reset
+       that left windows and rows dirty.
    * - R5
      - A lost last packet, or a lost reissued response, is never seen as a gap,
        so the read and its pool entry are held for ever.
@@ -61,7 +63,7 @@ Test names are runs of the top-level testbench (``+test=NAME``) unless stated.
      - A retransmit timer per QP, restarted by every accepted header, asks
        again for the oldest read from its oldest missing packet, and counts
        toward the retry limit.
-     - ``loss``: loss of a last packet, of a reissued response, and both
+     - ``retry``: loss of a last packet, of a reissued response, and both
        repeated up to the retry limit.
    * - R6
      - With ``SLICES`` = 3, a registration for QP index 0xC5 either blocks
@@ -69,37 +71,41 @@ Test names are runs of the top-level testbench (``+test=NAME``) unless stated.
      - moderate
      - It finishes at once with status refused, in its QP's order; a response
        for it is dropped and counted.
-     - Unit bench of the top with ``SLICES`` = 3 (tests/unit).
+     - Unit bench of the top at ``SLICES`` = 3 (``tests/unit/run_ctrl.sh 4 3``):
+       READ and responses of an unbuilt slice are refused and counted.
    * - R7
      - Without a write mask, a retirement writing a row from an old copy
        clears an entry that a registration has just written.
      - serious
      - Entry valid bits are flip-flops, so retirement writes no row. A
        registration is a read-modify-write of the row in two odd slots.
-     - ``samequeue``: registration and retirement on one QP in adjacent pairs;
-       two registrations on one QP back to back.
+     - ``protocol``: registration and retirement on one QP in adjacent slots;
+       one-packet reads back to back on one QP.
    * - R8
      - A saturated slice leaves no pair for OPEN or for a retirement's context
        update, so ``req_`` blocks for every QP.
      - serious
      - Context B, which headers never write, takes OPEN and the retry-limit
        close in odd slots; retirement writes no context.
-     - ``samequeue``: one QP at full rate while registrations, OPEN and
-       retirements go on in the same slice.
+     - ``rates``: one QP of a slice at full rate while OPEN, registrations
+       and retirements go on for other QPs of that slice; 1,000 beats per
+       1,000 cycles and a latency of 10 cycles were printed.
    * - R9
      - One-beat responses alternating between slices arrive at one header per
        cycle, but the single window macro takes one header every two cycles.
      - serious
      - None in structure. The stated rate is one beat per cycle for packets of
        two beats or more and one header every two cycles for one-beat packets.
-     - ``rates``: one-beat packets over several slices, rate printed.
+     - ``rates``: one-beat packets over several slices, 502 headers per 1,000
+       cycles printed.
    * - R10
      - A misaligned host buffer puts a two-beat packet on three host lines.
      - moderate
      - Bursts may span consecutive packets of one read. The throughput target
        is measured with 128-byte-aligned buffers and the misaligned rate is
        recorded.
-     - ``rates``: misaligned PMTU-256 run, data checked and rate printed.
+     - ``rates``: misaligned PMTU-256 run, data checked, 667 beats per 1,000
+       cycles printed. Bursts are one packet each for now.
    * - R11
      - An SRAM clock tap that is 40 ps early at SS is only about 21 ps early at
        FF, so every SRAM input would need a hold cell.
@@ -107,7 +113,7 @@ Test names are runs of the top-level testbench (``+test=NAME``) unless stated.
      - The early tap is stated at FF (about 45 ps) and carried at SS (about
        85 ps) in every SRAM input's setup budget.
      - Clock-tree stage: hold into the SRAMs at FF and the count of hold
-       cells, in runs/.
+       cells. Not run yet: the flow has reached placement only.
    * - R12
      - A last beat needs 1,024 data bits, a last flag and a byte count, one
        more than a FIFO row holds.
@@ -120,7 +126,8 @@ Test names are runs of the top-level testbench (``+test=NAME``) unless stated.
        crossing clocks.
      - minor
      - One short ring chain and 15 balanced core chains.
-     - Scan-shift simulation and the chain-length report.
+     - Chain-length report of run 003: 15 chains of 3,340 or 3,341 flops and
+       one of 88. The scan-shift simulation is not written yet.
    * - C1
      - A flushed or retry-limit read completes while accepted payload still
        waits for ``hw_``, and that payload is then written into a reused
@@ -129,32 +136,34 @@ Test names are runs of the top-level testbench (``+test=NAME``) unless stated.
      - A flush waits for headers past the slice, notes the packets decided so
        far, and finishes the reads only when the host-write side has
        finished that many.
-     - ``flush``: ``hw_tready`` low, two of four packets accepted, then OPEN;
-       and the same at the retry limit.
+     - ``retry``: accepted data held on ``hw_`` while OPEN flushes the read,
+       and the same with the retry limit reached by the timer and by a gap.
    * - C2
      - A READ of 128 packets, split into two registrations, reports done after
        the first half.
      - serious
      - ``req_last`` and ``cq_last``; the completion queue engine posts one
        completion per RDMA READ.
-     - ``flush``: two registrations of 64 packets, ``cq_last`` checked.
+     - ``protocol``: an RDMA READ of 128 packets in two registrations,
+       ``cq_last`` checked.
    * - C3
      - WRITE PSNs between two READs of one QP look like a gap and cause a
        reissue of PSNs that no read owns.
      - serious
      - A gap is asked for only within the read that the new packet hits.
-     - ``gaps``: READ 100-103, WRITE 104-109, READ 110-113, no reissue.
+     - ``protocol``: READ 100-103, WRITE 104-109, READ 110-113, no reissue.
    * - C4
      - Retirement updates take header slots, so four-packet reads from many
        QPs on one slice run at 800 beats per 1,000 cycles.
      - serious
      - Retirement writes no context (see R8).
-     - ``workload``: four-packet reads from 64 QPs on one slice at one beat
-       per cycle.
+     - ``rates``: all traffic on one slice, 1,000 beats per 1,000 cycles
+       printed.
    * - C5
      - After a core reset in mid-burst, a receiver still waiting for the old
        burst writes the next packet at the old address.
      - moderate
      - Every host-write beat carries its own line address, and bit 96 of
        ``hw_tuser`` marks a burst's first beat.
-     - ``resets``: core reset in mid-burst with a receiver that is not reset.
+     - ``resets``: core resets in mid-traffic cutting a host-write burst,
+       with a receiver that is not reset.
