@@ -83,6 +83,7 @@ proc scan_swap {} {
   # must stay open, or a chain stops at each gated register while it shifts.
   set test_enable [port_load_net test_mode]
   set gates 0
+  set ties {}
   foreach inst [$block getInsts] {
     if {![regexp {^ICG} [[$inst getMaster] getName]]} {
       continue
@@ -91,12 +92,20 @@ proc scan_swap {} {
     set tie [$pin getNet]
     $pin disconnect
     $pin connect $test_enable
-    if {$tie ne "NULL" && [llength [$tie getITerms]] == 1} {
-      set driver [[lindex [$tie getITerms] 0] getInst]
+    if {$tie ne "NULL" && [lsearch -exact $ties $tie] < 0} {
+      lappend ties $tie
+    }
+    incr gates
+  }
+
+  # Tie cells left with no load
+  foreach tie $ties {
+    set iterms [$tie getITerms]
+    if {[llength $iterms] == 1 && [llength [$tie getBTerms]] == 0} {
+      set driver [[lindex $iterms 0] getInst]
       odb::dbInst_destroy $driver
       odb::dbNet_destroy $tie
     }
-    incr gates
   }
   puts "Scan: $gates clock gates take test_mode as test enable"
 }
