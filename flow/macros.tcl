@@ -113,11 +113,25 @@ set die_w [expr {[dict get $outline die_x1] - $die_x0}]
 set hw_x0 [expr {$die_x0 + 2.0}]
 set hw_x1 [expr {$die_x0 + $die_w / 2 - 2.0}]
 set fifo_x [expr {$core_x0 + $strip}]
-set covered [expr {max(0.0, min($fifo_x + $fifo_w, $hw_x1) - max($fifo_x, $hw_x0))}]
-set under [expr {ceil($hw_pins * $covered / ($hw_x1 - $hw_x0))}]
-set register_rows [expr {ceil(2 * $under * $flop_w / ($fifo_w * $::env(PLACE_DENSITY)))}]
-set south [expr {max($register_rows * $row_h, $under / $open_tracks) + $halo}]
-set south [expr {ceil($south / 0.048) * 0.048}]
+proc south_strip {fifo_x span} {
+  upvar hw_x0 hw_x0 hw_x1 hw_x1 hw_pins hw_pins flop_w flop_w row_h row_h open_tracks open_tracks halo halo
+  set covered [expr {max(0.0, min($fifo_x + $span, $hw_x1) - max($fifo_x, $hw_x0))}]
+  set under [expr {ceil($hw_pins * $covered / ($hw_x1 - $hw_x0))}]
+  set register_rows [expr {ceil(2 * $under * $flop_w / ($span * $::env(PLACE_DENSITY)))}]
+  set south [expr {max($register_rows * $row_h, $under / $open_tracks) + $halo}]
+  return [list [expr {ceil($south / 0.048) * 0.048}] $under]
+}
+
+# Two rows of a facing pair where the west arm is tall enough for them and the
+# slice tiles; otherwise one row of two facing pairs, which needs no row gap.
+set tile_h [expr {3 * $wide_h + 2 * $context_h}]
+set tile_y [expr {floor(($core_y1 - $tile_h) / 0.048 + 1e-6) * 0.048}]
+lassign [south_strip $fifo_x $fifo_w] south under
+set fifo_levels 2
+if {$core_y0 + $south + 2 * $wide_h + $fifo_gap > $tile_y} {
+  set fifo_levels 1
+  lassign [south_strip $fifo_x [expr {2 * $fifo_w + $channel}]] south under
+}
 
 puts "Macros: channel [format %.3f $channel] um, west strip [format %.3f $strip] um,\
   south strip [format %.3f $south] um for $under pins, FIFO row gap [format %.3f $fifo_gap] um"
@@ -138,19 +152,22 @@ proc put_macro {inst x y orient} {
 # Payload FIFO: southwest, two rows of a facing pair around one channel.
 foreach inst $fifo index {0 1 2 3} {
   set column [expr {$index % 2}]
-  set level [expr {$index / 2}]
-  set x [expr {$fifo_x + $column * ($wide_w + $channel)}]
+  if {$fifo_levels == 2} {
+    set pair 0
+    set level [expr {$index / 2}]
+  } else {
+    set pair [expr {$index / 2}]
+    set level 0
+  }
+  set x [expr {$fifo_x + $pair * ($fifo_w + $channel) + $column * ($wide_w + $channel)}]
   set y [expr {$core_y0 + $south + $level * ($wide_h + $fifo_gap)}]
   put_macro $inst $x $y [expr {$column == 0 ? "MY" : "R0"}]
 }
-set fifo_top [expr {$core_y0 + $south + 2 * $wide_h + $fifo_gap}]
+set fifo_top [expr {$core_y0 + $south + $fifo_levels * $wide_h + ($fifo_levels - 1) * $fifo_gap}]
 
 # Slices: the west arm, one tile a slice, flush with the north edge. A tile stacks the
 # three row macros over the two context macros, all with their pins on one side, and
 # tiles pair up mirrored around a shared channel.
-set tile_h [expr {3 * $wide_h + 2 * $context_h}]
-set tile_y [expr {floor(($core_y1 - $tile_h) / 0.048 + 1e-6) * 0.048}]
-
 # The gap between FIFO and tiles runs the full width of the arm, so its rows get taps
 # at any height; it only must not be negative.
 if {$tile_y < $fifo_top} {
