@@ -145,12 +145,12 @@ per header          slice class, pool entry hit and expected PSN equal the
 tables, every state the expected PSN the next header would take, the read entries,
                     the descriptors and the windows (memory with the pending row
                     write) agree with the reference
-ownership           a valid read entry names one pool entry; an allocated pool entry
-                    sits in one QP's retire list; the descriptor that a retirement
-                    reads is its own read's
-data and order      an accepted header belongs to the read now owning its pool entry,
+ownership           the valid read entries of a QP name distinct pool entries; an
+                    allocated pool entry sits in a QP's retire list; the descriptor
+                    that a retirement reads is its own read's
+data                an accepted header belongs to the read now owning its pool entry,
                     so each packet sets one bit once and no packet is taken for a
-                    retired read; entries follow the ring in registration order
+                    retired read
 structure           one access per cycle to the descriptor macro
 =================== ===================================================================
 
@@ -180,18 +180,20 @@ The last run of ``make -f model/model.mk model``, four threads:
 ============== ============ ============= ======== ================================
 model          states       rules fired   time     result
 ============== ============ ============= ======== ================================
-rre_protocol   1,570,563    10,267,210    101 s    no error, all 16 covers hit
-rre_pipeline   10,268,283   31,651,162    163 s    no error, all 9 covers hit
+rre_protocol   1,570,563    10,267,210    103 s    no error, all 16 covers hit
+rre_pipeline   10,268,283   31,651,162    166 s    no error, all 9 covers hit
 ============== ============ ============= ======== ================================
 
-About 70 of the 101 s of the message-level model go to the liveness proof.
-The whole target took 4 min 48 s with compilation.
+About 74 of the 103 s of the message-level model go to the liveness proof.
+The whole target took 4 min 40 s with compilation.
 
 We also ran the message-level model once with two QPs (pool of 2, 2 reads
 alive, 1 header past the slice, 1 packet waiting for ``hw_``): 5,524,709
 states, no error, 381 s. It is not part of the target because it exceeds
-five minutes. The pipeline model with two QPs did not finish within 15
-minutes and was not checked.
+five minutes. The pipeline model with the retry-limit close and refused READs
+switched on (``RETRY_LIMIT_CLOSE`` and ``REFUSED_READS``) was run once the
+same way: 20,067,791 states, no error, all covers hit, 341 s. The pipeline
+model with two QPs did not finish within 15 minutes and was not checked.
 
 ``make -f model/model.mk model-cex`` shows all seven counterexamples below
 again, each with the property named in its section.
@@ -254,7 +256,9 @@ refused. Before it retires (its completion can wait behind earlier reads or a
 low ``cq_ready``), the timer expires and probes it. Its window is empty, so
 the pool asks for its only packet on ``retry_``, for a closed QP, and counts
 the request. Two further traces break the same property once the timer is
-restricted to unfinished reads of open QPs. In one, a probe is on its way
+restricted to unfinished reads of open QPs. We found them with temporary
+copies of the model that restricted the timer, and only the rule above is
+kept behind the switch. In one, a probe is on its way
 when an OPEN flushes its read. In the other, the second packet of a
 two-packet read arrives first, its header leaves the slice with a gap range,
 an OPEN flushes the read, and the header, accepted at the pool as the
@@ -270,14 +274,15 @@ current read, and it can spend the retry budget of a freshly opened QP.
 
 Switch ``PROBE_HOLDS_RETIREMENT``; test case ``tests/cases/model_cex_2.txt``.
 
-Trace: a READ R1 is registered and the QP is opened. The timer asks for a
-probe of R1, the QP's oldest read. Before the probe reaches the pool, R1
-retires and frees its pool entry, and the next READ R2 takes that entry. The
-probe then reads R2's descriptor and its empty window and asks again for all
-of R2, on behalf of R1's timer. With the rule of counterexample 1 in place R2
-is unfinished and open, so the request is sent and counted. The same happens
-with a done read whose last beat leaves ``hw_`` while the probe waits in the
-header queue.
+Trace: a READ R1 is registered while its QP is still closed, so it is
+refused, and the QP is then opened. The timer asks for a probe of R1, the
+QP's oldest read. Before the probe reaches the pool, R1 retires and frees its
+pool entry, and the next READ R2 takes that entry. The probe then reads R2's
+descriptor and its empty window and asks again for all of R2, on behalf of
+R1's timer. With the rule of counterexample 1 in place R2 is unfinished and
+its QP open, so the request is sent and counted. Nothing in the trace depends
+on R1 being refused: a done read whose last beat leaves ``hw_`` while the
+probe waits in the header queue retires the same way.
 
 Verdict: the design rule is wrong. The probe names a pool index, and the pool
 index may belong to another read by the time the probe is read.
@@ -417,9 +422,9 @@ What the models leave out
   other QPs between two headers of one QP are not checked. Its run with two
   QPs did not finish. The message-level model checks two QPs only in the
   separate run above.
-* The pipeline model has no timer probes, no retry-limit close and no
-  refused READs. The close and refused READs are in the model behind the
-  switches ``RETRY_LIMIT_CLOSE`` and ``REFUSED_READS``, off in the run above.
+* The pipeline model has no timer probes. The retry-limit close and refused
+  READs are behind the switches ``RETRY_LIMIT_CLOSE`` and ``REFUSED_READS``,
+  off in the target because the run then takes longer than five minutes.
 * Neither model has the payload path, byte placement, bursts, PMTU and
   lengths, the error class (at message level it drops a packet like a loss),
   the opcode check, counters, the register ring or resets.

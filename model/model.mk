@@ -1,7 +1,3 @@
-# Protocol and pipeline models, checked with rumur.
-#   make -f model/model.mk model        both models with the rules as specified
-#   make -f model/model.mk model-cex    each restored faulty rule must fail again
-
 MODEL_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 MODEL_SRC := $(MODEL_ROOT)/model
 MODEL_OUT ?= $(MODEL_ROOT)/build/model
