@@ -13,6 +13,8 @@ run   record                  stage     WNS (ps)     TNS (ns)     hold   overflo
 ===== ======================= ========= ============ ============ ====== ========== ========= ==============
 001   first synthesis         synthesis -394         -2,967       n/a    n/a        n/a       65,067
 002   CI trial                placement -420         -12,001      n/a    n/a        n/a       74,054
+003   first placement         placement -458         -1,109       n/a    128 trk    n/a       65,357
+004   placement, 127k cells   placement -491         -372         n/a    n/a        n/a       57,520
 ===== ======================= ========= ============ ============ ====== ========== ========= ==============
 
 Run 001 is timed by synthesis alone, with wires estimated from fan-out; its
