@@ -1,5 +1,5 @@
 004: placement after the retire unit's restructure
-=================================================
+==================================================
 
 The RTL of commit ``80084df`` was synthesized at four slices with clock gating
 (127,478 cells, 35,953 flops, 5,096 clock gates, 5.6% SLVT) and taken through
