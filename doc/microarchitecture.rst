@@ -17,7 +17,7 @@ rre_ingress                                        input register and skid buffe
                                                    dispatch of headers and timer probes, payload
                                                    credits
 rre_slice    2 x 64x28 (context A, B),             per-QP context and 16 read entries, range test,
-             3 x 64x256 (rows)                     classification, gap range
+             3 x 64x256 (rows)                     classification, gap range, row copy for retire
 rre_pool     2 x 256x256 (descriptors),            free list, descriptors, windows, tag check,
              1 x 256x128 (windows)                 accept decision, reissue ranges
 rre_place                                          host line address and rotation of each packet,
@@ -25,9 +25,9 @@ rre_place                                          host line address and rotatio
 rre_payload  4 x 64x256 (FIFO)                     alignment queue, SRAM FIFO, side FIFO
 rre_rotate                                         byte rotation, merge, host-write register,
                                                    packet-done reports
-rre_retire                                         registration sequencer, per-QP read lists,
-                                                   in-order retirement, flushes, timers, retry
-                                                   counts, ack, retry and cq queues
+rre_retire                                         registration and row sequencer, in-order
+                                                   retirement from the read rings, flushes,
+                                                   timers, reissue checks, ack, retry and cq ports
 rre_csr                                            ring node, crossing, registers and counters
 ============ ===================================== ===========================================
 
@@ -48,12 +48,13 @@ single-port without a write mask.
 memory          read                         write
 =============== ============================ ==================================================
 context A       header, even                 header's expected PSN, odd slot of the next pair
-context B       header, even; registration,  OPEN and retry-limit close, odd
-                odd
-rows            header, even; registration,  registration, the odd slot after its read
-                odd
-descriptors     header or probe, pool read   registration; retirement reads here too
-                slot                         (pool write slot)
+context B       header, even; registration   OPEN and retry-limit close, odd
+                and retirement row read, odd
+rows            header, even; the row        the row sequence, the odd slot after its read
+                sequence and retirement, odd
+descriptors     header or probe, pool read   registration, the pool write slot after its
+                slot; retirement, pool       commit
+                write slot
 windows         header or probe, pool read   header, pool write slot of the next pair
                 slot
 payload FIFO    one beat a cycle, read or    (one access a cycle, so the FIFO fills or
@@ -65,15 +66,37 @@ holds valid (bit 27), PMTU code (26:24) and the PSN given by the last OPEN
 (23:0). Headers never write B, so OPEN and a retry-limit close take any odd
 slot, and retirement writes no context at all. A flip-flop per QP marks the
 context as fresh after OPEN: the next header takes its expected PSN from B and
-not from A.
+not from A. The slice also passes B's PMTU code with each header's result, and
+a retirement row read takes it for a probe, so every item reaches the pool with
+its PMTU and the descriptor holds none. B changes PMTU only at OPEN, which
+clears every read that a later header or probe could find.
 
 A row holds 16 read entries of 48 bits, entry ``e`` in bits ``48e+47:48e``
-across the three macros: start PSN (23:0), packet count (30:24, 1 to 64) and
-pool index (39:31). Bits 47:40 are unused. Each entry's valid bit is a
-flip-flop, captured with the row read, so a header sees an entry only once its
-row write has landed. Entries of a QP are used in registration order as a ring
-of 16, with a head and a count per QP in flip-flops, so retirement clears the
-head entry and writes no row.
+across the three macros:
+
+======== ================================================================
+bits     field
+======== ================================================================
+23:0     start PSN
+30:24    packet count, 1 to 64
+39:31    pool index
+41:40    mark: 0 live, 1 retry limit, 2 flushed, 3 refused
+44:42    entry 0 only: the QP's retry count
+47:45    unused (44:42 as well in entries 1 to 15)
+======== ================================================================
+
+Entries of a QP are used in registration order as a ring of 16, with a head
+and a count per QP in flip-flops. Every READ on a built slice takes an entry,
+and the entry stays in the ring until its read retires, so the ring is the
+QP's completion order. Each entry's valid bit is a flip-flop, set only for a
+live read and captured with the row read, so a header sees an entry only once
+its row write has landed and never sees a flushed or refused read.
+
+Only the row sequencer of the retire unit writes rows, always as a read in one
+odd slot and a write of the whole row in the next, with the slice holding the
+row in between. The retry count in entry 0 therefore travels with every
+rewrite. A retirement row read uses the same copy in the slice and writes
+nothing.
 
 A descriptor is 256 bits in the bank given by pool index bit 8:
 
@@ -87,7 +110,7 @@ bits     field
 210:192  length (19 bits)
 217:211  packet count
 218      last part
-221:219  PMTU code
+221:219  unused
 229:222  QP index (tag)
 253:230  start PSN (tag)
 255:254  unused
@@ -135,43 +158,115 @@ Timer probes
 ~~~~~~~~~~~~
 
 A QP's timer is two bits of age, advanced by a global tick of ``TIMER_TICK``
-cycles while the QP has a read outstanding and cleared by every accepted header.
-At age three the retire unit asks ingress for a probe of the QP's oldest read.
-The probe takes a pair that no header wants, or the next pair once it has waited
-16 pairs, passes the slices untouched, and reads the descriptor and window in
-the pool, which finds the lowest missing packet and makes a reissue request from
-it to the read's end.
+cycles while the QP's ring holds a read, and cleared while it is empty and by
+every accepted header. At age three the QP asks the retire unit for service.
+The service reads the QP's row in a free odd slot and restarts the age. If the
+head entry is live and its read is not ready, it asks ingress for a probe of
+that read, with its pool index and the PMTU from B. The probe takes a pair
+that no header wants, or the next pair once it has waited 16 pairs, passes the
+slices untouched, and reads the descriptor and window in the pool, which finds
+the lowest missing packet and makes a reissue request from it to the read's
+end. A flush of the QP or the retirement of the read takes back a probe that
+ingress has not dispatched yet.
 
 Registration
 ~~~~~~~~~~~~
 
-The retire unit takes one registration at a time. A READ reads B and the row in
-an odd slot, takes a pool entry, writes the row and the valid bit in the next
-odd slot, and writes the descriptor in the pool write slot after that. A READ on
-a closed QP or an unbuilt slice takes a pool entry but no read entry, and waits
-in the QP's list as finished with status refused. An OPEN writes B, sets the
-fresh bit, and flushes the QP.
+The retire unit takes one registration at a time and runs every row change
+as a sequence of two odd slots. A READ is committed in an even cycle E0 with a
+pool entry. It reads B and the row in O1, writes its descriptor from the input
+register in the pool write slot E2, and writes the row with its new entry at
+the tail in O3. If B shows the QP closed, the entry is written with mark
+refused and no valid bit, and the QP asks for service. The input register takes
+the next registration in O3 at the earliest, so one READ is committed every
+four cycles.
+
+A READ that finds its QP with 16 entries in the ring, or the pool full, waits
+in the input register. While it waits for an entry, its QP is served ahead of
+others, once when it starts to wait and again after each done report of the
+QP. A READ of a slice that is not built takes no pool entry and no read entry.
+It is committed only when the retirement stage is empty and finishes there at
+once as refused, which keeps its order, since such a QP has no other reads.
+
+An OPEN writes B, sets the fresh bit, clears the QP's valid bits and reads the
+row in O1, and writes the row back in O3 with the flushed mark on every entry
+from the head for the count that is still live and a retry count of zero. A
+retry-limit close does the same with the retry-limit mark and keeps the count.
+
+The sequencer takes, in order of priority, a retirement row read, a close, a
+clear of a retry count, a check of a retry count, and a registration. A
+retirement row read on the slot of a waiting registration delays it by one
+pair.
 
 Retirement
 ~~~~~~~~~~
 
-The retire unit keeps each QP's reads as a list of pool indices in registration
-order (head, tail, and a next pointer per pool entry). A read is ready when the
-host-write side reports that the packet that completed it has left. The head of
-a QP retires when ready: the retire unit reads its descriptor in a pool write
-slot, offers ``cq_`` and then ``ack_``, frees the pool entry and the slice's
-head entry, and moves to the next read of the list.
+A read is ready when the host-write side reports that the packet that
+completed it has left. The retire unit keeps a ready bit per pool entry, set by
+that report and cleared when a registration takes the entry. The report gives
+only the pool index, so a queue of 16 holds the QP of each completing packet
+from its decision to its report, in the same order.
 
-A flush (OPEN, or retry limit) clears the QP's read entries at once, so later
-headers find no read. The retire unit notes how many packets are between
-``rsp_`` and their packet-done report at that moment, marks every read of the
-list with the flush status by walking the list, and waits for that many
-packet-done reports. This covers every header that saw the entries before they
-were cleared. The reads then retire in order like ready ones.
+A QP asks for service when a read of it may have become retirable: a report of
+a completing packet, a refused append and the end of a drain (below) set a
+request bit of the QP. An encoder finds the lowest QP that asks or whose timer
+has expired, in three cycles; an idle engine takes an event at once when the
+encoder offers nothing. One engine serves a QP at a time. It reads the QP's row
+in a free odd slot, which clears the QP's request, since the walk sees every
+event before that read. It then walks from the head entry while the entry is
+finished:
 
-Reissue requests wait in a queue of eight ahead of the retry-count check.
-Ingress dispatches a header or probe only while five places are free, because
-the four items dispatched before it may still add a request.
+=============== ==================================================================
+mark            finished when
+=============== ==================================================================
+live            the ready bit of its pool entry is set
+refused         always
+flushed, limit  no drain record of the QP is busy
+=============== ==================================================================
+
+A finished entry retires with its mark as status (live means done). Its
+descriptor is read in a pool write slot that registration leaves free and lands
+in the odd cycle after. In the next even cycle the pool entry and the slice's
+head entry are freed, and the stage that holds the descriptor fields becomes the
+output register of ``cq_`` and ``ack_``, offering both until each is taken. The
+acknowledgment follows one cycle later with its last PSN. The next read of the
+walk is issued as the stage empties, so a walk retires one read every four
+cycles. Later entries come from the slice's copy of the row. A sequence that
+reads another row of the same slice replaces that copy, so the walk then stops
+after the read that it is retiring and asks for service again. A walk also
+stops when ``cq_`` or ``ack_`` holds the stage while another QP waits, and
+when a registration waits for an entry of another QP.
+
+A read that finishes done clears its QP's retry count. The engine asks the
+sequencer for a clear sequence when the count in its row copy is not zero, or
+a check has run on the QP since the copy was read. One clear waits at a time,
+ahead of every check.
+
+A flush clears the QP's valid bits at once, so later headers find no read, and
+marks its live entries in the row (Registration). It takes one of two drain
+records, which counts the packets between ``rsp_`` and their done report at
+that moment and waits for that many reports. This covers every header that saw
+the entries before they were cleared. When a record drains, its QP asks for
+service and the marked reads retire in order. A flush that finds the ring empty
+drops its record when it writes the row. An OPEN waits while both records are
+busy.
+
+Reissue checks
+~~~~~~~~~~~~~~
+
+Reissue requests wait in a queue of three. The queue head is checked against
+the retry count in its QP's row by a sequence that reads the row and writes it
+back with the count increased. If the count was below the limit, the head
+drives ``retry_`` until it is taken. Otherwise it waits for a free drain record
+and closes the QP.
+
+Every item that ingress dispatches is followed through the pipeline in a
+four-stage shadow, because the item that pushes a request is the one dispatched
+nine cycles before. Ingress dispatches only while the queue has room for every
+push still possible: the new item, the two items dispatched before it, and
+older items that the pool, at its read slot, has not found unable to push.
+A request whose QP is flushed while its item is in flight or in the queue is
+dropped unchecked, and a pending close is forgotten.
 
 Payload path
 ------------
