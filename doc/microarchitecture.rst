@@ -166,8 +166,9 @@ that read, with its pool index and the PMTU from B. The probe takes a pair
 that no header wants, or the next pair once it has waited 16 pairs, passes the
 slices untouched, and reads the descriptor and window in the pool, which finds
 the lowest missing packet and makes a reissue request from it to the read's
-end. A flush of the QP or the retirement of the read takes back a probe that
-ingress has not dispatched yet.
+end. A flush of the QP, the retirement of the read, or an accepted packet of
+the QP, which restarts the timer, takes back a probe that ingress has not
+dispatched yet.
 
 Registration
 ~~~~~~~~~~~~

@@ -1,4 +1,4 @@
-// Registration, in-order retirement from the slice rings, flushes, timers and retry counts.
+// Registration and row sequencer, in-order retirement from the read rings, flushes, timers and reissue checks.
 module rre_retire
   import rre_pkg::*;
 #(
@@ -207,6 +207,14 @@ module rre_retire
   end
 
   // SHARED STATE, DECLARED AHEAD
+  localparam logic [2:0] ENG_IDLE = 3'd0;
+  localparam logic [2:0] ENG_SLOT = 3'd1;
+  localparam logic [2:0] ENG_READ = 3'd2;
+  localparam logic [2:0] ENG_CAPTURE = 3'd3;
+  localparam logic [2:0] ENG_COPY = 3'd4;
+  localparam logic [2:0] ENG_SELECT = 3'd5;
+  localparam logic [2:0] ENG_LOOK = 3'd6;
+  localparam logic [2:0] ENG_ISSUE = 3'd7;
   logic                  read_valid;
   logic                  ret_valid;
   logic                  free_pending;
@@ -218,6 +226,7 @@ module rre_retire
   logic                  flush_free;
   logic [QPI_W-1:0]      eng_qpi;
   logic                  eng_probe;
+  logic [2:0]            eng_state;
   logic                  zero_pending;
   logic [QPI_W-1:0]      zero_qpi;
   logic                  close_pending;
@@ -782,7 +791,7 @@ module rre_retire
   // RETRANSMIT TIMERS
   // An age runs while the QP's ring holds a read and rests at zero while it is empty.
   // Accepted packets and the row read of a service of an expired QP restart it through
-  // one port; such a row read waits a pair for an accepted packet.
+  // one port. Accepts are reported in even cycles and row reads happen in odd ones.
   logic [15:0]       tick_count;
   logic              tick;
   logic [QPS-1:0]    nonempty;
@@ -814,8 +823,8 @@ module rre_retire
     end
   end
 
-  assign age_clear = accept_valid || (eng_grant && eng_probe);
-  assign age_qpi = accept_valid ? accept_qpi : eng_qpi;
+  assign age_clear = accept_valid || (eng_state == ENG_READ && eng_probe);
+  assign age_qpi = odd ? eng_qpi : accept_qpi;
 
   always_ff @(posedge clk) begin
     for (int q = 0; q < QPS; q++) begin
@@ -841,14 +850,6 @@ module rre_retire
   localparam int QP_GROUPS = 16;
   localparam int QP_GROUP_W = QPS / QP_GROUPS;
 
-  localparam logic [2:0] ENG_IDLE = 3'd0;
-  localparam logic [2:0] ENG_SLOT = 3'd1;
-  localparam logic [2:0] ENG_READ = 3'd2;
-  localparam logic [2:0] ENG_CAPTURE = 3'd3;
-  localparam logic [2:0] ENG_COPY = 3'd4;
-  localparam logic [2:0] ENG_SELECT = 3'd5;
-  localparam logic [2:0] ENG_LOOK = 3'd6;
-  localparam logic [2:0] ENG_ISSUE = 3'd7;
 
   logic [QPS-1:0]        pending;
   logic [QPS-1:0]        need;
@@ -857,10 +858,16 @@ module rre_retire
   logic                  need_word_valid;
   logic [3:0]            need_word_group;
   logic [QP_GROUP_W-1:0] need_word;
-  logic [2:0]            eng_state;
   logic                  eng_idle;
   logic                  eng_direct;
+  logic                  direct_note;
+  logic                  direct_hurry;
+  logic                  direct_release;
+  logic                  direct_done;
   logic [QPI_W-1:0]      direct_qpi;
+  logic                  held;
+  logic                  held_last;
+  logic                  hurry;
   logic                  note_append;
   logic                  take_done;
   logic                  eng_abort;
@@ -934,15 +941,38 @@ module rre_retire
   assign note_append = append_now && append_refused;
   assign eng_idle = eng_state == ENG_IDLE;
   assign pick_expired = expired[pick_qpi];
-  assign eng_pick = eng_idle && pick_valid && !note_append;
-  assign eng_direct = eng_idle && (note_append || (!pick_valid && (release_now || done_ready)));
-  assign direct_qpi = note_append ? work_qpi : (release_now ? release_qpi : done_qpi);
-  assign eng_grant = eng_state == ENG_SLOT && !odd && !seq_busy && !read_valid && !free_pending && !(eng_probe && accept_valid);
+  assign direct_note = eng_idle && note_append;
+  assign direct_hurry = eng_idle && !note_append && hurry;
+  assign direct_release = eng_idle && !note_append && !hurry && !pick_valid && release_now;
+  assign direct_done = eng_idle && !note_append && !hurry && !pick_valid && !release_now && done_ready;
+  assign eng_direct = direct_note || direct_hurry || direct_release || direct_done;
+  assign eng_pick = eng_idle && pick_valid && !note_append && !hurry;
+  assign direct_qpi = note_append ? work_qpi : (hurry ? in_qpi : (release_now ? release_qpi : done_qpi));
+  assign eng_grant = eng_state == ENG_SLOT && !odd && !seq_busy && !read_valid && !free_pending;
   assign eng_abort = flush_go && !eng_idle && flush_target == eng_qpi;
   assign eng_stop = eng_state == ENG_ISSUE && look_go && ret_stuck && pick_valid && !note_append;
   assign issue = eng_state == ENG_ISSUE && look_go && odd && !read_valid && (!ret_valid || ret_clear) && !free_pending && !store_now &&
-                 !zero_blocked && !(copy_lost && note_append);
-  assign eng_yield = issue && copy_lost && walk_left > 5'd1;
+                 !zero_blocked && !note_append;
+  assign eng_yield = issue && ((copy_lost && walk_left > 5'd1) || (hurry && eng_qpi != in_qpi));
+
+  // A READ that waits for a read entry of its QP gets that QP served first: once when
+  // it starts to wait and again after each done report of the QP. A walk of another
+  // QP gives way after the read it is retiring.
+  assign held = in_valid && !in_op && in_built && in_full;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_last <= 1'b0;
+      hurry <= 1'b0;
+    end else begin
+      held_last <= held;
+      if (!held || direct_hurry) begin
+        hurry <= 1'b0;
+      end else if (!held_last || (done_ready && done_qpi == in_qpi)) begin
+        hurry <= 1'b1;
+      end
+    end
+  end
 
   // The walk reads later entries from the slice's copy of the row. A sequence that reads
   // a row of the same slice meanwhile replaces that copy, so the walk stops after the
@@ -995,8 +1025,8 @@ module rre_retire
 
   // A release waits while the request port is taken, and its record stays busy.
   assign release_now = !odd && |record_drained;
-  assign release_done = release_now && (eng_direct || (!eng_abort && !eng_stop && !eng_grant));
-  assign take_done = eng_direct && !note_append && !release_now;
+  assign release_done = release_now && (direct_release || (!eng_abort && !eng_stop && !eng_grant));
+  assign take_done = direct_done;
 
   always_comb begin
     draining = 1'b0;
@@ -1107,7 +1137,7 @@ module rre_retire
   logic [QPI_W-1:0] port_qpi;
 
   assign port_set = !eng_grant;
-  assign port_write = (note_append && !eng_direct) || eng_abort || eng_stop || eng_yield || eng_grant || (release_done && !eng_direct);
+  assign port_write = (note_append && !direct_note) || eng_abort || eng_stop || eng_yield || eng_grant || (release_done && !direct_release);
   assign port_qpi = note_append ? work_qpi : (eng_abort || eng_stop || eng_yield || eng_grant ? eng_qpi : release_qpi);
 
   always_ff @(posedge clk) begin
@@ -1125,13 +1155,14 @@ module rre_retire
   end
 
   // PROBES
-  // The head read is probed while it is live and not complete. A flush of its QP or its
-  // retirement takes back a probe that ingress has not dispatched.
+  // The head read is probed while it is live and not complete. A flush of its QP, its
+  // retirement, or an accepted packet of the QP, which restarts the timer, takes back a
+  // probe that ingress has not dispatched.
   logic probe_set;
   logic probe_cancel;
 
   assign probe_set = eng_state == ENG_LOOK && eng_probe && sel_live && sel_mark == STATUS_DONE && !ready[sel_pool];
-  assign probe_cancel = (flush_now && probe_qpi == flush_qpi) || (free_now && probe_pool == ret_pool);
+  assign probe_cancel = (flush_now && probe_qpi == flush_qpi) || (free_now && probe_pool == ret_pool) || (accept_valid && accept_qpi == probe_qpi);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

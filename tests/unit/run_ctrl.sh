@@ -20,7 +20,7 @@ for count in $slices; do
   # Flops without reset and the macros start from random values.
   "$dir/Vtb_ctrl" +verilator+rand+reset+2 +verilator+seed+7 > "$dir/run.log" 2>&1
   if grep -q "^PASS tb_ctrl" "$dir/run.log" && ! grep -q "ERROR" "$dir/run.log"; then
-    grep -E "^(PASS|smoke|throughput|random|latency)" "$dir/run.log"
+    grep -E "^(PASS|smoke|throughput|random|latency|registration)" "$dir/run.log"
   else
     echo "FAIL tb_ctrl SLICES=$count, see $dir/run.log"
     grep -m 10 "ERROR" "$dir/run.log"

@@ -157,8 +157,9 @@ module tb_ctrl;
   // The dispatch rule must keep the reissue queue from overflowing, which rests on a push
   // coming nine cycles after its item left ingress, in an even cycle, from an item the
   // pool did not find quiet. Every report of a completing packet must find the QP
-  // recorded at its decision, and the second port of service requests takes one writer
-  // a cycle.
+  // recorded at its decision, the second port of service requests takes one writer a
+  // cycle, and accepted packets are reported in even cycles only, since timer restarts
+  // share a port with the odd-cycle row reads of services.
   int track_depth = 0;
   logic [9:0] disp_history = '0;
   logic [9:0] quiet_history = '0;
@@ -169,10 +170,13 @@ module tb_ctrl;
     if (!dut.u_retire.rst_n) begin
       track_depth <= 0;
     end else begin
+      if (dut.u_retire.accept_valid && dut.u_retire.odd) begin
+        check(1'b0, "accepted packet reported in an odd cycle");
+      end
       if (dut.u_retire.retry_push && (dut.u_retire.odd || !disp_history[7] || quiet_history[3])) begin
         check(1'b0, "reissue push out of step with its item");
       end
-      if (int'(dut.u_retire.note_append && !dut.u_retire.eng_direct) + int'(dut.u_retire.release_done && !dut.u_retire.eng_direct) +
+      if (int'(dut.u_retire.note_append && !dut.u_retire.direct_note) + int'(dut.u_retire.release_done && !dut.u_retire.direct_release) +
           int'(dut.u_retire.eng_abort || dut.u_retire.eng_stop || dut.u_retire.eng_yield || dut.u_retire.eng_grant) > 1) begin
         check(1'b0, "two writers on the service request port");
       end
@@ -673,6 +677,8 @@ module tb_ctrl;
       check(req_take_cycle[r] - req_take_cycle[r - 1] == 4,
             $sformatf("registration: READs taken %0d cycles apart", req_take_cycle[r] - req_take_cycle[r - 1]));
     end
+    $display("registration: %0d READs of one QP taken %0d cycles apart on average", 11,
+             (req_take_cycle[req_take_cycle.size() - 1] - req_take_cycle[first + 1]) / 10);
     for (int r = 0; r < 12; r++) begin
       send_packet(90, 5000 + r, 3, 1'b0, 40 + r);
     end
