@@ -57,17 +57,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=latency",
-      "+test=rates",
-      "+test=protocol",
-      "+test=retry",
-      "+test=flush",
-      "+test=pool",
-      "+test=backpressure",
-      "+test=random",
-      "+test=resets",
-      "+test=ring"
+      "+test=workload +seed=1",
+      "+test=latency +seed=2",
+      "+test=rates +seed=3",
+      "+test=protocol +seed=4",
+      "+test=retry +seed=5",
+      "+test=flush +seed=6",
+      "+test=backpressure +seed=7",
+      "+test=random +seed=8",
+      "+test=random +seed=9",
+      "+test=resets +seed=10",
+      "+test=ring +seed=11",
+      "+test=pool +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1,3 +1,5 @@
+`timescale 1ns/1ps
+
 package rre_ref;
 
   // RESPONSE CLASSES
@@ -22,10 +24,10 @@ package rre_ref;
 
   // A header taken this close to a flush, a close or a retirement of its
   // read may be classified against the state before or after that event.
-  localparam int RACE_CYCLES = 48;
+  localparam longint RACE_CYCLES = 48;
 
   // Packets accepted this recently may not yet be seen by a timer probe.
-  localparam int PROBE_CYCLES = 24;
+  localparam longint PROBE_CYCLES = 24;
 
   function automatic string class_name(int c);
     case (c)
@@ -524,7 +526,7 @@ package rre_ref;
       target = set[CLASS_ACCEPTED] ? r : null;
 
       // a finished read may have left the slice already
-      if (r != null) if (r.complete() && r.bytes_taken == r.length)
+      if (r != null) if (r.complete() && r.bytes_taken == longint'(r.length))
         set |= 6'((1 << CLASS_STRAY) | (1 << CLASS_STALE));
 
       // reads that left the slice a moment ago
@@ -585,7 +587,7 @@ package rre_ref;
 
       r.window[k] = 1;
       r.accept_cycle[k] = cycle;
-      r.bytes_due += nbytes;
+      r.bytes_due += longint'(nbytes);
       q.last_accept_cycle = cycle;
       q.accepts.push_back(cycle);
       if (q.accepts.size() > 256) void'(q.accepts.pop_front());
@@ -704,7 +706,7 @@ package rre_ref;
               if (latency_last > latency_max) latency_max = latency_last;
               if (p.optional) begin
                 p.optional = 0;
-                p.rd.bytes_due += p.nbytes;
+                p.rd.bytes_due += longint'(p.nbytes);
               end
             end else if (!last_touched(p)) begin
               fail($sformatf("%s packet %0d continues in another burst", p.rd.name(), p.k));
@@ -713,7 +715,7 @@ package rre_ref;
             p.seen[offset] = 1;
             p.count++;
             p.rd.bytes_taken++;
-            if (p.rd.bytes_taken == p.rd.length) p.rd.data_cycle = cycle;
+            if (p.rd.bytes_taken == longint'(p.rd.length)) p.rd.data_cycle = cycle;
             if (found > deepest) deepest = found;
           end
         end
@@ -840,7 +842,7 @@ package rre_ref;
         fail($sformatf("completion of %s as done although it was still waiting for its data when its QP was flushed or closed", r.name()));
         return;
       end
-      if (status == STATUS_DONE && r.bytes_taken != r.length) begin
+      if (status == STATUS_DONE && r.bytes_taken != longint'(r.length)) begin
         fail($sformatf("completion of %s offered with %0d of %0d bytes written", r.name(), r.bytes_taken, r.length));
         return;
       end
@@ -923,7 +925,7 @@ package rre_ref;
         return;
       end
       r = q.ack_order[found];
-      if (r.bytes_taken != r.length) begin
+      if (r.bytes_taken != longint'(r.length)) begin
         fail($sformatf("acknowledgment of %s offered with %0d of %0d bytes written", r.name(), r.bytes_taken, r.length));
         return;
       end
@@ -1034,7 +1036,7 @@ package rre_ref;
         for (int k = 0; k < e.npkts; k++)
           if (!e.window[k] || e.accept_cycle[k] >= since) settled = 0;
         if (!e.complete()) return 0;
-        if (settled && e.bytes_taken != e.length) return 0;
+        if (settled && e.bytes_taken != longint'(e.length)) return 0;
       end
 
       // the timer ran two ticks at least
@@ -1100,15 +1102,17 @@ package rre_ref;
       longint sum;
       sum = 0;
       for (int c = 0; c < 6; c++) begin
-        sum += values[c];
-        if (values[c] < count_min[c] || values[c] > count_max[c])
+        longint v;
+        v = longint'(values[c]);
+        sum += v;
+        if (v < count_min[c] || v > count_max[c])
           return $sformatf("%s counter reads %0d, expected %0d to %0d", class_name(c), values[c], count_min[c], count_max[c]);
       end
       if (sum != headers)
         return $sformatf("packet counters add up to %0d, %0d headers were taken", sum, headers);
-      if (values[6] != reissued)
+      if (longint'(values[6]) != reissued)
         return $sformatf("REISSUED reads %0d, %0d reissues were taken", values[6], reissued);
-      if (values[7] != completed)
+      if (longint'(values[7]) != completed)
         return $sformatf("COMPLETED reads %0d, %0d completions were taken", values[7], completed);
       return "";
     endfunction

@@ -1,3 +1,5 @@
+`timescale 1ns/1ps
+
 package rre_stim;
   import rre_ref::*;
 

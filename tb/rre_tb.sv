@@ -5,7 +5,7 @@ module rre_tb;
   import rre_stim::*;
 
   // A read's first response goes out this many cycles after its registration
-  localparam int SETTLE = 24;
+  localparam longint SETTLE = 24;
 
   // CLOCKS AND RESETS
   real  period_ns;
@@ -523,7 +523,7 @@ module rre_tb;
       rsp_packet_c p;
       if (chance(responder_loss_pct)) continue;
       p = packet(r, k);
-      p.not_before = cycle + rnd(0, responder_delay);
+      p.not_before = cycle + longint'(rnd(0, responder_delay));
       rsp_queue.push_back(p);
     end
   endtask
@@ -721,6 +721,7 @@ module rre_tb;
     quiet_core("just after core_rst_n fell");
     #(low_ns - 0.02);
     core_rst_n = 1'b1;
+    if (trace) $display("%0d core reset released at %0t", cycle, $realtime);
   endtask
 
   task automatic ring_reset(real low_ns);
@@ -772,7 +773,7 @@ module rre_tb;
   function automatic bit [63:0] alloc_host(int length, int offset);
     bit [63:0] a;
     a = {8'($urandom_range(255, 1)), next_host[55:0]} + 64'(offset);
-    next_host += 64'((length + offset + 8191) & ~4095);
+    next_host += (64'(length + offset) + 64'd8191) & ~64'd4095;
     return a;
   endfunction
 
@@ -908,8 +909,8 @@ module rre_tb;
     return rsp_queue.size() == 0 && rsp_cur == null && req_queue.size() == 0 && req_cur == null && m.idle();
   endfunction
 
-  task automatic drain(int limit, string what);
-    int n;
+  task automatic drain(longint limit, string what);
+    longint n;
     n = 0;
     while (!quiet()) begin
       @(negedge core_clk);
@@ -957,7 +958,7 @@ module rre_tb;
         p = send(r, k);
     if (chance(dup_pct)) begin
       p = packet(r, k);
-      p.not_before = cycle + rnd(0, 200);
+      p.not_before = cycle + longint'(rnd(0, 200));
       rsp_queue.push_back(p);
     end
   endfunction
@@ -987,7 +988,7 @@ module rre_tb;
     endcase
   endfunction
 
-  task automatic random_traffic(int duration, bit [7:0] qps[$], int loss_pct, int dup_pct, int reorder_pct,
+  task automatic random_traffic(longint duration, bit [7:0] qps[$], int loss_pct, int dup_pct, int reorder_pct,
                                 int noise_pct, int opens_per_100k, int max_npkts, bit aligned, int min_last = 1);
     read_c  active[$];
     int     epoch;
@@ -1083,7 +1084,7 @@ module rre_tb;
 
   function automatic bit head_sendable(read_c list[$], int extra);
     if (list.size() == 0) return 0;
-    return list[0].taken_cycle >= 0 && cycle >= list[0].taken_cycle + SETTLE + extra;
+    return list[0].taken_cycle >= 0 && cycle >= list[0].taken_cycle + SETTLE + longint'(extra);
   endfunction
 
   function automatic bit ring_sending(int ticket, int byte_index);
@@ -1120,8 +1121,8 @@ module rre_tb;
   task automatic test_workload();
     bit [7:0] qps[$];
     read_c    active[$];
-    int       warm;
-    int       window;
+    longint       warm;
+    longint       window;
     longint   start;
     longint   beats0;
     longint   idle0;
@@ -1130,7 +1131,7 @@ module rre_tb;
     warm = 2000;
     watchdog = cycle + warm + window + 60000;
     all_ready();
-    set_tick(16'hFFFF);
+    set_tick(32'hFFFF);
     spread_qps(qps, 32, 1);
     open_all(qps);
 
@@ -1185,7 +1186,7 @@ module rre_tb;
     int       worst[3];
     watchdog = cycle + 40000;
     all_ready();
-    set_tick(16'hFFFF);
+    set_tick(32'hFFFF);
     qps = '{8'h02, 8'h47, 8'h8C, 8'hD1, 8'h15, 8'h5A, 8'hA3, 8'hEE, 8'h20, 8'h61};
     foreach (qps[i]) void'(post_open(qps[i], 1 + i % 5, 24'($urandom)));
     wait_taken(req_queue[req_queue.size() - 1]);
@@ -1202,19 +1203,19 @@ module rre_tb;
       if (kind == 2) r = new_read(q, n, (n - 1) * (128 << qp_code[q]) + rnd(1, 128), rnd(0, 127));
       else r = new_read(q, n, rand_length(q, n, 129), (kind == 1) ? rnd(1, 127) : 0);
       register(r);
-      cycles(SETTLE);
+      cycles(int'(SETTLE));
       for (int k = 0; k < n; k++) begin
         rsp_packet_c p;
-        int          lat;
+        longint      lat;
         pipeline_empty(2000);
         cycles(16 + rnd(0, 3));
         p = send(r, k);
         wait_sent(p);
         pipeline_empty(2000);
-        lat = int'(m.latency_last);
+        lat = m.latency_last;
         if (lat < 0) bench_fail("bench: no host-write beat seen for the latency packet");
         if (r.packet_bytes(k) <= 128 && k == n - 1) kind = 2;
-        if (lat > worst[kind]) worst[kind] = lat;
+        if (lat > longint'(worst[kind])) worst[kind] = int'(lat);
         if (lat > latency_max) latency_max = lat;
       end
     end
@@ -1227,7 +1228,7 @@ module rre_tb;
   task automatic test_rates();
     watchdog = cycle + 80000;
     all_ready();
-    set_tick(16'hFFFF);
+    set_tick(32'hFFFF);
     rate_one_slice();
     rate_one_beat();
     rate_misaligned();
@@ -1239,7 +1240,7 @@ module rre_tb;
   task automatic rate_one_slice();
     read_c  order[$];
     int     next_qp;
-    int     window;
+    longint     window;
     longint start;
     longint beats0;
     longint stalls0;
@@ -1305,7 +1306,7 @@ module rre_tb;
         reads.push_back(r);
       end
     wait_taken(req_queue[req_queue.size() - 1], 20000);
-    cycles(SETTLE);
+    cycles(int'(SETTLE));
     check_pool_free(0);
     foreach (reads[i]) begin
       rsp_packet_c p;
@@ -1314,7 +1315,7 @@ module rre_tb;
       last = p;
     end
     wait_sent(last, 20000);
-    $display("FIGURE one_beat_headers_per_kcycle %0d", (reads.size() - 1) * 1000 / (last.taken_cycle - first.taken_cycle));
+    $display("FIGURE one_beat_headers_per_kcycle %0d", (longint'(reads.size()) - 1) * 1000 / (last.taken_cycle - first.taken_cycle));
     drain(20000, "one-beat rate");
   endtask
 
@@ -1322,7 +1323,7 @@ module rre_tb;
   task automatic rate_misaligned();
     bit [7:0] qps[$];
     read_c    active[$];
-    int       window;
+    longint       window;
     longint   start;
     longint   beats0;
     spread_qps(qps, 8, 40);
@@ -1353,7 +1354,7 @@ module rre_tb;
   // go on for other QPs of that slice
   task automatic rate_saturated();
     read_c  mine[$];
-    int     window;
+    longint     window;
     longint start;
     longint beats0;
     longint side_start;
@@ -1423,7 +1424,7 @@ module rre_tb;
     longint      retries0;
     watchdog = cycle + 60000;
     all_ready();
-    set_tick(16'hFFFF);
+    set_tick(32'hFFFF);
     void'(post_open(8'h01, 1, 24'h000100));
     void'(post_open(8'h02, 1, 24'h000000));
     void'(post_open(8'h45, 2, 24'h123400));
@@ -1571,7 +1572,7 @@ module rre_tb;
     for (int d = 0; d < 24; d++) begin
       a = new_read(8'h01, 1, rnd(129, 256), 0);
       register(a);
-      cycles(SETTLE);
+      cycles(int'(SETTLE));
       p = send(a, 0);
       wait_sent(p);
       cycles(d);
@@ -1589,8 +1590,8 @@ module rre_tb;
       set.delete();
       for (int i = 0; i < 8; i++) begin
         bit [7:0] q;
-        q = (pass == 0) ? ((i % 2) ? 8'h45 : 8'h01) : 8'h01;
-        if (pass == 0 && i >= 4) q = (i % 2) ? 8'h8A : 8'hC3;
+        q = (pass == 0) ? ((i % 2 == 1) ? 8'h45 : 8'h01) : 8'h01;
+        if (pass == 0 && i >= 4) q = (i % 2 == 1) ? 8'h8A : 8'hC3;
         set.push_back(new_read(q, 4, 4 * (128 << qp_code[q]), 0));
         it = post_read(set[i]);
       end
@@ -1640,6 +1641,17 @@ module rre_tb;
     void'(send(r, 0));
     drain(8000, "seventeenth read");
     if (c.taken_cycle > r.taken_cycle) bench_fail("registrations taken out of order");
+
+    // forty reads of one QP at once: each beyond sixteen is held, then freed
+    set.delete();
+    for (int i = 0; i < 40; i++) begin
+      int n;
+      n = rnd(1, 3);
+      set.push_back(new_read(8'h02, n, rand_length(8'h02, n, 1), rnd(0, 127)));
+      void'(post_read(set[i]));
+      send_all(set[i]);
+    end
+    drain(20000, "reads held one after another");
     check_counters("protocol, sixteen reads");
   endtask
 
@@ -1704,7 +1716,7 @@ module rre_tb;
     drain(20 * tick + 2000, "retry limit by timer");
     if (retry_taken - count0 != 3) bench_fail($sformatf("%0d reissues before the retry limit of 3", retry_taken - count0));
     if (m.closures == 0) bench_fail("bench: the retry limit was not reached");
-    cycles(RACE_CYCLES);
+    cycles(int'(RACE_CYCLES));
     p = send(r, 3);
     expect_class(p, CLASS_REFUSED, "a packet of a QP closed by the retry limit");
     r = new_read(8'h11, 1, 64, 0);
@@ -1840,7 +1852,7 @@ module rre_tb;
     req_item_c   it;
     watchdog = cycle + 40000;
     all_ready();
-    set_tick(16'hFFFF);
+    set_tick(32'hFFFF);
 
     // OPEN with reads outstanding in every state
     open_qp(8'h21, 1, 24'h010000);
@@ -1854,7 +1866,7 @@ module rre_tb;
     void'(send_order(set[2], '{0}));
     void'(send_order(set[4], '{0, 1, 2}));
     drain_sent(4000);
-    cycles(RACE_CYCLES);
+    cycles(int'(RACE_CYCLES));
     open_qp(8'h21, 1, 24'h020000);
     drain(4000, "OPEN with reads outstanding");
     r = simple_read(8'h21, 4);
@@ -1949,7 +1961,7 @@ module rre_tb;
     req_item_c   it;
     watchdog = cycle + 80000;
     all_ready();
-    set_tick(16'hFFFF);
+    set_tick(32'hFFFF);
     spread_qps(qps, 32, 16);
 
     // windows and rows left dirty by a core reset
@@ -1969,7 +1981,7 @@ module rre_tb;
     wait_core_ready();
 
     // the first reads on many pool entries after the reset
-    set_tick(16'hFFFF);
+    set_tick(32'hFFFF);
     for (int i = 0; i < 16; i++) void'(post_open(qps[i], 2, 24'($urandom)));
     reads.delete();
     for (int j = 0; j < 4; j++)
@@ -2000,7 +2012,7 @@ module rre_tb;
       last = send(r, 1);
       wait_sent(last);
       p = packet(r, 1);
-      p.not_before = cycle + j % 16;
+      p.not_before = cycle + longint'(j) % 16;
       rsp_queue.push_back(p);
       while (!r.cq_seen) @(negedge core_clk);
       extra = new_read(8'h46 + 8'(j % 3), 2, rnd(257, 512), rnd(0, 127));
@@ -2032,14 +2044,14 @@ module rre_tb;
   endtask
 
   // BACK-PRESSURE
-  task automatic stall_outputs(int duration);
+  task automatic stall_outputs(longint duration);
     longint stop_at;
     stop_at = cycle + duration;
     while (cycle < stop_at) begin
       @(negedge core_clk);
       if (chance(1)) begin
         longint t;
-        t = cycle + rnd(100, 500);
+        t = cycle + longint'(rnd(100, 500));
         case (rnd(0, 3))
           0: hw_low_until = t;
           1: ack_low_until = t;
@@ -2074,11 +2086,11 @@ module rre_tb;
     // short last beats of every length through the FIFO under a host-write stall
     open_qp(8'h33, 1, 24'h00C000);
     for (int len = 1; len <= 128; len++) begin
-      set.push_back(new_read(8'h33, 2, 256 + len + ((len % 2) ? 128 : 0), (len % 3 == 0) ? rnd(1, 127) : 0));
+      set.push_back(new_read(8'h33, 2, 256 + len + ((len % 2 == 1) ? 128 : 0), (len % 3 == 0) ? rnd(1, 127) : 0));
       it = post_read(set[set.size() - 1]);
       if (len % 8 == 0) begin
         wait_taken(it);
-        cycles(SETTLE);
+        cycles(int'(SETTLE));
         hw_low_until = cycle + 300;
         for (int i = 0; i < 8; i++) send_all(set[i]);
         set.delete();
@@ -2092,10 +2104,10 @@ module rre_tb;
   // RANDOM
   task automatic test_random();
     bit [7:0] qps[$];
-    int       duration;
+    longint       duration;
     if (!$value$plusargs("cycles=%d", duration)) duration = 40000;
     watchdog = cycle + duration + 60000;
-    set_tick(16'hFFFF);
+    set_tick(32'hFFFF);
     hw_pct = 85;
     ack_pct = 80;
     retry_pct = 80;
@@ -2192,7 +2204,7 @@ module rre_tb;
       end
     endcase
     inside_cycle();
-    core_reset_waiting((k % 2) ? 40.0 : 40.0 + rnd(0, 20000) / 1000.0, 8'h05, 5);
+    core_reset_waiting((k % 2 == 1) ? 40.0 : 40.0 + rnd(0, 20000) / 1000.0, 8'h05, 5);
     all_ready();
     drain(3000, "after a core reset");
   endtask
@@ -2241,7 +2253,7 @@ module rre_tb;
     end
 
     // ring resets in mid-traffic leave the core alone
-    set_tick(16'hFFFF);
+    set_tick(32'hFFFF);
     hw_pct = 80;
     open_all(qps);
     fork
@@ -2313,7 +2325,7 @@ module rre_tb;
     reg_expect(8'h01, 32'h00000007, '1);
     reg_expect(8'h02, 32'h00000400, '1);
     check_pool_free(512);
-    for (int a = 8'h10; a <= 8'h17; a++) reg_expect(8'(a), 0, '1);
+    for (int a = 32'h10; a <= 32'h17; a++) reg_expect(8'(a), 0, '1);
 
     // unused addresses read 0 and ignore writes
     unused = '{8'h04, 8'h07, 8'h0F, 8'h18, 8'h1F, 8'h20, 8'h7F, 8'h80, 8'hC3, 8'hFF};
@@ -2341,7 +2353,7 @@ module rre_tb;
     reg_write(8'h02, 32'hFFFF, 32'hFFFF, 32'hFFFF);
     reg_expect(8'h02, 32'hFFFF, 32'hFFFF);
     reg_write(8'h02, 32'h1234, 32'h1234, 32'hFFFF);
-    set_tick(16'hFFFF);
+    set_tick(32'hFFFF);
     set_limit(7);
 
     // counters count, and a write clears each
@@ -2359,7 +2371,7 @@ module rre_tb;
     register(new_read(8'h3C, 1, 64, 0));
     drain(4000, "counted traffic");
     check_counters("ring counters");
-    for (int a = 8'h10; a <= 8'h17; a++) begin
+    for (int a = 32'h10; a <= 32'h17; a++) begin
       reg_write(8'(a), $urandom, 0, '1);
       reg_expect(8'(a), 0, '1);
     end
@@ -2451,11 +2463,11 @@ module rre_tb;
       #(rnd(100, 9900) / 1000.0);
       fork
         begin
-          if (k % 2) #(skew);
+          if (k % 2 == 1) #(skew);
           ring_reset_waiting(40.0);
         end
         begin
-          if (!(k % 2)) #(skew);
+          if (k % 2 == 0) #(skew);
           core_reset_waiting(40.0, 8'h07, 1);
         end
       join
@@ -2467,7 +2479,7 @@ module rre_tb;
     end
 
     // the core still works
-    set_tick(16'hFFFF);
+    set_tick(32'hFFFF);
     r = simple_read(8'h07, 5);
     register(r);
     send_all(r);
