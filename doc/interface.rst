@@ -326,7 +326,7 @@ address name          kind reset       content
 0x00    ID            RO   0x52524501  identification
 0x01    CONTROL       RW   0x00000007  bits 2:0 retry limit (0 sends no reissue)
 0x02    TIMER_TICK    RW   0x00000400  bits 15:0 timer tick in core cycles, 16 or more
-0x03    STATUS        RO               bit 0 memories cleared, bits 25:16 free pool entries
+0x03    STATUS        RO               bit 0 memories cleared, bits 3:1 slices built, bits 25:16 free pool entries
 0x10    ACCEPTED      RO   0           accepted packets
 0x11    DUPLICATE     RO   0           duplicate packets
 0x12    STRAY         RO   0           stray packets

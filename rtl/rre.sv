@@ -548,7 +548,10 @@ module rre
   );
 
   // REGISTERS
-  rre_csr #(.RING_NODE(RING_NODE)) u_csr (
+  rre_csr #(
+    .RING_NODE (RING_NODE),
+    .SLICES    (SLICES)
+  ) u_csr (
     .core_clk        (core_clk),
     .core_rst_n      (core_rst_sync_n),
     .ring_clk        (ring_clk),

@@ -1,6 +1,7 @@
 // Control and status registers behind the register-ring node.
 module rre_csr #(
-  parameter int RING_NODE = 0
+  parameter int RING_NODE = 0,
+  parameter int SLICES    = 4
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -181,7 +182,7 @@ module rre_csr #(
     end else if (access_address == ADDRESS_TIMER_TICK) begin
       read_value = {16'd0, cfg_timer_tick};
     end else if (access_address == ADDRESS_STATUS) begin
-      read_value = {6'd0, sts_pool_free, 15'd0, sts_cleared};
+      read_value = {6'd0, sts_pool_free, 12'd0, 3'(SLICES), sts_cleared};
     end
   end
 
