@@ -169,9 +169,16 @@ Registering a read
 A READ takes one of 512 pool entries, which holds its descriptor and its
 received window of 64 bits, and one of the QP's 16 read entries. It covers PSNs
 ``psn`` to ``psn + npkts - 1`` (modulo 2^24). The send side never registers two
-outstanding reads of one QP whose ranges overlap. A READ that finds the pool full, or its QP with 16 reads
-outstanding, is taken and held until a pool entry or read entry is free, and
-``req_ready`` stays low meanwhile.
+outstanding reads of one QP whose ranges overlap.
+
+``req_ready`` is low while no pool entry is free for the next READ, so a READ
+is never taken without its pool entry. The send side keeps at most 16 reads
+outstanding on a QP. If it registers a 17th, that READ is taken and held until
+one of the QP's read entries is free, ``req_ready`` stays low meanwhile, and
+any response to it that arrives before then is a stray. A READ that is taken
+with a read entry free is in its QP's row at most 64 cycles later. Its first
+response can't come back sooner, since the READ must first cross the link, so
+that response always finds it.
 
 Taking a response
 ~~~~~~~~~~~~~~~~~
