@@ -144,6 +144,24 @@ check-floorplan: place
 	tclsh scripts/check_floorplan.tcl $(RESULTS)/3_place.def
 	PLATFORM_DIR=$(PLATFORM_DIR) tclsh scripts/check_floorplan_selftest.tcl $(RESULTS)/3_place.def
 
+# Scan shift through every chain of the latest placed or final netlist. Three damaged
+# copies must fail: a cell left out of chain 7, two cells of chain 7 swapped, and a
+# cell of chain 15 on core_clk.
+SCAN_NETLIST = $(lastword $(wildcard $(addprefix $(RESULTS)/,3_place.v 4_cts.v 5_route.v 6_final.v)))
+SCAN_DIR     = $(WORK)/scan_shift
+
+.PHONY: scan-shift
+scan-shift:
+	@if [ -z "$(SCAN_NETLIST)" ]; then echo "scan-shift: no placed netlist in $(RESULTS)" >&2; exit 1; fi
+	tools/scan_shift.sh $(SCAN_NETLIST) $(RESULTS)/scan_chains.txt $(SCAN_DIR)/netlist
+	for damage in skip swap clock; do \
+		python3 tests/cases/scan_link_damage.py $(SCAN_NETLIST) $(RESULTS)/scan_chains.txt $(SCAN_DIR)/$$damage.v $$damage; \
+		if tools/scan_shift.sh $(SCAN_DIR)/$$damage.v $(RESULTS)/scan_chains.txt $(SCAN_DIR)/$$damage; then \
+			echo "scan-shift: the damaged netlist ($$damage) passed" >&2; exit 1; fi; \
+		grep "scan_shift: chain [0-9]* has" $(SCAN_DIR)/$$damage/sim.log; \
+	done
+	@echo "scan-shift: $(SCAN_NETLIST) passed, the damaged copies failed as they must"
+
 # MODEL
 ifneq ($(wildcard model/model.mk),)
 include model/model.mk

@@ -132,3 +132,18 @@ first stage. ASAP7's scan flip-flop has only an inverted output, so the chains
 invert from cell to cell, which the shift simulation takes into account. The
 scan ports are declared in the RTL, with ``scan_out`` driven low until the
 chains are stitched.
+
+We check the chains with a shift simulation of the latest placed or final
+netlist (``make scan-shift``). It runs the kit's RVT cell models, which also
+serve the LVT and SLVT cells, without timing and from an unknown state, with
+``scan_en`` and ``test_mode`` at 1, both resets held inactive and both clocks
+at 100 MHz. Each chain shifts its own stretch of a maximal-length sequence of
+degree 17. Every scan output is compared with its input one chain length
+earlier, and every scan cell is read 18 times once the chains are full, then
+18 times more while each clock runs alone. A chain with a cell left out, out
+of its recorded place or on the other clock therefore fails. The expected
+polarity comes from the netlist, since each scan cell inverts, as does every
+inverter on a link or at a scan output. Three damaged copies of the netlist
+must fail the same run: a cell left out of chain 7, two cells of chain 7
+swapped, and a chain 15 cell moved to ``core_clk``. Shift timing, capture and
+the reset bypass are outside this check.
