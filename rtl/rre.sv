@@ -116,7 +116,7 @@ module rre
   logic                               pl_valid;
   logic                               pl_ready;
   logic [1023:0]                      pl_data;
-  logic [127:0]                       pl_keep;
+  logic [6:0]                         pl_bytes;
   logic                               pl_last;
   logic [4:0]                         inflight;
 
@@ -128,6 +128,7 @@ module rre
 
   logic [SLICES-1:0]                  disp_valid;
   logic [ROW_W-1:0]                   disp_row;
+  logic [ROWS-1:0]                    disp_rows;
   logic [PSN_W-1:0]                   disp_psn;
   logic [1:0]                         disp_opcode;
   logic                               disp_error;
@@ -136,6 +137,7 @@ module rre
   logic                               late_valid;
   logic [1:0]                         late_kind;
   logic [QPI_W-1:0]                   late_qpi;
+  logic [PSN_W-1:0]                   late_psn;
   logic [POOL_W-1:0]                  late_pool;
   logic [2:0]                         late_pmtu;
 
@@ -144,7 +146,6 @@ module rre
   logic [SLICES-1:0]                  res_stray;
   logic [SLICES-1:0]                  res_hit;
   logic [SLICES-1:0][POOL_W-1:0]      res_pool;
-  logic [SLICES-1:0][PSN_W-1:0]       res_start;
   logic [SLICES-1:0][OFFSET_W-1:0]    res_offset;
   logic [SLICES-1:0][NPKTS_W-1:0]     res_distance;
   logic [SLICES-1:0]                  res_ahead;
@@ -251,7 +252,7 @@ module rre
     .pl_valid    (pl_valid),
     .pl_ready    (pl_ready),
     .pl_data     (pl_data),
-    .pl_keep     (pl_keep),
+    .pl_bytes    (pl_bytes),
     .pl_last     (pl_last),
     .done_valid  (done_valid),
     .inflight    (inflight),
@@ -263,6 +264,7 @@ module rre
     .retry_room  (retry_room),
     .disp_valid  (disp_valid),
     .disp_row    (disp_row),
+    .disp_rows   (disp_rows),
     .disp_psn    (disp_psn),
     .disp_opcode (disp_opcode),
     .disp_error  (disp_error),
@@ -271,6 +273,7 @@ module rre
     .late_valid  (late_valid),
     .late_kind   (late_kind),
     .late_qpi    (late_qpi),
+    .late_psn    (late_psn),
     .late_pool   (late_pool),
     .late_pmtu   (late_pmtu)
   );
@@ -283,6 +286,7 @@ module rre
       .cleared      (slice_cleared[s]),
       .disp_valid   (disp_valid[s]),
       .disp_row     (disp_row),
+      .disp_rows    (disp_rows),
       .disp_psn     (disp_psn),
       .disp_opcode  (disp_opcode),
       .disp_error   (disp_error),
@@ -314,7 +318,6 @@ module rre
       .res_stray    (res_stray[s]),
       .res_hit      (res_hit[s]),
       .res_pool     (res_pool[s]),
-      .res_start    (res_start[s]),
       .res_offset   (res_offset[s]),
       .res_distance (res_distance[s]),
       .res_ahead    (res_ahead[s]),
@@ -329,6 +332,7 @@ module rre
     .late_valid        (late_valid),
     .late_kind         (late_kind),
     .late_qpi          (late_qpi),
+    .late_psn          (late_psn),
     .late_pool         (late_pool),
     .late_pmtu         (late_pmtu),
     .res_refused       (res_refused),
@@ -336,7 +340,6 @@ module rre
     .res_stray         (res_stray),
     .res_hit           (res_hit),
     .res_pool          (res_pool),
-    .res_start         (res_start),
     .res_offset        (res_offset),
     .res_distance      (res_distance),
     .res_ahead         (res_ahead),
@@ -408,7 +411,7 @@ module rre
     .pl_valid   (pl_valid),
     .pl_ready   (pl_ready),
     .pl_data    (pl_data),
-    .pl_keep    (pl_keep),
+    .pl_bytes   (pl_bytes),
     .pl_last    (pl_last),
     .beat_valid (beat_valid),
     .beat_ready (beat_ready),
@@ -489,6 +492,7 @@ module rre
     .alloc_ready       (alloc_ready),
     .alloc_pool        (alloc_pool),
     .alloc             (alloc),
+    .pool_free         (pool_free),
     .pool_free_valid   (pool_free_valid),
     .pool_free_index   (pool_free_index),
     .desc_valid        (desc_valid),

@@ -20,7 +20,7 @@ module rre_ingress
   output logic                   pl_valid,
   input  logic                   pl_ready,
   output logic [1023:0]          pl_data,
-  output logic [127:0]           pl_keep,
+  output logic [6:0]             pl_bytes,        // 0 means 128
   output logic                   pl_last,
 
   // Packet credits
@@ -38,6 +38,7 @@ module rre_ingress
   // Dispatch toward the slices, even slot
   output logic [SLICES-1:0]      disp_valid,
   output logic [ROW_W-1:0]       disp_row,
+  output logic [ROWS-1:0]        disp_rows,       // disp_row as one hot
   output logic [PSN_W-1:0]       disp_psn,
   output logic [1:0]             disp_opcode,
   output logic                   disp_error,
@@ -50,13 +51,14 @@ module rre_ingress
   output logic                   late_valid,
   output logic [1:0]             late_kind,
   output logic [QPI_W-1:0]       late_qpi,
+  output logic [PSN_W-1:0]       late_psn,
   output logic [POOL_W-1:0]      late_pool,
   output logic [2:0]             late_pmtu
 );
 
   localparam int HEADER_DEPTH = 4;
   localparam int CREDITS = 16;
-  localparam int BEAT_W = 1024 + 128 + 1;
+  localparam int BEAT_W = 1024 + 7 + 1;
 
   // SLOT PHASE
   logic odd;
@@ -69,7 +71,23 @@ module rre_ingress
     end
   end
 
+  // BYTE COUNT OF THE PORT BEAT
+  // The keep is a run from byte 0, so bit j of the count is set when the run ends
+  // in [k * 2^j, (k + 1) * 2^j) for an odd k. A full beat gives 0.
+  logic [6:0] rsp_bytes;
+
+  always_comb begin
+    rsp_bytes = '0;
+    for (int j = 0; j < 7; j++) begin
+      for (int k = 1; k * (1 << j) < 128; k += 2) begin
+        rsp_bytes[j] = rsp_bytes[j] | (rsp_tkeep[k * (1 << j) - 1] & !rsp_tkeep[(k + 1) * (1 << j) - 1]);
+      end
+    end
+  end
+
   // INPUT REGISTER AND SKID BUFFER
+  // Both registers load the port whenever they may, so that the port valid reaches
+  // only the state flops.
   logic               take;
   logic               take_first;
   logic               first_beat;
@@ -102,34 +120,36 @@ module rre_ingress
   end
 
   always_ff @(posedge clk) begin
-    if (main_free && skid_valid) begin
-      main_beat <= skid_beat;
-    end else if (main_free && take) begin
-      main_beat <= {rsp_tlast, rsp_tkeep, rsp_tdata};
+    if (main_free) begin
+      main_beat <= skid_valid ? skid_beat : {rsp_tlast, rsp_bytes, rsp_tdata};
     end
-    if (!main_free && take) begin
-      skid_beat <= {rsp_tlast, rsp_tkeep, rsp_tdata};
+    if (!skid_valid) begin
+      skid_beat <= {rsp_tlast, rsp_bytes, rsp_tdata};
     end
   end
 
   assign pl_valid = main_valid;
-  assign {pl_last, pl_keep, pl_data} = main_beat;
+  assign {pl_last, pl_bytes, pl_data} = main_beat;
 
   // HEADER QUEUE
+  // The slot at the write pointer is free unless the queue is full, so it takes the
+  // port header in every cycle.
   logic [34:0]  header [HEADER_DEPTH];
   logic [1:0]   header_read;
   logic [1:0]   header_write;
   logic [2:0]   header_count;
-  logic [2:0]   header_count_next;
+  logic [2:0]   header_kept;
   logic         header_pop;
+  logic         port_ready;
+  logic         port_pick;
 
   always_ff @(posedge clk) begin
-    if (take_first) begin
+    if (header_count != 3'(HEADER_DEPTH)) begin
       header[header_write] <= rsp_tuser;
     end
   end
 
-  assign header_count_next = header_count + 3'(take_first) - 3'(header_pop);
+  assign header_kept = header_count - 3'(header_pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -138,56 +158,69 @@ module rre_ingress
       header_count <= '0;
     end else begin
       header_read <= header_read + 2'(header_pop);
-      header_write <= header_write + 2'(take_first);
-      header_count <= header_count_next;
+      header_write <= header_write + 2'(take_first && !port_ready);
+      header_count <= take_first && !port_ready ? header_kept + 1'b1 : header_kept;
     end
   end
 
   // PACKET CREDITS
-  logic [4:0] inflight_next;
+  logic [4:0] inflight_kept;
 
-  assign inflight_next = inflight + 5'(take_first) - 5'(done_valid);
+  assign inflight_kept = inflight - 5'(done_valid);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       inflight <= '0;
     end else begin
-      inflight <= inflight_next;
+      inflight <= take_first ? inflight_kept + 1'b1 : inflight_kept;
     end
   end
 
   // PORT READY
   // Ready leaves a flop, so it promises room for one more beat; a first beat also
-  // needs a header slot and a packet credit.
-  logic first_next;
+  // needs a header slot and a packet credit. Both outcomes of the port handshake are
+  // worked out from flops, and the handshake only picks one.
+  logic room_kept;
+  logic room_taken;
+  logic ready_idle;
+  logic ready_taken;
 
-  assign first_next = take ? rsp_tlast : first_beat;
+  assign room_kept = header_kept != 3'(HEADER_DEPTH) && inflight_kept != 5'(CREDITS);
+  assign room_taken = header_kept != 3'(HEADER_DEPTH - 1) && inflight_kept != 5'(CREDITS - 1);
+  assign ready_idle = cleared && !(skid_valid && !main_free) && (!first_beat || room_kept);
+  assign ready_taken = cleared && main_free && (!rsp_tlast || (first_beat ? room_taken : room_kept));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rsp_tready <= 1'b0;
     end else begin
-      rsp_tready <= cleared && !skid_next && (!first_next || (header_count_next != 3'(HEADER_DEPTH) && inflight_next != 5'(CREDITS)));
+      rsp_tready <= take ? ready_taken : ready_idle;
     end
   end
 
   // DISPATCH
   // One item a pair, loaded in the odd cycle so the slice reads in the even one. A
-  // probe takes a pair that no header wants, or the next one after 16 pairs.
+  // probe takes a pair that no header wants, or the next one after 16 pairs. A first
+  // beat taken in an odd cycle, with the queue empty and no probe waiting, sends its
+  // header straight to dispatch, so that no header waits a cycle for its slot.
   logic [34:0]   head;
-  logic [1:0]    head_slice;
+  logic [34:0]   pick;
+  logic [1:0]    pick_slice;
   logic          header_ready;
   logic          probe_pick;
   logic          header_pick;
   logic [3:0]    probe_wait;
 
   assign head = header[header_read];
-  assign head_slice = head[7:6];
   assign header_ready = header_count != '0;
+  assign pick = header_ready ? head : rsp_tuser;
+  assign pick_slice = pick[7:6];
   assign probe_pick = probe_valid && (!header_ready || probe_wait == 4'd15);
   assign header_pick = !probe_pick && header_ready;
   assign probe_taken = odd && retry_room && probe_pick;
   assign header_pop = odd && retry_room && header_pick;
+  assign port_ready = odd && retry_room && !probe_valid && !header_ready && first_beat;
+  assign port_pick = port_ready && take;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -208,9 +241,9 @@ module rre_ingress
       disp_valid <= '0;
       disp_any <= 1'b0;
     end else if (odd) begin
-      disp_any <= probe_taken || header_pop;
+      disp_any <= probe_taken || header_pop || port_pick;
       for (int s = 0; s < SLICES; s++) begin
-        disp_valid[s] <= header_pop && head_slice == 2'(s);
+        disp_valid[s] <= (header_pop || port_pick) && pick_slice == 2'(s);
       end
     end
   end
@@ -223,15 +256,16 @@ module rre_ingress
         disp_pool <= probe_pool;
         disp_pmtu <= probe_pmtu;
       end else begin
-        disp_kind <= 32'(head_slice) < SLICES ? KIND_HEADER : KIND_UNBUILT;
-        disp_qpi <= head[7:0];
+        disp_kind <= 32'(pick_slice) < SLICES ? KIND_HEADER : KIND_UNBUILT;
+        disp_qpi <= pick[7:0];
         disp_pool <= '0;
         disp_pmtu <= '0;
       end
-      disp_row <= head[ROW_W-1:0];
-      disp_psn <= head[31:8];
-      disp_opcode <= head[33:32];
-      disp_error <= head[34];
+      disp_row <= pick[ROW_W-1:0];
+      disp_rows <= ROWS'(1) << pick[ROW_W-1:0];
+      disp_psn <= pick[31:8];
+      disp_opcode <= pick[33:32];
+      disp_error <= pick[34];
     end
   end
 
@@ -248,6 +282,7 @@ module rre_ingress
     if (odd) begin
       late_kind <= disp_kind;
       late_qpi <= disp_qpi;
+      late_psn <= disp_psn;
       late_pool <= disp_pool;
       late_pmtu <= disp_pmtu;
     end

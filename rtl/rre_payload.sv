@@ -7,7 +7,7 @@ module rre_payload (
   input  logic          pl_valid,
   output logic          pl_ready,
   input  logic [1023:0] pl_data,
-  input  logic [127:0]  pl_keep,
+  input  logic [6:0]    pl_bytes,       // 0 means 128
   input  logic          pl_last,
 
   // Beats to the rotator
@@ -18,22 +18,8 @@ module rre_payload (
   output logic [6:0]    beat_bytes      // 0 means 128
 );
 
-  localparam int STORE_DEPTH = 7;       // the head register is the eighth beat
+  localparam int STORE_DEPTH = 9;       // the head register is the tenth beat
   localparam int FIFO_DEPTH = 64;
-
-  // BYTE COUNT OF THE INCOMING BEAT
-  // The keep is a run from byte 0, so bit j of the count is set when the run ends
-  // in [k * 2^j, (k + 1) * 2^j) for an odd k. A full beat gives 0.
-  logic [6:0] pl_bytes;
-
-  always_comb begin
-    pl_bytes = '0;
-    for (int j = 0; j < 7; j++) begin
-      for (int k = 1; k * (1 << j) < 128; k += 2) begin
-        pl_bytes[j] = pl_bytes[j] | (pl_keep[k * (1 << j) - 1] & !pl_keep[(k + 1) * (1 << j) - 1]);
-      end
-    end
-  end
 
   // QUEUE STATE
   logic          head_valid;
@@ -43,9 +29,9 @@ module rre_payload (
   logic [1023:0] store_data [STORE_DEPTH];
   logic          store_last [STORE_DEPTH];
   logic [6:0]    store_bytes [STORE_DEPTH];
-  logic [2:0]    store_read;
-  logic [2:0]    store_write;
-  logic [2:0]    store_count;
+  logic [3:0]    store_read;
+  logic [3:0]    store_write;
+  logic [3:0]    store_count;
 
   // FIFO STATE
   logic [5:0]    fifo_read;
@@ -75,8 +61,8 @@ module rre_payload (
   logic          fifo_write;
   logic          fifo_push;
 
-  assign queue_level = 4'(store_count) + 4'(head_valid) + 4'(read_pending);
-  assign queue_full = queue_level == 4'd8;
+  assign queue_level = store_count + 4'(head_valid) + 4'(read_pending);
+  assign queue_full = queue_level == 4'(STORE_DEPTH + 1);
   assign fifo_empty = fifo_count == 7'd0;
   assign fifo_full = fifo_count == 7'(FIFO_DEPTH);
   assign drain = !fifo_empty && !queue_full;
@@ -150,8 +136,8 @@ module rre_payload (
   logic          to_store;
 
   assign head_load = !head_valid || beat_ready;
-  assign from_store = head_load && store_count != 3'd0;
-  assign to_store = push && !(head_load && store_count == 3'd0);
+  assign from_store = head_load && store_count != '0;
+  assign to_store = push && !(head_load && store_count == '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -161,15 +147,15 @@ module rre_payload (
       store_count <= '0;
     end else begin
       if (head_load) begin
-        head_valid <= store_count != 3'd0 || push;
+        head_valid <= store_count != '0 || push;
       end
       if (from_store) begin
-        store_read <= store_read == 3'(STORE_DEPTH - 1) ? 3'd0 : store_read + 3'd1;
+        store_read <= store_read == 4'(STORE_DEPTH - 1) ? '0 : store_read + 1'b1;
       end
       if (to_store) begin
-        store_write <= store_write == 3'(STORE_DEPTH - 1) ? 3'd0 : store_write + 3'd1;
+        store_write <= store_write == 4'(STORE_DEPTH - 1) ? '0 : store_write + 1'b1;
       end
-      store_count <= store_count + 3'(to_store) - 3'(from_store);
+      store_count <= store_count + 4'(to_store) - 4'(from_store);
     end
   end
 
@@ -183,7 +169,7 @@ module rre_payload (
     oldest_last = 1'b0;
     oldest_bytes = '0;
     for (int e = 0; e < STORE_DEPTH; e++) begin
-      if (store_read == 3'(e)) begin
+      if (store_read == 4'(e)) begin
         oldest_data = oldest_data | store_data[e];
         oldest_last = oldest_last | store_last[e];
         oldest_bytes = oldest_bytes | store_bytes[e];
@@ -191,21 +177,22 @@ module rre_payload (
     end
   end
 
+  // The source of the head depends on flops alone; rotate's ready only loads it.
+  logic stored;
+
+  assign stored = store_count != '0;
+
   always_ff @(posedge clk) begin
-    if (from_store) begin
-      head_data <= oldest_data;
-      head_last <= oldest_last;
-      head_bytes <= oldest_bytes;
-    end else if (head_load && push) begin
-      head_data <= in_data;
-      head_last <= in_last;
-      head_bytes <= in_bytes;
+    if (head_load && (stored || push)) begin
+      head_data <= stored ? oldest_data : in_data;
+      head_last <= stored ? oldest_last : in_last;
+      head_bytes <= stored ? oldest_bytes : in_bytes;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < STORE_DEPTH; e++) begin
-      if (to_store && store_write == 3'(e)) begin
+      if (to_store && store_write == 4'(e)) begin
         store_data[e] <= in_data;
         store_last[e] <= in_last;
         store_bytes[e] <= in_bytes;
@@ -213,8 +200,16 @@ module rre_payload (
     end
   end
 
-  // The read reservation keeps the queue within its eight beats
-  assert property (@(posedge clk) disable iff (!rst_n) !(to_store && !from_store && store_count == 3'(STORE_DEPTH)));
+  // The read reservation keeps the queue within its ten beats. The flops start from
+  // any value, so the check waits for the first reset.
+  always_ff @(posedge clk) begin : check_store
+    static bit reset_seen = 1'b0;
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
+      assert (!(to_store && !from_store && store_count == 4'(STORE_DEPTH)));
+    end
+  end
 
   assign beat_valid = head_valid;
   assign beat_data = head_data;

@@ -8,6 +8,7 @@ package rre_pkg;
   localparam int NPKTS_W = 7;
   localparam int OFFSET_W = 6;
   localparam int ROW_W = 6;
+  localparam int ROWS = 64;                      // context rows of a slice
   localparam int ENTRIES = 16;
   localparam int POOL_SIZE = 512;
   localparam int QPS = 256;

@@ -54,8 +54,10 @@ module rre_place
   assign store_pop = head_load && store_count != '0;
   assign store_push = decide && !(head_load && store_count == '0);
 
+  // The slot at the write pointer is always free, so it takes every decision; the
+  // pointer moves only for a decision that stays in the queue.
   always_ff @(posedge clk) begin
-    if (store_push) begin
+    if (decide) begin
       store[store_write] <= decision;
     end
   end
@@ -68,7 +70,11 @@ module rre_place
     end else begin
       store_write <= store_write + 4'(store_push);
       store_read <= store_read + 4'(store_pop);
-      store_count <= store_count + 5'(store_push) - 5'(store_pop);
+      if (store_push && !store_pop) begin
+        store_count <= store_count + 1'b1;
+      end else if (store_pop && !store_push) begin
+        store_count <= store_count - 1'b1;
+      end
     end
   end
 
@@ -81,17 +87,24 @@ module rre_place
     end
   end
 
+  // The source of the head depends on flops alone; rotate's ready only loads it.
+  logic stored;
+
+  assign stored = store_count != '0;
+
   always_ff @(posedge clk) begin
-    if (store_pop) begin
-      {dec_accept, dec_line, dec_rotate, dec_lkey, dec_pool, dec_completes} <= store[store_read];
-    end else if (head_load && decide) begin
-      {dec_accept, dec_line, dec_rotate, dec_lkey, dec_pool, dec_completes} <= decision;
+    if (head_load && (stored || decide)) begin
+      {dec_accept, dec_line, dec_rotate, dec_lkey, dec_pool, dec_completes} <= stored ? store[store_read] : decision;
     end
   end
 
-  // The credit limit of ingress keeps the queue from overflowing.
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
+  // The credit limit of ingress keeps the queue from overflowing. The flops start from
+  // any value, so the check waits for the first reset.
+  always_ff @(posedge clk) begin : check_overflow
+    static bit reset_seen = 1'b0;
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       assert (!(store_push && !store_pop && store_count == 5'(DEPTH)));
     end
   end

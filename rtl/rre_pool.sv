@@ -11,6 +11,7 @@ module rre_pool
   input  logic                                late_valid,
   input  logic [1:0]                          late_kind,
   input  logic [QPI_W-1:0]                    late_qpi,
+  input  logic [PSN_W-1:0]                    late_psn,
   input  logic [POOL_W-1:0]                   late_pool,
   input  logic [2:0]                          late_pmtu,
   input  logic [SLICES-1:0]                   res_refused,
@@ -18,7 +19,6 @@ module rre_pool
   input  logic [SLICES-1:0]                   res_stray,
   input  logic [SLICES-1:0]                   res_hit,
   input  logic [SLICES-1:0][POOL_W-1:0]       res_pool,
-  input  logic [SLICES-1:0][PSN_W-1:0]        res_start,
   input  logic [SLICES-1:0][OFFSET_W-1:0]     res_offset,
   input  logic [SLICES-1:0][NPKTS_W-1:0]      res_distance,
   input  logic [SLICES-1:0]                   res_ahead,
@@ -89,7 +89,6 @@ module rre_pool
   logic                any_error;
   logic                any_stray;
   logic                any_hit;
-  logic [PSN_W-1:0]    any_start;
   logic [OFFSET_W-1:0] any_offset;
   logic [NPKTS_W-1:0]  any_distance;
   logic                any_ahead;
@@ -98,13 +97,11 @@ module rre_pool
   always_comb begin
     item_pool = late_pool;
     any_pmtu = late_pmtu;
-    any_start = '0;
     any_offset = '0;
     any_distance = '0;
     for (int s = 0; s < SLICES; s++) begin
       item_pool = item_pool | res_pool[s];
       any_pmtu = any_pmtu | res_pmtu[s];
-      any_start = any_start | res_start[s];
       any_offset = any_offset | res_offset[s];
       any_distance = any_distance | res_distance[s];
     end
@@ -126,7 +123,7 @@ module rre_pool
   logic [7:0]          window_addr;
   logic [127:0]        window_rdata;
   logic                window_write;
-  logic [7:0]          window_row;
+  logic [POOL_W-1:0]   written_pool;
   logic [127:0]        window_data;
 
   for (genvar b = 0; b < 2; b++) begin : gen_desc
@@ -156,7 +153,7 @@ module rre_pool
 
   assign window_ce = odd ? late_valid : window_write;
   assign window_we = !odd && window_write;
-  assign window_addr = odd ? item_pool[8:1] : window_row;
+  assign window_addr = odd ? item_pool[8:1] : written_pool[8:1];
 
   // RETIRE READ
   logic retire_bank;
@@ -182,7 +179,7 @@ module rre_pool
   logic                s1_error;
   logic                s1_stray;
   logic                s1_hit;
-  logic [PSN_W-1:0]    s1_start;
+  logic [PSN_W-1:0]    s1_psn;
   logic [OFFSET_W-1:0] s1_offset;
   logic [NPKTS_W-1:0]  s1_distance;
   logic                s1_ahead;
@@ -205,7 +202,7 @@ module rre_pool
       s1_error <= any_error;
       s1_stray <= any_stray;
       s1_hit <= any_hit;
-      s1_start <= any_start;
+      s1_psn <= late_psn;
       s1_offset <= any_offset;
       s1_distance <= any_distance;
       s1_ahead <= any_ahead;
@@ -213,11 +210,54 @@ module rre_pool
     end
   end
 
+  // FREE AND FRESH LOOK-UP
+  // The read slot takes the group of 64 entries and the next cycle the entry. Changes
+  // that land at the end of the read slot are applied to the entry.
+  localparam int LOOKUP_W = 64;
+
+  logic [LOOKUP_W-1:0] s1_free_group;
+  logic [LOOKUP_W-1:0] s1_fresh_group;
+  logic                changed_alloc;
+  logic [POOL_W-1:0]   changed_alloc_pool;
+  logic                changed_free;
+  logic [POOL_W-1:0]   changed_free_pool;
+  logic                s1_free_now;
+  logic                s1_fresh_now;
+
+  always_ff @(posedge clk) begin
+    if (odd && late_valid) begin
+      s1_free_group <= free_map[LOOKUP_W * item_pool[POOL_W-1:6] +: LOOKUP_W];
+      s1_fresh_group <= fresh[LOOKUP_W * item_pool[POOL_W-1:6] +: LOOKUP_W];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    changed_alloc <= alloc;
+    changed_alloc_pool <= alloc_pool;
+    changed_free <= free_valid;
+    changed_free_pool <= free_pool;
+  end
+
+  always_comb begin
+    s1_free_now = s1_free_group[s1_pool[5:0]];
+    if (changed_alloc && changed_alloc_pool == s1_pool) begin
+      s1_free_now = 1'b0;
+    end
+    if (changed_free && changed_free_pool == s1_pool) begin
+      s1_free_now = 1'b1;
+    end
+    s1_fresh_now = s1_fresh_group[s1_pool[5:0]] && !(window_write && written_pool == s1_pool);
+  end
+
   // STAGE 2, WORDS AND LOOK-UPS
   logic [DESC_W-1:0]   s2_desc;
   logic [127:0]        s2_window;
   logic                s2_free;
   logic                s2_fresh;
+  logic [PSN_W-1:0]    s2_start;
+  logic                s2_upper;         // copy of pool index bit 0 for the window look-ups
+  logic [NPKTS_W-1:0]  s2_npkts;         // copy of the descriptor's count for the completion test
+  logic [WINDOW_W-1:0] s2_offset_bit;
   logic                s2_bypass;
   logic [OFFSET_W-1:0] s2_gap_offset;
   logic [NPKTS_W-1:0]  s2_gap_count;
@@ -233,10 +273,14 @@ module rre_pool
   always_ff @(posedge clk) begin
     if (!odd && s1_valid) begin
       s2_desc <= desc_bank_rdata[s1_pool[8]];
+      s2_npkts <= desc_bank_rdata[s1_pool[8]][DESC_NPKTS +: NPKTS_W];
       s2_window <= window_rdata;
-      s2_free <= free_map[s1_pool];
-      s2_fresh <= fresh[s1_pool];
-      s2_bypass <= window_write && window_row == s1_pool[8:1];
+      s2_free <= s1_free_now;
+      s2_fresh <= s1_fresh_now;
+      s2_start <= s1_psn - PSN_W'(s1_offset);
+      s2_upper <= s1_pool[0];
+      s2_offset_bit <= WINDOW_W'(1) << s1_offset;
+      s2_bypass <= window_write && written_pool[8:1] == s1_pool[8:1];
       s2_gap_count <= gap_count;
       s2_gap_offset <= s1_offset - OFFSET_W'(gap_count);
       s2_gap <= s1_ahead && s1_offset != '0;
@@ -262,6 +306,7 @@ module rre_pool
   logic                 duplicate;
   logic                 accept;
   logic                 completes;
+  logic                 seen;
   logic                 probe_live;
   logic                 missing_any;
   logic [OFFSET_W-1:0]  missing_first;
@@ -271,17 +316,42 @@ module rre_pool
   assign half = s2_fresh ? '0 : (s1_pool[0] ? window_base[127:WINDOW_W] : window_base[WINDOW_W-1:0]);
   assign desc_npkts = s2_desc[DESC_NPKTS +: NPKTS_W];
   assign half_mask = desc_npkts[6] ? '1 : ~({WINDOW_W{1'b1}} << desc_npkts[5:0]);
-  assign offset_bit = WINDOW_W'(1) << s1_offset;
+  assign offset_bit = s2_offset_bit;
   assign half_next = half | offset_bit;
 
   assign tag_qpi_match = s2_desc[DESC_QPI +: QPI_W] == s1_qpi;
-  assign tag_match = tag_qpi_match && s2_desc[DESC_PSN +: PSN_W] == s1_start;
+  assign tag_match = tag_qpi_match && s2_desc[DESC_PSN +: PSN_W] == s2_start;
   assign header_kind = s1_kind != KIND_PROBE;
   assign probe_kind = s1_kind == KIND_PROBE;
   assign stale = s1_hit && (s2_free || !tag_match);
-  assign duplicate = s1_hit && !stale && half[s1_offset];
-  assign accept = s1_hit && !stale && !half[s1_offset];
-  assign completes = &(half_next | ~half_mask);
+  assign duplicate = s1_hit && !stale && seen;
+  assign accept = s1_hit && !stale && !seen;
+
+  // The packet's bit and the completion test are taken from each source of the half
+  // and chosen after, so that the choice does not fan out into them.
+  function automatic logic all_received(logic [WINDOW_W-1:0] received, logic [WINDOW_W-1:0] packet,
+                                        logic [WINDOW_W-1:0] in_read);
+    return &(received | packet | ~in_read);
+  endfunction
+
+  logic [WINDOW_W-1:0] read_mask;
+
+  assign read_mask = s2_npkts[6] ? '1 : ~({WINDOW_W{1'b1}} << s2_npkts[5:0]);
+
+  always_comb begin
+    if (s2_fresh) begin
+      seen = 1'b0;
+      completes = all_received('0, offset_bit, read_mask);
+    end else if (s2_bypass) begin
+      seen = |((s2_upper ? window_data[127:WINDOW_W] : window_data[WINDOW_W-1:0]) & offset_bit);
+      completes = s2_upper ? all_received(window_data[127:WINDOW_W], offset_bit, read_mask)
+                           : all_received(window_data[WINDOW_W-1:0], offset_bit, read_mask);
+    end else begin
+      seen = |((s2_upper ? s2_window[127:WINDOW_W] : s2_window[WINDOW_W-1:0]) & offset_bit);
+      completes = s2_upper ? all_received(s2_window[127:WINDOW_W], offset_bit, read_mask)
+                           : all_received(s2_window[WINDOW_W-1:0], offset_bit, read_mask);
+    end
+  end
 
   assign probe_live = !s2_free && tag_qpi_match;
   assign missing_any = !(&(half | ~half_mask));
@@ -306,6 +376,9 @@ module rre_pool
   assign decide_pmtu = s2_pmtu;
 
   // WINDOW WRITE AND FRESH BITS
+  // The fresh bit of an accepted header clears with its window write, in the pool write
+  // slot. A registration in the same slot has freed and taken the entry since, so its
+  // set goes last.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       window_write <= 1'b0;
@@ -316,16 +389,31 @@ module rre_pool
 
   always_ff @(posedge clk) begin
     if (odd && s1_valid) begin
-      window_row <= s1_pool[8:1];
+      written_pool <= s1_pool;
       window_data <= s1_pool[0] ? {half_next, other_half} : {other_half, half_next};
     end
   end
 
+  logic fresh_clear;
+  logic fresh_set;
+
   always_ff @(posedge clk) begin
-    if (!odd && desc_valid && desc_write) begin
-      fresh[desc_pool] <= 1'b1;
-    end else if (odd && s1_valid && header_kind && accept) begin
-      fresh[s1_pool] <= 1'b0;
+    if (!rst_n) begin
+      fresh_clear <= 1'b0;
+    end else begin
+      fresh_clear <= odd && s1_valid && header_kind && accept;
+    end
+  end
+
+  assign fresh_set = !odd && desc_valid && desc_write;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < POOL_SIZE; i++) begin
+      if (fresh_set && desc_pool == POOL_W'(i)) begin
+        fresh[i] <= 1'b1;
+      end else if (fresh_clear && written_pool == POOL_W'(i)) begin
+        fresh[i] <= 1'b0;
+      end
     end
   end
 
@@ -368,6 +456,7 @@ module rre_pool
   // An accepted header past a gap asks for the gap; a probe asks from its first missing
   // packet to the read's end.
   logic                 seed_valid;
+  logic                 seed_probe;
   logic [QPI_W-1:0]     seed_qpi;
   logic [OFFSET_W-1:0]  seed_offset;
   logic [NPKTS_W-1:0]   seed_count;
@@ -382,15 +471,23 @@ module rre_pool
 
   always_ff @(posedge clk) begin
     if (odd && s1_valid) begin
+      seed_probe <= probe_kind;
       seed_qpi <= s1_qpi;
       seed_offset <= header_kind ? s2_gap_offset : missing_first;
-      seed_count <= header_kind ? s2_gap_count : desc_npkts - NPKTS_W'(missing_first);
+      seed_count <= s2_gap_count;
     end
   end
 
   // REISSUE FIELDS
   // The descriptor word holds through this cycle, the pool write slot after the decision.
+  // The byte offset of the first packet asked for is below 2^19 and a whole number of
+  // lines, so the remote address adds it in bits 18:7 and takes the upper bits or their
+  // increment, which the decision cycle works out ahead.
+  localparam int REMOTE_LOW = 19;
+
+  logic [63-REMOTE_LOW:0]    remote_above;
   logic                      fields_valid;
+  logic                      fields_probe;
   logic [QPI_W-1:0]          fields_qpi;
   logic [PSN_W-1:0]          fields_psn;
   logic [NPKTS_W-1:0]        fields_npkts;
@@ -399,8 +496,18 @@ module rre_pool
   logic [DESC_LENGTH_W-1:0]  fields_asked;
   logic [DESC_LENGTH_W-1:0]  fields_rest;
   logic [DESC_LENGTH_W-1:0]  seed_bytes;
+  logic [63:0]               remote;
+  logic [REMOTE_LOW-7:0]     remote_middle;
+
+  always_ff @(posedge clk) begin
+    if (odd && s1_valid) begin
+      remote_above <= s2_desc[DESC_REMOTE + REMOTE_LOW +: 64 - REMOTE_LOW] + 1'b1;
+    end
+  end
 
   assign seed_bytes = DESC_LENGTH_W'({seed_offset, 7'd0}) << s2_pmtu;
+  assign remote = s2_desc[DESC_REMOTE +: 64];
+  assign remote_middle = (REMOTE_LOW - 6)'(remote[REMOTE_LOW-1:7]) + (REMOTE_LOW - 6)'(seed_bytes[REMOTE_LOW-1:7]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -412,10 +519,11 @@ module rre_pool
 
   always_ff @(posedge clk) begin
     if (!odd && seed_valid) begin
+      fields_probe <= seed_probe;
       fields_qpi <= seed_qpi;
       fields_psn <= s2_desc[DESC_PSN +: PSN_W] + PSN_W'(seed_offset);
-      fields_npkts <= seed_count;
-      fields_remote <= s2_desc[DESC_REMOTE +: 64] + 64'(seed_bytes);
+      fields_npkts <= seed_probe ? s2_desc[DESC_NPKTS +: NPKTS_W] - NPKTS_W'(seed_offset) : seed_count;
+      fields_remote <= {remote_middle[REMOTE_LOW-7] ? remote_above : remote[63:REMOTE_LOW], remote_middle[REMOTE_LOW-8:0], remote[6:0]};
       fields_rkey <= s2_desc[DESC_RKEY +: 32];
       fields_asked <= DESC_LENGTH_W'({seed_count, 7'd0}) << s2_pmtu;
       fields_rest <= s2_desc[DESC_LENGTH +: DESC_LENGTH_W] - seed_bytes;
@@ -430,6 +538,9 @@ module rre_pool
     end
   end
 
+  // Every packet of a read but the last carries a whole PMTU, so a gap, which ends
+  // before an accepted packet, asks for whole PMTUs, and a probe, which runs to the
+  // read's end, for the rest of the read's length.
   always_ff @(posedge clk) begin
     if (fields_valid) begin
       retry_push_qpi <= fields_qpi;
@@ -437,7 +548,7 @@ module rre_pool
       retry_push_npkts <= fields_npkts;
       retry_push_remote <= fields_remote;
       retry_push_rkey <= fields_rkey;
-      retry_push_length <= fields_asked < fields_rest ? fields_asked : fields_rest;
+      retry_push_length <= fields_probe ? fields_rest : fields_asked;
     end
   end
 

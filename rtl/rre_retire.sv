@@ -52,6 +52,7 @@ module rre_retire
   input  logic                          alloc_ready,
   input  logic [POOL_W-1:0]             alloc_pool,
   output logic                          alloc,
+  input  logic [9:0]                    pool_free,
   output logic                          pool_free_valid,
   output logic [POOL_W-1:0]             pool_free_index,
   output logic                          desc_valid,
@@ -158,6 +159,13 @@ module rre_retire
   // registration is taken in O3 at the earliest, in time for a commit in E4.
   logic commit_built;
 
+  // Pool room
+  // The free count trails an allocation by one cycle, so this cycle's allocation is
+  // taken off here. A READ is then never taken without a pool entry.
+  logic pool_room;
+
+  assign pool_room = pool_free > 10'(alloc);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
@@ -166,7 +174,7 @@ module rre_retire
     end else begin
       in_valid <= in_take || (in_valid && !in_consume);
       in_keep <= commit_built;
-      req_ready <= cleared && !(in_take || (in_valid && !in_consume)) && !commit_built && !in_keep;
+      req_ready <= cleared && !(in_take || (in_valid && !in_consume)) && !commit_built && !in_keep && pool_room;
     end
   end
 

@@ -37,8 +37,6 @@ module rre_rotate (
 
   localparam int DONE_DEPTH = 4;
   localparam int OUT_BITS = 1024 + 128 + 1 + 1 + 57 + 32;   // data, keep, last, first, line, lkey
-  localparam int SELECT_GROUP = 64;
-  localparam int SELECTS = (OUT_BITS + SELECT_GROUP - 1) / SELECT_GROUP;
 
   // ROTATE STAGE STATE
   logic          extra_pending;     // spill line still to send
@@ -59,11 +57,10 @@ module rre_rotate (
   // CARRY OF THE PREVIOUS BEAT
   logic [1023:0] carry_data;
 
-  // OUTPUT REGISTER PAIR
-  logic [OUT_BITS-1:0] out_word [2];
-  logic [SELECTS-1:0]  out_read;        // copies of one select
-  logic [1:0]          out_count;
-  logic                out_write;
+  // OUTPUT AND SKID REGISTERS
+  logic [OUT_BITS-1:0] out_word;
+  logic                skid_valid;
+  logic [OUT_BITS-1:0] skid_word;
 
   // DONE QUEUE
   logic          done_entry_accept [DONE_DEPTH];
@@ -87,7 +84,7 @@ module rre_rotate (
   logic          done_push;
   logic          done_pop;
 
-  assign out_room = out_count != 2'd2;
+  assign out_room = !skid_valid;
   assign rotate_free = !rotated_valid || out_room;
   assign done_space = done_count != 3'(DONE_DEPTH);
 
@@ -213,43 +210,54 @@ module rre_rotate (
     end
   end
 
-  // OUTPUT REGISTER PAIR
-  // Port ready only moves the read side and the counts, so it reaches a few flops.
-  // Each copy of the read select drives one group of outputs, which keeps the
-  // output multiplexer shallow; the copies must stay apart in synthesis.
-  logic [OUT_BITS-1:0] hw_word;
+  // OUTPUT REGISTER
+  // The ports leave the output register. A line that finds it held waits in the skid
+  // register, which loads whenever it is empty, so port ready reaches only the output
+  // register's load and the valid flops. Each group of 64 bits has its own copies of
+  // the two valid flops, which must stay apart in synthesis.
+  localparam int GROUP_W = 64;
+  localparam int GROUPS = (OUT_BITS + GROUP_W - 1) / GROUP_W;
 
+  logic [OUT_BITS-1:0] merged_word;
+  logic                out_free;
+  logic [GROUPS-1:0]   group_out_valid;
+  logic [GROUPS-1:0]   group_skid_valid;
+
+  assign merged_word = {rotated_first, rotated_lkey, rotated_line, rotated_final, merged_keep, merged_data};
   assign send = hw_tvalid && hw_tready;
+  assign out_free = !hw_tvalid || hw_tready;
 
   always_ff @(posedge clk) begin
-    for (int e = 0; e < 2; e++) begin
-      if (push_out && out_write == 1'(e)) begin
-        out_word[e] <= {rotated_first, rotated_lkey, rotated_line, rotated_final, merged_keep, merged_data};
+    if (!rst_n) begin
+      hw_tvalid <= 1'b0;
+      skid_valid <= 1'b0;
+      group_out_valid <= '0;
+      group_skid_valid <= '0;
+    end else begin
+      if (out_free) begin
+        hw_tvalid <= skid_valid || push_out;
+        group_out_valid <= {GROUPS{skid_valid || push_out}};
+      end
+      skid_valid <= skid_valid ? !out_free : push_out && !out_free;
+      group_skid_valid <= {GROUPS{skid_valid ? !out_free : push_out && !out_free}};
+    end
+  end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : gen_group
+    localparam int LOW = g * GROUP_W;
+    localparam int BITS = OUT_BITS - LOW < GROUP_W ? OUT_BITS - LOW : GROUP_W;
+
+    always_ff @(posedge clk) begin
+      if (!group_out_valid[g] || hw_tready) begin
+        out_word[LOW +: BITS] <= group_skid_valid[g] ? skid_word[LOW +: BITS] : merged_word[LOW +: BITS];
+      end
+      if (!group_skid_valid[g]) begin
+        skid_word[LOW +: BITS] <= merged_word[LOW +: BITS];
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      out_count <= 2'd0;
-      out_read <= '0;
-      out_write <= 1'b0;
-      hw_tvalid <= 1'b0;
-    end else begin
-      out_count <= out_count + 2'(push_out) - 2'(send);
-      out_read <= out_read ^ {SELECTS{send}};
-      out_write <= out_write ^ push_out;
-      hw_tvalid <= push_out || out_count > 2'(send);
-    end
-  end
-
-  for (genvar g = 0; g < SELECTS; g++) begin : gen_select
-    localparam int LOW = g * SELECT_GROUP;
-    localparam int BITS = OUT_BITS - LOW < SELECT_GROUP ? OUT_BITS - LOW : SELECT_GROUP;
-    assign hw_word[LOW +: BITS] = out_read[g] ? out_word[1][LOW +: BITS] : out_word[0][LOW +: BITS];
-  end
-
-  assign {hw_tuser[96:7], hw_tlast, hw_tkeep, hw_tdata} = hw_word;
+  assign {hw_tuser[96:7], hw_tlast, hw_tkeep, hw_tdata} = out_word;
   assign hw_tuser[6:0] = 7'd0;
 
   // DONE QUEUE

@@ -9,6 +9,7 @@ module rre_slice
   // Headers from ingress, even slot
   input  logic                    disp_valid,
   input  logic [ROW_W-1:0]        disp_row,
+  input  logic [ROWS-1:0]         disp_rows,        // disp_row as one hot
   input  logic [PSN_W-1:0]        disp_psn,
   input  logic [1:0]              disp_opcode,
   input  logic                    disp_error,
@@ -44,14 +45,11 @@ module rre_slice
   output logic                    res_stray,
   output logic                    res_hit,
   output logic [POOL_W-1:0]       res_pool,
-  output logic [PSN_W-1:0]        res_start,
   output logic [OFFSET_W-1:0]     res_offset,
   output logic [NPKTS_W-1:0]      res_distance,     // PSN minus expected, 64 when further
   output logic                    res_ahead,
   output logic [2:0]              res_pmtu
 );
-
-  localparam int ROWS = 64;
 
   // SLOT PHASE
   logic odd;
@@ -143,6 +141,11 @@ module rre_slice
   logic [1:0]           p1_opcode;
   logic                 p1_error;
 
+  // Copies of the PSN for the range test, one for each four entries
+  localparam int COPIES = 4;
+  logic [COPIES-1:0][PSN_W-1:0]  test_psn;
+  logic [COPIES-1:0][PSN_W-7:0]  test_high_prev;
+
   // HEADER STAGE 2, MEMORY WORDS
   logic [PSN_W-1:0]        row_start [ENTRIES];
   logic [NPKTS_W-1:0]      row_npkts [ENTRIES];
@@ -150,13 +153,16 @@ module rre_slice
   logic [PSN_W-1:0]        context_a;
   logic [CTX_W-1:0]        context_b;
   logic                    bypass_hit;
+  logic [PSN_W-1:0]        bypass_expected;
+  logic [8:0]              bypass_flags;
 
   // HEADER STAGE 3, CLASSIFICATION
   logic                    res_valid;
-  logic [ENTRIES-1:0]      res_entries;
-  logic [OFFSET_W-1:0]     res_psn_low;
   logic [ROW_W-1:0]        res_row;
-  logic [PSN_W-1:0]        res_expected;
+  logic                    res_at_or_ahead;
+  logic [PSN_W-1:0]        res_expected;     // expected PSN before this header
+  logic [PSN_W-1:0]        res_psn_next;
+  logic [PSN_W-1:0]        expected_final;
 
   // ROW COPY FOR RETIRE
   logic                    reg_pending;
@@ -171,6 +177,8 @@ module rre_slice
   logic [CTX_W-1:0]        reg_context;
   logic [3:0]              reg_head;
   logic [4:0]              reg_count;
+  logic [ENTRIES-1:0]      reg_tail;         // the slot that an append takes
+  logic [ENTRIES-1:0]      reg_held;         // slots inside the ring
   logic [ENTRIES-1:0][ENTRY_KEPT_W-1:0] reg_word;
 
   // CONTROL STROBES
@@ -194,7 +202,7 @@ module rre_slice
   assign a_ce = odd ? res_valid : disp_valid;
   assign a_we = odd;
   assign a_addr = odd ? res_row : disp_row;
-  assign a_wdata = {4'd0, res_expected};
+  assign a_wdata = {4'd0, expected_final};
 
   assign b_ce = clearing || (odd ? ctl_valid && (ctl_read || ctl_flush || ctl_walk) : disp_valid);
   assign b_we = clearing || flush_now;
@@ -230,37 +238,52 @@ module rre_slice
   // ENTRY VALID BITS, RING POINTERS, FRESH BITS
   // Retire frees heads in even cycles and appends or flushes in odd ones, so one row
   // changes at a time. A flush clears the valid bits only: its reads keep their ring
-  // places until they retire.
-  logic [3:0]          free_head;
-  logic [4:0]          free_count;
-  logic [ENTRIES-1:0]  free_slot;
-  logic                free_now;
-  logic [4:0]          write_count;
+  // places until they retire. Each row computes its own next pointers, so the row
+  // numbers from retire only decode.
   logic [ENTRIES-1:0]  write_slot;
+  logic [ROW_W-1:0]    held_row;
 
-  assign free_head = ring_head[free_row];
-  assign free_count = ring_count[free_row];
-  assign free_slot = ENTRIES'(1) << free_head;
-  assign free_now = free_valid && free_count != '0;
-  assign write_count = ring_count[ctl_row] + 1'b1;
-  assign write_slot = reg_context[B_VALID] ? ENTRIES'(1) << (reg_head + reg_count[3:0]) : '0;
+  assign write_slot = reg_context[B_VALID] ? reg_tail : '0;
+
+  // Retire holds the row of a sequence from its read slot to its write slot, so the
+  // write slot takes the row from a copy beside the flops.
+  always_ff @(posedge clk) begin
+    held_row <= ctl_row;
+  end
 
   always_ff @(posedge clk) begin
     for (int r = 0; r < ROWS; r++) begin
-      if (clearing && clear_row == ROW_W'(r)) begin
+      logic row_flush;
+      logic row_clear;
+      logic row_append;
+      logic row_free;
+      row_flush = flush_now && ctl_row == ROW_W'(r);
+      row_clear = (clearing && clear_row == ROW_W'(r)) || row_flush;
+      row_append = append_now && held_row == ROW_W'(r);
+      row_free = free_valid && free_row == ROW_W'(r) && ring_count[r] != '0 && !row_append && !row_flush;
+      if (row_clear) begin
         entry_valid[r] <= '0;
+      end else begin
+        entry_valid[r] <= (entry_valid[r] & ~(row_free ? ENTRIES'(1) << ring_head[r] : '0)) | (row_append ? write_slot : '0);
+      end
+      if (clearing && clear_row == ROW_W'(r)) begin
         ring_head[r] <= '0;
         ring_count[r] <= '0;
-      end else if (flush_now && ctl_row == ROW_W'(r)) begin
-        entry_valid[r] <= '0;
-      end else if (append_now && ctl_row == ROW_W'(r)) begin
-        entry_valid[r] <= entry_valid[r] | write_slot;
-        ring_count[r] <= write_count;
-      end else if (free_now && free_row == ROW_W'(r)) begin
-        entry_valid[r] <= entry_valid[r] & ~free_slot;
-        ring_head[r] <= free_head + 1'b1;
-        ring_count[r] <= free_count - 1'b1;
+      end else if (row_append) begin
+        ring_count[r] <= ring_count[r] + 1'b1;
+      end else if (row_free) begin
+        ring_head[r] <= ring_head[r] + 1'b1;
+        ring_count[r] <= ring_count[r] - 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin : check_held_row
+    static bit reset_seen = 1'b0;
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen && row_write_now) begin
+      assert (held_row == ctl_row);
     end
   end
 
@@ -271,7 +294,7 @@ module rre_slice
         fresh[r] <= 1'b0;
       end else if (open_now && ctl_row == ROW_W'(r)) begin
         fresh[r] <= 1'b1;
-      end else if (header_read && disp_row == ROW_W'(r)) begin
+      end else if (header_read && disp_rows[r]) begin
         fresh[r] <= 1'b0;
       end
     end
@@ -286,23 +309,41 @@ module rre_slice
   end
 
   // HEADER STAGE 1
+  // The row's valid bits and fresh bit are taken through the one-hot row, an AND-OR
+  // of the 64 rows.
+  logic [ENTRIES-1:0] row_entries;
+  logic               row_fresh;
+
+  always_comb begin
+    row_entries = '0;
+    row_fresh = 1'b0;
+    for (int r = 0; r < ROWS; r++) begin
+      row_entries = row_entries | (disp_rows[r] ? entry_valid[r] : '0);
+      row_fresh = row_fresh | (disp_rows[r] && fresh[r]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       p1_valid <= 1'b0;
       p1_entries <= '0;
     end else if (!odd) begin
       p1_valid <= disp_valid;
-      p1_entries <= disp_valid ? entry_valid[disp_row] : '0;
+      p1_entries <= disp_valid ? row_entries : '0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (header_read) begin
       p1_row <= disp_row;
-      p1_fresh <= fresh[disp_row];
+      p1_fresh <= row_fresh;
       p1_psn <= disp_psn;
       p1_psn_next <= disp_psn + 1'b1;
       p1_psn_high_prev <= disp_psn[PSN_W-1:6] - 1'b1;
+      for (int c = 0; c < COPIES; c++) begin
+        test_psn[c] <= disp_psn;
+        test_high_prev[c] <= disp_psn[PSN_W-1:6] - 1'b1;
+      end
       p1_opcode <= disp_opcode;
       p1_error <= disp_error;
     end
@@ -321,7 +362,24 @@ module rre_slice
     end
   end
 
-  // The previous header of this slice wrote A after this header read it.
+  // PSN DISTANCE
+  // Sign, lead and low bits of the PSN minus an expected PSN. The distance counts as far
+  // when its bits 23:6 are not zero, which the high PSN bits tell without the full sum.
+  function automatic logic [8:0] distance_flags(logic [PSN_W-1:0] psn, logic [PSN_W-7:0] psn_high_prev,
+                                                logic [PSN_W-1:0] expected);
+    logic [PSN_W-1:0] distance;
+    logic             borrow;
+    logic             near;
+    distance = psn - expected;
+    borrow = psn[5:0] < expected[5:0];
+    near = borrow ? psn_high_prev == expected[PSN_W-1:6] : psn[PSN_W-1:6] == expected[PSN_W-1:6];
+    return {!distance[PSN_W-1], !distance[PSN_W-1] && psn != expected, !near, distance[5:0]};
+  endfunction
+
+  // The previous header of this slice wrote A after this header read it, so its final
+  // expected PSN and the distance to it are taken here, a cycle ahead.
+  assign expected_final = res_hit && res_at_or_ahead ? res_psn_next : res_expected;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bypass_hit <= 1'b0;
@@ -330,40 +388,62 @@ module rre_slice
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (odd) begin
+      bypass_expected <= expected_final;
+      bypass_flags <= distance_flags(p1_psn, p1_psn_high_prev, expected_final);
+    end
+  end
+
   // RANGE TEST OF ALL ENTRIES
   // PSN lies in [start, start + npkts - 1] modulo 2^24 and npkts is at most 64, so the
-  // high 18 bits equal the start's, or are one more when the low six bits wrap.
-  logic [ENTRIES-1:0]  entry_hit;
-  logic [ENTRIES-1:0]  entry_place_ok;
+  // high 18 bits equal the start's, or are one less when the low six bits wrap. The low
+  // bits minus start minus count is negative when the offset is in range, and below -64
+  // when the low bits wrapped.
+  logic [ENTRIES-1:0]                 entry_hit;
+  logic [ENTRIES-1:0]                 entry_place_ok;
+  logic [ENTRIES-1:0][OFFSET_W-1:0]   entry_offset;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      logic [OFFSET_W-1:0] low_offset;
+      logic [PSN_W-1:0]    psn;
+      logic [OFFSET_W-1:0] start_low;
       logic                low_wrap;
-      logic                high_match;
+      logic [7:0]          past_end;
       logic                in_count;
-      logic                place_first;
-      logic                place_last;
-      logic                place_only;
+      logic                high_match;
       logic [1:0]          expected_opcode;
-      low_offset = p1_psn[OFFSET_W-1:0] - row_start[e][OFFSET_W-1:0];
-      low_wrap = p1_psn[OFFSET_W-1:0] < row_start[e][OFFSET_W-1:0];
-      high_match = low_wrap ? p1_psn_high_prev == row_start[e][PSN_W-1:6] : p1_psn[PSN_W-1:6] == row_start[e][PSN_W-1:6];
-      in_count = row_npkts[e][6] || low_offset < row_npkts[e][5:0];
+      psn = test_psn[e / (ENTRIES / COPIES)];
+      start_low = row_start[e][OFFSET_W-1:0];
+      low_wrap = psn[OFFSET_W-1:0] < start_low;
+      past_end = 8'(psn[OFFSET_W-1:0]) - 8'(start_low) - 8'(row_npkts[e]);
+      in_count = low_wrap ? past_end[7] && !past_end[6] : past_end[7];
+      high_match = low_wrap ? test_high_prev[e / (ENTRIES / COPIES)] == row_start[e][PSN_W-1:6] : psn[PSN_W-1:6] == row_start[e][PSN_W-1:6];
       entry_hit[e] = p1_entries[e] && high_match && in_count;
-      place_only = row_npkts[e] == NPKTS_W'(1);
-      place_first = low_offset == '0;
-      place_last = NPKTS_W'(low_offset) == row_npkts[e] - 1'b1;
-      if (place_only) begin
+      entry_offset[e] = psn[OFFSET_W-1:0] - start_low;
+      if (row_npkts[e] == NPKTS_W'(1)) begin
         expected_opcode = OPCODE_ONLY;
-      end else if (place_first) begin
+      end else if (psn[OFFSET_W-1:0] == start_low) begin
         expected_opcode = OPCODE_FIRST;
-      end else if (place_last) begin
+      end else if (&past_end[OFFSET_W-1:0]) begin
         expected_opcode = OPCODE_LAST;
       end else begin
         expected_opcode = OPCODE_MIDDLE;
       end
       entry_place_ok[e] = p1_opcode == expected_opcode;
+    end
+  end
+
+  // HIT ENTRY
+  logic [POOL_W-1:0]    hit_pool;
+  logic [OFFSET_W-1:0]  hit_offset;
+
+  always_comb begin
+    hit_pool = '0;
+    hit_offset = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      hit_pool = hit_pool | (entry_hit[e] ? row_pool[e] : '0);
+      hit_offset = hit_offset | (entry_hit[e] ? entry_offset[e] : '0);
     end
   end
 
@@ -376,9 +456,7 @@ module rre_slice
   logic              stray;
   logic              hit;
   logic [PSN_W-1:0]  expected;
-  logic [PSN_W-1:0]  distance;
-  logic              at_or_ahead;
-  logic [PSN_W-1:0]  expected_next;
+  logic [8:0]        flags;
 
   assign hit_any = |entry_hit;
   assign hit_place_ok = |(entry_hit & entry_place_ok);
@@ -392,18 +470,18 @@ module rre_slice
   always_comb begin
     if (p1_fresh) begin
       expected = context_b[PSN_W-1:0];
+      flags = distance_flags(p1_psn, p1_psn_high_prev, context_b[PSN_W-1:0]);
     end else if (bypass_hit) begin
-      expected = res_expected;
+      expected = bypass_expected;
+      flags = bypass_flags;
     end else begin
       expected = context_a;
+      flags = distance_flags(p1_psn, p1_psn_high_prev, context_a);
     end
   end
 
-  assign distance = p1_psn - expected;
-  assign at_or_ahead = !distance[PSN_W-1];
-  assign expected_next = hit && at_or_ahead ? p1_psn_next : expected;
-
   // HEADER STAGE 3
+  // A slice without a header in the pair drives zeros, so the pool ORs the slices.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       res_valid <= 1'b0;
@@ -411,10 +489,10 @@ module rre_slice
       res_error <= 1'b0;
       res_stray <= 1'b0;
       res_hit <= 1'b0;
-      res_entries <= '0;
+      res_pool <= '0;
+      res_offset <= '0;
       res_ahead <= 1'b0;
       res_distance <= '0;
-      res_psn_low <= '0;
       res_pmtu <= '0;
     end else if (!odd) begin
       res_valid <= p1_valid;
@@ -422,34 +500,24 @@ module rre_slice
       res_error <= p1_valid && error;
       res_stray <= p1_valid && stray;
       res_hit <= p1_valid && hit;
-      res_entries <= entry_hit;
-      res_ahead <= p1_valid && at_or_ahead && distance != '0;
-      res_distance <= !p1_valid ? '0 : distance[PSN_W-1:6] != '0 ? NPKTS_W'(64) : NPKTS_W'(distance[5:0]);
-      res_psn_low <= p1_valid ? p1_psn[OFFSET_W-1:0] : '0;
+      res_pool <= hit_pool;
+      res_offset <= hit_offset;
+      res_ahead <= p1_valid && flags[7];
+      res_distance <= !p1_valid ? '0 : flags[6] ? NPKTS_W'(64) : NPKTS_W'(flags[5:0]);
       res_pmtu <= p1_valid ? context_b[B_PMTU +: 3] : '0;
     end
   end
 
-  // A slice without a header in the pair drives zeros, so the pool ORs the slices.
+  // The expected PSN moves to one past an accepted header's PSN in the pool read slot,
+  // where it is written to A.
   always_ff @(posedge clk) begin
     if (!odd && p1_valid) begin
       res_row <= p1_row;
-      res_expected <= expected_next;
+      res_at_or_ahead <= flags[8];
+      res_expected <= expected;
+      res_psn_next <= p1_psn_next;
     end
   end
-
-  // HIT ENTRY TOWARD THE POOL
-  // The row words hold through the pool read slot, so the entry is selected there.
-  always_comb begin
-    res_pool = '0;
-    res_start = '0;
-    for (int e = 0; e < ENTRIES; e++) begin
-      res_pool = res_pool | (res_entries[e] ? row_pool[e] : '0);
-      res_start = res_start | (res_entries[e] ? row_start[e] : '0);
-    end
-  end
-
-  assign res_offset = res_psn_low - res_start[OFFSET_W-1:0];
 
   // ROW COPY
   // Registration and flush read the row in one odd slot and write it back in the next.
@@ -492,17 +560,26 @@ module rre_slice
     end
   end
 
+  // Pointers are taken in the read slot. Only frees change them before the row write,
+  // and a free keeps the tail.
   always_ff @(posedge clk) begin
-    if (reg_pending) begin
+    if (row_read_now) begin
       reg_head <= copy_head;
       reg_count <= copy_count;
+      reg_tail <= ENTRIES'(1) << copy_tail;
+      reg_held <= copy_held;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reg_pending) begin
       reg_retries <= row_rdata[ROW_RETRIES +: 3];
       for (int e = 0; e < ENTRIES; e++) begin
         logic [ENTRY_KEPT_W-1:0] kept;
         kept = row_rdata[ENTRY_W * e +: ENTRY_KEPT_W];
-        if (reg_append && copy_tail == 4'(e)) begin
+        if (reg_append && reg_tail[e]) begin
           reg_word[e] <= {b_rdata[B_VALID] ? STATUS_DONE : STATUS_REFUSED, ctl_entry};
-        end else if (reg_flush && copy_held[e] && kept[ENTRY_MARK +: 2] == STATUS_DONE) begin
+        end else if (reg_flush && reg_held[e] && kept[ENTRY_MARK +: 2] == STATUS_DONE) begin
           reg_word[e] <= {ctl_mark, kept[ENTRY_USED_W-1:0]};
         end else begin
           reg_word[e] <= kept;

@@ -102,7 +102,7 @@ module tb_csr;
       8'h00: value = 32'h5252_4501;
       8'h01: value = {29'd0, model_limit};
       8'h02: value = {16'd0, model_tick};
-      8'h03: value = {6'd0, sts_pool_free, 15'd0, sts_cleared};
+      8'h03: value = {6'd0, sts_pool_free, 12'd0, 3'd4, sts_cleared};
       8'h10, 8'h11, 8'h12, 8'h13, 8'h14, 8'h15, 8'h16, 8'h17: value = 32'(model_count[address - 8'h10]);
       default: value = '0;
     endcase

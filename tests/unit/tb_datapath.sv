@@ -8,7 +8,7 @@ module tb_datapath;
   logic          pl_valid = 1'b0;
   logic          pl_ready;
   logic [1023:0] pl_data = '0;
-  logic [127:0]  pl_keep = '0;
+  logic [6:0]    pl_bytes = '0;
   logic          pl_last = 1'b0;
   logic          beat_valid;
   logic          beat_ready;
@@ -172,7 +172,7 @@ module tb_datapath;
       if (beat_packet < packets.size() && $urandom_range(99) >= beat_gap) begin
         pl_valid <= 1'b1;
         pl_data <= packets[beat_packet].beat_data(beat_index);
-        pl_keep <= packets[beat_packet].beat_keep(beat_index);
+        pl_bytes <= packets[beat_packet].beat_bytes(beat_index);
         pl_last <= packets[beat_packet].beat_last(beat_index);
       end else begin
         pl_valid <= 1'b0;
