@@ -3,7 +3,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := route
 
-SLICES ?= 4
+SLICES ?= 1
 
 # BUILD LAYOUT
 # build/ is a link made by hand, so every path below stays relative to it.
@@ -161,6 +161,15 @@ scan-shift:
 		grep "scan_shift: chain [0-9]* has" $(SCAN_DIR)/$$damage/sim.log; \
 	done
 	@echo "scan-shift: $(SCAN_NETLIST) passed, the damaged copies failed as they must"
+
+# The final GDS must keep to M1 to M7, and the kept bad case must fail.
+.PHONY: check-gds
+check-gds: final
+	tclsh scripts/check_gds_layers.tcl $(RESULTS)/6_final.gds
+	tclsh tests/cases/gds_above_m7.tcl $(WORK)/gds_above_m7.gds
+	if tclsh scripts/check_gds_layers.tcl $(WORK)/gds_above_m7.gds; then \
+		echo "check-gds: the bad case passed" >&2; exit 1; fi
+	@echo "check-gds: final GDS passed, bad case failed as it must"
 
 # MODEL
 ifneq ($(wildcard model/model.mk),)

@@ -17,7 +17,7 @@ M1, M2  east-west 0.018        0.54         rails along the cell rows
 M5      north     0.120        5.4          straps, joined to the M2 rails by
                                             stacked vias
 M6      east-west 0.288        5.4          straps
-M7      north     0.544        35.072       stripes, the block's supply pins
+M7      north     0.544        34.816       stripes, the block's supply pins
 ======= ========= ============ ============ ==================================
 
 Pitches are those of one net; VDD and VSS alternate, half a pitch apart. M5 and M6
@@ -39,34 +39,34 @@ limit is kept for the estimates that follow.
 The current density is the larger of two figures:
 
 - the macros, at the specification's figures (6 mW for a 256x256, 3 mW for a
-  64x256 or 256x128, 1 mW for a 64x28): 71.0 mW over 32,590 um2, 2.2 mW per
-  1,000 um2;
+  64x256 or 256x128, 1 mW for a 64x28): 38.0 mW over 18,059 um2 at one slice,
+  2.1 mW per 1,000 um2;
 - the logic, packed at the placement density of 0.60: the power of the
   synthesized cells at the fast corner with 0.2 toggles per cycle on every data
   net, and half again for the clock tree and the wires that do not exist yet,
-  312 mW over 31,560 um2 of cells (after the scan swap), 5.9 mW per 1,000 um2.
+  158.3 mW at one slice, 6.0 mW per 1,000 um2 at the placement density.
 
-The logic figure binds, at 8.47 uA/um2. Each level of the grid carries the current
+The logic figure binds, at 8.58 uA/um2. Each level of the grid carries the current
 of the area that it collects to the next level up, and the worst point lies
 halfway between two feeds:
 
 ========================= ============================================ =========
 part                      drop                                         mV
 ========================= ============================================ =========
-M1 and M2 rails           J x 0.54 x R_rail x p5^2 / 8                 0.46
-M5 straps                 J x p5 x R_M5 x p6^2 / 8                     0.64
-V1 to V4 stacks           J x 0.54 x p5 x (3 x 17.2 + 11.8) ohm        1.57
-V5 arrays (8 cuts)        J x p5 x p6 x 11.8 ohm / 8                   0.36
-M6 straps                 J x p6 x R_M6 x p7^2 / 8                     9.27
-V6 arrays (8 cuts)        J x p6 x p7 x 8.2 ohm / 8                    1.64
-total                                                                  13.95
+M1 and M2 rails           J x 0.54 x R_rail x p5^2 / 8                 0.47
+M5 straps                 J x p5 x R_M5 x p6^2 / 8                     0.65
+V1 to V4 stacks           J x 0.54 x p5 x (3 x 17.2 + 11.8) ohm        1.59
+V5 arrays (8 cuts)        J x p5 x p6 x 11.8 ohm / 8                   0.37
+M6 straps                 J x p6 x R_M6 x p7^2 / 8                     9.26
+V6 arrays (8 cuts)        J x p6 x p7 x 8.2 ohm / 8                    1.65
+total                                                                  13.99
 ========================= ============================================ =========
 
 J is the current density, p5, p6 and p7 the pitches of M5, M6 and M7, and R the
 resistance of one strap or rail per micron. The M6 run grows with the square of
-the M7 pitch and binds it: solving for 14 mV gives 35.15 um, which goes down to
-35.072 um, a multiple of two M7 tracks. The stripes then take 3.5% of the M7
-tracks. The figures are those of the netlist of the first placement run.
+the M7 pitch and binds it: the pitch that meets 14 mV goes down to 34.816 um, a
+multiple of two M7 tracks. The figures are those of the one-slice netlist of run
+005; at four slices the same estimate gave 35.072 um.
 
 Sheet resistances are the platform's layer RC at minimum width:
 
@@ -83,10 +83,11 @@ M7    0.40
 Cross-check on the placed layout
 --------------------------------
 
-The router's own drop analysis ran on the first placement at the fast corner
-(0.77 V), with 0.2 toggles per cycle, the fakeram views' own power (3.9 mW for
-every macro whatever its size) and its sources on the M7 stripes (source type
-FULL; the default bump model gave the same figures):
+The router's own drop analysis ran on the first placement (four slices) at the
+fast corner (0.77 V), with 0.2 toggles per cycle, the fakeram views' own power
+(3.9 mW for every macro whatever its size) and its sources on the M7 stripes
+(source type FULL; the default bump model gave the same figures). It has not been
+repeated at one slice:
 
 ============================== ============== ==============
 point                          VDD drop       VSS rise

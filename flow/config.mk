@@ -58,6 +58,18 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(RRE_FLOW)/post_global_place.tcl
 
+# CLOCK TREE
+# BUFx12f at the root and BUFx4 to BUFx12f below it, all LVT. Skew is held to 30 ps,
+# so that the tree builder spends none on data paths, and the register pins' slew to
+# 60 ps. The flow's own repair is skipped, since post_cts.tcl repairs after the SDC
+# is read again with the tree built.
+export PRE_CTS_TCL            = $(RRE_FLOW)/pre_cts.tcl
+export POST_CTS_TCL           = $(RRE_FLOW)/post_cts.tcl
+export CTS_ARGS               = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+                                -root_buf BUFx12f_ASAP7_75t_L -max_skew 30 -max_sink_slew 60
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 10
+
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4

@@ -122,19 +122,144 @@ proc south_strip {fifo_x span} {
   return [list [expr {ceil($south / 0.048) * 0.048}] $under]
 }
 
-# Two rows of a facing pair where the west arm is tall enough for them and the
-# slice tiles; otherwise one row of two facing pairs, which needs no row gap.
-set tile_h [expr {3 * $wide_h + 2 * $context_h}]
-set tile_y [expr {floor(($core_y1 - $tile_h) / 0.048 + 1e-6) * 0.048}]
-lassign [south_strip $fifo_x $fifo_w] south under
-set fifo_levels 2
-if {$core_y0 + $south + 2 * $wide_h + $fifo_gap > $tile_y} {
-  set fifo_levels 1
-  lassign [south_strip $fifo_x [expr {2 * $fifo_w + $channel}]] south under
+# SLICE TILES
+# Each slice has three row macros and two context macros, found by the slice number in
+# their hierarchy. A tile is a list of columns, west to east, each a stack from the
+# north edge down and facing east or west; the contexts stand flush with the pin side.
+# Three forms, from narrow to low: all five in one column; the rows in two columns
+# around a channel; the rows side by side with two channels.
+proc slice_columns {form rows contexts} {
+  lassign $rows row0 row1 row2
+  lassign $contexts context_a context_b
+  switch $form {
+    tall   {return [list [list east [list $row2 $row1 $row0 $context_b $context_a]]]}
+    medium {return [list [list east [list $row1 $row0]] [list west [list $row2 $context_b $context_a]]]}
+    low    {return [list [list east [list $row0 $context_a]] [list west [list $row1 $context_b]] [list east [list $row2]]]}
+  }
+}
+
+# Odd slices are mirrored, so that neighbouring tiles face a shared channel or stand
+# back to back.
+proc mirrored {columns} {
+  set result {}
+  foreach column [lreverse $columns] {
+    lassign $column facing stack
+    lappend result [list [expr {$facing eq "east" ? "west" : "east"}] $stack]
+  }
+  return $result
+}
+
+set tiles {}
+foreach slice $slices {
+  set tile_rows {}
+  set tile_contexts {}
+  foreach inst [dict get $slice_macros $slice] {
+    if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
+      lappend tile_rows $inst
+    } else {
+      lappend tile_contexts $inst
+    }
+  }
+  if {[llength $tile_rows] != 3 || [llength $tile_contexts] != 2} {
+    utl::error FLW 905 "Macros: slice $slice has [llength $tile_rows] row and [llength $tile_contexts] context macros."
+  }
+  lappend tiles [list $tile_rows $tile_contexts]
+}
+
+# Stacked macros stand two M4 pitches apart. Flush, the lowest pin of the upper macro
+# lay 12 nm from the lower one's M4 obstruction, which the router's checker flagged.
+set ::stack_gap 0.096
+proc stack_height {stack} {
+  set height [expr {($::stack_gap) * ([llength $stack] - 1)}]
+  foreach inst $stack {
+    set height [expr {$height + double([[$inst getMaster] getHeight]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+  }
+  return $height
+}
+
+# Columns of all tiles in order, given a form for each tile, the x offset of each from
+# the arm's west end, and the width taken up to the end of the last channel. Every
+# second tile of a form is mirrored.
+proc arm_layout {forms tiles wide_w channel} {
+  set columns {}
+  set seen [dict create]
+  foreach form $forms tile $tiles {
+    set tile_columns [slice_columns $form {*}$tile]
+    dict incr seen $form
+    lappend columns {*}[expr {[dict get $seen $form] % 2 ? $tile_columns : [mirrored $tile_columns]}]
+  }
+  set offsets {}
+  set x 0.0
+  set previous ""
+  foreach column $columns {
+    lassign $column facing stack
+    if {$previous eq "east" || ($previous ne "" && $facing eq "west")} {
+      set x [expr {$x + $channel}]
+    }
+    lappend offsets $x
+    set x [expr {$x + $wide_w}]
+    set previous $facing
+  }
+  if {$previous eq "east"} {
+    set x [expr {$x + $channel}]
+  }
+  return [list $columns $offsets $x]
+}
+
+# FORM OF FIFO AND TILES
+# The FIFO takes two rows of a facing pair where the arm leaves room above them, or
+# else one row of two facing pairs, which must stay a channel clear of the pool. All
+# tiles then take the narrowest form that fits north of the FIFO and west of the inner
+# corner. Where none does, the first tiles take the medium form over the FIFO and the
+# rest stand tall east of it, down to the top of its lower row.
+set pool_x [expr {$core_x1 - 2 * $descriptor_w - $channel - $window_w}]
+set arm_x1 [expr {$notch_x - 14.0 - $halo}]
+set count [llength $tiles]
+set layouts {}
+foreach form {tall medium low} {
+  lappend layouts [lrepeat $count $form]
+}
+set mixed {}
+for {set first 1} {$first < $count} {incr first} {
+  lappend mixed [concat [lrepeat $first medium] [lrepeat [expr {$count - $first}] tall]]
+}
+set choice ""
+foreach {fifo_levels candidates} [list 2 $layouts 1 $layouts 2 $mixed 1 $mixed] {
+  set span [expr {$fifo_levels == 2 ? $fifo_w : 2 * $fifo_w + $channel}]
+  lassign [south_strip $fifo_x $span] south under
+  set fifo_top [expr {$core_y0 + $south + $fifo_levels * $wide_h + ($fifo_levels - 1) * $fifo_gap}]
+  set lower_top [expr {$core_y0 + $south + $wide_h}]
+  if {$fifo_x + $span + $channel > $pool_x} {
+    puts "Macros: $fifo_levels FIFO row(s) would reach the pool"
+    continue
+  }
+  foreach forms $candidates {
+    lassign [arm_layout $forms $tiles $wide_w $channel] columns offsets arm_w
+    set clearance 1e9
+    foreach column $columns offset $offsets {
+      set bottom [expr {floor(($core_y1 - [stack_height [lindex $column 1]]) / 0.048 + 1e-6) * 0.048}]
+      set floor_y [expr {$offset < $span - 1e-6 ? $fifo_top : $lower_top}]
+      set clearance [expr {min($clearance, $bottom - $floor_y)}]
+    }
+    puts [format "Macros: %d FIFO row(s), tiles %s: %.3f um above the FIFO, %.3f um short of the inner corner" \
+      $fifo_levels [join [lsort -unique $forms] +] $clearance [expr {$arm_x1 - $fifo_x - $arm_w}]]
+    if {$clearance >= 0 && $fifo_x + $arm_w <= $arm_x1} {
+      set choice $forms
+      break
+    }
+  }
+  if {$choice ne ""} {
+    break
+  }
+}
+if {$choice eq ""} {
+  utl::error FLW 904 "Macros: no form of FIFO and slice tiles fits the west arm."
 }
 
 puts "Macros: channel [format %.3f $channel] um, west strip [format %.3f $strip] um,\
   south strip [format %.3f $south] um for $under pins, FIFO row gap [format %.3f $fifo_gap] um"
+puts "Macros: [llength $slices] slice(s) as [join $choice {, }] tiles over $fifo_levels FIFO row(s),\
+  [format %.3f $clearance] um clear of the FIFO"
 
 # PLACEMENT
 # x goes to the site grid, and y to a multiple of the M4 pitch, which puts every fakeram
@@ -149,7 +274,7 @@ proc put_macro {inst x y orient} {
   lappend placed $inst
 }
 
-# Payload FIFO: southwest, two rows of a facing pair around one channel.
+# Payload FIFO: southwest, every macro facing one channel of its pair.
 foreach inst $fifo index {0 1 2 3} {
   set column [expr {$index % 2}]
   if {$fifo_levels == 2} {
@@ -163,65 +288,39 @@ foreach inst $fifo index {0 1 2 3} {
   set y [expr {$core_y0 + $south + $level * ($wide_h + $fifo_gap)}]
   put_macro $inst $x $y [expr {$column == 0 ? "MY" : "R0"}]
 }
-set fifo_top [expr {$core_y0 + $south + $fifo_levels * $wide_h + ($fifo_levels - 1) * $fifo_gap}]
 
-# Slices: the west arm, one tile a slice, flush with the north edge. A tile stacks the
-# three row macros over the two context macros, all with their pins on one side, and
-# tiles pair up mirrored around a shared channel.
-# The gap between FIFO and tiles runs the full width of the arm, so its rows get taps
-# at any height; it only must not be negative.
-if {$tile_y < $fifo_top} {
-  utl::error FLW 904 "Macros: the slice tiles overlap the FIFO by [format %.3f [expr {$fifo_top - $tile_y}]] um."
-}
-puts "Macros: [format %.3f [expr {$tile_y - $fifo_top}]] um between the FIFO and the slice tiles"
-
-set tile_x $fifo_x
-foreach slice $slices {
-  set members [dict get $slice_macros $slice]
-  set tile_rows {}
-  set tile_contexts {}
-  foreach inst $members {
-    if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
-      lappend tile_rows $inst
-    } else {
-      lappend tile_contexts $inst
+# Slices: the west arm, north of the FIFO, every column flush with the north edge.
+# The pocket behind a column's contexts is closed to cells, so that the registers that
+# take their read data stay in the channel in front of them.
+foreach column $columns offset $offsets {
+  lassign $column facing stack
+  set orient [expr {$facing eq "east" ? "MY" : "R0"}]
+  set x [expr {$fifo_x + $offset}]
+  set y [expr {floor(($core_y1 - [stack_height $stack]) / 0.048 + 1e-6) * 0.048}]
+  set pocket {}
+  foreach inst [lreverse $stack] {
+    set master [$inst getMaster]
+    set inst_w [expr {double([$master getWidth]) / $dbu}]
+    set inst_h [expr {double([$master getHeight]) / $dbu}]
+    set inst_x [expr {$facing eq "east" ? $x + $wide_w - $inst_w : $x}]
+    put_macro $inst $inst_x $y $orient
+    if {$inst_w < $wide_w} {
+      set box [$inst getBBox]
+      if {$facing eq "east"} {
+        lappend pocket [list $x [expr {double([$box yMin]) / $dbu}] [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+      } else {
+        lappend pocket [list [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMin]) / $dbu}] [expr {$x + $wide_w}] [expr {double([$box yMax]) / $dbu}]]
+      }
     }
+    set y [expr {$y + $inst_h + $::stack_gap}]
   }
-  if {[llength $tile_rows] != 3 || [llength $tile_contexts] != 2} {
-    utl::error FLW 905 "Macros: slice $slice has [llength $tile_rows] row and [llength $tile_contexts] context macros."
+  if {[llength $pocket] > 0} {
+    set pocket_x0 [tcl::mathfunc::min {*}[lmap box $pocket {lindex $box 0}]]
+    set pocket_y0 [tcl::mathfunc::min {*}[lmap box $pocket {lindex $box 1}]]
+    set pocket_x1 [tcl::mathfunc::max {*}[lmap box $pocket {lindex $box 2}]]
+    set pocket_y1 [tcl::mathfunc::max {*}[lmap box $pocket {lindex $box 3}]]
+    create_blockage -region [list $pocket_x0 $pocket_y0 $pocket_x1 $pocket_y1]
   }
-  set facing_east [expr {[lsearch $slices $slice] % 2 == 0}]
-  set orient [expr {$facing_east ? "MY" : "R0"}]
-  set context_x [expr {$facing_east ? $tile_x + $wide_w - $context_w : $tile_x}]
-  set y $tile_y
-  foreach inst $tile_contexts {
-    put_macro $inst $context_x $y $orient
-    set y [expr {$y + $context_h}]
-  }
-  foreach inst $tile_rows {
-    put_macro $inst $tile_x $y $orient
-    set y [expr {$y + $wide_h}]
-  }
-
-  # The pocket behind the context macros is closed to cells, so that the registers
-  # that take their read data stay in the channel in front of them.
-  set row_box [[lindex $tile_rows 0] getBBox]
-  set context_box [[lindex $tile_contexts 0] getBBox]
-  set pocket_y0 [expr {double([$context_box yMin]) / $dbu}]
-  set pocket_y1 [expr {double([[[lindex $tile_contexts end] getBBox] yMax]) / $dbu}]
-  if {$facing_east} {
-    set pocket_x0 [expr {double([$row_box xMin]) / $dbu}]
-    set pocket_x1 [expr {double([$context_box xMin]) / $dbu}]
-  } else {
-    set pocket_x0 [expr {double([$context_box xMax]) / $dbu}]
-    set pocket_x1 [expr {double([$row_box xMax]) / $dbu}]
-  }
-  create_blockage -region [list $pocket_x0 $pocket_y0 $pocket_x1 $pocket_y1]
-
-  set tile_x [expr {$tile_x + $wide_w + ($facing_east ? $channel : 0)}]
-}
-if {$tile_x > $notch_x - 14.0 - $halo} {
-  utl::error FLW 906 "Macros: the slice tiles reach into the inner corner."
 }
 
 # Pool: southeast under the notch, the descriptor pair facing one channel at the east

@@ -222,6 +222,21 @@ proc location_order {insts} {
   return [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
 }
 
+# The flop of a dict {inst {x y}} nearest a point.
+proc nearest_flop {candidates x y} {
+  set best ""
+  set best_distance 0
+  dict for {inst center} $candidates {
+    lassign $center cx cy
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 # Second stages are spliced in behind their first stages.
 proc with_second_stages {order second_of} {
   set result {}
@@ -293,16 +308,38 @@ proc scan_stitch {} {
     }
   }
 
-  set core_order [with_second_stages [location_order [dict get $groups core_clk]] $second_of]
+  # Chain ends at the ports: each core chain starts at the free flop nearest its scan
+  # input and ends at the one nearest its scan output. The Hilbert order alone ends most
+  # chains far inside the die, and scan_out counts against core_clk in functional mode.
+  set core_chains [expr {$chains - 1}]
+  set free [dict create]
+  foreach inst [dict get $groups core_clk] {
+    if {![dict exists $first_stages $inst] && ![dict exists $second_of $inst]} {
+      set box [$inst getBBox]
+      dict set free $inst [list [$box xCenter] [$box yCenter]]
+    }
+  }
+  set heads [dict create]
+  set tails [dict create]
+  for {set chain 0} {$chain < $core_chains} {incr chain} {
+    foreach {port ends} [list "scan_in\[$chain\]" heads "scan_out\[$chain\]" tails] {
+      set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+      set nearest [nearest_flop $free [$pin_box xCenter] [$pin_box yCenter]]
+      dict set $ends $chain $nearest
+      dict unset free $nearest
+    }
+  }
+  set ends [concat [dict values $heads] [dict values $tails]]
+  set inner [lmap inst [dict get $groups core_clk] {expr {$inst in $ends ? [continue] : $inst}}]
+  set core_order [with_second_stages [location_order $inner] $second_of]
   set ring_order [with_second_stages [location_order [dict get $groups ring_clk]] $second_of]
 
-  set core_chains [expr {$chains - 1}]
   set members [dict create]
   set start 0
   set total [llength $core_order]
   for {set chain 0} {$chain < $core_chains} {incr chain} {
     set end [expr {($chain + 1) * $total / $core_chains}]
-    dict set members $chain [lrange $core_order $start [expr {$end - 1}]]
+    dict set members $chain [concat [dict get $heads $chain] [lrange $core_order $start [expr {$end - 1}]] [dict get $tails $chain]]
     set start $end
   }
   dict set members $ring_chain $ring_order
@@ -423,7 +460,8 @@ proc scan_stitch {} {
   puts "Scan: [dict size $first_stages] flops take data from the other clock,\
     [dict size $second_of] of them with their second stage behind them"
 
-  scan_enable_tree
+  scan_enable_tree scan_en 0
+  scan_enable_tree test_mode 1
 
   # The new buffers and drivers take their supply pins from the grid's rules.
   global_connect
@@ -433,15 +471,19 @@ proc scan_stitch {} {
 # scan_en reaches every SE pin through its own tree: BUFx4 cells drive 24 SE pins each,
 # and BUFx12f cells above them drive 12 buffers each, every group taken in placement
 # order so that it lies together. Buffers and inverter pairs that timing-driven
-# placement put on the net are taken out first.
-proc scan_enable_tree {} {
+# placement put on the net are taken out first. test_mode gets the same tree to the
+# clock gates' test enables, since repair's own buffering of that net left 29 of them
+# over the slew limit at sign-off. A few gates take test_mode inverted: those share
+# one inverter from the root.
+proc scan_enable_tree {port inverted_ok} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set leaf_master [$db findMaster BUFx4_ASAP7_75t_L]
   set trunk_master [$db findMaster BUFx12f_ASAP7_75t_L]
-  set root [port_load_net scan_en]
+  set root [port_load_net $port]
 
   set loads {}
+  set inverted_loads {}
   set buffers {}
   set pending [list $root 0]
   while {[llength $pending] > 0} {
@@ -456,8 +498,10 @@ proc scan_enable_tree {} {
       if {[regexp {^(BUF|HB|INV|CKINV)} $cell]} {
         lappend buffers $inst
         lappend pending [[$inst findITerm Y] getNet] [expr {$inverted ^ [regexp {^(INV|CKINV)} $cell]}]
+      } elseif {$inverted && $inverted_ok} {
+        lappend inverted_loads $iterm
       } elseif {$inverted} {
-        utl::error FLW 937 "Scan: [$inst getName] takes scan_en inverted."
+        utl::error FLW 937 "Scan: [$inst getName] takes $port inverted."
       } else {
         lappend loads $iterm
       }
@@ -474,7 +518,21 @@ proc scan_enable_tree {} {
       odb::dbNet_destroy $net
     }
   }
-  puts "Scan: [llength $loads] scan_en loads, [llength $buffers] earlier buffers taken out"
+  if {[llength $inverted_loads] > 0} {
+    set inverter [odb::dbInst_create $block [$db findMaster INVx4_ASAP7_75t_L] "${port}_inverter"]
+    set net [odb::dbNet_create $block "${port}_inverted"]
+    [$inverter findITerm A] connect $root
+    [$inverter findITerm Y] connect $net
+    set box [[[lindex $inverted_loads 0] getInst] getBBox]
+    $inverter setLocation [$box xMin] [$box yMin]
+    $inverter setPlacementStatus PLACED
+    foreach iterm $inverted_loads {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  puts "Scan: [llength $loads] $port loads, [llength $inverted_loads] inverted,\
+    [llength $buffers] earlier buffers taken out"
   set level 0
   set tree {}
   set fanout 24
@@ -497,8 +555,8 @@ proc scan_enable_tree {} {
     for {set first 0} {$first < [llength $sorted]} {incr first $fanout} {
       set group [lrange $sorted $first [expr {$first + $fanout - 1}]]
       set index [llength $drivers]
-      set buffer [odb::dbInst_create $block $master "scan_en_buffer_${level}_$index"]
-      set net [odb::dbNet_create $block "scan_en_net_${level}_$index"]
+      set buffer [odb::dbInst_create $block $master "${port}_buffer_${level}_$index"]
+      set net [odb::dbNet_create $block "${port}_net_${level}_$index"]
       set x 0
       set y 0
       foreach iterm $group {
@@ -520,5 +578,5 @@ proc scan_enable_tree {} {
     set master $trunk_master
     incr level
   }
-  puts "Scan: scan_en tree of $level levels, [llength $tree] buffers"
+  puts "Scan: $port tree of $level levels, [llength $tree] buffers"
 }

@@ -67,15 +67,32 @@ foreach iterm [$net getITerms] {
     break
   }
 }
+# The link behind the first flop may pass buffers that repair put in.
+proc next_scan_input {net depth} {
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal] || $depth > 8} {
+      continue
+    }
+    set inst [$load getInst]
+    if {[[$load getMTerm] getName] eq "SI"} {
+      return $load
+    }
+    if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+      set found [next_scan_input [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
+      if {$found ne ""} {
+        return $found
+      }
+    }
+  }
+  return ""
+}
 foreach iterm [$net getITerms] {
   if {[[$iterm getMTerm] getName] eq "SI"} {
-    set next [[[$iterm getInst] findITerm QN] getNet]
-    foreach load [$next getITerms] {
-      if {[[$load getMTerm] getName] eq "SI"} {
-        $load disconnect
-        set cut 1
-        puts "damage: chain 3 cut at [[$load getInst] getName]"
-      }
+    set load [next_scan_input [[[$iterm getInst] findITerm QN] getNet] 0]
+    if {$load ne ""} {
+      $load disconnect
+      set cut 1
+      puts "damage: chain 3 cut at [[$load getInst] getName]"
     }
   }
 }

@@ -1,0 +1,8 @@
+source [file join [file dirname [info script]] cts.tcl]
+
+# CLOCK WIRES
+# Clock nets are estimated on M5, where the router takes them, not at the platform's
+# 51 ohm/um average.
+set_wire_rc -clock -layer M5
+
+sram_clocks_disconnect
