@@ -112,8 +112,9 @@ Test names are runs of the top-level testbench (``+test=NAME``) unless stated.
      - moderate
      - The early tap is stated at FF (about 45 ps) and carried at SS (about
        85 ps) in every SRAM input's setup budget.
-     - Clock-tree stage: hold into the SRAMs at FF and the count of hold
-       cells. Not run yet: the flow has reached placement only.
+     - Clock-tree stage of run 006 (one slice): taps 36.8 to 52.2 ps early
+       at FF and 59.5 to 85.0 ps at SS, hold into 2,483 timed SRAM inputs met
+       at FF (worst 17.1 ps), six hold cells on SRAM inputs.
    * - R12
      - A last beat needs 1,024 data bits, a last flag and a byte count, one
        more than a FIFO row holds.
@@ -126,8 +127,9 @@ Test names are runs of the top-level testbench (``+test=NAME``) unless stated.
        crossing clocks.
      - minor
      - One short ring chain and 15 balanced core chains.
-     - Chain-length report of run 003: 15 chains of 3,340 or 3,341 flops and
-       one of 88. The scan-shift simulation is not written yet.
+     - Chain-length report and ``make scan-shift`` on the one-slice netlists
+       of run 006 after placement and after the clock tree: 15 chains of 1,720
+       or 1,721 flops and one of 88, each shifted end to end.
    * - C1
      - A flushed or retry-limit read completes while accepted payload still
        waits for ``hw_``, and that payload is then written into a reused
