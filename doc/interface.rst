@@ -176,7 +176,7 @@ is never taken without its pool entry. The send side keeps at most 16 reads
 outstanding on a QP. If it registers a 17th, that READ is taken and held until
 one of the QP's read entries is free, ``req_ready`` stays low meanwhile, and
 any response to it that arrives before then is a stray. A READ that is taken
-with a read entry free is in its QP's row at most 64 cycles later. Its first
+with a read entry free is in its QP's row at most 20 cycles later. Its first
 response can't come back sooner, since the READ must first cross the link, so
 that response always finds it.
 

@@ -90,13 +90,21 @@ and a count per QP in flip-flops. Every READ on a built slice takes an entry,
 and the entry stays in the ring until its read retires, so the ring is the
 QP's completion order. Each entry's valid bit is a flip-flop, set only for a
 live read and captured with the row read, so a header sees an entry only once
-its row write has landed and never sees a flushed or refused read.
+its row write has landed and never sees a flushed or refused read. Ingress
+sends the dispatched row both as a number, for the macros, and as one hot, so
+that the valid bits and the fresh bit of the row are taken through an AND-OR
+of the 64 rows. Each row works out its own next head and count, so the row
+numbers from retire and the retirement frees only decode.
 
 Only the row sequencer of the retire unit writes rows, always as a read in one
 odd slot and a write of the whole row in the next, with the slice holding the
 row in between. The retry count in entry 0 therefore travels with every
 rewrite. A retirement row read uses the same copy in the slice and writes
-nothing.
+nothing. The slice takes the ring's head and count, the tail slot and the
+slots inside the ring in the read slot, since only a free, which keeps the
+tail, can change them before the write. Retire holds the row number from the
+read slot to the write slot, and the write slot takes it from a copy in the
+slice, which an assertion compares with retire's.
 
 A descriptor is 256 bits in the bank given by pool index bit 8:
 
@@ -120,39 +128,61 @@ A window row holds the windows of pool entries ``2r`` (bits 63:0) and ``2r+1``
 (127:64). A fresh flip-flop per pool entry, set at registration, makes the
 read's first header take its half as zero. The window write of one header lands
 after the next header's read, so the pool forwards the whole 128-bit row from
-the previous header when the rows match.
+the previous header when the rows match. An accepted header clears its fresh
+bit with its window write, and a registration in the same slot sets the bit
+after that clear.
+
+The pool looks up the free and fresh bits of an item in two steps: the read
+slot takes the group of 64 entries that holds it, and the next cycle the entry,
+with the changes that landed at the end of the read slot applied. The slice
+sends the hit entry's pool index and offset from flip-flops, and the pool takes
+the read's start PSN as the header's PSN minus the offset, since the offset is
+below 64.
 
 Header pipeline
 ---------------
 
-Cycles after the header beat is taken at ``rsp_``, uncontended:
+Cycles after the header beat is taken at ``rsp_`` in an even cycle, uncontended:
 
 ===== ======================================================================
 cycle stage
 ===== ======================================================================
-1     input register, header queue
+1     input register, header queue, dispatch register (odd)
 2     slice reads A, B and the row, and captures the entry valid bits (even)
-3     context and row registered
-4     range test, classification, expected PSN and gap range registered
-5     pool reads the descriptor and window (pool read slot)
-6     descriptor and window registered
+3     context and row registered; distance to the previous header's result
+4     range test, classification, hit entry's pool index and offset, distance
+      flags registered
+5     pool reads the descriptor and window (pool read slot), A takes the
+      expected PSN, group of free and fresh bits registered
+6     descriptor and window registered, start PSN, free and fresh bit
 7     tag check, window bit, accept; host line address and rotation registered
 8     rotated beat registered
 9     merged beat in the host-write output register
+10    first line taken at ``hw_``
 ===== ======================================================================
 
-A header on the wrong phase waits one cycle, so the worst uncontended latency is
-10 cycles against the limit of 11.
+A header beat taken in an odd cycle, while the header queue is empty and no
+probe waits, is loaded into the dispatch register from the port in the same
+cycle, so its first line leaves in cycle 9. The worst uncontended latency is
+therefore 10 cycles against the limit of 11. A header that finds another in
+the queue waits for the next free pair.
 
 Expected PSN and gaps
 ~~~~~~~~~~~~~~~~~~~~~
 
 A header that hits a read entry, and is not an error, moves the expected PSN to
-one past its PSN when that lies ahead. If its PSN lies ahead of the expected
-PSN, the missing range is from the later of the expected PSN and the read's
-start to the PSN before it, within that read only. The pool turns that range
-into a reissue request with the descriptor that it reads for the header, only if
-the header is accepted.
+one past its PSN when that lies ahead. The slice works out the distance from
+the header's PSN to A and to B in the classification cycle, and to the previous
+header's result one cycle earlier, and picks one by the fresh bit and the row
+match. The new expected PSN is chosen in the pool read slot, where it is
+written to A. If its PSN lies ahead of the expected PSN, the missing range is
+from the later of the expected PSN and the read's start to the PSN before it,
+within that read only. The pool turns that range into a reissue request with
+the descriptor that it reads for the header, only if the header is accepted.
+Such a range ends before an accepted packet, so it holds whole PMTUs, and its
+length is its count of PMTUs. A probe's range runs to the read's end, and its
+length is the read's length less the bytes before it. Both rest on the
+registration rule that every packet of a read but the last carries one PMTU.
 
 Timer probes
 ~~~~~~~~~~~~
@@ -168,7 +198,9 @@ slices untouched, and reads the descriptor and window in the pool, which finds
 the lowest missing packet and makes a reissue request from it to the read's
 end. A flush of the QP, the retirement of the read, or an accepted packet of
 the QP, which restarts the timer, takes back a probe that ingress has not
-dispatched yet.
+dispatched yet. One probe waits at a time: a service that starts while a probe
+waits makes none and leaves its QP's timer expired, so the QP asks again once
+the probe has left.
 
 Registration
 ~~~~~~~~~~~~
@@ -179,15 +211,29 @@ pool entry. It reads B and the row in O1, writes its descriptor from the input
 register in the pool write slot E2, and writes the row with its new entry at
 the tail in O3. If B shows the QP closed, the entry is written with mark
 refused and no valid bit, and the QP asks for service. The input register takes
-the next registration in O3 at the earliest, so one READ is committed every
-four cycles.
+the next registration in E2 at the earliest, at the edge at which the pool
+writes the descriptor, so one READ is committed every four cycles. It loads the
+port fields in every cycle in which it is empty, and ``req_ready`` is a
+register that depends on registered state and the input handshake only.
 
-A READ that finds its QP with 16 entries in the ring, or the pool full, waits
-in the input register. While it waits for an entry, its QP is served ahead of
-others, once when it starts to wait and again after each done report of the
-QP. A READ of a slice that is not built takes no pool entry and no read entry.
-It is committed only when the retirement stage is empty and finishes there at
-once as refused, which keeps its order, since such a QP has no other reads.
+The retire unit counts the pool entries held by registered reads, from its own
+allocations and frees. ``req_ready`` stays low while all 512 are held, so a
+READ never waits for a pool entry. The count trails an allocation by a cycle,
+so ``req_ready`` also stays low in the cycle after a commit that takes the last
+entry, and it rises one cycle late after a free.
+
+Whether the QP's ring is full is registered from the slices' answer for a copy
+of the row index, so a READ is not committed in its first cycle in the input
+register. The answer misses the row write that lands at the same edge. That
+write belongs to the previous registration, so when it is of the same QP and
+its row copy showed 15 entries, the register reads full at once.
+
+A READ that finds its QP with 16 entries in the ring waits in the input
+register. While it waits for an entry, its QP is served ahead of others, once
+when it starts to wait and again after each done report of the QP. A READ of a
+slice that is not built takes no pool entry and no read entry. It is committed
+only when the retirement stage is empty and finishes there at once as refused,
+which keeps its order, since such a QP has no other reads.
 
 An OPEN writes B, sets the fresh bit, clears the QP's valid bits and reads the
 row in O1, and writes the row back in O3 with the flushed mark on every entry
@@ -197,7 +243,16 @@ retry-limit close does the same with the retry-limit mark and keeps the count.
 The sequencer takes, in order of priority, a retirement row read, a close, a
 clear of a retry count, a check of a retry count, and a registration. A
 retirement row read on the slot of a waiting registration delays it by one
-pair.
+pair. A registration that could have gone in a free even cycle but did not goes
+ahead of clears and checks from then on, since a stream of reissues and done
+reads could otherwise hold it off for good.
+
+A READ taken with a read entry free therefore has its row write land at most
+20 cycles after the edge that takes it. The worst case is a READ taken in an
+odd cycle as a clear starts. It waits for the clear, one check, a retirement
+row read, the close that the check may cause, and a second retirement row read
+after that close ended the walk, and is committed 17 cycles after it was taken.
+The unit testbench checks the bound on every READ.
 
 Retirement
 ~~~~~~~~~~
@@ -210,12 +265,17 @@ from its decision to its report, in the same order.
 
 A QP asks for service when a read of it may have become retirable: a report of
 a completing packet, a refused append and the end of a drain (below) set a
-request bit of the QP. An encoder finds the lowest QP that asks or whose timer
+request bit of the QP. While the retirement stage holds a read that the output
+registers cannot take, only expired timers ask. An encoder finds the lowest QP that asks or whose timer
 has expired, in three cycles; an idle engine takes an event at once when the
-encoder offers nothing. One engine serves a QP at a time. It reads the QP's row
-in a free odd slot, which clears the QP's request, since the walk sees every
-event before that read. It then walks from the head entry while the entry is
-finished:
+encoder offers nothing. No QP asks before the context clear after a reset has
+run, because the timer ages and the slices' ring counts have no reset and hold
+stale values until then. One engine serves a QP at a time. It reads the QP's
+row in a free odd slot, which clears the QP's request, since the walk sees
+every event before that read. Request bits are set and cleared through
+registered ports one cycle after the event, and a set wins over a clear in the
+same cycle, which keeps that order. The walk then goes from the head entry
+while the entry is finished:
 
 =============== ==================================================================
 mark            finished when
@@ -225,18 +285,23 @@ refused         always
 flushed, limit  no drain record of the QP is busy
 =============== ==================================================================
 
-A finished entry retires with its mark as status (live means done). Its
-descriptor is read in a pool write slot that registration leaves free and lands
-in the odd cycle after. In the next even cycle the pool entry and the slice's
-head entry are freed, and the stage that holds the descriptor fields becomes the
-output register of ``cq_`` and ``ack_``, offering both until each is taken. The
-acknowledgment follows one cycle later with its last PSN. The next read of the
-walk is issued as the stage empties, so a walk retires one read every four
-cycles. Later entries come from the slice's copy of the row. A sequence that
-reads another row of the same slice replaces that copy, so the walk then stops
-after the read that it is retiring and asks for service again. A walk also
-stops when ``cq_`` or ``ack_`` holds the stage while another QP waits, and
-when a registration waits for an entry of another QP.
+The engine selects each entry from the slice's copy in one cycle, registers the
+group of 16 ready bits that holds its pool index in the next, and judges the
+entry with its ready bit in the cycle after. A finished entry retires with its
+mark as status (live means done). Its descriptor is read in a pool write slot
+that registration leaves free and lands in the retirement stage in the odd
+cycle after. In the next even cycle the pool entry and the slice's head entry are
+freed and the last PSN is summed. From the cycle after, the stage hands the
+read to the output registers of ``cq_`` and ``ack_`` once both are empty, so
+the completion and the acknowledgment are offered together. The ready inputs
+only clear the valid registers, and the stage and the walk act one cycle later
+on what they hold. The next read of the walk is issued when the stage is empty
+or hands over in that cycle, so a walk retires one read every four cycles.
+Later entries come from the slice's copy of the row. A sequence that reads
+another row of the same slice replaces that copy, so the walk then stops after
+the read that it is retiring and asks for service again. A walk also stops when
+the stage holds a read that the output registers cannot take while another QP
+waits, and when a registration waits for an entry of another QP.
 
 A read that finishes done clears its QP's retry count. The engine asks the
 sequencer for a clear sequence when the count in its row copy is not zero, or
@@ -255,11 +320,14 @@ busy.
 Reissue checks
 ~~~~~~~~~~~~~~
 
-Reissue requests wait in a queue of three. The queue head is checked against
-the retry count in its QP's row by a sequence that reads the row and writes it
-back with the count increased. If the count was below the limit, the head
-drives ``retry_`` until it is taken. Otherwise it waits for a free drain record
-and closes the QP.
+Reissue requests wait in a queue of three, which shifts toward its head, so
+``retry_`` comes straight from the head's flip-flops. The queue head is checked
+against the retry count in its QP's row by a sequence that reads the row and
+writes it back with the count increased. If the count was below the limit, the
+head drives ``retry_`` until it is taken, and it leaves the queue one cycle
+after the transfer. Otherwise it waits for a free drain record and closes the
+QP. A checked request is dropped instead when an OPEN of its QP waits in the
+input register, since that OPEN flushes the read and clears the count.
 
 Every item that ingress dispatches is followed through the pipeline in a
 four-stage shadow, because the item that pushes a request is the one dispatched
@@ -273,12 +341,35 @@ Payload path
 ------------
 
 Each packet's beats, dropped ones too, enter the payload path in order. A
-decision for each packet comes from place in the same order. The alignment
-queue holds eight beats in flip-flops. When it is full, beats go to the SRAM
-FIFO of 64 beats, whose last flag and byte count sit in a side FIFO of
-flip-flops, and ``rsp_tready`` falls while the FIFO drains into the queue. At
-most 16 packets are between ``rsp_`` and their packet-done report, which
-bounds the decision queue. Dropped packets are read out and discarded.
+decision for each packet comes from place in the same order. Ingress counts
+the bytes of each beat from ``rsp_tkeep`` at the port and passes the count on
+instead of the keep bits. The alignment queue holds ten beats in flip-flops.
+Eight cover the time from a packet's first beat to its decision, the ninth a
+header that waits a pair behind another in the header queue, and the tenth a
+cycle in which rotate sends the spill line of the packet before. Without them,
+beats would pass through the SRAM FIFO, whose drain costs input cycles.
+When the queue is full, beats go to the SRAM FIFO of 64 beats, whose last
+flag and byte count sit in a side FIFO of flip-flops, and ``rsp_tready`` falls
+while the FIFO drains into the queue. At most 16 packets are between ``rsp_``
+and their packet-done report, which bounds the decision queue. Dropped packets
+are read out and discarded.
+
+Registers
+---------
+
+The ring node holds the address, write flag and write data of an access and
+raises a request, which the core sees through a two-flop synchronizer. In the
+first core cycle after that, the core registers the held bundle. It performs a
+write in the second cycle, and from the third it selects the read value from
+the registered address and registers it together with the acknowledge. The
+ring side takes the read data only once it has seen the acknowledge through its
+own synchronizer, and drops the request only then, so each bundle is stable
+whenever the other clock samples it.
+
+Each event counter is two halves of 16 bits. The lower half counts the
+registered event pulses, and its carry reaches the upper half one cycle later.
+A read waits while the carry of its counter is pending, so it returns the count
+of one cycle and never the halves of two.
 
 Unit interfaces
 ---------------
@@ -287,7 +378,7 @@ Unit interfaces
 signals                                  meaning
 ======================================== ============================================
 pl_valid, pl_ready, pl_data[1023:0],     every response beat taken at ``rsp_``, from
-pl_keep[127:0], pl_last                  ingress to payload
+pl_bytes[6:0], pl_last                   ingress to payload, bytes 0 for 128
 dec_valid, dec_ready, dec_accept,        one decision a packet, from place to rotate,
 dec_line[56:0], dec_rotate[6:0],         in packet order; line is the host line of the
 dec_lkey[31:0], dec_pool[8:0],           packet's first byte, rotate its byte offset

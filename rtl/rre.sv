@@ -2,7 +2,7 @@
 module rre
   import rre_pkg::*;
 #(
-  parameter int SLICES = 4,
+  parameter int SLICES = 1,
   parameter int RING_NODE = 0
 ) (
   // Clocks, resets and test
@@ -180,10 +180,9 @@ module rre
   logic                               decide_completes;
   logic [POOL_W-1:0]                  decide_pool;
   logic [QPI_W-1:0]                   decide_qpi;
-  logic [OFFSET_W-1:0]                decide_offset;
+  logic [12:0]                        decide_lines;
   logic [63:0]                        decide_host;
   logic [31:0]                        decide_lkey;
-  logic [2:0]                         decide_pmtu;
 
   logic                               dec_valid;
   logic                               dec_ready;
@@ -349,10 +348,9 @@ module rre
     .decide_completes  (decide_completes),
     .decide_pool       (decide_pool),
     .decide_qpi        (decide_qpi),
-    .decide_offset     (decide_offset),
+    .decide_lines      (decide_lines),
     .decide_host       (decide_host),
     .decide_lkey       (decide_lkey),
-    .decide_pmtu       (decide_pmtu),
     .item_quiet        (item_quiet),
     .accept_valid      (accept_valid),
     .accept_qpi        (accept_qpi),
@@ -390,10 +388,9 @@ module rre
     .decide_accept    (decide_accept),
     .decide_completes (decide_completes),
     .decide_pool      (decide_pool),
-    .decide_offset    (decide_offset),
+    .decide_lines     (decide_lines),
     .decide_host      (decide_host),
     .decide_lkey      (decide_lkey),
-    .decide_pmtu      (decide_pmtu),
     .dec_valid        (dec_valid),
     .dec_ready        (dec_ready),
     .dec_accept       (dec_accept),
@@ -492,7 +489,6 @@ module rre
     .alloc_ready       (alloc_ready),
     .alloc_pool        (alloc_pool),
     .alloc             (alloc),
-    .pool_free         (pool_free),
     .pool_free_valid   (pool_free_valid),
     .pool_free_index   (pool_free_index),
     .desc_valid        (desc_valid),

@@ -84,20 +84,28 @@ module rre_csr #(
   );
 
   // ACCESS SEQUENCE
-  // The write takes effect in the first cycle and the read follows, so the
-  // response carries the value after the access.
-  logic access_start;
-  logic read_phase;
-  logic read_wait;
+  // The held address, write flag and data are registered in the core domain in the
+  // first cycle, the write takes effect in the second, and the read value is selected
+  // and registered from the third on, so the response carries the value after the
+  // access. The acknowledge rises with the read data.
+  logic        access_start;
+  logic        write_phase;
+  logic        read_phase;
+  logic        read_wait;
+  logic [7:0]  core_address;
+  logic        core_write;
+  logic [15:0] core_wdata;
 
-  assign access_start = request_seen && !access_ack && !read_phase;
+  assign access_start = request_seen && !access_ack && !write_phase && !read_phase;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
+      write_phase <= 1'b0;
       read_phase <= 1'b0;
       access_ack <= 1'b0;
     end else begin
-      read_phase <= access_start || (read_phase && read_wait);
+      write_phase <= access_start;
+      read_phase <= write_phase || (read_phase && read_wait);
       if (read_phase && !read_wait) begin
         access_ack <= 1'b1;
       end else if (!request_seen) begin
@@ -106,17 +114,26 @@ module rre_csr #(
     end
   end
 
+  // The bundle is stable from before the request rises until the acknowledge is seen.
+  always_ff @(posedge core_clk) begin
+    if (access_start) begin
+      core_address <= access_address;
+      core_write <= access_write;
+      core_wdata <= access_wdata;
+    end
+  end
+
   // WRITABLE REGISTERS
   logic       counter_access;
   logic [7:0] counter_clear;
   logic       write_now;
 
-  assign write_now = access_start && access_write;
-  assign counter_access = access_address[7:3] == ADDRESS_COUNTERS;
+  assign write_now = write_phase && core_write;
+  assign counter_access = core_address[7:3] == ADDRESS_COUNTERS;
 
   always_comb begin
     for (int c = 0; c < 8; c++) begin
-      counter_clear[c] = write_now && counter_access && access_address[2:0] == 3'(c);
+      counter_clear[c] = write_now && counter_access && core_address[2:0] == 3'(c);
     end
   end
 
@@ -125,11 +142,11 @@ module rre_csr #(
       cfg_retry_limit <= 3'd7;
       cfg_timer_tick <= 16'h0400;
     end else if (write_now) begin
-      if (access_address == ADDRESS_CONTROL) begin
-        cfg_retry_limit <= access_wdata[2:0];
+      if (core_address == ADDRESS_CONTROL) begin
+        cfg_retry_limit <= core_wdata[2:0];
       end
-      if (access_address == ADDRESS_TIMER_TICK) begin
-        cfg_timer_tick <= access_wdata[15:0];
+      if (core_address == ADDRESS_TIMER_TICK) begin
+        cfg_timer_tick <= core_wdata[15:0];
       end
     end
   end
@@ -165,26 +182,38 @@ module rre_csr #(
     end
   end
 
-  assign read_wait = counter_access && counter_carry[access_address[2:0]];
-
   // READ DATA
-  // Held while the acknowledge is high, since the ring clock samples it.
+  // The register is chosen in the write cycle and read in the next. Held while the
+  // acknowledge is high, since the ring clock samples it.
+  logic [2:0]  read_counter;
+  logic        read_counters;
+  logic        read_id;
+  logic        read_control;
+  logic        read_tick;
+  logic        read_status;
+  logic [31:0] counter_value;
   logic [31:0] read_value;
 
-  always_comb begin
-    read_value = '0;
-    if (counter_access) begin
-      read_value = {counter_high[access_address[2:0]], counter_low[access_address[2:0]]};
-    end else if (access_address == ADDRESS_ID) begin
-      read_value = IDENTIFICATION;
-    end else if (access_address == ADDRESS_CONTROL) begin
-      read_value = {29'd0, cfg_retry_limit};
-    end else if (access_address == ADDRESS_TIMER_TICK) begin
-      read_value = {16'd0, cfg_timer_tick};
-    end else if (access_address == ADDRESS_STATUS) begin
-      read_value = {6'd0, sts_pool_free, 12'd0, 3'(SLICES), sts_cleared};
+  always_ff @(posedge core_clk) begin
+    if (write_phase) begin
+      read_counter <= core_address[2:0];
+      read_counters <= counter_access;
+      read_id <= core_address == ADDRESS_ID;
+      read_control <= core_address == ADDRESS_CONTROL;
+      read_tick <= core_address == ADDRESS_TIMER_TICK;
+      read_status <= core_address == ADDRESS_STATUS;
     end
   end
+
+  assign read_wait = read_counters && counter_carry[read_counter];
+  assign counter_value = {counter_high[read_counter], counter_low[read_counter]};
+
+  // At most one of the choices is set, so the value is an OR of gated words.
+  assign read_value = ({32{read_counters}} & counter_value)
+                    | ({32{read_id}} & IDENTIFICATION)
+                    | ({32{read_control}} & {29'd0, cfg_retry_limit})
+                    | ({32{read_tick}} & {16'd0, cfg_timer_tick})
+                    | ({32{read_status}} & {6'd0, sts_pool_free, 12'd0, 3'(SLICES), sts_cleared});
 
   always_ff @(posedge core_clk) begin
     if (read_phase && !read_wait) begin

@@ -119,12 +119,35 @@ module rre_ingress
     end
   end
 
+  // Copies of the skid flag pick and load the registers, one for each 64 bits, and
+  // must stay apart in synthesis.
+  localparam int GROUP_W = 64;
+  localparam int GROUPS = (BEAT_W + GROUP_W - 1) / GROUP_W;
+
+  logic [GROUPS-1:0]  group_skid;
+  logic [BEAT_W-1:0]  port_beat;
+
+  assign port_beat = {rsp_tlast, rsp_bytes, rsp_tdata};
+
   always_ff @(posedge clk) begin
-    if (main_free) begin
-      main_beat <= skid_valid ? skid_beat : {rsp_tlast, rsp_bytes, rsp_tdata};
+    if (!rst_n) begin
+      group_skid <= '0;
+    end else begin
+      group_skid <= {GROUPS{skid_next}};
     end
-    if (!skid_valid) begin
-      skid_beat <= {rsp_tlast, rsp_bytes, rsp_tdata};
+  end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : gen_group
+    localparam int LOW = g * GROUP_W;
+    localparam int BITS = BEAT_W - LOW < GROUP_W ? BEAT_W - LOW : GROUP_W;
+
+    always_ff @(posedge clk) begin
+      if (main_free) begin
+        main_beat[LOW +: BITS] <= group_skid[g] ? skid_beat[LOW +: BITS] : port_beat[LOW +: BITS];
+      end
+      if (!group_skid[g]) begin
+        skid_beat[LOW +: BITS] <= port_beat[LOW +: BITS];
+      end
     end
   end
 

@@ -125,7 +125,24 @@ module rre_payload (
   logic [6:0]    in_bytes;
 
   assign push = read_pending || (pl_valid && pl_ready && direct);
-  assign in_data = read_pending ? fifo_rdata : pl_data;
+  // Copies of the read flag pick the data, one for each 64 bits, and must stay apart
+  // in synthesis.
+  localparam int PICK_GROUPS = 16;
+
+  logic [PICK_GROUPS-1:0] pick_fifo;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pick_fifo <= '0;
+    end else begin
+      pick_fifo <= {PICK_GROUPS{drain}};
+    end
+  end
+
+  for (genvar g = 0; g < PICK_GROUPS; g++) begin : gen_pick
+    assign in_data[64 * g +: 64] = pick_fifo[g] ? fifo_rdata[64 * g +: 64] : pl_data[64 * g +: 64];
+  end
+
   assign in_last = read_pending ? side_read_last : pl_last;
   assign in_bytes = read_pending ? side_read_bytes : pl_bytes;
 

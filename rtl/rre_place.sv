@@ -10,10 +10,9 @@ module rre_place
   input  logic                 decide_accept,
   input  logic                 decide_completes,
   input  logic [POOL_W-1:0]    decide_pool,
-  input  logic [OFFSET_W-1:0]  decide_offset,
+  input  logic [12:0]          decide_lines,
   input  logic [63:0]          decide_host,
   input  logic [31:0]          decide_lkey,
-  input  logic [2:0]           decide_pmtu,
 
   // Decisions toward rotate, one a packet
   output logic                 dec_valid,
@@ -36,7 +35,7 @@ module rre_place
   logic [56:0]       line;
   logic [DEC_W-1:0]  decision;
 
-  assign line = decide_host[63:7] + (57'(decide_offset) << decide_pmtu);
+  assign line = decide_host[63:7] + 57'(decide_lines);
   assign decision = {decide_accept, line, decide_host[6:0], decide_lkey, decide_pool, decide_completes};
 
   // QUEUE

@@ -30,10 +30,9 @@ module rre_pool
   output logic                                decide_completes,
   output logic [POOL_W-1:0]                   decide_pool,
   output logic [QPI_W-1:0]                    decide_qpi,
-  output logic [OFFSET_W-1:0]                 decide_offset,
+  output logic [12:0]                         decide_lines,
   output logic [63:0]                         decide_host,
   output logic [31:0]                         decide_lkey,
-  output logic [2:0]                          decide_pmtu,
 
   // Dispatch room, timer restart and counters
   output logic                                item_quiet,
@@ -256,6 +255,8 @@ module rre_pool
   logic                s2_fresh;
   logic [PSN_W-1:0]    s2_start;
   logic                s2_upper;         // copy of pool index bit 0 for the window look-ups
+  logic [3:0]          s2_base_pick;     // copies of s2_bypass, one for each 32 bits of the row
+  logic [1:0]          s2_half_pick;     // copies of pool index bit 0, one for each half
   logic [NPKTS_W-1:0]  s2_npkts;         // copy of the descriptor's count for the completion test
   logic [WINDOW_W-1:0] s2_offset_bit;
   logic                s2_bypass;
@@ -263,12 +264,17 @@ module rre_pool
   logic [NPKTS_W-1:0]  s2_gap_count;
   logic                s2_gap;
   logic [2:0]          s2_pmtu;
+  logic [12:0]         s2_lines;         // packet offset in host lines
 
   // The missing run ends before the header and starts at the later of the expected
   // PSN and the read's start.
   logic [NPKTS_W-1:0]  gap_count;
+  logic [NPKTS_W:0]    gap_lead;          // offset minus distance
+  logic [OFFSET_W-1:0] gap_offset;
 
-  assign gap_count = s1_distance < NPKTS_W'(s1_offset) ? s1_distance : NPKTS_W'(s1_offset);
+  assign gap_lead = (NPKTS_W + 1)'(s1_offset) - (NPKTS_W + 1)'(s1_distance);
+  assign gap_count = gap_lead[NPKTS_W] ? NPKTS_W'(s1_offset) : s1_distance;
+  assign gap_offset = gap_lead[NPKTS_W] ? '0 : gap_lead[OFFSET_W-1:0];
 
   always_ff @(posedge clk) begin
     if (!odd && s1_valid) begin
@@ -279,12 +285,15 @@ module rre_pool
       s2_fresh <= s1_fresh_now;
       s2_start <= s1_psn - PSN_W'(s1_offset);
       s2_upper <= s1_pool[0];
+      s2_half_pick <= {2{s1_pool[0]}};
+      s2_base_pick <= {4{window_write && written_pool[8:1] == s1_pool[8:1]}};
       s2_offset_bit <= WINDOW_W'(1) << s1_offset;
       s2_bypass <= window_write && written_pool[8:1] == s1_pool[8:1];
       s2_gap_count <= gap_count;
-      s2_gap_offset <= s1_offset - OFFSET_W'(gap_count);
+      s2_gap_offset <= gap_offset;
       s2_gap <= s1_ahead && s1_offset != '0;
       s2_pmtu <= s1_pmtu;
+      s2_lines <= 13'(s1_offset) << s1_pmtu;
     end
   end
 
@@ -311,9 +320,12 @@ module rre_pool
   logic                 missing_any;
   logic [OFFSET_W-1:0]  missing_first;
 
-  assign window_base = s2_bypass ? window_data : s2_window;
-  assign other_half = s1_pool[0] ? window_base[WINDOW_W-1:0] : window_base[127:WINDOW_W];
-  assign half = s2_fresh ? '0 : (s1_pool[0] ? window_base[127:WINDOW_W] : window_base[WINDOW_W-1:0]);
+  for (genvar q = 0; q < 4; q++) begin : gen_base
+    assign window_base[32 * q +: 32] = s2_base_pick[q] ? window_data[32 * q +: 32] : s2_window[32 * q +: 32];
+  end
+
+  assign other_half = s2_half_pick[0] ? window_base[WINDOW_W-1:0] : window_base[127:WINDOW_W];
+  assign half = s2_fresh ? '0 : (s2_half_pick[1] ? window_base[127:WINDOW_W] : window_base[WINDOW_W-1:0]);
   assign desc_npkts = s2_desc[DESC_NPKTS +: NPKTS_W];
   assign half_mask = desc_npkts[6] ? '1 : ~({WINDOW_W{1'b1}} << desc_npkts[5:0]);
   assign offset_bit = s2_offset_bit;
@@ -343,11 +355,11 @@ module rre_pool
       seen = 1'b0;
       completes = all_received('0, offset_bit, read_mask);
     end else if (s2_bypass) begin
-      seen = |((s2_upper ? window_data[127:WINDOW_W] : window_data[WINDOW_W-1:0]) & offset_bit);
+      seen = s2_upper ? |(window_data[127:WINDOW_W] & offset_bit) : |(window_data[WINDOW_W-1:0] & offset_bit);
       completes = s2_upper ? all_received(window_data[127:WINDOW_W], offset_bit, read_mask)
                            : all_received(window_data[WINDOW_W-1:0], offset_bit, read_mask);
     end else begin
-      seen = |((s2_upper ? s2_window[127:WINDOW_W] : s2_window[WINDOW_W-1:0]) & offset_bit);
+      seen = s2_upper ? |(s2_window[127:WINDOW_W] & offset_bit) : |(s2_window[WINDOW_W-1:0] & offset_bit);
       completes = s2_upper ? all_received(s2_window[127:WINDOW_W], offset_bit, read_mask)
                            : all_received(s2_window[WINDOW_W-1:0], offset_bit, read_mask);
     end
@@ -370,10 +382,9 @@ module rre_pool
   assign decide_completes = accept && completes;
   assign decide_pool = s1_pool;
   assign decide_qpi = s1_qpi;
-  assign decide_offset = s1_offset;
+  assign decide_lines = s2_lines;
   assign decide_host = s2_desc[DESC_HOST +: 64];
   assign decide_lkey = s2_desc[DESC_LKEY +: 32];
-  assign decide_pmtu = s2_pmtu;
 
   // WINDOW WRITE AND FRESH BITS
   // The fresh bit of an accepted header clears with its window write, in the pool write

@@ -52,7 +52,6 @@ module rre_retire
   input  logic                          alloc_ready,
   input  logic [POOL_W-1:0]             alloc_pool,
   output logic                          alloc,
-  input  logic [9:0]                    pool_free,
   output logic                          pool_free_valid,
   output logic [POOL_W-1:0]             pool_free_index,
   output logic                          desc_valid,
@@ -122,13 +121,21 @@ module rre_retire
 );
 
   // SLOT PHASE
+  // Three equal copies, for the sequencer, the engine and the registered strobes toward
+  // the slices and the pool, since one flop would drive several hundred loads.
   logic odd;
+  logic odd_engine;
+  logic odd_strobe;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       odd <= 1'b0;
+      odd_engine <= 1'b0;
+      odd_strobe <= 1'b0;
     end else begin
       odd <= !odd;
+      odd_engine <= !odd_engine;
+      odd_strobe <= !odd_strobe;
     end
   end
 
@@ -147,39 +154,41 @@ module rre_retire
   logic                     in_last;
   logic                     in_take;
   logic                     in_consume;
-  logic                     in_keep;          // the descriptor is written from here at E2
+  logic                     in_keep;          // an allocation one cycle ago
+  logic                     in_fresh;         // loaded in the cycle before
   logic                     in_built;
   logic [1:0]               in_slice;
 
   assign in_take = req_valid && req_ready;
   assign in_slice = in_qpi[7:6];
-  assign in_built = 32'(in_slice) < SLICES;
 
-  // A READ committed at E0 writes its descriptor from this register in E2, so the next
-  // registration is taken in O3 at the earliest, in time for a commit in E4.
+  // A READ committed at E0 writes its descriptor from this register in E2, as the
+  // register takes the next registration at the same edge at the earliest, in time for
+  // a commit in E4. The ready register also stays low while every pool entry is held by
+  // a registered read, so a READ is only taken with its entry. The fields load whenever
+  // the register is empty. Ready depends on registered state and the input handshake
+  // only.
   logic commit_built;
-
-  // Pool room
-  // The free count trails an allocation by one cycle, so this cycle's allocation is
-  // taken off here. A READ is then never taken without a pool entry.
-  logic pool_room;
-
-  assign pool_room = pool_free > 10'(alloc);
+  logic pool_full;
+  logic pool_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
+      in_fresh <= 1'b0;
       in_keep <= 1'b0;
       req_ready <= 1'b0;
     end else begin
       in_valid <= in_take || (in_valid && !in_consume);
+      in_fresh <= in_take;
       in_keep <= commit_built;
-      req_ready <= cleared && !(in_take || (in_valid && !in_consume)) && !commit_built && !in_keep && pool_room;
+      req_ready <= cleared && !pool_full && !(in_keep && pool_last) && !in_take && !in_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (in_take) begin
+    if (req_ready) begin
+      in_built <= 32'(req_qpi[7:6]) < SLICES;
       in_op <= req_op;
       in_qpi <= req_qpi;
       in_psn <= req_psn;
@@ -194,19 +203,61 @@ module rre_retire
     end
   end
 
-  assign query_row = in_qpi[ROW_W-1:0];
+  // POOL ENTRIES IN USE
+  // Counted from the registered allocation and free, so the count trails them by a
+  // cycle. Ready looks at the allocation itself while it takes the last entry, and a
+  // free raises ready a cycle late.
+  logic [9:0] pool_used;
+  logic [9:0] pool_used_next;
+  logic       free_now;
+  logic       free_last;
+
+  assign pool_used_next = pool_used + 10'(in_keep) - 10'(free_last);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_last <= 1'b0;
+      pool_used <= '0;
+      pool_full <= 1'b0;
+      pool_last <= 1'b0;
+    end else begin
+      free_last <= free_now;
+      pool_used <= pool_used_next;
+      if (in_keep != free_last) begin
+        pool_full <= in_keep && pool_used == 10'(POOL_SIZE - 1);
+        pool_last <= in_keep ? pool_used == 10'(POOL_SIZE - 2) : pool_used == 10'(POOL_SIZE);
+      end
+    end
+  end
+
+  // The slices answer for a copy of the row, so the query has a flop of its own.
+  logic [QPI_W-1:0] work_qpi;
+  logic             same_qp;          // the waiting registration's QP is the one in the sequencer
+
+  always_ff @(posedge clk) begin
+    if (req_ready) begin
+      query_row <= req_qpi[ROW_W-1:0];
+      same_qp <= req_qpi == work_qpi;
+    end
+  end
 
   // SLICE ANSWERS
-  logic [QPI_W-1:0]   work_qpi;
+  // Whether the waiting READ's ring is full is registered, so it holds from the second
+  // cycle of the register. The answer misses a row write that lands at the same edge,
+  // which is the previous registration; if that one filled this QP's ring, the
+  // register says full at once.
+  logic               query_answer;
   logic               in_full;
   logic               work_open;
+  logic [4:0]         work_count;
+  logic               append_now;
 
   always_comb begin
-    in_full = 1'b0;
+    query_answer = 1'b0;
     work_open = 1'b0;
     for (int s = 0; s < SLICES; s++) begin
       if (in_slice == 2'(s)) begin
-        in_full = query_full[s];
+        query_answer = query_full[s];
       end
       if (work_qpi[7:6] == 2'(s)) begin
         work_open = reg_open[s];
@@ -214,15 +265,20 @@ module rre_retire
     end
   end
 
+  always_ff @(posedge clk) begin
+    in_full <= query_answer || (append_now && work_count == 5'd15 && same_qp);
+  end
+
   // SHARED STATE, DECLARED AHEAD
-  localparam logic [2:0] ENG_IDLE = 3'd0;
-  localparam logic [2:0] ENG_SLOT = 3'd1;
-  localparam logic [2:0] ENG_READ = 3'd2;
-  localparam logic [2:0] ENG_CAPTURE = 3'd3;
-  localparam logic [2:0] ENG_COPY = 3'd4;
-  localparam logic [2:0] ENG_SELECT = 3'd5;
-  localparam logic [2:0] ENG_LOOK = 3'd6;
-  localparam logic [2:0] ENG_ISSUE = 3'd7;
+  localparam logic [3:0] ENG_IDLE = 4'd0;
+  localparam logic [3:0] ENG_SLOT = 4'd1;
+  localparam logic [3:0] ENG_READ = 4'd2;
+  localparam logic [3:0] ENG_CAPTURE = 4'd3;
+  localparam logic [3:0] ENG_COPY = 4'd4;
+  localparam logic [3:0] ENG_SELECT = 4'd5;
+  localparam logic [3:0] ENG_LOOK = 4'd6;
+  localparam logic [3:0] ENG_JUDGE = 4'd7;
+  localparam logic [3:0] ENG_ISSUE = 4'd8;
   logic                  read_valid;
   logic                  ret_valid;
   logic                  free_pending;
@@ -234,10 +290,11 @@ module rre_retire
   logic                  flush_free;
   logic [QPI_W-1:0]      eng_qpi;
   logic                  eng_probe;
-  logic [2:0]            eng_state;
+  logic [3:0]            eng_state;
   logic                  zero_pending;
   logic [QPI_W-1:0]      zero_qpi;
   logic                  close_pending;
+  logic                  retry_taken;
 
   // SEQUENCER
   // Every row change is a read in one odd slot and a write in the next: a registration,
@@ -253,7 +310,6 @@ module rre_retire
   logic [1:0]               work_kind;
   logic [POOL_W-1:0]        work_pool;
   logic [2:0]               work_retries;
-  logic [4:0]               work_count;
   logic                     seq_idle;
   logic                     write_due;
   logic                     close_go;
@@ -269,22 +325,34 @@ module rre_retire
   logic                     seq_go;
   logic [QPI_W-1:0]         seq_qpi;
   logic                     store_now;
-  logic                     append_now;
   logic                     append_refused;
   logic                     check_now;
   logic                     flush_end;
 
-  // A retirement row read goes first, then a close, a clear, a check and registration.
+  // A retirement row read goes first, then a close, a clear, a check and registration. A
+  // registration that could have gone in a free even cycle and did not goes ahead of a
+  // clear and a check from then on, which bounds the time from a READ to its row write.
+  logic register_ready;
+  logic register_first;
+  logic close_want;
+  logic check_want;
+  logic check_want_last;
+  logic in_passed;
+
   assign seq_idle = !odd && !seq_busy && !eng_grant;
   assign write_due = !odd && seq_busy;
-  assign close_go = seq_idle && close_pending && flush_free && !head_dead;
-  assign zero_go = seq_idle && zero_pending && !close_go;
-  assign check_go = seq_idle && head_valid && !head_dead && !retry_valid && !close_pending && !zero_pending;
-  assign register_free = seq_idle && in_valid && !close_go && !zero_go && !check_go;
-  assign commit_read = register_free && !in_op && alloc_ready && !in_full && (in_built || ret_open);
+  assign register_ready = in_op ? !in_built || flush_free : alloc_ready && !in_fresh && !in_full && (in_built || ret_open);
+  assign register_first = in_valid && in_passed && register_ready;
+  assign close_want = close_pending && flush_free && !head_dead;
+  assign check_want = head_valid && !head_dead && !retry_valid && !pop_due && !retry_pop && !close_pending && !zero_pending;
+  assign close_go = seq_idle && close_want;
+  assign zero_go = seq_idle && zero_pending && !close_want && !register_first;
+  assign check_go = seq_idle && check_want && check_want_last && !register_first;
+  assign register_free = seq_idle && in_valid && register_ready && !close_want && (in_passed || (!zero_pending && !check_want_last));
+  assign commit_read = register_free && !in_op;
   assign commit_built = commit_read && in_built;
   assign commit_unbuilt = commit_read && !in_built;
-  assign commit_open = register_free && in_op && in_built && flush_free;
+  assign commit_open = register_free && in_op && in_built;
   assign commit_skip = register_free && in_op && !in_built;
   assign flush_go = commit_open || close_go;
   assign flush_target = commit_open ? in_qpi : head_qpi;
@@ -292,6 +360,25 @@ module rre_retire
   assign seq_qpi = zero_go ? zero_qpi : (check_go || close_go ? head_qpi : in_qpi);
   assign in_consume = commit_read || commit_open || commit_skip;
   assign alloc = commit_built;
+
+  // Registration weighs a check by whether one wanted the slot a cycle earlier, and a
+  // check goes only if it wants the slot in both cycles, so the two never start
+  // together. A check that comes up at an odd edge waits one pair.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_want_last <= 1'b0;
+    end else begin
+      check_want_last <= check_want;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_passed <= 1'b0;
+    end else begin
+      in_passed <= in_valid && !in_consume && (in_passed || (!odd && !seq_busy && register_ready));
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -360,7 +447,7 @@ module rre_retire
       ctl_zero <= 1'b0;
       ctl_walk <= 1'b0;
       ctl_write <= 1'b0;
-    end else if (!odd) begin
+    end else if (!odd_strobe) begin
       for (int s = 0; s < SLICES; s++) begin
         ctl_valid[s] <= (write_due || eng_grant || seq_go) && slot_slice == 2'(s);
       end
@@ -383,11 +470,12 @@ module rre_retire
     end
   end
 
+  // The row loads in every even cycle that starts no write, so registration's commit
+  // does not reach its enable. The slices read it only in the strobe cycle and the even
+  // cycle after, before it loads again.
   always_ff @(posedge clk) begin
-    if (eng_grant) begin
-      ctl_row <= eng_qpi[ROW_W-1:0];
-    end else if (seq_go) begin
-      ctl_row <= seq_qpi[ROW_W-1:0];
+    if (!odd && !seq_busy) begin
+      ctl_row <= eng_grant ? eng_qpi[ROW_W-1:0] : seq_qpi[ROW_W-1:0];
     end
   end
 
@@ -444,7 +532,7 @@ module rre_retire
     end
   end
 
-  // Releases take even cycles, so they share a request port with refused appends.
+  // One record is released at a time, the first that has drained.
   assign release_record = !record_drained[0];
   assign release_qpi = record_qpi[release_record];
 
@@ -495,14 +583,14 @@ module rre_retire
     if (!rst_n) begin
       shadow_valid <= '0;
       shadow_maybe <= 1'b0;
-    end else if (!odd) begin
+    end else if (!odd_strobe) begin
       shadow_valid <= {shadow_valid[0], disp_any};
       shadow_maybe <= shadow_valid[1] && !item_quiet;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!odd) begin
+    if (!odd_strobe) begin
       shadow_qpi[0] <= disp_qpi;
       shadow_dead[0] <= flush_last && disp_qpi == flush_qpi;
       for (int k = 1; k < SHADOW; k++) begin
@@ -522,92 +610,103 @@ module rre_retire
   // Ingress dispatches only while the queue has room for every push still possible: the
   // two items it sent last, those the pool has not cleared, and the new one. The head is
   // checked against the count in its QP's row, which the check increments, and then
-  // drives the reissue port until it is taken.
+  // drives the reissue port until it is taken. The queue shifts toward entry 0, so the
+  // port comes straight from the head's flops. A head that is taken, dropped or closed
+  // leaves in the next odd cycle but one at the latest, from a registered shift, since
+  // pushes come in even cycles.
   localparam int RETRY_DEPTH = 3;
   localparam int RETRY_W = QPI_W + PSN_W + NPKTS_W + 64 + 32 + DESC_LENGTH_W;
 
-  logic [RETRY_W-1:0]    retry_store [RETRY_DEPTH];
-  logic [RETRY_W-1:0]    retry_head;
-  logic [RETRY_DEPTH-1:0] retry_dead;
-  logic [1:0]            retry_read;
-  logic [1:0]            retry_write;
-  logic [1:0]            retry_fill;
-  logic [1:0]            retry_fill_next;
-  logic                  retry_pop;
-  logic [2:0]            retry_owed;
+  logic [RETRY_W-1:0]       retry_store [RETRY_DEPTH];
+  logic [RETRY_DEPTH-1:0]   retry_dead;
+  logic [RETRY_DEPTH-1:0]   retry_match;
+  logic [1:0]               retry_fill;
+  logic [1:0]               retry_fill_next;
+  logic                     retry_pop;        // the queue shifts this cycle
+  logic                     pop_due;
+  logic                     pop_wait;
+  logic [3:0]               retry_owed;
   logic [DESC_LENGTH_W-1:0] head_length;
-  logic                  check_drop;
+  logic                     check_drop;
+  logic                     retry_discard;    // a dropped, cancelled or closing head leaves
 
-  always_comb begin
-    retry_head = retry_store[0];
-    head_dead = retry_dead[0];
-    for (int i = 1; i < RETRY_DEPTH; i++) begin
-      if (retry_read == 2'(i)) begin
-        retry_head = retry_store[i];
-        head_dead = retry_dead[i];
-      end
-    end
-  end
-
-  assign {head_qpi, retry_psn, retry_npkts, retry_remote_addr, retry_rkey, head_length} = retry_head;
+  assign {head_qpi, retry_psn, retry_npkts, retry_remote_addr, retry_rkey, head_length} = retry_store[0];
+  assign head_dead = retry_dead[0];
   assign retry_qpi = head_qpi;
   assign retry_length = 32'(head_length);
   assign head_valid = retry_fill != '0;
   assign retry_fill_next = retry_fill + 2'(retry_push) - 2'(retry_pop);
-  assign retry_owed = 3'(retry_fill_next) + 3'(disp_any) + 3'(shadow_valid[0]) + 3'(shadow_valid[1] && !item_quiet) + 3'(shadow_maybe);
+  assign pop_due = retry_taken || retry_discard || pop_wait;
+  assign retry_owed = 4'(retry_fill) + 4'(retry_push) - 4'(pop_due) + 4'(disp_any) + 4'(shadow_valid[0]) + 4'(shadow_valid[1] && !item_quiet) +
+                      4'(shadow_maybe);
 
-  always_ff @(posedge clk) begin
-    if (retry_push) begin
-      retry_store[retry_write] <= {retry_push_qpi, retry_push_psn, retry_push_npkts, retry_push_remote, retry_push_rkey, retry_push_length};
+  always_comb begin
+    for (int i = 0; i < RETRY_DEPTH; i++) begin
+      retry_match[i] = flush_now && retry_store[i][RETRY_W-1 -: QPI_W] == flush_qpi;
     end
   end
 
+  // Pushes come in even cycles and flushes in odd ones, so a pushed request takes its
+  // mark from the shadow alone.
   always_ff @(posedge clk) begin
     for (int i = 0; i < RETRY_DEPTH; i++) begin
-      if (retry_push && retry_write == 2'(i)) begin
+      if (retry_push && retry_fill == 2'(i)) begin
+        retry_store[i] <= {retry_push_qpi, retry_push_psn, retry_push_npkts, retry_push_remote, retry_push_rkey, retry_push_length};
         retry_dead[i] <= shadow_dead[SHADOW-1];
-      end else if (flush_now && retry_store[i][RETRY_W-1 -: QPI_W] == flush_qpi) begin
-        retry_dead[i] <= 1'b1;
+      end else if (retry_pop && i < RETRY_DEPTH - 1) begin
+        retry_store[i] <= retry_store[i + 1];
+        retry_dead[i] <= retry_dead[i + 1] || retry_match[i + 1];
+      end else begin
+        retry_dead[i] <= retry_dead[i] || retry_match[i];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      retry_read <= '0;
-      retry_write <= '0;
       retry_fill <= '0;
       retry_room <= 1'b0;
+      retry_pop <= 1'b0;
+      pop_wait <= 1'b0;
     end else begin
-      if (retry_push) begin
-        retry_write <= retry_write == 2'(RETRY_DEPTH - 1) ? '0 : retry_write + 1'b1;
-      end
-      if (retry_pop) begin
-        retry_read <= retry_read == 2'(RETRY_DEPTH - 1) ? '0 : retry_read + 1'b1;
-      end
       retry_fill <= retry_fill_next;
-      if (!odd) begin
-        retry_room <= retry_owed < 3'(RETRY_DEPTH);
+      retry_pop <= !odd_strobe && pop_due;
+      pop_wait <= odd_strobe && pop_due;
+      if (!odd_strobe) begin
+        retry_room <= retry_owed < 4'(RETRY_DEPTH);
       end
     end
   end
 
   // A request whose QP was flushed after its item left ingress is dropped unchecked. A
-  // close that waits for a drain record is forgotten if its QP is flushed meanwhile.
-  assign check_drop = !odd && head_valid && head_dead && !retry_valid && !seq_busy;
-  assign retry_pop = check_drop || close_go || (retry_valid && retry_ready);
+  // close that waits for a drain record is forgotten if its QP is flushed meanwhile. A
+  // checked request is dropped too when an OPEN of its QP waits in the input register,
+  // since that OPEN flushes its read and clears the count.
+  logic check_cancel;
+  logic open_waits;
+
+  always_ff @(posedge clk) begin
+    open_waits <= in_valid && in_op && in_qpi == work_qpi;
+  end
+
+  assign check_cancel = check_now && open_waits;
+  assign check_drop = !odd && head_valid && head_dead && !retry_valid && !pop_due && !retry_pop && !seq_busy;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       retry_valid <= 1'b0;
+      retry_taken <= 1'b0;
+      retry_discard <= 1'b0;
       close_pending <= 1'b0;
     end else begin
-      if (check_now && work_retries < cfg_retry_limit) begin
+      retry_discard <= check_drop || close_go || check_cancel;
+      if (check_now && !check_cancel && work_retries < cfg_retry_limit) begin
         retry_valid <= 1'b1;
       end else if (retry_ready) begin
         retry_valid <= 1'b0;
       end
-      if (check_now && work_retries >= cfg_retry_limit) begin
+      retry_taken <= retry_valid && retry_ready;
+      if (check_now && !check_cancel && work_retries >= cfg_retry_limit) begin
         close_pending <= 1'b1;
       end else if (close_go || check_drop) begin
         close_pending <= 1'b0;
@@ -615,18 +714,40 @@ module rre_retire
     end
   end
 
+  assign evt_reissued = retry_taken;
+
   // READY BITS
-  // A read is ready once the report of the packet that completed it has come.
+  // A read is ready once the report of the packet that completed it has come. The report
+  // and the clear by a registration reach the 512 bits one cycle later.
   logic                 done_ready;
   logic [POOL_SIZE-1:0] ready;
+  logic                 ready_set;
+  logic [POOL_W-1:0]    ready_set_pool;
+  logic                 ready_clear;
+  logic [POOL_W-1:0]    ready_clear_pool;
 
   assign done_ready = done_valid && done_accept && done_completes;
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_set <= 1'b0;
+      ready_clear <= 1'b0;
+    end else begin
+      ready_set <= done_ready;
+      ready_clear <= append_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    ready_set_pool <= done_pool;
+    ready_clear_pool <= work_pool;
+  end
+
+  always_ff @(posedge clk) begin
     for (int i = 0; i < POOL_SIZE; i++) begin
-      if (done_ready && done_pool == POOL_W'(i)) begin
+      if (ready_set && ready_set_pool == POOL_W'(i)) begin
         ready[i] <= 1'b1;
-      end else if (append_now && work_pool == POOL_W'(i)) begin
+      end else if (ready_clear && ready_clear_pool == POOL_W'(i)) begin
         ready[i] <= 1'b0;
       end
     end
@@ -669,8 +790,10 @@ module rre_retire
   // RETIREMENT STAGE
   // The descriptor is read in a pool write slot that registration leaves free and lands
   // in the odd cycle after. The pool entry and the ring head are freed in the next even
-  // cycle. The stage is the output register of cq_ and ack_ and holds until both are
-  // taken; the acknowledgment waits one cycle for its PSN.
+  // cycle, while the last PSN is summed. From the cycle after, the stage hands the read
+  // to the output registers of cq_ and ack_ once both are empty, and holds it meanwhile.
+  // The ready inputs only clear the output valids, so the stage and the walk act on
+  // registered state.
   logic                     issue;
   logic [POOL_W-1:0]        read_pool;
   logic [1:0]               read_status;
@@ -681,45 +804,41 @@ module rre_retire
   logic [NPKTS_W-1:0]       ret_npkts;
   logic [DESC_LENGTH_W-1:0] ret_length;
   logic                     ret_last;
-  logic                     ret_done;
-  logic                     cq_taken;
-  logic                     ack_taken;
-  logic                     ret_clear;
+  logic [PSN_W-1:0]         ret_end;
+  logic                     ret_hand;
   logic                     ret_stuck;
-  logic                     free_now;
+  logic [DESC_LENGTH_W-1:0] cq_bytes;
 
   assign ret_open = !read_valid && !ret_valid && !free_pending;
-  assign ret_done = ret_status == STATUS_DONE;
-  assign free_now = !odd && free_pending;
-  assign cq_valid = ret_valid && !cq_taken;
-  assign ack_valid = ret_valid && ret_done && !ack_taken && !free_pending;
-  assign ret_clear = ret_valid && (!cq_valid || cq_ready) && (!ack_valid || ack_ready) && (ack_taken || !ret_done || (ack_valid && ack_ready));
-  assign ret_stuck = (cq_valid && !cq_ready) || (ack_valid && !ack_ready);
+  assign ret_hand = ret_valid && !free_pending && !cq_valid && !ack_valid;
+  assign free_now = !odd_engine && free_pending;
+
+  // The stage counts as held from the cycle after the output registers first refuse it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ret_stuck <= 1'b0;
+    end else begin
+      ret_stuck <= ret_valid && !free_pending && !ret_hand;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
       ret_valid <= 1'b0;
       free_pending <= 1'b0;
-      cq_taken <= 1'b0;
-      ack_taken <= 1'b0;
     end else begin
       if (issue) begin
         read_valid <= 1'b1;
-      end else if (odd) begin
+      end else if (odd_engine) begin
         read_valid <= 1'b0;
       end
-      if ((odd && read_valid) || commit_unbuilt) begin
+      if ((odd_engine && read_valid) || commit_unbuilt) begin
         ret_valid <= 1'b1;
-        cq_taken <= 1'b0;
-        ack_taken <= 1'b0;
-      end else if (ret_clear) begin
+      end else if (ret_hand) begin
         ret_valid <= 1'b0;
-      end else begin
-        cq_taken <= cq_taken || (cq_valid && cq_ready);
-        ack_taken <= ack_taken || (ack_valid && ack_ready);
       end
-      if (odd && read_valid) begin
+      if (odd_engine && read_valid) begin
         free_pending <= 1'b1;
       end else if (free_now) begin
         free_pending <= 1'b0;
@@ -729,7 +848,7 @@ module rre_retire
 
   // A READ of a slice that is not built finishes at once, from the input register.
   always_ff @(posedge clk) begin
-    if (odd && read_valid) begin
+    if (odd_engine && read_valid) begin
       ret_pool <= read_pool;
       ret_status <= read_status;
       ret_qpi <= desc_rdata[DESC_QPI +: QPI_W];
@@ -745,26 +864,42 @@ module rre_retire
       ret_last <= in_last;
     end
     if (free_now) begin
-      ack_psn <= ret_psn + PSN_W'(ret_npkts) - 1'b1;
+      ret_end <= ret_psn + PSN_W'(ret_npkts) - 1'b1;
     end
   end
 
-  assign cq_qpi = ret_qpi;
-  assign cq_psn = ret_psn;
-  assign cq_length = 32'(ret_length);
-  assign cq_status = ret_status;
-  assign cq_last = ret_last;
-  assign ack_qpi = ret_qpi;
-
+  // OUTPUT REGISTERS
+  // The status and last flag of cq_ have a reset, so the control bits of the port are
+  // known from the reset on.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      evt_reissued <= 1'b0;
+      cq_valid <= 1'b0;
+      ack_valid <= 1'b0;
       evt_completed <= 1'b0;
+      cq_status <= STATUS_DONE;
+      cq_last <= 1'b0;
     end else begin
-      evt_reissued <= retry_valid && retry_ready;
+      cq_valid <= ret_hand || (cq_valid && !cq_ready);
+      ack_valid <= (ret_hand && ret_status == STATUS_DONE) || (ack_valid && !ack_ready);
       evt_completed <= cq_valid && cq_ready;
+      if (ret_hand) begin
+        cq_status <= ret_status;
+        cq_last <= ret_last;
+      end
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (ret_hand) begin
+      cq_qpi <= ret_qpi;
+      cq_psn <= ret_psn;
+      cq_bytes <= ret_length;
+      ack_qpi <= ret_qpi;
+      ack_psn <= ret_end;
+    end
+  end
+
+  assign cq_length = 32'(cq_bytes);
 
   // DESCRIPTOR PORT
   logic [POOL_W-1:0] sel_pool;
@@ -773,14 +908,14 @@ module rre_retire
     if (!rst_n) begin
       desc_valid <= 1'b0;
       desc_write <= 1'b0;
-    end else if (odd) begin
+    end else if (odd_strobe) begin
       desc_valid <= store_now || issue;
       desc_write <= store_now;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (odd) begin
+    if (odd_strobe) begin
       desc_pool <= store_now ? work_pool : sel_pool;
     end
   end
@@ -812,15 +947,14 @@ module rre_retire
   logic              pick_expired;
   logic              eng_pick;
 
-  assign tick = tick_count == '0;
-
+  // The tick is a register, high for one cycle in every TIMER_TICK.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tick_count <= '0;
-    end else if (tick) begin
-      tick_count <= cfg_timer_tick - 1'b1;
+      tick_count <= 16'd1;
+      tick <= 1'b0;
     end else begin
-      tick_count <= tick_count - 1'b1;
+      tick <= tick_count == 16'd1;
+      tick_count <= tick_count == 16'd1 ? cfg_timer_tick : tick_count - 1'b1;
     end
   end
 
@@ -832,7 +966,7 @@ module rre_retire
   end
 
   assign age_clear = accept_valid || (eng_state == ENG_READ && eng_probe);
-  assign age_qpi = odd ? eng_qpi : accept_qpi;
+  assign age_qpi = odd_strobe ? eng_qpi : accept_qpi;
 
   always_ff @(posedge clk) begin
     for (int q = 0; q < QPS; q++) begin
@@ -860,7 +994,6 @@ module rre_retire
 
 
   logic [QPS-1:0]        pending;
-  logic [QPS-1:0]        need;
   logic [QP_GROUPS-1:0]  need_group_any;
   logic [3:0]            need_group;
   logic                  need_word_valid;
@@ -887,12 +1020,17 @@ module rre_retire
   logic [1:0]            sel_mark;
   logic                  sel_live;
   logic                  look_go;
+  logic                  sel_ready;
   logic                  draining;
   logic                  finished;
   logic [2:0]            copy_retries;
   logic                  eng_dirty;
   logic                  needs_zero;
   logic                  zero_blocked;
+  logic                  zero_other;       // a clear of another QP waits
+  logic                  hurry_other;      // a READ of another QP waits for an entry
+  logic                  done_last;
+  logic [QPI_W-1:0]      done_qpi_last;
   logic [WALK_W-1:0]     slice_entry [ENTRIES];
   logic [3:0]            slice_head;
   logic [4:0]            slice_count;
@@ -900,14 +1038,10 @@ module rre_retire
   logic [2:0]            slice_pmtu;
   logic [2:0]            eng_pmtu;
 
-  always_comb begin
-    for (int q = 0; q < QPS; q++) begin
-      need[q] = (pending[q] && !ret_stuck) || (expired[q] && !probe_valid);
-    end
-  end
-
   // The encoder keeps which groups of 16 QPs ask, takes the requests of the first such
-  // group in the next cycle, and the first of them in the cycle after.
+  // group in the next cycle, and the first of them in the cycle after. The ages and the
+  // slices' ring counts have no reset and hold stale values until the context clear has
+  // run, so no QP asks before then.
   always_comb begin
     need_group = '0;
     for (int g = QP_GROUPS - 1; g >= 0; g--) begin
@@ -924,7 +1058,8 @@ module rre_retire
       pick_valid <= 1'b0;
     end else begin
       for (int g = 0; g < QP_GROUPS; g++) begin
-        need_group_any[g] <= |need[QP_GROUP_W * g +: QP_GROUP_W];
+        need_group_any[g] <= cleared && ((!ret_stuck && |pending[QP_GROUP_W * g +: QP_GROUP_W]) ||
+                                         (!probe_valid && |expired[QP_GROUP_W * g +: QP_GROUP_W]));
       end
       need_word_valid <= |need_group_any;
       pick_valid <= need_word_valid && |need_word;
@@ -933,7 +1068,8 @@ module rre_retire
 
   always_ff @(posedge clk) begin
     need_word_group <= need_group;
-    need_word <= need[QP_GROUP_W * need_group +: QP_GROUP_W];
+    need_word <= ({QP_GROUP_W{!ret_stuck}} & pending[QP_GROUP_W * need_group +: QP_GROUP_W]) |
+                 ({QP_GROUP_W{!probe_valid}} & expired[QP_GROUP_W * need_group +: QP_GROUP_W]);
     pick_qpi <= {need_word_group, 4'd0};
     for (int i = QP_GROUP_W - 1; i >= 0; i--) begin
       if (need_word[i]) begin
@@ -946,7 +1082,26 @@ module rre_retire
   // so a QP that was just taken is not taken again from a stale answer. A refused append
   // goes first, since it has no other way into the requests in that cycle. A walk held by
   // cq_ or ack_ gives way when another QP waits, and asks for service again.
-  assign note_append = append_now && append_refused;
+  // A refused append reaches the requests two cycles later, in the next odd cycle.
+  logic             note_wait;
+  logic [QPI_W-1:0] note_qpi;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      note_wait <= 1'b0;
+      note_append <= 1'b0;
+    end else begin
+      note_wait <= append_now && append_refused;
+      note_append <= note_wait;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (append_now) begin
+      note_qpi <= work_qpi;
+    end
+  end
+
   assign eng_idle = eng_state == ENG_IDLE;
   assign pick_expired = expired[pick_qpi];
   assign direct_note = eng_idle && note_append;
@@ -955,28 +1110,30 @@ module rre_retire
   assign direct_done = eng_idle && !note_append && !hurry && !pick_valid && !release_now && done_ready;
   assign eng_direct = direct_note || direct_hurry || direct_release || direct_done;
   assign eng_pick = eng_idle && pick_valid && !note_append && !hurry;
-  assign direct_qpi = note_append ? work_qpi : (hurry ? in_qpi : (release_now ? release_qpi : done_qpi));
-  assign eng_grant = eng_state == ENG_SLOT && !odd && !seq_busy && !read_valid && !free_pending;
+  assign direct_qpi = note_append ? note_qpi : (hurry ? in_qpi : (release_now ? release_qpi : done_qpi));
+  assign eng_grant = eng_state == ENG_SLOT && !odd_engine && !seq_busy && !read_valid && !free_pending;
   assign eng_abort = flush_go && !eng_idle && flush_target == eng_qpi;
   assign eng_stop = eng_state == ENG_ISSUE && look_go && ret_stuck && pick_valid && !note_append;
-  assign issue = eng_state == ENG_ISSUE && look_go && odd && !read_valid && (!ret_valid || ret_clear) && !free_pending && !store_now &&
+  assign issue = eng_state == ENG_ISSUE && look_go && odd_engine && !read_valid && (!ret_valid || ret_hand) && !free_pending && !store_now &&
                  !zero_blocked && !note_append;
-  assign eng_yield = issue && ((copy_lost && walk_left > 5'd1) || (hurry && eng_qpi != in_qpi));
+  assign eng_yield = issue && ((copy_lost && walk_left > 5'd1) || hurry_other);
 
   // A READ that waits for a read entry of its QP gets that QP served first: once when
   // it starts to wait and again after each done report of the QP. A walk of another
   // QP gives way after the read it is retiring.
-  assign held = in_valid && !in_op && in_built && in_full;
+  assign held = in_valid && !in_fresh && !in_op && in_built && in_full;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held_last <= 1'b0;
       hurry <= 1'b0;
+      hurry_other <= 1'b0;
     end else begin
       held_last <= held;
+      hurry_other <= hurry && eng_qpi != in_qpi;
       if (!held || direct_hurry) begin
         hurry <= 1'b0;
-      end else if (!held_last || (done_ready && done_qpi == in_qpi)) begin
+      end else if (!held_last || (done_last && done_qpi_last == in_qpi)) begin
         hurry <= 1'b1;
       end
     end
@@ -984,11 +1141,23 @@ module rre_retire
 
   // The walk reads later entries from the slice's copy of the row. A sequence that reads
   // a row of the same slice meanwhile replaces that copy, so the walk stops after the
-  // read it is retiring and asks for service again.
+  // read it is retiring and asks for service again. The loss is noted from the row read
+  // strobes, while the slice still holds the old copy for the entry selected next.
+  logic eng_slice_read;
+
+  always_comb begin
+    eng_slice_read = 1'b0;
+    for (int s = 0; s < SLICES; s++) begin
+      if (eng_qpi[7:6] == 2'(s)) begin
+        eng_slice_read = ctl_valid[s];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (eng_grant) begin
       copy_lost <= 1'b0;
-    end else if (seq_go && slot_slice == eng_qpi[7:6]) begin
+    end else if (eng_slice_read && (ctl_read || ctl_flush || ctl_check || ctl_zero)) begin
       copy_lost <= 1'b1;
     end
   end
@@ -997,7 +1166,15 @@ module rre_retire
   // the copy shows a count, or a check has run on the QP since the copy was read. One
   // clear waits at a time, and ahead of every check.
   assign needs_zero = sel_mark == STATUS_DONE && (copy_retries != '0 || eng_dirty);
-  assign zero_blocked = needs_zero && zero_pending && zero_qpi != eng_qpi;
+  assign zero_blocked = needs_zero && zero_other;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      zero_other <= 1'b0;
+    end else begin
+      zero_other <= zero_pending && zero_qpi != eng_qpi;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1031,9 +1208,9 @@ module rre_retire
     end
   end
 
-  // A release waits while the request port is taken, and its record stays busy.
-  assign release_now = !odd && |record_drained;
-  assign release_done = release_now && (direct_release || (!eng_abort && !eng_stop && !eng_grant));
+  // A drained record is released in the even cycle in which it is seen.
+  assign release_now = !odd_engine && |record_drained;
+  assign release_done = release_now;
   assign take_done = direct_done;
 
   always_comb begin
@@ -1047,7 +1224,7 @@ module rre_retire
 
   always_comb begin
     case (sel_mark)
-      STATUS_DONE:    finished = ready[sel_pool];
+      STATUS_DONE:    finished = sel_ready;
       STATUS_REFUSED: finished = 1'b1;
       default:        finished = !draining;
     endcase
@@ -1064,9 +1241,10 @@ module rre_retire
         ENG_SLOT:    eng_state <= eng_grant ? ENG_READ : ENG_SLOT;
         ENG_READ:    eng_state <= ENG_CAPTURE;
         ENG_CAPTURE: eng_state <= ENG_COPY;
-        ENG_COPY:    eng_state <= ENG_LOOK;
+        ENG_COPY:    eng_state <= ENG_SELECT;
         ENG_SELECT:  eng_state <= ENG_LOOK;
-        ENG_LOOK:    eng_state <= ENG_ISSUE;
+        ENG_LOOK:    eng_state <= ENG_JUDGE;
+        ENG_JUDGE:   eng_state <= ENG_ISSUE;
         default:     eng_state <= !look_go || eng_stop || eng_yield ? ENG_IDLE : (issue ? ENG_SELECT : ENG_ISSUE);
       endcase
     end
@@ -1075,8 +1253,8 @@ module rre_retire
   always_ff @(posedge clk) begin
     if (eng_pick || eng_direct) begin
       eng_qpi <= eng_pick ? pick_qpi : direct_qpi;
-      eng_probe <= eng_pick && pick_expired;
-    end else if (eng_state == ENG_LOOK) begin
+      eng_probe <= eng_pick && pick_expired && !probe_valid;
+    end else if (eng_state == ENG_JUDGE) begin
       eng_probe <= 1'b0;
     end
   end
@@ -1116,17 +1294,24 @@ module rre_retire
   end
 
   always_ff @(posedge clk) begin
-    if (eng_state == ENG_COPY) begin
-      {sel_mark, sel_pool} <= slice_entry[slice_head];
-      sel_live <= slice_count != '0;
-    end else if (eng_state == ENG_SELECT) begin
+    if (eng_state == ENG_SELECT) begin
       {sel_mark, sel_pool} <= slice_entry[walk_pos];
       sel_live <= walk_left != '0;
     end
-    if (eng_state == ENG_LOOK) begin
+    if (eng_state == ENG_JUDGE) begin
       look_go <= sel_live && finished;
     end
   end
+
+  // The ready bit of the selected entry comes from 512 flops: its group of 16 is
+  // registered in the cycle after the select, and the bit is picked in the next.
+  logic [15:0] ready_word;
+
+  always_ff @(posedge clk) begin
+    ready_word <= ready[16 * sel_pool[POOL_W-1:4] +: 16];
+  end
+
+  assign sel_ready = ready_word[sel_pool[3:0]];
 
   always_ff @(posedge clk) begin
     if (issue) begin
@@ -1136,27 +1321,57 @@ module rre_retire
   end
 
   // SERVICE REQUESTS
-  // Done reports of completing packets set requests through their own port. Refused
-  // appends, releases and an engine that gave up set them through a second port, by
-  // which a service also clears its QP's request when it reads the row: whatever
-  // happened before that read, the walk sees.
+  // Done reports of completing packets and releases of drain records set requests
+  // through ports of their own. Refused appends and an engine that gave up set them
+  // through a third port, by which a service also clears its QP's request when it reads
+  // the row: whatever happened before that read, the walk sees. The ports are
+  // registered, so they keep their order, and a set wins over a clear in the same cycle.
   logic             port_write;
   logic             port_set;
   logic [QPI_W-1:0] port_qpi;
+  logic             port_write_last;
+  logic             port_set_last;
+  logic [QPI_W-1:0] port_qpi_last;
+  logic             done_set_last;
+  logic             release_set_last;
+  logic [QPI_W-1:0] release_qpi_last;
 
   assign port_set = !eng_grant;
-  assign port_write = (note_append && !direct_note) || eng_abort || eng_stop || eng_yield || eng_grant || (release_done && !direct_release);
-  assign port_qpi = note_append ? work_qpi : (eng_abort || eng_stop || eng_yield || eng_grant ? eng_qpi : release_qpi);
+  assign port_write = (note_append && !direct_note) || eng_abort || eng_stop || eng_yield || eng_grant;
+  assign port_qpi = note_append ? note_qpi : eng_qpi;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_write_last <= 1'b0;
+      release_set_last <= 1'b0;
+      done_set_last <= 1'b0;
+      done_last <= 1'b0;
+    end else begin
+      port_write_last <= port_write;
+      release_set_last <= release_now && !direct_release;
+      done_set_last <= done_ready && !take_done;
+      done_last <= done_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    port_set_last <= port_set;
+    port_qpi_last <= port_qpi;
+    release_qpi_last <= release_qpi;
+    done_qpi_last <= done_qpi;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending <= '0;
     end else begin
       for (int q = 0; q < QPS; q++) begin
-        if (done_ready && !take_done && done_qpi == QPI_W'(q)) begin
+        if (done_set_last && done_qpi_last == QPI_W'(q)) begin
           pending[q] <= 1'b1;
-        end else if (port_write && port_qpi == QPI_W'(q)) begin
-          pending[q] <= port_set;
+        end else if (release_set_last && release_qpi_last == QPI_W'(q)) begin
+          pending[q] <= 1'b1;
+        end else if (port_write_last && port_qpi_last == QPI_W'(q)) begin
+          pending[q] <= port_set_last;
         end
       end
     end
@@ -1165,11 +1380,12 @@ module rre_retire
   // PROBES
   // The head read is probed while it is live and not complete. A flush of its QP, its
   // retirement, or an accepted packet of the QP, which restarts the timer, takes back a
-  // probe that ingress has not dispatched.
+  // probe that ingress has not dispatched. A service that starts while a probe waits
+  // makes none and leaves the timer expired, so a waiting probe is never replaced.
   logic probe_set;
   logic probe_cancel;
 
-  assign probe_set = eng_state == ENG_LOOK && eng_probe && sel_live && sel_mark == STATUS_DONE && !ready[sel_pool];
+  assign probe_set = eng_state == ENG_JUDGE && eng_probe && sel_live && sel_mark == STATUS_DONE && !sel_ready;
   assign probe_cancel = (flush_now && probe_qpi == flush_qpi) || (free_now && probe_pool == ret_pool) || (accept_valid && accept_qpi == probe_qpi);
 
   always_ff @(posedge clk) begin

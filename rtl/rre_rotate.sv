@@ -58,7 +58,7 @@ module rre_rotate (
   logic [1023:0] carry_data;
 
   // OUTPUT AND SKID REGISTERS
-  logic [OUT_BITS-1:0] out_word;
+  logic [OUT_BITS-1:0] out_word;        // complement of the line on the port
   logic                skid_valid;
   logic [OUT_BITS-1:0] skid_word;
 
@@ -214,7 +214,9 @@ module rre_rotate (
   // The ports leave the output register. A line that finds it held waits in the skid
   // register, which loads whenever it is empty, so port ready reaches only the output
   // register's load and the valid flops. Each group of 64 bits has its own copies of
-  // the two valid flops, which must stay apart in synthesis.
+  // the two valid flops, which must stay apart in synthesis. The output register holds
+  // the complement of the line, so that the inverting output of the kit's flops drives
+  // the port without a gate.
   localparam int GROUP_W = 64;
   localparam int GROUPS = (OUT_BITS + GROUP_W - 1) / GROUP_W;
 
@@ -249,7 +251,7 @@ module rre_rotate (
 
     always_ff @(posedge clk) begin
       if (!group_out_valid[g] || hw_tready) begin
-        out_word[LOW +: BITS] <= group_skid_valid[g] ? skid_word[LOW +: BITS] : merged_word[LOW +: BITS];
+        out_word[LOW +: BITS] <= ~(group_skid_valid[g] ? skid_word[LOW +: BITS] : merged_word[LOW +: BITS]);
       end
       if (!group_skid_valid[g]) begin
         skid_word[LOW +: BITS] <= merged_word[LOW +: BITS];
@@ -257,7 +259,7 @@ module rre_rotate (
     end
   end
 
-  assign {hw_tuser[96:7], hw_tlast, hw_tkeep, hw_tdata} = out_word;
+  assign {hw_tuser[96:7], hw_tlast, hw_tkeep, hw_tdata} = ~out_word;
   assign hw_tuser[6:0] = 7'd0;
 
   // DONE QUEUE

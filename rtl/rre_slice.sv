@@ -141,8 +141,8 @@ module rre_slice
   logic [1:0]           p1_opcode;
   logic                 p1_error;
 
-  // Copies of the PSN for the range test, one for each four entries
-  localparam int COPIES = 4;
+  // Copies of the PSN for the range test, one for each two entries
+  localparam int COPIES = 8;
   logic [COPIES-1:0][PSN_W-1:0]  test_psn;
   logic [COPIES-1:0][PSN_W-7:0]  test_high_prev;
 

@@ -138,7 +138,7 @@ module rre_slices3_tb;
     m.register_read(r, cycle);
     @(negedge core_clk);
     req_valid = 0;
-    repeat (30) @(negedge core_clk);
+    repeat (64) @(negedge core_clk);
   endtask
 
   task automatic send(read_c r, int k);

@@ -1,6 +1,7 @@
 module tb_csr;
 
   localparam int NODE = 5;
+  localparam int SLICES = 3;
 
   logic        core_clk = 1'b0;
   logic        core_rst_n = 1'b0;
@@ -25,7 +26,7 @@ module tb_csr;
   logic        sts_cleared = 1'b1;
   logic [9:0]  sts_pool_free = 10'h2a5;
 
-  rre_csr #(.RING_NODE(NODE)) dut (.*);
+  rre_csr #(.RING_NODE(NODE), .SLICES(SLICES)) dut (.*);
 
   // Core at 1.4 GHz, ring at 100 MHz with an unrelated phase
   always #0.357 core_clk = ~core_clk;
@@ -102,7 +103,7 @@ module tb_csr;
       8'h00: value = 32'h5252_4501;
       8'h01: value = {29'd0, model_limit};
       8'h02: value = {16'd0, model_tick};
-      8'h03: value = {6'd0, sts_pool_free, 12'd0, 3'd4, sts_cleared};
+      8'h03: value = {6'd0, sts_pool_free, 12'd0, 3'(SLICES), sts_cleared};
       8'h10, 8'h11, 8'h12, 8'h13, 8'h14, 8'h15, 8'h16, 8'h17: value = 32'(model_count[address - 8'h10]);
       default: value = '0;
     endcase
@@ -258,7 +259,7 @@ module tb_csr;
     model_count[0] = 65536;
     queue_read(8'h10);
     // The event is driven between edges so that its carry lands in the read cycle
-    wait (dut.u_request_sync.first_stage);
+    wait (dut.access_start);
     @(negedge core_clk);
     evt_accepted = 1'b1;
     @(negedge core_clk);

@@ -5,7 +5,7 @@ module tb_ctrl;
 
   logic          core_clk = 1'b0;
   logic          ring_clk = 1'b0;
-  logic          core_rst_n = 1'b0;
+  logic          core_rst_n = 1'b1;
   logic          ring_rst_n = 1'b0;
   logic [15:0]   scan_out;
 
@@ -90,6 +90,7 @@ module tb_ctrl;
   int            cq_cycle [$];
   logic [31:0]   ack_seen [$];
   logic [166:0]  retry_seen [$];
+  int            retry_cycle [$];
   int            cycle = 0;
   int            errors = 0;
   int            checks = 0;
@@ -141,25 +142,21 @@ module tb_ctrl;
     end
     if (retry_valid && retry_ready) begin
       retry_seen.push_back({retry_qpi, retry_psn, retry_npkts, retry_remote_addr, retry_rkey, retry_length});
+      retry_cycle.push_back(cycle);
     end
     if (req_valid && req_ready) begin
       req_take_cycle.push_back(cycle);
     end
-    count_accepted <= count_accepted + int'(dut.evt_accepted);
-    count_duplicate <= count_duplicate + int'(dut.evt_duplicate);
-    count_stray <= count_stray + int'(dut.evt_stray);
-    count_stale <= count_stale + int'(dut.evt_stale);
-    count_error <= count_error + int'(dut.evt_error);
-    count_refused <= count_refused + int'(dut.evt_refused);
   end
 
   // INTERNAL CHECKS
   // The dispatch rule must keep the reissue queue from overflowing, which rests on a push
   // coming nine cycles after its item left ingress, in an even cycle, from an item the
   // pool did not find quiet. Every report of a completing packet must find the QP
-  // recorded at its decision, the second port of service requests takes one writer a
-  // cycle, and accepted packets are reported in even cycles only, since timer restarts
-  // share a port with the odd-cycle row reads of services.
+  // recorded at its decision, the service request port that refused appends and the
+  // engine share takes one writer a cycle, and accepted packets are reported in even
+  // cycles only, since timer restarts share a port with the odd-cycle row reads of
+  // services.
   int track_depth = 0;
   logic [9:0] disp_history = '0;
   logic [9:0] quiet_history = '0;
@@ -167,7 +164,7 @@ module tb_ctrl;
   always @(posedge core_clk) begin
     disp_history <= {disp_history[8:0], dut.u_retire.disp_any};
     quiet_history <= {quiet_history[8:0], dut.u_retire.item_quiet};
-    if (!dut.u_retire.rst_n) begin
+    if (!dut.u_retire.rst_n || !core_rst_n) begin
       track_depth <= 0;
     end else begin
       if (dut.u_retire.accept_valid && dut.u_retire.odd) begin
@@ -176,9 +173,15 @@ module tb_ctrl;
       if (dut.u_retire.retry_push && (dut.u_retire.odd || !disp_history[7] || quiet_history[3])) begin
         check(1'b0, "reissue push out of step with its item");
       end
-      if (int'(dut.u_retire.note_append && !dut.u_retire.direct_note) + int'(dut.u_retire.release_done && !dut.u_retire.direct_release) +
+      if (int'(dut.u_retire.note_append && !dut.u_retire.direct_note) +
           int'(dut.u_retire.eng_abort || dut.u_retire.eng_stop || dut.u_retire.eng_yield || dut.u_retire.eng_grant) > 1) begin
         check(1'b0, "two writers on the service request port");
+      end
+      if (dut.u_retire.append_now && dut.u_retire.work_count[4]) begin
+        check(1'b0, "a READ appended to a ring of 16");
+      end
+      if (dut.u_retire.probe_set && dut.u_retire.probe_valid && !dut.u_retire.probe_taken && !dut.u_retire.probe_cancel) begin
+        check(1'b0, "a timer probe replaced one that waits");
       end
       if (dut.u_retire.retry_push && !dut.u_retire.retry_pop && dut.u_retire.retry_fill == 2'd3) begin
         check(1'b0, "reissue queue overflow");
@@ -193,6 +196,107 @@ module tb_ctrl;
     end
   end
 
+
+  // RESET AND REGISTRATION CHECKS
+  // Every completion and acknowledgment after a core reset belongs to a READ taken since
+  // that reset, and every reissue to a QP with such a READ. The valid and ready outputs
+  // are low while the reset is asserted, and no valid or ready output, nor the status
+  // and last flag of cq_, is unknown once the reset has acted (the last shows only in
+  // four-state runs). Each READ of a built slice that was not held for a read entry must
+  // have its row write land within registration_bound cycles of the edge that took it.
+  int registration_bound = 20;
+  int reset_seen = 0;
+  int registered_since_reset = 0;
+  int row_wait_worst = 0;
+  int row_wait_count = 0;
+  int row_take_cycle [$];
+  bit row_take_held [$];
+  int registered_cq [logic [31:0]];
+  int registered_ack [logic [31:0]];
+  bit registered_qp [int];
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      registered_since_reset <= 0;
+      reset_seen <= 1;
+      row_take_cycle.delete();
+      row_take_held.delete();
+      registered_cq.delete();
+      registered_ack.delete();
+      registered_qp.delete();
+      if (req_ready || cq_valid || ack_valid || retry_valid) begin
+        check(1'b0, "reset: a valid or ready output high while the core reset is asserted");
+      end
+    end else if (reset_seen != 0) begin
+      // Event pulses count once the reset has acted, as the counters do.
+      count_accepted <= count_accepted + int'(dut.evt_accepted);
+      count_duplicate <= count_duplicate + int'(dut.evt_duplicate);
+      count_stray <= count_stray + int'(dut.evt_stray);
+      count_stale <= count_stale + int'(dut.evt_stale);
+      count_error <= count_error + int'(dut.evt_error);
+      count_refused <= count_refused + int'(dut.evt_refused);
+      if (registered_since_reset == 0 && (cq_valid || ack_valid || retry_valid)) begin
+        check(1'b0, $sformatf("reset: cq %0d ack %0d retry %0d offered before any registration since the reset",
+                              cq_valid, ack_valid, retry_valid));
+      end
+      if ($isunknown({req_ready, cq_valid, ack_valid, retry_valid, cq_status, cq_last})) begin
+        check(1'b0, $sformatf("control output unknown after reset: req_ready %b cq_valid %b ack_valid %b retry_valid %b cq_status %b cq_last %b",
+                              req_ready, cq_valid, ack_valid, retry_valid, cq_status, cq_last));
+      end
+      if (cq_valid && cq_ready) begin
+        if (registered_cq.exists({cq_qpi, cq_psn}) && registered_cq[{cq_qpi, cq_psn}] > 0) begin
+          registered_cq[{cq_qpi, cq_psn}]--;
+        end else begin
+          check(1'b0, $sformatf("completion of qpi %0d psn %0d, never registered since the reset", cq_qpi, cq_psn));
+        end
+      end
+      if (ack_valid && ack_ready) begin
+        if (registered_ack.exists({ack_qpi, ack_psn}) && registered_ack[{ack_qpi, ack_psn}] > 0) begin
+          registered_ack[{ack_qpi, ack_psn}]--;
+        end else begin
+          check(1'b0, $sformatf("acknowledgment of qpi %0d psn %0d, never registered since the reset", ack_qpi, ack_psn));
+        end
+      end
+      if (retry_valid && retry_ready && !registered_qp.exists(int'(retry_qpi))) begin
+        check(1'b0, $sformatf("reissue on qpi %0d, with no READ registered since the reset", retry_qpi));
+      end
+      if (req_valid && req_ready) begin
+        registered_since_reset <= registered_since_reset + 1;
+        if (!req_op) begin
+          logic [31:0] last;
+          last = {req_qpi, 24'(req_psn + 24'(req_npkts) - 24'd1)};
+          registered_cq[{req_qpi, req_psn}] = registered_cq.exists({req_qpi, req_psn}) ? registered_cq[{req_qpi, req_psn}] + 1 : 1;
+          registered_ack[last] = registered_ack.exists(last) ? registered_ack[last] + 1 : 1;
+          registered_qp[int'(req_qpi)] = 1'b1;
+        end
+        if (!req_op && 32'(req_qpi[7:6]) < SLICES) begin
+          row_take_cycle.push_back(cycle);
+          row_take_held.push_back(1'b0);
+        end
+      end
+      if (dut.u_retire.held && row_take_held.size() > 0) begin
+        row_take_held[0] = 1'b1;
+      end
+      if (dut.u_retire.append_now) begin
+        if (row_take_cycle.size() == 0) begin
+          check(1'b0, "row write of a READ that was never taken");
+        end else begin
+          int wait_cycles;
+          wait_cycles = cycle - row_take_cycle.pop_front();
+          if (!row_take_held.pop_front()) begin
+            row_wait_count++;
+            if (wait_cycles > row_wait_worst) begin
+              row_wait_worst = wait_cycles;
+            end
+            if (wait_cycles > registration_bound) begin
+              check(1'b0, $sformatf("registration: row written %0d cycles after the READ was taken", wait_cycles));
+            end
+          end
+        end
+      end
+    end
+  end
+
   // CHECK HELPERS
   task automatic check(input bit condition, input string what);
     checks++;
@@ -202,6 +306,15 @@ module tb_ctrl;
     end
   endtask
 
+  // QPs of slices that are not built move to slice 0, apart from 0xC5, which stays unbuilt
+  // below four slices and is never opened.
+  function automatic int qp(input int number);
+    if (number < 64 * SLICES || number == 8'hC5) begin
+      return number;
+    end
+    return number % 64;
+  endfunction
+
   task automatic idle(input int cycles);
     repeat (cycles) @(posedge core_clk);
   endtask
@@ -209,6 +322,7 @@ module tb_ctrl;
   // DRIVERS
   task automatic send_req(input bit op, input int qpi, input int psn, input int npkts, input int pmtu,
                           input longint host, input longint remote, input int length, input bit last);
+    qpi = qp(qpi);
     @(negedge core_clk);
     req_valid = 1'b1;
     req_op = op;
@@ -246,6 +360,7 @@ module tb_ctrl;
   // One packet of the given bytes; beats follow back to back.
   task automatic send_packet(input int qpi, input int psn, input int opcode, input bit error, input int bytes);
     int beats;
+    qpi = qp(qpi);
     beats = (bytes + 127) / 128;
     for (int b = 0; b < beats; b++) begin
       @(negedge core_clk);
@@ -284,6 +399,7 @@ module tb_ctrl;
   // Checks the host-write beats of one accepted packet, aligned host buffer.
   task automatic expect_packet_lines(input int qpi, input int psn, input longint line_address, input int bytes);
     int beats;
+    qpi = qp(qpi);
     beats = (bytes + 127) / 128;
     for (int b = 0; b < beats; b++) begin
       hw_beat_t beat;
@@ -309,6 +425,7 @@ module tb_ctrl;
 
   task automatic expect_cq(input int qpi, input int psn, input int length, input int status, input bit last);
     logic [63:0] seen;
+    qpi = qp(qpi);
     if (cq_seen.size() == 0) begin
       check(1'b0, $sformatf("missing completion of qpi %0d psn %0d", qpi, psn));
       return;
@@ -321,6 +438,7 @@ module tb_ctrl;
 
   task automatic expect_ack(input int qpi, input int psn);
     logic [31:0] seen;
+    qpi = qp(qpi);
     if (ack_seen.size() == 0) begin
       check(1'b0, $sformatf("missing acknowledgment of qpi %0d psn %0d", qpi, psn));
       return;
@@ -331,11 +449,13 @@ module tb_ctrl;
 
   task automatic expect_retry(input int qpi, input int psn, input int npkts, input longint remote, input int length);
     logic [166:0] seen;
+    qpi = qp(qpi);
     if (retry_seen.size() == 0) begin
       check(1'b0, $sformatf("missing reissue of qpi %0d psn %0d", qpi, psn));
       return;
     end
     seen = retry_seen.pop_front();
+    void'(retry_cycle.pop_front());
     check(seen == {8'(qpi), 24'(psn), 7'(npkts), 64'(remote), 32'h2200_0000 + 32'(qpi), 32'(length)},
           $sformatf("reissue qpi %0d psn %0d npkts %0d remote %h length %0d, expected psn %0d npkts %0d remote %h length %0d",
                     seen[166:159], seen[158:135], seen[134:128], seen[127:64], seen[31:0], psn, npkts, remote, length));
@@ -351,6 +471,7 @@ module tb_ctrl;
     cq_cycle.delete();
     ack_seen.delete();
     retry_seen.delete();
+    retry_cycle.delete();
   endtask
 
 
@@ -398,6 +519,8 @@ module tb_ctrl;
   // SCENARIOS
   task automatic smoke();
     int latency;
+    int accepted_before;
+    accepted_before = count_accepted;
     open_qp(5, 100, 1);
     send_req(1'b0, 5, 100, 4, 0, 64'h1000, 64'h9000, 1024, 1'b1);
     idle(10);
@@ -417,7 +540,7 @@ module tb_ctrl;
     expect_cq(5, 100, 1024, 0, 1'b1);
     expect_ack(5, 103);
     expect_quiet("smoke");
-    check(count_accepted == 4, $sformatf("smoke: %0d accepted", count_accepted));
+    check(count_accepted == accepted_before + 4, $sformatf("smoke: %0d accepted", count_accepted - accepted_before));
   endtask
 
   // Packet 1 lost, packet 2 asks for it; a duplicate and a stray are dropped.
@@ -491,7 +614,7 @@ module tb_ctrl;
     idle(40);
     expect_quiet("retry limit, late response");
     send_req(1'b0, 12, 90, 1, 0, 64'h42000, 64'h72000, 100, 1'b1);
-    idle(20);
+    idle(40);
     expect_cq(12, 90, 100, 3, 1'b1);
     expect_quiet("retry limit, closed QP");
   endtask
@@ -546,11 +669,11 @@ module tb_ctrl;
     int refused_before;
     refused_before = count_refused;
     send_req(1'b0, 33, 10, 2, 0, 64'h60000, 64'h90000, 200, 1'b1);
-    idle(20);
+    idle(40);
     expect_cq(33, 10, 200, 3, 1'b1);
     send_packet(33, 10, 0, 1'b0, 128);
     send_req(1'b0, 8'hC5, 10, 1, 0, 64'h61000, 64'h91000, 20, 1'b0);
-    idle(20);
+    idle(40);
     expect_cq(8'hC5, 10, 20, SLICES == 4 ? 3 : 3, 1'b0);
     send_packet(8'hC5, 10, 3, 1'b0, 20);
     idle(40);
@@ -787,6 +910,7 @@ module tb_ctrl;
 
   // Beats without returning valid low between packets.
   task automatic send_packet_fast(input int qpi, input int psn, input int opcode);
+    qpi = qp(qpi);
     for (int b = 0; b < 2; b++) begin
       @(negedge core_clk);
       rsp_tvalid = 1'b1;
@@ -884,7 +1008,7 @@ module tb_ctrl;
           int k;
           int bytes;
           q = qps[$urandom_range(0, qps.size() - 1)];
-          if (sent[q].size() > 0 && $urandom_range(0, 9) == 0) begin
+          if (sent.exists(q) && sent[q].size() > 0 && $urandom_range(0, 9) == 0) begin
             item = sent[q][$urandom_range(0, sent[q].size() - 1)];
           end else if (pending[q].size() > 0) begin
             item = pending[q].pop_front();
@@ -999,6 +1123,355 @@ module tb_ctrl;
     check(latency[0] <= 11 && latency[1] <= 11, "latency over 11 cycles");
   endtask
 
+  // READs of one QP stream in while two others see a gap in every read: each gap checks
+  // the retry count and each read that finishes clears it, so checks, clears and walks
+  // compete with registration for the sequencer.
+  task automatic registration_under_load();
+    int gap_qps [2];
+    int gap_reads [$];
+    int gap_ready [$];
+    int registered;
+    int next_read;
+    int reissues;
+    int done_count;
+    gap_qps = '{1, 3};
+    open_qp(4, 9000, 1);
+    for (int g = 0; g < 2; g++) begin
+      open_qp(gap_qps[g], 1000 * gap_qps[g], 1);
+    end
+    registered = 0;
+    fork
+      begin
+        for (int r = 0; r < 48; r++) begin
+          send_req(1'b0, 4, 9000 + r, 1, 0, 64'h380000 + 64'h100 * r, 64'hEE000, 64, 1'b1);
+          send_req(1'b0, gap_qps[r % 2], 1000 * gap_qps[r % 2] + 2 * (r / 2), 2, 0,
+                   64'h3A0000 + 64'h10000 * (r % 2) + 64'h200 * (r / 2), 64'hEF000, 512, 1'b1);
+          gap_reads.push_back(r);
+          gap_ready.push_back(cycle + registration_bound);
+        end
+      end
+      begin
+        while (registered < 48) begin
+          while (gap_reads.size() == 0 || cycle < gap_ready[0]) begin
+            @(negedge core_clk);
+          end
+          next_read = gap_reads.pop_front();
+          void'(gap_ready.pop_front());
+          send_packet(gap_qps[next_read % 2], 1000 * gap_qps[next_read % 2] + 2 * (next_read / 2) + 1, 2, 1'b0, 256);
+          send_packet(4, 9000 + next_read, 3, 1'b0, 64);
+          send_packet(gap_qps[next_read % 2], 1000 * gap_qps[next_read % 2] + 2 * (next_read / 2), 0, 1'b0, 256);
+          registered++;
+        end
+      end
+    join
+    idle(400);
+    done_count = 0;
+    foreach (cq_seen[c]) begin
+      done_count += int'(cq_seen[c][2:1] == 2'd0);
+    end
+    reissues = retry_seen.size();
+    check(cq_seen.size() == 96 && done_count == 96, $sformatf("under load: %0d completions, %0d done", cq_seen.size(), done_count));
+    check(reissues == 48, $sformatf("under load: %0d reissues, one per gap expected", reissues));
+    check(ack_seen.size() == 96, $sformatf("under load: %0d acknowledgments", ack_seen.size()));
+    hw_seen.delete();
+    cq_seen.delete();
+    cq_cycle.delete();
+    ack_seen.delete();
+    retry_seen.delete();
+    retry_cycle.delete();
+    expect_quiet("under load");
+  endtask
+
+  // Seventeen READs of one QP back to back: the last is taken and held until the first
+  // retires, and none is appended to a full ring.
+  task automatic seventeenth_read();
+    int taken_before;
+    open_qp(10, 4000, 1);
+    for (int r = 0; r < 17; r++) begin
+      send_req(1'b0, 10, 4000 + r, 1, 0, 64'h3E0000 + 64'h100 * r, 64'hF2000, 64, 1'b1);
+    end
+    idle(100);
+    taken_before = req_take_cycle.size();
+    check(dut.u_retire.held, "seventeenth READ: not held with 16 reads outstanding");
+    fork
+      send_req(1'b0, 10, 4100, 1, 0, 64'h3F0000, 64'hF2000, 64, 1'b1);
+      begin
+        idle(50);
+        check(dut.u_retire.held && req_take_cycle.size() == taken_before, "seventeenth READ: a READ taken behind the held one");
+        for (int r = 0; r < 17; r++) begin
+          send_packet(10, 4000 + r, 3, 1'b0, 64);
+          if (r == 0) begin
+            idle(registration_bound + 20);
+          end
+        end
+      end
+    join
+    idle(registration_bound);
+    send_packet(10, 4100, 3, 1'b0, 64);
+    idle(200);
+    for (int r = 0; r < 17; r++) begin
+      expect_packet_lines(10, 4000 + r, 64'h3E0000 + 64'h100 * r, 64);
+    end
+    expect_packet_lines(10, 4100, 64'h3F0000, 64);
+    for (int r = 0; r < 17; r++) begin
+      expect_cq(10, 4000 + r, 64, 0, 1'b1);
+      expect_ack(10, 4000 + r);
+    end
+    expect_cq(10, 4100, 64, 0, 1'b1);
+    expect_ack(10, 4100);
+    expect_quiet("seventeenth READ");
+  endtask
+
+  // Reissue requests whose QP an OPEN flushes: one waiting in the queue behind a held
+  // request is dropped unchecked, and one whose check meets the OPEN in the input
+  // register is dropped after the check. No request may be offered for a read that
+  // the OPEN flushed, but for one checked in the two cycles before the OPEN is seen.
+  int cancel_count = 0;
+  int drop_count = 0;
+
+  always @(posedge core_clk) begin
+    cancel_count <= cancel_count + int'(dut.u_retire.check_cancel);
+    drop_count <= drop_count + int'(dut.u_retire.check_drop);
+  end
+
+  task automatic reissues_across_open();
+    int open_taken;
+    int cancels_before;
+    // Dropped unchecked in the queue
+    open_qp(61, 100, 1);
+    open_qp(62, 200, 1);
+    send_req(1'b0, 61, 100, 2, 0, 64'h3D0000, 64'hF3000, 400, 1'b1);
+    send_req(1'b0, 62, 200, 2, 0, 64'h3D1000, 64'hF4000, 400, 1'b1);
+    idle(registration_bound);
+    retry_ready = 1'b0;
+    send_packet(61, 101, 2, 1'b0, 400 - 256);
+    idle(30);
+    send_packet(62, 201, 2, 1'b0, 400 - 256);
+    idle(30);
+    open_qp(62, 300, 1);
+    idle(30);
+    retry_ready = 1'b1;
+    idle(60);
+    expect_retry(61, 100, 1, 64'hF3000, 256);
+    check(drop_count > 0, "reissues across OPEN: no request was dropped unchecked");
+    send_packet(61, 100, 0, 1'b0, 256);
+    idle(60);
+    hw_seen.delete();
+    // The flushed read finishes first, since the other waits for its reissued packet.
+    expect_cq(62, 200, 400, 2, 1'b1);
+    expect_cq(61, 100, 400, 0, 1'b1);
+    expect_ack(61, 101);
+    expect_quiet("reissue dropped in the queue");
+    // Dropped after its check, at every distance between the gap and the OPEN
+    cancels_before = cancel_count;
+    for (int d = 0; d < 16; d++) begin
+      send_req(1'b0, 62, 1000 * d + 1000, 2, 0, 64'h3D2000, 64'hF5000, 400, 1'b1);
+      idle(registration_bound);
+      fork
+        send_packet(62, 1000 * d + 1001, 2, 1'b0, 400 - 256);
+        begin
+          idle(d);
+          send_req(1'b1, 62, 1000 * d + 2000, 0, 1, 0, 0, 0, 1'b0);
+          open_taken = req_take_cycle[req_take_cycle.size() - 1];
+        end
+      join
+      idle(60);
+      foreach (retry_seen[i]) begin
+        check(retry_seen[i][158:135] == 24'(1000 * d + 1000), "reissues across OPEN: wrong request");
+      end
+      if (retry_seen.size() > 0) begin
+        check(retry_cycle[0] <= open_taken + 2, $sformatf("reissues across OPEN: offered %0d cycles after the OPEN was taken",
+                                                          retry_cycle[0] - open_taken));
+      end
+      hw_seen.delete();
+      retry_seen.delete();
+      retry_cycle.delete();
+      expect_cq(62, 1000 * d + 1000, 400, 2, 1'b1);
+      expect_quiet("reissue across OPEN");
+    end
+    check(cancel_count > cancels_before, "reissues across OPEN: no checked request met a waiting OPEN");
+    $display("reissues across OPEN: %0d dropped unchecked, %0d dropped after the check", drop_count, cancel_count - cancels_before);
+  endtask
+
+  // Eight QPs whose reads get no response expire at one tick of the reset period, while
+  // retry_ is held, so the probes wait behind each other. Each QP must still be asked
+  // for again from its first expiry once retry_ moves.
+  task automatic timers_together();
+    int start;
+    int first_reissue [int];
+    for (int q = 20; q < 28; q++) begin
+      open_qp(q, 100 * q, 1);
+    end
+    start = cycle;
+    retry_ready = 1'b0;
+    for (int q = 20; q < 28; q++) begin
+      send_req(1'b0, q, 100 * q, 2, 0, 64'h3C0000 + 64'h1000 * q, 64'hF1000, 300, 1'b1);
+    end
+    while (first_reissue.size() < 8 && cycle < start + 6000) begin
+      @(posedge core_clk);
+      retry_ready = cycle >= start + 3400;
+      foreach (retry_seen[i]) begin
+        if (!first_reissue.exists(int'(retry_seen[i][166:159]))) begin
+          first_reissue[int'(retry_seen[i][166:159])] = cycle;
+        end
+      end
+    end
+    for (int q = 20; q < 28; q++) begin
+      check(first_reissue.exists(qp(q)) && first_reissue[qp(q)] < start + 3700,
+            $sformatf("timers together: qpi %0d not asked for again in its first expiry", q));
+    end
+    retry_ready = 1'b1;
+    for (int q = 20; q < 28; q++) begin
+      open_qp(q, 0, 1);
+    end
+    idle(200);
+    check(cq_seen.size() == 8, $sformatf("timers together: %0d completions", cq_seen.size()));
+    hw_seen.delete();
+    cq_seen.delete();
+    cq_cycle.delete();
+    ack_seen.delete();
+    retry_seen.delete();
+    retry_cycle.delete();
+    expect_quiet("timers together");
+  endtask
+
+  // Every pool entry taken by 512 READs: the next READ is not taken until a read retires.
+  task automatic pool_full();
+    int rows [$];
+    int done_count;
+    int flushed_count;
+    int taken_at;
+    int freed_at;
+    int flush_start;
+    int high_cycles;
+    logic [31:0] value;
+    ring_access(1'b1, 8'h02, 32'h0000_ffff, value);
+    check(value == 32'h0000_ffff, "ring: TIMER_TICK write");
+    for (int q = 13; q <= 50; q++) begin
+      if (q != 20 && q != 22 && q != 26 && q != 33 && q != 40 && q != 46) begin
+        rows.push_back(q);
+      end
+    end
+    foreach (rows[i]) begin
+      open_qp(rows[i], 1000 * rows[i], 1);
+    end
+    open_qp(51, 51000, 1);
+    foreach (rows[i]) begin
+      for (int r = 0; r < 16; r++) begin
+        send_req(1'b0, rows[i], 1000 * rows[i] + r, 1, 0, 64'h300000 + 64'h1000 * i + 64'h80 * r, 64'hEC000, 64, 1'b1);
+      end
+    end
+    check(rows.size() == 32, "pool: 32 QPs");
+    taken_at = -1;
+    freed_at = -1;
+    high_cycles = 0;
+    fork
+      begin
+        send_req(1'b0, 51, 51000, 1, 0, 64'h340000, 64'hED000, 64, 1'b1);
+        taken_at = cycle;
+      end
+      begin
+        for (int c = 0; c < 200; c++) begin
+          @(posedge core_clk);
+          high_cycles += int'(req_ready);
+        end
+        check(high_cycles == 0, $sformatf("pool full: req_ready high in %0d cycles", high_cycles));
+        check(taken_at < 0, "pool full: a READ taken with every pool entry in use");
+        send_packet(rows[0], 1000 * rows[0], 3, 1'b0, 64);
+        while (cq_seen.size() == 0) begin
+          @(posedge core_clk);
+        end
+        freed_at = cycle;
+      end
+    join
+    $display("pool: READ taken %0d cycles after the first completion on a full pool", taken_at - freed_at);
+    check(taken_at > freed_at - 8 && taken_at < freed_at + 40, "pool full: READ not taken soon after an entry was freed");
+    idle(registration_bound);
+    send_packet(51, 51000, 3, 1'b0, 64);
+    idle(40);
+    // A walk retires one read every four cycles, and stops for another QP only when the
+    // completion port holds it. The OPENs break the walks, so five cycles a read are
+    // allowed on the average.
+    flush_start = cycle;
+    foreach (rows[i]) begin
+      open_qp(rows[i], 0, 1);
+    end
+    while (cq_seen.size() < 513 && cycle < flush_start + 4000) begin
+      @(posedge core_clk);
+    end
+    $display("pool: 511 flushed reads retired in %0d cycles", cycle - flush_start);
+    check(cycle - flush_start <= 5 * 511, "pool: flushed reads retired slower than five cycles a read");
+    idle(100);
+    done_count = 0;
+    flushed_count = 0;
+    foreach (cq_seen[c]) begin
+      done_count += int'(cq_seen[c][2:1] == 2'd0);
+      flushed_count += int'(cq_seen[c][2:1] == 2'd2);
+    end
+    check(cq_seen.size() == 513 && done_count == 2 && flushed_count == 511,
+          $sformatf("pool: %0d completions, %0d done, %0d flushed", cq_seen.size(), done_count, flushed_count));
+    foreach (rows[i]) begin
+      int expected;
+      expected = 0;
+      foreach (cq_seen[c]) begin
+        if (cq_seen[c][63:56] == 8'(qp(rows[i]))) begin
+          check(cq_seen[c][55:32] == 24'(1000 * rows[i] + expected), $sformatf("pool: completion order of qpi %0d", rows[i]));
+          expected++;
+        end
+      end
+    end
+    check(ack_seen.size() == 2, $sformatf("pool: %0d acknowledgments", ack_seen.size()));
+    hw_seen.delete();
+    cq_seen.delete();
+    cq_cycle.delete();
+    ack_seen.delete();
+    expect_quiet("pool");
+  endtask
+
+  // Complete reads wait behind a held completion port while their QPs' timers run out,
+  // and the core is then reset. The clear after the reset must not serve those rows.
+  task automatic reset_with_reads_ready();
+    logic [31:0] value;
+    int offered;
+    ring_access(1'b1, 8'h02, 32'd16, value);
+    check(value == 32'd16, "ring: TIMER_TICK write");
+    cq_ready = 1'b0;
+    ack_ready = 1'b0;
+    for (int q = 52; q < 60; q++) begin
+      open_qp(q, 100 * q, 1);
+      for (int r = 0; r < 2; r++) begin
+        send_req(1'b0, q, 100 * q + r, 1, 0, 64'h200000 + 64'h1000 * q + 64'h100 * r, 64'hE8000, 64, 1'b1);
+      end
+    end
+    idle(10);
+    for (int q = 52; q < 60; q++) begin
+      for (int r = 0; r < 2; r++) begin
+        send_packet(q, 100 * q + r, 3, 1'b0, 64);
+      end
+    end
+    idle(200);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    idle(20);
+    core_rst_n = 1'b1;
+    cq_ready = 1'b1;
+    ack_ready = 1'b1;
+    offered = 0;
+    for (int c = 0; c < 100; c++) begin
+      @(posedge core_clk);
+      offered += int'(cq_valid || ack_valid || retry_valid);
+    end
+    check(offered == 0, $sformatf("reset with reads ready: outputs offered in %0d cycles after the reset", offered));
+    check(dut.cleared && req_ready, "reset with reads ready: not ready after clearing");
+    hw_seen.delete();
+    cq_seen.delete();
+    cq_cycle.delete();
+    ack_seen.delete();
+    retry_seen.delete();
+    retry_cycle.delete();
+    smoke();
+  endtask
+
   // Core reset asserted between edges in the middle of transfers on every core port.
   task automatic reset_mid_transfer();
     send_req(1'b0, 5, 200, 2, 0, 64'hA0000, 64'hC0000, 512, 1'b1);
@@ -1027,6 +1500,7 @@ module tb_ctrl;
     cq_cycle.delete();
     ack_seen.delete();
     retry_seen.delete();
+    retry_cycle.delete();
     core_rst_n = 1'b1;
     idle(3);
     check(!rsp_tready && !req_ready, "reset: ready before the contexts are cleared");
@@ -1035,8 +1509,15 @@ module tb_ctrl;
     expect_quiet("after core reset");
   endtask
 
+  // The design starts from random values and the reset falls before the first clock edge.
   initial begin
-    idle(5);
+    #0.5;
+    core_rst_n = 1'b0;
+  end
+
+  initial begin
+    // The reset is held for its minimum of 40 ns.
+    idle(20);
     core_rst_n = 1'b1;
     ring_rst_n = 1'b1;
     idle(80);
@@ -1044,6 +1525,9 @@ module tb_ctrl;
     smoke();
     gap_and_drops();
     timer_probe();
+    timers_together();
+    seventeenth_read();
+    reissues_across_open();
     retry_limit();
     open_flush();
     refused();
@@ -1056,7 +1540,11 @@ module tb_ctrl;
     random_traffic(1);
     random_traffic(2);
     latency_phases();
+    registration_under_load();
+    pool_full();
     reset_mid_transfer();
+    reset_with_reads_ready();
+    $display("registration: worst READ to row write %0d cycles over %0d READs", row_wait_worst, row_wait_count);
     $display("%0d passed, %0d failed", checks - errors, errors);
     if (errors == 0) begin
       $display("PASS tb_ctrl SLICES=%0d", SLICES);
