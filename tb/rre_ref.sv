@@ -29,6 +29,12 @@ package rre_ref;
   // Packets accepted this recently may not yet be seen by a timer probe.
   localparam longint PROBE_CYCLES = 24;
 
+  // A READ taken with a read entry free is in its row this many cycles later
+  localparam longint ROW_CYCLES = 64;
+
+  localparam int POOL_ENTRIES = 512;
+  localparam int READ_ENTRIES = 16;
+
   function automatic string class_name(int c);
     case (c)
       CLASS_ACCEPTED:  return "accepted";
@@ -111,6 +117,11 @@ package rre_ref;
     longint      flush_cycle;
     bit [31:0]   packet_nonce[64];
     int          sent;
+    longint      offer_cycle;
+    bit          holds_entry;
+    bit          entry_freed;
+    bit          held;
+    longint      free_cycle;
 
     function new();
       id = 0;
@@ -144,6 +155,11 @@ package rre_ref;
       flush_cycle = -1;
       foreach (packet_nonce[i]) packet_nonce[i] = 0;
       sent = 0;
+      offer_cycle = -1;
+      holds_entry = 0;
+      entry_freed = 0;
+      held = 0;
+      free_cycle = -1;
     endfunction
 
     function bit [23:0] psn_of(int k);
@@ -232,8 +248,12 @@ package rre_ref;
     bit        optional;
     bit        timer;
     longint    cycle;
+    longint    offered;
+    longint    flush_cycle;
 
     function new();
+      offered = 0;
+      flush_cycle = -1;
       qpi = 0;
       psn = 0;
       npkts = 0;
@@ -345,6 +365,10 @@ package rre_ref;
     longint      closures;
     longint      retry_idle_cycle;
     longint      retry_stall_cycle;
+    longint      retry_rise_cycle;
+    int          pool_busy;
+    read_c       held_read;
+    read_c       timer_read;
 
     function new(int slice_count);
       slices = slice_count;
@@ -364,6 +388,9 @@ package rre_ref;
       closures = 0;
       retry_idle_cycle = 0;
       retry_stall_cycle = -1000000;
+      retry_rise_cycle = 0;
+      pool_busy = 0;
+      held_read = null;
       reset_counts();
     endfunction
 
@@ -394,6 +421,8 @@ package rre_ref;
       retry_limit = 7;
       timer_tick = 1024;
       rx_reset_seen = 1;
+      pool_busy = 0;
+      held_read = null;
       reset_counts();
     endfunction
 
@@ -401,6 +430,7 @@ package rre_ref;
     function void open_qp(bit [7:0] qpi, bit [23:0] psn, int pmtu_code, longint cycle);
       qp_c q;
       q = qps[qpi];
+      check_not_held("OPEN", cycle);
       // reads that a close marked a moment ago may meet this OPEN first
       foreach (q.reads[i])
         if (!q.reads[i].cq_taken && q.reads[i].flush_cycle >= 0 && cycle - q.reads[i].flush_cycle < RACE_CYCLES)
@@ -408,7 +438,10 @@ package rre_ref;
       q.event_cycle = cycle;
       q.event_was_open = q.open;
       flush_reads(q, STATUS_FLUSHED, cycle);
-      foreach (q.gaps[i]) q.gaps[i].optional = 1;
+      foreach (q.gaps[i]) begin
+        q.gaps[i].optional = 1;
+        if (q.gaps[i].flush_cycle < 0) q.gaps[i].flush_cycle = cycle;
+      end
       if (int'(qpi[7:6]) >= slices) begin
         q.open = 0;
         return;
@@ -421,8 +454,25 @@ package rre_ref;
 
     function void register_read(read_c r, longint cycle);
       qp_c q;
+      int  used;
       q = qps[r.qpi];
+      check_not_held($sformatf("READ %s", r.name()), cycle);
       r.taken_cycle = cycle;
+
+      // every READ on a built slice takes a pool entry and a read entry
+      if (int'(r.qpi[7:6]) < slices) begin
+        if (pool_busy >= POOL_ENTRIES)
+          fail($sformatf("%s taken while all %0d pool entries are in use", r.name(), POOL_ENTRIES));
+        pool_busy++;
+        r.holds_entry = 1;
+        used = 0;
+        foreach (q.reads[i])
+          if (q.reads[i].holds_entry && !q.reads[i].entry_freed) used++;
+        if (used >= READ_ENTRIES) begin
+          r.held = 1;
+          held_read = r;
+        end
+      end
       q.reads.push_back(r);
       if (int'(r.qpi[7:6]) >= slices || !q.open) begin
         r.refused = 1;
@@ -435,6 +485,32 @@ package rre_ref;
       if (q.slice.size() == 0) q.busy_cycle = cycle;
       q.slice.push_back(r);
       q.ack_order.push_back(r);
+    endfunction
+
+    // While a READ waits for a read entry of its QP, req_ready stays low.
+    function void check_not_held(string what, longint cycle);
+      if (held_read == null) return;
+      if (held_read.free_cycle >= 0 || held_read.cq_seen) begin
+        held_read = null;
+        return;
+      end
+      fail($sformatf("%s taken while %s waits for a read entry", what, held_read.name()));
+    endfunction
+
+    // A finished read gives back its pool entry and read entry when its
+    // completion or acknowledgment is first offered. A READ held for a read
+    // entry of that QP may enter its row from then on.
+    function void release_entry(read_c r, longint cycle);
+      qp_c q;
+      if (!r.holds_entry || r.entry_freed) return;
+      r.entry_freed = 1;
+      pool_busy--;
+      q = qps[r.qpi];
+      foreach (q.reads[i])
+        if (q.reads[i].held && q.reads[i].free_cycle < 0) begin
+          q.reads[i].free_cycle = cycle;
+          break;
+        end
     endfunction
 
     // RETRY LIMIT
@@ -509,6 +585,7 @@ package rre_ref;
       read_c     target;
       bit [5:0]  set;
       bit [5:0]  alt;
+      bit        unsure;
       q = qps[qpi];
       headers++;
       latency_last = -1;
@@ -520,10 +597,18 @@ package rre_ref;
       end
 
       r = find(q.slice, psn);
-      if (r != null) if (cycle - r.taken_cycle < 16)
-        fail($sformatf("bench: header PSN 0x%06h sent %0d cycles after its registration", psn, cycle - r.taken_cycle));
+      unsure = 0;
+      if (r != null) begin
+        if (r.held && r.free_cycle < 0) r = null;
+        else if (r.held) unsure = cycle - r.free_cycle < ROW_CYCLES;
+        else if (cycle - r.taken_cycle < ROW_CYCLES)
+          fail($sformatf("bench: header PSN 0x%06h sent %0d cycles after its registration", psn, cycle - r.taken_cycle));
+      end
       set = class_in(q.open, r, psn, opcode, error);
       target = set[CLASS_ACCEPTED] ? r : null;
+
+      // a held READ that has just found its read entry may not be in its row yet
+      if (unsure) set |= class_in(q.open, null, psn, opcode, error);
 
       // a finished read may have left the slice already
       if (r != null) if (r.complete() && r.bytes_taken == longint'(r.length))
@@ -825,6 +910,8 @@ package rre_ref;
 
       // a read that finished as done clears the retry count at once
       if (status == STATUS_DONE && !r.cq_seen && r.status_allowed[STATUS_DONE]) q.retries = 0;
+      release_entry(r, cycle);
+      if (r.offer_cycle < 0) r.offer_cycle = cycle;
 
       // an unforeseen retry limit is a timer expiry at the limit
       if (status == STATUS_LIMIT && !r.status_allowed[STATUS_LIMIT] && r.live && q.open)
@@ -925,6 +1012,7 @@ package rre_ref;
         return;
       end
       r = q.ack_order[found];
+      release_entry(r, cycle);
       if (r.bytes_taken != longint'(r.length)) begin
         fail($sformatf("acknowledgment of %s offered with %0d of %0d bytes written", r.name(), r.bytes_taken, r.length));
         return;
@@ -959,11 +1047,16 @@ package rre_ref;
       t.rkey = rkey;
       t.length = length;
       t.cycle = cycle;
+      t.offered = retry_rise_cycle;
 
       while (q.gaps.size() > 0) begin
         retry_c g;
         g = q.gaps[0];
         if (g.psn == psn && g.npkts == npkts && g.remote_addr == remote && g.rkey == rkey && g.length == length) begin
+          // a request for a read that OPEN flushed is dropped unless it was already on the port
+          if (g.flush_cycle >= 0 && retry_rise_cycle > g.flush_cycle + RACE_CYCLES)
+            fail($sformatf("reissue %s offered from cycle %0d for a read that OPEN flushed at %0d",
+                           t.text(), retry_rise_cycle, g.flush_cycle));
           void'(q.gaps.pop_front());
           retry_log.push_back(t);
           return;
@@ -974,7 +1067,8 @@ package rre_ref;
 
       if (timer_retry(q, t, cycle)) begin
         t.timer = 1;
-        q.retries++;
+        // a probe made before an OPEN counted toward the count that the OPEN cleared
+        if (timer_read.live) q.retries++;
         q.last_timer_cycle = (cycle - retry_stall_cycle > 4 * timer_tick + 64) ? retry_idle_cycle - PROBE_CYCLES : -1000000;
         if (q.retries > retry_limit)
           fail($sformatf("reissue %s beyond the retry limit of %0d", t.text(), retry_limit));
@@ -1016,6 +1110,7 @@ package rre_ref;
       foreach (q.slice[i]) list.push_back(q.slice[i]);
       r = find(list, t.psn);
       if (r == null) return 0;
+      timer_read = r;
       s = r.offset(t.psn);
       if (t.npkts != r.npkts - s || t.remote_addr != r.remote_addr + 64'(s * r.pmtu) ||
           t.rkey != r.rkey || t.length != r.length - 32'(s * r.pmtu)) return 0;

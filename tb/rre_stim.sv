@@ -17,6 +17,8 @@ package rre_stim;
     longint    taken_cycle;
     bit [5:0]  classes;
     bit        timed;
+    rsp_packet_c after;    // taken delay cycles after that packet at the earliest
+    int        delay;
 
     function new();
       qpi = 0;
@@ -31,6 +33,8 @@ package rre_stim;
       taken_cycle = -1;
       classes = 0;
       timed = 0;
+      after = null;
+      delay = 0;
     endfunction
 
     function int beats();
@@ -46,8 +50,12 @@ package rre_stim;
     bit [2:0]  pmtu;
     read_c     rd;
     longint    taken_cycle;
+    rsp_packet_c after;    // taken delay cycles after that packet at the earliest
+    int        delay;
 
     function new();
+      after = null;
+      delay = 0;
       op = 0;
       qpi = 0;
       psn = 0;

@@ -4,8 +4,12 @@ module rre_tb;
   import rre_ref::*;
   import rre_stim::*;
 
-  // A read's first response goes out this many cycles after its registration
-  localparam longint SETTLE = 24;
+  // A read's first response is taken this many cycles after its registration
+  localparam longint SETTLE = ROW_CYCLES;
+
+  // A request already past its check when OPEN is taken may still be offered
+  // this many cycles later.
+  localparam longint OPEN_CYCLES = 16;
 
   // CLOCKS AND RESETS
   real  period_ns;
@@ -141,7 +145,10 @@ module rre_tb;
 
   // BENCH STATE
   string       test;
+  bit          test_started = 0;
+  bit          test_done = 0;
   int unsigned seed;
+  int          slices;
   model_c      m;
   longint      cycle;
   bit          core_judging;
@@ -301,13 +308,21 @@ module rre_tb;
     logic [31:0]   ack_now;
     logic [166:0]  retry_now;
     logic [66:0]   cq_now;
-    if ($isunknown({hw_tvalid, ack_valid, retry_valid, cq_valid, rsp_tready, req_ready}))
-      bench_fail($sformatf("a valid or ready output of the core is unknown after reset: hw %b ack %b retry %b cq %b rsp_tready %b req_ready %b",
-                           hw_tvalid, ack_valid, retry_valid, cq_valid, rsp_tready, req_ready));
+    logic [9:0]    control;
+
+    // No control output may be unknown once the reset has acted. The
+    // x_control injection shows the check failing in four-state simulation.
+    control = {hw_tvalid, hw_tlast, ack_valid, retry_valid, cq_valid, cq_status, cq_last, rsp_tready, req_ready};
+    if (inject == "x_control" && since_release > 100) control[2] = 1'bx;
+    if ($isunknown(control))
+      bench_fail($sformatf("a control output of the core is unknown after reset: hw_tvalid %b hw_tlast %b ack_valid %b retry_valid %b cq_valid %b cq_status %b cq_last %b rsp_tready %b req_ready %b",
+                           control[9], control[8], control[7], control[6], control[5], control[4:3], control[2], control[1], control[0]));
     hw_now = {hw_tdata, hw_tkeep, hw_tlast, hw_tuser};
     ack_now = {ack_qpi, ack_psn};
     retry_now = {retry_qpi, retry_psn, retry_npkts, retry_remote_addr, retry_rkey, retry_length};
     cq_now = {cq_qpi, cq_psn, cq_length, cq_status, cq_last};
+
+    if (retry_valid === 1'b1 && !retry_held) m.retry_rise_cycle = cycle;
 
     // valid holds with its data until taken
     if (hw_held && (hw_tvalid !== 1'b1 || hw_now !== hw_word)) bench_fail("hw_ beat withdrawn or changed before it was taken");
@@ -408,10 +423,21 @@ module rre_tb;
       $display("%0d rsp qpi %02h psn %06h op %0d err %0d bytes %0d", cycle, rsp_cur.qpi, rsp_cur.psn, rsp_cur.opcode, rsp_cur.error, rsp_cur.nbytes);
   endtask
 
+  // The beat presented now is taken at the next edge at the earliest.
   function automatic bit packet_ready(rsp_packet_c p);
     if (cycle < p.not_before) return 0;
+    if (p.after != null) begin
+      if (p.after.taken_cycle < 0 || cycle + 1 < p.after.taken_cycle + longint'(p.delay)) return 0;
+    end
     if (p.rd == null) return 1;
-    return p.rd.taken_cycle >= 0 && cycle >= p.rd.taken_cycle + SETTLE;
+    if (p.rd.taken_cycle < 0) return 0;
+    if (p.rd.held) return p.rd.free_cycle >= 0 && cycle + 1 >= p.rd.free_cycle + SETTLE;
+    return cycle + 1 >= p.rd.taken_cycle + SETTLE;
+  endfunction
+
+  function automatic bit req_due(req_item_c it);
+    if (it.after == null) return 1;
+    return it.after.taken_cycle >= 0 && cycle + 1 >= it.after.taken_cycle + longint'(it.delay);
   endfunction
 
   task automatic drive_core();
@@ -446,7 +472,7 @@ module rre_tb;
 
     // registration
     if (req_free) begin
-      if (req_cur == null && req_queue.size() > 0) req_cur = req_queue.pop_front();
+      if (req_cur == null && req_queue.size() > 0) if (req_due(req_queue[0])) req_cur = req_queue.pop_front();
       if (req_cur != null) present_req();
       else req_valid <= 1'b0;
     end
@@ -702,8 +728,32 @@ module rre_tb;
   endtask
 
   task automatic check_pool_free(int expected);
-    reg_expect(8'h03, {6'd0, 10'(expected), 15'd0, 1'b1}, 32'h03FF_0001);
+    reg_expect(8'h03, {6'd0, 10'(expected), 12'd0, 3'(slices), 1'b1}, 32'h03FF_000F);
   endtask
+
+  // SLICES BUILT
+  // STATUS gives the number of slices. Traffic that must be accepted goes to
+  // built slices only, and QP indices of the others stay in the refused tests.
+  task automatic find_slices();
+    bit [31:0] status;
+    reg_read(8'h03, status);
+    slices = int'(status[3:1]);
+    if (slices < 1 || slices > 4) begin
+      bench_fail($sformatf("STATUS reads 0x%08h: %0d slices built, 1 to 4 expected", status, slices));
+      slices = 1;
+    end
+    m.slices = slices;
+    $display("slices built: %0d", slices);
+  endtask
+
+  // The same row in a built slice
+  function automatic bit [7:0] fold(bit [7:0] qpi);
+    return {2'(int'(qpi[7:6]) % slices), qpi[5:0]};
+  endfunction
+
+  function automatic bit built(bit [7:0] qpi);
+    return int'(qpi[7:6]) < slices;
+  endfunction
 
   // RESETS
   task automatic core_reset(real low_ns);
@@ -766,6 +816,7 @@ module rre_tb;
       end
     join
     wait_core_ready();
+    find_slices();
     check_pool_free(512);
   endtask
 
@@ -984,7 +1035,8 @@ module rre_tb;
         p.opcode = p.opcode + 2'(rnd(1, 3));
         rsp_queue.push_back(p);
       end
-      default: void'(send_raw(8'h3F, 24'($urandom), 2'(rnd(0, 3)), 1'($urandom), rnd(1, 300)));
+      default: void'(send_raw((slices < 4 && chance(50)) ? 8'(slices * 64 + rnd(0, 63)) : 8'h3F,
+                              24'($urandom), 2'(rnd(0, 3)), 1'($urandom), rnd(1, 300)));
     endcase
   endfunction
 
@@ -1071,9 +1123,10 @@ module rre_tb;
         for (int k = active[i].sent; k < active[i].npkts; k++) void'(send(active[i], k));
   endtask
 
+  // QPs over every built slice; rows step by 3, which never repeats within 64
   function automatic void spread_qps(ref bit [7:0] qps[$], input int count, input int first);
     qps.delete();
-    for (int i = 0; i < count; i++) qps.push_back(8'((i % 4) * 64 + first + 3 * (i / 4)));
+    for (int i = 0; i < count; i++) qps.push_back(8'((i % slices) * 64 + (first + 3 * (i / slices)) % 64));
   endfunction
 
   task automatic open_all(bit [7:0] qps[$], int code = 0);
@@ -1188,6 +1241,7 @@ module rre_tb;
     all_ready();
     set_tick(32'hFFFF);
     qps = '{8'h02, 8'h47, 8'h8C, 8'hD1, 8'h15, 8'h5A, 8'hA3, 8'hEE, 8'h20, 8'h61};
+    foreach (qps[i]) qps[i] = fold(qps[i]);
     foreach (qps[i]) void'(post_open(qps[i], 1 + i % 5, 24'($urandom)));
     wait_taken(req_queue[req_queue.size() - 1]);
     drain(2000, "latency open");
@@ -1229,14 +1283,16 @@ module rre_tb;
     watchdog = cycle + 80000;
     all_ready();
     set_tick(32'hFFFF);
+    // The saturated case runs first, while QPs 0x3A to 0x3C are still closed.
+    rate_saturated();
     rate_one_slice();
     rate_one_beat();
     rate_misaligned();
-    rate_saturated();
     check_counters("rates");
   endtask
 
-  // All traffic on slice 1, two-beat packets, four-packet reads from 64 QPs in turn
+  // All traffic on one slice (1 where built), two-beat packets, four-packet
+  // reads from its 64 QPs in turn
   task automatic rate_one_slice();
     read_c  order[$];
     int     next_qp;
@@ -1246,7 +1302,7 @@ module rre_tb;
     longint stalls0;
     int     dry;
     bit [7:0] qps[$];
-    for (int j = 0; j < 64; j++) qps.push_back(8'(64 + j));
+    for (int j = 0; j < 64; j++) qps.push_back(8'((1 % slices) * 64 + j));
     open_all(qps, 1);
     next_qp = 0;
     window = 4000;
@@ -1290,7 +1346,8 @@ module rre_tb;
     drain(20000, "one-slice rate");
   endtask
 
-  // One-beat packets over all slices, registered beforehand
+  // One-beat packets over all built slices, registered beforehand; 512 reads
+  // fill the pool
   task automatic rate_one_beat();
     bit [7:0]    qps[$];
     read_c       reads[$];
@@ -1413,6 +1470,72 @@ module rre_tb;
     return p;
   endfunction
 
+  // RULES FROM THE PROTOCOL MODEL
+  // OPEN between two headers of one QP two cycles apart: the header after
+  // the OPEN takes the OPEN's expected PSN, not the bypass from the header
+  // before. In the second pass the QP was closed and the first is refused.
+  task automatic cex_open_between_headers();
+    for (int pass = 0; pass < 2; pass++)
+      for (int d = 1; d <= 6; d++) begin
+        bit [7:0]    q;
+        read_c       r;
+        read_c       r2;
+        rsp_packet_c h1;
+        req_item_c   it;
+        longint      count0;
+        q = (pass == 0) ? 8'h0D : 8'(8'h27 + d);
+        if (pass == 0) begin
+          open_qp(q, 1, 24'd1000);
+          r = new_read(q, 4, 4 * 256, 0);
+          register(r);
+          void'(send_order(r, '{0, 1}));
+          h1 = send(r, 2);
+          void'(send(r, 3));
+        end else begin
+          h1 = send_raw(q, 24'd1002, OP_MIDDLE, 1'b0, 256);
+          void'(send_raw(q, 24'd1003, OP_LAST, 1'b0, 100));
+        end
+        it = post_open(q, 1, 24'd50);
+        it.after = h1;
+        it.delay = d;
+        r2 = new_read(q, 3, 3 * 256, 0);
+        void'(post_read(r2));
+        wait_taken(it);
+        count0 = retry_taken;
+        void'(send_order(r2, '{2, 0, 1}));
+        drain(4000, "OPEN between two headers");
+        if (retry_taken != count0 + 1 || retries_seen[retries_seen.size() - 1].psn != 24'd50 ||
+            retries_seen[retries_seen.size() - 1].npkts != 2)
+          bench_fail($sformatf("OPEN %0d cycles after a header: the first gap after it did not ask for PSN 50 x2", d));
+      end
+  endtask
+
+  // Two headers of one fresh read two cycles apart: the second sees the
+  // first's window bit, not the fresh entry's empty half.
+  task automatic cex_fresh_read_twice();
+    for (int i = 0; i < 8; i++) begin
+      bit [7:0]    q;
+      read_c       r;
+      rsp_packet_c p;
+      longint      count0;
+      q = 8'((i % slices) * 64 + 14);
+      open_qp(q, 1, 24'($urandom));
+      r = new_read(q, 1, rnd(1, 128), 0);
+      register(r);
+      void'(send(r, 0));
+      p = send(r, 0);
+      p.rd = null;
+      expect_class(p, CLASS_DUPLICATE, "a duplicate two cycles behind the first header of a read");
+      drain(2000, "fresh read twice");
+      r = new_read(q, 2, 256 + rnd(1, 128), 0);
+      register(r);
+      count0 = retry_taken;
+      send_all(r);
+      drain(2000, "fresh read of two packets");
+      if (retry_taken != count0) bench_fail("a reissue for a fresh read whose packets came two cycles apart");
+    end
+  endtask
+
   task automatic test_protocol();
     read_c       r;
     read_c       a;
@@ -1422,14 +1545,24 @@ module rre_tb;
     rsp_packet_c p;
     req_item_c   it;
     longint      retries0;
+    bit [7:0]    second;
+    bit [7:0]    third;
+    bit [7:0]    fourth;
+    bit [7:0]    between;
+    bit [7:0]    split;
     watchdog = cycle + 60000;
     all_ready();
     set_tick(32'hFFFF);
+    second = fold(8'h45);
+    third = fold(8'h8A);
+    fourth = fold(8'hC3);
+    between = fold(8'h46);
+    split = fold(8'h47);
     void'(post_open(8'h01, 1, 24'h000100));
     void'(post_open(8'h02, 1, 24'h000000));
-    void'(post_open(8'h45, 2, 24'h123400));
-    void'(post_open(8'h8A, 3, 24'hFFFFF0));
-    open_qp(8'hC3, 5, 24'h7FFFF8);
+    void'(post_open(second, 2, 24'h123400));
+    void'(post_open(third, 3, 24'hFFFFF0));
+    open_qp(fourth, 5, 24'h7FFFF8);
 
     // headers of one QP two cycles apart, in order and with gaps
     r = new_read(8'h01, 64, 64 * 256, 0);
@@ -1452,14 +1585,14 @@ module rre_tb;
     drain(4000, "one-beat reads");
 
     // first packet lost, then found
-    r = new_read(8'h45, 4, rand_length(8'h45, 4, 1), rnd(0, 127));
+    r = new_read(second, 4, rand_length(second, 4, 1), rnd(0, 127));
     register(r);
     void'(send_order(r, '{1, 0, 2, 3}));
     drain(4000, "first packet late");
 
     // gaps across reads: only the read's own packets are asked for
-    a = new_read(8'h45, 4, 4 * 512, 0);
-    b = new_read(8'h45, 4, rand_length(8'h45, 4, 1), 5);
+    a = new_read(second, 4, 4 * 512, 0);
+    b = new_read(second, 4, rand_length(second, 4, 1), 5);
     void'(post_read(a));
     register(b);
     void'(send(a, 0));
@@ -1473,10 +1606,10 @@ module rre_tb;
     drain(4000, "gaps across reads");
 
     // READ 100-103, a WRITE's PSNs 104-109, READ 110-113: no reissue
-    open_qp(8'h46, 1, 24'd100);
-    a = new_read(8'h46, 4, 4 * 256, 0);
-    qp_psn[8'h46] += 24'd6;
-    b = new_read(8'h46, 4, 4 * 256, 0);
+    open_qp(between, 1, 24'd100);
+    a = new_read(between, 4, 4 * 256, 0);
+    qp_psn[between] += 24'd6;
+    b = new_read(between, 4, 4 * 256, 0);
     void'(post_read(a));
     register(b);
     retries0 = retry_taken;
@@ -1484,7 +1617,7 @@ module rre_tb;
     send_all(b);
     drain(4000, "READ, WRITE, READ");
     if (retry_taken != retries0) bench_fail("a reissue for PSNs between two reads");
-    p = send_raw(8'h46, 24'd106, OP_ONLY, 1'b0, 64);
+    p = send_raw(between, 24'd106, OP_ONLY, 1'b0, 64);
     expect_class(p, CLASS_STRAY, "a PSN between two reads");
 
     // duplicates and strays
@@ -1554,10 +1687,26 @@ module rre_tb;
     register(r);
     drain(4000, "refused READ");
 
+    // slices that are not built refuse at once, after an OPEN too
+    for (int s = slices; s < 4; s++) begin
+      bit [7:0] q;
+      q = 8'(s * 64 + 5);
+      r = new_read(q, 2, 300, 0);
+      register(r);
+      p = send(r, 0);
+      expect_class(p, CLASS_REFUSED, "a packet of a slice that is not built");
+      open_qp(q, 1, r.psn);
+      r = new_read(q, 1, 64, 0);
+      register(r);
+      void'(send(r, 0));
+      void'(send_raw(q, r.psn, OP_ONLY, 1'b1, 64));
+      drain(4000, "READ of a slice that is not built");
+    end
+
     // an RDMA READ of 128 packets in two registrations
-    open_qp(8'h47, 1, 24'h00AB00);
-    a = new_read(8'h47, 64, 64 * 256, 0, 1'b0);
-    b = new_read(8'h47, 64, 64 * 256 - 77, 0, 1'b1);
+    open_qp(split, 1, 24'h00AB00);
+    a = new_read(split, 64, 64 * 256, 0, 1'b0);
+    b = new_read(split, 64, 64 * 256 - 77, 0, 1'b1);
     b.host_addr = a.host_addr + 64'(a.length);
     b.remote_addr = a.remote_addr + 64'(a.length);
     b.lkey = a.lkey;
@@ -1590,8 +1739,8 @@ module rre_tb;
       set.delete();
       for (int i = 0; i < 8; i++) begin
         bit [7:0] q;
-        q = (pass == 0) ? ((i % 2 == 1) ? 8'h45 : 8'h01) : 8'h01;
-        if (pass == 0 && i >= 4) q = (i % 2 == 1) ? 8'h8A : 8'hC3;
+        q = (pass == 0) ? ((i % 2 == 1) ? second : 8'h01) : 8'h01;
+        if (pass == 0 && i >= 4) q = (i % 2 == 1) ? third : fourth;
         set.push_back(new_read(q, 4, 4 * (128 << qp_code[q]), 0));
         it = post_read(set[i]);
       end
@@ -1602,7 +1751,7 @@ module rre_tb;
     end
 
     // PSNs across the wrap, with a gap at the wrap
-    r = new_read(8'h8A, 32, 32 * 1024, 0);
+    r = new_read(third, 32, 32 * 1024, 0);
     register(r);
     for (int k = 0; k < 32; k++)
       if (r.psn_of(k) != 24'hFFFFFF) void'(send(r, k));
@@ -1613,7 +1762,7 @@ module rre_tb;
     // every PMTU, odd lengths and host offsets
     for (int i = 0; i < 20; i++) begin
       bit [7:0] q;
-      q = (i % 4 == 0) ? 8'h01 : (i % 4 == 1) ? 8'h45 : (i % 4 == 2) ? 8'h8A : 8'hC3;
+      q = (i % 4 == 0) ? 8'h01 : (i % 4 == 1) ? second : (i % 4 == 2) ? third : fourth;
       r = simple_read(q, rnd(1, 6));
       void'(post_read(r));
       send_all(r);
@@ -1621,26 +1770,38 @@ module rre_tb;
     drain(20000, "PMTU and offsets");
     check_counters("protocol");
 
-    // sixteen reads on one QP, then the next waits, and so does the one behind it
-    set.delete();
-    for (int i = 0; i < 16; i++) begin
-      set.push_back(new_read(8'h02, 2, rand_length(8'h02, 2, 1), 0));
-      it = post_read(set[i]);
+    // On every built slice, sixteen reads on one QP: a seventeenth is taken
+    // and held, a response to it is a stray, and nothing behind it is taken.
+    for (int s = 0; s < slices; s++) begin
+      bit [7:0]    q;
+      rsp_packet_c early;
+      q = 8'(s * 64 + 2);
+      if (s > 0) open_qp(q, 1, 24'($urandom));
+      set.delete();
+      for (int i = 0; i < 16; i++) begin
+        set.push_back(new_read(q, 2, rand_length(q, 2, 1), 0));
+        it = post_read(set[i]);
+      end
+      wait_taken(it);
+      c = new_read(q, 1, 64, 0);
+      it = post_read(c);
+      r = new_read(8'h01, 1, 64, 0);
+      void'(post_read(r));
+      wait_taken(it, 300);
+      cycles(int'(SETTLE));
+      early = packet(c, 0);
+      early.rd = null;
+      rsp_queue.push_back(early);
+      expect_class(early, CLASS_STRAY, "a response to a READ held for a read entry");
+      cycles(100);
+      if (r.taken_cycle >= 0) bench_fail("a registration behind a held READ was taken");
+      if (req_valid !== 1'b1) bench_fail("bench: the waiting READ is not on the port");
+      foreach (set[i]) send_all(set[i]);
+      void'(send(c, 0));
+      void'(send(r, 0));
+      drain(8000, "seventeenth read");
+      if (c.taken_cycle > r.taken_cycle) bench_fail("registrations taken out of order");
     end
-    wait_taken(it);
-    c = new_read(8'h02, 1, 64, 0);
-    it = post_read(c);
-    r = new_read(8'h01, 1, 64, 0);
-    void'(post_read(r));
-    cycles(300);
-    // The seventeenth READ may be taken and held; nothing behind it may be.
-    if (r.taken_cycle >= 0) bench_fail("a registration behind a held READ was taken");
-    if (req_valid !== 1'b1) bench_fail("bench: the waiting READ is not on the port");
-    foreach (set[i]) send_all(set[i]);
-    void'(send(c, 0));
-    void'(send(r, 0));
-    drain(8000, "seventeenth read");
-    if (c.taken_cycle > r.taken_cycle) bench_fail("registrations taken out of order");
 
     // forty reads of one QP at once: each beyond sixteen is held, then freed
     set.delete();
@@ -1653,6 +1814,219 @@ module rre_tb;
     end
     drain(20000, "reads held one after another");
     check_counters("protocol, sixteen reads");
+
+    cex_open_between_headers();
+    cex_fresh_read_twice();
+    check_counters("protocol, model cases");
+  endtask
+
+  // RULES FROM THE PROTOCOL MODEL
+  // No reissue for a read that has finished: a refused read that waits for
+  // its completion past several timer periods, a gap header in flight when
+  // OPEN flushes its read, and a timer probe in flight across OPEN
+  function automatic int reissues_of(bit [7:0] q, bit [23:0] psn, longint after);
+    int n;
+    n = 0;
+    foreach (retries_seen[i])
+      if (retries_seen[i].qpi == q && retries_seen[i].psn == psn && retries_seen[i].offered > after) n++;
+    return n;
+  endfunction
+
+  task automatic cex_finished_reads();
+    bit [7:0]    q;
+    read_c       r;
+    read_c       r2;
+    rsp_packet_c p;
+    req_item_c   it;
+    longint      count0;
+    q = 8'h05;
+    set_limit(1);
+    set_tick(16);
+
+    // a refused read held back by cq_ready
+    count0 = retry_taken;
+    qp_psn[q] = 24'd100;
+    r = new_read(q, 1, 256, 0);
+    cq_low_until = cycle + 200;
+    register(r);
+    drain(1000, "refused read held on cq_");
+    if (retry_taken != count0) bench_fail("a reissue for a refused read");
+    if (r.cq_status != STATUS_REFUSED) bench_fail("bench: the read on a closed QP was not refused");
+
+    // The gap header of a read that OPEN flushes one to eight cycles later.
+    // A tick of 64 keeps the timer quiet until the header has come.
+    set_tick(64);
+    for (int d = 1; d <= 8; d++) begin
+      longint opened;
+      open_qp(q, 1, 24'(d * 1000 + 200));
+      r = new_read(q, 2, 512, 0);
+      register(r);
+      p = send(r, 1);
+      it = post_open(q, 1, 24'(d * 1000 + 300));
+      it.after = p;
+      it.delay = d;
+      wait_taken(it);
+      opened = it.taken_cycle;
+      r2 = new_read(q, 1, 256, 0);
+      register(r2);
+      count0 = retry_taken;
+      drain(4000, "gap header across OPEN");
+      if (reissues_of(q, r.psn, opened + OPEN_CYCLES) != 0)
+        bench_fail($sformatf("a reissue for PSN 0x%06h, whose read OPEN flushed %0d cycles after its header", r.psn, d));
+      if (r.cq_status != STATUS_FLUSHED && r.cq_status != STATUS_DONE)
+        bench_fail("bench: the read across OPEN finished neither flushed nor done");
+      if (r2.cq_status != STATUS_LIMIT || reissues_of(q, r2.psn, opened) != 1)
+        bench_fail($sformatf("after OPEN the retry limit of 1 took %0d reissues and status %s, one reissue then the limit expected",
+                             reissues_of(q, r2.psn, opened), status_name(r2.cq_status)));
+    end
+
+    // a timer probe in flight when OPEN flushes its read
+    set_tick(16);
+    for (int d = 0; d < 16; d++) begin
+      longint opened;
+      open_qp(q, 1, 24'(d * 1000 + 400));
+      r = new_read(q, 1, 256, 0);
+      register(r);
+      cycles(18 + 2 * d);
+      it = post_open(q, 1, 24'(d * 1000 + 500));
+      wait_taken(it);
+      opened = it.taken_cycle;
+      drain(2000, "timer probe across OPEN");
+      if (reissues_of(q, r.psn, opened + OPEN_CYCLES) != 0)
+        bench_fail($sformatf("a reissue for PSN 0x%06h offered after the OPEN that flushed its read", r.psn));
+    end
+
+    // A read retires while its timer probe is on its way, and a READ of
+    // another QP registered at once may take its pool entry. Its last beat
+    // leaves hw_ at every fourth cycle around the timer's expiry. A tick of
+    // 48 keeps the timer quiet until the response has come.
+    set_limit(3);
+    set_tick(48);
+    for (int d = 0; d < 15; d++) begin
+      bit [7:0] other;
+      other = fold(8'h43);
+      open_qp(8'h09, 1, 24'(d * 64));
+      open_qp(other, 1, 24'(d * 64 + 700));
+      r = new_read(8'h09, 1, 256, 0);
+      register(r);
+      hw_low_until = cycle + 100000;
+      p = send(r, 0);
+      wait_sent(p);
+      while (cycle < p.taken_cycle + 92 + 4 * d) @(negedge core_clk);
+      hw_low_until = cycle;
+      r2 = new_read(other, 2, 512, 0);
+      it = post_read(r2);
+      wait_taken(it);
+      for (int k = 0; k < 2; k++) begin
+        rsp_packet_c late;
+        late = send(r2, k);
+        late.not_before = cycle + 100;
+      end
+      drain(2000, "probe of a read that retires");
+      if (reissues_of(8'h09, r.psn, r.taken_cycle) != 0) bench_fail("a reissue for a read that was complete");
+    end
+    set_limit(7);
+  endtask
+
+  // EVERY QP
+  // Every QP of every built slice gets a READ of five packets whose last is
+  // lost. The READs are registered 32 cycles apart, and each sends four
+  // packets 1.25 timer periods apart, so the timer must be restarted by
+  // each to stay quiet. The reissue of the last packet must then come
+  // between two and three periods after the fourth, plus the time that
+  // the QPs expiring at the same tick wait for each other.
+  task automatic sweep_timers();
+    int          tick;
+    int          count;
+    int          gap;
+    int          next;
+    longint      start;
+    read_c       reads[$];
+    longint      due[$];
+    longint      last_accept[256];
+    longint      reissue[256];
+    req_item_c   it;
+    tick = 1024;
+    gap = tick + tick / 4;
+    count = 64 * slices;
+    set_tick(tick);
+    set_limit(7);
+    responder_on = 1;
+    for (int q = 0; q < count; q++) it = post_open(8'(q), 1, 24'($urandom));
+    wait_taken(it, 8000);
+    for (int q = 0; q < count; q++) begin
+      reads.push_back(new_read(8'(q), 5, 4 * 256 + rnd(1, 256), 0));
+      due.push_back(-1);
+      last_accept[q] = -1;
+      reissue[q] = -1;
+    end
+
+    // a READ every 32 cycles, and packets 0 to 3 of each, gap cycles apart
+    start = cycle;
+    next = 0;
+    while (1) begin
+      int left;
+      if (next < count && cycle >= start + 32 * next) begin
+        void'(post_read(reads[next]));
+        next++;
+      end
+      left = count - next;
+      foreach (reads[q]) begin
+        if (due[q] < 0 && reads[q].taken_cycle >= 0) due[q] = reads[q].taken_cycle + SETTLE;
+        if (due[q] >= 0 && reads[q].sent < 4 && cycle >= due[q]) begin
+          void'(send(reads[q], reads[q].sent));
+          reads[q].sent++;
+          due[q] = cycle + gap;
+        end
+        if (reads[q].sent < 4) left++;
+      end
+      if (left == 0) break;
+      @(negedge core_clk);
+    end
+    drain(8 * tick + 4000, "a timer on every QP");
+    responder_on = 0;
+
+    // the reissue of each read came within its window
+    foreach (reads[q]) last_accept[q] = reads[q].accept_cycle[3];
+    foreach (retries_seen[i])
+      if (retries_seen[i].timer && retries_seen[i].cycle > last_accept[retries_seen[i].qpi] &&
+          reissue[retries_seen[i].qpi] < 0)
+        reissue[retries_seen[i].qpi] = retries_seen[i].cycle;
+    for (int q = 0; q < count; q++) begin
+      if (reissue[q] < 0) bench_fail($sformatf("QP 0x%02h: no timer reissue after its last accepted packet", q));
+      else if (reissue[q] - last_accept[q] > 3 * tick + 1024)
+        bench_fail($sformatf("QP 0x%02h: timer reissue %0d cycles after the last accepted packet, tick %0d",
+                             q, reissue[q] - last_accept[q], tick));
+    end
+    check_counters("a timer on every QP");
+  endtask
+
+  // One QP at a time on every slice, with the shortest tick: the reissue
+  // comes no sooner than two periods (judged by the model) and no later than
+  // three periods and the pipeline after the last accepted packet.
+  task automatic timer_window();
+    int tick;
+    for (int i = 0; i < 8; i++) begin
+      bit [7:0]    q;
+      read_c       r;
+      rsp_packet_c p;
+      longint      count0;
+      tick = (i % 2 == 0) ? 16 : 48;
+      set_tick(tick);
+      q = 8'((i % slices) * 64 + 50 + i);
+      open_qp(q, 1, 24'($urandom));
+      r = new_read(q, 3, 3 * 256, 0);
+      register(r);
+      p = send_order(r, '{0, 1});
+      wait_sent(p);
+      count0 = retry_taken;
+      wait_retry(count0 + 1, 4 * tick + 100, "timer window");
+      if (retries_seen[retries_seen.size() - 1].cycle - p.taken_cycle > 3 * tick + 40)
+        bench_fail($sformatf("timer reissue %0d cycles after the last accepted packet, tick %0d",
+                             retries_seen[retries_seen.size() - 1].cycle - p.taken_cycle, tick));
+      void'(send(r, 2));
+      drain(2000, "timer window");
+    end
   endtask
 
   // RETRY
@@ -1673,8 +2047,11 @@ module rre_tb;
     rsp_packet_c p;
     longint      since;
     longint      count0;
-    watchdog = cycle + 50000;
+    watchdog = cycle + 80000 + 10000 * slices;
     all_ready();
+    cex_finished_reads();
+    sweep_timers();
+    timer_window();
     tick = 32;
     set_tick(tick);
     set_limit(3);
@@ -1844,15 +2221,115 @@ module rre_tb;
     check_counters("retry");
   endtask
 
+  // EVERY ROW
+  // Round i works on three rows of every built slice at once. Row i+2 opens
+  // and sees a stray header before any READ, row i+1 reads into entry 0, and
+  // row i opens again at an earlier PSN. That row's first header then lies
+  // far behind the expected PSN of context A, so only the OPEN's PSN gives
+  // the gap that the model expects. No OPEN of the slice comes between it
+  // and that header. Late packets of the finished reads must be strays.
+  task automatic sweep_rows();
+    bit [23:0]   base[256];
+    read_c       first[256];
+    read_c       second[256];
+    req_item_c   it;
+    rsp_packet_c p;
+    for (int i = -2; i < 65; i++) begin
+      for (int s = 0; s < slices; s++) begin
+        bit [7:0] q;
+        if (i + 2 < 64) begin
+          q = 8'(s * 64 + i + 2);
+          base[q] = 24'(rnd(24'h100000, 24'h7FFFFF));
+          it = post_open(q, 1, base[q]);
+        end
+        if (i + 1 >= 0 && i + 1 < 64) begin
+          q = 8'(s * 64 + i + 1);
+          first[q] = new_read(q, 4, 4 * 256, rnd(0, 127));
+          it = post_read(first[q]);
+        end
+        if (i >= 0 && i < 64) begin
+          q = 8'(s * 64 + i);
+          it = post_open(q, 1, base[q] - 24'd1000);
+          second[q] = new_read(q, 3, 2 * 256 + rnd(1, 256), rnd(0, 127));
+          it = post_read(second[q]);
+        end
+      end
+      wait_taken(it, 4000);
+      for (int s = 0; s < slices; s++) begin
+        bit [7:0] q;
+        if (i + 2 < 64) begin
+          q = 8'(s * 64 + i + 2);
+          p = send_raw(q, 24'h000010, OP_ONLY, 1'b0, 64);
+          p.not_before = cycle + RACE_CYCLES;
+        end
+      end
+      for (int s = 0; s < slices; s++) begin
+        bit [7:0] q;
+        if (i + 1 >= 0 && i + 1 < 64) send_all(first[8'(s * 64 + i + 1)]);
+        if (i >= 0 && i < 64) begin
+          q = 8'(s * 64 + i);
+          void'(send_order(second[q], '{2, 0, 1}));
+          p = send(first[q], 1);
+          p.rd = null;
+        end
+        if (i - 1 >= 0 && i - 1 < 64) begin
+          p = send(second[8'(s * 64 + i - 1)], 0);
+          p.rd = null;
+        end
+      end
+      drain(6000, "every row");
+    end
+    check_counters("every row");
+  endtask
+
+  // While the walk retires complete reads of one QP one by one, an OPEN of
+  // that QP comes at each offset, or other QPs of its slice register and
+  // open, so that their row reads replace the walk's copy of the row.
+  task automatic open_in_walk();
+    read_c set[$];
+    for (int d = 0; d < 24; d++) begin
+      bit [7:0]  q;
+      req_item_c it;
+      q = 8'((d % slices) * 64 + 40);
+      open_qp(q, 1, 24'($urandom));
+      set.delete();
+      for (int i = 0; i < 12; i++) begin
+        set.push_back(new_read(q, 1, rnd(1, 128), 0));
+        it = post_read(set[i]);
+      end
+      wait_taken(it);
+      cq_pct = (d % 3 == 0) ? 50 : 100;
+      foreach (set[i]) void'(send(set[i], 0));
+      while (!set[0].cq_seen) @(negedge core_clk);
+      if (d < 16) begin
+        cycles(d * 3);
+        open_qp(q, 1, 24'($urandom));
+      end else begin
+        cycles(d - 16);
+        for (int i = 1; i <= 3; i++) begin
+          read_c other;
+          void'(post_open(q + 8'(i), 1, 24'($urandom)));
+          other = new_read(q + 8'(i), 1, rnd(1, 128), 0);
+          void'(post_read(other));
+          void'(send(other, 0));
+        end
+      end
+      drain(4000, "a walk beside row reads");
+      cq_pct = 100;
+    end
+  endtask
+
   // FLUSH
   task automatic test_flush();
     read_c       r;
     read_c       set[$];
     rsp_packet_c p;
     req_item_c   it;
-    watchdog = cycle + 40000;
+    watchdog = cycle + 60000 + 20000 * slices;
     all_ready();
     set_tick(32'hFFFF);
+    sweep_rows();
+    open_in_walk();
 
     // OPEN with reads outstanding in every state
     open_qp(8'h21, 1, 24'h010000);
@@ -1934,6 +2411,85 @@ module rre_tb;
     end
   endtask
 
+  // RULES FROM THE PROTOCOL MODEL
+  // With one pool entry free, a duplicate of a finished one-packet read is
+  // taken around the cycle in which its completion is offered, while the
+  // next READ takes that entry at once. The duplicate must be dropped and
+  // the new read must wait for its own packet.
+  task automatic cex_duplicate_on_reuse(bit [7:0] qps[$], bit [7:0] q);
+    read_c       reads[$];
+    read_c       freed;
+    longint      latency;
+    fill_pool(qps, reads);
+    freed = reads[0];
+    send_all(freed);
+    freed.sent = freed.npkts;
+    while (!freed.cq_seen) @(negedge core_clk);
+    open_qp(q, 1, 24'($urandom));
+    latency = -1;
+    for (int d = -4; d <= 3; d++) begin
+      read_c       r1;
+      read_c       r2;
+      rsp_packet_c h;
+      rsp_packet_c dup;
+      rsp_packet_c p;
+      req_item_c   it;
+      r1 = new_read(q, 1, rnd(1, 128), 0);
+      register(r1);
+      h = send(r1, 0);
+      if (latency >= 0) begin
+        dup = packet(r1, 0);
+        dup.rd = null;
+        dup.after = h;
+        dup.delay = int'(latency) + d;
+        rsp_queue.push_back(dup);
+      end
+      r2 = new_read(q, 1, rnd(1, 128), 0);
+      it = post_read(r2);
+      wait_taken(it);
+      while (!r1.cq_seen) @(negedge core_clk);
+      if (latency < 0) latency = r1.offer_cycle - h.taken_cycle;
+      p = send(r2, 0);
+      p.not_before = cycle + 100;
+      drain_sent(2000);
+      while (!r2.cq_taken) @(negedge core_clk);
+      if (r2.cq_status != STATUS_DONE || r2.offer_cycle < p.taken_cycle)
+        bench_fail("a READ that took a freed entry finished before its own packet");
+    end
+    foreach (reads[i]) if (reads[i].sent == 0) send_all(reads[i]);
+    drain(40000, "duplicate on a reused entry");
+    check_pool_free(512);
+  endtask
+
+  // A registration whose descriptor write may meet the descriptor read of a
+  // retirement: the READ is taken at each cycle around the completion of
+  // the read before it on the same QP.
+  task automatic cex_descriptor_slot(bit [7:0] q);
+    longint latency;
+    open_qp(q, 1, 24'($urandom));
+    latency = -1;
+    for (int d = -10; d <= 4; d++) begin
+      read_c       r1;
+      read_c       r2;
+      rsp_packet_c h;
+      req_item_c   it;
+      r1 = new_read(q, 1, rnd(1, 128), 0);
+      register(r1);
+      h = send(r1, 0);
+      r2 = new_read(q, 1, rnd(1, 128), 0);
+      it = post_read(r2);
+      if (latency >= 0) begin
+        it.after = h;
+        it.delay = int'(latency) + d;
+      end
+      wait_taken(it);
+      while (!r1.cq_seen) @(negedge core_clk);
+      if (latency < 0) latency = r1.offer_cycle - h.taken_cycle;
+      void'(send(r2, 0));
+      drain(2000, "registration beside a retirement's descriptor read");
+    end
+  endtask
+
   // POOL
   task automatic fill_pool(bit [7:0] qps[$], ref read_c reads[$]);
     req_item_c it;
@@ -1959,10 +2515,13 @@ module rre_tb;
     rsp_packet_c p;
     rsp_packet_c last;
     req_item_c   it;
+    bit [7:0]    extra_qps[3];
     watchdog = cycle + 80000;
     all_ready();
     set_tick(32'hFFFF);
     spread_qps(qps, 32, 16);
+    // rows 2, 5 and 8 lie outside the spread at every slice count
+    extra_qps = '{fold(8'h42), fold(8'h45), fold(8'h48)};
 
     // windows and rows left dirty by a core reset
     for (int i = 0; i < 16; i++) void'(post_open(qps[i], 2, 24'($urandom)));
@@ -2001,9 +2560,9 @@ module rre_tb;
     // With every entry in use, each read retires while a duplicate of its
     // last packet chases the registration that takes its pool entry at once.
     open_all(qps, 1);
-    void'(post_open(8'h46, 1, 24'h777000));
-    void'(post_open(8'h47, 1, 24'h888000));
-    open_qp(8'h48, 1, 24'h999000);
+    void'(post_open(extra_qps[0], 1, 24'h777000));
+    void'(post_open(extra_qps[1], 1, 24'h888000));
+    open_qp(extra_qps[2], 1, 24'h999000);
     fill_pool(qps, reads);
     for (int j = 0; j < 24; j++) begin
       read_c r;
@@ -2015,7 +2574,7 @@ module rre_tb;
       p.not_before = cycle + longint'(j) % 16;
       rsp_queue.push_back(p);
       while (!r.cq_seen) @(negedge core_clk);
-      extra = new_read(8'h46 + 8'(j % 3), 2, rnd(257, 512), rnd(0, 127));
+      extra = new_read(extra_qps[j % 3], 2, rnd(257, 512), rnd(0, 127));
       void'(post_read(extra));
       waiting.push_back(extra);
       drain_sent(2000);
@@ -2026,21 +2585,43 @@ module rre_tb;
     check_pool_free(512);
     check_counters("pool full");
 
-    // and one READ more must wait
+    // No READ is taken on a full pool. Each waits for the next free entry.
     fill_pool(qps, reads);
-    // The first READ beyond a full pool may be taken and held; the next may not.
-    extra = new_read(8'h46, 2, 400, 0);
+    extra = new_read(extra_qps[0], 2, 400, 0);
     void'(post_read(extra));
-    c = new_read(8'h47, 2, 300, 0);
-    it = post_read(c);
+    c = new_read(extra_qps[1], 2, 300, 0);
+    void'(post_read(c));
     cycles(300);
-    if (it.taken_cycle >= 0) bench_fail("a READ taken behind a READ held by a full pool");
-    foreach (reads[i]) send_all(reads[i]);
+    if (extra.taken_cycle >= 0) bench_fail("a READ taken on a full pool");
+    for (int j = 0; j < 2; j++) begin
+      read_c  freed;
+      read_c  next;
+      longint offered;
+      freed = reads[rnd(0, qps.size() - 1)];
+      while (freed.sent == freed.npkts) freed = reads[rnd(0, qps.size() - 1)];
+      next = (j == 0) ? extra : c;
+      send_all(freed);
+      freed.sent = freed.npkts;
+      while (!freed.cq_seen) @(negedge core_clk);
+      offered = cycle;
+      while (next.taken_cycle < 0) begin
+        @(negedge core_clk);
+        if (cycle > offered + 200) bench_fail("a READ not taken 200 cycles after a pool entry was freed");
+      end
+      cycles(20);
+      if (j == 0 && c.taken_cycle >= 0) bench_fail("a READ taken on a full pool");
+      check_pool_free(0);
+    end
+    foreach (reads[i]) if (reads[i].sent == 0) send_all(reads[i]);
     send_all(extra);
     send_all(c);
-    drain(40000, "READ behind a full pool");
+    drain(40000, "READs behind a full pool");
     check_pool_free(512);
     check_counters("pool");
+
+    cex_duplicate_on_reuse(qps, extra_qps[2]);
+    cex_descriptor_slot(extra_qps[1]);
+    check_counters("pool, model cases");
   endtask
 
   // BACK-PRESSURE
@@ -2097,7 +2678,24 @@ module rre_tb;
         drain(6000, "short last beats");
       end
     end
+
+    // reissues pile up behind a long stall on retry_, from gaps and timers
+    all_ready();
+    set_tick(64);
+    set.delete();
+    for (int i = 0; i < 8; i++) begin
+      bit [7:0] q;
+      q = 8'((i % slices) * 64 + 56 + i / slices);
+      open_qp(q, 1, 24'($urandom));
+      set.push_back(new_read(q, 6, 6 * 256, 0));
+      it = post_read(set[i]);
+    end
+    wait_taken(it);
+    retry_low_until = cycle + 3000;
+    foreach (set[i]) void'(send_order(set[i], '{0, 2, 4}));
+    drain(20000, "reissues behind a stalled retry_");
     responder_on = 0;
+    set_tick(32'hFFFF);
     check_counters("back-pressure");
   endtask
 
@@ -2488,6 +3086,31 @@ module rre_tb;
   endtask
 
 
+  // FOUR-STATE
+  // A short run for the four-state simulator, with every kind of output
+  // transfer on each built slice
+  task automatic test_fourstate();
+    watchdog = cycle + 20000;
+    all_ready();
+    set_tick(32);
+    for (int s = 0; s < slices; s++) begin
+      bit [7:0]    q;
+      read_c       r;
+      rsp_packet_c p;
+      q = 8'(s * 64 + 3);
+      open_qp(q, 1, 24'($urandom));
+      r = new_read(q, 4, 4 * 256 - 50, rnd(0, 127));
+      register(r);
+      p = send_order(r, '{0, 2});
+      wait_sent(p);
+      wait_retry(retry_taken + 1, 400, "four-state gap");
+      wait_retry(retry_taken + 1, 400, "four-state timer");
+      void'(send_order(r, '{1, 3}));
+      drain(2000, "four-state read");
+    end
+    check_counters("four-state");
+  endtask
+
   // MAIN
   initial begin
     core_rst_n = 1'b1;
@@ -2589,23 +3212,21 @@ module rre_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
     ring_phase_ns = rnd(0, 9000) / 1000.0;
-    m = new(4);
+    slices = 4;
+    m = new(slices);
 
     power_on();
-    case (test)
-      "workload":     test_workload();
-      "latency":      test_latency();
-      "rates":        test_rates();
-      "protocol":     test_protocol();
-      "retry":        test_retry();
-      "flush":        test_flush();
-      "pool":         test_pool();
-      "backpressure": test_backpressure();
-      "random":       test_random();
-      "resets":       test_resets();
-      "ring":         test_ring();
-      default:        bench_fail($sformatf("no test named %s", test));
-    endcase
+    if (!(test inside {"workload", "latency", "rates", "protocol", "retry", "flush", "pool",
+                       "backpressure", "random", "resets", "ring", "fourstate"}))
+      bench_fail($sformatf("no test named %s", test));
+    test_started = 1;
+    wait (test_done);
+
+    // every pool entry is free again once the engine is idle
+    if (!finished) begin
+      drain(40000, "end of the run");
+      check_pool_free(512);
+    end
     keep_going = 0;
     if (!finished && failures > 0) bench_fail($sformatf("%0d failures", failures));
     if (!finished) begin
@@ -2615,6 +3236,22 @@ module rre_tb;
       $finish;
     end
   end
+
+  // TESTS
+  // Each test starts from an initial block of its own. The simulator then
+  // builds one routine per test and not one for all, which compiles faster.
+  initial begin wait (test_started); if (test == "workload") begin test_workload(); test_done = 1; end end
+  initial begin wait (test_started); if (test == "latency") begin test_latency(); test_done = 1; end end
+  initial begin wait (test_started); if (test == "rates") begin test_rates(); test_done = 1; end end
+  initial begin wait (test_started); if (test == "protocol") begin test_protocol(); test_done = 1; end end
+  initial begin wait (test_started); if (test == "retry") begin test_retry(); test_done = 1; end end
+  initial begin wait (test_started); if (test == "flush") begin test_flush(); test_done = 1; end end
+  initial begin wait (test_started); if (test == "pool") begin test_pool(); test_done = 1; end end
+  initial begin wait (test_started); if (test == "backpressure") begin test_backpressure(); test_done = 1; end end
+  initial begin wait (test_started); if (test == "random") begin test_random(); test_done = 1; end end
+  initial begin wait (test_started); if (test == "resets") begin test_resets(); test_done = 1; end end
+  initial begin wait (test_started); if (test == "ring") begin test_ring(); test_done = 1; end end
+  initial begin wait (test_started); if (test == "fourstate") begin test_fourstate(); test_done = 1; end end
 
   // WATCHDOG
   initial begin
