@@ -97,9 +97,9 @@ low    row 0 over context A, facing east; row 1 over context   52.9   3 columns
 
 Heights are in um. Macros in one column stand 0.096 um (two M4 pitches) apart:
 flush, the lowest pin of the upper macro lay 12 nm from the lower macro's M4
-obstruction, which sign-off's router check flagged in run 006. Every second tile
-of a form is mirrored, so that neighbouring
-tiles face a shared channel or stand back to back. ``flow/macros.tcl`` tries the
+obstruction, which sign-off's router check flagged in a first pass of run 006.
+Every second tile of a form is mirrored, so that neighbouring tiles face a shared
+channel or stand back to back. ``flow/macros.tcl`` tries the
 forms in this order and keeps the first that fits: two FIFO rows with all tiles
 tall, medium or low; then one FIFO row with the same three; then the first tiles
 medium over the FIFO and the rest tall east of it, reaching down to the top of the
@@ -194,9 +194,9 @@ two-track spacing. At one slice the host-write pins have the least room, 1.19
 places a pin.
 
 The router's own checker reports each notch pin twice (an end-of-line spacing and
-a short against the notch, which it takes as an obstruction, DRT-9950). OpenROAD's
-checker, which sign-off runs, reported none of them on the notch region of the
-routed layout of run 006.
+a short against the notch, which it takes as an obstruction, DRT-9950). Sign-off's
+router check, which runs OpenROAD's checker, reports none of them, and passed on
+the routed layout of run 006.
 
 Rows, taps and placement
 ------------------------
@@ -207,7 +207,7 @@ them. The tap cell also closes each row end. Rows stop 1.08 um from a macro, and
 row pieces shorter than 14 um are dropped, since they could not hold a tap.
 
 The placement density is 0.60. After the scan swap, the port buffers and the scan
-enable tree, the design area is 34,973 um2, macros included, at detailed
+enable tree, the design area is 34,951 um2, macros included, at detailed
 placement. At 0.60 each bin keeps two fifths for timing repair and the clock
 tree, while cells can still gather in the channels beside their macros.
 
@@ -236,9 +236,10 @@ output, so each chain inverts once a flop. A chain of odd length ends in an
 inverter, so that every scan output repeats its scan input, and the flow writes
 each chain's order and polarity to ``scan_chains.txt`` and ``scan_chains.rpt``.
 scan_en reaches the SE pins through a tree of its own, 24 pins to a leaf buffer
-and 12 buffers to each buffer above, and test_mode reaches the clock gates' test
-enables through a tree of the same kind (the three gates that take it inverted
-share one inverter). After stitching, any input port that still drives logic
+and 12 buffers to each buffer above. test_mode reaches the clock gates' test
+enables through a tree of the same kind, with four buffers to each buffer above
+the leaves, since its 146 leaves lie far apart (the three gates that take it
+inverted share one inverter). After stitching, any input port that still drives logic
 without a buffer of its own gets one.
 
 Clock tree
@@ -268,7 +269,9 @@ pin, fed from an ungated, non-inverting net of the register tree. The registers
 that drive the SRAM's inputs (within four cells of logic) give a mean latency at
 FF, and the tap aims 45 ps ahead of it (design review R11). Taps are tried in the
 order of their own latency against that target, nearest first, each try timed
-with its wires, until one lands within 3 ps. The early-ness at SS follows from
+with its wires, until one lands within 3 ps. The taps are not chosen again after
+the repair that follows, which moved the registers' latency by up to about 20 ps
+in the routed runs. The early-ness at SS follows from
 the cells' slower delays and is not set separately. Every SRAM input path carries
 it in its setup budget.
 

@@ -88,9 +88,10 @@ The SRAM clock pins hang on the register tree, tapped about 45 ps at FF ahead
 of the registers that drive them, so that most of their 50 ps hold is met by
 the tree. The same tap is about 85 ps early at SS, which every SRAM input path
 carries in its setup budget. The floorplan note (section Clock tree) gives the
-tree's settings and how each tap is chosen. At one slice the taps came out 36 to
-49 ps early at FF and 60 to 78 ps at SS, so the SS figure above is kept as the
-budget, with some margin.
+tree's settings and how each tap is chosen. In the routed runs at one slice the
+taps came out 25 to 53 ps early at FF and 36 to 91 ps at SS, after repair had
+moved the registers' latency. The budget below keeps 85 ps, and the few SRAMs
+tapped earlier carry up to 6 ps more on their input paths.
 
 Timing budgets
 --------------

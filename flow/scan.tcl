@@ -460,8 +460,8 @@ proc scan_stitch {} {
   puts "Scan: [dict size $first_stages] flops take data from the other clock,\
     [dict size $second_of] of them with their second stage behind them"
 
-  scan_enable_tree scan_en 0
-  scan_enable_tree test_mode 1
+  scan_enable_tree scan_en 0 12
+  scan_enable_tree test_mode 1 4
 
   # The new buffers and drivers take their supply pins from the grid's rules.
   global_connect
@@ -473,9 +473,10 @@ proc scan_stitch {} {
 # order so that it lies together. Buffers and inverter pairs that timing-driven
 # placement put on the net are taken out first. test_mode gets the same tree to the
 # clock gates' test enables, since repair's own buffering of that net left 29 of them
-# over the slew limit at sign-off. A few gates take test_mode inverted: those share
-# one inverter from the root.
-proc scan_enable_tree {port inverted_ok} {
+# over the slew limit at sign-off. Its leaves lie far apart, so each buffer above them
+# drives four, not twelve; at twelve the upper nets broke the slew limit too. A few
+# gates take test_mode inverted: those share one inverter from the root.
+proc scan_enable_tree {port inverted_ok trunk_fanout} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set leaf_master [$db findMaster BUFx4_ASAP7_75t_L]
@@ -574,7 +575,7 @@ proc scan_enable_tree {port inverted_ok} {
       lappend drivers [$buffer findITerm A]
     }
     set loads $drivers
-    set fanout 12
+    set fanout $trunk_fanout
     set master $trunk_master
     incr level
   }

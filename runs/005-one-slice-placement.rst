@@ -5,7 +5,7 @@ The RTL of commit ``3562767`` (no RTL change since ``02fde75``) was synthesized 
 ``SLICES`` = 1 (83,374 cells, 25,902 flops, 3,501 clock gates, 12 macros) and
 taken through ``make place`` with eight threads, in a copy of that commit with the
 layout scripts of this record. The placement was repeated as the scripts changed
-(run 006 explains the last two changes); the figures are those of the last, which
+(run 006 explains the changes); the figures are those of the last, which
 run 006 carries on to the GDS.
 
 Cause and fix
@@ -56,39 +56,39 @@ figure                          run 004 (four slices)        run 005 (one slice)
 die                             407.700 x 272.160 um         316.602 x 211.410 um
 utilization at the floorplan    56.03% of 94,782 um2         56.03% of 57,061 um2
 macros                          27                           12
-placed instances                158,411 (11,328 taps)        102,575 (6,910 taps)
+placed instances                158,411 (11,328 taps)        102,631 (6,910 taps)
 scan chains                     15 of 2,390 or 2,391 flops,  15 of 1,720 or 1,721 flops,
                                 1 of 88                      1 of 88
-setup WNS, core_clk, placed     -491 ps                      -213 ps
+setup WNS, core_clk, placed     -491 ps                      -210 ps
 setup TNS, core_clk, placed     -372 ns                      -65 ns
-global route estimate           not run                      no overflow, 28.6% of tracks
+global route estimate           not run                      no overflow, 28.2% of tracks
 floorplan check                 passed                       passed, self-test passed
 =============================== ============================ ============================
 
 Timing was read by the flow after detailed placement, SS, ideal clocks. The
 estimate is a global route of the placed DEF by OpenROAD with the platform's
 layer adjustments (``scripts/congestion_estimate.tcl``): no layer overflows, M3
-is the fullest at 46%.
+is the fullest at 45%.
 
 The misses by family, timed again by OpenROAD on the placed DEF at SS with
-placement wires (``scripts/path_families.tcl``, WNS -201.0 ps, 845 endpoints):
+placement wires (``scripts/path_families.tcl``, WNS -197.3 ps, 841 endpoints):
 
 =============================== ========= ========== ========
 family (start to end)           endpoints worst (ps) sum (ns)
 =============================== ========= ========== ========
-slice to slice                  48        -201.0     -6.0
-``cq_ready`` to retire          290       -188.5     -45.8
-``rsp_`` inputs to ingress      4         -161.2     -0.4
-pool to pool                    256       -159.6     -4.5
+slice to slice                  48        -197.3     -6.0
+``cq_ready`` to retire          290       -189.2     -46.0
+pool to pool                    244       -160.9     -4.4
+``rsp_`` inputs to ingress      4         -159.6     -0.4
+retire to retire                9         -135.6     -0.5
 ``core_rst_n`` to pool          6         -134.2     -0.4
-retire to retire                9         -130.9     -0.5
-``retry_`` inputs to retire     2         -120.7     -0.1
-ingress to slice                16        -87.8      -0.9
-others (14 families)            214       -81.1      -3.8
+``retry_`` inputs to retire     2         -122.5     -0.1
+ingress to slice                16        -84.0      -0.9
+others (14 families)            222       -79.0      -3.8
 =============================== ========= ========== ========
 
 The worst are RTL paths that the header and retire cuts address: ``cq_ready``
-into the 256 ``pending`` bits, ``context_b`` into ``res_distance`` in the slice,
+into the 256 ``pending`` bits, ``p1_fresh`` into ``res_distance`` in the slice,
 and the pool's own stage registers. The ``rsp_tvalid`` family reaches the
 skid-buffer control of the ingress, and ``core_rst_n`` is held by its one-period
 bound.

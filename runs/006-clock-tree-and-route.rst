@@ -1,92 +1,110 @@
 006: clock tree, routing and GDS at one slice
 =============================================
 
-The one-slice netlist of run 005 (commit ``3562767``) was taken on from placement
+The one-slice netlist of run 005 (commit ``3562767``) was taken from placement
 through the clock tree, global and detailed routing, filler cells and the GDS
 merge with ``make final`` and eight threads. It is the first run of the project's
-clock-tree step and the first that reached a GDS.
+clock-tree step and the first that reached a GDS. One pass to the GDS takes about
+ten minutes, synthesis included.
 
 Cause and fix
 -------------
 
-A first pass of this run, on the same netlist, reached the GDS and sign-off's
-timing checks, which failed ``port_buffers``: ``ring_in_valid`` and
-``rsp_tvalid`` met logic with no buffer. The flow's port buffering had passed over
-both, and over the scan inputs, which have no loads until the chains are
-stitched. After stitching, every input with loads other than one buffer now gets
-a BUFx6f of its own, kept from later repairs (18 at one slice). The figures below
-are those of the second pass. Its setup miss at sign-off is smaller than the first
-pass's (-28 ps on ``cq_ready`` into the retire unit's ``pending`` bits), with
-nothing changed on that path.
+Five earlier passes on the same netlist reached the GDS. Four of them went
+through sign-off's slack and electrical checks, three also through its router
+check, and each left a fault of the layout that the next pass removed. The fifth
+built a test_mode tree that found only two loads, behind inverters that repair had
+put on the net, and was not signed off.
 
-The SRAM taps were first chosen by the tap net's own latency alone, and came out
-13 ps late to 58 ps early at FF. Each try of a tap is now timed with its buffer
-and wires, and the search widens until one lands within 3 ps of the target.
+- The SRAM taps were first chosen by the tap net's own latency alone, and came out
+  13 ps late to 58 ps early at FF. Each try of a tap is now timed with its buffer
+  and wires until one lands within 3 ps of the target.
+- ``port_buffers`` failed on ``ring_in_valid`` and ``rsp_tvalid``, which the
+  flow's port buffering had passed over, as it had the scan inputs, which have no
+  loads until the chains are stitched. After stitching, every input with loads
+  other than one buffer gets a BUFx6f of its own, kept from later repairs (18 at
+  one slice).
+- The router check failed on one M4 spacing between a wire at the lowest pin of
+  slice row 1 and the context macro stacked flush beneath it. Stacked macros now
+  stand 0.096 um apart.
+- The electrical check failed on the slew of test_mode at 29 clock-gate test
+  enables (up to 351 ps against 320), on the buffering that repair had given
+  that net. test_mode now gets a tree of its own like scan_en, and, since its
+  leaves lie far apart, each buffer above them drives four, not twelve: at twelve,
+  eight pins of the upper nets still broke the limit (up to 386 ps).
+
+The timing of the passes moved from run to run with the placement: sign-off's
+setup WNS was -28, -7.5, -15, -33 and, here, -26 ps, always on the RTL families of
+run 005. Its worst hold slack stayed between +0.1 and +8.9 ps.
 
 Clock tree
 ----------
 
 The tree uses BUFx4 to BUFx12f (LVT) under a 30 ps skew limit, as the floorplan
 note (section Clock tree) sets out. The tree builder reported a core_clk tree of
-4,973 buffers and 52 mm of wire, latency 288 to 304 ps and a skew of 16 ps at SS
-by its own estimate; the timer put the registers 64 ps apart over all edges and
+4,313 buffers and 52 mm of wire, latency 314 to 334 ps and a skew of 20 ps at SS
+by its own estimate. The timer put the registers 71 ps apart over all edges and
 derates, which counts the clock gates' own delay.
 
 ============================ ================== ==================
 latency at the registers     SS                 FF
 ============================ ================== ==================
-core_clk, 25,812 registers   292.0 to 318.9 ps, 176.3 to 201.0 ps,
-                             mean 300.3         mean 184.9
-ring_clk, 90 registers       173.8 to 177.6 ps, 106.6 to 112.8 ps,
-                             mean 175.5         mean 109.3
+core_clk, 25,812 registers   319.7 to 379.4 ps, 188.5 to 226.8 ps,
+                             mean 339.9         mean 203.9
+ring_clk, 90 registers       165.0 to 170.6 ps, 100.0 to 105.7 ps,
+                             mean 167.0         mean 103.0
 ============================ ================== ==================
 
 These are the midpoints of early and late arrival at every register's clock pin
-after repair, with placement wires; the SRAM clock pins and clock gates are left
-out. The flow's skew report, which counts the gates and SRAMs, gave 171 ps of
-setup skew at SS and 106 ps at FF for core_clk.
+after the tree's repair, with placement wires; SRAM clock pins and clock gates are
+left out. The flow's skew report, which counts gates and SRAMs, gave 181 ps of
+setup skew at SS and 112 ps at FF for core_clk. The spread at the registers (60 ps
+at SS) is larger than in the earlier passes (27 to 45 ps).
 
 SRAM taps (design review R11)
 -----------------------------
 
 Each SRAM hangs on its own BUFx4 fed from the register tree. Early-ness is the
 mean latency of the registers that drive the SRAM's inputs less the SRAM's own
-clock latency, after repair:
+clock latency, after repair and legalization:
 
 =========================== ========= ========== ========== ==========
-SRAM                        registers early, FF  early, SS  tap net
+SRAM                        registers early, FF  early, SS  tap level
 =========================== ========= ========== ========== ==========
-slice row 0                 245       52.2       85.0       level 2
-slice row 1                 239       36.8       59.5       level 3
-slice row 2                 233       47.0       77.8       level 2
-slice context A             33        42.1       65.6       level 3
-slice context B             42        44.0       73.5       level 3
-FIFO bank 0                 268       43.2       75.8       level 2
-FIFO bank 1                 268       45.5       77.9       level 2
-FIFO bank 2                 268       44.1       77.7       level 3
-FIFO bank 3                 268       47.1       74.5       level 3
-descriptors 0               260       40.6       70.0       level 2
-descriptors 1               261       39.3       68.5       level 2
-windows                     140       49.2       82.6       level 2
+slice row 0                 247       40.6       72.2       3
+slice row 1                 241       40.1       72.3       3
+slice row 2                 235       52.5       90.9       2
+slice context A             34        44.8       76.8       3
+slice context B             42        38.5       77.3       3
+FIFO bank 0                 269       27.2       60.2       3
+FIFO bank 1                 269       47.7       91.3       3
+FIFO bank 2                 269       52.3       83.4       3
+FIFO bank 3                 269       42.3       86.1       3
+descriptors 0               262       45.8       72.6       3
+descriptors 1               262       52.3       85.3       3
+windows                     139       47.8       81.3       3
 =========================== ========= ========== ========== ==========
 
-Times are in ps. The taps came out 36.8 to 52.2 ps early at FF (mean 44.3) and
-59.5 to 85.0 ps at SS (mean 74.0), inside the 85 ps that the plan gives every SRAM
-input path at SS.
+Times are in ps. The taps came out 27.2 to 52.5 ps early at FF (mean 44.3) and
+60.2 to 91.3 ps at SS (mean 79.1). Each tap lands within 3 ps of its target when it
+is chosen; repair and legalization move the registers' latency afterwards, by up
+to about 18 ps here (FIFO bank 0). Four SRAMs are tapped more than 85 ps early at
+SS, so their input paths have up to 6.3 ps less setup budget than the plan gives
+them.
 
 Hold into the SRAMs at FF, from ``4_clock_tree.rpt`` after the tree's repair:
 
 ::
 
-   hold into 2590 SRAM inputs at FF: 2483 timed, 0 failing, worst slack 17.1 ps
-   hold cells by the pin they serve: 6 SRAM inputs, 1336 scan inputs, 2448 others
+   hold into 2590 SRAM inputs at FF: 2483 timed, 0 failing, worst slack 16.9 ps
+   hold cells by the pin they serve: 23 SRAM inputs, 1306 scan inputs, 4623 others
 
-The 107 inputs that are not timed are tied low. Six hold cells
-serve SRAM inputs. The hold cells of the whole run are 3,790 after the tree and
-2,541 more after global routing, 6,326 in the final layout. Of those after the
-tree, 1,336 end on scan inputs, whose links were stitched before the tree and so
-join registers on different branches of it. They count toward the placed
-instances.
+The 107 inputs that are not timed are tied low. The step inserted 5,952 hold cells,
+and global routing 3,225 more; the final layout has 9,172, of which 73 end on SRAM
+inputs, 2,520 on scan inputs, 5,456 on D pins and 1,123 on other gate inputs. They
+count toward the placed instances. In the earlier passes the final count lay
+between 6,326 and 10,107; the two that were sorted by pin had 2 and 0 on SRAM
+inputs.
 
 Setup and hold
 --------------
@@ -94,18 +112,16 @@ Setup and hold
 ================================ ============= ============ =================
 stage                            setup WNS     setup TNS    hold
 ================================ ============= ============ =================
-placement (run 005), ideal       -197 ps       -74.2 ns     not timed
-clock tree, after repair         -86.2 ps      -23.7 ns     met, +2.2 ps
-global route, after repair       -32.8 ps      -6.7 ns      met
-final, flow's report             -16.1 ps      -0.52 ns     met
-sign-off, func, SS               -7.5 ps       -0.088 ns    +2.4 ps worst
+placement (run 005), ideal       -210 ps       -65.1 ns     not timed
+clock tree, after repair         -54.5 ps      -12.6 ns     met
+global route, after repair       -28.9 ps      -4.4 ns      met
+final, flow's report             -24.1 ps      -2.2 ns      met
+sign-off, func, SS               -25.7 ps      -3.0 ns      +7.5 ps worst
 ================================ ============= ============ =================
 
 The flow's figures are its own, at SS and FF together. Sign-off's setup miss is on
-46 of 57,777 endpoints, led by ``u_pool.s2_window[122]`` into
-``u_pool.seed_count[5]`` and ``cq_ready`` into ``u_retire.pending``: both RTL
-families of run 005. Sign-off's hold figure is its worst hold slack over the
-modes and corners that it ran.
+267 of 57,777 endpoints, all led by ``ack_ready`` and ``cq_ready`` into
+``u_retire.pending``, the worst RTL family of run 005.
 
 Routing
 -------
@@ -113,42 +129,44 @@ Routing
 ================================ ====================================================
 figure                           value
 ================================ ====================================================
-global route                     27.8% of tracks; 306 tracks on 305 gcell edges over
-                                 the adjusted capacity (M6 275, M4 37), all with free
-                                 tracks
-detailed route wire              1,039,077 um, M2 to M7; 1,166,101 vias
-router markers                   952, of which 946 at the notch pins (two a pin,
-                                 DRT-9950) and 6 among cells
+global route                     27.6% of tracks; 288 tracks on 288 gcell edges over
+                                 the adjusted capacity after repair (M6 most), all
+                                 with free tracks
+detailed route wire              1,038,709 um, M2 to M7; 1,183,175 vias
+router markers                   951, of which 946 at the notch pins (two a pin,
+                                 DRT-9950)
 antenna                          0 (the kit has no antenna rules)
-final cells                      106,739 and 12 macros, 6,910 taps, 134,625 fillers
-                                 and decaps; design area 36,611 um2
-GDS                              6_final.gds, 17.7 million records, vias present
-                                 (544,320 shapes on V2 read flat)
+final cells                      109,403 and 12 macros, 6,910 taps, 132,604 fillers
+                                 and decaps; design area 36,877 um2
+GDS                              17.9 million records; 547,828 V2 shapes read flat
 ================================ ====================================================
 
-The global route was judged clean enough for the detailed route: its overflow is
-against the router's 25% layer adjustment, the tightest spot (108% of what the
+Global routing was judged clean enough for the detailed route. Its overflow is
+against the router's 25% layer adjustment, and the tightest spot (108% of what the
 detailed router can fill) lies at the west edge of FIFO bank 1, in the FIFO's
-channel, and the detailed route ended after eight rounds with no shorts among the
-routed nets. The notch markers are the
-router's own reading of the notch as an obstruction beside each pin on its edges.
+channel. The notch markers are the router's own reading of the notch beside each
+pin on its edges. Sign-off's router check, which runs OpenROAD's checker, does not
+report them.
 
 Checks
 ------
 
-- ``make check-gds``: the final GDS has layers up to 70 (M7) and marker layers 88,
-  97, 98, 100 and 235, and no shape on 75, 80, 85, 90 or 95. The kept bad case
-  failed with V7 and M8 shapes, as it must.
+- ``make check-gds``: no shape on layers 75, 80, 85, 90 or 95; the kept bad case
+  failed with its V7 and M8 boxes, as it must.
+- ``make check-floorplan`` on this run's placement passed, and its self-test failed
+  the damaged copy on keepout, pins, macros and chains.
+- ``make scan-shift`` on the final netlist passed all 16 chains, and the three
+  damaged copies failed.
 - ``signoff run --only slack,electrical,routing`` with a copy of
-  ``signoff/rre.toml`` whose ``[files]`` name this run's DEF and GDS and whose
-  ``[platform]`` lists the seven-layer LEFs: electrical PASS (13 of 13), slack
-  FAIL (setup, func, SS, above), routing RESULT_PENDING.
-- The committed ``signoff/rre.toml`` cannot read the final DEF as it stands: with
-  the kit's nine-layer LEF the DEF's clock non-default rule has no M8 and M9 and
-  OpenROAD stops (ODB-0421). It needs a ``[platform]`` section with the derived
-  LEFs.
+  ``signoff/rre.toml`` whose ``[files]`` name this run's DEF, GDS and netlist and
+  whose ``[platform]`` lists the seven-layer LEFs and cell GDS: electrical PASS (13
+  of 13), routing PASS, slack FAIL (setup, func, SS, above; hold met).
+- With the kit's nine-layer LEF, sign-off could not read the final DEF: its clock
+  non-default rule names no M8 or M9, and OpenROAD stopped (ODB-0421). The copy
+  used here therefore lists the derived LEFs and cell GDS under ``[platform]``, as
+  ``signoff/rre.toml`` does from commit ``6c9cbb8`` on.
 
-Not checked: IR drop, power, DRC and LVS decks, the clock checks of sign-off
-(slew and port-register skew), gate-level simulation and equivalence of the
-routed netlist. Every figure on a path that touches an SRAM rests on the
-typical-only views and is an estimate.
+Not checked: IR drop, power, the DRC and LVS decks, sign-off's clock checks (clock
+slew, port-register skew), gate-level simulation and equivalence of the routed
+netlist. Every figure on a path that touches an SRAM rests on the typical-only
+views and is an estimate.

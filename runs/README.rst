@@ -15,16 +15,18 @@ run   record                  stage     WNS (ps)     TNS (ns)     hold   overflo
 002   CI trial                placement -420         -12,001      n/a    n/a        n/a       74,054
 003   first placement         placement -458         -1,109       n/a    128 trk    n/a       65,357
 004   placement, 127k cells   placement -491         -372         n/a    n/a        n/a       57,520
-005   one slice, placement    placement -197         -74          n/a    0 (est.)   n/a       34,973
-006   one slice, to GDS       final     -7.5         -0.088       +2.4   306 trk    952       36,611
+005   one slice, placement    placement -210         -65          n/a    0 (est.)   n/a       34,951
+006   one slice, to GDS       final     -25.7        -3.0         +7.5   288 trk    951       36,877
 007   header-path cuts        placement -209         -52          n/a    n/a        n/a       35,995
+008   header cuts to GDS      final     -31.5        -5.0         +8.7   294 trk    952       38,014
 ===== ======================= ========= ============ ============ ====== ========== ========= ==============
 
 Run 001 is timed by synthesis alone, with wires estimated from fan-out; its
 layout estimate gives -174 ps. Run 002 is timed after detailed placement with
 ideal clocks.
 
-Runs 005 to 007 are at ``SLICES`` = 1. Run 005's overflow is a global route of
-the placed layout. Run 006's timing is sign-off's (func, SS, worst hold over its
-corners), its overflow counts tracks over the router's adjusted capacity with real
-tracks free, and 946 of its 952 router markers lie at the notch pins.
+Runs 005 to 008 are at ``SLICES`` = 1. Run 005's overflow is a global route of
+the placed layout. The timing of runs 006 and 008 is sign-off's (func, SS, worst
+hold over its corners), their overflow counts tracks over the router's adjusted
+capacity with real tracks free, and 946 of their router markers lie at the notch
+pins, which sign-off's router check does not report.
