@@ -169,7 +169,9 @@ Registering a read
 A READ takes one of 512 pool entries, which holds its descriptor and its
 received window of 64 bits, and one of the QP's 16 read entries. It covers PSNs
 ``psn`` to ``psn + npkts - 1`` (modulo 2^24). The send side never registers two
-outstanding reads of one QP whose ranges overlap.
+outstanding reads of one QP whose ranges overlap, and never registers a READ on
+PSNs that a response of an older read of the QP may still carry, for example
+after an OPEN that flushed reads whose responses are still on the link.
 
 ``req_ready`` is low while no pool entry is free for the next READ, so a READ
 is never taken without its pool entry. The send side keeps at most 16 reads
@@ -251,6 +253,11 @@ Each request on ``retry_`` counts toward the QP's retry limit (register
 ``CONTROL``). A request that would exceed it is not sent: the QP is closed, and
 each of its outstanding reads finishes with status retry limit, in order. Later
 responses of the QP are refused until the next OPEN.
+
+A request is sent only if its read is still unfinished and its QP still open
+when the request is made. Otherwise it is dropped and does not count toward the
+retry limit, so a gap or a timer expiry that meets an OPEN or the read's last
+packet never reaches ``retry_``.
 
 Rates and latency
 ~~~~~~~~~~~~~~~~~
