@@ -48,6 +48,14 @@ define RUN_GDS
 $(ORFS) do-gds 2>&1 | tee $(LOGS)/6_gds.make.log
 endef
 
+# HAND-OFF VIEWS
+# Usage in a recipe: $(call RUN_VIEWS,CORNER), with no corner for the corner-free views.
+# Each corner runs in a session of its own.
+define RUN_VIEWS
+RESULTS=$(RESULTS) VIEWS=$(VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(CURDIR)/constraints/rre_func.sdc CORNER=$(1) \
+	$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/views.tcl > $(LOGS)/views$(1).log 2>&1 || { tail -20 $(LOGS)/views$(1).log; exit 1; }
+endef
+
 # EQUIVALENCE
 # The reference is the RTL as word-level cells; the candidate is the last netlist
 # the flow wrote from placement on, else the synthesized one. The floorplan's
