@@ -132,6 +132,30 @@ cts: $(STAMPS)/cts.done
 route: $(STAMPS)/route.done
 final: $(STAMPS)/final.done
 
+# HAND-OFF VIEWS
+# GDS, abstract, netlist, parasitics, pin list, a timing model for each corner,
+# the mode SDCs and the script that derives the seven-layer technology.
+VIEWS = $(WORK)/handoff
+VIEW_INPUTS = $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds flow/views.tcl constraints/rre_func.sdc constraints/rre_shift.sdc scripts/derive_platform.tcl
+
+$(STAMPS)/views.inputs: FORCE $(STAMPS)/final.done
+	$(call record,$@,$(VIEW_INPUTS),$(VIEWS)/rre.lef $(VIEWS)/rre_ss.lib,)
+
+$(STAMPS)/views.done: $(STAMPS)/views.inputs
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS) $(LOGS)
+	$(call RUN_VIEWS,)
+	$(call RUN_VIEWS,SS)
+	$(call RUN_VIEWS,TT)
+	$(call RUN_VIEWS,FF)
+	cp $(RESULTS)/6_final.gds $(VIEWS)/rre.gds
+	cp constraints/rre_func.sdc constraints/rre_shift.sdc scripts/derive_platform.tcl $(VIEWS)/
+	ls -l $(VIEWS)
+	touch $@
+
+.PHONY: handoff
+handoff: $(STAMPS)/views.done
+
 # CHECKS
 # early: constraints and taps on the placed design. check-floorplan: the placed
 # design and the flow settings against the floorplan and scan targets, and a

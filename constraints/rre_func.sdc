@@ -30,7 +30,11 @@ foreach macro {fakeram7_64x28 fakeram7_64x256 fakeram7_256x256 fakeram_256x128} 
 }
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off timing models are written with RRE_VIEWS set, without a driving cell,
+# since one would be counted into every arc of the model.
+if {![info exists ::env(RRE_VIEWS)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # PORT BUDGETS

@@ -7,31 +7,35 @@ adapter port, beside the send scheduler in the notch of its L.
 Hand-off views
 --------------
 
-``make handoff`` builds every view from a clean checkout into
-``build/rre/handoff/``:
+``make handoff`` builds every view from the final layout into
+``build/rre/handoff/``. Each timing model is written in a session of its own,
+with only its corner's libraries loaded, and from the functional SDC without
+its driving cells, which would otherwise be counted into every arc.
 
-=================== =====================================================
-view                content
-=================== =====================================================
-``rre.gds``         the block's layout on M1 to M7, fill included
-``rre.lef``         the abstract, with the L drawn as the outline and the
-                    notch free of obstructions
-``rre_ss.lib``      timing model at SS, 0.63 V, 100 C, written alone in its
-                    own session
-``rre.v``           the final netlist
-``rre_*.spef``      parasitics of the final layout
-``rre_func.sdc``,   the block's constraints by mode
+======================== =====================================================
+view                     content
+======================== =====================================================
+``rre.gds``              the block's layout on M1 to M7, fill included
+``rre.lef``              the abstract
+``rre_ss.lib``,          timing models at SS (0.63 V, 100 C), TT and FF. The
+``rre_tt.lib``,          fakeram views are typical only, so every model's
+``rre_ff.lib``           SRAM paths are estimates
+``rre.v``                the final netlist, without taps, fill and decaps
+``rre.spef``             parasitics of the final layout, from the platform's
+                         extraction rules
+``rre_func.sdc``,        the block's constraints by mode
 ``rre_shift.sdc``
-``rre_pins.csv``    pin order: name, edge, layer, offset along the edge
-``setup_m7.tcl``    the seven-layer technology set-up, run against the
-                    installed kit
-=================== =====================================================
+``rre_pins.csv``         pin order: name, direction, layer and the centre of
+                         each pin shape in um, from west to east
+``derive_platform.tcl``  the seven-layer technology set-up, run against the
+                         installed kit
+======================== =====================================================
 
 Technology
 ----------
 
-The block uses the kit's seven lower metal layers only. ``setup_m7.tcl`` is
-the same script that the block's build runs: it writes the technology LEF, the
+The block uses the kit's seven lower metal layers only. ``derive_platform.tcl``
+is the same script that the block's build runs: it writes the technology LEF, the
 RC table, the layer map and the router's layer list without M8, M9, V7 and V8.
 The top level must use it too, or route above the block at its own risk: the
 block has no shape on V7 or above.
