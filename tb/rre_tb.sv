@@ -1286,6 +1286,7 @@ module rre_tb;
     // The saturated case runs first, while QPs 0x3A to 0x3C are still closed.
     rate_saturated();
     rate_one_slice();
+    rate_registrations();
     rate_one_beat();
     rate_misaligned();
     check_counters("rates");
@@ -1344,6 +1345,65 @@ module rre_tb;
       end
     end
     drain(20000, "one-slice rate");
+  endtask
+
+  // READs of one packet on one slice, 400 back to back with no retirement
+  // beside them, must come at one registration every four cycles. Then the
+  // same stream runs with each READ answered as soon as it may be, which
+  // gives the rate with retirements beside it as a figure.
+  task automatic rate_registrations();
+    read_c    order[$];
+    read_c    posted[$];
+    bit [7:0] qps[$];
+    longint   window;
+    longint   from;
+    longint   taken;
+    int       next_qp;
+    for (int j = 0; j < 64; j++) qps.push_back(8'((1 % slices) * 64 + j));
+    for (int i = 0; i < 400; i++) begin
+      order.push_back(new_read(qps[i % 64], 1, rnd(1, 128), 0));
+      void'(post_read(order[i]));
+    end
+    wait_taken(req_queue[req_queue.size() - 1], 4000);
+    taken = order[399].taken_cycle - order[0].taken_cycle;
+    $display("FIGURE registration_cycles %0d", taken / 399);
+    if (taken > 4 * 399 + 4)
+      bench_fail($sformatf("one slice, READs of one packet: 400 registrations in %0d cycles; one every four cycles is specified",
+                           taken + 1));
+    foreach (order[i]) void'(send(order[i], 0));
+    order.delete();
+    drain(20000, "registrations back to back");
+
+    window = 8000;
+    next_qp = 0;
+    from = cycle + 400;
+    while (cycle < from + window) begin
+      @(negedge core_clk);
+      while (req_queue.size() < 4) begin
+        read_c r;
+        r = new_read(qps[next_qp], 1, rnd(1, 128), 0);
+        next_qp = (next_qp + 1) % 64;
+        void'(post_read(r));
+        order.push_back(r);
+        posted.push_back(r);
+      end
+      while (rsp_queue.size() < 6 && head_sendable(order, 0)) begin
+        void'(send(order[0], 0));
+        void'(order.pop_front());
+      end
+    end
+    taken = 0;
+    foreach (posted[i])
+      if (posted[i].taken_cycle >= from && posted[i].taken_cycle < from + window) taken++;
+    $display("FIGURE retired_registrations_per_kcycle %0d", taken * 1000 / window);
+    while (order.size() > 0) begin
+      @(negedge core_clk);
+      while (rsp_queue.size() < 6 && head_sendable(order, 0)) begin
+        void'(send(order[0], 0));
+        void'(order.pop_front());
+      end
+    end
+    drain(20000, "registrations beside retirements");
   endtask
 
   // One-beat packets over all built slices, registered beforehand; 512 reads
@@ -1474,6 +1534,33 @@ module rre_tb;
   // OPEN between two headers of one QP two cycles apart: the header after
   // the OPEN takes the OPEN's expected PSN, not the bypass from the header
   // before. In the second pass the QP was closed and the first is refused.
+  // READs of 64 packets, whose range wraps the low six PSN bits, in every
+  // ring entry of one row. The start's low bits first differ from the end's
+  // in the upper, the middle and the lower pair of bits in turn.
+  task automatic wrap_every_entry();
+    bit [7:0]  q;
+    bit [5:0]  starts[3];
+    read_c     set[$];
+    req_item_c it;
+    q = 8'h0E;
+    starts[0] = 6'h20;
+    starts[1] = 6'h24;
+    starts[2] = 6'h25;
+    open_qp(q, 1, 24'h345000);
+    for (int i = 0; i < 48; i++) begin
+      qp_psn[q] = {qp_psn[q][23:6] + 18'd1, starts[i / 16]};
+      set.push_back(new_read(q, 64, 64 * 256 - rnd(0, 255), 0));
+      it = post_read(set[set.size() - 1]);
+      if (i % 8 == 7) begin
+        wait_taken(it);
+        cycles(int'(SETTLE));
+        foreach (set[j]) send_all(set[j]);
+        drain(8000, "reads wrapping the low PSN bits");
+        set.delete();
+      end
+    end
+  endtask
+
   task automatic cex_open_between_headers();
     for (int pass = 0; pass < 2; pass++)
       for (int d = 1; d <= 6; d++) begin
@@ -1803,6 +1890,38 @@ module rre_tb;
       if (c.taken_cycle > r.taken_cycle) bench_fail("registrations taken out of order");
     end
 
+    // A READ of another QP is taken just before the seventeenth, which then
+    // comes while req_ready is high, at each phase. The ring of the
+    // seventeenth is looked up only as it is taken.
+    for (int s = 0; s < slices; s++)
+      for (int d = 0; d < 8; d++) begin
+        bit [7:0]  q;
+        read_c     other;
+        q = 8'(s * 64 + 2);
+        set.delete();
+        for (int i = 0; i < 16; i++) begin
+          set.push_back(new_read(q, 1, rnd(1, 128), 0));
+          it = post_read(set[i]);
+        end
+        wait_taken(it);
+        other = new_read(8'h01, 1, 64, 0);
+        register(other);
+        cycles(4 + d);
+        if (req_ready !== 1'b1) bench_fail("req_ready low with no registration waiting");
+        c = new_read(q, 1, 64, 0);
+        it = post_read(c);
+        r = new_read(8'h01, 1, 64, 0);
+        void'(post_read(r));
+        wait_taken(it, 300);
+        cycles(int'(SETTLE));
+        if (r.taken_cycle >= 0) bench_fail("a registration behind a held READ was taken");
+        foreach (set[i]) send_all(set[i]);
+        send_all(other);
+        send_all(c);
+        send_all(r);
+        drain(8000, "seventeenth read with req_ready high");
+      end
+
     // forty reads of one QP at once: each beyond sixteen is held, then freed
     set.delete();
     for (int i = 0; i < 40; i++) begin
@@ -1814,6 +1933,7 @@ module rre_tb;
     end
     drain(20000, "reads held one after another");
     check_counters("protocol, sixteen reads");
+    wrap_every_entry();
 
     cex_open_between_headers();
     cex_fresh_read_twice();
@@ -2117,6 +2237,23 @@ module rre_tb;
     drain(4000, "retry limit by gaps");
     if (retry_taken - count0 != 2) bench_fail($sformatf("%0d gap reissues before the retry limit of 2", retry_taken - count0));
 
+    // gaps up to the reset limit of seven: the eighth gap closes the QP
+    set_limit(7);
+    open_qp(8'h19, 1, 24'hABD000);
+    r = new_read(8'h19, 24, 24 * 256, 0);
+    r2 = new_read(8'h19, 1, 200, 0);
+    void'(post_read(r));
+    register(r2);
+    count0 = retry_taken;
+    void'(send_order(r, '{0, 2, 4, 6, 8, 10, 12, 14, 16, 18}));
+    drain(6000, "retry limit of seven by gaps");
+    if (retry_taken - count0 != 7) bench_fail($sformatf("%0d gap reissues before the retry limit of 7", retry_taken - count0));
+    if (r.cq_status != STATUS_LIMIT || r2.cq_status != STATUS_LIMIT)
+      bench_fail("reads of a QP closed at the retry limit of 7 not finished at the limit");
+    p = send(r2, 0);
+    expect_class(p, CLASS_REFUSED, "a packet of a QP closed at the retry limit of 7");
+    drain(2000, "QP closed at the retry limit of 7");
+
     // a retry limit of zero sends nothing
     set_limit(0);
     open_qp(8'h13, 1, 24'h000040);
@@ -2399,6 +2536,50 @@ module rre_tb;
     expect_class(p, CLASS_STRAY, "a packet of a flushed read");
     drain(4000, "late packet");
     check_counters("flush");
+    rows_from_reset();
+  endtask
+
+  // Every row starts from the cleared context. A READ of the closed QP is
+  // refused and must leave the ring empty for the reads after the OPEN. A
+  // late packet of a retired read is sent once no race is left, so it must
+  // be a stray.
+  task automatic rows_from_reset();
+    read_c       set[$];
+    rsp_packet_c p;
+    req_item_c   it;
+    core_reset(40.0 + rnd(0, 20000) / 1000.0);
+    wait_core_ready();
+    set_tick(32'hFFFF);
+    for (int s = 0; s < slices; s++) begin
+      set.delete();
+      for (int row = 0; row < 64; row++) begin
+        bit [7:0] q;
+        q = 8'(s * 64 + row);
+        it = post_read(new_read(q, 1, rnd(1, 128), 0));
+      end
+      drain(4000, "READs of closed QPs");
+      for (int row = 0; row < 64; row++) begin
+        bit [7:0] q;
+        q = 8'(s * 64 + row);
+        void'(post_open(q, 1, 24'($urandom)));
+        for (int j = 0; j < 2; j++) begin
+          set.push_back(new_read(q, 2, rand_length(q, 2, 1), rnd(0, 127)));
+          it = post_read(set[set.size() - 1]);
+        end
+      end
+      wait_taken(it, 4000);
+      cycles(int'(SETTLE));
+      foreach (set[i]) send_all(set[i]);
+      drain(8000, "two reads on every row");
+      cycles(int'(RACE_CYCLES) + 16);
+      foreach (set[i]) begin
+        p = send(set[i], rnd(0, 1));
+        p.rd = null;
+      end
+      drain(4000, "late packets on every row");
+      check_pool_free(512);
+    end
+    check_counters("rows from reset");
   endtask
 
   task automatic drain_sent(int limit);
@@ -2520,8 +2701,15 @@ module rre_tb;
     all_ready();
     set_tick(32'hFFFF);
     spread_qps(qps, 32, 16);
-    // rows 2, 5 and 8 lie outside the spread at every slice count
-    extra_qps = '{fold(8'h42), fold(8'h45), fold(8'h48)};
+    // Rows 2, 5 and 8 lie outside the spread at every slice count. Each is
+    // set alone because the simulator gives every element but the first of
+    // an assignment pattern of fold() calls as 0.
+    extra_qps[0] = fold(8'h42);
+    extra_qps[1] = fold(8'h45);
+    extra_qps[2] = fold(8'h48);
+    foreach (extra_qps[i])
+      if (extra_qps[i] inside {qps} || extra_qps[i] == extra_qps[(i + 1) % 3])
+        bench_fail($sformatf("bench: extra QP 0x%02h is not a row of its own", extra_qps[i]));
 
     // windows and rows left dirty by a core reset
     for (int i = 0; i < 16; i++) void'(post_open(qps[i], 2, 24'($urandom)));
@@ -2622,6 +2810,51 @@ module rre_tb;
     cex_duplicate_on_reuse(qps, extra_qps[2]);
     cex_descriptor_slot(extra_qps[1]);
     check_counters("pool, model cases");
+    retire_pairs(qps, extra_qps);
+    check_counters("pool, reads retired in pairs");
+  endtask
+
+  // READS RETIRED IN PAIRS OVER EVERY POOL ENTRY
+  // With all entries in use, the reads of every QP are sent in pairs, the
+  // later read first. A READ of another QP is taken while the later read
+  // waits complete behind the earlier, and the earlier is sent only once the
+  // read before it has retired, so it is an incomplete head until then. The
+  // second pass moves the pairs by one read, so every entry is both. On the
+  // full pool the extra READ is taken once the first entry of the pair frees.
+  task automatic retire_pairs(bit [7:0] qps[$], bit [7:0] extra_qps[3]);
+    read_c reads[$];
+    read_c extra;
+    int    n;
+    n = qps.size();
+    for (int pass = 0; pass < 2; pass++) begin
+      int lo;
+      fill_pool(qps, reads);
+      lo = 0;
+      while (lo < 16) begin
+        int     hi;
+        longint start;
+        hi = (pass == 1 && lo == 0) ? 0 : (lo == 15 ? 15 : lo + 1);
+        if (hi > lo) begin
+          for (int i = 0; i < n; i++) send_all(reads[hi * n + i]);
+          drain_sent(4000);
+          cycles(40);
+          extra = new_read(extra_qps[lo % 3], 1, rnd(1, 256), rnd(0, 127));
+          void'(post_read(extra));
+        end
+        for (int i = 0; i < n; i++) send_all(reads[lo * n + i]);
+        if (hi > lo) send_all(extra);
+        start = cycle;
+        for (int i = 0; i < n; i++)
+          while (!reads[hi * n + i].cq_seen) begin
+            @(negedge core_clk);
+            if (cycle > start + 4000)
+              bench_fail($sformatf("pairs: read of QP 0x%02h not finished 4000 cycles after its pair was sent", qps[i]));
+          end
+        lo = hi + 1;
+      end
+      drain(8000, "reads retired in pairs");
+      check_pool_free(512);
+    end
   endtask
 
   // BACK-PRESSURE
@@ -2740,8 +2973,13 @@ module rre_tb;
     wait_core_ready();
   endtask
 
+  // Half a period after the falling edge is the rising edge itself, where a
+  // reset would race the monitor, so that point is skipped.
   task automatic inside_cycle();
-    #(period_ns * rnd(3, 97) / 100.0);
+    int percent;
+    percent = rnd(3, 96);
+    if (percent >= 50) percent++;
+    #(period_ns * percent / 100.0);
   endtask
 
   task automatic r1_case(int port, int k);
