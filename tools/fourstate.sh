@@ -2,13 +2,14 @@
 # Four-state run of the top-level bench in poppy: no control output of the
 # engine may be unknown after reset. Usage: tools/fourstate.sh [TEST [SEED [PLUSARGS...]]]
 # Passes only when poppy exits 0 and the last line of the run is BENCH PASS.
+# FOURSTATE_OUT names the output folder (default build/fourstate).
 set -u
 cd "$(dirname "$0")/.." || exit 1
 test=${1:-fourstate}
 seed=${2:-1}
 [ $# -gt 0 ] && shift
 [ $# -gt 0 ] && shift
-out=build/fourstate
+out=${FOURSTATE_OUT:-build/fourstate}
 mkdir -p "$out"
 
 if ! command -v poppy > /dev/null; then
