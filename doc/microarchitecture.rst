@@ -36,6 +36,19 @@ Wrappers: ``rre_sram`` (one of the four macro views by depth and width),
 ``rre_sync`` (two flip-flops) and ``rre_reset_sync`` (asynchronous assertion,
 two-flip-flop release).
 
+Each valid and ready port is forced low by its own copy of its synchronizer's
+last stage, cleared and released with the other stages, so that the gate is one
+flip-flop away from the port. The core synchronizer's main output drives only one
+flip-flop per unit (each slice has its own). Every unit takes its synchronous
+reset from its flip-flop, one cycle after the synchronizer, so the wide reset nets
+start at a register and have a whole cycle, and the reset pin reaches only those
+flip-flops and the synchronizer. The ports still fall at the reset edge. A unit
+runs one more cycle after the reset is asserted and leaves reset one cycle after
+the ports are released, while its output registers still hold their reset values,
+so no port sees the difference. In test mode the port gates and the unit
+flip-flops take the reset pin through the synchronizer's bypass, and the unit
+flip-flops sit in the scan chains like any other register.
+
 Slots
 -----
 
@@ -78,12 +91,20 @@ across the three macros:
 bits     field
 ======== ================================================================
 23:0     start PSN
-30:24    packet count, 1 to 64
+29:24    low six bits of the last PSN
+30       unused
 39:31    pool index
 41:40    mark: 0 live, 1 retry limit, 2 flushed, 3 refused
 44:42    entry 0 only: the QP's retry count
 47:45    unused (44:42 as well in entries 1 to 15)
 ======== ================================================================
+
+The row holds the low bits of each read's last PSN rather than its packet count,
+so that the range test compares the header's low PSN bits with the start's and the
+end's and needs no sum of row fields. A read covers at most 64 PSNs, so the high 18
+bits of a hit equal the start's, or are one more when the low bits lie below the
+start's. Retire works out the end from the input register in the cycle after a READ
+is taken.
 
 Entries of a QP are used in registration order as a ring of 16, with a head
 and a count per QP in flip-flops. Every READ on a built slice takes an entry,

@@ -77,22 +77,53 @@ module rre
 );
 
   // RESETS
-  logic core_rst_sync_n;
-  logic ring_rst_sync_n;
+  // Each valid and ready port has its own copy of its synchronizer's last stage, so
+  // that the gate below is one flop and one gate from the port.
+  localparam int PORT_GATES = 6;
 
-  rre_reset_sync u_core_reset (
-    .clk       (core_clk),
-    .rst_n_in  (core_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (core_rst_sync_n)
+  logic                  core_rst_sync_n;
+  logic [PORT_GATES-1:0] core_port_rst_n;
+  logic                  ring_rst_sync_n;
+  logic [1:0]            ring_port_rst_n;
+
+  rre_reset_sync #(.PORTS(PORT_GATES)) u_core_reset (
+    .clk        (core_clk),
+    .rst_n_in   (core_rst_n),
+    .test_mode  (test_mode),
+    .rst_n_out  (core_rst_sync_n),
+    .port_rst_n (core_port_rst_n)
   );
 
-  rre_reset_sync u_ring_reset (
-    .clk       (ring_clk),
-    .rst_n_in  (ring_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (ring_rst_sync_n)
+  rre_reset_sync #(.PORTS(2)) u_ring_reset (
+    .clk        (ring_clk),
+    .rst_n_in   (ring_rst_n),
+    .test_mode  (test_mode),
+    .rst_n_out  (ring_rst_sync_n),
+    .port_rst_n (ring_port_rst_n)
   );
+
+  // The units reset synchronously, so each takes the core reset through a flop of its
+  // own a cycle later. The pin then reaches only these flops and the port gates below,
+  // and the wide reset nets start at a flop with a whole cycle.
+  logic              ingress_rst_n;
+  logic [SLICES-1:0] slice_rst_n;
+  logic              pool_rst_n;
+  logic              place_rst_n;
+  logic              payload_rst_n;
+  logic              rotate_rst_n;
+  logic              retire_rst_n;
+  logic              csr_rst_n;
+
+  always_ff @(posedge core_clk) begin
+    ingress_rst_n <= core_rst_sync_n;
+    slice_rst_n <= {SLICES{core_rst_sync_n}};
+    pool_rst_n <= core_rst_sync_n;
+    place_rst_n <= core_rst_sync_n;
+    payload_rst_n <= core_rst_sync_n;
+    rotate_rst_n <= core_rst_sync_n;
+    retire_rst_n <= core_rst_sync_n;
+    csr_rst_n <= core_rst_sync_n;
+  end
 
   // Scan chains are stitched after placement.
   assign scan_out = '0;
@@ -240,7 +271,7 @@ module rre
   // INGRESS
   rre_ingress #(.SLICES(SLICES)) u_ingress (
     .clk         (core_clk),
-    .rst_n       (core_rst_sync_n),
+    .rst_n       (ingress_rst_n),
     .cleared     (cleared),
     .rsp_tvalid  (rsp_tvalid),
     .rsp_tready  (ingress_ready),
@@ -281,7 +312,7 @@ module rre
   for (genvar s = 0; s < SLICES; s++) begin : gen_slice
     rre_slice u_slice (
       .clk          (core_clk),
-      .rst_n        (core_rst_sync_n),
+      .rst_n        (slice_rst_n[s]),
       .cleared      (slice_cleared[s]),
       .disp_valid   (disp_valid[s]),
       .disp_row     (disp_row),
@@ -327,7 +358,7 @@ module rre
   // POOL
   rre_pool #(.SLICES(SLICES)) u_pool (
     .clk               (core_clk),
-    .rst_n             (core_rst_sync_n),
+    .rst_n             (pool_rst_n),
     .late_valid        (late_valid),
     .late_kind         (late_kind),
     .late_qpi          (late_qpi),
@@ -383,7 +414,7 @@ module rre
   // PLACE
   rre_place u_place (
     .clk              (core_clk),
-    .rst_n            (core_rst_sync_n),
+    .rst_n            (place_rst_n),
     .decide           (decide),
     .decide_accept    (decide_accept),
     .decide_completes (decide_completes),
@@ -404,7 +435,7 @@ module rre
   // PAYLOAD PATH
   rre_payload u_payload (
     .clk        (core_clk),
-    .rst_n      (core_rst_sync_n),
+    .rst_n      (payload_rst_n),
     .pl_valid   (pl_valid),
     .pl_ready   (pl_ready),
     .pl_data    (pl_data),
@@ -419,7 +450,7 @@ module rre
 
   rre_rotate u_rotate (
     .clk            (core_clk),
-    .rst_n          (core_rst_sync_n),
+    .rst_n          (rotate_rst_n),
     .beat_valid     (beat_valid),
     .beat_ready     (beat_ready),
     .beat_data      (beat_data),
@@ -448,7 +479,7 @@ module rre
   // RETIRE
   rre_retire #(.SLICES(SLICES)) u_retire (
     .clk               (core_clk),
-    .rst_n             (core_rst_sync_n),
+    .rst_n             (retire_rst_n),
     .cleared           (cleared),
     .req_valid         (req_valid),
     .req_ready         (req_ready_unit),
@@ -553,7 +584,7 @@ module rre
     .SLICES    (SLICES)
   ) u_csr (
     .core_clk        (core_clk),
-    .core_rst_n      (core_rst_sync_n),
+    .core_rst_n      (csr_rst_n),
     .ring_clk        (ring_clk),
     .ring_rst_n      (ring_rst_sync_n),
     .ring_in_valid   (ring_in_valid),
@@ -579,13 +610,13 @@ module rre
   // HANDSHAKE OUTPUTS
   // The synchronized resets fall with their pins, so no port completes a transfer on
   // the first edge of a reset.
-  assign rsp_tready = ingress_ready && core_rst_sync_n;
-  assign req_ready = req_ready_unit && core_rst_sync_n;
-  assign hw_tvalid = hw_valid && core_rst_sync_n;
-  assign ack_valid = ack_valid_unit && core_rst_sync_n;
-  assign retry_valid = retry_valid_unit && core_rst_sync_n;
-  assign cq_valid = cq_valid_unit && core_rst_sync_n;
-  assign ring_in_ready = ring_in_ready_unit && ring_rst_sync_n;
-  assign ring_out_valid = ring_out_valid_unit && ring_rst_sync_n;
+  assign rsp_tready = ingress_ready && core_port_rst_n[0];
+  assign req_ready = req_ready_unit && core_port_rst_n[1];
+  assign hw_tvalid = hw_valid && core_port_rst_n[2];
+  assign ack_valid = ack_valid_unit && core_port_rst_n[3];
+  assign retry_valid = retry_valid_unit && core_port_rst_n[4];
+  assign cq_valid = cq_valid_unit && core_port_rst_n[5];
+  assign ring_in_ready = ring_in_ready_unit && ring_port_rst_n[0];
+  assign ring_out_valid = ring_out_valid_unit && ring_port_rst_n[1];
 
 endmodule

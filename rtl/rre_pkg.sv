@@ -39,7 +39,7 @@ package rre_pkg;
   localparam int ENTRY_W = 48;
   localparam int ENTRY_USED_W = 40;
   localparam int ENTRY_START = 0;                // 23:0
-  localparam int ENTRY_NPKTS = 24;               // 30:24
+  localparam int ENTRY_END = 24;                 // 29:24, low bits of the last PSN
   localparam int ENTRY_POOL = 31;                // 39:31
   localparam int ENTRY_MARK = 40;                // 41:40, finishing status once not done
   localparam int ENTRY_KEPT_W = 42;

@@ -32,10 +32,16 @@ module rre_place
 
   // PLACEMENT
   // Packet k of a read starts k PMTUs past the host address, a whole number of lines.
+  // The offset is below 2^13 lines, so the sum takes the upper address bits or their
+  // increment, worked out beside the low sum rather than after its carry.
   logic [56:0]       line;
+  logic [13:0]       line_low;
+  logic [43:0]       line_above;
   logic [DEC_W-1:0]  decision;
 
-  assign line = decide_host[63:7] + 57'(decide_lines);
+  assign line_low = 14'(decide_host[19:7]) + 14'(decide_lines);
+  assign line_above = decide_host[63:20] + 1'b1;
+  assign line = {line_low[13] ? line_above : decide_host[63:20], line_low[12:0]};
   assign decision = {decide_accept, line, decide_host[6:0], decide_lkey, decide_pool, decide_completes};
 
   // QUEUE

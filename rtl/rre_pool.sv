@@ -303,7 +303,6 @@ module rre_pool
   logic [127:0]         window_base;
   logic [WINDOW_W-1:0]  half;
   logic [WINDOW_W-1:0]  other_half;
-  logic [WINDOW_W-1:0]  half_mask;
   logic [WINDOW_W-1:0]  offset_bit;
   logic [WINDOW_W-1:0]  half_next;
   logic [NPKTS_W-1:0]   desc_npkts;
@@ -327,7 +326,6 @@ module rre_pool
   assign other_half = s2_half_pick[0] ? window_base[WINDOW_W-1:0] : window_base[127:WINDOW_W];
   assign half = s2_fresh ? '0 : (s2_half_pick[1] ? window_base[127:WINDOW_W] : window_base[WINDOW_W-1:0]);
   assign desc_npkts = s2_desc[DESC_NPKTS +: NPKTS_W];
-  assign half_mask = desc_npkts[6] ? '1 : ~({WINDOW_W{1'b1}} << desc_npkts[5:0]);
   assign offset_bit = s2_offset_bit;
   assign half_next = half | offset_bit;
 
@@ -365,17 +363,65 @@ module rre_pool
     end
   end
 
-  assign probe_live = !s2_free && tag_qpi_match;
-  assign missing_any = !(&(half | ~half_mask));
-
-  always_comb begin
-    missing_first = '0;
-    for (int i = WINDOW_W - 1; i >= 0; i--) begin
-      if (!half[i]) begin
-        missing_first = OFFSET_W'(i);
+  // The probe's first missing packet is found in each source of the half, by a tree of
+  // halves, and chosen after, for the same reason. A fresh window misses packet 0.
+  function automatic logic [OFFSET_W-1:0] first_clear(logic [WINDOW_W-1:0] word);
+    logic [WINDOW_W-1:0]                found;
+    logic [WINDOW_W-1:0][OFFSET_W-1:0]  index;
+    found = ~word;
+    index = '0;
+    for (int level = 0; level < OFFSET_W; level++) begin
+      for (int j = 0; j < (WINDOW_W >> (level + 1)); j++) begin
+        index[j] = found[2 * j] ? index[2 * j] : index[2 * j + 1] | OFFSET_W'(1 << level);
+        found[j] = found[2 * j] || found[2 * j + 1];
       end
     end
+    return found[0] ? index[0] : '0;
+  endfunction
+
+  // Whether a packet of the read is missing, with the count split into groups of
+  // eight packets, so that no chain of compares follows the count.
+  function automatic logic any_missing(logic [WINDOW_W-1:0] received, logic [NPKTS_W-1:0] count);
+    logic [7:0] group_below;
+    logic [7:0] group_at;
+    logic [7:0] part_below;
+    logic       missing;
+    for (int j = 0; j < 8; j++) begin
+      group_below[j] = count[6] || count[5:3] > 3'(j);
+      group_at[j] = !count[6] && count[5:3] == 3'(j);
+      part_below[j] = count[2:0] > 3'(j);
+    end
+    missing = 1'b0;
+    for (int j = 0; j < 8; j++) begin
+      missing = missing || (group_below[j] && !(&received[8 * j +: 8]))
+                || (group_at[j] && |(~received[8 * j +: 8] & part_below));
+    end
+    return missing;
+  endfunction
+
+  logic [OFFSET_W-1:0] first_written;
+  logic [OFFSET_W-1:0] first_read;
+  logic                any_written;
+  logic                any_read;
+
+  always_comb begin
+    first_written = s2_upper ? first_clear(window_data[127:WINDOW_W]) : first_clear(window_data[WINDOW_W-1:0]);
+    first_read = s2_upper ? first_clear(s2_window[127:WINDOW_W]) : first_clear(s2_window[WINDOW_W-1:0]);
+    any_written = s2_upper ? any_missing(window_data[127:WINDOW_W], desc_npkts) : any_missing(window_data[WINDOW_W-1:0], desc_npkts);
+    any_read = s2_upper ? any_missing(s2_window[127:WINDOW_W], desc_npkts) : any_missing(s2_window[WINDOW_W-1:0], desc_npkts);
+    if (s2_fresh) begin
+      missing_first = '0;
+      missing_any = any_missing('0, desc_npkts);
+    end else if (s2_bypass) begin
+      missing_first = first_written;
+      missing_any = any_written;
+    end else begin
+      missing_first = first_read;
+      missing_any = any_read;
+    end
   end
+
+  assign probe_live = !s2_free && tag_qpi_match;
 
   assign decide = odd && s1_valid && header_kind;
   assign decide_accept = accept;
@@ -493,10 +539,14 @@ module rre_pool
   // The descriptor word holds through this cycle, the pool write slot after the decision.
   // The byte offset of the first packet asked for is below 2^19 and a whole number of
   // lines, so the remote address adds it in bits 18:7 and takes the upper bits or their
-  // increment, which the decision cycle works out ahead.
+  // increment, which the decision cycle works out ahead. The PSN does the same above
+  // its low six bits, and the rest of a probe's length is subtracted a cycle later,
+  // where the request is pushed.
   localparam int REMOTE_LOW = 19;
 
   logic [63-REMOTE_LOW:0]    remote_above;
+  logic [PSN_W-7:0]          psn_above;
+  logic [OFFSET_W:0]         psn_low;
   logic                      fields_valid;
   logic                      fields_probe;
   logic [QPI_W-1:0]          fields_qpi;
@@ -505,7 +555,8 @@ module rre_pool
   logic [63:0]               fields_remote;
   logic [31:0]               fields_rkey;
   logic [DESC_LENGTH_W-1:0]  fields_asked;
-  logic [DESC_LENGTH_W-1:0]  fields_rest;
+  logic [DESC_LENGTH_W-1:0]  fields_length;
+  logic [DESC_LENGTH_W-1:0]  fields_bytes;
   logic [DESC_LENGTH_W-1:0]  seed_bytes;
   logic [63:0]               remote;
   logic [REMOTE_LOW-7:0]     remote_middle;
@@ -513,12 +564,14 @@ module rre_pool
   always_ff @(posedge clk) begin
     if (odd && s1_valid) begin
       remote_above <= s2_desc[DESC_REMOTE + REMOTE_LOW +: 64 - REMOTE_LOW] + 1'b1;
+      psn_above <= s2_desc[DESC_PSN + OFFSET_W +: PSN_W - OFFSET_W] + 1'b1;
     end
   end
 
   assign seed_bytes = DESC_LENGTH_W'({seed_offset, 7'd0}) << s2_pmtu;
   assign remote = s2_desc[DESC_REMOTE +: 64];
   assign remote_middle = (REMOTE_LOW - 6)'(remote[REMOTE_LOW-1:7]) + (REMOTE_LOW - 6)'(seed_bytes[REMOTE_LOW-1:7]);
+  assign psn_low = (OFFSET_W + 1)'(s2_desc[DESC_PSN +: OFFSET_W]) + (OFFSET_W + 1)'(seed_offset);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -532,12 +585,13 @@ module rre_pool
     if (!odd && seed_valid) begin
       fields_probe <= seed_probe;
       fields_qpi <= seed_qpi;
-      fields_psn <= s2_desc[DESC_PSN +: PSN_W] + PSN_W'(seed_offset);
+      fields_psn <= {psn_low[OFFSET_W] ? psn_above : s2_desc[DESC_PSN + OFFSET_W +: PSN_W - OFFSET_W], psn_low[OFFSET_W-1:0]};
       fields_npkts <= seed_probe ? s2_desc[DESC_NPKTS +: NPKTS_W] - NPKTS_W'(seed_offset) : seed_count;
       fields_remote <= {remote_middle[REMOTE_LOW-7] ? remote_above : remote[63:REMOTE_LOW], remote_middle[REMOTE_LOW-8:0], remote[6:0]};
       fields_rkey <= s2_desc[DESC_RKEY +: 32];
       fields_asked <= DESC_LENGTH_W'({seed_count, 7'd0}) << s2_pmtu;
-      fields_rest <= s2_desc[DESC_LENGTH +: DESC_LENGTH_W] - seed_bytes;
+      fields_length <= s2_desc[DESC_LENGTH +: DESC_LENGTH_W];
+      fields_bytes <= seed_bytes;
     end
   end
 
@@ -559,7 +613,7 @@ module rre_pool
       retry_push_npkts <= fields_npkts;
       retry_push_remote <= fields_remote;
       retry_push_rkey <= fields_rkey;
-      retry_push_length <= fields_probe ? fields_rest : fields_asked;
+      retry_push_length <= fields_probe ? fields_length - fields_bytes : fields_asked;
     end
   end
 

@@ -145,6 +145,7 @@ module rre_retire
   logic [QPI_W-1:0]         in_qpi;
   logic [PSN_W-1:0]         in_psn;
   logic [NPKTS_W-1:0]       in_npkts;
+  logic [OFFSET_W-1:0]      in_end;           // low bits of the read's last PSN
   logic [2:0]               in_pmtu;
   logic [63:0]              in_host;
   logic [63:0]              in_remote;
@@ -201,6 +202,12 @@ module rre_retire
       in_length <= req_length[DESC_LENGTH_W-1:0];
       in_last <= req_last;
     end
+  end
+
+  // A READ is committed from its second cycle in the register on, and its entry is
+  // written two odd slots later, so the last PSN can trail the fields by a cycle.
+  always_ff @(posedge clk) begin
+    in_end <= in_psn[OFFSET_W-1:0] + OFFSET_W'(in_npkts) - 1'b1;
   end
 
   // POOL ENTRIES IN USE
@@ -289,6 +296,7 @@ module rre_retire
   logic                  head_dead;
   logic                  flush_free;
   logic [QPI_W-1:0]      eng_qpi;
+  logic [SLICES-1:0]     eng_slices;       // slice of eng_qpi, one hot
   logic                  eng_probe;
   logic [3:0]            eng_state;
   logic                  zero_pending;
@@ -410,7 +418,7 @@ module rre_retire
 
   // The pool takes the PMTU of each item from B, so the descriptor leaves it zero.
   assign desc_wdata = {2'd0, in_psn, in_qpi, 3'd0, in_last, in_npkts, in_length, in_rkey, in_lkey, in_remote, in_host};
-  assign ctl_entry = {work_pool, in_npkts, in_psn};
+  assign ctl_entry = {work_pool, 1'b0, in_end, in_psn};
 
   // The descriptor goes out in the pool write slot after the commit. The row write lands
   // two odd slots after the read, and B and the count are known by then.
@@ -1015,7 +1023,7 @@ module rre_retire
   logic                  eng_stop;
   logic                  copy_lost;
   logic                  eng_yield;
-  logic [3:0]            walk_pos;
+  logic [ENTRIES-1:0]    walk_place;       // position of the walk in the ring, one hot
   logic [4:0]            walk_left;
   logic [1:0]            sel_mark;
   logic                  sel_live;
@@ -1031,7 +1039,7 @@ module rre_retire
   logic                  hurry_other;      // a READ of another QP waits for an entry
   logic                  done_last;
   logic [QPI_W-1:0]      done_qpi_last;
-  logic [WALK_W-1:0]     slice_entry [ENTRIES];
+  logic [WALK_W-1:0]     slice_entry;      // the entry at walk_place
   logic [3:0]            slice_head;
   logic [4:0]            slice_count;
   logic [2:0]            slice_retries;
@@ -1253,6 +1261,9 @@ module rre_retire
   always_ff @(posedge clk) begin
     if (eng_pick || eng_direct) begin
       eng_qpi <= eng_pick ? pick_qpi : direct_qpi;
+      for (int s = 0; s < SLICES; s++) begin
+        eng_slices[s] <= (eng_pick ? pick_qpi[7:6] : direct_qpi[7:6]) == 2'(s);
+      end
       eng_probe <= eng_pick && pick_expired && !probe_valid;
     end else if (eng_state == ENG_JUDGE) begin
       eng_probe <= 1'b0;
@@ -1267,17 +1278,15 @@ module rre_retire
     slice_count = '0;
     slice_retries = '0;
     slice_pmtu = '0;
-    for (int e = 0; e < ENTRIES; e++) begin
-      slice_entry[e] = '0;
-    end
+    slice_entry = '0;
     for (int s = 0; s < SLICES; s++) begin
-      if (eng_qpi[7:6] == 2'(s)) begin
+      if (eng_slices[s]) begin
         slice_head = walk_head[s];
         slice_count = walk_count[s];
         slice_retries = retries[s];
         slice_pmtu = reg_pmtu[s];
         for (int e = 0; e < ENTRIES; e++) begin
-          slice_entry[e] = walk_entries[s][e];
+          slice_entry = slice_entry | (walk_place[e] ? walk_entries[s][e] : '0);
         end
       end
     end
@@ -1285,17 +1294,17 @@ module rre_retire
 
   always_ff @(posedge clk) begin
     if (eng_state == ENG_COPY) begin
-      walk_pos <= slice_head;
+      walk_place <= ENTRIES'(1) << slice_head;
       walk_left <= slice_count;
     end else if (issue) begin
-      walk_pos <= walk_pos + 1'b1;
+      walk_place <= {walk_place[ENTRIES-2:0], walk_place[ENTRIES-1]};
       walk_left <= walk_left - 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (eng_state == ENG_SELECT) begin
-      {sel_mark, sel_pool} <= slice_entry[walk_pos];
+      {sel_mark, sel_pool} <= slice_entry;
       sel_live <= walk_left != '0;
     end
     if (eng_state == ENG_JUDGE) begin

@@ -95,9 +95,33 @@ module rre_rotate (
   logic          spill;
   logic [6:0]    line_end;
 
+  // The spill test reaches place through the decision handshake, so it is written as
+  // carry look-ahead: the sum passes 128 when it carries out of seven bits and its low
+  // bits are not all zero, and a full beat spills unless the rotation is zero.
+  function automatic logic past_line(logic [6:0] rotate, logic [6:0] bytes);
+    logic [6:0] both;
+    logic [6:0] either;
+    logic [6:0] odd_bit;
+    logic [2:0] pair_carry;
+    logic [2:0] pair_pass;
+    logic       carry;
+    logic       wraps_to_zero;
+    both = rotate & bytes;
+    either = rotate | bytes;
+    odd_bit = rotate ^ bytes;
+    for (int i = 0; i < 3; i++) begin
+      pair_carry[i] = both[2 * i + 1] || (either[2 * i + 1] && both[2 * i]);
+      pair_pass[i] = either[2 * i + 1] && either[2 * i];
+    end
+    carry = both[6] || (either[6] && pair_carry[2]) || (either[6] && pair_pass[2] && pair_carry[1])
+            || (either[6] && pair_pass[2] && pair_pass[1] && pair_carry[0]);
+    wraps_to_zero = !odd_bit[0] && (odd_bit[6:1] == either[5:0]);
+    return bytes == 7'd0 ? rotate != 7'd0 : carry && !wraps_to_zero;
+  endfunction
+
   assign beat_length = {beat_bytes == 7'd0, beat_bytes};
   assign end_sum = {1'b0, dec_rotate} + beat_length;
-  assign spill = end_sum > 8'd128;
+  assign spill = past_line(dec_rotate, beat_bytes);
   assign line_end = end_sum[6:0];
 
   // STAGE CONTROL
@@ -166,14 +190,16 @@ module rre_rotate (
     end
   end
 
-  // The register loads whenever it is free, so its enable sees no decision logic.
+  // The register loads whenever it is free, so its enable sees no decision logic. The
+  // last flag of an empty line is cleared, because it reaches hw_tlast, which must be
+  // known after reset.
   always_ff @(posedge clk) begin
     if (rotate_free) begin
       rotated_data <= coarse_stage[4];
       rotated_shift <= dec_rotate;
       rotated_end <= item_end;
       rotated_first <= item_first;
-      rotated_final <= item_final;
+      rotated_final <= load_rotated && item_final;
       rotated_line <= item_line;
       rotated_lkey <= dec_lkey;
     end

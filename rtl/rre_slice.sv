@@ -148,7 +148,7 @@ module rre_slice
 
   // HEADER STAGE 2, MEMORY WORDS
   logic [PSN_W-1:0]        row_start [ENTRIES];
-  logic [NPKTS_W-1:0]      row_npkts [ENTRIES];
+  logic [OFFSET_W-1:0]     row_end [ENTRIES];
   logic [POOL_W-1:0]       row_pool [ENTRIES];
   logic [PSN_W-1:0]        context_a;
   logic [CTX_W-1:0]        context_b;
@@ -354,7 +354,7 @@ module rre_slice
     if (odd && p1_valid) begin
       for (int e = 0; e < ENTRIES; e++) begin
         row_start[e] <= row_rdata[ENTRY_W * e + ENTRY_START +: PSN_W];
-        row_npkts[e] <= row_rdata[ENTRY_W * e + ENTRY_NPKTS +: NPKTS_W];
+        row_end[e] <= row_rdata[ENTRY_W * e + ENTRY_END +: OFFSET_W];
         row_pool[e] <= row_rdata[ENTRY_W * e + ENTRY_POOL +: POOL_W];
       end
       context_a <= a_rdata[PSN_W-1:0];
@@ -396,36 +396,74 @@ module rre_slice
   end
 
   // RANGE TEST OF ALL ENTRIES
-  // PSN lies in [start, start + npkts - 1] modulo 2^24 and npkts is at most 64, so the
-  // high 18 bits equal the start's, or are one less when the low six bits wrap. The low
-  // bits minus start minus count is negative when the offset is in range, and below -64
-  // when the low bits wrapped.
+  // A read covers at most 64 PSNs, so the low six bits of the PSN must lie in the
+  // circular range from the start's low bits to the end's, and the high 18 bits must
+  // equal the start's, or be one more when the low bits are below the start's. Each
+  // test is a 6-bit compare or an equality, so no sum of row fields is on the path.
   logic [ENTRIES-1:0]                 entry_hit;
   logic [ENTRIES-1:0]                 entry_place_ok;
   logic [ENTRIES-1:0][OFFSET_W-1:0]   entry_offset;
+
+  // Compares and the offset are written as carry look-ahead over the six bits, since
+  // synthesis builds them as full-adder chains otherwise.
+  function automatic logic [1:0] compare_low(logic [OFFSET_W-1:0] a, logic [OFFSET_W-1:0] b);
+    logic [OFFSET_W-1:0] above;
+    logic [OFFSET_W-1:0] same;
+    logic [2:0]          pair_above;
+    logic [2:0]          pair_same;
+    above = a & ~b;
+    same = a ~^ b;
+    for (int i = 0; i < 3; i++) begin
+      pair_above[i] = above[2 * i + 1] || (same[2 * i + 1] && above[2 * i]);
+      pair_same[i] = same[2 * i + 1] && same[2 * i];
+    end
+    return {pair_above[2] || (pair_same[2] && pair_above[1]) || (pair_same[2] && pair_same[1] && pair_above[0]),
+            &pair_same};
+  endfunction
+
+  function automatic logic [OFFSET_W-1:0] low_difference(logic [OFFSET_W-1:0] a, logic [OFFSET_W-1:0] b);
+    logic [OFFSET_W-1:0] below;
+    logic [OFFSET_W-1:0] same;
+    logic [OFFSET_W-1:0] borrow;
+    below = ~a & b;
+    same = a ~^ b;
+    borrow[0] = 1'b0;
+    borrow[1] = below[0];
+    borrow[2] = below[1] || (same[1] && below[0]);
+    borrow[3] = below[2] || (same[2] && below[1]) || (same[2] && same[1] && below[0]);
+    borrow[4] = below[3] || (same[3] && below[2]) || (same[3] && same[2] && borrow[2]);
+    borrow[5] = below[4] || (same[4] && borrow[4]);
+    return ~same ^ borrow;
+  endfunction
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       logic [PSN_W-1:0]    psn;
       logic [OFFSET_W-1:0] start_low;
-      logic                low_wrap;
-      logic [7:0]          past_end;
+      logic [OFFSET_W-1:0] end_low;
+      logic [1:0]          start_compare;    // above, equal
+      logic [1:0]          end_compare;
+      logic                from_start;
+      logic                to_end;
       logic                in_count;
       logic                high_match;
       logic [1:0]          expected_opcode;
       psn = test_psn[e / (ENTRIES / COPIES)];
       start_low = row_start[e][OFFSET_W-1:0];
-      low_wrap = psn[OFFSET_W-1:0] < start_low;
-      past_end = 8'(psn[OFFSET_W-1:0]) - 8'(start_low) - 8'(row_npkts[e]);
-      in_count = low_wrap ? past_end[7] && !past_end[6] : past_end[7];
-      high_match = low_wrap ? test_high_prev[e / (ENTRIES / COPIES)] == row_start[e][PSN_W-1:6] : psn[PSN_W-1:6] == row_start[e][PSN_W-1:6];
+      end_low = row_end[e];
+      start_compare = compare_low(psn[OFFSET_W-1:0], start_low);
+      end_compare = compare_low(psn[OFFSET_W-1:0], end_low);
+      from_start = |start_compare;
+      to_end = !end_compare[1];
+      in_count = compare_low(start_low, end_low)[1] ? from_start || to_end : from_start && to_end;
+      high_match = from_start ? psn[PSN_W-1:6] == row_start[e][PSN_W-1:6] : test_high_prev[e / (ENTRIES / COPIES)] == row_start[e][PSN_W-1:6];
       entry_hit[e] = p1_entries[e] && high_match && in_count;
-      entry_offset[e] = psn[OFFSET_W-1:0] - start_low;
-      if (row_npkts[e] == NPKTS_W'(1)) begin
+      entry_offset[e] = low_difference(psn[OFFSET_W-1:0], start_low);
+      if (end_low == start_low) begin
         expected_opcode = OPCODE_ONLY;
-      end else if (psn[OFFSET_W-1:0] == start_low) begin
+      end else if (start_compare[0]) begin
         expected_opcode = OPCODE_FIRST;
-      end else if (&past_end[OFFSET_W-1:0]) begin
+      end else if (end_compare[0]) begin
         expected_opcode = OPCODE_LAST;
       end else begin
         expected_opcode = OPCODE_MIDDLE;
@@ -481,7 +519,9 @@ module rre_slice
   end
 
   // HEADER STAGE 3
-  // A slice without a header in the pair drives zeros, so the pool ORs the slices.
+  // A slice without a header in the pair drives zeros, so the pool ORs the slices. The
+  // pool and context A take these in the odd cycle only, so they load in every cycle,
+  // which keeps a hold multiplexer off the range test.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       res_valid <= 1'b0;
@@ -494,7 +534,7 @@ module rre_slice
       res_ahead <= 1'b0;
       res_distance <= '0;
       res_pmtu <= '0;
-    end else if (!odd) begin
+    end else begin
       res_valid <= p1_valid;
       res_refused <= p1_valid && refused;
       res_error <= p1_valid && error;
@@ -543,20 +583,48 @@ module rre_slice
     end
   end
 
+  // Every QP works out its tail, and whether its ring runs past entry 15, ahead of the
+  // row select, so that only compares with constants follow the select. The sum is
+  // written as carry look-ahead, since a full-adder chain is slower here.
+  function automatic logic [4:0] ring_end(logic [3:0] head, logic [3:0] count);
+    logic [3:0] both;
+    logic [3:0] either;
+    logic [3:0] carry;
+    both = head & count;
+    either = head | count;
+    carry[0] = 1'b0;
+    carry[1] = both[0];
+    carry[2] = both[1] || (either[1] && both[0]);
+    carry[3] = both[2] || (either[2] && both[1]) || (either[2] && either[1] && both[0]);
+    return {both[3] || (either[3] && carry[3]), head ^ count ^ carry};
+  endfunction
+
+  logic [3:0]          ring_tail [ROWS];
+  logic [ROWS-1:0]     ring_wraps;
   logic [3:0]          copy_head;
   logic [4:0]          copy_count;
   logic [3:0]          copy_tail;
+  logic                copy_wraps;
   logic [ENTRIES-1:0]  copy_held;
+
+  always_comb begin
+    for (int r = 0; r < ROWS; r++) begin
+      {ring_wraps[r], ring_tail[r]} = ring_end(ring_head[r], ring_count[r][3:0]);
+    end
+  end
 
   assign copy_head = ring_head[ctl_row];
   assign copy_count = ring_count[ctl_row];
-  assign copy_tail = copy_head + copy_count[3:0];
+  assign copy_tail = ring_tail[ctl_row];
+  assign copy_wraps = ring_wraps[ctl_row];
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      logic [3:0] place;
-      place = 4'(e) - copy_head;
-      copy_held[e] = copy_count[4] || place < copy_count[3:0];
+      logic from_head;
+      logic before_tail;
+      from_head = 4'(e) >= copy_head;
+      before_tail = 4'(e) < copy_tail;
+      copy_held[e] = copy_count[4] || (copy_wraps ? from_head || before_tail : from_head && before_tail);
     end
   end
 

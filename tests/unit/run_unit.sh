@@ -7,7 +7,7 @@ rtl="$rtl_dir/rre_sram.sv $rtl_dir/rre_sync.sv $rtl_dir/rre_reset_sync.sv $rtl_d
      $rtl_dir/rre_payload.sv $rtl_dir/rre_ring_node.sv $rtl_dir/rre_csr.sv"
 model_dir=${UNIT_MODELS:-$root/models}
 models="$model_dir/fakeram7_64x28.sv $model_dir/fakeram7_64x256.sv $model_dir/fakeram7_256x256.sv
-        $model_dir/fakeram_256x128.sv"
+        $model_dir/fakeram_256x128.sv $model_dir/kit_cells.sv"
 benches=${*:-tb_wrappers tb_rotate tb_datapath tb_csr}
 status=0
 

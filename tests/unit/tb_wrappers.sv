@@ -74,12 +74,16 @@ module tb_wrappers;
   logic reset_in = 1'b0;
   logic test_mode = 1'b0;
   logic reset_out;
+  logic [2:0] reset_ports;
 
-  rre_reset_sync u_reset_sync (.clk(clk), .rst_n_in(reset_in), .test_mode(test_mode), .rst_n_out(reset_out));
+  rre_reset_sync #(.PORTS(3)) u_reset_sync (
+    .clk(clk), .rst_n_in(reset_in), .test_mode(test_mode), .rst_n_out(reset_out), .port_rst_n(reset_ports)
+  );
 
+  // The copies for the port gates must follow the main output exactly
   task automatic check_reset(logic value, string what);
-    if (reset_out !== value) begin
-      $display("ERROR reset sync: %s gives %b", what, reset_out);
+    if (reset_out !== value || reset_ports !== {3{value}}) begin
+      $display("ERROR reset sync: %s gives %b, ports %b", what, reset_out, reset_ports);
       errors++;
     end
   endtask
