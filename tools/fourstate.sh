@@ -17,11 +17,12 @@ if ! command -v poppy > /dev/null; then
   exit 1
 fi
 
-# design.json gives the RTL and the bench in compile order
+# design.json gives the RTL and the bench in compile order; the simulator takes the
+# instantiated kit cells from the project's models
 python3 -c '
 import json
 d = json.load(open("design.json"))
-print("\n".join(d["files"] + d["bench"]["files"]))' > "$out/files.f" || {
+print("\n".join(d["files"] + ["models/kit_cells.sv"] + d["bench"]["files"]))' > "$out/files.f" || {
   echo "FOURSTATE FAIL: design.json unreadable"
   exit 1
 }
