@@ -52,13 +52,13 @@ endef
 # Usage in a recipe: $(call RUN_VIEWS,CORNER), with no corner for the corner-free views.
 # Each corner runs in a session of its own.
 define RUN_VIEWS
-RESULTS=$(RESULTS) VIEWS=$(VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(CURDIR)/constraints/rre_func.sdc CORNER=$(1) \
+RESULTS=$(VIEW_RESULTS) VIEWS=$(VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(CURDIR)/constraints/rre_func.sdc CORNER=$(1) \
 	$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/views.tcl > $(LOGS)/views$(1).log 2>&1 || { tail -20 $(LOGS)/views$(1).log; exit 1; }
 endef
 
 # EQUIVALENCE
 # The reference is the RTL as word-level cells; the candidate is the last netlist
-# the flow wrote from placement on, else the synthesized one. The floorplan's
+# the flow wrote from placement on, the ECO stage's included, else the synthesized one. The floorplan's
 # netlist is passed over: its scan flops are swapped in but their scan inputs stay
 # open until the chains are stitched after global placement. Scan is compared in functional mode: scan_en is held at 0 and
 # scan_out, which the RTL ties low, is taken off both. The checker refuses paths
@@ -72,7 +72,7 @@ EQ_CANDIDATE ?=
 .PHONY: equivalence
 equivalence: synth
 	@netlist=$(EQ_CANDIDATE); \
-	netlist=$${netlist:-$$(ls -t $(RESULTS)/[3-6]_*.v 2>/dev/null | head -1 || true)}; \
+	netlist=$${netlist:-$$(ls -t $(RESULTS)/[3-6]_*.v $(ECO_RESULTS)/6_final.v 2>/dev/null | head -1 || true)}; \
 	netlist=$${netlist:-$(SYNTH_NETLIST)}; \
 	echo "eqcheck: candidate $$netlist"; \
 	rm -rf $(EQ_DIR); mkdir -p $(EQ_DIR)/in; \
