@@ -8,8 +8,8 @@ response and host-write streams enter and leave on the west and south edges, and
 the send side's ports sit on the two inner edges of the notch. ``flow/floorplan.tcl``
 and ``flow/macros.tcl`` work the outline and the macro places out again from each
 netlist, for any ``SLICES`` from 1 to 4, and find the slice macros by their master
-and hierarchy. The figures below are those of the one-slice netlist of run 005
-(83,374 cells, 12 macros).
+and hierarchy. The figures below are those of the one-slice netlist of run 010
+(85,294 cells, 12 macros).
 
 Outline
 -------
@@ -20,14 +20,14 @@ macros over the L.
 ======================================= ===============
 item                                    value
 ======================================= ===============
-synthesized cells (83,374 instances)    13,913 um2
+synthesized cells (85,294 instances)    14,733 um2
 12 macros (LEF outlines)                18,059 um2
-L at 56%                                57,092 um2
-height H (L = 0.86 W H, W = 1.5 H)      210.37 um
-core, in whole rows and sites           315.522 x 210.330 um
-notch on the core                       110.430 x 84.240 um
-core L                                  57,061 um2, 56.03%
-die (core plus 0.54 um on each side)    316.602 x 211.410 um
+L at 56%                                58,557 um2
+height H (L = 0.86 W H, W = 1.5 H)      213.06 um
+core, in whole rows and sites           319.572 x 213.030 um
+notch on the core                       111.834 x 85.320 um
+core L                                  58,537 um2, 56.02%
+die (core plus 0.54 um on each side)    320.652 x 214.110 um
 ======================================= ===============
 
 H is rounded to whole rows of 0.27 um and W to whole sites of 0.054 um, and the
@@ -98,6 +98,11 @@ low    row 0 over context A, facing east; row 1 over context   52.9   3 columns
 Heights are in um. Macros in one column stand 0.096 um (two M4 pitches) apart:
 flush, the lowest pin of the upper macro lay 12 nm from the lower macro's M4
 obstruction, which sign-off's router check flagged in a first pass of run 006.
+Macros that stand back to back (slice rows 1 and 2 in the low form, and the window
+macro behind descriptor 0) get 0.126 um between them before x is floored to the
+site grid, which leaves at least 72 nm between their obstructions, the wide-metal
+spacing of M1 to M4. Without it the flooring left 14 and 20 nm, and the router's
+checker flagged both pairs (run 009).
 Every second tile of a form is mirrored, so that neighbouring tiles face a shared
 channel or stand back to back. ``flow/macros.tcl`` tries the
 forms in this order and keeps the first that fits: two FIFO rows with all tiles
@@ -139,30 +144,30 @@ Channels and strips are derived as follows; the values are those at one slice.
   the straps, so 198 tracks must pass between the rows. Open rows give about 36
   east-west tracks per micron (half of M2, M4, M6), and the gap is doubled for the
   wiring of its own cells.
-- South strip, 23.904 um. The host-write pins run from the west end of the south
-  edge to its middle, and 792 of them lie under the FIFO. Their wires come from
-  the rotator in the east and need 21.9 um of open rows; their two register ranks
+- South strip, 23.616 um. The host-write pins run from the west end of the south
+  edge to its middle, and 782 of them lie under the FIFO. Their wires come from
+  the rotator in the east and need 21.6 um of open rows; their two register ranks
   need less. The strip adds the halo.
 
 ================================================ ======= ====== ======= =======
 macro                                            view    orient x (um)  y (um)
 ================================================ ======= ====== ======= =======
-``u_payload.gen_bank[0]``                        64x256  MY     16.740  24.480
-``u_payload.gen_bank[1]``                        64x256  R0     81.054  24.480
-``u_payload.gen_bank[2]``                        64x256  MY     16.740  82.224
-``u_payload.gen_bank[3]``                        64x256  R0     81.054  82.224
-``gen_slice[0]`` context A                       64x28   MY     35.316  157.968
-``gen_slice[0]`` row 0                           64x256  MY     16.740  164.064
-``gen_slice[0]`` context B                       64x28   R0     81.054  157.968
-``gen_slice[0]`` row 1                           64x256  R0     81.054  164.064
-``gen_slice[0]`` row 2                           64x256  MY     114.318 164.064
-``u_pool.u_window``                              256x128 R0     201.690 0.576
-``u_pool.gen_desc[0]``                           256x256 MY     218.430 0.576
-``u_pool.gen_desc[1]``                           256x256 R0     282.798 0.576
+``u_payload.gen_bank[0]``                        64x256  MY     16.740  24.192
+``u_payload.gen_bank[1]``                        64x256  R0     81.054  24.192
+``u_payload.gen_bank[2]``                        64x256  MY     16.740  81.936
+``u_payload.gen_bank[3]``                        64x256  R0     81.054  81.936
+``gen_slice[0]`` context A                       64x28   MY     35.316  160.656
+``gen_slice[0]`` row 0                           64x256  MY     16.740  166.752
+``gen_slice[0]`` context B                       64x28   R0     81.054  160.656
+``gen_slice[0]`` row 1                           64x256  R0     81.054  166.752
+``gen_slice[0]`` row 2                           64x256  MY     114.426 166.752
+``u_pool.u_window``                              256x128 R0     205.632 0.576
+``u_pool.gen_desc[0]``                           256x256 MY     222.480 0.576
+``u_pool.gen_desc[1]``                           256x256 R0     286.848 0.576
 ================================================ ======= ====== ======= =======
 
-Positions are lower-left corners on the die. The tile leaves 29.0 um of open rows
-above the FIFO, and its third row faces a channel of its own that ends 10.9 um
+Positions are lower-left corners on the die. The tile leaves 32.0 um of open rows
+above the FIFO, and its third row faces a channel of its own that ends 13.5 um
 short of the 16 um kept at the inner corner.
 
 Pins
@@ -171,43 +176,45 @@ Pins
 Pins are placed by interface, one bus after another in bit order, with each data
 byte beside its byte enable on the two streams and each scan input beside its
 output. A pin sits on a track of its layer, at least two tracks from the next pin
-on that layer, and clear of the power straps on that layer. On the west edges the
-pins alternate between M4 and M6.
+on that layer, and clear of the power straps on that layer by the spacing that the
+layer's table gives for the strap's width (72 nm on M4 to M6). On the west edges
+the pins alternate between M4 and M6.
 
 ========== ============ ======= =============================== ===== ======
 interface  edge         layers  stretch                         pins  places
 ========== ============ ======= =============================== ===== ======
-``rsp_``   west         M4, M6  2 um to 2/3 H, but the middle   1,190 2,423
+``rsp_``   west         M4, M6  2 um to 2/3 H, but the middle   1,190 2,456
 clock      west         M4, M6  middle (core_clk, core_rst_n)   2     21
-scan, test west         M4, M6  0.70 H to 0.84 H                34    539
-``ring_``  west         M4, M6  0.88 H to the north end         22    425
-``hw_``    south        M5      2 um to the middle              1,252 1,486
-``cq_``    south        M5      0.58 W to 0.70 W                69    365
-``req_``   notch, south M5      west 62% of the edge            270   639
-``retry_`` notch, south M5      east part of the edge           169   342
-``ack_``   notch, west  M4, M6  middle 40% of the edge          34    596
+scan, test west         M4, M6  0.70 H to 0.84 H                34    546
+``ring_``  west         M4, M6  0.88 H to the north end         22    431
+``hw_``    south        M5      2 um to the middle              1,252 1,447
+``cq_``    south        M5      0.58 W to 0.70 W                69    357
+``req_``   notch, south M5      west 62% of the edge            270   623
+``retry_`` notch, south M5      east part of the edge           169   335
+``ack_``   notch, west  M4, M6  middle 40% of the edge          34    597
 ========== ============ ======= =============================== ===== ======
 
 That is 1,248 pins on the west edge, 1,321 on the south edge, 439 on the notch's
 south edge and 34 on its west edge, 3,042 in all. Places count free tracks at the
-two-track spacing. At one slice the host-write pins have the least room, 1.19
+two-track spacing. At one slice the host-write pins have the least room, 1.16
 places a pin.
 
-The router's own checker reports each notch pin twice (an end-of-line spacing and
-a short against the notch, which it takes as an obstruction, DRT-9950). Sign-off's
-router check, which runs OpenROAD's checker, reports none of them, and passed on
-the routed layout of run 006.
+Pins on the two edges of the notch end 72 nm short of the edge. The router's own
+checker takes the notch as an obstruction, so a pin that touched it gave an
+end-of-line and a short marker, 946 at one slice in runs 006 to 009. Sign-off's
+router check reported none of them. The parent's wire reaches these pins across
+the 72 nm inside the outline.
 
 Rows, taps and placement
 ------------------------
 
 Taps go every 25 um in each row, staggered between rows, against the kit's rule
-of a tap within 30 um of every cell along both wells; one slice takes 6,910 of
+of a tap within 30 um of every cell along both wells; one slice takes 6,985 of
 them. The tap cell also closes each row end. Rows stop 1.08 um from a macro, and
 row pieces shorter than 14 um are dropped, since they could not hold a tap.
 
 The placement density is 0.60. After the scan swap, the port buffers and the scan
-enable tree, the design area is 34,951 um2, macros included, at detailed
+enable tree, the design area is 36,047 um2, macros included, at detailed
 placement. At 0.60 each bin keeps two fifths for timing repair and the clock
 tree, while cells can still gather in the channels beside their macros.
 
@@ -240,7 +247,9 @@ and 12 buffers to each buffer above. test_mode reaches the clock gates' test
 enables through a tree of the same kind, with four buffers to each buffer above
 the leaves, since its 146 leaves lie far apart (the three gates that take it
 inverted share one inverter). After stitching, any input port that still drives logic
-without a buffer of its own gets one.
+without a buffer of its own gets one, and an input whose one load is already a
+buffer keeps it. Both are set dont_touch, because repair otherwise replaced and then
+removed the buffers of ``ring_in_valid`` and ``ring_rst_n`` (run 009).
 
 Clock tree
 ----------
@@ -291,18 +300,40 @@ metal-density rules, so no metal fill is drawn. The GDS is merged by KLayout fro
 the final DEF in the flow's results folder, whose LEF paths the flow's layer file
 gives relative to that folder.
 
+ECO
+---
+
+The last repairs of setup and hold run as a stage of their own (``make eco``) on
+the final database, in a flow variant beside the base one (``eco`` for ``base``
+in the results folder). The stage extracts the routed layout, reads the same
+parasitics for SS and FF, each for its own corner, and reads the flow SDC again
+with the tree built. Setup is repaired where it has less than 5 ps of slack and
+hold where it has less than 2 ps. Hold is repaired only where it misses, because
+the repair otherwise pads endpoints that meet it narrowly. The legalizer then
+moves only new and resized cells. Each net whose pins are new, resized or moved
+loses its wires and is routed again from an incremental global route, and the
+fillers are laid again. The variant's final report and GDS follow, and sign-off
+reads that layout. Where both margins are met, the stage writes the final
+database unchanged. It is redone only when the content of the final database,
+its script, the constraints or the flow settings changes.
+
 Checks
 ------
 
 ``scripts/check_floorplan.tcl`` holds a placed DEF and the flow settings to this
 note: utilization at the floorplan, the outline, nothing in the notch, every
-interface on its edge and layers, every macro turned R0 or MY with open rows and
-its read registers in front, the 16 chains traced pin to pin, and no shape above
-M7. ``scripts/check_floorplan_selftest.tcl`` damages a copy of the layout as
-``tests/cases/floorplan_damage.tcl`` describes and requires the check to fail it.
+interface on its edge and layers (the notch's pins 72 nm short of its edges),
+every macro turned R0 or MY with open rows and its read registers in front, the
+16 chains traced pin to pin, and no shape above M7.
+``scripts/check_floorplan_selftest.tcl`` damages a copy of the layout as
+``tests/cases/floorplan_damage.tcl`` describes and requires the check to fail it,
+with ``req_valid`` moved onto the notch edge among the pin faults.
 
 ``scripts/check_gds_layers.tcl`` reads the final GDS record by record and fails
 on any shape or text on V7, M8, V8, M9 or V9 (layers 75 to 95 of the kit's map),
-and on a file that ends before its ENDLIB. ``make check-gds`` runs it on the final
-GDS and on a small GDS with boxes on V7 and M8, which
+and on a file that ends before its ENDLIB. ``make check-gds`` runs it on the GDS
+of the ECO stage and on a small GDS with boxes on V7 and M8, which
 ``tests/cases/gds_above_m7.tcl`` writes, and which the check must fail.
+
+Sign-off's IR check feeds each rail over its block pins, the M7 stripes, along
+their whole length, as the parent does.

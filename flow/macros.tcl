@@ -169,6 +169,11 @@ foreach slice $slices {
 # Stacked macros stand two M4 pitches apart. Flush, the lowest pin of the upper macro
 # lay 12 nm from the lower one's M4 obstruction, which the router's checker flagged.
 set ::stack_gap 0.096
+
+# Macros back to back keep 72 nm between their M1 to M4 obstructions, the wide-metal
+# spacing, once x is floored to the site grid. At the 14 and 20 nm that flooring left,
+# the router's checker flagged both pairs.
+set ::back_gap [expr {0.072 + 0.054}]
 proc stack_height {stack} {
   set height [expr {($::stack_gap) * ([llength $stack] - 1)}]
   foreach inst $stack {
@@ -195,6 +200,8 @@ proc arm_layout {forms tiles wide_w channel} {
     lassign $column facing stack
     if {$previous eq "east" || ($previous ne "" && $facing eq "west")} {
       set x [expr {$x + $channel}]
+    } elseif {$previous ne ""} {
+      set x [expr {$x + $::back_gap}]
     }
     lappend offsets $x
     set x [expr {$x + $wide_w}]
@@ -212,7 +219,7 @@ proc arm_layout {forms tiles wide_w channel} {
 # tiles then take the narrowest form that fits north of the FIFO and west of the inner
 # corner. Where none does, the first tiles take the medium form over the FIFO and the
 # rest stand tall east of it, down to the top of its lower row.
-set pool_x [expr {$core_x1 - 2 * $descriptor_w - $channel - $window_w}]
+set pool_x [expr {$core_x1 - 2 * $descriptor_w - $channel - $::back_gap - $window_w}]
 set arm_x1 [expr {$notch_x - 14.0 - $halo}]
 set count [llength $tiles]
 set layouts {}
@@ -329,7 +336,7 @@ set descriptor_x [expr {$core_x1 - $descriptor_w}]
 put_macro [lindex $descriptors 1] $descriptor_x $core_y0 R0
 set descriptor_x [expr {$descriptor_x - $channel - $descriptor_w}]
 put_macro [lindex $descriptors 0] $descriptor_x $core_y0 MY
-put_macro [lindex $windows 0] [expr {$descriptor_x - $window_w}] $core_y0 R0
+put_macro [lindex $windows 0] [expr {$descriptor_x - $::back_gap - $window_w}] $core_y0 R0
 
 # CHECK
 foreach inst $placed {

@@ -113,6 +113,7 @@ set spans [dict create \
 set clock_keepout [list [expr {$clock_y - 3.0}] [expr {$clock_y + 3.0}]]
 set edge_layers [dict create west {M4 M6} notch_west {M4 M6} south {M5} notch_south {M5}]
 set pin_length 0.4
+set notch_inset 0.072
 
 # FREE TRACKS
 # A pin sits on a track of its layer, at least two tracks from the next pin, and
@@ -125,7 +126,6 @@ proc edge_tracks {layer_name edge low high keepouts} {
   set grid [$block findTrackGrid $layer]
   set across [expr {$edge in {west notch_west} ? "y" : "x"}]
   set coordinates [expr {$across eq "y" ? [$grid getGridY] : [$grid getGridX]}]
-  set clearance [expr {[$layer getSpacing] + [$layer getWidth] / 2.0}]
 
   # Straps near the edge, as intervals across it.
   switch $edge {
@@ -149,6 +149,11 @@ proc edge_tracks {layer_name edge low high keepouts} {
             [$box yMax] < $near_y0 * $dbu || [$box yMin] > $near_y1 * $dbu} {
           continue
         }
+        # A strap is wide metal, so a pin keeps the spacing that the layer's table gives
+        # for the strap's width, not the minimum.
+        set strap_w [expr {min([$box getDX], [$box getDY])}]
+        set strap_l [expr {max([$box getDX], [$box getDY])}]
+        set clearance [expr {[$layer getSpacing $strap_w $strap_l] + [$layer getWidth] / 2.0}]
         if {$across eq "y"} {
           lappend blocked [list [expr {[$box yMin] - $clearance}] [expr {[$box yMax] + $clearance}]]
         } else {
@@ -250,7 +255,7 @@ foreach group {rsp clock scan ring hw cq req retry ack} {
         set size [list $pin_length $width]
       }
       notch_west {
-        set location [list [expr {$notch_x - $pin_length / 2}] $along]
+        set location [list [expr {$notch_x - $notch_inset - $pin_length / 2}] $along]
         set size [list $pin_length $width]
       }
       south {
@@ -258,7 +263,7 @@ foreach group {rsp clock scan ring hw cq req retry ack} {
         set size [list $width $pin_length]
       }
       notch_south {
-        set location [list $along [expr {$notch_y - $pin_length / 2}]]
+        set location [list $along [expr {$notch_y - $notch_inset - $pin_length / 2}]]
         set size [list $width $pin_length]
       }
     }

@@ -19,14 +19,17 @@ run   record                  stage     WNS (ps)     TNS (ns)     hold   overflo
 006   one slice, to GDS       final     -25.7        -3.0         +7.5   288 trk    951       36,877
 007   header-path cuts        placement -209         -52          n/a    n/a        n/a       35,995
 008   header cuts to GDS      final     -31.5        -5.0         +8.7   294 trk    952       38,014
+009   retire rework to GDS    final     +36.5        0            +8.3   374 trk    952       38,011
+010   layout fixes, ECO       ECO       +29.7        0            +4.5   360 trk    0         37,965
 ===== ======================= ========= ============ ============ ====== ========== ========= ==============
 
 Run 001 is timed by synthesis alone, with wires estimated from fan-out; its
 layout estimate gives -174 ps. Run 002 is timed after detailed placement with
 ideal clocks.
 
-Runs 005 to 008 are at ``SLICES`` = 1. Run 005's overflow is a global route of
-the placed layout. The timing of runs 006 and 008 is sign-off's (func, SS, worst
-hold over its corners), their overflow counts tracks over the router's adjusted
-capacity with real tracks free, and 946 of their router markers lie at the notch
-pins, which sign-off's router check does not report.
+Runs 005 to 010 are at ``SLICES`` = 1. Run 005's overflow is a global route of
+the placed layout. The timing of runs 006 and 008 to 010 is sign-off's (func, SS,
+worst hold over its corners), and their overflow counts tracks over the router's
+adjusted capacity with real tracks free. In runs 006 to 009, 946 of the router
+markers lie at the notch pins, which sign-off's router check does not report. Run
+010 is the layout of the ECO stage, which found nothing to repair.

@@ -223,6 +223,8 @@ result keepout [expr {[llength $intruders] == 0}] \
 
 # PIN SIDES
 # Each interface has its edge, layers and stretch; the stretch is a share of the edge.
+# Pins on the notch's edges end 72 nm short of them, as pins.tcl places them.
+set notch_inset [expr {round(0.072 * $dbu)}]
 set edges [dict create \
   rsp   {west {M4 M6} 0.00 0.68} \
   clock {west {M4 M6} 0.45 0.55} \
@@ -266,10 +268,10 @@ foreach bterm [$block getBTerms] {
   } elseif {[$box yMin] == [$die yMin]} {
     set edge south
     set along [expr {(([$box xMin] + [$box xMax]) / 2.0 - [$die xMin]) / [$die dx]}]
-  } elseif {[$box yMax] == $notch_y && [$box xMin] >= $notch_x} {
+  } elseif {[$box yMax] == $notch_y - $notch_inset && [$box xMin] >= $notch_x} {
     set edge notch_south
     set along [expr {(([$box xMin] + [$box xMax]) / 2.0 - $notch_x) / ([$die xMax] - $notch_x)}]
-  } elseif {[$box xMax] == $notch_x && [$box yMin] >= $notch_y} {
+  } elseif {[$box xMax] == $notch_x - $notch_inset && [$box yMin] >= $notch_y} {
     set edge notch_west
     set along [expr {(([$box yMin] + [$box yMax]) / 2.0 - $notch_y) / ([$die yMax] - $notch_y)}]
   } else {

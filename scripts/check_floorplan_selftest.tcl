@@ -36,6 +36,9 @@ foreach item {keepout pins macros chains} {
     lappend missing $item
   }
 }
+if {![regexp {check_floorplan: FAIL pins [^\n]*req_valid} $output]} {
+  lappend missing "pins (req_valid on the notch edge)"
+}
 if {!$status || [llength $missing] > 0} {
   puts "selftest: FAIL, the damaged layout was passed on: [expr {$status ? $missing : "everything"}]"
   exit 1

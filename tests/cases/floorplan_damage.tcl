@@ -1,5 +1,5 @@
-# Bad input for scripts/check_floorplan.tcl: the placed layout with five faults, one
-# for each of keepout, pins, macros and chains to find. Read by OpenROAD, with
+# Bad input for scripts/check_floorplan.tcl: the placed layout with six faults, for
+# keepout, pins, macros and chains to find. Read by OpenROAD, with
 # CHECK_PLATFORM, CHECK_PLACED_DEF and CHECK_DAMAGED_DEF in the environment.
 set platform $::env(CHECK_PLATFORM)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -53,6 +53,18 @@ foreach bpin [$bterm getBPins] {
 set bpin [odb::dbBPin_create $bterm]
 odb::dbBox_create $bpin [$tech findLayer M5] 0 100000 24 100400
 $bpin setPlacementStatus PLACED
+
+# A request pin moved up onto the notch edge.
+set bterm [$block findBTerm req_valid]
+set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+set layer [$box getTechLayer]
+set inset [expr {round(0.072 * [$block getDbUnitsPerMicron])}]
+lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+odb::dbBPin_destroy [lindex [$bterm getBPins] 0]
+set bpin [odb::dbBPin_create $bterm]
+odb::dbBox_create $bpin $layer $x0 [expr {$y0 + $inset}] $x1 [expr {$y1 + $inset}]
+$bpin setPlacementStatus PLACED
+puts "damage: req_valid moved onto the notch edge"
 
 # Chain 3 cut behind its first flop.
 set net [[$block findBTerm "scan_in\[3\]"] getNet]
