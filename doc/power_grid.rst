@@ -14,15 +14,20 @@ Structure
 layer   direction width (um)   pitch (um)   role
 ======= ========= ============ ============ ==================================
 M1, M2  east-west 0.018        0.54         rails along the cell rows
-M5      north     0.120        5.4          straps, joined to the M2 rails by
+M5      north     0.120        2.7          straps, joined to the M2 rails by
                                             stacked vias
 M6      east-west 0.288        5.4          straps
-M7      north     0.544        34.816       stripes, the block's supply pins
+M7      north     0.544        31.232       stripes, the block's supply pins
 ======= ========= ============ ============ ==================================
 
-Pitches are those of one net; VDD and VSS alternate, half a pitch apart. M5 and M6
-keep the platform's own 5.4 um pitch, under which its designs route, and cost 6%
-of the M5 tracks and 13% of the M6 tracks. The M7 pitch is derived below.
+Pitches are those of one net; VDD and VSS alternate, half a pitch apart. M6 keeps
+the platform's own 5.4 um pitch and costs 13% of the M6 tracks. M5 runs at half
+that pitch, 12% of its tracks, because the 64x28 context macros are only 14.6 um
+wide: at 5.4 um two or three straps of each net crossed their M4 supply bars, and
+the macros dropped 29 mV in run 010. The first VDD stripe on M7 lies three
+quarters of a pitch from the west edge, so a further VDD stripe stands on the
+west edge itself; without it the cells along that edge dropped 20 mV. The M7
+pitch is derived below.
 
 The fakeram supply pins are M4 bars across each macro. The macros block only M1 to
 M4, so the core's M5 straps run over them and a macro grid adds the M4 to M5 vias.
@@ -33,8 +38,10 @@ Drop budget
 -----------
 
 The specification limits the static drop to 3% of the supply on each rail. We
-size the grid for 2% of the 0.7 V typical supply, 14 mV, so that a third of the
-limit is kept for the estimates that follow.
+size the grid for 1.5% of the 0.7 V typical supply, 10.5 mV, half the limit. The
+estimate below spreads the current evenly, and the sign-off run of run 010 read
+twice its figure at the context macros, which draw their current through a few
+straps.
 
 The current density is the larger of two figures:
 
@@ -53,20 +60,20 @@ halfway between two feeds:
 ========================= ============================================ =========
 part                      drop                                         mV
 ========================= ============================================ =========
-M1 and M2 rails           J x 0.54 x R_rail x p5^2 / 8                 0.47
-M5 straps                 J x p5 x R_M5 x p6^2 / 8                     0.65
-V1 to V4 stacks           J x 0.54 x p5 x (3 x 17.2 + 11.8) ohm        1.59
-V5 arrays (8 cuts)        J x p5 x p6 x 11.8 ohm / 8                   0.37
-M6 straps                 J x p6 x R_M6 x p7^2 / 8                     9.26
-V6 arrays (8 cuts)        J x p6 x p7 x 8.2 ohm / 8                    1.65
-total                                                                  13.99
+M1 and M2 rails           J x 0.54 x R_rail x p5^2 / 8                 0.12
+M5 straps                 J x p5 x R_M5 x p6^2 / 8                     0.33
+V1 to V4 stacks           J x 0.54 x p5 x (3 x 17.2 + 11.8) ohm        0.80
+V5 arrays (8 cuts)        J x p5 x p6 x 11.8 ohm / 8                   0.19
+M6 straps                 J x p6 x R_M6 x p7^2 / 8                     7.53
+V6 arrays (8 cuts)        J x p6 x p7 x 8.2 ohm / 8                    1.50
+total                                                                  10.46
 ========================= ============================================ =========
 
 J is the current density, p5, p6 and p7 the pitches of M5, M6 and M7, and R the
 resistance of one strap or rail per micron. The M6 run grows with the square of
-the M7 pitch and binds it: the pitch that meets 14 mV goes down to 34.816 um, a
+the M7 pitch and binds it: the pitch that meets 10.5 mV goes down to 31.232 um, a
 multiple of two M7 tracks. The figures are those of the one-slice netlist of run
-005; at four slices the same estimate gave 35.072 um.
+011 (8.66 uA/um2).
 
 Sheet resistances are the platform's layer RC at minimum width:
 
@@ -80,30 +87,26 @@ M6    0.38
 M7    0.40
 ===== ============ =====
 
-Cross-check on the placed layout
---------------------------------
+Measured drop
+-------------
 
-The router's own drop analysis ran on the first placement (four slices) at the
-fast corner (0.77 V), with 0.2 toggles per cycle, the fakeram views' own power
-(3.9 mW for every macro whatever its size) and its sources on the M7 stripes
-(source type FULL; the default bump model gave the same figures). It has not been
-repeated at one slice:
+Sign-off's IR check ran once, in the full sign-off of run 010, on the grid before
+the changes above (M5 at 5.4 um, M7 at 34.56 um, no west stripe), with the power
+of its workload (182 mW) and the macros at the specification's figures:
 
-============================== ============== ==============
-point                          VDD drop       VSS rise
-============================== ============== ==============
-average over the cells         4.9 mV         4.7 mV
-worst standard cell            17.2 mV        not read
-worst macro pin (a 64x28)      39.2 mV (5.1%) 33.4 mV (4.3%)
-============================== ============== ==============
+============== ============================ ============================
+rail           worst drop                   place
+============== ============================ ============================
+VDD            29.0 mV (4.15%)              context macro A
+VSS            26.8 mV (3.84%)              context macro B
+============== ============================ ============================
 
-The cells stay near the estimate above. The context macros are the weak point:
-a 64x28 is 14.6 um by 6.0 um, two or three M5 straps of each net cross it, and
-its view draws four times the specification's 1 mW through them. At 1 mW the
-macro's share of the drop falls to about a quarter, near 20 mV in all, which is
-under the limit with little to spare. A macro grid of its own with M5 straps at
-1.08 um was tried and made it worse (45 mV), because pdngen placed no M4 to M5 vias
-at the macro's edge, so it was dropped.
+The router's own analysis of the same kind (0.2 toggles per cycle, the same
+macro powers, sources along the M7 stripes) read 4.17% and 3.99% on the layout
+of the current RTL with that grid, so it tracks sign-off's figure closely. With
+the grid above it read 2.89% on VDD and 2.84% on VSS on the placed layout of
+run 011, still worst at the context macros. Sign-off's check has not been run on
+this grid.
 
 What is estimated
 -----------------
@@ -117,6 +120,5 @@ What is estimated
   that the whole area draws at the peak density. Both make the figure high.
 - The cut counts of the via arrays are assumed, and sign-off takes the kit's
   resistances, which may differ from the platform's layer RC.
-- The cross-check above is the router's analysis of a placed, unrouted layout
-  with an assumed activity. Sign-off's IR check needs the routed layout and has
-  not been run.
+- The figures of run 011 are the router's analysis with an assumed activity, not
+  sign-off's.

@@ -45,13 +45,14 @@ set logic_power [expr {1.5e3 * ([lindex $power 7] + [lindex $power 11] + [lindex
 set logic_density [expr {$logic_power / $cell_area * $::env(PLACE_DENSITY)}]
 
 # IR-DROP BUDGET
-# The grid is sized for 2% of the 0.7 V supply on each rail, two thirds of the 3% limit,
-# because the logic figure is an estimate. The drop is summed over the rail, the M5 and
-# M6 runs and the via stacks, at the higher current density of the macros or of logic
-# packed at the placement density. The sheet resistances are the platform's layer RC at
-# minimum width.
+# The grid is sized for 1.5% of the 0.7 V supply on each rail, half the 3% limit. The
+# estimate below spreads the current evenly, and run 010 measured twice its figure at
+# the context macros, which draw their 1 mW through a few straps. The drop is summed
+# over the rail, the M5 and M6 runs and the via stacks, at the higher current density
+# of the macros or of logic packed at the placement density. The sheet resistances are
+# the platform's layer RC at minimum width.
 set supply 0.7
-set budget [expr {0.02 * $supply}]
+set budget [expr {0.015 * $supply}]
 set macro_density [expr {$macro_power / $macro_area}]
 set density [expr {max($macro_density, $logic_density) * 1e-3 / $supply}]
 set sheet [dict create M1 1.27 M2 0.83 M5 0.46 M6 0.38 M7 0.40]
@@ -60,7 +61,7 @@ set via [dict create V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2]
 set rail_pitch 0.54
 set rail_w 0.018
 set m5_w 0.12
-set m5_pitch 5.4
+set m5_pitch 2.7
 set m6_w 0.288
 set m6_pitch 5.4
 set m7_w 0.544
@@ -99,9 +100,15 @@ puts [format "Grid: M7 pitch %.3f um, estimated drop %.2f mV (%.2f%% of %.2f V)"
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width $rail_w -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_w -followpins
-add_pdn_stripe -grid core -layer M5 -width $m5_w -pitch $m5_pitch -offset 2.7
+# The 64x28 context macros are 14.6 um wide, and at a 5.4 um pitch only two or three
+# straps of each net crossed their M4 supply bars (29 mV at the macro in run 010).
+add_pdn_stripe -grid core -layer M5 -width $m5_w -pitch $m5_pitch -offset 1.35
 add_pdn_stripe -grid core -layer M6 -width $m6_w -pitch $m6_pitch -offset 2.7
 add_pdn_stripe -grid core -layer M7 -width $m7_w -pitch $m7_pitch -offset [expr {$m7_pitch / 4}] -snap_to_grid
+# The first VDD stripe lies three quarters of a pitch from the west edge, so the cells
+# along that edge drew their current over a one-sided M6 run twice the usual length
+# (20 mV in run 010). A VDD stripe at the edge itself ends that run.
+add_pdn_stripe -grid core -layer M7 -width $m7_w -nets {VDD} -offset 1.0 -pitch $m7_pitch -number_of_straps 1 -snap_to_grid
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
