@@ -18,7 +18,7 @@ FLOW_SDC      = constraints/rre_flow.sdc
 SDC_FILES     = $(FLOW_SDC) constraints/rre_func.sdc
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-FLOW_FILES = flow/config.mk $(sort $(wildcard flow/*.tcl)) tools/flow.mk
+FLOW_FILES = flow/config.mk $(sort $(filter-out flow/eco.tcl flow/views.tcl,$(wildcard flow/*.tcl))) tools/flow.mk
 
 MACROS     = fakeram7_64x28 fakeram7_64x256 fakeram7_256x256 fakeram_256x128
 SYNTH_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
@@ -125,20 +125,45 @@ $(STAMPS)/final.done: $(STAMPS)/final.inputs
 	$(RUN_GDS)
 	touch $@
 
-.PHONY: floorplan place cts route final
+# ECO
+# The last repairs run on the final database in a flow variant of their own: setup
+# and hold are repaired on extracted parasitics, the touched nets are routed again,
+# and the variant's final report and GDS follow. Sign-off reads this layout.
+ECO_RESULTS      = $(WORK)/results/asap7/rre/eco
+ECO_LOGS         = $(WORK)/logs/asap7/rre/eco
+ECO_SETUP_MARGIN ?= 5
+ECO_HOLD_MARGIN  ?= 2
+ECO_SETTINGS     = ECO_FROM=../base/6_final ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+
+$(STAMPS)/eco.inputs: FORCE $(STAMPS)/final.done
+	$(call record,$@,$(RESULTS)/6_final.odb flow/eco.tcl $(SDC_FILES) flow/config.mk tools/flow.mk,$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds,$(ECO_SETTINGS))
+
+$(STAMPS)/eco.done: $(STAMPS)/eco.inputs
+	rm -rf $(ECO_RESULTS) $(ECO_LOGS)
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	$(ORFS) FLOW_VARIANT=eco $(ECO_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	grep -q "^ECO after:\|^ECO: setup and hold met" $(ECO_LOGS)/5_4_eco.log
+	$(ORFS) FLOW_VARIANT=eco do-6_report 2>&1 | tee $(ECO_LOGS)/6_report.make.log
+	$(ORFS) FLOW_VARIANT=eco do-gds 2>&1 | tee $(ECO_LOGS)/6_gds.make.log
+	touch $@
+
+.PHONY: floorplan place cts route final eco
 floorplan: $(STAMPS)/floorplan.done
 place: $(STAMPS)/place.done
 cts: $(STAMPS)/cts.done
 route: $(STAMPS)/route.done
 final: $(STAMPS)/final.done
+eco: $(STAMPS)/eco.done
 
 # HAND-OFF VIEWS
 # GDS, abstract, netlist, parasitics, pin list, a timing model for each corner,
+# all from the ECO stage's layout,
 # the mode SDCs and the script that derives the seven-layer technology.
 VIEWS = $(WORK)/handoff
-VIEW_INPUTS = $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds flow/views.tcl constraints/rre_func.sdc constraints/rre_shift.sdc scripts/derive_platform.tcl
+VIEW_RESULTS = $(ECO_RESULTS)
+VIEW_INPUTS = $(VIEW_RESULTS)/6_final.odb $(VIEW_RESULTS)/6_final.gds flow/views.tcl constraints/rre_func.sdc constraints/rre_shift.sdc scripts/derive_platform.tcl
 
-$(STAMPS)/views.inputs: FORCE $(STAMPS)/final.done
+$(STAMPS)/views.inputs: FORCE $(STAMPS)/eco.done
 	$(call record,$@,$(VIEW_INPUTS),$(VIEWS)/rre.lef $(VIEWS)/rre_ss.lib,)
 
 $(STAMPS)/views.done: $(STAMPS)/views.inputs
@@ -148,7 +173,7 @@ $(STAMPS)/views.done: $(STAMPS)/views.inputs
 	$(call RUN_VIEWS,SS)
 	$(call RUN_VIEWS,TT)
 	$(call RUN_VIEWS,FF)
-	cp $(RESULTS)/6_final.gds $(VIEWS)/rre.gds
+	cp $(VIEW_RESULTS)/6_final.gds $(VIEWS)/rre.gds
 	cp constraints/rre_func.sdc constraints/rre_shift.sdc scripts/derive_platform.tcl $(VIEWS)/
 	ls -l $(VIEWS)
 	touch $@
@@ -168,10 +193,10 @@ check-floorplan: place
 	tclsh scripts/check_floorplan.tcl $(RESULTS)/3_place.def
 	PLATFORM_DIR=$(PLATFORM_DIR) tclsh scripts/check_floorplan_selftest.tcl $(RESULTS)/3_place.def
 
-# Scan shift through every chain of the latest placed or final netlist. Three damaged
+# Scan shift through every chain of the latest placed, final or ECO netlist. Three damaged
 # copies must fail: a cell left out of chain 7, two cells of chain 7 swapped, and a
 # cell of chain 15 on core_clk.
-SCAN_NETLIST = $(lastword $(wildcard $(addprefix $(RESULTS)/,3_place.v 4_cts.v 5_route.v 6_final.v)))
+SCAN_NETLIST = $(lastword $(wildcard $(addprefix $(RESULTS)/,3_place.v 4_cts.v 5_route.v 6_final.v) $(ECO_RESULTS)/6_final.v))
 SCAN_DIR     = $(WORK)/scan_shift
 
 .PHONY: scan-shift
@@ -188,12 +213,21 @@ scan-shift:
 
 # The final GDS must keep to M1 to M7, and the kept bad case must fail.
 .PHONY: check-gds
-check-gds: final
-	tclsh scripts/check_gds_layers.tcl $(RESULTS)/6_final.gds
+check-gds: eco
+	tclsh scripts/check_gds_layers.tcl $(ECO_RESULTS)/6_final.gds
 	tclsh tests/cases/gds_above_m7.tcl $(WORK)/gds_above_m7.gds
 	if tclsh scripts/check_gds_layers.tcl $(WORK)/gds_above_m7.gds; then \
 		echo "check-gds: the bad case passed" >&2; exit 1; fi
 	@echo "check-gds: final GDS passed, bad case failed as it must"
+
+# No control output may be unknown after reset in a four-state run of the bench, and
+# a run with an unknown injected on one control output must fail.
+.PHONY: four-state
+four-state:
+	FOURSTATE_OUT=$(WORK)/four_state tools/fourstate.sh fourstate 1
+	if FOURSTATE_OUT=$(WORK)/four_state_bad tools/fourstate.sh fourstate 1 +inject=x_control; then \
+		echo "four-state: the injected unknown passed" >&2; exit 1; fi
+	@echo "four-state: passed, the injected unknown failed as it must"
 
 # MODEL
 ifneq ($(wildcard model/model.mk),)
@@ -209,7 +243,7 @@ endif
 bench:
 	signoff run signoff/rre.toml --only lock,design,bench
 
-signoff: final
+signoff: eco
 	signoff run signoff/rre.toml
 
 ci:

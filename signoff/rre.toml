@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/rre/synth/rre.v"
-def = "build/rre/results/asap7/rre/base/6_final.def"
-gds = "build/rre/results/asap7/rre/base/6_final.gds"
+def = "build/rre/results/asap7/rre/eco/6_final.def"
+gds = "build/rre/results/asap7/rre/eco/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -69,3 +69,21 @@ reason = "scan flops are swapped in after the floorplan and stitched into 16 cha
 [platform]
 lef = ["build/platform/asap7_m7/lef/asap7_tech_1x_201209.lef", "build/platform/asap7_m7/lef/asap7sc7p5t_28_L_1x_220121a.lef", "build/platform/asap7_m7/lef/asap7sc7p5t_28_R_1x_220121a.lef", "build/platform/asap7_m7/lef/asap7sc7p5t_28_SL_1x_220121a.lef", "build/platform/asap7_m7/lef/asap7sc7p5t_28_SRAM_1x_220121a.lef"]
 gds = ["build/platform/asap7_m7/gds/asap7sc7p5t_28_L_220121a.gds", "build/platform/asap7_m7/gds/asap7sc7p5t_28_R_220121a.gds", "build/platform/asap7_m7/gds/asap7sc7p5t_28_SL_220121a.gds", "build/platform/asap7_m7/gds/asap7sc7p5t_28_SRAM_220121a.gds"]
+
+# PORTS THAT THE FUNCTION FIXES
+# A read spans at most 64 packets of 4,096 bytes, 2^18 bytes, so lengths keep 19
+# bits, and host lines are 128-byte aligned.
+[[allow]]
+what = "unread_input"
+names = ["req_length[19]", "req_length[20]", "req_length[21]", "req_length[22]", "req_length[23]", "req_length[24]", "req_length[25]", "req_length[26]", "req_length[27]", "req_length[28]", "req_length[29]", "req_length[30]", "req_length[31]"]
+reason = "a registered read is at most 64 packets of 4,096 bytes, so length bits 31:19 are zero by the interface and are not stored"
+
+[[allow]]
+what = "constant_output"
+names = ["cq_length[19]", "cq_length[20]", "cq_length[21]", "cq_length[22]", "cq_length[23]", "cq_length[24]", "cq_length[25]", "cq_length[26]", "cq_length[27]", "cq_length[28]", "cq_length[29]", "cq_length[30]", "cq_length[31]", "retry_length[19]", "retry_length[20]", "retry_length[21]", "retry_length[22]", "retry_length[23]", "retry_length[24]", "retry_length[25]", "retry_length[26]", "retry_length[27]", "retry_length[28]", "retry_length[29]", "retry_length[30]", "retry_length[31]"]
+reason = "lengths of completions and reissues come from the stored 19 bits, so bits 31:19 are zero"
+
+[[allow]]
+what = "constant_output"
+names = ["hw_tuser[0]", "hw_tuser[1]", "hw_tuser[2]", "hw_tuser[3]", "hw_tuser[4]", "hw_tuser[5]", "hw_tuser[6]"]
+reason = "the host-write address in tuser is 128-byte aligned, so its low seven bits are zero"
