@@ -241,7 +241,7 @@ endif
 # BENCH AND SIGN-OFF
 .PHONY: bench signoff ci
 bench:
-	signoff run signoff/rre.toml --only lock,design,bench
+	signoff run signoff/rre.toml --only lock,design,bench,mutants -j 8
 
 signoff: eco
 	signoff run signoff/rre.toml
