@@ -119,15 +119,11 @@ set_false_path -hold -from [get_cells u_csr.access_rdata*] -to [get_clocks ring_
 # Both resets assert asynchronously and release through synchronizers. Assertion must
 # reach every register within one core period.
 set_max_delay -ignore_clock_latency $core_period -from [get_ports {core_rst_n ring_rst_n}]
-# Reset to the forced-low valid and ready outputs, one core period from pin to pin.
-# A maximum delay to a port subtracts its output delay, so that budget is added back.
-set_max_delay -ignore_clock_latency [expr {$core_period + 285}] -from [get_ports core_rst_n] -to [get_ports rsp_tready]
-# Registration ready and the three queue valids, as above with their 320 ps budget.
-set_max_delay -ignore_clock_latency [expr {$core_period + 320}] -from [get_ports core_rst_n] -to [get_ports {req_ready ack_valid retry_valid cq_valid}]
-# Host-write valid, as above with its 357 ps budget.
-set_max_delay -ignore_clock_latency [expr {$core_period + 357}] -from [get_ports core_rst_n] -to [get_ports hw_tvalid]
-# Ring ready and valid, as above with the 4 ns ring budget.
-set_max_delay -ignore_clock_latency [expr {$core_period + 4000}] -from [get_ports ring_rst_n] -to [get_ports {ring_in_ready ring_out_valid}]
+# The valid and ready ports fall with the reset pins through the clear of their own
+# synchronizer chain, and the timing analysis follows no clear arc, so that path has
+# no constraint here. Its length is a clear-to-output, one AND gate and the port
+# buffer, and the bench checks that no port takes a transfer from the reset edge on.
+
 # Release is synchronized, so the reset inputs have no hold relation to either clock.
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 

@@ -22,11 +22,13 @@ Test names are runs of the top-level testbench (``+test=NAME``) unless stated.
        and the parser counts a beat that the input register then clears. The
        ring had no ready at all.
      - serious
-     - Every valid and ready output is ANDed with its domain's reset
-       synchronizer output, which falls asynchronously. The ring has
+     - Every valid and ready output is ANDed with a reset synchronizer chain
+       of its own in its domain, which falls asynchronously. The ring has
        ``ring_in_ready`` and ``ring_out_ready``.
      - ``resets``: each reset asserted in every cycle of a transfer on every
-       port; no transfer completes from that edge on.
+       port; no transfer completes from that edge on. Unit bench
+       ``tb_wrappers``: every port chain clears at once and releases with the
+       others.
    * - R2
      - The last packet of a read is classified long before its beats leave
        ``hw_``, so ``cq_`` could report a read whose data is still queued.

@@ -109,6 +109,58 @@ add_pdn_stripe -grid core -layer M7 -width $m7_w -pitch $m7_pitch -offset [expr 
 # along that edge drew their current over a one-sided M6 run twice the usual length
 # (20 mV in run 010). A VDD stripe at the edge itself ends that run.
 add_pdn_stripe -grid core -layer M7 -width $m7_w -nets {VDD} -offset 1.0 -pitch $m7_pitch -number_of_straps 1 -snap_to_grid
+
+# A 64x28 context macro draws its 1 mW through a few straps within 15 um, so a
+# stripe of each net stands over it unless one of that net lies within 4 um already
+# (21 mV at context macro A without). A stripe keeps 2 um from the other net's.
+set core_x [[$block getCoreArea] xMin]
+proc regular_stripes {net core_x dbu pitch} {
+  set first [expr {$net eq "VSS" ? $pitch / 4 : 3 * $pitch / 4}]
+  set list {}
+  for {set k 0} {$k < 40} {incr k} {
+    lappend list [expr {double($core_x) / $dbu + $first + $k * $pitch}]
+  }
+  return $list
+}
+set added [dict create VDD {} VSS {}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram7_64x28"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set centre [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  foreach net {VDD VSS} other {VSS VDD} {
+    set near 0
+    foreach x [regular_stripes $net $core_x $dbu $m7_pitch] {
+      if {abs($x - $centre) < 4.0} {
+        set near 1
+      }
+    }
+    if {$near} {
+      continue
+    }
+    set place $centre
+    foreach shift {0 2.5 -2.5 5.0 -5.0} {
+      set place [expr {$centre + $shift}]
+      set clear 1
+      foreach x [concat [regular_stripes $other $core_x $dbu $m7_pitch] [dict get $added $other]] {
+        if {abs($x - $place) < 2.0} {
+          set clear 0
+        }
+      }
+      if {$clear} {
+        break
+      }
+    }
+    if {!$clear} {
+      utl::error FLW 941 "Grid: no room for a $net stripe over [$inst getName]."
+    }
+    dict lappend added $net $place
+    puts [format "Grid: %s stripe over %s at x = %.3f um" $net [$inst getName] $place]
+    add_pdn_stripe -grid core -layer M7 -width $m7_w -nets [list $net] \
+      -offset [expr {$place - double($core_x) / $dbu - $m7_w / 2}] -pitch $m7_pitch -number_of_straps 1 -snap_to_grid
+  }
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

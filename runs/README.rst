@@ -21,15 +21,19 @@ run   record                  stage     WNS (ps)     TNS (ns)     hold   overflo
 008   header cuts to GDS      final     -31.5        -5.0         +8.7   294 trk    952       38,014
 009   retire rework to GDS    final     +36.5        0            +8.3   374 trk    952       38,011
 010   layout fixes, ECO       ECO       +29.7        0            +4.5   360 trk    0         37,965
+011   reset chains, grid      final     +8.3         0            +9.9   369 trk    951       38,314
 ===== ======================= ========= ============ ============ ====== ========== ========= ==============
 
 Run 001 is timed by synthesis alone, with wires estimated from fan-out; its
 layout estimate gives -174 ps. Run 002 is timed after detailed placement with
 ideal clocks.
 
-Runs 005 to 010 are at ``SLICES`` = 1. Run 005's overflow is a global route of
+Runs 005 to 011 are at ``SLICES`` = 1. Run 005's overflow is a global route of
 the placed layout. The timing of runs 006 and 008 to 010 is sign-off's (func, SS,
 worst hold over its corners), and their overflow counts tracks over the router's
 adjusted capacity with real tracks free. In runs 006 to 009, 946 of the router
 markers lie at the notch pins, which sign-off's router check does not report. Run
 010 is the layout of the ECO stage, which found nothing to repair.
+Run 011's row is the current RTL with the layout scripts of ``aef3301`` (notch
+pins still on the edge), timed by sign-off; its record also takes the new grid to
+the ECO stage (flow's final +25.6 ps, no router marker).
