@@ -35,13 +35,15 @@ structure, since wide nets are timed before the placer's repair has buffered
 them: the same RTL state read between -59 and -237 ps in the units' trial runs.
 The aim of -36 ps before repair is not met.
 
-Synthesis of this RTL reports the clock as out of reach and builds for a relaxed
-clock: its own estimate puts 200 clock-gate enables from ``u_rotate.skid_valid``
-at -1,228 ps (the same kind of path reads +261 ps when timed on the placement),
-and its next worst path, ``u_rotate.line_first`` into ``u_rotate.line_next``, is
-a 57-bit increment built as a chain of AND gates (-222 ps in its estimate). The
-commit before (``3677994``) had the same enable estimate at -983 ps without the
-relaxation. Bringing synthesis's enable estimate back into reach is the next step
+Synthesis of this RTL reports that it misses the clock by over 15% on its own
+estimate and builds for a relaxed clock. Its worst paths there are
+``u_rotate.line_first`` into ``u_rotate.line_next``, a 57-bit increment that it
+then builds as a chain of AND gates (-222 ps), the retire unit's new end sum
+(-217 ps), and ``u_place.dec_rotate`` into the rotator with about 200 loads a bit
+(-218 ps). The commit before (``3677994``) stayed within reach at -68 ps. Its
+estimate of 200 clock-gate enables from ``u_rotate.skid_valid`` is worse still
+(-1,228 ps, and -983 ps at ``3677994``), but reads +261 ps when timed on the
+placement. Bringing those paths back within reach of synthesis is the next step
 for the placed figure; it was not tried here.
 
 Route and sign-off timing
@@ -101,6 +103,12 @@ stripe and 12.6 um from the next. The grid script therefore puts a stripe of eac
 net over a context macro that has none of that net within 4 um (VDD over macro A,
 VSS over macro B). That layout routed with no router marker and +17.3 ps of setup
 in the flow's final report, and read 14.4 mV on VDD and 14.0 mV on VSS.
+
+The CI run of commit ``987eb37`` on a clean checkout took that grid through the
+ECO stage (which found +7.7 ps of setup and +8.9 ps of hold on its extraction and
+repaired nothing). Sign-off's slack, electrical, routing, grid, macros, placement,
+structure and crossings checks passed on its layout: setup +17.7 ps at func SS,
+hold +8.4 ps, no router marker, 1,082,800 um of wire.
 
 Constraints
 -----------

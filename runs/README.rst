@@ -22,6 +22,7 @@ run   record                  stage     WNS (ps)     TNS (ns)     hold   overflo
 009   retire rework to GDS    final     +36.5        0            +8.3   374 trk    952       38,011
 010   layout fixes, ECO       ECO       +29.7        0            +4.5   360 trk    0         37,965
 011   reset chains, grid      final     +8.3         0            +9.9   369 trk    951       38,314
+CI    ``987eb37``             ECO       +17.7        0            +8.4   n/a        0         n/a
 ===== ======================= ========= ============ ============ ====== ========== ========= ==============
 
 Run 001 is timed by synthesis alone, with wires estimated from fan-out; its
