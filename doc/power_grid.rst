@@ -26,7 +26,9 @@ that pitch, 12% of its tracks, because the 64x28 context macros are only 14.6 um
 wide: at 5.4 um two or three straps of each net crossed their M4 supply bars, and
 the macros dropped 29 mV in run 010. The first VDD stripe on M7 lies three
 quarters of a pitch from the west edge, so a further VDD stripe stands on the
-west edge itself; without it the cells along that edge dropped 20 mV. The M7
+west edge itself; without it the cells along that edge dropped 20 mV. A stripe of
+each net also stands over each context macro that has none of that net within
+4 um, since a macro draws its 1 mW through the few straps over its 14.6 um. The M7
 pitch is derived below.
 
 The fakeram supply pins are M4 bars across each macro. The macros block only M1 to
@@ -105,8 +107,10 @@ The router's own analysis of the same kind (0.2 toggles per cycle, the same
 macro powers, sources along the M7 stripes) read 4.17% and 3.99% on the layout
 of the current RTL with that grid, so it tracks sign-off's figure closely. With
 the grid above it read 2.89% on VDD and 2.84% on VSS on the placed layout of
-run 011, still worst at the context macros. Sign-off's check has not been run on
-this grid.
+run 011, still worst at the context macros, and 2.05% and 2.00% on the routed
+layout once the grid put an M7 stripe of each net over those macros. Sign-off's
+check then read 1.97% on VDD (13.8 mV at context macro B) and 1.85% on VSS on the
+ECO layout of commit ``987eb37``.
 
 What is estimated
 -----------------
@@ -120,5 +124,5 @@ What is estimated
   that the whole area draws at the peak density. Both make the figure high.
 - The cut counts of the via arrays are assumed, and sign-off takes the kit's
   resistances, which may differ from the platform's layer RC.
-- The figures of run 011 are the router's analysis with an assumed activity, not
-  sign-off's.
+- The figures of run 011 other than the last are the router's analysis with an
+  assumed activity, not sign-off's.

@@ -108,7 +108,13 @@ The CI run of commit ``987eb37`` on a clean checkout took that grid through the
 ECO stage (which found +7.7 ps of setup and +8.9 ps of hold on its extraction and
 repaired nothing). Sign-off's slack, electrical, routing, grid, macros, placement,
 structure and crossings checks passed on its layout: setup +17.7 ps at func SS,
-hold +8.4 ps, no router marker, 1,082,800 um of wire.
+hold +8.4 ps, no router marker, 1,082,800 um of wire. Sign-off's ir check, run
+alone on that layout with its own power analysis, passed:
+
+::
+
+   drop/VDD: 1.9693 % (at most 3), 13.8 mV at gen_slice[0].u_slice.u_context_b.gen_64x28.u_macro (88.369, 164.304)
+   drop/VSS: 1.8466 % (at most 3), 12.9 mV at gen_slice[0].u_slice.u_context_a.gen_64x28.u_macro (42.631, 163.92)
 
 Constraints
 -----------
@@ -123,6 +129,7 @@ untimed clear path is listed as open.
 Not checked
 -----------
 
-Sign-off's ir check, which needs the full run's power analysis, has not run on
-the new grid. The drop figures above are the router's analysis with an assumed
-activity and rest on the specification's macro powers, so they are estimates.
+The drop figures in the table are the router's analysis with an assumed activity.
+All drop figures rest on the specification's macro powers, and every timing figure
+through an SRAM on its typical-only views, so they are estimates. No complete
+sign-off run has been made of this RTL.
