@@ -42,6 +42,21 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 set ring [at_mean_arrival ring_clk]
 
+# Synthesis reads this file with RRE_PORT_CLOCKS=virtual. Once the tree is built the
+# budgets count from the registers' mean clock arrival, so synthesis takes them on
+# virtual clocks of the same periods, which it times from the registers' edge. On the
+# real clocks it charges every port path with its own estimate of the tree's depth.
+if {[info exists ::env(RRE_PORT_CLOCKS)] && $::env(RRE_PORT_CLOCKS) eq "virtual"} {
+    create_clock -name core_ports -period $core_period
+    create_clock -name ring_ports -period 10000
+    set_clock_uncertainty -setup 21 [get_clocks core_ports]
+    set_clock_uncertainty -hold 8 [get_clocks core_ports]
+    set_clock_uncertainty -setup 300 [get_clocks ring_ports]
+    set_clock_uncertainty -hold 10 [get_clocks ring_ports]
+    set core {-clock core_ports}
+    set ring {-clock ring_ports}
+}
+
 # response stream
 set rsp_inputs [get_ports {rsp_tvalid rsp_tdata* rsp_tkeep* rsp_tlast rsp_tuser*}]
 set_input_delay {*}$core -max 285 $rsp_inputs
