@@ -15,6 +15,7 @@ SYNTH_NETLIST = $(SYNTH_DIR)/rre.v
 RESULTS       = $(WORK)/results/asap7/rre/base
 LOGS          = $(WORK)/logs/asap7/rre/base
 FLOW_SDC      = constraints/rre_flow.sdc
+SYNTH_SDC     = constraints/rre_synth.sdc
 SDC_FILES     = $(FLOW_SDC) constraints/rre_func.sdc
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -66,11 +67,11 @@ check-platform: platform
 
 # SYNTHESIS
 $(STAMPS)/synth.inputs: FORCE $(STAMPS)/platform.done
-	$(call record,$@,design.json $(RTL_FILES) tools/synth.tcl $(SDC_FILES) $(STAMPS)/platform.inputs,$(SYNTH_NETLIST),SLICES=$(SLICES))
+	$(call record,$@,design.json $(RTL_FILES) tools/synth.tcl $(SYNTH_SDC) $(SDC_FILES) $(STAMPS)/platform.inputs,$(SYNTH_NETLIST),SLICES=$(SLICES))
 
 $(STAMPS)/synth.done: $(STAMPS)/synth.inputs
 	mkdir -p $(SYNTH_DIR)
-	$(RUN_SYNTH) $(SYNTH_DIR) $(FLOW_SDC) $(SLICES) $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	$(RUN_SYNTH) $(SYNTH_DIR) $(SYNTH_SDC) $(SLICES) $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
 	cat $(SYNTH_DIR)/reports/summary.txt
 	touch $@
 
@@ -81,7 +82,7 @@ synth: $(STAMPS)/synth.done
 # reset synchronizers.
 check-synth-rules: platform
 	mkdir -p $(WORK)
-	if $(RUN_SYNTH) $(WORK)/synth_case $(FLOW_SDC) 1 tests/cases/synth_async_flop.sv > $(WORK)/synth_case.log 2>&1; then \
+	if $(RUN_SYNTH) $(WORK)/synth_case $(SYNTH_SDC) 1 tests/cases/synth_async_flop.sv > $(WORK)/synth_case.log 2>&1; then \
 		echo "check-synth-rules: the bad case passed" >&2; exit 1; fi
 	grep -q "asynchronous set or reset outside the reset synchronizers" $(WORK)/synth_case.log
 	@echo "check-synth-rules: the bad case failed as it must"
@@ -220,6 +221,15 @@ check-gds: eco
 		echo "check-gds: the bad case passed" >&2; exit 1; fi
 	@echo "check-gds: final GDS passed, bad case failed as it must"
 
+# SLVT may hold at most 28% of the standard cells of the final layout, and the kept
+# case with 30% must fail.
+.PHONY: check-vt
+check-vt: eco
+	tclsh scripts/check_vt_share.tcl $(ECO_RESULTS)/6_final.def
+	if tclsh scripts/check_vt_share.tcl tests/cases/vt_share_over.def; then \
+		echo "check-vt: the bad case passed" >&2; exit 1; fi
+	@echo "check-vt: final layout passed, bad case failed as it must"
+
 # No control output may be unknown after reset in a four-state run of the bench, and
 # a run with an unknown injected on one control output must fail.
 .PHONY: four-state
@@ -241,10 +251,13 @@ endif
 # BENCH AND SIGN-OFF
 .PHONY: bench signoff ci
 bench:
-	signoff run signoff/rre.toml --only lock,design,bench,mutants -j 8
+	signoff run signoff/rre.toml --only lock,design,bench,coverage,mutants -j 8
 
+# The whole sign-off of the level: the project's own checks of what the command does
+# not measure, then the command, whose figures go to runs/signoff.csv.
 signoff: eco
-	signoff run signoff/rre.toml
+	$(MAKE) check-floorplan check-gds check-vt scan-shift four-state
+	signoff run signoff/rre.toml --record
 
 ci:
 	bash .ci/run
