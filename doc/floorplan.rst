@@ -218,6 +218,12 @@ enable tree, the design area is 36,047 um2, macros included, at detailed
 placement. At 0.60 each bin keeps two fifths for timing repair and the clock
 tree, while cells can still gather in the channels beside their macros.
 
+After detailed placement, setup is repaired on the placement's wire estimate at SS
+(``flow/post_detail_place.tcl``), and the placer legalizes the changed cells. The
+netlist meets real distances there for the first time, and the clock tree is then
+built on data paths that fit the period. Hold is left to the repair after the
+tree, since the clocks are still ideal.
+
 Scan chains
 -----------
 

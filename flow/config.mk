@@ -57,6 +57,7 @@ export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(RRE_FLOW)/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL  = $(RRE_FLOW)/post_detail_place.tcl
 
 # CLOCK TREE
 # BUFx12f at the root and BUFx4 to BUFx12f below it, all LVT. Skew is held to 30 ps,
