@@ -353,3 +353,8 @@ address name          kind reset       content
 
 Counters wrap at 2^32. A write to a counter clears it. Unused addresses read 0
 and ignore writes.
+
+The free pool entries in ``STATUS`` count entries that no READ in a QP's row
+holds. A READ that waits in the registration register, such as a 17th READ of
+one QP, is not counted while it waits. ``STATUS`` then shows its entry as free,
+while ``req_ready`` stays low.
