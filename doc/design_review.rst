@@ -26,7 +26,9 @@ Test names are runs of the top-level testbench (``+test=NAME``) unless stated.
        of its own in its domain, which falls asynchronously. The ring has
        ``ring_in_ready`` and ``ring_out_ready``.
      - ``resets``: each reset asserted in every cycle of a transfer on every
-       port; no transfer completes from that edge on. Unit bench
+       port; no transfer completes from that edge on. Each core port again
+       with the core clock stopped across the reset, where no port may rise
+       before the clock runs. Unit bench
        ``tb_wrappers``: every port chain clears at once and releases with the
        others.
    * - R2

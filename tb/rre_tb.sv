@@ -18,6 +18,7 @@ module rre_tb;
   logic ring_clk;
   logic core_rst_n;
   logic ring_rst_n;
+  bit   core_clk_stopped;                 // holds core_clk low from its next fall
 
   // PORTS
   logic          rsp_tvalid;
@@ -266,7 +267,10 @@ module rre_tb;
   initial begin
     core_clk = 0;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.714;
-    forever #(period_ns / 2.0) core_clk = ~core_clk;
+    forever begin
+      #(period_ns / 2.0);
+      if (core_clk || !core_clk_stopped) core_clk = ~core_clk;
+    end
   end
 
   initial begin
@@ -285,8 +289,7 @@ module rre_tb;
     if (core_judging && !finished) begin
       if (in_reset) quiet_core("while core_rst_n is low");
       else begin
-        if (since_release < 64 && (rsp_tready !== 1'b0 || req_ready !== 1'b0))
-          bench_fail($sformatf("rsp_tready or req_ready high %0d cycles after the core reset, before the 64-cycle clear", since_release));
+        if (since_release < 64) quiet_core($sformatf("%0d cycles after the core reset, before the 64-cycle clear", since_release));
         monitor_core();
       end
     end
@@ -759,6 +762,7 @@ module rre_tb;
   task automatic core_reset(real low_ns);
     core_rst_n = 1'b0;
     core_judging = 1;
+    since_release = 0;
     m.core_reset();
     rsp_queue.delete();
     req_queue.delete();
@@ -2973,6 +2977,29 @@ module rre_tb;
     wait_core_ready();
   endtask
 
+  // The core clock stops low before the reset falls and runs again only after
+  // it rises, so the engine sees no edge while the reset is low. Every port
+  // must stay low across the release until the synchronizers have seen edges.
+  task automatic core_reset_stopped(real low_ns, bit [7:0] qpi, int code);
+    core_clk_stopped = 1;
+    wait (core_clk === 1'b0);
+    #(rnd(5, 200) / 1000.0);
+    fork
+      core_reset(low_ns);
+      begin
+        #(low_ns / 2.0);
+        void'(post_open(qpi, code, 24'($urandom)));
+        void'(send_raw(8'h3E, 24'($urandom), OP_ONLY, 1'b0, rnd(1, 300)));
+      end
+    join
+    #0.02;
+    quiet_core("just after core_rst_n rose, with the core clock stopped");
+    #(rnd(100, 3000) / 1000.0);
+    quiet_core("before the core clock ran again");
+    core_clk_stopped = 0;
+    wait_core_ready();
+  endtask
+
   // Half a period after the falling edge is the rising edge itself, where a
   // reset would race the monitor, so that point is skipped.
   task automatic inside_cycle();
@@ -2982,7 +3009,7 @@ module rre_tb;
     #(period_ns * percent / 100.0);
   endtask
 
-  task automatic r1_case(int port, int k);
+  task automatic r1_case(int port, int k, bit stop_clock = 0);
     read_c       r;
     rsp_packet_c p;
     longint      base;
@@ -3040,7 +3067,8 @@ module rre_tb;
       end
     endcase
     inside_cycle();
-    core_reset_waiting((k % 2 == 1) ? 40.0 : 40.0 + rnd(0, 20000) / 1000.0, 8'h05, 5);
+    if (stop_clock) core_reset_stopped(40.0 + rnd(0, 20000) / 1000.0, 8'h05, 5);
+    else core_reset_waiting((k % 2 == 1) ? 40.0 : 40.0 + rnd(0, 20000) / 1000.0, 8'h05, 5);
     all_ready();
     drain(3000, "after a core reset");
   endtask
@@ -3056,6 +3084,10 @@ module rre_tb;
     for (int port = 0; port < 6; port++)
       for (int k = 0; k < 6; k++) r1_case(port, k);
     check_counters("after the reset sweep");
+
+    // the same with the core clock stopped across the reset
+    for (int port = 0; port < 6; port++) r1_case(port, rnd(0, 5), 1);
+    check_counters("after resets with the core clock stopped");
 
     // core resets in mid-traffic, cutting a host-write burst
     spread_qps(qps, 8, 2);
