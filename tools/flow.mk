@@ -56,6 +56,10 @@ RESULTS=$(VIEW_RESULTS) VIEWS=$(VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(CURDIR
 	$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/views.tcl > $(LOGS)/views$(1).log 2>&1 || { tail -20 $(LOGS)/views$(1).log; exit 1; }
 endef
 
+# TIMING CHECKS
+# Usage in a recipe: $(RUN_TIMING) SCRIPT, with the script's inputs in the environment.
+RUN_TIMING = PLATFORM_DIR=$(PLATFORM_DIR) $(LAYPNR) -threads $(FLOW_THREADS) -exit
+
 # EQUIVALENCE
 # The reference is the RTL as word-level cells; the candidate is the last netlist
 # the flow wrote from placement on, the ECO stage's included, else the synthesized one. The floorplan's
