@@ -16,7 +16,7 @@ RESULTS       = $(WORK)/results/asap7/rre/base
 LOGS          = $(WORK)/logs/asap7/rre/base
 FLOW_SDC      = constraints/rre_flow.sdc
 SYNTH_SDC     = constraints/rre_synth.sdc
-SDC_FILES     = $(FLOW_SDC) constraints/rre_func.sdc
+SDC_FILES     = $(FLOW_SDC) constraints/rre_func.sdc constraints/rre_reset_ports.sdc
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_FILES = flow/config.mk $(sort $(filter-out flow/eco.tcl flow/views.tcl,$(wildcard flow/*.tcl))) tools/flow.mk
@@ -230,6 +230,20 @@ check-vt: eco
 		echo "check-vt: the bad case passed" >&2; exit 1; fi
 	@echo "check-vt: final layout passed, bad case failed as it must"
 
+# Every valid and ready port must fall from its reset pin, through the clear of its
+# port chain, within its bound on the ECO layout at SS, and a bound that the layout
+# cannot meet must fail.
+.PHONY: check-reset-ports
+check-reset-ports: eco
+	DEF=$(ECO_RESULTS)/6_final.def SPEF=$(ECO_RESULTS)/6_final.spef $(RUN_TIMING) scripts/check_reset_ports.tcl > $(WORK)/reset_ports.log 2>&1 \
+		|| { grep check_reset_ports $(WORK)/reset_ports.log; exit 1; }
+	grep check_reset_ports $(WORK)/reset_ports.log
+	if DEF=$(ECO_RESULTS)/6_final.def SPEF=$(ECO_RESULTS)/6_final.spef EXTRA_SDC=tests/cases/reset_ports_tight.sdc \
+		$(RUN_TIMING) scripts/check_reset_ports.tcl > $(WORK)/reset_ports_tight.log 2>&1; then \
+		echo "check-reset-ports: the bad case passed" >&2; exit 1; fi
+	grep -q "ports FAILED" $(WORK)/reset_ports_tight.log
+	@echo "check-reset-ports: passed, the bad case failed as it must"
+
 # No control output may be unknown after reset in a four-state run of the bench, and
 # a run with an unknown injected on one control output must fail.
 .PHONY: four-state
@@ -256,7 +270,7 @@ bench:
 # The whole sign-off of the level: the project's own checks of what the command does
 # not measure, then the command, whose figures go to runs/signoff.csv.
 signoff: eco
-	$(MAKE) check-floorplan check-gds check-vt scan-shift four-state
+	$(MAKE) check-floorplan check-gds check-vt check-reset-ports scan-shift four-state
 	signoff run signoff/rre.toml --record
 
 ci:

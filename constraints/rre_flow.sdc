@@ -3,3 +3,5 @@
 # that the shift paths get hold repair. Sign-off reads the mode files alone.
 set ::env(RRE_TEST_INPUTS) free
 source [file join [file dirname [file normalize [info script]]] rre_func.sdc]
+
+source [file join [file dirname [file normalize [info script]]] rre_reset_ports.sdc]

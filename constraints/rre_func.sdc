@@ -135,9 +135,9 @@ set_false_path -hold -from [get_cells u_csr.access_rdata*] -to [get_clocks ring_
 # reach every register within one core period.
 set_max_delay -ignore_clock_latency $core_period -from [get_ports {core_rst_n ring_rst_n}]
 # The valid and ready ports fall with the reset pins through the clear of their own
-# synchronizer chain, and the timing analysis follows no clear arc, so that path has
-# no constraint here. Its length is a clear-to-output, one AND gate and the port
-# buffer, and the bench checks that no port takes a transfer from the reset edge on.
+# synchronizer chain. Sign-off's timing follows no clear arc, so the bound for the
+# ring ports stands in the flow's constraints, where clear arcs are followed, and
+# scripts/check_reset_ports.tcl times both bounds on the final layout.
 
 # Release is synchronized, so the reset inputs have no hold relation to either clock.
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]

@@ -30,7 +30,9 @@ Test names are runs of the top-level testbench (``+test=NAME``) unless stated.
        with the core clock stopped across the reset, where no port may rise
        before the clock runs. Unit bench
        ``tb_wrappers``: every port chain clears at once and releases with the
-       others.
+       others. ``make check-reset-ports``: on the final layout at SS each port
+       falls within one period of its clock less its output budget after the
+       reset pin falls, timed through the clears.
    * - R2
      - The last packet of a read is classified long before its beats leave
        ``hw_``, so ``cq_`` could report a read whose data is still queued.

@@ -303,14 +303,20 @@ low for at least 40 ns, four ``ring_clk`` periods, so that the other domain's
 synchronizers see the handshake fall.
 
 While ``core_rst_n`` is low, every valid and ready output of the core ports is
-low from the edge of the reset on, and the core accepts nothing. After its
+low from the edge of the reset on, and the core accepts nothing. Each port falls
+through the clear of its own synchronizer chain, not through a clock edge. At SS
+it is low within one core period less its output budget after the reset pin
+falls, so no transfer takes place at a ``core_clk`` edge that comes one core
+period or more after the fall. After its
 release the core clears its context memories, which takes 64 cycles, and
 ``rsp_tready`` and ``req_ready`` stay low until then. A core reset drops every
 registration, response and unfinished host-write burst; the receiver of
 ``hw_`` sees the next burst's first-beat bit. Registers return to their reset
 values.
 
-While ``ring_rst_n`` is low, ``ring_in_ready`` and ``ring_out_valid`` are low.
+While ``ring_rst_n`` is low, ``ring_in_ready`` and ``ring_out_valid`` are low,
+within one ``ring_clk`` period less their output budget after the reset pin
+falls.
 A frame that is partly received or sent is lost, and so is the response to an
 access that is in flight across the clocks, which the core may still perform.
 An access in flight when the core resets waits for the core and is then
