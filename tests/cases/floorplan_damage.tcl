@@ -66,20 +66,8 @@ odb::dbBox_create $bpin $layer $x0 [expr {$y0 + $inset}] $x1 [expr {$y1 + $inset
 $bpin setPlacementStatus PLACED
 puts "damage: req_valid moved onto the notch edge"
 
-# Chain 3 cut behind its first flop.
-set net [[$block findBTerm "scan_in\[3\]"] getNet]
-set cut 0
-foreach iterm [$net getITerms] {
-  if {[$iterm isOutputSignal]} {
-    continue
-  }
-  set inst [$iterm getInst]
-  if {[[$iterm getMTerm] getName] ne "SI" && [regexp {^BUF} [[$inst getMaster] getName]]} {
-    set net [[$inst findITerm Y] getNet]
-    break
-  }
-}
-# The link behind the first flop may pass buffers that repair put in.
+# Chain 3 cut behind its first flop. The links from the scan input to the first
+# flop and from it to the second may pass buffers and inverters that repair put in.
 proc next_scan_input {net depth} {
   foreach load [$net getITerms] {
     if {![$load isInputSignal] || $depth > 8} {
@@ -98,14 +86,14 @@ proc next_scan_input {net depth} {
   }
   return ""
 }
-foreach iterm [$net getITerms] {
-  if {[[$iterm getMTerm] getName] eq "SI"} {
-    set load [next_scan_input [[[$iterm getInst] findITerm QN] getNet] 0]
-    if {$load ne ""} {
-      $load disconnect
-      set cut 1
-      puts "damage: chain 3 cut at [[$load getInst] getName]"
-    }
+set first [next_scan_input [[$block findBTerm "scan_in\[3\]"] getNet] 0]
+set cut 0
+if {$first ne ""} {
+  set load [next_scan_input [[[$first getInst] findITerm QN] getNet] 0]
+  if {$load ne ""} {
+    $load disconnect
+    set cut 1
+    puts "damage: chain 3 cut at [[$load getInst] getName]"
   }
 }
 if {!$cut} {
