@@ -310,18 +310,22 @@ ECO
 ---
 
 The last repairs of setup and hold run as a stage of their own (``make eco``) on
-the final database, in a flow variant beside the base one (``eco`` for ``base``
-in the results folder). The stage extracts the routed layout, reads the same
+the final database, in a flow variant beside the base one (``eco`` for ``base`` in
+the results folder). The stage extracts the routed layout, reads the same
 parasitics for SS and FF, each for its own corner, and reads the flow SDC again
 with the tree built. Setup is repaired where it has less than 5 ps of slack and
-hold where it has less than 2 ps. Hold is repaired only where it misses, because
+hold where it has less than 2 ps. Hold from the input ports is held to a further
+15 ps by a minimum input delay of -15 ps that only this stage sets. Sign-off times
+each corner in a session of its own, with its own extraction, and at FF these
+paths read about 13 ps below the stage's two-corner reading (run 012), while paths
+between registers read no lower. Hold is repaired only where it misses, because
 the repair otherwise pads endpoints that meet it narrowly. The legalizer then
 moves only new and resized cells. Each net whose pins are new, resized or moved
 loses its wires and is routed again from an incremental global route, and the
 fillers are laid again. The variant's final report and GDS follow, and sign-off
-reads that layout. Where both margins are met, the stage writes the final
-database unchanged. It is redone only when the content of the final database,
-its script, the constraints or the flow settings changes.
+reads that layout. Where both margins are met, the stage writes the final database
+unchanged. It is redone only when the content of the final database, its script,
+the constraints or the flow settings changes.
 
 Checks
 ------

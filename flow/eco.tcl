@@ -8,6 +8,12 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(RRE_SDC)
 set_propagated_clock [all_clocks]
+
+# Sign-off times each corner in a session of its own, with its own extraction, and
+# at FF it read hold from the input ports up to 13 ps below this stage (run 012), so
+# those paths alone are held to a further margin by a lower minimum input delay.
+set port_inputs [get_ports -filter "direction == input" {rsp_* req_* hw_tready ack_ready retry_ready cq_ready}]
+set_input_delay {*}[at_mean_arrival core_clk] -min [expr {-$::env(ECO_PORT_HOLD_MARGIN)}] $port_inputs
 set spef $::env(RESULTS_DIR)/5_4_eco_before.spef
 proc extract_both {spef} {
   define_process_corner -ext_model_index 0 X
