@@ -271,9 +271,11 @@ bench:
 
 # The whole sign-off of the level: the project's own checks of what the command does
 # not measure, then the command, whose figures go to runs/signoff.csv.
+# Four cores keep the run within the machine's memory (about 36 GB).
+SIGNOFF_JOBS ?= 4
 signoff: eco
 	$(MAKE) check-floorplan check-gds check-vt check-reset-ports scan-shift four-state
-	signoff run signoff/rre.toml --record
+	signoff run signoff/rre.toml --record -j $(SIGNOFF_JOBS)
 
 ci:
 	bash .ci/run
