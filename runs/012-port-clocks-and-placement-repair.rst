@@ -98,17 +98,65 @@ figure                            run 011 CI    port clocks,  and reset
 ================================= ============= ============= =============
 flow's final setup                +17.3 ps      +9.0 ps       +37.1 ps
 ECO stage, setup / hold           +7.7 / +8.9   +5.4 / +9.2   +34.4 / +9.7
+ECO stage after input-port hold   n/a           n/a           +33.7 / +10.2
+sign-off setup, func SS           +17.7 ps      passed        +45.2 ps
+sign-off hold                     +8.4 ps       passed        +9.5 ps
 router markers                    0             0             0
 SLVT, final layout                3.3%          not read      4.6%
 flow time, synthesis to ECO       n/a           7 min 26 s    8 min 28 s
 ================================= ============= ============= =============
 
 Sign-off's slack, electrical and routing checks passed on the layout of the
-middle column (42 of 42 slack items). The figures of the last column's sign-off
-are in the CI run and the recorded sign-off run that follow.
+middle column (42 of 42 slack items; its figures were not kept). The last column's
+sign-off figures are those of its ECO layout with the input-port hold margin
+below.
+
+Clock tree and SRAM taps
+------------------------
+
+The clock-tree stage's report of the last column (design review R11):
+
+::
+
+   hold cells by the pin they serve: 34 SRAM inputs, 1433 scan inputs, 2314 others
+   hold into 2590 SRAM inputs at FF: 2483 timed, 0 failing, worst slack 16.8 ps
+   core_clk at slow: 28800 registers, latency 312.9 to 358.4 ps, mean 328.4, spread 45.4
+   core_clk at fast: 28800 registers, latency 186.0 to 218.9 ps, mean 199.2, spread 32.9
+   SRAM clocks early by 36.0 to 51.0 ps at FF (mean 44.9), 53.6 to 85.9 ps at SS (mean 72.0)
+
+The payload bank 3 tap is 85.9 ps early at SS, 0.9 ps past the plan's figure of
+about 85 ps that every SRAM input carries in its setup budget; setup is met there.
+
+ECO stage and input-port hold
+-----------------------------
+
+Sign-off's slack check on the ECO layout of the last column failed hold at FF on
+five endpoints, all from ``rsp_tdata`` into the ingress skid registers:
+
+::
+
+   fail hold/func/FF: -0.002927 ns (at least 0), rsp_tdata[982] to u_ingress.skid_beat[982]$_DFFE_PP_/D; 5 of 63625 endpoints miss
+
+The ECO stage had read +9.7 ps there and repaired nothing. Sign-off times each
+corner in a session of its own with its own extraction, and the port budgets count
+from the register nearest the mean arrival of that corner; the ECO stage reads both
+corners in one session. A global hold margin of 15 ps in the stage brought hold to
++16.2 ps but added 5,152 hold buffers, so the stage now gives only the input ports
+a minimum input delay of -15 ps while it repairs. It then read -2.5 ps on four
+endpoints, added 485 hold buffers, and sign-off's slack, electrical and routing
+checks passed:
+
+::
+
+   PASS  slack        42 of 42 items passed
+   figures: wire_length_um=1.0743e+06 period_ns=0.714 setup_slack_ns=0.045175 hold_slack_ns=0.0095
+
+An estimate of the port registers' skew on that layout, at FF with sign-off's
+extraction, put the latest registers (``u_ingress.group_skid``) 19.1 ps after the
+mean, against sign-off's bound of 35.7 ps.
 
 Not checked
 -----------
 
 The placement figures are estimates from the placement's wires with ideal
-clocks. Every timing figure through an SRAM rests on the typical-only views.
+clocks, and the skew figure is our own estimate, not sign-off's clocks check. Every timing figure through an SRAM rests on the typical-only views.

@@ -23,6 +23,10 @@ run   record                  stage     WNS (ps)     TNS (ns)     hold   overflo
 010   layout fixes, ECO       ECO       +29.7        0            +4.5   360 trk    0         37,965
 011   reset chains, grid      final     +8.3         0            +9.9   369 trk    951       38,314
 CI    ``987eb37``             ECO       +17.7        0            +8.4   n/a        0         n/a
+012   port clocks, placement  placement +3.4         0            n/a    n/a        n/a       36,375
+012   to the ECO stage        ECO       +45.2        0            +9.5   530 trk    0         37,957
+CI    ``b04f374``             ECO       +45.2        0            +9.5   n/a        0         n/a
+013   recorded sign-off       sign-off  +45.2        0            +9.5   530 trk    0         37,957
 ===== ======================= ========= ============ ============ ====== ========== ========= ==============
 
 Run 001 is timed by synthesis alone, with wires estimated from fan-out; its
@@ -38,3 +42,8 @@ markers lie at the notch pins, which sign-off's router check does not report. Ru
 Run 011's row is the current RTL with the layout scripts of ``aef3301`` (notch
 pins still on the edge), timed by sign-off; its record also takes the new grid to
 the ECO stage (flow's final +25.6 ps, no router marker).
+Run 012's placement row is timed after the placement stage's setup repair (-276.2
+ps before it); its ECO row and run 013 are sign-off's timing of the layout of
+``b04f374``, whose area is the flow's design area at the final stage. Run 013 is
+the recorded run of ``make signoff`` (SIGNOFF PASS), whose figures stand in
+``runs/signoff.csv``.
