@@ -250,6 +250,11 @@ check-handoff: handoff $(HANDOFF_SLACK)
 		$(HANDOFF_STA) scripts/check_handoff_model.tcl > $(HANDOFF_LOG)/model_damaged.log 2>&1; then \
 		echo "check-handoff: the damaged model passed" >&2; exit 1; fi
 	grep "FAIL SS hw *input *setup" $(HANDOFF_LOG)/model_damaged.log
+	python3 tests/cases/handoff_model_damage.py $(VIEWS)/rre_ss.lib $(HANDOFF_LOG)/model_optimistic.lib cq_ready hold_rising -10
+	if CORNER=SS MODEL=$(HANDOFF_LOG)/model_optimistic.lib FLAT=$(HANDOFF_LOG)/func_SS.flat OUT=$(HANDOFF_LOG)/model_optimistic.txt \
+		$(HANDOFF_STA) scripts/check_handoff_model.tcl > $(HANDOFF_LOG)/model_optimistic.log 2>&1; then \
+		echo "check-handoff: the optimistic model passed" >&2; exit 1; fi
+	grep "FAIL SS cq *input *hold" $(HANDOFF_LOG)/model_optimistic.log
 	python3 scripts/check_handoff_abstract.py $(VIEWS)/rre.lef $(VIEWS)/rre_pins.csv $(VIEWS)/rre.gds
 	for damage in pin obs m8 order; do \
 		python3 tests/cases/handoff_abstract_damage.py $(VIEWS)/rre.lef $(VIEWS)/rre_pins.csv $(HANDOFF_CHECK)/abstract/$$damage $$damage; \

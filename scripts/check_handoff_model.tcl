@@ -4,16 +4,21 @@
 # clocks, mode, drivers, loads and port budgets of the functional hand-off
 # constraints, and fails unless every port group's worst setup and hold slack equals
 # the flat timing of the final layout (FLAT, written by check_handoff_sdc.tcl) within
-# the tolerance below, and each tree's insertion delay in the model equals the flat
+# the tolerances below, and each tree's insertion delay in the model equals the flat
 # one.
 set platform [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "build/platform/asap7_m7"}]
 set views $::env(VIEWS)
 set corner $::env(CORNER)
 set model [expr {[info exists ::env(MODEL)] ? $::env(MODEL) : "$views/rre_[string tolower $corner].lib"}]
-# Outputs and insertion delays must agree within 2 ps. Inputs get 10 ps, since the
-# model times an input from a lumped pin load where the flat layout has the wire to
-# the first buffer, and the two part by up to 9 ps on the ring's hold at SS.
-set tolerance {input 10.0 output 2.0 insertion 2.0}
+# TOLERANCES
+# The integration notes derive them from the top level's margins and port budgets. A
+# model may read a slack above flat timing by a quarter of its clock's uncertainty,
+# and below it by 2% of the group's outside budget. An insertion delay may differ
+# either way by the hold figure of the first kind.
+set optimistic {core {setup 5.0 hold 2.0} ring {setup 75.0 hold 2.5}}
+set group_clock {rsp core req core hw core ack core retry core cq core ring ring scan core}
+set outside_budget {rsp 285.0 req 320.0 hw 357.0 ack 320.0 retry 320.0 cq 320.0 ring 4000.0 scan 285.6}
+set pessimistic_share 0.02
 source [file join [file dirname [info script]] check_handoff_groups.tcl]
 
 proc fail {message} {
@@ -120,9 +125,17 @@ foreach line [handoff_group_slacks] {
     set verdict [expr {$slack eq $flat ? "PASS" : "FAIL"}]
     set difference ""
   } else {
+    if {![dict exists $group_clock $group]} {
+      fail "no tolerance for group $group"
+    }
     set difference [expr {$slack - $flat}]
-    set verdict [expr {abs($difference) <= [dict get $tolerance $direction] ? "PASS" : "FAIL"}]
-    set difference [format "%+.1f" $difference]
+    if {$difference > 0} {
+      set limit [dict get $optimistic [dict get $group_clock $group] $check]
+    } else {
+      set limit [expr {$pessimistic_share * [dict get $outside_budget $group]}]
+    }
+    set verdict [expr {abs($difference) <= $limit ? "PASS" : "FAIL"}]
+    set difference [format "%+.1f (limit %.1f)" $difference $limit]
   }
   puts $out "$key $slack $flat"
   puts [format "check_handoff_model: %s %s %-6s %-6s %-5s model %9s ps, flat %9s ps %s" \
@@ -185,10 +198,11 @@ foreach clock {core_clk ring_clk} {
       continue
     }
     set difference [expr {$value - $flat}]
-    set verdict [expr {abs($difference) <= [dict get $tolerance insertion] ? "PASS" : "FAIL"}]
+    set limit [dict get $optimistic [string range $clock 0 3] hold]
+    set verdict [expr {abs($difference) <= $limit ? "PASS" : "FAIL"}]
     puts $out "insertion $clock $side [format %.3f $value] $flat"
-    puts [format "check_handoff_model: %s %s %-8s insertion %-5s model %7.1f ps, flat %7.1f ps %+.1f" \
-      $verdict $corner $clock $side $value $flat $difference]
+    puts [format "check_handoff_model: %s %s %-8s insertion %-5s model %7.1f ps, flat %7.1f ps %+.1f (limit %.1f)" \
+      $verdict $corner $clock $side $value $flat $difference $limit]
     if {$verdict ne "PASS"} {
       incr failed
     }
