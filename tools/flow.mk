@@ -51,8 +51,9 @@ endef
 # HAND-OFF VIEWS
 # Usage in a recipe: $(call RUN_VIEWS,STEP,CORNER), with no corner for the abstract step.
 # Each step and corner runs in a session of its own.
+VIEW_TOOL_FILES = tools/views_model.tcl
 define RUN_VIEWS
-RESULTS=$(VIEW_RESULTS) VIEWS=$(VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) VIEW_STEP=$(1) CORNER=$(2) \
+RESULTS=$(VIEW_RESULTS) VIEWS=$(VIEWS) PLATFORM_DIR=$(PLATFORM_DIR) VIEW_STEP=$(1) CORNER=$(2) VIEW_MODEL_TCL=$(CURDIR)/tools/views_model.tcl \
 	$(LAYPNR) -threads $(FLOW_THREADS) -exit flow/views.tcl > $(LOGS)/views_$(1)$(2).log 2>&1 || { tail -20 $(LOGS)/views_$(1)$(2).log; exit 1; }
 endef
 
