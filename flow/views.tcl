@@ -219,6 +219,10 @@ switch $step {
     puts $out [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}] "\n"]
     close $out
     read_sdc $views/work/${name}_model.sdc
+    # Timer settings that make the model agree with the top level's timer.
+    if {[info exists ::env(VIEW_MODEL_TCL)]} {
+      source $::env(VIEW_MODEL_TCL)
+    }
 
     set lib $views/rre_[string tolower $corner].lib
     write_timing_model -library_name rre_[string tolower $corner] -cell_name rre $lib
