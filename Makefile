@@ -171,7 +171,7 @@ VIEW_CORNERS  = SS TT FF
 VIEW_JOBS    ?= 3
 VIEW_INPUTS   = $(VIEW_RESULTS)/6_final.odb $(VIEW_RESULTS)/6_final.def $(VIEW_RESULTS)/6_final.gds \
                 flow/views.tcl flow/outline.tcl constraints/rre_func.sdc constraints/rre_shift.sdc \
-                constraints/handoff/handoff_sdc.tcl scripts/check_handoff_groups.tcl scripts/derive_platform.tcl tools/flow.mk
+                constraints/handoff/handoff_sdc.tcl scripts/check_handoff_groups.tcl scripts/derive_platform.tcl tools/flow.mk $(VIEW_TOOL_FILES)
 SMALL_VIEWS   = rre.lef rre_pins.csv $(foreach corner,ss tt ff,rre_$(corner).lib rre_func_$(corner).sdc rre_shift_$(corner).sdc)
 
 # Usage in a recipe: $(call RUN_OPEN_VIEWS,TOOL,STEP,CORNER), for the steps that the
