@@ -277,3 +277,71 @@ proc register_latency {clock scene} {
     [llength $latencies] [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] [mean $latencies] \
     [expr {[tcl::mathfunc::max {*}$latencies] - [tcl::mathfunc::min {*}$latencies]}]]
 }
+
+# CLOCK ROOT AT THE PIN
+# The tree builder puts the root of a small tree near its registers, so the ring_clk
+# pin drove about 80 um of wire, which a timing model times from an ideal ramp at the
+# pin and the top from its own driver. A root buffer beside the pin gives the top a
+# small pin load and a tree that does not depend on its driver. The buffer is fixed
+# and kept from the tree builder and repairs by dont_touch.
+proc clock_root_at_pin {port cell} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set bterm [$block findBTerm $port]
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set pin_x [expr {double([$box xCenter]) / $dbu}]
+  set pin_y [expr {double([$box yCenter]) / $dbu}]
+  set buffer [insert_buffer -net [get_nets -of_objects [get_ports $port]] -buffer_cell $cell \
+    -location [list $pin_x $pin_y] -buffer_name ${port}_root -net_name ${port}_root_net]
+  set inst [$block findInst [get_full_name $buffer]]
+  [[$inst findITerm Y] getNet] setSigType CLOCK
+  detailed_placement
+  $inst setPlacementStatus FIRM
+  set_dont_touch $buffer
+  lassign [$inst getLocation] x y
+  puts [format "Clock: %s root %s at (%.2f, %.2f), pin at (%.2f, %.2f)" $port [$inst getName] \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $pin_x $pin_y]
+}
+
+# The tree builder puts a root cell of its own between the pin and the fixed root
+# buffer. One that drives nothing else is removed.
+proc clock_root_merge {port} {
+  set block [ord::get_db_block]
+  set loads [lmap iterm [[[$block findBTerm $port] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] != 1} {
+    return
+  }
+  set cell [[lindex $loads 0] getInst]
+  if {[string match ${port}_root* [$cell getName]] || ![regexp {^BUF} [[$cell getMaster] getName]]} {
+    return
+  }
+  set next [lmap iterm [[[$cell findITerm Y] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $next] == 1 && [string match ${port}_root* [[[lindex $next 0] getInst] getName]]} {
+    set root [lindex $next 0]
+    set pin_net [[lindex $loads 0] getNet]
+    set old_net [$root getNet]
+    puts "Clock: [$cell getName] removed ahead of [[$root getInst] getName]"
+    [$root getInst] setDoNotTouch 0
+    $root disconnect
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $old_net
+    $root connect $pin_net
+    [$root getInst] setDoNotTouch 1
+  }
+}
+
+# Wire from each clock pin to the first cell of its tree, as routed or, before
+# routing, as the distance between the two.
+proc clock_pin_wire {port} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set iterm [lindex [$net getITerms] 0]
+  lassign [pin_location $iterm] x y
+  set wire [$net getWire]
+  set routed [expr {$wire eq "NULL" ? "not routed" : [format "%.1f um routed" [expr {double([$wire getLength]) / $dbu}]]}]
+  return [format "%s pin to %s: %.1f um apart, %s" $port [[$iterm getInst] getName] \
+    [expr {double(abs($x - [$box xCenter]) + abs($y - [$box yCenter])) / $dbu}] $routed]
+}

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] cts.tcl]
+clock_root_merge ring_clk
 
 # PORT BUDGETS AFTER THE TREE
 # The flow unsets SDC_FILE by now, so the SDC comes by a name of its own. Read again
@@ -82,6 +83,8 @@ puts $file "hold cells by the pin they serve: [dict get $hold_cells sram] SRAM i
   [dict get $hold_cells scan] scan inputs, [dict get $hold_cells other] others"
 puts $file "hold into [llength $sram_inputs] SRAM inputs at FF: [llength $hold_paths] timed,\
   $hold_failing failing, worst slack [format %.1f $hold_worst] ps"
+puts $file [clock_pin_wire core_clk]
+puts $file [clock_pin_wire ring_clk]
 puts $file [register_latency core_clk slow]
 puts $file [register_latency core_clk fast]
 puts $file [register_latency ring_clk slow]

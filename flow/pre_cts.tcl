@@ -6,3 +6,4 @@ source [file join [file dirname [info script]] cts.tcl]
 set_wire_rc -clock -layer M5
 
 sram_clocks_disconnect
+clock_root_at_pin ring_clk BUFx12f_ASAP7_75t_L
