@@ -177,13 +177,26 @@ switch $step {
     set source constraints/rre_$mode.sdc
     read_spef $views/rre.spef
     set ::clock_tree_built 1
-    read_sdc $root/$source
-    set_propagated_clock [all_clocks]
-
-    set arrivals {}
     set channel [open $root/$source r]
     set text [read $channel]
     close $channel
+
+    # A mode that holds test_mode is read with test_mode free, as the hand-off
+    # constraints leave it (handoff_sdc::test_mode_free), so that the registers behind
+    # clock gates count in the reference register and in the slacks.
+    set session_text [handoff_sdc::test_mode_free $text]
+    if {$session_text ne $text} {
+      set session_sdc $views/work/rre_${mode}_[string tolower $corner]_session.sdc
+      set channel [open $session_sdc w]
+      puts -nonewline $channel $session_text
+      close $channel
+      read_sdc $session_sdc
+    } else {
+      read_sdc $root/$source
+    }
+    set_propagated_clock [all_clocks]
+
+    set arrivals {}
     foreach {match clock} [regexp -all -inline {\[at_mean_arrival ([A-Za-z_]+)\]} $text] {
       set reference [at_mean_arrival $clock]
       set pin [lindex $reference [lsearch -exact $reference -reference_pin]+1]

@@ -184,6 +184,28 @@ proc handoff_sdc::dedent {text} {
   return [join [lmap line $lines {string range $line $indent end}] "\n"]
 }
 
+# OpenSTA passes no clock edge through the kit's ICG while its test enable is held
+# constant, so a mode that holds test_mode at 1 leaves every register behind a clock
+# gate untimed, which sign-off times. Such a mode leaves test_mode free and starts no
+# path at it. The reset bypass muxes then time both legs, which is the safe side.
+proc handoff_sdc::test_mode_free {text} {
+  set held "set_case_analysis 1 \[get_ports test_mode\]"
+  set free "# Scan shift: test_mode is held at 1 by the tester. It is left free here, since\n"
+  append free "# OpenSTA passes no clock through a clock gate whose test enable is constant, and\n"
+  append free "# no path starts at it.\n"
+  append free "set_false_path -from \[get_ports test_mode\]"
+  set lines [split $text "\n"]
+  set at [lsearch -exact $lines $held]
+  if {$at < 0} {
+    return $text
+  }
+  set first $at
+  while {$first > 0 && [string match "# *" [lindex $lines $first-1]] && ![is_heading [lindex $lines $first-1]]} {
+    incr first -1
+  }
+  return [join [lreplace $lines $first $at $free] "\n"]
+}
+
 # Usage: handoff_sdc::write SOURCE DEST CORNER ARRIVALS, with ARRIVALS a dict of
 # clock -> {reference_pin early_ps late_ps}.
 proc handoff_sdc::write {source dest corner arrivals} {
@@ -232,7 +254,7 @@ proc handoff_sdc::write {source dest corner arrivals} {
   while {[llength $body] && [lindex $body end] eq ""} {
     set body [lrange $body 0 end-1]
   }
-  set text [join $body "\n"]
+  set text [test_mode_free [join $body "\n"]]
   foreach word {at_mean_arrival mean_clock_arrival reference_pin ::env source} {
     if {[string first $word $text] >= 0} {
       error "handoff_sdc: $word is left in the hand-off SDC"
