@@ -49,6 +49,11 @@ takes the arrival that the timer would take from the register:
   arrival, since it is met against the output budget as written.
 
 The files set the clocks propagated and expect the hand-off netlist and parasitics.
+The shift files leave ``test_mode`` free and start no path at it, although the tester
+holds it at 1. OpenSTA passes no clock edge through the kit's ``ICG`` cell while its
+test enable is a constant, so holding ``test_mode`` would leave every register
+behind a clock gate untimed in a plain session. The reset bypass muxes then time both
+of their inputs, which can only cost slack.
 Read in a plain OpenSTA session, they give every port group the worst slack that
 the mode file gives at that corner within 0.5 ps, and sign-off's worst setup slack
 at SS and hold slack at FF within 2 ps.
@@ -112,35 +117,51 @@ they were no independent bound.
 
 The insertion delay of each tree runs from the clock pin, with the constraints'
 driver, to its earliest register clock pin (early) and its latest (late), the
-memories included. The figures are the flat timing of the final ECO layout
-(commit ``49ac199``), in ps. The models' clock tree paths, derated, agree within
-2.2 ps.
+memories included. The figures are the flat timing of the layout of run 016, in ps.
+The models' clock tree paths, derated, agree within 0.6 ps.
 
 ====== ================ ================ ================ ================
 corner ``core_clk``     ``core_clk``     ``ring_clk``     ``ring_clk``
        early            late             early            late
 ====== ================ ================ ================ ================
-SS     194.8            348.4            151.0            181.7
-TT     147.2            256.9            111.9            135.1
-FF     120.2            206.4            88.7             109.3
+SS     220.0            384.3            140.5            171.0
+TT     166.1            286.7            106.2            130.3
+FF     135.9            232.7            86.9             107.7
 ====== ================ ================ ================ ================
 
-On that layout, against the tolerances of that time, the models missed at the ring interface only. The ring
-outputs' setup slack reads 2.2 to 2.6 ps low at every corner and the ring inputs'
-hold slack 10.2 ps low at SS, both on the safe side, and the ring tree's late
-insertion read 2.2 ps long at FF.
+On that layout every group of every model is within its tolerance. The largest
+optimistic difference is the hold of the ``req_`` inputs, 1.5 ps at SS and 1.7 ps at
+TT and FF against 2 ps, and the largest pessimistic one 1.1 ps.
 
-Most of the output and insertion misses come from the ``ring_clk`` pin net. The pin
-sits on the west edge at y = 190.4 um, and the tree's root buffer about 83 um of
-wire away, where the tree builder placed it. The model times that wire from an ideal ramp at the
-pin (5.6 ps at SS, and a slower edge at the root buffer), while flat timing lets the
-constraints' driver see the net's resistance, which gives the driver 4.8 ps more
-and the wire none: at SS the model's clock reaches the ring node's registers about
-2 ps later than in flat timing. A root buffer beside the pin would shrink this
-error; the layout was not changed for it. Of the ring inputs' hold miss at SS, about
-8 ps lies in the model's hold table itself: with the same netlist, parasitics and
-constraints and the model's pin slews, an OpenSTA session gives the hold check from
-``ring_out_ready`` 8.4 ps less than the table. Its cause is not found.
+How the models are kept close
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A model times each pin net from an ideal ramp at the pin, while flat timing drives
+it from the top's driver, which sees the net's resistance. A long pin net therefore
+parts the two. Before run 016 the ``ring_clk`` pin net ran 83 um to the tree's root
+and put the model's ring clock about 2 ps late, and the 82 um ``cq_ready`` net put
+the model's ``cq_`` input hold 3 ps high. ``ring_clk`` now enters a root buffer
+beside its pin (0.7 um of wire), as ``core_clk`` does (5.6 um), and each ready input
+(``hw_tready``, ``ack_ready``, ``retry_ready``, ``cq_ready``) its port buffer. With
+an ideal ramp at every input in both, the earlier layout's model and flat timing
+agreed within 0.3 ps at these ports.
+
+The router's timer times the inputs of a gate that carry one signal as switching
+together, which OpenSTA does not. On the earlier layout that term took 8.6 ps off
+one ``AO33x2`` arc on the ``ring_out_ready`` path, which made the hold table of the
+ring inputs 8.6 ps higher than flat timing, and 6 ps off the ``hw_tready`` path. The
+models are now written with each input timed alone, as the top level's timer and
+sign-off's time them.
+
+The OCV derates were ruled out as the cause by writing the SS model of the earlier
+layout with them off and with each alone. The ring inputs' hold read 10.6 ps below
+flat timing with no derate, and 10.2 to 10.6 ps with each derate alone or all of
+them. Each derate alone does part the outputs and the insertion delays by up to
+3.6 ps, because the top level derates the model's arcs as cells, their wires
+included. A late cell derate alone made the outputs' setup read 3.6 ps low and a late
+net derate alone 2.7 ps high. With equal cell and net derates, as the
+specification's 5%, the two parts cancel, so the top must derate cells and nets
+alike.
 
 Pin order
 ---------
@@ -336,5 +357,6 @@ Known limits
   kit's own cells around them are 1.615 times slower at SS than at TT, and with the
   SRAM arcs scaled by that ratio SS setup still meets, up to a ratio of 1.688
   (``make sram-derate``). Every figure through an SRAM is an estimate.
-* The timing models miss their tolerance at the ring ports by up to 0.6 ps (setup
-  and insertion) and 0.2 ps (input hold), as stated above.
+* The models' agreement with flat timing rests on the router writing them and
+  OpenSTA reading them, each as set up here. The nearest item to its tolerance is
+  the ``req_`` inputs' hold, 0.3 ps inside at TT and FF.

@@ -31,14 +31,14 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # PORT BUDGETS
-# core_clk from its mean arrival at SS, the register pin u_payload.store_data[0][1023]$_DFFE_PP_/CLK (early, late)
+# core_clk from its mean arrival at SS, the register pin gen_slice[0].u_slice.row_end[13][2]$_DFFE_PP_/CLK (early, late)
 set core {-clock core_clk}
-set core_early 275.324
-set core_late 324.960
-# ring_clk from its mean arrival at SS, the register pin u_csr.u_node.access_wdata[8]$_DFFE_PP_/CLK (early, late)
+set core_early 305.344
+set core_late 358.813
+# ring_clk from its mean arrival at SS, the register pin u_csr.u_node.out_byte[0][2]$_DFFE_PP_/CLK (early, late)
 set ring {-clock ring_clk}
-set ring_early 154.037
-set ring_late 178.910
+set ring_early 144.035
+set ring_late 166.726
 
 # response stream
 set rsp_inputs [get_ports {rsp_tvalid rsp_tdata* rsp_tkeep* rsp_tlast rsp_tuser*}]
