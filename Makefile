@@ -349,14 +349,15 @@ four-state:
 # Survivors 94, 102 and 107 of the mutant check, each proved against a mutated copy
 # of its unit (tests/formal/README.rst). Each proof must pass and each kept bad case
 # must fail with a counterexample: 94 and 107 without their assumption, the retire
-# unit's count without the interface's range, and a load of the reissue's rkey that
-# is not equivalent for 102. A time-out fails. Each task takes one thread, so -j 2
-# runs the pool and the other proofs side by side.
+# unit's count without the interface's range, a load of the reissue's rkey that is
+# not equivalent for 102, and A94 from an unreset engine. A time-out fails. The pool
+# and slice tasks take one thread and the A94 tasks two (base case and induction),
+# so -j 3 runs the three lists side by side in four threads.
 FORMAL_DIR = build/formal/sby
 PROVE      = tests/formal/prove.sh $(FORMAL_DIR)
 
-.PHONY: prove-mutants prove-pool-mutants prove-slice-mutants
-prove-mutants: prove-pool-mutants prove-slice-mutants
+.PHONY: prove-mutants prove-pool-mutants prove-slice-mutants prove-probe-count
+prove-mutants: prove-pool-mutants prove-slice-mutants prove-probe-count
 	@echo "prove-mutants: the proofs passed, the bad cases failed as they must"
 
 prove-pool-mutants:
@@ -370,6 +371,15 @@ prove-slice-mutants:
 	$(PROVE) tests/formal/retire.sby count_open FAIL
 	$(PROVE) tests/formal/slice.sby m107 PASS
 	$(PROVE) tests/formal/slice.sby m107_open FAIL m107
+
+# A94 at the engine, one task for each group of the inductive invariant
+PROBE_GROUPS = final phase sequence store ring copy walk window probe
+
+prove-probe-count:
+	for group in $(PROBE_GROUPS); do \
+		$(PROVE) tests/formal/probe_count.sby $$group PASS || exit 1; \
+	done
+	$(PROVE) tests/formal/probe_count.sby unreset FAIL
 
 # SIZES
 # Synthesis at each SLICES, each in its own folder, for the size table of the plan,
