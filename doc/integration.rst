@@ -198,18 +198,20 @@ top's grid from its bumps down to the block's M7 stripes.
 ============ ============= ===================== ===================================
 rail         block's share measured in the block left to the top (bumps to M7)
 ============ ============= ===================== ===================================
-``VDD``      1.5%          1.84%, 12.9 mV        1.16%, 8.1 mV
+``VDD``      1.5%          1.83%, 12.8 mV        1.17%, 8.2 mV
 ``VSS``      1.5%          1.89%, 13.2 mV        1.11%, 7.8 mV
 ============ ============= ===================== ===================================
 
 The measured drop is sign-off's static analysis with the stripes as ideal sources,
-at the workload's power (layout of commit ``d18b460``). It is over the block's
+at the workload's power (run 016, layout of commit ``daea301``). It is over the block's
 design share at the 64x28 context macros, whose 1 mW is the specification's figure
 on a typical-only view, so the top must hold its own part to what the table leaves
 and not to 1.5%.
 
-Power by mode and corner, from ``make power-corners`` on the final ECO layout
-(commit ``49ac199`` and later, whose layout is the same). Function
+Power by mode and corner, from ``make power-corners`` on the layout of run 015
+(commit ``49ac199``). Run 016 moved one clock root and four port buffers and built
+the trees again. Sign-off's TT workload power of its layout is 179.1 mW against
+179.3 mW before, and the table was not measured again. Function
 mode runs the bench's sustained workload on the routed netlist; shift mode assumes
 that every register and scan input toggles with probability 0.5 in each 10 ns shift
 cycle. The macro figure is each fakeram view's Liberty power plus the
@@ -238,9 +240,9 @@ own tree inside the block, built from the clock pin. The top balances its own
 registers at the core ports against the block's registers, whose insertion delay
 the table under Hand-off views gives by corner. Every core port budget counts from
 the mean clock arrival of the block's port registers. The spread of those
-registers' arrivals (port skew) is within sign-off's bound at every corner: 29.8 ps
-at SS against 35.7 ps, and 19.1 ps at FF (run 013; the figures of the final layout
-are in the run record).
+registers' arrivals (port skew) is within sign-off's bound at every corner: 21.3 ps
+at SS against 35.7 ps, 15.2 ps at TT and 12.9 ps at FF, and 4.5 to 5.0 ps for
+``ring_clk`` (run 016).
 
 Port budgets
 ------------
@@ -276,9 +278,10 @@ ready inputs
 gate with the last stage of its port's reset chain, which clears the port as the
 reset falls.
 
-At the signed-off layout the worst slack of all is on the ports: ``rsp_tkeep`` into
+On the layout of run 015 the worst slack of all was on the ports: ``rsp_tkeep`` into
 the ingress skid register and ``hw_tready`` into the rotator's output word, about
-+10 ps at SS.
++10 ps at SS. The layout of run 016 reads +18.7 ps at worst, and its worst path
+was not traced for these notes.
 
 Resets
 ------

@@ -29,6 +29,7 @@ CI    ``b04f374``             ECO       +45.2        0            +9.5   n/a    
 013   recorded sign-off       sign-off  +45.2        0            +9.5   530 trk    0         37,957
 014   global-route layers     ECO       +10.1        0            +9.7   0          0         38,068
 015   recorded sign-off       sign-off  +10.5        0            +9.7   0          0         38,068
+016   clock roots, release    sign-off  +18.7        0            +8.9   0          0         37,840
 ===== ======================= ========= ============ ============ ====== ========== ========= ==============
 
 Run 001 is timed by synthesis alone, with wires estimated from fan-out; its
@@ -60,3 +61,9 @@ layout (``49ac199`` and later, with the ECO stage's SRAM repair): its first
 sign-off run stopped the timing audit at the tool's 60-minute time-out, and the
 run again at ``259218e``, with twice the time-outs, wrote ``runs/signoff.csv``.
 Its area is the flow's design area at the ECO stage.
+
+Run 016 is the release run (``signoff run --release``) of commit ``daea301`` on a
+clean checkout, after the clock root of ``ring_clk`` and the ready inputs' port
+buffers were moved to their pins. Its area is the cell and macro area that sign-off
+reports, and ``runs/signoff.csv`` still holds run 015's figures, which the release
+run's record check compared with.
