@@ -7,7 +7,10 @@ LAYPNR        ?= /usr/local/bin/laypnr
 
 # SYNTHESIS
 # Usage in a recipe: $(RUN_SYNTH) OUT_DIR SDC SLICES RTL_FILES..
-RUN_SYNTH = PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(SYNTH_THREADS) gatesyn tools/synth.tcl
+# A level's settings name its top, resets and hardened blocks.
+RUN_SYNTH = PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_TOP=$(DESIGN_TOP) \
+	SYNTH_RESETS="$(SYNTH_RESETS)" SYNTH_BLACKBOX="$(SYNTH_BLACKBOX)" \
+	SYNTH_BLOCK_LIBS="$(SYNTH_BLOCK_LIBS)" SYNTH_BLOCK_LEFS="$(SYNTH_BLOCK_LEFS)" gatesyn tools/synth.tcl
 
 # LAYOUT
 # The stock flow runs on laypnr. Each stage is run by its do- target, which does
@@ -15,7 +18,7 @@ RUN_SYNTH = PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(SYNTH_THREADS) gatesyn 
 # RRE_SDC names the flow SDC for hooks that read it again after the clock tree,
 # since the flow unsets SDC_FILE by then.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
 	WORK_HOME=$(WORK) \
 	PLATFORM_DIR=$(PLATFORM_DIR) \
 	OPENROAD_EXE=$(LAYPNR) \

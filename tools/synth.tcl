@@ -1,5 +1,8 @@
 # Usage: gatesyn tools/synth.tcl OUT_DIR SDC SLICES RTL_FILES..
 # PLATFORM_DIR names the derived platform; SYNTH_THREADS caps the threads (8).
+# SYNTH_TOP names the top (rre, which alone takes SLICES). SYNTH_RESETS lists its
+# reset inputs. SYNTH_BLACKBOX lists hardened modules, whose Liberty and LEF are
+# SYNTH_BLOCK_LIBS and SYNTH_BLOCK_LEFS.
 
 lassign $argv out_dir sdc slices
 set rtl_files [lrange $argv 3 end]
@@ -11,6 +14,17 @@ set threads 8
 if {[info exists ::env(SYNTH_THREADS)]} {
     set threads $::env(SYNTH_THREADS)
 }
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+set top [setting SYNTH_TOP rre]
+set resets [setting SYNTH_RESETS {core_rst_n ring_rst_n}]
+set blackboxes [setting SYNTH_BLACKBOX {}]
+set block_libs [setting SYNTH_BLOCK_LIBS {}]
+set block_lefs [setting SYNTH_BLOCK_LEFS {}]
 file mkdir $out_dir
 set report_dir [file join $out_dir reports]
 file mkdir $report_dir
@@ -33,6 +47,7 @@ foreach vt {LVT RVT SLVT} {
 foreach macro $macros {
     lappend libs [file join $lib_dir $macro.lib]
 }
+lappend libs {*}$block_libs
 read_liberty $libs
 
 # Wire estimate from the seven-layer technology and its RC table.
@@ -42,6 +57,9 @@ foreach vt {L R SL} {
 }
 foreach macro $macros {
     read_lef [file join $platform lef $macro.lef]
+}
+foreach lef $block_lefs {
+    read_lef $lef
 }
 flow_source [file join $platform setRC.tcl]
 
@@ -62,8 +80,15 @@ set_thread_count $threads
 # flops by design, since every macro port is taken; the limit only guards
 # against an array that was meant to be an SRAM.
 set_memory_limit 16384
-read_rtl -top rre -parameter SLICES=$slices $rtl_files
-set_reset_inputs {core_rst_n ring_rst_n}
+set options {}
+if {$top eq "rre"} {
+    lappend options -parameter SLICES=$slices
+}
+foreach module $blackboxes {
+    lappend options -blackbox $module
+}
+read_rtl -top $top {*}$options $rtl_files
+set_reset_inputs $resets
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
@@ -79,7 +104,7 @@ read_sdc -read_dir /opt/signoff $sdc
 set stages [file join $out_dir stages]
 file delete -force $stages
 synthesize -stages $stages
-write_netlist [file join $out_dir rre.v]
+write_netlist [file join $out_dir $top.v]
 
 # The clock gates need hints, stages included, for the equivalence check.
 set hints [file join $out_dir hints]
@@ -118,9 +143,12 @@ foreach cell [get_cells *] {
     set master [get_property $cell ref_name]
     set name [get_full_name $cell]
     set cell_area [get_property $cell area]
+    if {$cell_area eq ""} {
+        set cell_area 0.0
+    }
     dict incr counts cells
     dict set area total [expr {[dict get $area total] + $cell_area}]
-    if {$master in $macros} {
+    if {$master in $macros || $master in $blackboxes} {
         dict incr counts macros
         dict set area macros [expr {[dict get $area macros] + $cell_area}]
         continue
