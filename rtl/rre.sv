@@ -309,11 +309,19 @@ module rre
   );
 
   // SLICES
+  // A hardened slice is stitched in its own layout, so its scan inputs stay open here
+  // until the chains of the level that holds it are joined.
+  logic [SLICES-1:0][1:0] slice_scan_out;
+
   for (genvar s = 0; s < SLICES; s++) begin : gen_slice
     rre_slice u_slice (
       .clk          (core_clk),
       .rst_n        (slice_rst_n[s]),
       .cleared      (slice_cleared[s]),
+      .scan_en      (scan_en),
+      .test_mode    (test_mode),
+      .scan_in      (2'b00),
+      .scan_out     (slice_scan_out[s]),
       .disp_valid   (disp_valid[s]),
       .disp_row     (disp_row),
       .disp_rows    (disp_rows),

@@ -6,6 +6,12 @@ module rre_slice
   input  logic                    rst_n,
   output logic                    cleared,
 
+  // Scan, stitched at layout
+  input  logic                    scan_en,
+  input  logic                    test_mode,
+  input  logic [1:0]              scan_in,
+  output logic [1:0]              scan_out,
+
   // Headers from ingress, even slot
   input  logic                    disp_valid,
   input  logic [ROW_W-1:0]        disp_row,
@@ -50,6 +56,9 @@ module rre_slice
   output logic                    res_ahead,
   output logic [2:0]              res_pmtu
 );
+
+  // The layout swaps in scan flops and stitches them into two segments.
+  assign scan_out = '0;
 
   // SLOT PHASE
   logic odd;
