@@ -5,21 +5,47 @@ SHELL := /bin/bash
 
 SLICES ?= 1
 
+# LEVELS
+# rre is the released flat block. rre_slice and rre4 are the hierarchical derivative:
+# the slice is hardened once and placed four times in rre4. Every stage below runs for
+# one level at a time (make LEVEL=rre_slice route); a level other than rre adds its
+# own settings and targets from flow/LEVEL/level.mk.
+LEVEL ?= rre
+LEVELS = rre rre_slice rre4
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
+$(error LEVEL must be one of $(LEVELS))
+endif
+
 # BUILD LAYOUT
 # build/ is a link made by hand, so every path below stays relative to it.
 PLATFORM_DIR  = build/platform/asap7_m7
-STAMPS        = build/stamps
-WORK          = build/rre
+PLATFORM_STAMPS = build/stamps
+WORK          = build/$(LEVEL)
 SYNTH_DIR     = $(WORK)/synth
-SYNTH_NETLIST = $(SYNTH_DIR)/rre.v
-RESULTS       = $(WORK)/results/asap7/rre/base
-LOGS          = $(WORK)/logs/asap7/rre/base
+SYNTH_NETLIST = $(SYNTH_DIR)/$(LEVEL).v
+RESULTS       = $(WORK)/results/asap7/$(LEVEL)/base
+LOGS          = $(WORK)/logs/asap7/$(LEVEL)/base
+ECO_RESULTS   = $(WORK)/results/asap7/$(LEVEL)/eco
+ECO_LOGS      = $(WORK)/logs/asap7/$(LEVEL)/eco
+
+ifeq ($(LEVEL),rre)
+STAMPS        = build/stamps
+DESIGN_JSON   = design.json
+FLOW_CONFIG   = flow/config.mk
 FLOW_SDC      = constraints/rre_flow.sdc
 SYNTH_SDC     = constraints/rre_synth.sdc
 SDC_FILES     = $(FLOW_SDC) constraints/rre_func.sdc constraints/rre_reset_ports.sdc
+FLOW_FILES    = flow/config.mk $(sort $(filter-out flow/eco.tcl flow/views.tcl,$(wildcard flow/*.tcl))) tools/flow.mk
+ECO_SCRIPT    = flow/eco.tcl
+else
+STAMPS        = build/stamps/$(LEVEL)
+DESIGN_JSON   = designs/$(LEVEL).json
+FLOW_CONFIG   = flow/$(LEVEL)/config.mk
+include flow/$(LEVEL)/level.mk
+endif
 
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-FLOW_FILES = flow/config.mk $(sort $(filter-out flow/eco.tcl flow/views.tcl,$(wildcard flow/*.tcl))) tools/flow.mk
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+DESIGN_TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])')
 
 MACROS     = fakeram7_64x28 fakeram7_64x256 fakeram7_256x256 fakeram_256x128
 SYNTH_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
@@ -47,16 +73,16 @@ STOCK_PLATFORM = $(FLOW_HOME)/platforms/asap7
 PLATFORM_INPUTS = scripts/derive_platform.tcl scripts/check_platform.tcl \
 	$(addprefix $(STOCK_PLATFORM)/,lef/asap7_tech_1x_201209.lef setRC.tcl openRoad/make_tracks.tcl KLayout/asap7.lyt KLayout/asap7.lyp config.mk)
 
-$(STAMPS)/platform.inputs: FORCE
+$(PLATFORM_STAMPS)/platform.inputs: FORCE
 	$(call record,$@,$(PLATFORM_INPUTS),$(PLATFORM_DIR)/config.mk,)
 
-$(STAMPS)/platform.done: $(STAMPS)/platform.inputs
+$(PLATFORM_STAMPS)/platform.done: $(PLATFORM_STAMPS)/platform.inputs
 	tclsh scripts/derive_platform.tcl $(PLATFORM_DIR) $(STOCK_PLATFORM)
 	tclsh scripts/check_platform.tcl $(PLATFORM_DIR)
 	touch $@
 
 .PHONY: platform check-platform
-platform: $(STAMPS)/platform.done
+platform: $(PLATFORM_STAMPS)/platform.done
 
 # The derived platform must pass and the kept bad LEF must fail.
 check-platform: platform
@@ -66,8 +92,8 @@ check-platform: platform
 	@echo "check-platform: derived platform passed, bad case failed as it must"
 
 # SYNTHESIS
-$(STAMPS)/synth.inputs: FORCE $(STAMPS)/platform.done
-	$(call record,$@,design.json $(RTL_FILES) tools/synth.tcl $(SYNTH_SDC) $(SDC_FILES) $(STAMPS)/platform.inputs,$(SYNTH_NETLIST),SLICES=$(SLICES))
+$(STAMPS)/synth.inputs: FORCE $(PLATFORM_STAMPS)/platform.done
+	$(call record,$@,$(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl $(SYNTH_SDC) $(SDC_FILES) $(SYNTH_INPUTS) $(PLATFORM_STAMPS)/platform.inputs,$(SYNTH_NETLIST),SLICES=$(SLICES))
 
 $(STAMPS)/synth.done: $(STAMPS)/synth.inputs
 	mkdir -p $(SYNTH_DIR)
@@ -90,7 +116,7 @@ check-synth-rules: platform
 # LAYOUT STAGES
 # Each stage saves its database, DEF and Verilog in $(RESULTS).
 $(STAMPS)/floorplan.inputs: FORCE $(STAMPS)/synth.done
-	$(call record,$@,$(SYNTH_NETLIST) $(SDC_FILES) $(FLOW_FILES) $(STAMPS)/platform.inputs,$(RESULTS)/2_floorplan.odb,)
+	$(call record,$@,$(SYNTH_NETLIST) $(SDC_FILES) $(FLOW_FILES) $(PLATFORM_STAMPS)/platform.inputs,$(RESULTS)/2_floorplan.odb,)
 
 $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.inputs
 	$(ENTER_FLOW)
@@ -130,8 +156,6 @@ $(STAMPS)/final.done: $(STAMPS)/final.inputs
 # The last repairs run on the final database in a flow variant of their own: setup
 # and hold are repaired on extracted parasitics, the touched nets are routed again,
 # and the variant's final report and GDS follow. Sign-off reads this layout.
-ECO_RESULTS      = $(WORK)/results/asap7/rre/eco
-ECO_LOGS         = $(WORK)/logs/asap7/rre/eco
 ECO_SETUP_MARGIN ?= 5
 ECO_HOLD_MARGIN  ?= 2
 ECO_PORT_HOLD_MARGIN ?= 15
@@ -140,12 +164,12 @@ ECO_SETTINGS     = ECO_FROM=../base/6_final ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
                    ECO_PORT_HOLD_MARGIN=$(ECO_PORT_HOLD_MARGIN) ECO_SRAM_RATIO=$(ECO_SRAM_RATIO)
 
 $(STAMPS)/eco.inputs: FORCE $(STAMPS)/final.done
-	$(call record,$@,$(RESULTS)/6_final.odb flow/eco.tcl $(SDC_FILES) flow/config.mk tools/flow.mk,$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds,$(ECO_SETTINGS))
+	$(call record,$@,$(RESULTS)/6_final.odb $(ECO_SCRIPT) $(SDC_FILES) $(FLOW_CONFIG) tools/flow.mk,$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds,$(ECO_SETTINGS))
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.inputs
 	rm -rf $(ECO_RESULTS) $(ECO_LOGS)
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
-	$(ORFS) FLOW_VARIANT=eco $(ECO_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) FLOW_VARIANT=eco $(ECO_SETTINGS) run RUN_SCRIPT=$(CURDIR)/$(ECO_SCRIPT) RUN_LOG_NAME_STEM=5_4_eco
 	grep -q "^ECO after:\|^ECO: setup and hold met" $(ECO_LOGS)/5_4_eco.log
 	$(ORFS) FLOW_VARIANT=eco do-6_report 2>&1 | tee $(ECO_LOGS)/6_report.make.log
 	$(ORFS) FLOW_VARIANT=eco do-gds 2>&1 | tee $(ECO_LOGS)/6_gds.make.log
@@ -528,7 +552,10 @@ ci:
 
 .PHONY: clean
 clean:
-	rm -rf $(WORK) build/platform $(STAMPS) build/signoff/rre build/signoff/rre.early
+	rm -rf $(WORK) $(STAMPS) build/signoff/$(LEVEL) build/signoff/$(LEVEL).early
+ifeq ($(LEVEL),rre)
+	rm -rf build/platform
+endif
 
 # FAULT BUILDS
 # A fault in the crossings needs no layout. The patched RTL is synthesized and its

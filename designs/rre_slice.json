@@ -1,0 +1,89 @@
+{
+  "top": "rre_slice",
+  "files": [
+    "rtl/rre_pkg.sv",
+    "rtl/rre_sram.sv",
+    "rtl/rre_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.714,
+      "target_ns": 0.714
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "rre_tb",
+    "files": [
+      "rtl/rre_sync.sv",
+      "rtl/rre_reset_sync.sv",
+      "rtl/rre_clock_gate.sv",
+      "rtl/rre_ingress.sv",
+      "rtl/rre_pool.sv",
+      "rtl/rre_place.sv",
+      "rtl/rre_payload.sv",
+      "rtl/rre_rotate.sv",
+      "rtl/rre_retire.sv",
+      "rtl/rre_ring_node.sv",
+      "rtl/rre_csr.sv",
+      "rtl/rre.sv",
+      "rtl/rre4.sv",
+      "models/fakeram7_64x28.sv",
+      "models/fakeram7_64x256.sv",
+      "models/fakeram7_256x256.sv",
+      "models/fakeram_256x128.sv",
+      "tb/rre_ref.sv",
+      "tb/rre_stim.sv",
+      "tb/rre_tb.sv"
+    ],
+    "instance": "dut.u_rre.gen_slice[0].u_slice",
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=latency +seed=2",
+      "+test=rates +seed=3",
+      "+test=protocol +seed=4",
+      "+test=retry +seed=5",
+      "+test=flush +seed=6",
+      "+test=backpressure +seed=7",
+      "+test=random +seed=8",
+      "+test=random +seed=9",
+      "+test=resets +seed=10",
+      "+test=ring +seed=11",
+      "+test=pool +seed=12"
+    ],
+    "defines": {
+      "RRE_DUT": "rre4"
+    },
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/rre_ref.sv",
+  "macros": [
+    "fakeram7_64x28",
+    "fakeram7_64x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/rre_slice/config.mk",
+    "sdc": [
+      "constraints/rre_slice_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
