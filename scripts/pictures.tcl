@@ -187,6 +187,9 @@ proc pin_rulers {} {
     set edge [lindex [lsort -stride 2 -index 1 -real $edges] 0]
     dict lappend groups [list $interface $edge] [expr {$edge in {west notch_west} ? $y : $x}]
   }
+  # The west edge holds five interfaces, some only a few microns long, so their rulers
+  # stand side by side at a 7 um step to keep the labels apart.
+  set west_x 1.5
   dict for {key places} $groups {
     lassign $key interface edge
     set places [lsort -real $places]
@@ -194,7 +197,10 @@ proc pin_rulers {} {
     set high [lindex $places end]
     set text "$interface [llength $places]"
     switch $edge {
-      west        { gui::add_ruler 1.5 $low 1.5 $high $text }
+      west {
+        gui::add_ruler $west_x $low $west_x $high $text
+        set west_x [expr {$west_x + 7.0}]
+      }
       south       { gui::add_ruler $low 1.5 $high 1.5 $text }
       notch_west  { gui::add_ruler [expr {$::notch_x - 1.5}] $low [expr {$::notch_x - 1.5}] $high $text }
       notch_south { gui::add_ruler $low [expr {$::notch_y - 1.5}] $high [expr {$::notch_y - 1.5}] $text }
