@@ -76,6 +76,7 @@ EQ_DIR    = $(WORK)/eqcheck
 EQ_LIBS   = $(SYNTH_LIBS)
 EQ_BUDGET ?= 3600
 EQ_CANDIDATE ?=
+EQ_CLOCKS    ?= $(shell python3 -c 'import json; print(" ".join(c["port"] for c in json.load(open("$(DESIGN_JSON)"))["clocks"]))')
 
 .PHONY: equivalence
 equivalence: synth
@@ -84,9 +85,9 @@ equivalence: synth
 	netlist=$${netlist:-$(SYNTH_NETLIST)}; \
 	echo "eqcheck: candidate $$netlist"; \
 	rm -rf $(EQ_DIR); mkdir -p $(EQ_DIR)/in; \
-	gatesyn ref --top rre -G SLICES=$(SLICES) $(addprefix --lib ,$(EQ_LIBS)) \
-		--remove-port scan_out -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1; \
-	tclsh tools/eqcheck_job.tcl $$netlist $(EQ_DIR) $(SYNTH_DIR)/hints $(EQ_BUDGET) $(EQ_LIBS); \
+	gatesyn ref --top $(DESIGN_TOP) $(if $(filter rre,$(DESIGN_TOP)),-G SLICES=$(SLICES)) $(addprefix --lib ,$(EQ_LIBS)) \
+		$(addprefix --blackbox ,$(SYNTH_BLACKBOX)) --remove-port scan_out -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1; \
+	EQ_TOP=$(DESIGN_TOP) EQ_CLOCKS="$(EQ_CLOCKS)" tclsh tools/eqcheck_job.tcl $$netlist $(EQ_DIR) $(SYNTH_DIR)/hints $(EQ_BUDGET) $(EQ_LIBS); \
 	real=$$(realpath $(EQ_DIR)); \
 	status=0; (cd $$real && eqcheck --config job.yaml > eqcheck.log 2>&1) || status=$$?; \
 	tail -5 $$real/eqcheck.log; \

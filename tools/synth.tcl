@@ -166,7 +166,8 @@ foreach cell [get_cells *] {
         }
         DFFASRHQN* {
             dict incr counts flops
-            if {![string match {u_core_reset[./]*} $name] && ![string match {u_ring_reset[./]*} $name]} {
+            # A level above rre holds the synchronizers one instance down (u_rre.u_core_reset).
+            if {![regexp {^([^./]+\.)?u_(core|ring)_reset[./]} $name]} {
                 lappend faults "$name: $master has an asynchronous set or reset outside the reset synchronizers"
             }
         }
