@@ -540,12 +540,16 @@ bench:
 # The whole sign-off of the level: the project's own checks of what the command does
 # not measure, then the command, whose figures go to runs/signoff.csv.
 # Four cores keep the run within the machine's memory (about 36 GB).
-# RELEASE=1 adds the release bars, under which nothing may be open.
 SIGNOFF_JOBS ?= 4
-RELEASE      ?= 0
 signoff: eco
 	$(MAKE) check-floorplan check-gds check-vt check-reset-ports scan-shift four-state handoff
-	signoff run signoff/rre.toml --record $(if $(filter 1,$(RELEASE)),--release) -j $(SIGNOFF_JOBS)
+	signoff run signoff/rre.toml --record -j $(SIGNOFF_JOBS)
+
+# The release bars, under which nothing may be open, in a run of their own after the
+# recorded one, since the command records and releases in separate runs.
+.PHONY: release
+release: signoff
+	signoff run signoff/rre.toml --release -j $(SIGNOFF_JOBS)
 
 ci:
 	bash .ci/run
