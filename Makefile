@@ -58,10 +58,12 @@ include tools/flow.mk
 # STAGE.inputs holds the hashes of the inputs and is rewritten only when they
 # differ; STAGE.done is made from it. A missing output renews STAGE.inputs.
 # Usage: $(call record,STAMP,INPUT_FILES,OUTPUT_FILES,WORDS)
+# Levels built side by side share the platform's stamp, so the new list has a name of
+# its own in each shell.
 define record
-@mkdir -p $(STAMPS)
-@{ sha256sum $(2); echo '$(4)'; } > $(1).new
-@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(notdir $(1)) changed"; fi
+@mkdir -p $(dir $(1))
+@new=$(1).new.$$$$; { sha256sum $(2); echo '$(4)'; } > $$new; \
+	if cmp -s $$new $(1); then rm $$new; else mv $$new $(1); echo "$(notdir $(1)) changed"; fi
 @for output in $(3); do if [ ! -e $$output ]; then echo "$$output is missing"; touch $(1); fi; done
 endef
 
