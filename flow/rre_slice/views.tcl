@@ -43,6 +43,9 @@ proc check_abstract {lef} {
   puts "views: $lef written"
 }
 
+# The strip along the south edge that holds the pins, in um
+set pin_band 0.6
+
 # EARLY ABSTRACT
 # Every layer that the floorplan uses is closed to the top over the whole die, since
 # the cells and their wires are not there yet. The closed M5 covered the pins too, so
@@ -57,7 +60,7 @@ proc write_early_abstract {db lef} {
   set die [[ord::get_db_block] getDieArea]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set whole [format "RECT  0 0 %g %g ;" [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
-  set open [format "RECT  0 0.6 %g %g ;" [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+  set open [format "RECT  0 %g %g %g ;" $::pin_band [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
   set count [regsub "(LAYER M5 ;\\s*)[string map {. \\.} $whole]" $text "\\1$open" text]
   if {$count != 1} {
     error "views: $lef has no closed M5 to open at the pins"
@@ -66,6 +69,231 @@ proc write_early_abstract {db lef} {
   puts -nonewline $channel $text
   close $channel
   check_abstract $lef
+}
+
+# PIN BAND
+# The abstract writer grows every shape by ten pitches before it merges them, which
+# joins the pin stubs along the south edge into rectangles over the pins themselves,
+# and it leaves out the cut layers. Inside the band the obstructions are therefore
+# the layout's own metal and cut shapes, each less the pin of its own net, and the
+# grown ones start above it.
+proc band_clip {var layer net box top} {
+  upvar $var band
+  lassign $box x0 y0 x1 y1
+  if {$y0 >= $top || $x0 >= $x1 || $y0 >= $y1 || [$layer getType] ni {ROUTING CUT}} {
+    return
+  }
+  dict lappend band [$layer getName] [list $net $x0 $y0 $x1 [expr {min($y1, $top)}]]
+}
+
+proc via_boxes {via x y} {
+  set boxes {}
+  foreach box [$via getBoxes] {
+    lappend boxes [list [$box getTechLayer] [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+      [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]]
+  }
+  return $boxes
+}
+
+# Shapes of wires, supply wires, cells and blockages below top, by layer, in DBU.
+proc band_shapes {top} {
+  set block [ord::get_db_block]
+  set band [dict create]
+  set iterator [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  foreach net [$block getNets] {
+    set name [$net getName]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      $iterator begin $wire
+      while {[$iterator next $shape]} {
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          lassign [$shape getViaXY] x y
+          foreach pair [via_boxes $via $x $y] {
+            band_clip band [lindex $pair 0] $name [lindex $pair 1] $top
+          }
+        } else {
+          band_clip band [$shape getTechLayer] $name [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] $top
+        }
+      }
+    }
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox yMin] >= $top} {
+          continue
+        }
+        if {[$sbox isVia]} {
+          set via [$sbox getTechVia]
+          if {$via eq "NULL"} {
+            set via [$sbox getBlockVia]
+          }
+          lassign [$sbox getViaXY] x y
+          foreach pair [via_boxes $via $x $y] {
+            band_clip band [lindex $pair 0] $name [lindex $pair 1] $top
+          }
+        } else {
+          band_clip band [$sbox getTechLayer] $name [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]] $top
+        }
+      }
+    }
+  }
+  set rect [odb::Rect]
+  foreach inst [$block getInsts] {
+    if {[[$inst getBBox] yMin] >= $top} {
+      continue
+    }
+    set transform [$inst getTransform]
+    set boxes {}
+    foreach obstruction [[$inst getMaster] getObstructions] {
+      lappend boxes $obstruction ""
+    }
+    foreach iterm [$inst getITerms] {
+      set net [expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}]
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach box [$mpin getGeometry] {
+          lappend boxes $box $net
+        }
+      }
+    }
+    foreach {box net} $boxes {
+      if {[$box getTechLayer] eq "NULL"} {
+        continue
+      }
+      $rect init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      $transform apply $rect
+      band_clip band [$box getTechLayer] $net [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] $top
+    }
+  }
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    band_clip band [$box getTechLayer] "" [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $top
+  }
+  return $band
+}
+
+# Pieces of box a outside box b.
+proc box_minus {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  if {$bx0 >= $ax1 || $bx1 <= $ax0 || $by0 >= $ay1 || $by1 <= $ay0} {
+    return [list $a]
+  }
+  set pieces {}
+  if {$by0 > $ay0} {
+    lappend pieces [list $ax0 $ay0 $ax1 $by0]
+  }
+  if {$by1 < $ay1} {
+    lappend pieces [list $ax0 $by1 $ax1 $ay1]
+  }
+  set y0 [expr {max($ay0, $by0)}]
+  set y1 [expr {min($ay1, $by1)}]
+  if {$bx0 > $ax0} {
+    lappend pieces [list $ax0 $y0 $bx0 $y1]
+  }
+  if {$bx1 < $ax1} {
+    lappend pieces [list $bx1 $y0 $ax1 $y1]
+  }
+  return $pieces
+}
+
+proc write_band_abstract {grown lef} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$block getDbUnitsPerMicron]
+  set top [expr {round($::pin_band * $dbu)}]
+  write_abstract_lef $grown
+
+  # Pins, which must all lie in the band
+  set pins [dict create]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box yMax] > $top} {
+          error "views: pin [$bterm getName] reaches above the pin band at y = $::pin_band um"
+        }
+        dict lappend pins [[$bterm getNet] getName],[[$box getTechLayer] getName] \
+          [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+
+  # Band shapes less their own pins
+  set band [dict create]
+  set count 0
+  dict for {layer shapes} [band_shapes $top] {
+    foreach shape $shapes {
+      set pieces [list [lrange $shape 1 4]]
+      if {[dict exists $pins [lindex $shape 0],$layer]} {
+        foreach pin [dict get $pins [lindex $shape 0],$layer] {
+          set remaining {}
+          foreach piece $pieces {
+            lappend remaining {*}[box_minus $piece $pin]
+          }
+          set pieces $remaining
+        }
+      }
+      foreach piece [lsort -unique $pieces] {
+        dict lappend band $layer [format "     RECT  %.11g %.11g %.11g %.11g ;" \
+          {*}[lmap value $piece {expr {double($value) / $dbu}}]]
+        incr count
+      }
+    }
+  }
+
+  # Obstructions of routing layers start above the band
+  set channel [open $grown r]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set text {}
+  set inside 0
+  set extended 0
+  set layer ""
+  foreach line $lines {
+    set words [regexp -inline -all {\S+} $line]
+    if {[lindex $words 0] eq "OBS"} {
+      set inside 1
+    } elseif {$inside && $words eq "END"} {
+      if {$layer ne "" && [dict exists $band $layer]} {
+        lappend text {*}[lsort -unique [dict get $band $layer]]
+        dict unset band $layer
+      }
+      dict for {name rects} $band {
+        lappend text "    LAYER $name ;" {*}[lsort -unique $rects]
+      }
+      set band {}
+      set inside 0
+      set extended 1
+    } elseif {$inside && [lindex $words 0] eq "LAYER"} {
+      if {$layer ne "" && [dict exists $band $layer]} {
+        lappend text {*}[lsort -unique [dict get $band $layer]]
+        dict unset band $layer
+      }
+      set layer [lindex $words 1]
+    } elseif {$inside && [lindex $words 0] eq "RECT" && [[$tech findLayer $layer] getType] eq "ROUTING"} {
+      lassign [lmap value [lrange $words 1 4] {expr {round($value * $dbu)}}] x0 y0 x1 y1
+      if {$y1 <= $top} {
+        continue
+      }
+      set y0 [expr {max($y0, $top)}]
+      set line [format "     RECT  %.11g %.11g %.11g %.11g ;" \
+        {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {double($value) / $dbu}}]]
+    }
+    lappend text $line
+  }
+  if {!$extended} {
+    error "views: $grown has no obstructions to extend"
+  }
+  set channel [open $lef w]
+  puts -nonewline $channel [join $text "\n"]
+  close $channel
+  puts "views: $count shapes of the layout in the pin band below y = $::pin_band um"
 }
 
 switch $step {
@@ -104,7 +332,7 @@ switch $step {
 
   abstract {
     read_db $results/6_final.odb
-    write_abstract_lef $views/rre_slice.lef
+    write_band_abstract $views/work/rre_slice_grown.lef $views/rre_slice.lef
     restamp $views/rre_slice.lef "# Generated by make from the slice's layout. Do not edit."
     check_abstract $views/rre_slice.lef
   }
