@@ -208,29 +208,27 @@ design share at the 64x28 context macros, whose 1 mW is the specification's figu
 on a typical-only view, so the top must hold its own part to what the table leaves
 and not to 1.5%.
 
-Power by mode and corner, from ``make power-corners`` on the layout of run 015
-(commit ``49ac199``). Run 016 moved one clock root and four port buffers and built
-the trees again. Sign-off's TT workload power of its layout is 179.1 mW against
-179.3 mW before, and the table was not measured again. Function
-mode runs the bench's sustained workload on the routed netlist; shift mode assumes
-that every register and scan input toggles with probability 0.5 in each 10 ns shift
-cycle. The macro figure is each fakeram view's Liberty power plus the
-specification's figure for each macro, so it is an estimate.
+Power by mode and corner, from ``make power-corners`` on the release layout (run
+017, a rebuild of commit ``daea301`` whose hand-off views equal the committed ones
+byte for byte). Function mode runs the bench's sustained workload on the routed
+netlist. Shift mode assumes that every register and scan input toggles with
+probability 0.5 in each 10 ns shift cycle. The macro figure is each fakeram view's
+Liberty power plus the specification's figure for each macro, so it is an estimate.
 
 ===== ====== ========= ========== ============= ============= ==============
 mode  corner total mW  internal   switching     leakage       macros (share)
 ===== ====== ========= ========== ============= ============= ==============
-func  SS     162.2     92.1       29.7          2.40          84.8 (52%)
-func  TT     180.8     103.2      37.9          1.64          84.8 (47%)
-func  FF     209.7     121.7      48.4          1.60          84.8 (40%)
-shift SS     53.1      8.7        4.1           2.38          42.8 (81%)
-shift TT     54.8      9.9        5.2           1.64          42.8 (78%)
-shift FF     58.3      12.0       6.7           1.60          42.8 (73%)
+func  SS     162.0     92.1       29.5          2.47          84.8 (52%)
+func  TT     180.5     103.2      37.7          1.65          84.8 (47%)
+func  FF     209.4     121.8      48.0          1.61          84.8 (40%)
+shift SS     53.2      8.7        4.1           2.44          42.8 (81%)
+shift TT     54.8      9.9        5.2           1.65          42.8 (78%)
+shift FF     58.3      12.0       6.7           1.61          42.8 (73%)
 ===== ====== ========= ========== ============= ============= ==============
 
 The TT function figure agrees with sign-off's power check on the same layout
-within 1% (180.8 against 179.4 mW, ``--only power``). The specification's macro figure has no mode,
-so it is counted in shift too, which is pessimistic there.
+within 1% (180.5 against 179.1 mW, ``--only power``). The specification's macro
+figure has no mode, so it is counted in shift too, which is pessimistic there.
 
 Clocks
 ------

@@ -30,6 +30,7 @@ CI    ``b04f374``             ECO       +45.2        0            +9.5   n/a    
 014   global-route layers     ECO       +10.1        0            +9.7   0          0         38,068
 015   recorded sign-off       sign-off  +10.5        0            +9.7   0          0         38,068
 016   clock roots, release    sign-off  +18.7        0            +8.9   0          0         37,840
+017   release rebuilt         sign-off  +18.7        0            +8.9   1 trk      0         37,840
 ===== ======================= ========= ============ ============ ====== ========== ========= ==============
 
 Run 001 is timed by synthesis alone, with wires estimated from fan-out; its
@@ -67,3 +68,9 @@ clean checkout, after the clock root of ``ring_clk`` and the ready inputs' port
 buffers were moved to their pins. Its area is the cell and macro area that sign-off
 reports, and ``runs/signoff.csv`` still holds run 015's figures, which the release
 run's record check compared with.
+
+Run 017 rebuilt the release from a clean clone of ``daea301`` and made the recorded
+sign-off of that layout, whose figures now stand in ``runs/signoff.csv``. Its
+overflow is the last pass of the routing stage's global route (one track over the
+adjusted capacity, with real tracks free), which detailed routing cleared.
+

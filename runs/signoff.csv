@@ -8,16 +8,16 @@ rre,bench_registration_cycles,4
 rre,bench_retired_registrations_per_kcycle,122
 rre,bench_saturated_slice_beats_per_kcycle,1000
 rre,bench_saturated_slice_latency_cycles,9
-rre,cell_area_um2,19804
+rre,cell_area_um2,19781.3
 rre,core_area_um2,68770.4
 rre,die_area_um2,69349.7
 rre,excepted_endpoints,406
 rre,exceptions,26
-rre,hold_slack_ns,0.009673
+rre,hold_slack_ns,0.008886
 rre,max_delays_ns,24.714
 rre,period_ns,0.714
-rre,power_mw,179.347
-rre,setup_slack_ns,0.010474
+rre,power_mw,179.077
+rre,setup_slack_ns,0.018681
 rre,synth_cells,88020
 rre,timed_endpoints,130444
-rre,wire_length_um,1.07313e+06
+rre,wire_length_um,1.06726e+06
