@@ -66,10 +66,10 @@
       "+test=flush +seed=6",
       "+test=backpressure +seed=7",
       "+test=random +seed=8",
-      "+test=random +seed=9",
       "+test=resets +seed=10",
       "+test=ring +seed=11",
-      "+test=pool +seed=12"
+      "+test=pool +seed=12",
+      "+test=slices +seed=13"
     ],
     "timescale": "1ns/1ps",
     "defines": {

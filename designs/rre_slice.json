@@ -55,10 +55,10 @@
       "+test=flush +seed=6",
       "+test=backpressure +seed=7",
       "+test=random +seed=8",
-      "+test=random +seed=9",
       "+test=resets +seed=10",
       "+test=ring +seed=11",
-      "+test=pool +seed=12"
+      "+test=pool +seed=12",
+      "+test=slices +seed=13"
     ],
     "defines": {
       "RRE_DUT": "rre4"

@@ -1,5 +1,10 @@
 `timescale 1ns/1ps
 
+// Engine under test: rre, or a top with its ports that holds it (rre4)
+`ifndef RRE_DUT
+`define RRE_DUT rre
+`endif
+
 module rre_tb;
   import rre_ref::*;
   import rre_stim::*;
@@ -84,7 +89,7 @@ module rre_tb;
   logic [15:0]   scan_in;
   logic [15:0]   scan_out;
 
-  rre dut (
+  `RRE_DUT dut (
     .core_clk          (core_clk),
     .core_rst_n        (core_rst_n),
     .ring_clk          (ring_clk),
@@ -2244,6 +2249,63 @@ module rre_tb;
     end
   endtask
 
+  // While a seventeenth READ waits for a read entry, its QP is served first,
+  // and the timer of another QP must still expire within its window.
+  task automatic timer_beside_held();
+    bit [7:0]    q;
+    bit [7:0]    other;
+    read_c       set[$];
+    read_c       held;
+    read_c       r;
+    rsp_packet_c p;
+    req_item_c   it;
+    int          tick;
+    longint      count0;
+    longint      reissued;
+    tick = 48;
+    q = 8'h2A;
+    other = fold(8'h6B);
+    set_tick(tick);
+    open_qp(q, 1, 24'($urandom));
+    open_qp(other, 1, 24'($urandom));
+    r = new_read(other, 3, 3 * 256, 0);
+    void'(post_read(r));
+    for (int i = 0; i < 16; i++) begin
+      set.push_back(new_read(q, 4, 4 * 256, 0));
+      void'(post_read(set[i]));
+    end
+    held = new_read(q, 1, 64, 0);
+    it = post_read(held);
+    wait_taken(it, 1000);
+    cycles(int'(SETTLE));
+
+    // the other QP loses its last packet; q gets a packet every 24 cycles,
+    // which keeps its timer from expiring, but not the last of its oldest read
+    p = send_order(r, '{0, 1});
+    wait_sent(p);
+    count0 = retry_taken;
+    reissued = -1;
+    for (int i = 0; i < 16 * 4; i++) begin
+      if (i == 3) continue;
+      void'(send(set[i / 4], i % 4));
+      cycles(24);
+      if (reissued < 0 && retry_taken > count0) begin
+        retry_c t;
+        t = retries_seen[retries_seen.size() - 1];
+        if (t.qpi != other || !t.timer) bench_fail($sformatf("reissue %s while a READ was held", t.text()));
+        reissued = t.cycle;
+        void'(send(r, 2));
+      end
+    end
+    if (held.free_cycle >= 0) bench_fail("bench: the seventeenth READ found a read entry before its QP's oldest read was sent");
+    if (reissued < 0 || reissued - p.taken_cycle > 3 * tick + 40)
+      bench_fail($sformatf("timer of QP 0x%02h: no reissue within %0d cycles of its last accepted packet while a READ of QP 0x%02h was held",
+                           other, 3 * tick + 40, q));
+    void'(send(set[0], 3));
+    void'(send(held, 0));
+    drain(4000, "timer beside a held READ");
+  endtask
+
   // RETRY
   task automatic wait_retry(longint count, int limit, string what);
     int n;
@@ -2267,6 +2329,7 @@ module rre_tb;
     cex_finished_reads();
     sweep_timers();
     timer_window();
+    timer_beside_held();
     tick = 32;
     set_tick(tick);
     set_limit(3);
@@ -3363,6 +3426,7 @@ module rre_tb;
     bit          lost;
     int          span;
     longint      start;
+    bit [31:0]   counts[8];
     read_c       r;
     rsp_packet_c p;
     watchdog = cycle + 250000;
@@ -3419,11 +3483,18 @@ module rre_tb;
     void'(send_raw(8'h07, 24'h005000, OP_ONLY, 1'b0, 64));
     for (int i = 0; i < 3; i++) void'(send_raw(8'h3D, 24'($urandom), OP_ONLY, 1'b0, 64));
     register(new_read(8'h3C, 1, 64, 0));
+    r = new_read(8'h07, 3, 700, 0);
+    register(r);
+    void'(send_order(r, '{0, 2, 1}));
     drain(4000, "counted traffic");
     check_counters("ring counters");
-    for (int a = 32'h10; a <= 32'h17; a++) begin
-      reg_write(8'(a), $urandom, 0, '1);
-      reg_expect(8'(a), 0, '1);
+
+    // a write clears its own counter and leaves the next one
+    for (int i = 0; i < 8; i++) reg_read(8'h10 + 8'(i), counts[i]);
+    for (int i = 0; i < 8; i++) begin
+      reg_write(8'h10 + 8'(i), $urandom, 0, '1);
+      reg_expect(8'h10 + 8'(i), 0, '1);
+      if (i < 7) reg_expect(8'h11 + 8'(i), counts[i + 1], '1);
     end
     m.reset_counts();
 
@@ -3569,6 +3640,94 @@ module rre_tb;
   endtask
 
 
+  // EVERY QP INDEX
+  // The four indices of one row are opened on one PSN and PMTU and get reads
+  // of the same size, so a header steered to the wrong slice finds a read
+  // there and its payload lands in the other read's buffer.
+  task automatic every_index_reads(ref read_c reads[$], input int per_qp, input bit reverse);
+    read_c     set[$];
+    req_item_c it;
+    for (int j = 0; j < per_qp; j++)
+      for (int row = 0; row < 64; row++) begin
+        int npkts;
+        npkts = 1 + (row + j) % 4;
+        for (int s = 0; s < 4; s++) begin
+          bit [7:0] q;
+          read_c    r;
+          q = 8'(s * 64 + row);
+          r = new_read(q, npkts, rand_length(q, npkts, 1), rnd(0, 127));
+          it = post_read(r);
+          set.push_back(r);
+        end
+      end
+    wait_taken(it, 8000);
+    cycles(int'(SETTLE));
+
+    // Every READ on a built slice holds a pool entry, and a refused one none
+    check_pool_free(POOL_ENTRIES - per_qp * 64 * slices);
+
+    // packet by packet across the rows, a gap on every eighth row
+    if (reverse) set.reverse();
+    for (int k = 0; k < 4; k++)
+      foreach (set[i]) begin
+        read_c r;
+        r = set[i];
+        if (k >= r.npkts) continue;
+        if (r.npkts > 1 && int'(r.qpi[5:0]) % 8 == 3 && k < 2) void'(send(r, 1 - k));
+        else void'(send(r, k));
+      end
+    drain(20000, "reads on every QP index");
+    foreach (set[i]) reads.push_back(set[i]);
+  endtask
+
+  task automatic test_slices();
+    read_c reads[$];
+    int    done[4];
+    int    refused[4];
+    watchdog = cycle + 60000;
+    all_ready();
+    set_tick(32'hFFFF);
+
+    // every index opened, rows alike on all four slices; some PSNs wrap
+    for (int row = 0; row < 64; row++) begin
+      bit [23:0] psn;
+      psn = (row % 8 == 5) ? 24'hFFFFFF : 24'($urandom);
+      for (int s = 0; s < 4; s++) void'(post_open(8'(s * 64 + row), 1 + row % 5, psn));
+    end
+    wait_taken(req_queue[req_queue.size() - 1], 4000);
+
+    // one read on each index, then two on each with the pool full at four slices
+    every_index_reads(reads, 1, 0);
+    every_index_reads(reads, 2, 1);
+
+    // done and acknowledged on built slices, refused elsewhere
+    foreach (done[s]) begin
+      done[s] = 0;
+      refused[s] = 0;
+    end
+    foreach (reads[i]) begin
+      read_c r;
+      int    s;
+      string acked;
+      r = reads[i];
+      s = int'(r.qpi[7:6]);
+      acked = "acknowledged";
+      if (!r.acked) acked = "not acknowledged";
+      if (!r.cq_taken) bench_fail($sformatf("%s never completed", r.name()));
+      else if (built(r.qpi) && (r.cq_status != STATUS_DONE || !r.acked || r.bytes_taken != longint'(r.length)))
+        bench_fail($sformatf("%s of a built slice completed as %s, %s, %0d of %0d bytes written",
+                             r.name(), status_name(r.cq_status), acked, r.bytes_taken, r.length));
+      else if (!built(r.qpi) && (r.cq_status != STATUS_REFUSED || r.acked || r.bytes_taken != 0))
+        bench_fail($sformatf("%s of a slice that is not built completed as %s, %s, %0d bytes written",
+                             r.name(), status_name(r.cq_status), acked, r.bytes_taken));
+      if (r.cq_status == STATUS_DONE) done[s]++;
+      if (r.cq_status == STATUS_REFUSED) refused[s]++;
+    end
+    for (int s = 0; s < 4; s++)
+      $display("slice %0d: %0d reads done, %0d refused", s, done[s], refused[s]);
+    check_counters("every QP index");
+  endtask
+
   // FOUR-STATE
   // A short run for the four-state simulator, with every kind of output
   // transfer on each built slice
@@ -3700,7 +3859,7 @@ module rre_tb;
 
     power_on();
     if (!(test inside {"workload", "latency", "rates", "protocol", "retry", "flush", "pool",
-                       "backpressure", "random", "resets", "ring", "fourstate"}))
+                       "backpressure", "random", "resets", "ring", "slices", "fourstate"}))
       bench_fail($sformatf("no test named %s", test));
     test_started = 1;
     wait (test_done);
@@ -3734,6 +3893,7 @@ module rre_tb;
   initial begin wait (test_started); if (test == "random") begin test_random(); test_done = 1; end end
   initial begin wait (test_started); if (test == "resets") begin test_resets(); test_done = 1; end end
   initial begin wait (test_started); if (test == "ring") begin test_ring(); test_done = 1; end end
+  initial begin wait (test_started); if (test == "slices") begin test_slices(); test_done = 1; end end
   initial begin wait (test_started); if (test == "fourstate") begin test_fourstate(); test_done = 1; end end
 
   // WATCHDOG
