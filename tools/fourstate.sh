@@ -2,7 +2,8 @@
 # Four-state run of the top-level bench in poppy: no control output of the
 # engine may be unknown after reset. Usage: tools/fourstate.sh [TEST [SEED [PLUSARGS...]]]
 # Passes only when poppy exits 0 and the last line of the run is BENCH PASS.
-# FOURSTATE_OUT names the output folder (default build/fourstate).
+# FOURSTATE_OUT names the output folder (default build/fourstate), FOURSTATE_DESIGN
+# the design file (default design.json), whose bench defines are passed on.
 set -u
 cd "$(dirname "$0")/.." || exit 1
 test=${1:-fourstate}
@@ -10,6 +11,7 @@ seed=${2:-1}
 [ $# -gt 0 ] && shift
 [ $# -gt 0 ] && shift
 out=${FOURSTATE_OUT:-build/fourstate}
+design=${FOURSTATE_DESIGN:-design.json}
 mkdir -p "$out"
 
 if ! command -v poppy > /dev/null; then
@@ -20,10 +22,11 @@ fi
 # design.json gives the RTL and the bench in compile order; the simulator takes the
 # instantiated kit cells from the project's models
 python3 -c '
-import json
-d = json.load(open("design.json"))
-print("\n".join(d["files"] + ["models/kit_cells.sv"] + d["bench"]["files"]))' > "$out/files.f" || {
-  echo "FOURSTATE FAIL: design.json unreadable"
+import json, sys
+d = json.load(open(sys.argv[1]))
+defines = ["+define+%s=%s" % item for item in d["bench"].get("defines", {}).items()]
+print("\n".join(defines + d["files"] + ["models/kit_cells.sv"] + d["bench"]["files"]))' "$design" > "$out/files.f" || {
+  echo "FOURSTATE FAIL: $design unreadable"
   exit 1
 }
 
