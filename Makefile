@@ -366,8 +366,8 @@ check-reset-ports: eco
 # a run with an unknown injected on one control output must fail.
 .PHONY: four-state
 four-state:
-	FOURSTATE_OUT=$(WORK)/four_state tools/fourstate.sh fourstate 1
-	if FOURSTATE_OUT=$(WORK)/four_state_bad tools/fourstate.sh fourstate 1 +inject=x_control; then \
+	FOURSTATE_DESIGN=$(DESIGN_JSON) FOURSTATE_OUT=$(WORK)/four_state tools/fourstate.sh fourstate 1
+	if FOURSTATE_DESIGN=$(DESIGN_JSON) FOURSTATE_OUT=$(WORK)/four_state_bad tools/fourstate.sh fourstate 1 +inject=x_control; then \
 		echo "four-state: the injected unknown passed" >&2; exit 1; fi
 	@echo "four-state: passed, the injected unknown failed as it must"
 
