@@ -371,6 +371,73 @@ four-state:
 		echo "four-state: the injected unknown passed" >&2; exit 1; fi
 	@echo "four-state: passed, the injected unknown failed as it must"
 
+# FLAT TIMING ACROSS THE HIERARCHY
+# rre4 timed flat from each level's ECO netlist and parasitics, the slice's read into
+# each of its copies, in both modes at SS and FF, one corner at a time. Each run
+# must pass, and three kept cases must fail: core_clk at half its period, a top
+# without its parasitics, and a slice SPEF that has lost every tenth net.
+FLAT_DIR        = build/rre4/flat_timing
+FLAT_TOP        = build/rre4/results/asap7/rre4/eco
+FLAT_BLOCK      = build/rre_slice/results/asap7/rre_slice/eco
+FLAT_TOP_SPEF   ?= $(FLAT_TOP)/6_final.spef
+FLAT_BLOCK_SPEF ?= $(FLAT_BLOCK)/6_final.spef
+FLAT_INPUTS     = TOP_NETLIST=$(FLAT_TOP)/6_final.v TOP_SPEF=$(FLAT_TOP_SPEF) \
+                  BLOCK_NETLIST=$(FLAT_BLOCK)/6_final.v BLOCK_SPEF=$(FLAT_BLOCK_SPEF)
+
+.PHONY: flat-timing
+flat-timing: private FLOW_THREADS = 4
+flat-timing: $(FLAT_TOP)/6_final.v $(FLAT_TOP_SPEF) $(FLAT_BLOCK)/6_final.v $(FLAT_BLOCK_SPEF)
+	rm -rf $(FLAT_DIR)
+	mkdir -p $(FLAT_DIR)
+	status=0; for mode in func shift; do for corner in SS FF; do \
+		MODE=$$mode CORNER=$$corner OUT=$(FLAT_DIR)/$${mode}_$$corner.txt $(FLAT_INPUTS) \
+			$(RUN_TIMING) scripts/flat_timing.tcl > $(FLAT_DIR)/$${mode}_$$corner.log 2>&1 || status=1; \
+		grep "^flat_timing: " $(FLAT_DIR)/$${mode}_$$corner.log || tail -5 $(FLAT_DIR)/$${mode}_$$corner.log; \
+	done; done; exit $$status
+	if MODE=func CORNER=SS EXTRA_SDC=tests/cases/flat_timing_half_period.sdc OUT=$(FLAT_DIR)/half_period.txt $(FLAT_INPUTS) \
+		$(RUN_TIMING) scripts/flat_timing.tcl > $(FLAT_DIR)/half_period.log 2>&1; then \
+		echo "flat-timing: core_clk at half its period passed" >&2; exit 1; fi
+	grep "^flat_timing: func SS setup .*FAILED" $(FLAT_DIR)/half_period.log
+	if MODE=func CORNER=SS OUT=$(FLAT_DIR)/no_spef.txt $(FLAT_INPUTS) TOP_SPEF=$(FLAT_DIR)/missing.spef \
+		$(RUN_TIMING) scripts/flat_timing.tcl > $(FLAT_DIR)/no_spef.log 2>&1; then \
+		echo "flat-timing: the top without parasitics passed" >&2; exit 1; fi
+	grep "^flat_timing: FAIL TOP_SPEF names no readable file" $(FLAT_DIR)/no_spef.log
+	python3 tests/cases/spef_drop_nets.py $(FLAT_BLOCK_SPEF) $(FLAT_DIR)/block_dropped.spef
+	if MODE=func CORNER=SS OUT=$(FLAT_DIR)/dropped.txt $(FLAT_INPUTS) BLOCK_SPEF=$(FLAT_DIR)/block_dropped.spef \
+		$(RUN_TIMING) scripts/flat_timing.tcl > $(FLAT_DIR)/dropped.log 2>&1; then \
+		echo "flat-timing: the slice SPEF short of nets passed" >&2; exit 1; fi
+	grep "^flat_timing: FAIL [0-9]* loaded drivers are not fully annotated" $(FLAT_DIR)/dropped.log
+	@echo "flat-timing: both modes passed at SS and FF, the bad cases failed as they must"
+
+# STATIC DROP OF BOTH LEVELS
+# For each slice copy and supply net, the top's drop at the slice's pins and the
+# slice's own worst drop, each from its level's sign-off run of the ECO layout, must
+# add up to no more than the specification's limit, and the top's analysis must draw
+# each copy's own current through the slice's feed points. Two kept cases must fail: a
+# made-up pair of runs whose VDD drops add up to 3.29%, and the same top with the
+# slice mirrored about y, so that its feed points miss the top's stripes.
+IR_SUM_DIR           = build/rre4/ir_sum
+IR_SUM_CASE          = tests/cases/ir_sum
+IR_SUM_TOP_SIGNOFF   ?= build/signoff/rre4
+IR_SUM_SLICE_SIGNOFF ?= build/signoff/rre_slice
+IR_SUM_CASE_INPUTS   = TOP_SIGNOFF=$(IR_SUM_CASE)/top SLICE_DEF=$(IR_SUM_CASE)/slice.def \
+                       SLICE_SIGNOFF=$(IR_SUM_CASE)/slice SOURCES=$(IR_SUM_CASE)/sources.toml
+
+.PHONY: check-ir-sum
+check-ir-sum:
+	rm -rf $(IR_SUM_DIR)
+	mkdir -p $(IR_SUM_DIR)
+	TOP_DEF=build/rre4/results/asap7/rre4/eco/6_final.def TOP_SIGNOFF=$(IR_SUM_TOP_SIGNOFF) \
+		SLICE_DEF=build/rre_slice/results/asap7/rre_slice/eco/6_final.def SLICE_SIGNOFF=$(IR_SUM_SLICE_SIGNOFF) \
+		OUT=$(IR_SUM_DIR)/sums.tsv python3 scripts/ir_sum.py | tee $(IR_SUM_DIR)/ir_sum.log
+	if TOP_DEF=$(IR_SUM_CASE)/top.def $(IR_SUM_CASE_INPUTS) python3 scripts/ir_sum.py > $(IR_SUM_DIR)/over.log 2>&1; then \
+		echo "check-ir-sum: the drops over the limit passed" >&2; exit 1; fi
+	grep "^ir_sum: FAIL .* VDD: 23.00 mV over the limit" $(IR_SUM_DIR)/over.log
+	if TOP_DEF=$(IR_SUM_CASE)/top_mirrored.def $(IR_SUM_CASE_INPUTS) python3 scripts/ir_sum.py > $(IR_SUM_DIR)/mirrored.log 2>&1; then \
+		echo "check-ir-sum: the mirrored slice passed" >&2; exit 1; fi
+	grep "^ir_sum: FAIL .* VDD: 2 of 2 source points have no M6 to M7 cut" $(IR_SUM_DIR)/mirrored.log
+	@echo "check-ir-sum: the sums passed, the bad cases failed as they must"
+
 # MUTANT PROOFS
 # Survivors 94, 102 and 107 of the mutant check, each proved against a mutated copy
 # of its unit (tests/formal/README.rst). Each proof must pass and each kept bad case

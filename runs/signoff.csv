@@ -21,3 +21,24 @@ rre,setup_slack_ns,0.018681
 rre,synth_cells,88020
 rre,timed_endpoints,130444
 rre,wire_length_um,1.06726e+06
+rre_slice,bench_beats_per_kcycle,1000
+rre_slice,bench_latency_cycles,10
+rre_slice,bench_misaligned_beats_per_kcycle,667
+rre_slice,bench_one_beat_headers_per_kcycle,503
+rre_slice,bench_one_slice_beats_per_kcycle,1000
+rre_slice,bench_registration_cycles,4
+rre_slice,bench_retired_registrations_per_kcycle,122
+rre_slice,bench_saturated_slice_beats_per_kcycle,1000
+rre_slice,bench_saturated_slice_latency_cycles,9
+rre_slice,cell_area_um2,3156.21
+rre_slice,core_area_um2,11431.9
+rre_slice,die_area_um2,11664
+rre_slice,excepted_endpoints,0
+rre_slice,exceptions,4
+rre_slice,hold_slack_ns,0.013603
+rre_slice,period_ns,0.714
+rre_slice,power_mw,35.8368
+rre_slice,setup_slack_ns,0.003616
+rre_slice,synth_cells,17310
+rre_slice,timed_endpoints,17444
+rre_slice,wire_length_um,174589
