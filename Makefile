@@ -606,18 +606,37 @@ endif
 bench:
 	signoff run signoff/rre.toml --only lock,design,bench,coverage,mutants -j 8
 
-# The whole sign-off of the level: the project's own checks of what the command does
-# not measure, then the command, whose figures go to runs/signoff.csv.
-# Four cores keep the run within the machine's memory (about 36 GB).
+# SIGN-OFF
+# make signoff signs off every level from its own build: the slice first, since the
+# top's levels check reads the slice's run, then rre4, then rre. make level-signoff
+# does one level: the project's own checks of what the command does not measure, then
+# the command, whose figures go to runs/signoff.csv. A failed own check does not stop
+# the command, and the target fails at the end. Four cores keep a run within the
+# machine's memory (about 36 GB for rre).
 SIGNOFF_JOBS ?= 4
-signoff: eco
-	$(MAKE) check-floorplan check-gds check-vt check-reset-ports scan-shift four-state handoff
-	signoff run signoff/rre.toml --record -j $(SIGNOFF_JOBS)
+LEVEL_CHECKS_rre       = check-floorplan check-gds check-vt check-reset-ports scan-shift four-state handoff
+LEVEL_CHECKS_rre_slice = check-gds check-vt check-supply slice-views check-abstract four-state
+LEVEL_CHECKS_rre4      = check-gds check-vt four-state flat-timing
+LEVEL_AFTER_rre4       = check-ir-sum
 
-# The release bars, under which nothing may be open, in a run of their own after the
-# recorded one, since the command records and releases in separate runs.
+.PHONY: level-signoff
+level-signoff: eco
+	status=0; \
+	for check in $(LEVEL_CHECKS_$(LEVEL)); do $(MAKE) --no-print-directory LEVEL=$(LEVEL) $$check || status=1; done; \
+	signoff run signoff/$(LEVEL).toml --record -j $(SIGNOFF_JOBS) || status=1; \
+	for check in $(LEVEL_AFTER_$(LEVEL)); do $(MAKE) --no-print-directory LEVEL=$(LEVEL) $$check || status=1; done; \
+	exit $$status
+
+signoff:
+	$(MAKE) LEVEL=rre_slice level-signoff
+	$(MAKE) LEVEL=rre4 level-signoff
+	$(MAKE) LEVEL=rre level-signoff
+
+# The release bars of rre, under which nothing may be open, in a run of their own after
+# the recorded one, since the command records and releases in separate runs.
 .PHONY: release
-release: signoff
+release:
+	$(MAKE) LEVEL=rre level-signoff
 	signoff run signoff/rre.toml --release -j $(SIGNOFF_JOBS)
 
 ci:
