@@ -2395,6 +2395,28 @@ module rre_tb;
     drain(4000, "retry limit by gaps");
     if (retry_taken - count0 != 2) bench_fail($sformatf("%0d gap reissues before the retry limit of 2", retry_taken - count0));
 
+    // a READ written to the row between gaps keeps the count, so the third gap still closes
+    // the QP. A tick of 1,000 keeps timer reissues out of the count for the case's few
+    // hundred cycles and lets the tick of 32 return soon after.
+    set_tick(1000);
+    open_qp(8'h1A, 1, 24'hABE000);
+    r = new_read(8'h1A, 16, 16 * 256, 0);
+    register(r);
+    count0 = retry_taken;
+    void'(send_order(r, '{0, 2, 4}));
+    wait_retry(count0 + 2, 400, "two gaps before a READ");
+    r2 = new_read(8'h1A, 2, 300, 0);
+    register(r2);
+    cycles(int'(SETTLE));
+    void'(send(r, 6));
+    drain(4000, "retry limit across a READ");
+    if (retry_taken - count0 != 2)
+      bench_fail($sformatf("%0d gap reissues before the retry limit of 2 with a READ written between them", retry_taken - count0));
+    if (r.cq_status != STATUS_LIMIT || r2.cq_status != STATUS_LIMIT)
+      bench_fail($sformatf("reads of a QP closed at the limit after a READ finished as %s and %s",
+                           status_name(r.cq_status), status_name(r2.cq_status)));
+    set_tick(tick);
+
     // gaps up to the reset limit of seven: the eighth gap closes the QP
     set_limit(7);
     open_qp(8'h19, 1, 24'hABD000);
@@ -2614,6 +2636,69 @@ module rre_tb;
     end
   endtask
 
+  // FLUSHED READS STILL IN THEIR RINGS
+  // Two reads of the blocker QP hold cq_ and ack_, the first as a held offer and the
+  // second in the retirement stage, so the walk retires nothing and every flushed read
+  // keeps its ring entry and pool entry. A late packet of such a read must then be a
+  // stray, found only because OPEN cleared the row's valid bits. Row 63 of slice 0
+  // holds the blocker, so at one slice a second pass moves it to row 0.
+  task automatic flushed_in_ring(bit [7:0] blocker);
+    read_c       set[$];
+    read_c       hold[2];
+    rsp_packet_c late[$];
+    req_item_c   it;
+    longint      opened;
+    open_qp(blocker, 1, 24'($urandom));
+    foreach (hold[i]) begin
+      hold[i] = new_read(blocker, 1, rnd(1, 256), 0);
+      void'(post_read(hold[i]));
+    end
+    for (int s = 0; s < slices; s++)
+      for (int row = 0; row < 64; row++) begin
+        bit [7:0] q;
+        read_c    r;
+        q = 8'(s * 64 + row);
+        if (q == blocker) continue;
+        void'(post_open(q, 1, 24'($urandom)));
+        r = new_read(q, 2, 2 * 256, rnd(0, 127));
+        it = post_read(r);
+        set.push_back(r);
+      end
+    wait_taken(it, 8000);
+    cycles(int'(SETTLE));
+
+    // blocker offer held, then every other QP opened again
+    cq_low_until = cycle + 1000000;
+    ack_low_until = cycle + 1000000;
+    foreach (hold[i]) send_all(hold[i]);
+    while (!hold[0].cq_seen || hold[1].data_cycle < 0) @(negedge core_clk);
+    cycles(40);
+    foreach (set[i]) it = post_open(set[i].qpi, 1, set[i].psn + 24'd4096);
+    wait_taken(it, 8000);
+    opened = cycle;
+
+    // one packet of each flushed read, after the race window of the OPEN
+    foreach (set[i]) begin
+      rsp_packet_c p;
+      p = send(set[i], i % 2);
+      p.rd = null;
+      p.not_before = opened + RACE_CYCLES;
+      late.push_back(p);
+    end
+    foreach (late[i]) expect_class(late[i], CLASS_STRAY, "a packet of a flushed read still in its ring");
+    cycles(40);
+    foreach (set[i])
+      if (set[i].cq_seen) bench_fail($sformatf("%s offered while the blocker's completion was held", set[i].name()));
+
+    cq_low_until = cycle;
+    ack_low_until = cycle;
+    drain(20000, "flushed reads behind a held offer");
+    foreach (set[i])
+      if (set[i].cq_status != STATUS_FLUSHED || set[i].bytes_taken != 0)
+        bench_fail($sformatf("%s flushed in its ring completed as %s with %0d bytes written",
+                             set[i].name(), status_name(set[i].cq_status), set[i].bytes_taken));
+  endtask
+
   // FLUSH
   task automatic test_flush();
     read_c       r;
@@ -2693,6 +2778,8 @@ module rre_tb;
     rsp_queue.push_back(p);
     expect_class(p, CLASS_STRAY, "a packet of a flushed read");
     drain(4000, "late packet");
+    flushed_in_ring(8'h3F);
+    if (slices == 1) flushed_in_ring(8'h00);
     check_counters("flush");
     rows_from_reset();
   endtask
