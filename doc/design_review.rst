@@ -175,3 +175,72 @@ Test names are runs of the top-level testbench (``+test=NAME``) unless stated.
        ``hw_tuser`` marks a burst's first beat.
      - ``resets``: core resets in mid-traffic cutting a host-write burst,
        with a receiver that is not reset.
+
+Derivative ``rre4``
+-------------------
+
+The plan of the hierarchical derivative (four hardened slices in ``rre4``) was
+read once against the requirements, the released design and the tools' notes.
+Rows D1 to D5 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - D1
+     - Four hardened slices of 17,300 cells and 4,844 um2 of macros each need
+       more room than the west arm of the flat outline gives, and about 1,400
+       slice nets need a channel, since top nets cannot cross a slice below M7.
+     - serious
+     - The slices may be denser inside than 56%. The four rectangles, their
+       halos and the channel are drawn into the L before the outline is fixed,
+       and a misfit is reported with the drawing and the smallest outline
+       that fits.
+     - ``make LEVEL=rre4 drawing``: the L at 56% counted flat, with each
+       rule's margin, against the outline as built (run 018).
+   * - D2
+     - Sign-off judges each level's IR drop from its own pins, so neither
+       level sees the sum of the top's drop to a slice and the slice's own.
+     - serious
+     - Both levels keep the 3% limit. The slice's analysis is fed only where
+       the top's M7 stripes cross its M6 straps (``make LEVEL=rre_slice
+       check-supply`` holds the feed points to the straps), and a project
+       check adds the two drops for each slice.
+     - ``make check-ir-sum`` on the first full pass, with a made-up voltage
+       file that must fail (run 018).
+   * - D3
+     - The slice has no scan ports, so its LEF and RTL would disagree once it
+       is stitched in its own layout, or its 3,630 flops sit on no chain.
+     - serious
+     - ``rre_slice`` declares ``scan_en``, ``test_mode``, ``scan_in[1:0]``
+       and ``scan_out[1:0]`` with the outputs tied low, ``rre`` ties the
+       inputs, and both levels list the ports as inserted at layout.
+     - ``rre``'s synthesized netlist is byte-equal to release 1.0's, and its
+       rebuilt layout equals the release layout (run 017). The top's 16
+       chains hold the eight slice segments (run 018).
+   * - D4
+     - Slice results run from a slice register across the die to the
+       descriptor and window SRAMs, whose clock is tapped about 85 ps early at
+       SS, so the far slices could miss by about 100 ps.
+     - serious
+     - The descriptor and window macros sit at the channel's mouth under the
+       notch. A register at the mouth, which would spend the one cycle of
+       latency reserve, is kept for a miss that placement shows.
+     - ``make LEVEL=rre4 slice-paths``: placed and routed timing at SS of the
+       paths from each slice's ``res_`` pins, by slice (run 018).
+   * - D5
+     - The tree builder ignores a block's pin latency and the released tree
+       script taps every block with a clock pin as an SRAM, so slice
+       registers would trail the top's by the slice's insertion delay.
+     - serious
+     - The slices stay out of the SRAM taps. Each slice's clock pin is driven
+       from a tree net through a buffer chain chosen so that its registers
+       meet the top registers' mean latency at SS, with the insertion delay
+       taken from the slice's timing models.
+     - The clock-tree stage's report of slice against top registers by
+       corner, and ``make flat-timing`` at SS and FF (run 018).
