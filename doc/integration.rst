@@ -361,3 +361,24 @@ Known limits
 * The models' agreement with flat timing rests on the router writing them and
   OpenSTA reading them, each as set up here. The nearest item to its tolerance is
   the ``req_`` inputs' hold, 0.3 ps inside at TT and FF.
+
+Derivative ``rre4``
+-------------------
+
+The derivative is not released, and these notes describe its first full pass
+(run 018). ``rre4`` has the ports, pin edges and budgets of ``rre``. Inside it the
+slice ``rre_slice`` is a hardened block of 108 by 108 um with every signal pin and
+its clock on M5 along its south edge and its supply pins on M6 straps at a 2.7 um
+pitch. It has nothing on M7, so the top's M7 stripes cross it: VDD at x = 5.4 +
+21.6 k um and VSS at x = 16.2 + 21.6 k um of the slice's own coordinates, with vias
+onto its straps. The slice is placed R0 and MX, on a 10.8 um grid in x.
+
+The slice's insertion delay from its clock pin to its registers is 168.1, 128.1 and
+106.3 ps at SS, TT and FF without a driving cell. ``rre4`` drives each slice's clock
+pin through a buffer chain from its tree, so that the slice's registers are clocked
+near the top registers' mean.
+
+Scan has 16 chains at ``rre4``: chain 15 holds the ring node's 88 flops, and chains
+0 to 14 hold 2,671 or 2,672 flops each. Each slice adds two segments of 1,815 flops
+(``scan_in[i]`` to ``scan_out[i]`` of the slice), and eight of the core chains hold
+one segment each.

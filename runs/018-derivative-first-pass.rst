@@ -129,9 +129,11 @@ reading of the RTL, which ``tb/README.rst`` gives for each; no proof has run. Th
 same bench passes ``rre4``'s bench, coverage and mutants (27 of 30, 16 of 20) and
 ``rre``'s (30 of 30, 17 of 20). The whole sign-off of
 ``rre4`` was not run in this pass. Its early run on the placed DEF passed (lock,
-taps, constraints, exceptions), and ``--only
+taps, constraints, exceptions). A run of ``--only
 slack,electrical,routing,antenna,grid,macros,placement,structure`` on the ECO layout
-gave the rows that ``signoff/pending`` lists.
+passed placement, structure and grid and was stopped before the rest, to leave the
+machine to a CI run of a clean checkout. Sign-off's slack and electrical checks of
+``rre4`` are therefore unknown; flat timing gives the slack above.
 
 Equivalence: ``make LEVEL=rre_slice equivalence`` proves the slice's ECO netlist
 equal to its RTL. ``make LEVEL=rre4 equivalence`` ended not equivalent: the slices'
