@@ -152,3 +152,7 @@ Not run or open
   out of CI until the committed scripts have routed it.
 - Run times: the slice's whole sign-off took 30 minutes; its peak memory was not
   measured.
+- The congestion picture of ``rre4``: ``scripts/level_pictures.tcl`` drew the layout
+  (``doc/img/rre4_layout.png``), but its fresh global route of the top in OpenROAD
+  had not ended after 25 minutes and was stopped. The router's own global route of
+  the top takes about two minutes and reports the overflow above.
