@@ -82,7 +82,8 @@
     "fakeram7_64x28",
     "fakeram7_64x256",
     "fakeram7_256x256",
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "rre_slice"
   ],
   "platform": "asap7",
   "flow": {
