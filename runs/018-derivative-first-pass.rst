@@ -147,7 +147,11 @@ Not run or open
   floorplan, reset fall and scan shift at ``rre4``.
 - Closure of the top's setup at SS, the outline at 56%, and the crosstalk buffers.
 - The IR sum, until the top's analysis loads the slices.
-- CI runs ``rre4`` to placement and its early sign-off. Its routing here ran with
+- CI runs ``rre4`` to placement, its early sign-off and four-state. A run of
+  ``.ci/run`` on a clean clone of ``c9ca132`` took 57 minutes and passed 29 of 30
+  steps; ``rre4``'s design check failed because the design file did not list the
+  slice among its macros, which ``9b196d7`` added, after which lock, design, bench,
+  coverage and mutants of ``rre4`` passed. Its routing here ran with
   the iteration count and the early abstract given on the command line, so it stays
   out of CI until the committed scripts have routed it.
 - Run times: the slice's whole sign-off took 30 minutes; its peak memory was not
