@@ -297,10 +297,19 @@ together. Each is asserted asynchronously, must be held low for at least 40 ns
 * While ``ring_rst_n`` is low, ``ring_in_ready`` and ``ring_out_valid`` are low,
   within one ``ring_clk`` period less their output budget. A frame in flight is
   lost, and an access in flight across the clocks may still be performed by the
-  core. The first ring cycle after the release takes a new frame.
+  core. A new frame can start once ``ring_in_ready`` is high after the release.
 
-``doc/interface.rst`` (section Resets) gives the exact rules, which the testbench
-checks with both clocks running and with each clock stopped across its reset.
+The interface specification (section Resets) gives the exact rules, which the
+testbench checks with both clocks running and with each clock stopped across its
+reset, all but the edge at which ``ring_in_ready`` rises after the release.
+
+Register ring
+-------------
+
+``rre`` and the derivative ``rre4`` both answer at ring node 0, which their
+netlists fix. On one daisy-chained ring the first copy would take every
+request to node 0 and the second would never see one, so each of the two copies
+of an adapter sits on a ring of its own.
 
 Scan
 ----
@@ -352,8 +361,9 @@ Known limits
 
 * One-beat packets are taken at 503 headers per 1,000 cycles, one header every two
   cycles, as the specification allows.
-* Misaligned host buffers with a PMTU of 256 bytes reach 666 beats per 1,000
-  cycles, against 1,000 for aligned ones.
+* Misaligned host buffers with a PMTU of 256 bytes reach 666 response beats taken
+  at ``rsp_`` per 1,000 cycles, against 1,000 for aligned ones. Each packet then
+  takes three host lines, so ``hw_`` is full.
 * The fakeram views are typical only. The constraints allow their delays 10%. The
   kit's own cells around them are 1.615 times slower at SS than at TT, and with the
   SRAM arcs scaled by that ratio SS setup still meets, up to a ratio of 1.688

@@ -161,13 +161,21 @@ expected PSN is ``req_psn``. Every read still outstanding on the QP finishes
 with status flushed, in registration order, and its retry count is cleared. A
 READ for a QP that is not open, or whose index selects a slice that is not
 built (``qpi[7:6]`` of ``SLICES`` or more), finishes at once with status
-refused. It still takes its place in the QP's completion order.
+refused. It still takes its place in the QP's completion order. An OPEN of a QP
+whose slice is not built is taken and ignored.
+
+An OPEN waits in the registration register, with ``req_ready`` low, while two
+earlier flushes (by OPEN or at the retry limit) still wait for packets taken
+before them. It takes effect for headers when the engine takes it from there,
+by the edge at which ``req_ready`` rises again.
 
 Registering a read
 ~~~~~~~~~~~~~~~~~~
 
 A READ takes one of 512 pool entries, which holds its descriptor and its
-received window of 64 bits, and one of the QP's 16 read entries. It covers PSNs
+received window of 64 bits, and one of the QP's 16 read entries. A READ refused
+because its slice is not built takes no pool entry or read entry. One refused
+because its QP is closed holds both until its completion. A READ covers PSNs
 ``psn`` to ``psn + npkts - 1`` (modulo 2^24). The send side never registers two
 outstanding reads of one QP whose ranges overlap, and never registers a READ on
 PSNs that a response of an older read of the QP may still carry, for example
@@ -207,6 +215,14 @@ duplicate   the packet's bit in the read's window is already set
 accepted    any other
 =========== =========================================================================
 
+Headers are classified in stream order. A header is in flight from its
+transfer until it is classified, about seven cycles when nothing waits ahead of
+it. It takes longer behind earlier headers, which are classified one a pair (the
+engine holds at most 16 packets from ``rsp_`` to the end of their host write),
+behind a timer probe, and while room is kept for reissue requests that headers
+ahead of it may cause. While three requests wait on a stalled ``retry_``, the
+flight has no bound (Asking again).
+
 An accepted packet sets its window bit and its payload is written to host
 memory. Every other packet is dropped whole and counted. The payload of the
 packet at offset ``k`` of its read goes to ``host_addr + k x PMTU``.
@@ -217,8 +233,9 @@ Writing to the host
 Accepted payload leaves on ``hw_`` in the order in which the packets were
 accepted, as bursts of whole 128-byte lines with byte enables. A burst holds
 the bytes of one packet, or of consecutive packets of one read that follow each
-other in host memory; which of the two is free to the engine. Bytes outside the
-payload are never enabled.
+other in host memory; which of the two is free to the engine. The lines of a
+burst are in ascending address order. Bytes outside the payload are never
+enabled.
 
 Finishing a read
 ~~~~~~~~~~~~~~~~
@@ -229,13 +246,13 @@ status done once it is complete, every earlier read of its QP has finished, and
 offered on ``cq_`` and an acknowledgment with its last PSN on ``ack_``, in
 either order or together, and its pool entry is freed. Completions and
 acknowledgments of one QP leave in registration order; between QPs the order is
-free. The QP's retry count is cleared when a read finishes with status done.
+free.
 
 A read gives back its pool entry and its read entry when it leaves the
 retirement walk. While ``cq_`` and ``ack_`` are free, that is just before its
 completion is offered. While either port holds an offer that has not been
 taken, the engine retires one more finished read, frees both of its entries
-and keeps it until both ports are free. It is offered at the second edge after
+and keeps it until both ports are free. The QP's retry count is cleared when a read finishes with status done. It is offered at the second edge after
 the later port takes its offer, and it is the next read offered. So at most one
 read at a time has given up its entries before its completion is offered, and
 a READ or a held 17th READ may take them meanwhile. A late duplicate of that
@@ -262,7 +279,9 @@ engine asks again for the QP's oldest outstanding read, from its oldest missing
 packet to its end. If that read has all its packets, nothing is sent. The timer
 then runs again, so a lost last packet or a lost reissue is asked for again.
 The timer expires between two and three periods of the register
-``TIMER_TICK``.
+``TIMER_TICK``. With ``retry_ready`` high, and no other QP with a reissue
+pending or a read to retire, the request is offered at most 61 cycles after the
+expiry, also while headers wait at ``rsp_`` and READs are registered.
 
 Each request on ``retry_`` counts toward the QP's retry limit (register
 ``CONTROL``). A request that would exceed it is not sent: the QP is closed, and
@@ -274,13 +293,18 @@ when the request is made. Otherwise it is dropped and does not count toward the
 retry limit, so a gap or a timer expiry that meets an OPEN or the read's last
 packet never reaches ``retry_``.
 
+While three requests wait on ``retry_``, headers that could push another are
+held, so ``rsp_tready`` falls; flushes that wait for those headers are held with
+them.
+
 Rates and latency
 ~~~~~~~~~~~~~~~~~
 
 ============================================ ==========================================
 case                                         rate
 ============================================ ==========================================
-packets of two beats or more, any QP mix     one beat per cycle
+packets of two beats or more, any QP mix     one beat per cycle, or one packet every
+                                             four cycles for READs of one packet
 one-beat packets                             one header every two cycles
 READs of one packet on one slice             one registration every four cycles
 header to first host-write beat, no stall    at most 11 cycles
@@ -349,6 +373,10 @@ An access in flight when the core resets waits for the core and is then
 performed. A write may then be performed twice with the same value, which has
 the effect of one.
 
+``ring_in_ready`` is high from the third ``ring_clk`` edge after ``ring_rst_n``
+rises, so the fourth edge can take a byte. A rise too close to an edge counts
+from the next one.
+
 Register ring
 -------------
 
@@ -359,8 +387,8 @@ on unchanged, in order.
 ===== ============================================================================
 byte  content
 ===== ============================================================================
-0     bit 7: 0 request, 1 response; bit 6: write; bits 5:0 node (parameter
-      ``RING_NODE``, 0 by default)
+0     bit 7: 0 request, 1 response; bit 6: write; bits 5:0 node, 0 in ``rre`` and
+      ``rre4`` (parameter ``RING_NODE``, fixed in their netlists)
 1     register address
 2-5   data, least significant byte first; a read request carries any data, and
       a response carries the register's value after the access
@@ -371,7 +399,9 @@ address name          kind reset       content
 ======= ============= ==== =========== ==================================================
 0x00    ID            RO   0x52524501  identification
 0x01    CONTROL       RW   0x00000007  bits 2:0 retry limit (0 sends no reissue)
-0x02    TIMER_TICK    RW   0x00000400  bits 15:0 timer tick in core cycles, 16 or more
+0x02    TIMER_TICK    RW   0x00000400  bits 15:0 timer tick in core cycles, 16 or more.
+                                       A new value takes effect when the tick in
+                                       progress ends.
 0x03    STATUS        RO               bit 0 memories cleared, bits 3:1 slices built, bits 25:16 free pool entries
 0x10    ACCEPTED      RO   0           accepted packets
 0x11    DUPLICATE     RO   0           duplicate packets
@@ -383,8 +413,10 @@ address name          kind reset       content
 0x17    COMPLETED     RO   0           completions sent on ``cq_``
 ======= ============= ==== =========== ==================================================
 
-Counters wrap at 2^32. A write to a counter clears it. Unused addresses read 0
-and ignore writes.
+Counters wrap at 2^32. A write to a counter clears it. Unused addresses, and
+bits outside a register's fields, read 0 and ignore writes. A tick in progress
+at 0xFFFF can hold off the first tick at a lower ``TIMER_TICK`` by up to 65,535
+cycles, and the first expiry with it.
 
 The free pool entries in ``STATUS`` count entries that no READ in a QP's row
 holds. A READ that waits in the registration register, such as a 17th READ of
