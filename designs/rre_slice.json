@@ -51,7 +51,7 @@
       "+test=latency +seed=2",
       "+test=rates +seed=3",
       "+test=protocol +seed=4",
-      "+test=retry +seed=5",
+      "+test=retry,faults +seed=5",
       "+test=flush +seed=6",
       "+test=backpressure +seed=7",
       "+test=random +seed=8",

@@ -32,6 +32,20 @@ package rre_ref;
   // A READ taken with a read entry free is in its row this many cycles later
   localparam longint ROW_CYCLES = 64;
 
+  // An accepted packet clears its QP's retry count this many cycles after
+  // its header, and a request is checked in the cycle before it is first
+  // offered. A clear and a check this close may fall in either order.
+  localparam longint CLEAR_CYCLES = 7;
+  localparam longint COUNT_SLACK = 3;
+
+  // A request offered this many cycles after an OPEN of its QP was checked
+  // before the OPEN cleared the count.
+  localparam longint OPEN_CHECK_CYCLES = 16;
+
+  // A request first offered more than this many cycles after hw_ took the
+  // last byte of its complete read should have been dropped.
+  localparam longint DONE_CYCLES = 12;
+
   localparam int POOL_ENTRIES = 512;
   localparam int READ_ENTRIES = 16;
 
@@ -203,6 +217,17 @@ package rre_ref;
       return OP_MIDDLE;
     endfunction
 
+    // A responder answers a reissue as a new READ from the reissued PSN, so
+    // an opcode is out of place only where no such answer can carry it.
+    function bit opcode_fits(int k, bit [1:0] opcode);
+      case (opcode)
+        OP_FIRST:  return k != npkts - 1;
+        OP_MIDDLE: return k != 0 && k != npkts - 1;
+        OP_LAST:   return k != 0;
+        default:   return 1;
+      endcase
+    endfunction
+
     function string name();
       return $sformatf("read %0d (QP 0x%02h, PSN 0x%06h, %0d packets)", id, qpi, psn, npkts);
     endfunction
@@ -252,10 +277,16 @@ package rre_ref;
     longint    cycle;
     longint    offered;
     longint    flush_cycle;
+    read_c     rd;
+    bit        doubt;      // its check may find the count at the limit
+    longint    risen;      // first offered
 
     function new();
       offered = 0;
       flush_cycle = -1;
+      rd = null;
+      doubt = 0;
+      risen = -1;
       qpi = 0;
       psn = 0;
       npkts = 0;
@@ -278,7 +309,11 @@ package rre_ref;
     bit        open;
     int        pmtu;
     bit [23:0] expected;
-    int        retries;
+    longint    made[$];        // checks of the requests offered since OPEN
+    longint    clears[$];      // clears by accepted packets and OPEN
+    longint    maybe_clears[$];
+    packet_c   doubtful[$];    // accepted unless a queued request closed the QP
+    longint    open_cycle;
     read_c     reads[$];
     read_c     slice[$];
     read_c     ghosts[$];
@@ -301,7 +336,11 @@ package rre_ref;
       open = 0;
       pmtu = 256;
       expected = 0;
-      retries = 0;
+      made.delete();
+      clears.delete();
+      maybe_clears.delete();
+      doubtful.delete();
+      open_cycle = -1000000;
       reads.delete();
       slice.delete();
       ghosts.delete();
@@ -370,7 +409,6 @@ package rre_ref;
     longint      retry_rise_cycle;
     int          pool_busy;
     read_c       held_read;
-    read_c       timer_read;
     longint      offer_stall_cycle;
     bit          ahead;
 
@@ -456,7 +494,12 @@ package rre_ref;
       q.open = 1;
       q.pmtu = 128 << pmtu_code;
       q.expected = psn;
-      q.retries = 0;
+      q.made.delete();
+      q.clears.delete();
+      q.maybe_clears.delete();
+      q.doubtful.delete();
+      q.clears.push_back(cycle);
+      q.open_cycle = cycle;
     endfunction
 
     function void register_read(read_c r, longint cycle);
@@ -537,6 +580,12 @@ package rre_ref;
       q.event_was_open = q.open;
       q.open = 0;
       flush_reads(q, STATUS_LIMIT, cycle);
+      foreach (q.gaps[i])
+        if (q.gaps[i].risen < 0) begin
+          q.gaps[i].optional = 1;
+          if (q.gaps[i].flush_cycle < 0) q.gaps[i].flush_cycle = cycle;
+        end
+      q.doubtful.delete();
     endfunction
 
     // Every read still in the slice finishes with the flush status. A read
@@ -574,7 +623,7 @@ package rre_ref;
       if (error) return 6'(1 << CLASS_ERROR);
       if (r == null) return 6'(1 << CLASS_STRAY);
       k = r.offset(psn);
-      if (opcode != r.opcode_of(k)) return 6'(1 << CLASS_ERROR);
+      if (!r.opcode_fits(k, opcode)) return 6'(1 << CLASS_ERROR);
       if (r.window[k]) return 6'(1 << CLASS_DUPLICATE);
       if (r.maybe[k]) return 6'((1 << CLASS_DUPLICATE) | (1 << CLASS_ACCEPTED));
       return 6'(1 << CLASS_ACCEPTED);
@@ -603,6 +652,7 @@ package rre_ref;
       bit [5:0]  set;
       bit [5:0]  alt;
       bit        unsure;
+      bit        doubt;
       q = qps[qpi];
       headers++;
       latency_last = -1;
@@ -647,10 +697,17 @@ package rre_ref;
         if (!later) set |= class_in(q.event_was_open, null, psn, opcode, error);
       end
 
+      // a queued request that meets the retry limit may close the QP first
+      doubt = 0;
+      if (q.open && close_possible(q, cycle)) begin
+        doubt = set == 6'(1 << CLASS_ACCEPTED);
+        set |= 6'(1 << CLASS_REFUSED);
+      end
+
       if (set == 6'(1 << CLASS_ACCEPTED))
-        accept(q, r, psn, nbytes, nonce, cycle, 0);
+        accept(q, r, psn, nbytes, nonce, cycle, 0, 0);
       else if (set[CLASS_ACCEPTED] && target != null)
-        accept(q, target, psn, nbytes, nonce, cycle, 1);
+        accept(q, target, psn, nbytes, nonce, cycle, 1, doubt);
       count(set);
       return set;
     endfunction
@@ -663,7 +720,7 @@ package rre_ref;
     endfunction
 
     function void accept(qp_c q, read_c r, bit [23:0] psn, int nbytes, bit [31:0] nonce,
-                         longint cycle, bit optional);
+                         longint cycle, bit optional, bit doubt);
       packet_c p;
       int      k;
       int      d;
@@ -684,15 +741,16 @@ package rre_ref;
       r.packet_nonce[k] = nonce;
       if (optional) begin
         r.maybe[k] = 1;
-        return;
+        if (!doubt) return;
+        q.doubtful.push_back(p);
+        q.maybe_clears.push_back(cycle + CLEAR_CYCLES);
+        if (q.maybe_clears.size() > 64) void'(q.maybe_clears.pop_front());
+      end else begin
+        r.window[k] = 1;
+        r.accept_cycle[k] = cycle;
+        r.bytes_due += longint'(nbytes);
+        note_accept(q, cycle);
       end
-
-      r.window[k] = 1;
-      r.accept_cycle[k] = cycle;
-      r.bytes_due += longint'(nbytes);
-      q.last_accept_cycle = cycle;
-      q.accepts.push_back(cycle);
-      if (q.accepts.size() > 256) void'(q.accepts.pop_front());
 
       // gap and expected PSN
       d = psn_diff(psn, q.expected);
@@ -701,19 +759,111 @@ package rre_ref;
         int first;
         e = r.offset(q.expected);
         first = (e >= 0 && e < k) ? e : 0;
-        if (k - first > 0) gap(q, r, first, k - first, cycle);
+        if (k - first > 0) gap(q, r, first, k - first, cycle, optional);
       end
       if (d >= 0) q.expected = psn + 24'd1;
     endfunction
 
-    function void gap(qp_c q, read_c r, int first, int n, longint cycle);
-      retry_c g;
-      if (q.retries >= retry_limit) begin
-        close_qp(q, cycle);
-        return;
+    function void note_accept(qp_c q, longint cycle);
+      int at;
+      if (cycle > q.last_accept_cycle) q.last_accept_cycle = cycle;
+      at = q.accepts.size();
+      while (at > 0 && q.accepts[at - 1] > cycle) at--;
+      q.accepts.insert(at, cycle);
+      if (q.accepts.size() > 256) void'(q.accepts.pop_front());
+      q.clears.push_back(cycle + CLEAR_CYCLES);
+      if (q.clears.size() > 64) void'(q.clears.pop_front());
+    endfunction
+
+    // RETRY COUNT
+    // The count holds the requests checked since the QP's last accepted
+    // packet or OPEN. The low count takes every clear as early as it may
+    // come, the high count only the clears that surely came.
+    function int count_low(qp_c q, longint check);
+      longint last;
+      int     n;
+      last = -1000000;
+      foreach (q.clears[i]) if (q.clears[i] <= check + COUNT_SLACK && q.clears[i] > last) last = q.clears[i];
+      foreach (q.maybe_clears[i]) if (q.maybe_clears[i] <= check + COUNT_SLACK && q.maybe_clears[i] > last) last = q.maybe_clears[i];
+      n = 0;
+      foreach (q.made[i]) if (q.made[i] < check && q.made[i] > last + COUNT_SLACK) n++;
+      return n;
+    endfunction
+
+    function int count_high(qp_c q, longint check);
+      longint last;
+      int     n;
+      last = -1000000;
+      foreach (q.clears[i]) if (q.clears[i] < check - COUNT_SLACK && q.clears[i] > last) last = q.clears[i];
+      n = 0;
+      foreach (q.made[i]) if (q.made[i] < check && q.made[i] >= last - COUNT_SLACK) n++;
+      return n;
+    endfunction
+
+    // A request is dropped when it is made if its read has finished, or has
+    // every packet accepted and its last byte taken on hw_.
+    function bit may_drop(retry_c g);
+      if (g.rd == null || g.risen >= 0) return 0;
+      return g.rd.cq_seen || (g.rd.complete() && g.rd.data_cycle >= 0);
+    endfunction
+
+    function bit must_drop(retry_c g, longint offered);
+      if (g.rd == null) return 0;
+      return g.rd.complete() && g.rd.data_cycle >= 0 && offered > g.rd.data_cycle + DONE_CYCLES;
+    endfunction
+
+    // A request whose check may find the count at the limit closes the QP
+    // instead of being sent, at any time until it is offered.
+    function bit close_possible(qp_c q, longint cycle);
+      foreach (q.gaps[i])
+        if (q.gaps[i].doubt && q.gaps[i].risen < 0 && cycle >= q.gaps[i].cycle && !may_drop(q.gaps[i])) return 1;
+      return 0;
+    endfunction
+
+    // Called in the cycle in which a request is first offered. Its check
+    // came just before, with the QP open, so the packets classified before
+    // that check were accepted.
+    function void request_offered(bit [7:0] qpi, bit [23:0] psn, int npkts, longint cycle);
+      qp_c q;
+      q = qps[qpi];
+      if (cycle - q.open_cycle >= OPEN_CHECK_CYCLES) begin
+        q.made.push_back(cycle - 1);
+        if (q.made.size() > 64) void'(q.made.pop_front());
       end
-      q.retries++;
+      foreach (q.gaps[i])
+        if (q.gaps[i].risen < 0 && q.gaps[i].psn == psn && q.gaps[i].npkts == npkts) begin
+          q.gaps[i].risen = cycle;
+          break;
+        end
+      for (int i = q.doubtful.size() - 1; i >= 0; i--) begin
+        packet_c p;
+        p = q.doubtful[i];
+        if (p.header_cycle + CLEAR_CYCLES + COUNT_SLACK < cycle - 1) begin
+          p.rd.window[p.k] = 1;
+          p.rd.maybe[p.k] = 0;
+          p.rd.accept_cycle[p.k] = p.header_cycle;
+          if (p.optional) begin
+            p.optional = 0;
+            p.rd.bytes_due += longint'(p.nbytes);
+          end
+          note_accept(q, p.header_cycle);
+          q.doubtful.delete(i);
+        end
+      end
+    endfunction
+
+    function void gap(qp_c q, read_c r, int first, int n, longint cycle, bit optional);
+      retry_c g;
+      int     ahead;
+      ahead = 0;
+      foreach (q.gaps[i])
+        if (q.gaps[i].risen < 0 && !q.gaps[i].optional && !may_drop(q.gaps[i])) ahead++;
+      // no more than a queue of three waits to be made
+      if (ahead > 3) ahead = 3;
       g = new();
+      g.rd = r;
+      g.optional = optional;
+      g.doubt = ahead + count_high(q, cycle + CLEAR_CYCLES + 2 * COUNT_SLACK + 1) >= retry_limit;
       g.qpi = r.qpi;
       g.psn = r.psn_of(first);
       g.npkts = n;
@@ -925,14 +1075,15 @@ package rre_ref;
         return;
       end
 
-      // a read that finished as done clears the retry count at once
-      if (status == STATUS_DONE && !r.cq_seen && r.status_allowed[STATUS_DONE]) q.retries = 0;
       release_entry(r, cycle);
       if (r.offer_cycle < 0) r.offer_cycle = cycle;
 
-      // an unforeseen retry limit is a timer expiry at the limit
-      if (status == STATUS_LIMIT && !r.status_allowed[STATUS_LIMIT] && r.live && q.open)
-        timer_close(q, r, cycle);
+      // an unforeseen retry limit comes from a queued request of doubt or
+      // from a timer expiry at the limit
+      if (status == STATUS_LIMIT && !r.status_allowed[STATUS_LIMIT] && r.live && q.open) begin
+        if (close_possible(q, cycle)) close_qp(q, cycle);
+        else timer_close(q, r, cycle);
+      end
       if (!r.status_allowed[status]) begin
         fail($sformatf("completion of %s with status %s", r.name(), status_name(status)));
         return;
@@ -980,8 +1131,9 @@ package rre_ref;
       missing = 0;
       foreach (q.slice[i])
         if (!q.slice[i].complete()) missing = 1;
-      if (q.retries < retry_limit || !missing) begin
-        fail($sformatf("QP 0x%02h closed by the retry limit after %0d of %0d reissues", r.qpi, q.retries, retry_limit));
+      if (count_high(q, cycle) < retry_limit || !missing) begin
+        fail($sformatf("QP 0x%02h closed by the retry limit with %0d of %0d reissues counted since its last accepted packet",
+                       r.qpi, count_high(q, cycle), retry_limit));
         return;
       end
       if (cycle < q.last_accept_cycle + 2 * timer_tick) begin
@@ -1039,7 +1191,6 @@ package rre_ref;
         fail($sformatf("acknowledgment of %s, which completed as %s", r.name(), status_name(r.cq_status)));
         return;
       end
-      if (!r.acked && !r.cq_seen) q.retries = 0;
       if (taken) begin
         for (int i = 0; i < found; i++)
           q.ack_order[i].status_allowed[STATUS_DONE] = 0;
@@ -1073,28 +1224,32 @@ package rre_ref;
         if (g.psn == psn && g.npkts == npkts && g.remote_addr == remote && g.rkey == rkey && g.length == length) begin
           // a request for a read that OPEN flushed is dropped unless it was already on the port
           if (g.flush_cycle >= 0 && retry_rise_cycle > g.flush_cycle + RACE_CYCLES)
-            fail($sformatf("reissue %s offered from cycle %0d for a read that OPEN flushed at %0d",
+            fail($sformatf("reissue %s offered from cycle %0d for a read that OPEN flushed or the retry limit closed at %0d",
                            t.text(), retry_rise_cycle, g.flush_cycle));
+          if (must_drop(g, retry_rise_cycle))
+            fail($sformatf("reissue %s offered from cycle %0d for %s, whose last byte hw_ took at %0d",
+                           t.text(), retry_rise_cycle, g.rd.name(), g.rd.data_cycle));
+          check_limit(q, t);
           void'(q.gaps.pop_front());
           retry_log.push_back(t);
           return;
         end
-        if (!g.optional) break;
+        if (!g.optional && !may_drop(g)) break;
         void'(q.gaps.pop_front());
       end
 
       if (timer_retry(q, t, cycle)) begin
         t.timer = 1;
-        // a probe made before an OPEN counted toward the count that the OPEN cleared
-        if (timer_read.live) q.retries++;
         q.last_timer_cycle = (cycle - retry_stall_cycle > 4 * timer_tick + 64) ? retry_idle_cycle - PROBE_CYCLES : -1000000;
-        if (q.retries > retry_limit)
-          fail($sformatf("reissue %s beyond the retry limit of %0d", t.text(), retry_limit));
+        check_limit(q, t);
         retry_log.push_back(t);
         return;
       end
       if (!failed) begin
-        if (q.gaps.size() > 0)
+        if (q.gaps.size() > 0 && q.gaps[0].doubt)
+          fail($sformatf("reissue %s, while the earlier request %s, which could meet the retry limit, was neither sent nor followed by the close",
+                         t.text(), q.gaps[0].text()));
+        else if (q.gaps.size() > 0)
           fail($sformatf("reissue %s, expected %s", t.text(), q.gaps[0].text()));
         else begin
           read_c r;
@@ -1107,6 +1262,17 @@ package rre_ref;
                               r.accept_cycle[r.offset(psn)], r.live, r.gone_cycle));
         end
       end
+    endfunction
+
+    // Every request sent must find the count below the limit, even with each
+    // clear taken as early as it may come.
+    function void check_limit(qp_c q, retry_c t);
+      int n;
+      if (t.offered - q.open_cycle < OPEN_CHECK_CYCLES) return;
+      n = count_low(q, t.offered - 1);
+      if (n >= retry_limit)
+        fail($sformatf("reissue %s beyond the retry limit of %0d: %0d requests were checked since the QP's last accepted packet",
+                       t.text(), retry_limit, n));
     endfunction
 
     // A timer probe asks for the oldest read from its oldest missing packet.
@@ -1128,7 +1294,6 @@ package rre_ref;
       foreach (q.slice[i]) list.push_back(q.slice[i]);
       r = find(list, t.psn);
       if (r == null) return 0;
-      timer_read = r;
       s = r.offset(t.psn);
       if (t.npkts != r.npkts - s || t.remote_addr != r.remote_addr + 64'(s * r.pmtu) ||
           t.rkey != r.rkey || t.length != r.length - 32'(s * r.pmtu)) return 0;
@@ -1177,7 +1342,7 @@ package rre_ref;
       foreach (qps[i]) begin
         if (qps[i].reads.size() > 0) return 0;
         foreach (qps[i].gaps[j])
-          if (!qps[i].gaps[j].optional) return 0;
+          if (!qps[i].gaps[j].optional && !may_drop(qps[i].gaps[j])) return 0;
         foreach (qps[i].ack_order[j])
           if (qps[i].ack_order[j].cq_taken && qps[i].ack_order[j].cq_status == STATUS_DONE) return 0;
       end
@@ -1199,7 +1364,7 @@ package rre_ref;
           s = {s, $sformatf(" completion of %s (window %016h, %0d of %0d bytes out);", r.name(), r.window, r.bytes_taken, r.length)};
         end
         foreach (qps[i].gaps[j])
-          if (!qps[i].gaps[j].optional) s = {s, $sformatf(" reissue %s;", qps[i].gaps[j].text())};
+          if (!qps[i].gaps[j].optional && !may_drop(qps[i].gaps[j])) s = {s, $sformatf(" reissue %s;", qps[i].gaps[j].text())};
         foreach (qps[i].ack_order[j])
           if (qps[i].ack_order[j].cq_taken && qps[i].ack_order[j].cq_status == STATUS_DONE)
             s = {s, $sformatf(" acknowledgment of %s;", qps[i].ack_order[j].name())};

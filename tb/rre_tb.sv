@@ -152,8 +152,10 @@ module rre_tb;
 
   // BENCH STATE
   string       test;
-  bit          test_started = 0;
-  bit          test_done = 0;
+  string       tests[$];                // +test names, run in turn
+  string       current;                 // the test that runs now
+  int          step = 0;                // starts the test named by current
+  bit          busy = 0;
   int unsigned seed;
   int          slices;
   model_c      m;
@@ -335,7 +337,10 @@ module rre_tb;
     retry_now = {retry_qpi, retry_psn, retry_npkts, retry_remote_addr, retry_rkey, retry_length};
     cq_now = {cq_qpi, cq_psn, cq_length, cq_status, cq_last};
 
-    if (retry_valid === 1'b1 && !retry_held) m.retry_rise_cycle = cycle;
+    if (retry_valid === 1'b1 && !retry_held) begin
+      m.retry_rise_cycle = cycle;
+      m.request_offered(retry_qpi, retry_psn, int'(retry_npkts), cycle);
+    end
 
     // valid holds with its data until taken
     if (hw_held && (hw_tvalid !== 1'b1 || hw_now !== hw_word)) bench_fail("hw_ beat withdrawn or changed before it was taken");
@@ -560,20 +565,32 @@ module rre_tb;
     end
   end
 
+  // The remote side answers a reissue as a new READ from the reissued PSN.
   task automatic answer_retry(retry_c t);
     read_c r;
     int    first;
+    int    last;
     r = m.find(m.qps[t.qpi].slice, t.psn);
     if (r == null) return;
     first = r.offset(t.psn);
-    for (int k = first; k < first + t.npkts && k < r.npkts; k++) begin
+    last = first + t.npkts - 1;
+    if (last > r.npkts - 1) last = r.npkts - 1;
+    for (int k = first; k <= last; k++) begin
       rsp_packet_c p;
       if (chance(responder_loss_pct)) continue;
       p = packet(r, k);
+      p.opcode = answer_opcode(k - first, last - first + 1);
       p.not_before = cycle + longint'(rnd(0, responder_delay));
       rsp_queue.push_back(p);
     end
   endtask
+
+  function automatic bit [1:0] answer_opcode(int i, int n);
+    if (n == 1) return OP_ONLY;
+    if (i == 0) return OP_FIRST;
+    if (i == n - 1) return OP_LAST;
+    return OP_MIDDLE;
+  endfunction
 
   // RING MASTER
   always @(posedge ring_clk) begin
@@ -1015,7 +1032,7 @@ module rre_tb;
   // count, so reads recover through gaps alone and the count stays far from
   // the limit. Timer reissues are left to the directed runs.
   function automatic bit calm(bit [7:0] q);
-    return m.qps[q].retries >= 2;
+    return m.count_high(m.qps[q], cycle) >= 2;
   endfunction
 
   function automatic int pick_npkts(int max_npkts);
@@ -1036,7 +1053,15 @@ module rre_tb;
     end
   endfunction
 
-  // Noise: strays, errors, wrong opcodes and packets of QPs never opened
+  // An opcode that no answer to a reissue carries at offset 0 or at the last
+  // offset of a read
+  function automatic bit [1:0] misplaced_opcode(int k, int npkts);
+    if (npkts == 1) return 2'(rnd(0, 2));
+    if (k == 0) return chance(50) ? OP_MIDDLE : OP_LAST;
+    return chance(50) ? OP_FIRST : OP_MIDDLE;
+  endfunction
+
+  // Noise: strays, errors, opcodes out of place and packets of QPs never opened
   function automatic void queue_noise(bit [7:0] qps[$], read_c active[$]);
     bit [7:0]    q;
     rsp_packet_c p;
@@ -1053,8 +1078,8 @@ module rre_tb;
       2: if (active.size() > 0) begin
         read_c r;
         r = active[rnd(0, active.size() - 1)];
-                p = packet(r, rnd(0, r.npkts - 1));
-        p.opcode = p.opcode + 2'(rnd(1, 3));
+        p = packet(r, chance(50) ? 0 : r.npkts - 1);
+        p.opcode = misplaced_opcode(p.k, r.npkts);
         rsp_queue.push_back(p);
       end
       default: void'(send_raw((slices < 4 && chance(50)) ? 8'(slices * 64 + rnd(0, 63)) : 8'h3F,
@@ -1839,11 +1864,11 @@ module rre_tb;
     p = packet(r, 3);
     p.opcode = OP_FIRST;
     rsp_queue.push_back(p);
-    p = packet(r, 2);
-    p.opcode = OP_ONLY;
-    rsp_queue.push_back(p);
-    p = packet(r, 1);
+    p = packet(r, 0);
     p.opcode = OP_LAST;
+    rsp_queue.push_back(p);
+    p = packet(r, 3);
+    p.opcode = OP_MIDDLE;
     rsp_queue.push_back(p);
     expect_class(p, CLASS_ERROR, "an opcode out of place");
     send_all(r);
@@ -2317,6 +2342,26 @@ module rre_tb;
     end
   endtask
 
+  task automatic wait_offer(int limit, string what);
+    int n;
+    n = 0;
+    while (retry_valid !== 1'b1) begin
+      @(negedge core_clk);
+      n++;
+      if (n > limit) bench_fail($sformatf("%s: nothing offered on retry_ within %0d cycles", what, limit));
+    end
+  endtask
+
+  task automatic wait_written(read_c r, longint bytes, int limit, string what);
+    int n;
+    n = 0;
+    while (r.bytes_taken < bytes) begin
+      @(negedge core_clk);
+      n++;
+      if (n > limit) bench_fail($sformatf("%s: %0d of %0d bytes of %s written after %0d cycles", what, r.bytes_taken, bytes, r.name(), limit));
+    end
+  endtask
+
   task automatic test_retry();
     int          tick;
     read_c       r;
@@ -2383,53 +2428,65 @@ module rre_tb;
     send_all(r);
     drain(2000, "QP opened again");
 
-    // gaps up to the retry limit of two: the third gap closes the QP
-    set_limit(2);
+    // Gap requests pile up behind a stalled retry_ at the limit of one. The
+    // first is made and waits on the port, then packets 4 and 6 clear the count
+    // and push two more, which fill the queue of three. After the release the
+    // second is sent and the third closes the QP. A tick of 1,000 keeps the
+    // timer out of the count.
+    set_tick(1000);
+    set_limit(1);
     open_qp(8'h12, 1, 24'hABC000);
     r = new_read(8'h12, 16, 16 * 256, 0);
     r2 = new_read(8'h12, 2, 300, 0);
     void'(post_read(r));
     register(r2);
+    cycles(int'(SETTLE));
     count0 = retry_taken;
-    void'(send_order(r, '{0, 2, 4, 6}));
+    retry_low_until = cycle + 1000000;
+    void'(send_order(r, '{0, 2}));
+    wait_offer(400, "a gap request behind a stalled retry_");
+    void'(send_order(r, '{4, 6}));
+    wait_written(r, 4 * 256, 400, "packets whose requests fit the queue of three");
+    cycles(40);
+    retry_low_until = cycle;
     drain(4000, "retry limit by gaps");
-    if (retry_taken - count0 != 2) bench_fail($sformatf("%0d gap reissues before the retry limit of 2", retry_taken - count0));
+    if (retry_taken - count0 != 2 || r.cq_status != STATUS_LIMIT || r2.cq_status != STATUS_LIMIT)
+      bench_fail($sformatf("three gap requests queued at the limit of 1: %0d sent, reads finished as %s and %s; 2 and the limit expected",
+                           retry_taken - count0, status_name(r.cq_status), status_name(r2.cq_status)));
+    set_tick(tick);
 
-    // a READ written to the row between gaps keeps the count, so the third gap still closes
-    // the QP. A tick of 1,000 keeps timer reissues out of the count for the case's few
-    // hundred cycles and lets the tick of 32 return soon after.
-    set_tick(1000);
+    // a READ of the QP registered between two timer requests keeps the count,
+    // so the limit of two closes the QP at the third
+    set_limit(2);
     open_qp(8'h1A, 1, 24'hABE000);
-    r = new_read(8'h1A, 16, 16 * 256, 0);
+    r = new_read(8'h1A, 4, 4 * 256, 0);
     register(r);
     count0 = retry_taken;
-    void'(send_order(r, '{0, 2, 4}));
-    wait_retry(count0 + 2, 400, "two gaps before a READ");
+    void'(send_order(r, '{0, 1, 2}));
+    wait_retry(count0 + 1, 4 * tick + 200, "a timer request before a READ");
     r2 = new_read(8'h1A, 2, 300, 0);
     register(r2);
-    cycles(int'(SETTLE));
-    void'(send(r, 6));
-    drain(4000, "retry limit across a READ");
+    drain(20 * tick + 2000, "retry limit across a READ");
     if (retry_taken - count0 != 2)
-      bench_fail($sformatf("%0d gap reissues before the retry limit of 2 with a READ written between them", retry_taken - count0));
+      bench_fail($sformatf("%0d timer reissues before the retry limit of 2 with a READ registered between them", retry_taken - count0));
     if (r.cq_status != STATUS_LIMIT || r2.cq_status != STATUS_LIMIT)
       bench_fail($sformatf("reads of a QP closed at the limit after a READ finished as %s and %s",
                            status_name(r.cq_status), status_name(r2.cq_status)));
-    set_tick(tick);
 
-    // gaps up to the reset limit of seven: the eighth gap closes the QP
+    // the limit of seven reached by the timer
     set_limit(7);
     open_qp(8'h19, 1, 24'hABD000);
-    r = new_read(8'h19, 24, 24 * 256, 0);
+    r = new_read(8'h19, 4, 4 * 256, 0);
     r2 = new_read(8'h19, 1, 200, 0);
     void'(post_read(r));
     register(r2);
     count0 = retry_taken;
-    void'(send_order(r, '{0, 2, 4, 6, 8, 10, 12, 14, 16, 18}));
-    drain(6000, "retry limit of seven by gaps");
-    if (retry_taken - count0 != 7) bench_fail($sformatf("%0d gap reissues before the retry limit of 7", retry_taken - count0));
+    void'(send_order(r, '{0, 1, 2}));
+    drain(40 * tick + 4000, "retry limit of seven by the timer");
+    if (retry_taken - count0 != 7) bench_fail($sformatf("%0d timer reissues before the retry limit of 7", retry_taken - count0));
     if (r.cq_status != STATUS_LIMIT || r2.cq_status != STATUS_LIMIT)
       bench_fail("reads of a QP closed at the retry limit of 7 not finished at the limit");
+    cycles(int'(RACE_CYCLES));
     p = send(r2, 0);
     expect_class(p, CLASS_REFUSED, "a packet of a QP closed at the retry limit of 7");
     drain(2000, "QP closed at the retry limit of 7");
@@ -2444,30 +2501,46 @@ module rre_tb;
     drain(4000, "retry limit of zero");
     if (retry_taken != count0) bench_fail("a reissue with a retry limit of zero");
 
-    // a read finished as done clears the count, and so does OPEN
+    // At the limit of one, a gap request leaves no room for the timer's
+    // request after a duplicate, and room for one after an accepted packet
+    // or an OPEN.
     set_limit(1);
     open_qp(8'h14, 1, 24'h000200);
     r = new_read(8'h14, 4, 4 * 256, 0);
     register(r);
-    void'(send_order(r, '{0, 2, 1, 3}));
-    drain(4000, "count before done");
-    r = new_read(8'h14, 4, 4 * 256, 0);
-    register(r);
-    void'(send_order(r, '{0, 2, 1, 3}));
-    drain(4000, "count after done");
+    count0 = retry_taken;
+    void'(send_order(r, '{0, 2}));
+    wait_retry(count0 + 1, 200, "a gap before a duplicate");
+    void'(send(r, 0));
+    drain(20 * tick + 2000, "a duplicate after a gap");
+    if (retry_taken != count0 + 1 || r.cq_status != STATUS_LIMIT)
+      bench_fail($sformatf("after a gap request and a duplicate at the limit of 1: %0d more sent, read finished as %s; none and the limit expected",
+                           retry_taken - count0 - 1, status_name(r.cq_status)));
+    open_qp(8'h14, 1, 24'h000300);
     r = new_read(8'h14, 4, 4 * 256, 0);
     register(r);
     count0 = retry_taken;
     void'(send_order(r, '{0, 2}));
-    wait_retry(count0 + 1, 200, "gap before OPEN");
-    open_qp(8'h14, 1, 24'h000300);
-    drain(4000, "OPEN flush");
+    wait_retry(count0 + 1, 200, "a gap before the missing packet");
+    void'(send(r, 1));
+    drain(20 * tick + 2000, "the timer after an accepted packet");
+    if (retry_taken != count0 + 2 || r.cq_status != STATUS_LIMIT)
+      bench_fail($sformatf("after a gap request and an accepted packet at the limit of 1: %0d more sent, read finished as %s; one and the limit expected",
+                           retry_taken - count0 - 1, status_name(r.cq_status)));
+    open_qp(8'h14, 1, 24'h000400);
     r = new_read(8'h14, 4, 4 * 256, 0);
     register(r);
     count0 = retry_taken;
-    void'(send_order(r, '{0, 2, 1, 3}));
-    drain(4000, "count after OPEN");
-    if (retry_taken != count0 + 1) bench_fail("no reissue for a gap after OPEN cleared the retry count");
+    void'(send_order(r, '{0, 2}));
+    wait_retry(count0 + 1, 200, "a gap before OPEN");
+    open_qp(8'h14, 1, 24'h000500);
+    r = new_read(8'h14, 2, 512, 0);
+    register(r);
+    count0 = retry_taken;
+    drain(20 * tick + 2000, "the timer after OPEN");
+    if (retry_taken != count0 + 1 || r.cq_status != STATUS_LIMIT)
+      bench_fail($sformatf("after a gap request and an OPEN at the limit of 1: %0d timer requests sent, read finished as %s; one and the limit expected",
+                           retry_taken - count0, status_name(r.cq_status)));
 
     // accepted data stuck on hw_ while OPEN flushes the read
     set_limit(7);
@@ -3840,6 +3913,569 @@ module rre_tb;
     check_counters("four-state");
   endtask
 
+  // FAULT CASES
+  // Directed cases of engine faults seen at the ports, one task each. +case=N
+  // runs only case N. The cases that need a short tick come first, because a
+  // tick in progress at 0xFFFF holds off a shorter one.
+  localparam longint FAIR_DONE = 150;     // completion of a QP served in turn
+  localparam longint FAIR_ALL = 300;      // any completion beside it
+  localparam longint FAIR_TIMER = 400;    // timer request of a QP served in turn
+
+  task automatic test_faults();
+    int only;
+    if (!$value$plusargs("case=%d", only)) only = 0;
+    watchdog = cycle + 120000;
+    all_ready();
+    if (only == 0 || only == 2) fault_reissue_opcodes();
+    if (only == 0 || only == 5) fault_request_after_done();
+    if (only == 0 || only == 4) fault_fair_timers();
+    set_tick(32'hFFFF);
+    if (only == 0 || only == 4) fault_fair_completions();
+    if (only == 0 || only == 3) fault_reordered_read();
+    if (only == 0 || only == 6) fault_done_before_request();
+    if (only == 0 || only == 1) begin
+      fault_no_stop();
+      fault_three_closes();
+    end
+    if (only == 0 || only == 8) fault_header_order();
+    set_limit(7);
+    check_counters("faults");
+  endtask
+
+  task automatic wait_finished(read_c r, int limit, string what);
+    int n;
+    n = 0;
+    while (!r.cq_taken || (r.cq_status == STATUS_DONE && !r.acked)) begin
+      @(negedge core_clk);
+      n++;
+      if (n > limit) bench_fail($sformatf("%s: %s not finished within %0d cycles", what, r.name(), limit));
+    end
+  endtask
+
+  task automatic expect_done(read_c r, int limit, string what);
+    wait_finished(r, limit, what);
+    if (r.cq_status != STATUS_DONE)
+      bench_fail($sformatf("%s: %s finished as %s, done expected", what, r.name(), status_name(r.cq_status)));
+  endtask
+
+  task automatic expect_request(read_c r, int k, int npkts, string what);
+    retry_c t;
+    t = retries_seen[retries_seen.size() - 1];
+    if (t.qpi != r.qpi || t.psn != r.psn_of(k) || t.npkts != npkts)
+      bench_fail($sformatf("%s: reissue %s, expected PSN 0x%06h x%0d", what, t.text(), r.psn_of(k), npkts));
+  endtask
+
+  function automatic rsp_packet_c send_as(read_c r, int k, bit [1:0] opcode);
+    rsp_packet_c p;
+    p = send(r, k);
+    p.opcode = opcode;
+    return p;
+  endfunction
+
+  // Reissues answered as new READs: a gap of one packet answered only, a gap
+  // of three inside a read answered first, middle and last, and the timer's
+  // request for a read's end answered first, middle and last. Each read must
+  // finish done. Then the four opcodes that no answer carries at their place
+  // are errors, and only and last in the middle of a read are accepted.
+  task automatic fault_reissue_opcodes();
+    bit [7:0]    q;
+    read_c       r;
+    longint      count0;
+    int          tick;
+    tick = 1100;
+    set_limit(7);
+    set_tick(tick);
+    q = fold(8'h9B);
+    open_qp(q, 1, 24'($urandom));
+
+    r = new_read(q, 6, 5 * 256 + rnd(1, 256), 0);
+    register(r);
+    count0 = retry_taken;
+    void'(send_order(r, '{0, 1, 2, 4, 5}));
+    wait_retry(count0 + 1, 400, "fault 2, gap of one packet");
+    expect_request(r, 3, 1, "fault 2, gap of one packet");
+    void'(send_as(r, 3, OP_ONLY));
+    expect_done(r, 400, "fault 2, a gap answered as READ Response Only");
+    if (retry_taken != count0 + 1) bench_fail("fault 2: a second reissue after a gap answered as READ Response Only");
+
+    r = new_read(q, 8, 8 * 256, 0);
+    register(r);
+    count0 = retry_taken;
+    void'(send_order(r, '{0, 1, 5, 6, 7}));
+    wait_retry(count0 + 1, 400, "fault 2, gap of three packets");
+    expect_request(r, 2, 3, "fault 2, gap of three packets");
+    void'(send_as(r, 2, OP_FIRST));
+    void'(send_as(r, 3, OP_MIDDLE));
+    void'(send_as(r, 4, OP_LAST));
+    expect_done(r, 400, "fault 2, a gap of three answered first, middle, last");
+
+    r = new_read(q, 6, 6 * 256, 0);
+    register(r);
+    count0 = retry_taken;
+    void'(send_order(r, '{0, 1, 2}));
+    wait_retry(count0 + 1, 4 * tick + 200, "fault 2, timer request");
+    expect_request(r, 3, 3, "fault 2, timer request");
+    void'(send_as(r, 3, OP_FIRST));
+    void'(send_as(r, 4, OP_MIDDLE));
+    void'(send_as(r, 5, OP_LAST));
+    expect_done(r, 400, "fault 2, the timer's request answered first, middle, last");
+
+    r = new_read(q, 4, 4 * 256, 0);
+    register(r);
+    expect_class(send_as(r, 0, OP_MIDDLE), CLASS_ERROR, "middle at offset 0");
+    expect_class(send_as(r, 0, OP_LAST), CLASS_ERROR, "last at offset 0");
+    expect_class(send_as(r, 3, OP_FIRST), CLASS_ERROR, "first at the last offset");
+    expect_class(send_as(r, 3, OP_MIDDLE), CLASS_ERROR, "middle at the last offset");
+    count0 = retry_taken;
+    void'(send_as(r, 0, OP_FIRST));
+    void'(send_as(r, 1, OP_ONLY));
+    void'(send_as(r, 2, OP_LAST));
+    void'(send_as(r, 3, OP_ONLY));
+    expect_done(r, 400, "fault 2, only and last in the middle of a read");
+    if (retry_taken != count0) bench_fail("fault 2: a reissue for a read whose packets came in order");
+    check_counters("fault 2");
+  endtask
+
+  // A read of six packets at the limit of seven, then of one. With retry_
+  // stalled, packets 0, 2 and 5 put the request for 1 on the port and queue
+  // the request for 3 and 4. Packets 1, 3 and 4 follow 60 cycles later, and the
+  // read completes and retires. 50 cycles later the stall ends: the request
+  // for 1 is taken and the one for 3 must be dropped. At the limit of one a
+  // READ that then gets no packet must still have one timer request sent,
+  // since the dropped request does not count.
+  task automatic fault_request_after_done();
+    bit [7:0]    q;
+    read_c       r;
+    read_c       r2;
+    rsp_packet_c p;
+    longint      count0;
+    int          tick;
+    tick = 256;
+    set_tick(tick);
+    q = fold(8'h4C);
+    for (int pass = 0; pass < 2; pass++) begin
+      set_limit(pass == 0 ? 7 : 1);
+      open_qp(q, 1, 24'($urandom));
+      r = new_read(q, 6, 6 * 256, 0);
+      register(r);
+      count0 = retry_taken;
+      retry_low_until = cycle + 1000000;
+      p = send_order(r, '{0, 2, 5});
+      wait_sent(p);
+      cycles(60);
+      void'(send_order(r, '{1, 3, 4}));
+      wait_finished(r, 400, "fault 5, read completed behind a stalled retry_");
+      if (r.cq_status != STATUS_DONE) bench_fail($sformatf("fault 5: %s finished as %s", r.name(), status_name(r.cq_status)));
+      cycles(50);
+      retry_low_until = cycle;
+      drain(2000, "fault 5, stall released");
+      if (retry_taken != count0 + 1)
+        bench_fail($sformatf("fault 5: %0d reissues after the stall, only the one for PSN 0x%06h expected; its read had retired",
+                             retry_taken - count0, r.psn_of(1)));
+      else expect_request(r, 1, 1, "fault 5");
+      if (pass == 1) begin
+        r2 = new_read(q, 2, 512, 0);
+        register(r2);
+        count0 = retry_taken;
+        drain(8 * tick + 2000, "fault 5, timer after the dropped request");
+        if (retry_taken != count0 + 1 || r2.cq_status != STATUS_LIMIT)
+          bench_fail($sformatf("fault 5: at the limit of one, %0d timer requests before %s finished as %s; the dropped request counted",
+                               retry_taken - count0, r2.name(), status_name(r2.cq_status)));
+      end
+    end
+    check_counters("fault 5");
+  endtask
+
+  // Twelve QPs each with a READ of two packets that gets no answer, at a tick
+  // of 16 and the limit of seven. Each QP must get its first timer request
+  // within FAIR_TIMER cycles of its READ and each next within FAIR_TIMER
+  // cycles of the one before, until it closes.
+  task automatic fault_fair_timers();
+    int     rows[12];
+    read_c  reads[$];
+    longint last[12];
+    int     asked[12];
+    int     seen;
+    longint start;
+    longint worst;
+    set_limit(7);
+    set_tick(16);
+    rows = '{2, 7, 11, 16, 21, 25, 30, 34, 39, 44, 50, 57};
+    foreach (rows[i]) begin
+      bit [7:0] q;
+      q = 8'((i % slices) * 64 + rows[i]);
+      void'(post_open(q, 1, 24'($urandom)));
+      reads.push_back(new_read(q, 2, 512, 0));
+    end
+    foreach (reads[i]) void'(post_read(reads[i]));
+    wait_taken(req_queue[req_queue.size() - 1], 2000);
+    foreach (reads[i]) begin
+      last[i] = reads[i].taken_cycle;
+      asked[i] = 0;
+    end
+    seen = retries_seen.size();
+    start = cycle;
+    worst = 0;
+    while (1) begin
+      bit all;
+      @(negedge core_clk);
+      while (seen < retries_seen.size()) begin
+        foreach (reads[i])
+          if (retries_seen[seen].qpi == reads[i].qpi) begin
+            if (retries_seen[seen].cycle - last[i] > worst) worst = retries_seen[seen].cycle - last[i];
+            last[i] = retries_seen[seen].cycle;
+            asked[i]++;
+          end
+        seen++;
+      end
+      all = 1;
+      foreach (reads[i]) begin
+        if (reads[i].cq_seen) continue;
+        all = 0;
+        if (cycle - last[i] > FAIR_TIMER)
+          bench_fail($sformatf("fault 4: QP 0x%02h not asked for %0d cycles after %0d timer requests, while other QPs were",
+                               reads[i].qpi, cycle - last[i], asked[i]));
+      end
+      if (all) break;
+      if (cycle > start + 20000) bench_fail("fault 4: timers of twelve QPs not at their limit after 20,000 cycles");
+    end
+    drain(2000, "fault 4, timers");
+    $display("fault 4: twelve QPs' timer requests at most %0d cycles apart", worst);
+    foreach (reads[i])
+      if (reads[i].cq_status != STATUS_LIMIT || asked[i] != 7)
+        bench_fail($sformatf("fault 4: %s finished as %s after %0d timer requests; the limit after 7 expected",
+                             reads[i].name(), status_name(reads[i].cq_status), asked[i]));
+    check_counters("fault 4, timers");
+  endtask
+
+  // Sixty one-packet READs of QPs 0 to 3 and one of the last QP of the last
+  // built slice, registered ahead. Their packets come 10 cycles apart, the
+  // far QP's after the fourth, so one read of QPs 0 to 3 finishes every 10
+  // cycles throughout.
+  task automatic fault_fair_completions();
+    read_c       lows[$];
+    read_c       far;
+    read_c       all[$];
+    rsp_packet_c p;
+    rsp_packet_c prev;
+    bit [7:0]    far_qp;
+    longint      worst;
+    far_qp = 8'((slices - 1) * 64 + 63);
+    for (int q = 0; q < 4; q++) void'(post_open(8'(q), 1, 24'($urandom)));
+    open_qp(far_qp, 1, 24'($urandom));
+    for (int i = 0; i < 60; i++) begin
+      lows.push_back(new_read(8'(i % 4), 1, 256, 0));
+      void'(post_read(lows[i]));
+    end
+    far = new_read(far_qp, 1, 256, 0);
+    register(far);
+    cycles(int'(SETTLE));
+    prev = null;
+    for (int i = 0; i < 60; i++) begin
+      all.push_back(lows[i]);
+      if (i == 4) all.push_back(far);
+    end
+    foreach (all[i]) begin
+      p = send(all[i], 0);
+      p.after = prev;
+      p.delay = 10;
+      prev = p;
+    end
+    drain(4000, "fault 4, completions");
+    worst = 0;
+    foreach (lows[i])
+      if (lows[i].offer_cycle - lows[i].data_cycle > worst) worst = lows[i].offer_cycle - lows[i].data_cycle;
+    $display("fault 4: QP 0x%02h completed %0d cycles after its last host-write beat, QPs 0 to 3 at most %0d",
+             far_qp, far.offer_cycle - far.data_cycle, worst);
+    if (far.offer_cycle - far.data_cycle > FAIR_DONE)
+      bench_fail($sformatf("fault 4: QP 0x%02h completed %0d cycles after its last host-write beat while QPs 0 to 3 kept finishing reads; at most %0d expected",
+                           far_qp, far.offer_cycle - far.data_cycle, FAIR_DONE));
+    if (worst > FAIR_ALL)
+      bench_fail($sformatf("fault 4: a read of QPs 0 to 3 completed %0d cycles after its last host-write beat; at most %0d expected", worst, FAIR_ALL));
+    check_counters("fault 4, completions");
+  endtask
+
+  // A read of 64 packets, each sent once, in pairs swapped. Every odd packet
+  // is a gap, and every packet is progress, so the read finishes done.
+  task automatic fault_reordered_read();
+    bit [7:0]  q;
+    read_c     r;
+    int        order[$];
+    longint    count0;
+    set_limit(7);
+    q = fold(8'hE1);
+    open_qp(q, 1, 24'($urandom));
+    r = new_read(q, 64, 64 * 256, 0);
+    register(r);
+    for (int k = 0; k < 64; k += 2) begin
+      order.push_back(k + 1);
+      order.push_back(k);
+    end
+    count0 = retry_taken;
+    void'(send_order(r, order));
+    expect_done(r, 4000, "fault 3, a read of 64 packets in pairs swapped");
+    drain(2000, "fault 3");
+    if (retry_taken - count0 < 31 || retry_taken - count0 > 32)
+      bench_fail($sformatf("fault 3: %0d reissues for 32 swapped pairs, 31 or 32 expected", retry_taken - count0));
+    r = new_read(q, 4, 4 * 256, 0);
+    register(r);
+    void'(send_order(r, '{1, 0, 3, 2}));
+    expect_done(r, 400, "fault 3, the QP after the swapped read");
+    check_counters("fault 3");
+  endtask
+
+  // READ a of two packets and READ b of three at the limit of one. a's second
+  // packet is a gap whose request is sent. Its first comes 40 cycles later,
+  // and b's second header d cycles after that packet's last beat. Both are
+  // progress, so b's gap request is sent at every d and the QP stays open.
+  task automatic fault_done_before_request();
+    bit [7:0]    q;
+    bit          seen[16];
+    set_limit(1);
+    q = fold(8'h2D);
+    foreach (seen[i]) seen[i] = 0;
+    for (int d = 1; d <= 14; d++) begin
+      read_c       a;
+      read_c       b;
+      rsp_packet_c h;
+      rsp_packet_c p;
+      longint      count0;
+      longint      apart;
+      open_qp(q, 1, 24'($urandom));
+      a = new_read(q, 2, 512, 0);
+      b = new_read(q, 3, 768, 0);
+      void'(post_read(a));
+      register(b);
+      count0 = retry_taken;
+      void'(send(a, 1));
+      wait_retry(count0 + 1, 400, "fault 6, a's gap");
+      expect_request(a, 0, 1, "fault 6, a's gap");
+      cycles(40);
+      h = send(a, 0);
+      p = send(b, 1);
+      p.after = h;
+      p.delay = 1 + d;
+      wait_sent(p);
+      apart = p.taken_cycle - h.taken_cycle - 1;
+      if (apart < 16) seen[apart] = 1;
+      wait_retry(count0 + 2, 400, $sformatf("fault 6, b's gap header %0d cycles after a's last packet", apart));
+      expect_request(b, 0, 1, "fault 6, b's gap");
+      void'(send_order(b, '{0, 2}));
+      expect_done(a, 400, "fault 6");
+      expect_done(b, 400, "fault 6");
+      drain(1000, "fault 6");
+    end
+    for (int d = 1; d <= 14; d++)
+      if (!seen[d]) bench_fail($sformatf("bench: fault 6 never sent b's header %0d cycles after a's last packet", d));
+    check_counters("fault 6");
+  endtask
+
+  // READ x of 30 packets at the limit of one, with retry_ stalled. Packet 1
+  // puts the request for packet 0 on the port, and packets 3 to 29 are gaps,
+  // until ingress holds those that could push more. Three OPENs of y, each
+  // with a READ, then flush behind them. After the release every READ must
+  // finish, x at the limit or done, and a READ of a third QP must follow.
+  task automatic fault_no_stop();
+    bit [7:0]    x;
+    bit [7:0]    y;
+    bit [7:0]    z;
+    read_c       rx;
+    read_c       ry[3];
+    read_c       rz;
+    req_item_c   it;
+    longint      count0;
+    int          quiet;
+    set_limit(1);
+    x = fold(8'h05);
+    y = fold(8'h46);
+    z = fold(8'h87);
+    void'(post_open(x, 1, 24'($urandom)));
+    void'(post_open(z, 1, 24'($urandom)));
+    open_qp(y, 1, 24'($urandom));
+    rx = new_read(x, 30, 30 * 256, 0);
+    register(rx);
+    cycles(int'(SETTLE));
+    count0 = retry_taken;
+    retry_low_until = cycle + 1000000;
+    void'(send(rx, 1));
+    wait_offer(400, "fault 1, x's first gap");
+    for (int k = 3; k < 30; k += 2) void'(send(rx, k));
+
+    // 30 cycles after the stream stops
+    quiet = 0;
+    for (int n = 0; n < 600 && quiet < 30; n++) begin
+      @(negedge core_clk);
+      if (rsp_tvalid === 1'b1 && rsp_tready !== 1'b1 || rsp_queue.size() == 0 && rsp_cur == null) quiet++;
+      else quiet = 0;
+    end
+    for (int i = 0; i < 3; i++) begin
+      void'(post_open(y, 1, qp_psn[y] + 24'd1000));
+      ry[i] = new_read(y, 2, 512, 0);
+      it = post_read(ry[i]);
+    end
+    cycles(80);
+    retry_low_until = cycle;
+    responder_on = 1;
+    send_all(ry[2]);
+    drain(6000, "fault 1, after the stall on retry_");
+    responder_on = 0;
+    $display("fault 1: x finished as %s after %0d reissues", status_name(rx.cq_status), retry_taken - count0);
+    if (rx.cq_status != STATUS_LIMIT && rx.cq_status != STATUS_DONE)
+      bench_fail($sformatf("fault 1: %s finished as %s", rx.name(), status_name(rx.cq_status)));
+    if (ry[0].cq_status != STATUS_FLUSHED || ry[1].cq_status != STATUS_FLUSHED || ry[2].cq_status != STATUS_DONE)
+      bench_fail($sformatf("fault 1: y's reads finished as %s, %s and %s; flushed, flushed and done expected",
+                           status_name(ry[0].cq_status), status_name(ry[1].cq_status), status_name(ry[2].cq_status)));
+    rz = new_read(z, 3, 768, 0);
+    register(rz);
+    send_all(rz);
+    expect_done(rz, 400, "fault 1, a READ after the stall");
+    check_counters("fault 1");
+  endtask
+
+  // At the limit of zero three QPs close at once, each at its first gap, with
+  // retry_ ready throughout, while gap headers of all three follow. Every
+  // read must finish at the limit and a READ of another QP must follow.
+  task automatic fault_three_closes();
+    read_c    three[3];
+    read_c    r;
+    set_limit(0);
+    foreach (three[i]) begin
+      bit [7:0] q;
+      q = 8'((i % slices) * 64 + 20 + i);
+      open_qp(q, 1, 24'($urandom));
+      three[i] = new_read(q, 16, 16 * 256, 0);
+      register(three[i]);
+    end
+    cycles(int'(SETTLE));
+    for (int k = 1; k < 16; k += 2)
+      foreach (three[i]) void'(send(three[i], k));
+    drain(4000, "fault 1, three QPs closed at once");
+    foreach (three[i])
+      if (three[i].cq_status != STATUS_LIMIT)
+        bench_fail($sformatf("fault 1: %s finished as %s at the limit of zero", three[i].name(), status_name(three[i].cq_status)));
+    set_limit(1);
+    open_qp(fold(8'h87), 1, 24'($urandom));
+    r = new_read(fold(8'h87), 3, 768, 0);
+    register(r);
+    send_all(r);
+    expect_done(r, 400, "fault 1, a READ after three closes");
+    check_counters("fault 1, three closes");
+  endtask
+
+  // One-beat packets of 480 one-packet READs over 32 QPs, registered ahead
+  // and sent back to back in random order. 400 headers must be taken in the
+  // 800 cycles from the first.
+  task automatic fault_header_order();
+    bit [7:0]    qps[$];
+    read_c       reads[$];
+    rsp_packet_c sent[$];
+    req_item_c   it;
+    int          n;
+    spread_qps(qps, 32, 7);
+    open_all(qps, 1);
+    for (int j = 0; j < 15; j++)
+      foreach (qps[i]) begin
+        read_c r;
+        r = new_read(qps[i], 1, rnd(1, 128), rnd(0, 127));
+        it = post_read(r);
+        reads.push_back(r);
+      end
+    wait_taken(it, 20000);
+    cycles(int'(SETTLE));
+    reads.shuffle();
+    foreach (reads[i]) sent.push_back(send(reads[i], 0));
+    wait_sent(sent[sent.size() - 1], 4000);
+    n = 0;
+    foreach (sent[i])
+      if (sent[i].taken_cycle < sent[0].taken_cycle + 800) n++;
+    $display("FIGURE unordered_one_beat_headers_per_800_cycles %0d", n);
+    if (n < 400)
+      bench_fail($sformatf("fault 8: one-beat packets out of PSN order, %0d headers in 800 cycles; one every two cycles is specified", n));
+    drain(20000, "fault 8");
+    check_counters("fault 8");
+  endtask
+
+  // SMALL READS
+  // One-packet READs of four beats from 32 QPs of one slice, each QP kept at
+  // 16 outstanding, each answered once it may be. Then four-packet READs of
+  // two-beat packets from the 64 QPs of one slice, 512 registered ahead and
+  // then eight kept outstanding on each QP, judged once the reads registered
+  // ahead are used up. Both must run at one beat per cycle, as the rates
+  // table gives.
+  task automatic test_smallreads();
+    longint rate[2];
+    watchdog = cycle + 100000;
+    all_ready();
+    set_tick(32'hFFFF);
+    for (int c = 0; c < 2; c++) begin
+      bit [7:0] qps[$];
+      read_c    order[$];
+      longint   start;
+      longint   beats0;
+      longint   done0;
+      int       next_qp;
+      int       npkts;
+      int       most;
+      longint   warm;
+      npkts = (c == 0) ? 1 : 4;
+      warm = (c == 0) ? 3000 : 9000;
+      most = (c == 0) ? 16 : 8;
+      for (int j = 0; j < ((c == 0) ? 32 : 64); j++) qps.push_back(8'((1 % slices) * 64 + j));
+      open_all(qps, (c == 0) ? 2 : 1);
+      next_qp = 0;
+      if (c == 1) begin
+        req_item_c it;
+        for (int j = 0; j < most; j++)
+          foreach (qps[i]) begin
+            order.push_back(new_read(qps[i], npkts, npkts * 256, 0));
+            it = post_read(order[order.size() - 1]);
+          end
+        wait_taken(it, 20000);
+      end
+      start = cycle;
+      beats0 = 0;
+      done0 = 0;
+      while (cycle < start + warm + 4000) begin
+        @(negedge core_clk);
+        for (int t = 0; t < qps.size() && req_queue.size() < 2; t++) begin
+          bit [7:0] q;
+          q = qps[next_qp];
+          next_qp = (next_qp + 1) % qps.size();
+          if (m.outstanding(q) < most) begin
+            read_c r;
+            r = new_read(q, npkts, npkts * ((c == 0) ? 512 : 256), 0);
+            void'(post_read(r));
+            order.push_back(r);
+          end
+        end
+        while (rsp_queue.size() < 6 && head_sendable(order, 0)) begin
+          void'(send(order[0], order[0].sent));
+          order[0].sent++;
+          if (order[0].sent == npkts) void'(order.pop_front());
+        end
+        if (cycle == start + warm) begin
+          beats0 = rsp_beats;
+          done0 = cq_taken;
+        end
+      end
+      rate[c] = (rsp_beats - beats0) * 1000 / 4000;
+      $display("FIGURE %s_beats_per_kcycle %0d", (c == 0) ? "small_read" : "full_pool_two_beat", rate[c]);
+      $display("small reads, case %0d: %0d beats and %0d completions in 4000 cycles", c + 1, rsp_beats - beats0, cq_taken - done0);
+      while (order.size() > 0) begin
+        @(negedge core_clk);
+        while (rsp_queue.size() < 6 && head_sendable(order, 0)) begin
+          void'(send(order[0], order[0].sent));
+          order[0].sent++;
+          if (order[0].sent == npkts) void'(order.pop_front());
+        end
+      end
+      drain(40000, "small reads");
+    end
+    check_counters("small reads");
+    if (rate[0] < 1000 || rate[1] < 1000)
+      bench_fail($sformatf("small reads: %0d and %0d beats per 1000 cycles; one beat per cycle is specified", rate[0], rate[1]));
+  endtask
+
   // MAIN
   initial begin
     core_rst_n = 1'b1;
@@ -3944,12 +4580,30 @@ module rre_tb;
     slices = 4;
     m = new(slices);
 
+    // +test names one test or several joined by commas
+    begin
+      int from;
+      from = 0;
+      for (int i = 0; i <= test.len(); i++)
+        if (i == test.len() || test[i] == ",") begin
+          tests.push_back(test.substr(from, i - 1));
+          from = i + 1;
+        end
+    end
+
     power_on();
-    if (!(test inside {"workload", "latency", "rates", "protocol", "retry", "flush", "pool",
-                       "backpressure", "random", "resets", "ring", "slices", "fourstate"}))
-      bench_fail($sformatf("no test named %s", test));
-    test_started = 1;
-    wait (test_done);
+    foreach (tests[i])
+      if (!(tests[i] inside {"workload", "latency", "rates", "protocol", "retry", "flush", "pool",
+                             "backpressure", "random", "resets", "ring", "slices", "fourstate",
+                             "faults", "smallreads"}))
+        bench_fail($sformatf("no test named %s", tests[i]));
+    foreach (tests[i]) begin
+      if (i > 0) drain(40000, $sformatf("end of %s", tests[i - 1]));
+      current = tests[i];
+      busy = 1;
+      step++;
+      wait (!busy);
+    end
 
     // every pool entry is free again once the engine is idle
     if (!finished) begin
@@ -3969,19 +4623,21 @@ module rre_tb;
   // TESTS
   // Each test starts from an initial block of its own. The simulator then
   // builds one routine per test and not one for all, which compiles faster.
-  initial begin wait (test_started); if (test == "workload") begin test_workload(); test_done = 1; end end
-  initial begin wait (test_started); if (test == "latency") begin test_latency(); test_done = 1; end end
-  initial begin wait (test_started); if (test == "rates") begin test_rates(); test_done = 1; end end
-  initial begin wait (test_started); if (test == "protocol") begin test_protocol(); test_done = 1; end end
-  initial begin wait (test_started); if (test == "retry") begin test_retry(); test_done = 1; end end
-  initial begin wait (test_started); if (test == "flush") begin test_flush(); test_done = 1; end end
-  initial begin wait (test_started); if (test == "pool") begin test_pool(); test_done = 1; end end
-  initial begin wait (test_started); if (test == "backpressure") begin test_backpressure(); test_done = 1; end end
-  initial begin wait (test_started); if (test == "random") begin test_random(); test_done = 1; end end
-  initial begin wait (test_started); if (test == "resets") begin test_resets(); test_done = 1; end end
-  initial begin wait (test_started); if (test == "ring") begin test_ring(); test_done = 1; end end
-  initial begin wait (test_started); if (test == "slices") begin test_slices(); test_done = 1; end end
-  initial begin wait (test_started); if (test == "fourstate") begin test_fourstate(); test_done = 1; end end
+  initial forever begin @(step); if (current == "workload") begin test_workload(); busy = 0; end end
+  initial forever begin @(step); if (current == "latency") begin test_latency(); busy = 0; end end
+  initial forever begin @(step); if (current == "rates") begin test_rates(); busy = 0; end end
+  initial forever begin @(step); if (current == "protocol") begin test_protocol(); busy = 0; end end
+  initial forever begin @(step); if (current == "retry") begin test_retry(); busy = 0; end end
+  initial forever begin @(step); if (current == "flush") begin test_flush(); busy = 0; end end
+  initial forever begin @(step); if (current == "pool") begin test_pool(); busy = 0; end end
+  initial forever begin @(step); if (current == "backpressure") begin test_backpressure(); busy = 0; end end
+  initial forever begin @(step); if (current == "random") begin test_random(); busy = 0; end end
+  initial forever begin @(step); if (current == "resets") begin test_resets(); busy = 0; end end
+  initial forever begin @(step); if (current == "ring") begin test_ring(); busy = 0; end end
+  initial forever begin @(step); if (current == "slices") begin test_slices(); busy = 0; end end
+  initial forever begin @(step); if (current == "fourstate") begin test_fourstate(); busy = 0; end end
+  initial forever begin @(step); if (current == "faults") begin test_faults(); busy = 0; end end
+  initial forever begin @(step); if (current == "smallreads") begin test_smallreads(); busy = 0; end end
 
   // WATCHDOG
   initial begin
