@@ -205,9 +205,10 @@ reads, in this order:
 class       condition
 =========== =========================================================================
 refused     the slice is not built, or the QP is not open
-error       ``error`` is set, or the opcode does not match the packet's place in its
-            read (first: offset 0 of a read of two or more; last: the last offset of
-            such a read; only: a read of one packet; middle: any other offset)
+error       ``error`` is set, or the opcode can't stand at the packet's place in its
+            read: first at the read's last offset, middle at its first or last
+            offset, or last at its first offset. Only may stand anywhere, since a
+            responder answers a reissue as a new READ from the reissued PSN
 stray       the PSN lies in no outstanding read of the QP
 stale       the read's pool entry now holds another read (it retired or was
             flushed while the header was on its way)
@@ -246,13 +247,15 @@ status done once it is complete, every earlier read of its QP has finished, and
 offered on ``cq_`` and an acknowledgment with its last PSN on ``ack_``, in
 either order or together, and its pool entry is freed. Completions and
 acknowledgments of one QP leave in registration order; between QPs the order is
-free.
+free, but QPs with finished reads or expired timers are served in turn, round
+robin over the QP index, so a QP waits for at most one service of each other QP
+that asks.
 
 A read gives back its pool entry and its read entry when it leaves the
 retirement walk. While ``cq_`` and ``ack_`` are free, that is just before its
 completion is offered. While either port holds an offer that has not been
 taken, the engine retires one more finished read, frees both of its entries
-and keeps it until both ports are free. The QP's retry count is cleared when a read finishes with status done. It is offered at the second edge after
+and keeps it until both ports are free. It is offered at the second edge after
 the later port takes its offer, and it is the next read offered. So at most one
 read at a time has given up its entries before its completion is offered, and
 a READ or a held 17th READ may take them meanwhile. A late duplicate of that
@@ -284,14 +287,22 @@ pending or a read to retire, the request is offered at most 61 cycles after the
 expiry, also while headers wait at ``rsp_`` and READs are registered.
 
 Each request on ``retry_`` counts toward the QP's retry limit (register
-``CONTROL``). A request that would exceed it is not sent: the QP is closed, and
-each of its outstanding reads finishes with status retry limit, in order. Later
-responses of the QP are refused until the next OPEN.
+``CONTROL``) until the QP makes progress: every accepted packet of the QP clears
+the count, and so does OPEN. A request that would exceed the limit is not sent:
+the QP is closed, and each of its outstanding reads finishes with status retry
+limit, in order. Later responses of the QP are refused until the next OPEN. The
+count is cleared about seven cycles after the accepted packet's header is
+taken, and a request made within two cycles of that may meet the count before
+or after the clear.
 
-A request is sent only if its read is still unfinished and its QP still open
-when the request is made. Otherwise it is dropped and does not count toward the
-retry limit, so a gap or a timer expiry that meets an OPEN or the read's last
-packet never reaches ``retry_``.
+Requests wait in a queue of three, and a request is made when it reaches the
+head of that queue. Once made, it is offered on ``retry_`` until taken. It is
+dropped instead, and does not count toward the retry limit, if by then its QP
+has been flushed or closed, an OPEN of its QP waits on ``req_``, its read has
+finished, or the host-write side has reported the read's last packet written.
+That report comes a few cycles after ``hw_`` takes the packet's last beat, and
+a request made within those cycles may be sent or dropped. So a gap or a timer
+expiry that meets an OPEN or the read's last packet never reaches ``retry_``.
 
 While three requests wait on ``retry_``, headers that could push another are
 held, so ``rsp_tready`` falls; flushes that wait for those headers are held with
@@ -341,6 +352,10 @@ OPEN with headers of the QP in flight                    each header is classifi
                                                          against the state before or
                                                          after the OPEN
 completion of two QPs ready in one cycle                 order free
+an accepted packet and a request of its QP made within   the request meets the count
+two cycles of the clear                                  before or after the clear
+a request made as its read's last packet is reported     sent or dropped
+written
 duplicate of an already finished read                    stray or stale, dropped
 ======================================================== ===============================
 

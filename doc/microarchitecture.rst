@@ -27,7 +27,8 @@ rre_rotate                                         byte rotation, merge, host-wr
                                                    packet-done reports
 rre_retire                                         registration and row sequencer, in-order
                                                    retirement from the read rings, flushes,
-                                                   timers, reissue checks, ack, retry and cq ports
+                                                   timers, retry counts, reissue checks, ack,
+                                                   retry and cq ports
 rre_csr                                            ring node, crossing, registers and counters
 ============ ===================================== ===========================================
 
@@ -95,8 +96,7 @@ bits     field
 30       unused
 39:31    pool index
 41:40    mark: 0 live, 1 retry limit, 2 flushed, 3 refused
-44:42    entry 0 only: the QP's retry count
-47:45    unused (44:42 as well in entries 1 to 15)
+47:42    unused
 ======== ================================================================
 
 The row holds the low bits of each read's last PSN rather than its packet count,
@@ -119,8 +119,7 @@ numbers from retire and the retirement frees only decode.
 
 Only the row sequencer of the retire unit writes rows, always as a read in one
 odd slot and a write of the whole row in the next, with the slice holding the
-row in between. The retry count in entry 0 therefore travels with every
-rewrite. A retirement row read uses the same copy in the slice and writes
+row in between. A retirement row read uses the same copy in the slice and writes
 nothing. The slice takes the ring's head and count, the tail slot and the
 slots inside the ring in the read slot, since only a free, which keeps the
 tail, can change them before the write. Retire holds the row number from the
@@ -258,22 +257,16 @@ which keeps its order, since such a QP has no other reads.
 
 An OPEN writes B, sets the fresh bit, clears the QP's valid bits and reads the
 row in O1, and writes the row back in O3 with the flushed mark on every entry
-from the head for the count that is still live and a retry count of zero. A
-retry-limit close does the same with the retry-limit mark and keeps the count.
+from the head for the count that is still live. A retry-limit close does the
+same with the retry-limit mark.
 
-The sequencer takes, in order of priority, a retirement row read, a close, a
-clear of a retry count, a check of a retry count, and a registration. A
-retirement row read on the slot of a waiting registration delays it by one
-pair. A registration that could have gone in a free even cycle but did not goes
-ahead of clears and checks from then on, since a stream of reissues and done
-reads could otherwise hold it off for good.
-
-A READ taken with a read entry free therefore has its row write land at most
-20 cycles after the edge that takes it. The worst case is a READ taken in an
-odd cycle as a clear starts. It waits for the clear, one check, a retirement
-row read, the close that the check may cause, and a second retirement row read
-after that close ended the walk, and is committed 17 cycles after it was taken.
-The unit testbench checks the bound on every READ.
+The sequencer takes, in order of priority, a retirement row read, a close and a
+registration. A retirement row read on the slot of a waiting registration
+delays it by one pair. Closes are few, one for each QP that reaches its limit,
+and a retirement row read is followed by at least one pair in which the engine
+asks for no slot, so a READ taken with a read entry free has its row write land
+at most 20 cycles after the edge that takes it. The unit testbench checks the
+bound on every READ.
 
 Retirement
 ~~~~~~~~~~
@@ -287,9 +280,11 @@ from its decision to its report, in the same order.
 A QP asks for service when a read of it may have become retirable: a report of
 a completing packet, a refused append and the end of a drain (below) set a
 request bit of the QP. While the retirement stage holds a read that the output
-registers cannot take, only expired timers ask. An encoder finds the lowest QP that asks or whose timer
-has expired, in three cycles; an idle engine takes an event at once when the
-encoder offers nothing. No QP asks before the context clear after a reset has
+registers cannot take, only expired timers ask. An encoder takes the QPs that
+ask or whose timer has expired in turn, round robin from the QP that it picked
+last, in three cycles, so an asking QP waits for at most one service of each
+other asking QP. An idle engine takes an event at once when the encoder offers
+nothing. No QP asks before the context clear after a reset has
 run, because the timer ages and the slices' ring counts have no reset and hold
 stale values until then. One engine serves a QP at a time. It reads the QP's
 row in a free odd slot, which clears the QP's request, since the walk sees
@@ -324,11 +319,6 @@ the read that it is retiring and asks for service again. A walk also stops when
 the stage holds a read that the output registers cannot take while another QP
 waits, and when a registration waits for an entry of another QP.
 
-A read that finishes done clears its QP's retry count. The engine asks the
-sequencer for a clear sequence when the count in its row copy is not zero, or
-a check has run on the QP since the copy was read. One clear waits at a time,
-ahead of every check.
-
 A flush clears the QP's valid bits at once, so later headers find no read, and
 marks its live entries in the row (Registration). It takes one of two drain
 records, which counts the packets between ``rsp_`` and their done report at
@@ -341,22 +331,35 @@ busy.
 Reissue checks
 ~~~~~~~~~~~~~~
 
+Each QP of a built slice has a retry count of three bits in flip-flops of the
+retire unit. An accepted packet of the QP clears it in the cycle in which the
+pool reports the accept, and so does the commit of an OPEN. A check that sends
+a request adds one.
+
 Reissue requests wait in a queue of three, which shifts toward its head, so
-``retry_`` comes straight from the head's flip-flops. The queue head is checked
-against the retry count in its QP's row by a sequence that reads the row and
-writes it back with the count increased. If the count was below the limit, the
-head drives ``retry_`` until it is taken, and it leaves the queue one cycle
-after the transfer. Otherwise it waits for a free drain record and closes the
-QP. A checked request is dropped instead when an OPEN of its QP waits in the
-input register, since that OPEN flushes the read and clears the count.
+``retry_`` comes straight from the head's flip-flops. Each entry keeps the pool
+index of its read. The head is checked in two cycles: the first compares its
+QP's count with the limit, the second acts on the result. If the count was
+below the limit, the count goes up by one and the head drives ``retry_`` until
+it is taken, and it leaves the queue one cycle after the transfer. Otherwise
+the head leaves at once and sets its QP's close flag. A flagged QP waits for a
+free drain record and is closed by the sequencer, lowest QP first. A flush of
+the QP lowers its flag. The queue therefore never waits for a drain record, and
+those records wait only for packets that the queue lets through. A checked
+request is dropped instead when an OPEN of its QP waits in the input register,
+since that OPEN flushes the read and clears the count.
+
+A request dies, and is dropped at the head without counting, when its QP is
+flushed while its item is in flight or in the queue, when the report of the
+packet that completed its read comes, or when its read retires.
 
 Every item that ingress dispatches is followed through the pipeline in a
 four-stage shadow, because the item that pushes a request is the one dispatched
 nine cycles before. Ingress dispatches only while the queue has room for every
 push still possible: the new item, the two items dispatched before it, and
 older items that the pool, at its read slot, has not found unable to push.
-A request whose QP is flushed while its item is in flight or in the queue is
-dropped unchecked, and a pending close is forgotten.
+An item at offset 0 of its read, or one that is not a hit ahead of the expected
+PSN, cannot push, since a gap needs both.
 
 Payload path
 ------------

@@ -186,8 +186,6 @@ module rre
   logic                               ctl_read;
   logic                               ctl_flush;
   logic                               ctl_open;
-  logic                               ctl_check;
-  logic                               ctl_zero;
   logic                               ctl_walk;
   logic                               ctl_write;
   logic [ROW_W-1:0]                   ctl_row;
@@ -201,7 +199,6 @@ module rre
   logic [SLICES-1:0][3:0]             walk_head;
   logic [SLICES-1:0][4:0]             walk_count;
   logic [SLICES-1:0][ENTRIES-1:0][WALK_W-1:0] walk_entries;
-  logic [SLICES-1:0][2:0]             retries;
   logic [SLICES-1:0][63:0]            busy_rows;
   logic [SLICES-1:0]                  head_free;
   logic [ROW_W-1:0]                   head_free_row;
@@ -239,6 +236,7 @@ module rre
   logic [63:0]                        retry_push_remote;
   logic [31:0]                        retry_push_rkey;
   logic [DESC_LENGTH_W-1:0]           retry_push_length;
+  logic [POOL_W-1:0]                  retry_push_pool;
   logic                               retry_room;
 
   logic                               alloc_ready;
@@ -332,8 +330,6 @@ module rre
       .ctl_read     (ctl_read),
       .ctl_flush    (ctl_flush),
       .ctl_open     (ctl_open),
-      .ctl_check    (ctl_check),
-      .ctl_zero     (ctl_zero),
       .ctl_walk     (ctl_walk),
       .ctl_write    (ctl_write),
       .ctl_row      (ctl_row),
@@ -345,7 +341,6 @@ module rre
       .walk_head    (walk_head[s]),
       .walk_count   (walk_count[s]),
       .walk_entries (walk_entries[s]),
-      .retries      (retries[s]),
       .busy_rows    (busy_rows[s]),
       .query_row    (query_row),
       .query_full   (query_full[s]),
@@ -406,6 +401,7 @@ module rre
     .retry_push_remote (retry_push_remote),
     .retry_push_rkey   (retry_push_rkey),
     .retry_push_length (retry_push_length),
+    .retry_push_pool   (retry_push_pool),
     .alloc_ready       (alloc_ready),
     .alloc_pool        (alloc_pool),
     .alloc             (alloc),
@@ -506,8 +502,6 @@ module rre
     .ctl_read          (ctl_read),
     .ctl_flush         (ctl_flush),
     .ctl_open          (ctl_open),
-    .ctl_check         (ctl_check),
-    .ctl_zero          (ctl_zero),
     .ctl_walk          (ctl_walk),
     .ctl_write         (ctl_write),
     .ctl_row           (ctl_row),
@@ -521,7 +515,6 @@ module rre
     .walk_head         (walk_head),
     .walk_count        (walk_count),
     .walk_entries      (walk_entries),
-    .retries           (retries),
     .busy_rows         (busy_rows),
     .head_free         (head_free),
     .head_free_row     (head_free_row),
@@ -548,6 +541,7 @@ module rre
     .retry_push_remote (retry_push_remote),
     .retry_push_rkey   (retry_push_rkey),
     .retry_push_length (retry_push_length),
+    .retry_push_pool   (retry_push_pool),
     .disp_any          (disp_any),
     .disp_qpi          (disp_qpi),
     .retry_room        (retry_room),

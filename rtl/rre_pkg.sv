@@ -43,7 +43,6 @@ package rre_pkg;
   localparam int ENTRY_POOL = 31;                // 39:31
   localparam int ENTRY_MARK = 40;                // 41:40, finishing status once not done
   localparam int ENTRY_KEPT_W = 42;
-  localparam int ROW_RETRIES = 42;               // 44:42 of entry 0, the QP's retry count
   localparam int ROW_BITS = ENTRIES * ENTRY_W;
 
   // POOL INDEX AND MARK OF ONE READ ENTRY, AS RETIREMENT SEES IT

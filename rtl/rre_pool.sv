@@ -53,6 +53,7 @@ module rre_pool
   output logic [63:0]                         retry_push_remote,
   output logic [31:0]                         retry_push_rkey,
   output logic [DESC_LENGTH_W-1:0]            retry_push_length,
+  output logic [POOL_W-1:0]                   retry_push_pool,
 
   // Free list
   output logic                                alloc_ready,
@@ -183,6 +184,7 @@ module rre_pool
   logic [NPKTS_W-1:0]  s1_distance;
   logic                s1_ahead;
   logic [2:0]          s1_pmtu;
+  logic                s1_gap;            // ahead, past the read's first packet
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -208,6 +210,8 @@ module rre_pool
       s1_pmtu <= any_pmtu;
     end
   end
+
+  assign s1_gap = s1_ahead && s1_offset != '0;
 
   // FREE AND FRESH LOOK-UP
   // The read slot takes the group of 64 entries and the next cycle the entry. Changes
@@ -291,7 +295,7 @@ module rre_pool
       s2_bypass <= window_write && written_pool[8:1] == s1_pool[8:1];
       s2_gap_count <= gap_count;
       s2_gap_offset <= gap_offset;
-      s2_gap <= s1_ahead && s1_offset != '0;
+      s2_gap <= s1_gap;
       s2_pmtu <= s1_pmtu;
       s2_lines <= 13'(s1_offset) << s1_pmtu;
     end
@@ -475,8 +479,8 @@ module rre_pool
   end
 
   // An item in the pool read slot that cannot ask for a reissue no longer holds back
-  // dispatch.
-  assign item_quiet = s1_valid && header_kind && !(s1_hit && s1_ahead);
+  // dispatch. A header at offset 0 has no gap inside its read.
+  assign item_quiet = s1_valid && header_kind && !(s1_hit && s1_gap);
 
   // COUNTER PULSES AND TIMER RESTART
   logic decided;
@@ -515,6 +519,7 @@ module rre_pool
   logic                 seed_valid;
   logic                 seed_probe;
   logic [QPI_W-1:0]     seed_qpi;
+  logic [POOL_W-1:0]    seed_pool;
   logic [OFFSET_W-1:0]  seed_offset;
   logic [NPKTS_W-1:0]   seed_count;
 
@@ -530,6 +535,7 @@ module rre_pool
     if (odd && s1_valid) begin
       seed_probe <= probe_kind;
       seed_qpi <= s1_qpi;
+      seed_pool <= s1_pool;
       seed_offset <= header_kind ? s2_gap_offset : missing_first;
       seed_count <= s2_gap_count;
     end
@@ -550,6 +556,7 @@ module rre_pool
   logic                      fields_valid;
   logic                      fields_probe;
   logic [QPI_W-1:0]          fields_qpi;
+  logic [POOL_W-1:0]         fields_pool;
   logic [PSN_W-1:0]          fields_psn;
   logic [NPKTS_W-1:0]        fields_npkts;
   logic [63:0]               fields_remote;
@@ -585,6 +592,7 @@ module rre_pool
     if (!odd && seed_valid) begin
       fields_probe <= seed_probe;
       fields_qpi <= seed_qpi;
+      fields_pool <= seed_pool;
       fields_psn <= {psn_low[OFFSET_W] ? psn_above : s2_desc[DESC_PSN + OFFSET_W +: PSN_W - OFFSET_W], psn_low[OFFSET_W-1:0]};
       fields_npkts <= seed_probe ? s2_desc[DESC_NPKTS +: NPKTS_W] - NPKTS_W'(seed_offset) : seed_count;
       fields_remote <= {remote_middle[REMOTE_LOW-7] ? remote_above : remote[63:REMOTE_LOW], remote_middle[REMOTE_LOW-8:0], remote[6:0]};
@@ -609,6 +617,7 @@ module rre_pool
   always_ff @(posedge clk) begin
     if (fields_valid) begin
       retry_push_qpi <= fields_qpi;
+      retry_push_pool <= fields_pool;
       retry_push_psn <= fields_psn;
       retry_push_npkts <= fields_npkts;
       retry_push_remote <= fields_remote;

@@ -28,8 +28,6 @@ module rre_retire
   output logic                          ctl_read,
   output logic                          ctl_flush,
   output logic                          ctl_open,
-  output logic                          ctl_check,
-  output logic                          ctl_zero,
   output logic                          ctl_walk,
   output logic                          ctl_write,
   output logic [ROW_W-1:0]              ctl_row,
@@ -43,7 +41,6 @@ module rre_retire
   input  logic [SLICES-1:0][3:0]        walk_head,
   input  logic [SLICES-1:0][4:0]        walk_count,
   input  logic [SLICES-1:0][ENTRIES-1:0][WALK_W-1:0] walk_entries,
-  input  logic [SLICES-1:0][2:0]        retries,
   input  logic [SLICES-1:0][63:0]       busy_rows,
   output logic [SLICES-1:0]             head_free,
   output logic [ROW_W-1:0]              head_free_row,
@@ -72,6 +69,7 @@ module rre_retire
   input  logic [63:0]                   retry_push_remote,
   input  logic [31:0]                   retry_push_rkey,
   input  logic [DESC_LENGTH_W-1:0]      retry_push_length,
+  input  logic [POOL_W-1:0]             retry_push_pool,
 
   // Dispatch seen from ingress
   input  logic                          disp_any,
@@ -299,30 +297,27 @@ module rre_retire
   logic [SLICES-1:0]     eng_slices;       // slice of eng_qpi, one hot
   logic                  eng_probe;
   logic [3:0]            eng_state;
-  logic                  zero_pending;
-  logic [QPI_W-1:0]      zero_qpi;
-  logic                  close_pending;
+  logic                  close_any;
+  logic [QPI_W-1:0]      close_qpi;
+  logic [POOL_SIZE-1:0]  ready;            // per pool entry, the read is complete
+  logic                  ready_set;
+  logic [POOL_W-1:0]     ready_set_pool;
+  logic [POOL_W-1:0]     ret_pool;
   logic                  retry_taken;
 
   // SEQUENCER
-  // Every row change is a read in one odd slot and a write in the next: a registration,
-  // a flush, a check of the retry count, or a clear of it. Nothing else writes rows, so
-  // the count kept in entry 0 travels with every rewrite.
-  localparam logic [1:0] WORK_READ = 2'd0;
-  localparam logic [1:0] WORK_FLUSH = 2'd1;
-  localparam logic [1:0] WORK_CHECK = 2'd2;
-  localparam logic [1:0] WORK_ZERO = 2'd3;
+  // Every row change is a read in one odd slot and a write in the next: a registration
+  // or a flush. Nothing else writes rows.
+  localparam logic WORK_READ = 1'b0;
+  localparam logic WORK_FLUSH = 1'b1;
 
   logic                     seq_busy;
   logic [1:0]               seq_step;
-  logic [1:0]               work_kind;
+  logic                     work_kind;
   logic [POOL_W-1:0]        work_pool;
-  logic [2:0]               work_retries;
   logic                     seq_idle;
   logic                     write_due;
   logic                     close_go;
-  logic                     zero_go;
-  logic                     check_go;
   logic                     register_free;
   logic                     commit_read;
   logic                     commit_unbuilt;
@@ -334,59 +329,29 @@ module rre_retire
   logic [QPI_W-1:0]         seq_qpi;
   logic                     store_now;
   logic                     append_refused;
-  logic                     check_now;
   logic                     flush_end;
 
-  // A retirement row read goes first, then a close, a clear, a check and registration. A
-  // registration that could have gone in a free even cycle and did not goes ahead of a
-  // clear and a check from then on, which bounds the time from a READ to its row write.
+  // A retirement row read goes first, then a close, then registration.
   logic register_ready;
-  logic register_first;
   logic close_want;
-  logic check_want;
-  logic check_want_last;
-  logic in_passed;
 
   assign seq_idle = !odd && !seq_busy && !eng_grant;
   assign write_due = !odd && seq_busy;
   assign register_ready = in_op ? !in_built || flush_free : alloc_ready && !in_fresh && !in_full && (in_built || ret_open);
-  assign register_first = in_valid && in_passed && register_ready;
-  assign close_want = close_pending && flush_free && !head_dead;
-  assign check_want = head_valid && !head_dead && !retry_valid && !pop_due && !retry_pop && !close_pending && !zero_pending;
+  assign close_want = close_any && flush_free;
   assign close_go = seq_idle && close_want;
-  assign zero_go = seq_idle && zero_pending && !close_want && !register_first;
-  assign check_go = seq_idle && check_want && check_want_last && !register_first;
-  assign register_free = seq_idle && in_valid && register_ready && !close_want && (in_passed || (!zero_pending && !check_want_last));
+  assign register_free = seq_idle && in_valid && register_ready && !close_want;
   assign commit_read = register_free && !in_op;
   assign commit_built = commit_read && in_built;
   assign commit_unbuilt = commit_read && !in_built;
   assign commit_open = register_free && in_op && in_built;
   assign commit_skip = register_free && in_op && !in_built;
   assign flush_go = commit_open || close_go;
-  assign flush_target = commit_open ? in_qpi : head_qpi;
-  assign seq_go = commit_built || flush_go || zero_go || check_go;
-  assign seq_qpi = zero_go ? zero_qpi : (check_go || close_go ? head_qpi : in_qpi);
+  assign flush_target = commit_open ? in_qpi : close_qpi;
+  assign seq_go = commit_built || flush_go;
+  assign seq_qpi = close_go ? close_qpi : in_qpi;
   assign in_consume = commit_read || commit_open || commit_skip;
   assign alloc = commit_built;
-
-  // Registration weighs a check by whether one wanted the slot a cycle earlier, and a
-  // check goes only if it wants the slot in both cycles, so the two never start
-  // together. A check that comes up at an odd edge waits one pair.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      check_want_last <= 1'b0;
-    end else begin
-      check_want_last <= check_want;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      in_passed <= 1'b0;
-    end else begin
-      in_passed <= in_valid && !in_consume && (in_passed || (!odd && !seq_busy && register_ready));
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -406,7 +371,7 @@ module rre_retire
   always_ff @(posedge clk) begin
     if (seq_go) begin
       work_qpi <= seq_qpi;
-      work_kind <= flush_go ? WORK_FLUSH : (zero_go ? WORK_ZERO : (check_go ? WORK_CHECK : WORK_READ));
+      work_kind <= flush_go ? WORK_FLUSH : WORK_READ;
     end
   end
 
@@ -425,15 +390,12 @@ module rre_retire
   assign store_now = odd && seq_busy && seq_step == 2'd0 && work_kind == WORK_READ;
   assign append_now = odd && seq_busy && seq_step == 2'd2 && work_kind == WORK_READ;
   assign append_refused = !work_open;
-  assign check_now = odd && seq_busy && seq_step == 2'd2 && work_kind == WORK_CHECK;
   assign flush_end = odd && seq_busy && seq_step == 2'd2 && work_kind == WORK_FLUSH;
 
   always_comb begin
-    work_retries = '0;
     work_count = '0;
     for (int s = 0; s < SLICES; s++) begin
       if (work_qpi[7:6] == 2'(s)) begin
-        work_retries = retries[s];
         work_count = walk_count[s];
       end
     end
@@ -451,8 +413,6 @@ module rre_retire
       ctl_read <= 1'b0;
       ctl_flush <= 1'b0;
       ctl_open <= 1'b0;
-      ctl_check <= 1'b0;
-      ctl_zero <= 1'b0;
       ctl_walk <= 1'b0;
       ctl_write <= 1'b0;
     end else if (!odd_strobe) begin
@@ -462,8 +422,6 @@ module rre_retire
       ctl_read <= commit_built;
       ctl_flush <= flush_go;
       ctl_open <= commit_open;
-      ctl_check <= check_go;
-      ctl_zero <= zero_go;
       ctl_walk <= eng_grant;
       ctl_write <= write_due;
     end else begin
@@ -471,8 +429,6 @@ module rre_retire
       ctl_read <= 1'b0;
       ctl_flush <= 1'b0;
       ctl_open <= 1'b0;
-      ctl_check <= 1'b0;
-      ctl_zero <= 1'b0;
       ctl_walk <= 1'b0;
       ctl_write <= 1'b0;
     end
@@ -616,18 +572,19 @@ module rre_retire
 
   // RETRY QUEUE AND LIMIT CHECK
   // Ingress dispatches only while the queue has room for every push still possible: the
-  // two items it sent last, those the pool has not cleared, and the new one. The head is
-  // checked against the count in its QP's row, which the check increments, and then
-  // drives the reissue port until it is taken. The queue shifts toward entry 0, so the
-  // port comes straight from the head's flops. A head that is taken, dropped or closed
-  // leaves in the next odd cycle but one at the latest, from a registered shift, since
-  // pushes come in even cycles.
+  // two items it sent last, those the pool has not cleared, and the new one. The queue
+  // shifts toward entry 0, so the port comes straight from the head's flops. The head is
+  // checked against its QP's count, and then drives the reissue port until it is taken,
+  // or leaves as dropped or closing. A head that leaves does so in the next odd cycle
+  // but one at the latest, from a registered shift, since pushes come in even cycles.
   localparam int RETRY_DEPTH = 3;
   localparam int RETRY_W = QPI_W + PSN_W + NPKTS_W + 64 + 32 + DESC_LENGTH_W;
 
   logic [RETRY_W-1:0]       retry_store [RETRY_DEPTH];
+  logic [POOL_W-1:0]        retry_pool [RETRY_DEPTH];
   logic [RETRY_DEPTH-1:0]   retry_dead;
   logic [RETRY_DEPTH-1:0]   retry_match;
+  logic                     push_match;
   logic [1:0]               retry_fill;
   logic [1:0]               retry_fill_next;
   logic                     retry_pop;        // the queue shifts this cycle
@@ -635,8 +592,7 @@ module rre_retire
   logic                     pop_wait;
   logic [3:0]               retry_owed;
   logic [DESC_LENGTH_W-1:0] head_length;
-  logic                     check_drop;
-  logic                     retry_discard;    // a dropped, cancelled or closing head leaves
+  logic                     retry_discard;    // a dropped or closing head leaves
 
   assign {head_qpi, retry_psn, retry_npkts, retry_remote_addr, retry_rkey, head_length} = retry_store[0];
   assign head_dead = retry_dead[0];
@@ -648,21 +604,29 @@ module rre_retire
   assign retry_owed = 4'(retry_fill) + 4'(retry_push) - 4'(pop_due) + 4'(disp_any) + 4'(shadow_valid[0]) + 4'(shadow_valid[1] && !item_quiet) +
                       4'(shadow_maybe);
 
+  // A waiting request dies when its QP is flushed or closed, when the report of the
+  // packet that completed its read comes, and when its read retires. Each of these also
+  // kills a request pushed in the same cycle.
   always_comb begin
     for (int i = 0; i < RETRY_DEPTH; i++) begin
-      retry_match[i] = flush_now && retry_store[i][RETRY_W-1 -: QPI_W] == flush_qpi;
+      retry_match[i] = (flush_now && retry_store[i][RETRY_W-1 -: QPI_W] == flush_qpi) ||
+                       (ready_set && retry_pool[i] == ready_set_pool) ||
+                       (free_now && retry_pool[i] == ret_pool);
     end
   end
 
-  // Pushes come in even cycles and flushes in odd ones, so a pushed request takes its
-  // mark from the shadow alone.
+  assign push_match = (flush_now && retry_push_qpi == flush_qpi) || (ready_set && retry_push_pool == ready_set_pool) ||
+                      (free_now && retry_push_pool == ret_pool) || ready[retry_push_pool];
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < RETRY_DEPTH; i++) begin
       if (retry_push && retry_fill == 2'(i)) begin
         retry_store[i] <= {retry_push_qpi, retry_push_psn, retry_push_npkts, retry_push_remote, retry_push_rkey, retry_push_length};
-        retry_dead[i] <= shadow_dead[SHADOW-1];
+        retry_pool[i] <= retry_push_pool;
+        retry_dead[i] <= shadow_dead[SHADOW-1] || push_match;
       end else if (retry_pop && i < RETRY_DEPTH - 1) begin
         retry_store[i] <= retry_store[i + 1];
+        retry_pool[i] <= retry_pool[i + 1];
         retry_dead[i] <= retry_dead[i + 1] || retry_match[i + 1];
       end else begin
         retry_dead[i] <= retry_dead[i] || retry_match[i];
@@ -686,51 +650,172 @@ module rre_retire
     end
   end
 
-  // A request whose QP was flushed after its item left ingress is dropped unchecked. A
-  // close that waits for a drain record is forgotten if its QP is flushed meanwhile. A
-  // checked request is dropped too when an OPEN of its QP waits in the input register,
-  // since that OPEN flushes its read and clears the count.
-  logic check_cancel;
-  logic open_waits;
+  // RETRY COUNTS
+  // One count per QP of a built slice. Every accepted packet of the QP clears it, and so
+  // does OPEN; a check that sends a request adds one. Accepts come in even cycles and
+  // so do commits, so both clears may land together.
+  localparam int BUILT_QPS = 64 * SLICES;
+
+  logic [2:0]         retry_count [BUILT_QPS];
+  logic               count_up;
+  logic [QPI_W-1:0]   count_up_qpi;
 
   always_ff @(posedge clk) begin
-    open_waits <= in_valid && in_op && in_qpi == work_qpi;
+    for (int q = 0; q < BUILT_QPS; q++) begin
+      if ((accept_valid && accept_qpi == QPI_W'(q)) || (commit_open && in_qpi == QPI_W'(q))) begin
+        retry_count[q] <= '0;
+      end else if (count_up && count_up_qpi == QPI_W'(q)) begin
+        retry_count[q] <= retry_count[q] + 1'b1;
+      end
+    end
   end
 
-  assign check_cancel = check_now && open_waits;
-  assign check_drop = !odd && head_valid && head_dead && !retry_valid && !pop_due && !retry_pop && !seq_busy;
+  // HEAD CHECK
+  // The head's count is compared with the limit in one cycle and acted on in the next. A
+  // dead head, one whose QP has an OPEN waiting in the input register, which flushes its
+  // read, and one whose QP already waits to close leave without counting. A head over
+  // the limit leaves at once and raises its QP's close flag, so the queue never waits
+  // for a drain record.
+  logic               check_start;
+  logic               check_send;
+  logic               check_close;
+  logic               check_busy;
+  logic               check_over;
+  logic               open_waits;
+  logic               check_closing;
+  logic [2:0]         head_count;
+  logic               head_closing;
+  logic [BUILT_QPS-1:0] close_flag;
+
+  always_comb begin
+    head_count = '0;
+    head_closing = 1'b0;
+    for (int q = 0; q < BUILT_QPS; q++) begin
+      if (head_qpi == QPI_W'(q)) begin
+        head_count = retry_count[q];
+        head_closing = close_flag[q];
+      end
+    end
+  end
+
+  assign check_start = head_valid && !retry_valid && !pop_due && !retry_pop && !check_busy;
+  assign check_send = check_busy && !head_dead && !retry_match[0] && !open_waits && !check_closing && !check_over;
+  assign check_close = check_busy && !head_dead && !retry_match[0] && !open_waits && !check_closing && check_over;
+  assign count_up = check_send;
+  assign count_up_qpi = head_qpi;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      check_busy <= 1'b0;
+    end else begin
+      check_busy <= check_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (check_start) begin
+      check_over <= head_count >= cfg_retry_limit;
+      open_waits <= in_valid && in_op && in_qpi == head_qpi;
+      check_closing <= head_closing;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       retry_valid <= 1'b0;
       retry_taken <= 1'b0;
       retry_discard <= 1'b0;
-      close_pending <= 1'b0;
     end else begin
-      retry_discard <= check_drop || close_go || check_cancel;
-      if (check_now && !check_cancel && work_retries < cfg_retry_limit) begin
+      retry_discard <= check_busy && !check_send;
+      if (check_send) begin
         retry_valid <= 1'b1;
       end else if (retry_ready) begin
         retry_valid <= 1'b0;
       end
       retry_taken <= retry_valid && retry_ready;
-      if (check_now && !check_cancel && work_retries >= cfg_retry_limit) begin
-        close_pending <= 1'b1;
-      end else if (close_go || check_drop) begin
-        close_pending <= 1'b0;
-      end
     end
   end
 
   assign evt_reissued = retry_taken;
 
+  // CLOSE FLAGS
+  // A QP over its limit waits here for a free drain record. A flush of the QP, its own
+  // close or an OPEN, lowers the flag. The lowest flagged QP goes first, through a
+  // two-stage encoder. The encoder trails the flags by three cycles, so no close starts
+  // in the three cycles after a flush, which could still offer the flushed QP.
+  localparam int CLOSE_GROUPS = 16;
+  localparam int CLOSE_GROUP_W = BUILT_QPS / CLOSE_GROUPS;
+
+  logic [CLOSE_GROUPS-1:0]  close_group_any;
+  logic [3:0]               close_group;
+  logic [CLOSE_GROUP_W-1:0] close_word;
+  logic [3:0]               close_word_group;
+  logic                     close_pick_valid;
+  logic [2:0]               close_quiet;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      close_flag <= '0;
+    end else begin
+      for (int q = 0; q < BUILT_QPS; q++) begin
+        if (flush_now && flush_qpi == QPI_W'(q)) begin
+          close_flag[q] <= 1'b0;
+        end else if (check_close && head_qpi == QPI_W'(q)) begin
+          close_flag[q] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    close_group = '0;
+    for (int g = CLOSE_GROUPS - 1; g >= 0; g--) begin
+      if (close_group_any[g]) begin
+        close_group = 4'(g);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      close_group_any <= '0;
+      close_pick_valid <= 1'b0;
+    end else begin
+      for (int g = 0; g < CLOSE_GROUPS; g++) begin
+        close_group_any[g] <= |close_flag[CLOSE_GROUP_W * g +: CLOSE_GROUP_W];
+      end
+      close_pick_valid <= |close_group_any;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      close_quiet <= '0;
+    end else begin
+      close_quiet <= {close_quiet[1:0], flush_now};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    close_word <= close_flag[CLOSE_GROUP_W * close_group +: CLOSE_GROUP_W];
+    close_word_group <= close_group;
+  end
+
+  always_comb begin
+    close_qpi = QPI_W'(CLOSE_GROUP_W * close_word_group);
+    for (int i = CLOSE_GROUP_W - 1; i >= 0; i--) begin
+      if (close_word[i]) begin
+        close_qpi = QPI_W'(CLOSE_GROUP_W * close_word_group + i);
+      end
+    end
+  end
+
+  assign close_any = close_pick_valid && |close_word && !flush_now && close_quiet == '0;
+
   // READY BITS
   // A read is ready once the report of the packet that completed it has come. The report
   // and the clear by a registration reach the 512 bits one cycle later.
   logic                 done_ready;
-  logic [POOL_SIZE-1:0] ready;
-  logic                 ready_set;
-  logic [POOL_W-1:0]    ready_set_pool;
   logic                 ready_clear;
   logic [POOL_W-1:0]    ready_clear_pool;
 
@@ -805,7 +890,6 @@ module rre_retire
   logic                     issue;
   logic [POOL_W-1:0]        read_pool;
   logic [1:0]               read_status;
-  logic [POOL_W-1:0]        ret_pool;
   logic [1:0]               ret_status;
   logic [QPI_W-1:0]         ret_qpi;
   logic [PSN_W-1:0]         ret_psn;
@@ -1002,7 +1086,11 @@ module rre_retire
 
 
   logic [QPS-1:0]        pending;
+  logic [QPS-1:0]        need;
+  logic [QPS-1:0]        served_above;     // QPs above the one picked last
   logic [QP_GROUPS-1:0]  need_group_any;
+  logic [QP_GROUPS-1:0]  need_group_above;
+  logic                  need_wrap;
   logic [3:0]            need_group;
   logic                  need_word_valid;
   logic [3:0]            need_word_group;
@@ -1031,29 +1119,28 @@ module rre_retire
   logic                  sel_ready;
   logic                  draining;
   logic                  finished;
-  logic [2:0]            copy_retries;
-  logic                  eng_dirty;
-  logic                  needs_zero;
-  logic                  zero_blocked;
-  logic                  zero_other;       // a clear of another QP waits
   logic                  hurry_other;      // a READ of another QP waits for an entry
   logic                  done_last;
   logic [QPI_W-1:0]      done_qpi_last;
   logic [WALK_W-1:0]     slice_entry;      // the entry at walk_place
   logic [3:0]            slice_head;
   logic [4:0]            slice_count;
-  logic [2:0]            slice_retries;
   logic [2:0]            slice_pmtu;
   logic [2:0]            eng_pmtu;
 
-  // The encoder keeps which groups of 16 QPs ask, takes the requests of the first such
-  // group in the next cycle, and the first of them in the cycle after. The ages and the
-  // slices' ring counts have no reset and hold stale values until the context clear has
-  // run, so no QP asks before then.
+  // The encoder takes QPs in turn. It keeps which groups of 16 QPs ask, both in all and
+  // above the QP that it picked last, takes the first group above that QP, or else the
+  // first group, in the next cycle, and the first QP of that group that asks, above the
+  // last one or from the start, in the cycle after. The ages and the slices' ring counts
+  // have no reset and hold stale values until the context clear has run, so no QP asks
+  // before then.
+  assign need = ({QPS{!ret_stuck}} & pending) | ({QPS{!probe_valid}} & expired);
+  assign need_wrap = need_group_above == '0;
+
   always_comb begin
     need_group = '0;
     for (int g = QP_GROUPS - 1; g >= 0; g--) begin
-      if (need_group_any[g]) begin
+      if (need_wrap ? need_group_any[g] : need_group_above[g]) begin
         need_group = 4'(g);
       end
     end
@@ -1062,12 +1149,13 @@ module rre_retire
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       need_group_any <= '0;
+      need_group_above <= '0;
       need_word_valid <= 1'b0;
       pick_valid <= 1'b0;
     end else begin
       for (int g = 0; g < QP_GROUPS; g++) begin
-        need_group_any[g] <= cleared && ((!ret_stuck && |pending[QP_GROUP_W * g +: QP_GROUP_W]) ||
-                                         (!probe_valid && |expired[QP_GROUP_W * g +: QP_GROUP_W]));
+        need_group_any[g] <= cleared && |need[QP_GROUP_W * g +: QP_GROUP_W];
+        need_group_above[g] <= cleared && |(need[QP_GROUP_W * g +: QP_GROUP_W] & served_above[QP_GROUP_W * g +: QP_GROUP_W]);
       end
       need_word_valid <= |need_group_any;
       pick_valid <= need_word_valid && |need_word;
@@ -1076,12 +1164,21 @@ module rre_retire
 
   always_ff @(posedge clk) begin
     need_word_group <= need_group;
-    need_word <= ({QP_GROUP_W{!ret_stuck}} & pending[QP_GROUP_W * need_group +: QP_GROUP_W]) |
-                 ({QP_GROUP_W{!probe_valid}} & expired[QP_GROUP_W * need_group +: QP_GROUP_W]);
+    need_word <= need[QP_GROUP_W * need_group +: QP_GROUP_W] & (need_wrap ? {QP_GROUP_W{1'b1}} : served_above[QP_GROUP_W * need_group +: QP_GROUP_W]);
     pick_qpi <= {need_word_group, 4'd0};
     for (int i = QP_GROUP_W - 1; i >= 0; i--) begin
       if (need_word[i]) begin
         pick_qpi <= {need_word_group, 4'(i)};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      served_above <= '0;
+    end else if (eng_pick) begin
+      for (int q = 0; q < QPS; q++) begin
+        served_above[q] <= QPI_W'(q) > pick_qpi;
       end
     end
   end
@@ -1123,7 +1220,7 @@ module rre_retire
   assign eng_abort = flush_go && !eng_idle && flush_target == eng_qpi;
   assign eng_stop = eng_state == ENG_ISSUE && look_go && ret_stuck && pick_valid && !note_append;
   assign issue = eng_state == ENG_ISSUE && look_go && odd_engine && !read_valid && (!ret_valid || ret_hand) && !free_pending && !store_now &&
-                 !zero_blocked && !note_append;
+                 !note_append;
   assign eng_yield = issue && ((copy_lost && walk_left > 5'd1) || hurry_other);
 
   // A READ that waits for a read entry of its QP gets that QP served first: once when
@@ -1165,54 +1262,14 @@ module rre_retire
   always_ff @(posedge clk) begin
     if (eng_grant) begin
       copy_lost <= 1'b0;
-    end else if (eng_slice_read && (ctl_read || ctl_flush || ctl_check || ctl_zero)) begin
+    end else if (eng_slice_read && (ctl_read || ctl_flush)) begin
       copy_lost <= 1'b1;
-    end
-  end
-
-  // A read that finishes done clears its QP's count through a sequence of its own when
-  // the copy shows a count, or a check has run on the QP since the copy was read. One
-  // clear waits at a time, and ahead of every check.
-  assign needs_zero = sel_mark == STATUS_DONE && (copy_retries != '0 || eng_dirty);
-  assign zero_blocked = needs_zero && zero_other;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      zero_other <= 1'b0;
-    end else begin
-      zero_other <= zero_pending && zero_qpi != eng_qpi;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      zero_pending <= 1'b0;
-    end else if (issue && needs_zero) begin
-      zero_pending <= 1'b1;
-    end else if (zero_go) begin
-      zero_pending <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (issue && needs_zero) begin
-      zero_qpi <= eng_qpi;
     end
   end
 
   always_ff @(posedge clk) begin
     if (eng_state == ENG_COPY) begin
       eng_pmtu <= slice_pmtu;
-    end
-    if (eng_state == ENG_COPY) begin
-      copy_retries <= slice_retries;
-    end else if (issue && needs_zero) begin
-      copy_retries <= '0;
-    end
-    if (eng_grant || (issue && needs_zero)) begin
-      eng_dirty <= 1'b0;
-    end else if (check_go && head_qpi == eng_qpi && !eng_idle && eng_state != ENG_SLOT) begin
-      eng_dirty <= 1'b1;
     end
   end
 
@@ -1276,14 +1333,12 @@ module rre_retire
   always_comb begin
     slice_head = '0;
     slice_count = '0;
-    slice_retries = '0;
     slice_pmtu = '0;
     slice_entry = '0;
     for (int s = 0; s < SLICES; s++) begin
       if (eng_slices[s]) begin
         slice_head = walk_head[s];
         slice_count = walk_count[s];
-        slice_retries = retries[s];
         slice_pmtu = reg_pmtu[s];
         for (int e = 0; e < ENTRIES; e++) begin
           slice_entry = slice_entry | (walk_place[e] ? walk_entries[s][e] : '0);

@@ -25,8 +25,6 @@ module rre_slice
   input  logic                    ctl_read,
   input  logic                    ctl_flush,
   input  logic                    ctl_open,
-  input  logic                    ctl_check,
-  input  logic                    ctl_zero,
   input  logic                    ctl_walk,
   input  logic                    ctl_write,
   input  logic [ROW_W-1:0]        ctl_row,
@@ -38,7 +36,6 @@ module rre_slice
   output logic [3:0]              walk_head,
   output logic [4:0]              walk_count,
   output logic [ENTRIES-1:0][WALK_W-1:0] walk_entries,
-  output logic [2:0]              retries,
   output logic [63:0]             busy_rows,
   input  logic [ROW_W-1:0]        query_row,
   output logic                    query_full,
@@ -147,7 +144,8 @@ module rre_slice
   logic [PSN_W-1:0]     p1_psn;
   logic [PSN_W-1:0]     p1_psn_next;
   logic [PSN_W-7:0]     p1_psn_high_prev;
-  logic [1:0]           p1_opcode;
+  logic                 p1_first_ok;      // first or only, allowed at offset 0
+  logic                 p1_last_ok;       // last or only, allowed at the last offset
   logic                 p1_error;
 
   // Copies of the PSN for the range test, one for each two entries
@@ -178,11 +176,6 @@ module rre_slice
   logic                    reg_append;       // the copy is a registration's
   logic                    reg_flush;        // the copy is a flush's
   logic                    reg_walk;
-  logic                    reg_reopen;
-  logic                    reg_check;
-  logic                    reg_zero;
-  logic [2:0]              reg_retries;
-  logic [2:0]              retries_next;
   logic [CTX_W-1:0]        reg_context;
   logic [3:0]              reg_head;
   logic [4:0]              reg_count;
@@ -201,7 +194,7 @@ module rre_slice
   assign header_read = !odd && disp_valid;
   assign flush_now = odd && ctl_valid && ctl_flush;
   assign open_now = flush_now && ctl_open;
-  assign row_read_now = odd && ctl_valid && (ctl_read || ctl_flush || ctl_check || ctl_zero || ctl_walk);
+  assign row_read_now = odd && ctl_valid && (ctl_read || ctl_flush || ctl_walk);
   assign row_write_now = odd && ctl_valid && ctl_write;
   assign append_now = row_write_now && reg_append;
 
@@ -226,23 +219,7 @@ module rre_slice
     for (int e = 0; e < ENTRIES; e++) begin
       row_wdata[ENTRY_W * e +: ENTRY_W] = {(ENTRY_W - ENTRY_KEPT_W)'(0), reg_word[e]};
     end
-    row_wdata[ROW_RETRIES +: 3] = retries_next;
   end
-
-  // RETRY COUNT
-  // A check adds one up to seven, a clear or an OPEN sets zero, and every other rewrite
-  // keeps the count that it read.
-  always_comb begin
-    if (reg_check) begin
-      retries_next = reg_retries == 3'd7 ? reg_retries : reg_retries + 1'b1;
-    end else if (reg_zero || reg_reopen) begin
-      retries_next = '0;
-    end else begin
-      retries_next = reg_retries;
-    end
-  end
-
-  assign retries = reg_retries;
 
   // ENTRY VALID BITS, RING POINTERS, FRESH BITS
   // Retire frees heads in even cycles and appends or flushes in odd ones, so one row
@@ -353,7 +330,8 @@ module rre_slice
         test_psn[c] <= disp_psn;
         test_high_prev[c] <= disp_psn[PSN_W-1:6] - 1'b1;
       end
-      p1_opcode <= disp_opcode;
+      p1_first_ok <= disp_opcode == OPCODE_FIRST || disp_opcode == OPCODE_ONLY;
+      p1_last_ok <= disp_opcode == OPCODE_LAST || disp_opcode == OPCODE_ONLY;
       p1_error <= disp_error;
     end
   end
@@ -410,7 +388,7 @@ module rre_slice
   // equal the start's, or be one more when the low bits are below the start's. Each
   // test is a 6-bit compare or an equality, so no sum of row fields is on the path.
   logic [ENTRIES-1:0]                 entry_hit;
-  logic [ENTRIES-1:0]                 entry_place_ok;
+  logic [ENTRIES-1:0]                 entry_place_ok;   // opcode allowed at the hit's offset
   logic [ENTRIES-1:0][OFFSET_W-1:0]   entry_offset;
 
   // Compares and the offset are written as carry look-ahead over the six bits, since
@@ -456,7 +434,6 @@ module rre_slice
       logic                to_end;
       logic                in_count;
       logic                high_match;
-      logic [1:0]          expected_opcode;
       psn = test_psn[e / (ENTRIES / COPIES)];
       start_low = row_start[e][OFFSET_W-1:0];
       end_low = row_end[e];
@@ -468,16 +445,9 @@ module rre_slice
       high_match = from_start ? psn[PSN_W-1:6] == row_start[e][PSN_W-1:6] : test_high_prev[e / (ENTRIES / COPIES)] == row_start[e][PSN_W-1:6];
       entry_hit[e] = p1_entries[e] && high_match && in_count;
       entry_offset[e] = low_difference(psn[OFFSET_W-1:0], start_low);
-      if (end_low == start_low) begin
-        expected_opcode = OPCODE_ONLY;
-      end else if (start_compare[0]) begin
-        expected_opcode = OPCODE_FIRST;
-      end else if (end_compare[0]) begin
-        expected_opcode = OPCODE_LAST;
-      end else begin
-        expected_opcode = OPCODE_MIDDLE;
-      end
-      entry_place_ok[e] = p1_opcode == expected_opcode;
+      // A responder answers a reissue as a new read from the reissued PSN, so any opcode
+      // is taken inside the read, and only the two ends restrict it.
+      entry_place_ok[e] = (!start_compare[0] || p1_first_ok) && (!end_compare[0] || p1_last_ok);
     end
   end
 
@@ -585,9 +555,6 @@ module rre_slice
     if (row_read_now) begin
       reg_append <= ctl_read;
       reg_flush <= ctl_flush;
-      reg_reopen <= ctl_flush && ctl_open;
-      reg_check <= ctl_check;
-      reg_zero <= ctl_zero;
       reg_walk <= ctl_walk;
     end
   end
@@ -650,7 +617,6 @@ module rre_slice
 
   always_ff @(posedge clk) begin
     if (reg_pending) begin
-      reg_retries <= row_rdata[ROW_RETRIES +: 3];
       for (int e = 0; e < ENTRIES; e++) begin
         logic [ENTRY_KEPT_W-1:0] kept;
         kept = row_rdata[ENTRY_W * e +: ENTRY_KEPT_W];

@@ -195,15 +195,13 @@ module probe_count_proof
     if (dut.u_retire.ctl_write) begin
       sequence_4: assert (dut.u_retire.seq_busy && dut.u_retire.seq_step == 2'd2);
     end
-    if (dut.u_retire.ctl_read || dut.u_retire.ctl_flush || dut.u_retire.ctl_check || dut.u_retire.ctl_zero) begin
+    if (dut.u_retire.ctl_read || dut.u_retire.ctl_flush) begin
       sequence_5: assert (dut.u_retire.seq_busy && dut.u_retire.seq_step == 2'd0);
-      sequence_6: assert (dut.u_retire.ctl_read == (dut.u_retire.work_kind == 2'd0));
-      sequence_7: assert (dut.u_retire.ctl_flush == (dut.u_retire.work_kind == 2'd1));
-      sequence_8: assert (dut.u_retire.ctl_check == (dut.u_retire.work_kind == 2'd2));
-      sequence_9: assert (dut.u_retire.ctl_zero == (dut.u_retire.work_kind == 2'd3));
+      sequence_6: assert (dut.u_retire.ctl_read == (dut.u_retire.work_kind == 1'b0));
+      sequence_7: assert (dut.u_retire.ctl_flush == (dut.u_retire.work_kind == 1'b1));
     end
     if (dut.u_retire.seq_busy && dut.u_retire.seq_step == 2'd0) begin
-      sequence_10: assert (dut.u_retire.ctl_read || dut.u_retire.ctl_flush || dut.u_retire.ctl_check || dut.u_retire.ctl_zero);
+      sequence_10: assert (dut.u_retire.ctl_read || dut.u_retire.ctl_flush);
     end
     if (dut.u_retire.seq_busy && dut.u_retire.seq_step == 2'd2) begin
       sequence_11: assert (dut.u_retire.ctl_write);
@@ -211,8 +209,8 @@ module probe_count_proof
     if (dut.u_retire.ctl_walk) begin
       sequence_12: assert (eng_state == 4'd2);
     end
-    if (dut.u_retire.ctl_valid != '0 || dut.u_retire.ctl_read || dut.u_retire.ctl_flush || dut.u_retire.ctl_check
-        || dut.u_retire.ctl_zero || dut.u_retire.ctl_walk || dut.u_retire.ctl_write) begin
+    if (dut.u_retire.ctl_valid != '0 || dut.u_retire.ctl_read || dut.u_retire.ctl_flush
+        || dut.u_retire.ctl_walk || dut.u_retire.ctl_write) begin
       sequence_13: assert (dut.u_retire.odd_strobe);
     end
     if (dut.gen_slice[0].u_slice.reg_pending) begin
@@ -262,8 +260,8 @@ module probe_count_proof
       sequence_21: assert (dut.gen_slice[0].u_slice.reg_pending == (dut.u_retire.seq_step == 2'd1));
       sequence_22: assert (dut.gen_slice[0].u_slice.reg_pending || copy_whole);
       sequence_26: assert (copy_row == dut.u_retire.ctl_row);
-      sequence_23: assert (dut.gen_slice[0].u_slice.reg_append == (dut.u_retire.work_kind == 2'd0));
-      if (dut.u_retire.work_kind == 2'd0) begin
+      sequence_23: assert (dut.gen_slice[0].u_slice.reg_append == (dut.u_retire.work_kind == 1'b0));
+      if (dut.u_retire.work_kind == 1'b0) begin
         sequence_24: assert (seq_ring_tail == copy_tail);
         sequence_25: assert (dut.gen_slice[0].u_slice.reg_tail == ENTRIES'(1) << copy_tail);
       end

@@ -1230,8 +1230,8 @@ module tb_ctrl;
   int drop_count = 0;
 
   always @(posedge core_clk) begin
-    cancel_count <= cancel_count + int'(dut.u_retire.check_cancel);
-    drop_count <= drop_count + int'(dut.u_retire.check_drop);
+    cancel_count <= cancel_count + int'(dut.u_retire.check_busy && dut.u_retire.open_waits && !dut.u_retire.head_dead && !dut.u_retire.retry_match[0]);
+    drop_count <= drop_count + int'(dut.u_retire.check_busy && (dut.u_retire.head_dead || dut.u_retire.retry_match[0]));
   end
 
   task automatic reissues_across_open();
