@@ -244,3 +244,94 @@ Rows D1 to D5 are its findings.
        taken from the slice's timing models.
      - The clock-tree stage's report of slice against top registers by
        corner, and ``make flat-timing`` at SS and FF (run 018).
+
+Faults at the ports after release 1.0
+-------------------------------------
+
+Cases worked at the ports of ``rre`` at one and four slices, and of ``rre4``,
+found the faults E1 to E8 in the engine and E9 and E10 in the layout's supply.
+The fixes change the retire unit's plan (retry counts, closes and service
+order), so they were read against the plan as a whole. Cases E1 to E6 and E8
+are runs of ``faults`` (``+case=N``), which is part of the bench run
+``retry,faults``. Each failed on release 1.0's RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - E1
+     - A QP over its retry limit waits at the head of a full reissue queue
+       for a drain record. Both records wait for done reports of packets that
+       ingress holds, since dispatch waits for room in that queue. The engine
+       stops for good, with ``rsp_tready`` low.
+     - serious
+     - A close leaves the queue at once and waits in a per-QP flag. Requests
+       of a flagged QP are dropped. The queue then waits on ``retry_ready``
+       alone, and the drain records on packets that it lets through.
+     - ``faults`` case 1: the reported input with two OPENs holding both
+       records, then three QPs closing together with ``retry_ready`` high.
+   * - E2
+     - A responder answers a reissued READ as a new READ. Its only, first or
+       last packet inside the read is classified error, so a lost packet is
+       never recovered.
+     - serious
+     - Error only for first at the read's last offset, middle at its first
+       or last, and last at its first.
+     - ``faults`` case 2: a gap answered with only, a gap of three and a
+       timer request answered first, middle, last; the four opcodes that stay
+       errors.
+   * - E3
+     - Reordering alone (1, 0, 3, 2, ...) spends the retry count, which only
+       a read finishing done cleared, and closes the QP.
+     - serious
+     - The count moves into flip-flops of the retire unit and every accepted
+       packet of the QP clears it, and so does OPEN.
+     - ``faults`` case 3: a 64-packet READ in pairs swapped; the protocol
+       model's reordering property.
+   * - E4
+     - The service encoder takes the lowest asking QP. A QP above others that
+       keep finishing reads, or whose timers keep expiring, waits without
+       bound.
+     - serious
+     - The encoder takes QPs in turn, round robin from the QP picked last.
+     - ``faults`` case 4: twelve expiring QPs each asked within 400 cycles;
+       a far QP's completion within 150 cycles of its last host-write beat.
+   * - E5
+     - A request waiting on ``retry_`` is sent after its read finished done,
+       and counts.
+     - moderate
+     - Each queue entry keeps its read's pool index and dies when the read's
+       completing packet is reported or the read retires.
+     - ``faults`` case 5, with a second pass that shows the dropped request
+       did not count.
+   * - E6
+     - A request made between a read's done report and its retirement meets
+       the count from before, and the QP closes.
+     - serious
+     - Covered by the fix of E3: the accepted packets clear the count long
+       before the done report.
+     - ``faults`` case 6 over distances of 1 to 14 cycles.
+   * - E7
+     - Four-beat one-packet READs over 32 QPs reach about 0.4 beats a cycle,
+       and two-beat packets of four-packet READs about 0.67 once the pool
+       fills.
+     - serious
+     - Not fixed. At one READ every four cycles a registration takes both
+       odd row slots of each pair, so the retirement row reads find no slot,
+       and one engine serves a QP in about 14 cycles. Meeting the rate needs
+       a row path of another shape, a change of the plan that is still to be
+       made.
+     - ``smallreads``, outside the bench lists and listed as a miss: 476 and
+       924 beats per 1,000 cycles after the fixes above, 404 and 666 before.
+   * - E8
+     - A header at offset 0 of its read, which can push no reissue request,
+       holds dispatch back like a gap, so one-beat packets out of PSN order
+       lose a tenth of the header rate.
+     - moderate
+     - Such an item counts as unable to push once the pool sees it.
+     - ``faults`` case 8: 403 headers in 800 cycles, against 348 before.

@@ -347,7 +347,8 @@ free drain record and is closed by the sequencer, lowest QP first. A flush of
 the QP lowers its flag. The queue therefore never waits for a drain record, and
 those records wait only for packets that the queue lets through. A checked
 request is dropped instead when an OPEN of its QP waits in the input register,
-since that OPEN flushes the read and clears the count.
+since that OPEN flushes the read and clears the count, and when its QP's close
+flag is up, since the QP is about to close.
 
 A request dies, and is dropped at the head without counting, when its QP is
 flushed while its item is in flight or in the queue, when the report of the
