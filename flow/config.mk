@@ -32,9 +32,12 @@ export SYNTH_NETLIST_FILES ?= $(RRE_ROOT)/build/rre/synth/rre.v
 export SDC_FILE            ?= $(RRE_ROOT)/constraints/rre_flow.sdc
 
 # FLOORPLAN
-# The stock floorplan is a placeholder: floorplan.tcl redraws the die as the L at
-# this utilization of synthesized cells and macros.
+# The stock floorplan is a placeholder: floorplan.tcl redraws the die as the L. At
+# the first RTL freeze, 793 rows gave 56% starting utilization of synthesized cells
+# and macros (run 013). The outline keeps those rows, and the floorplan check holds
+# the utilization within a point of 56%.
 export CORE_UTILIZATION  = 56
+export CORE_ROWS         = 793
 export CORE_ASPECT_RATIO = 0.667
 export CORE_MARGIN       = 0
 export FOOTPRINT_TCL      = $(RRE_FLOW)/floorplan.tcl

@@ -16,10 +16,8 @@ foreach inst [$block getInsts] {
 
 # OUTLINE
 # A 3:2 rectangle less its northeast corner (0.35 W by 0.40 H), so the L covers 0.86 W H.
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set l_area [expr {($cell_area + $macro_area) / $utilization}]
-set height [expr {sqrt($l_area / (0.86 * 1.5))}]
-
+# Its height in rows was fixed at RTL freeze by the starting utilization, and the L
+# keeps it through later RTL changes, so that the top's place for the block stays.
 set site [[lindex [$block getRows] 0] getSite]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
@@ -28,7 +26,7 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 set margin_x [expr {10 * $site_width}]
 set margin_y [expr {2 * $row_height}]
 
-set rows [expr {round($height / $row_height)}]
+set rows $::env(CORE_ROWS)
 set core_h [expr {$rows * $row_height}]
 set sites [expr {round(1.5 * $core_h / $site_width)}]
 set core_w [expr {$sites * $site_width}]
