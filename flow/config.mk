@@ -53,6 +53,9 @@ export MACRO_ROWS_HALO_Y   = 1.08
 # TAPS AND GRID
 export TAPCELL_TCL = $(RRE_FLOW)/tapcell.tcl
 export PDN_TCL     = $(RRE_FLOW)/pdn.tcl
+# The M7 stripes are the block's supply pins, which the top level feeds, so their
+# pitch is fixed here rather than worked out from each netlist's power.
+export PDN_M7_PITCH = 31.488
 export POST_PDN_TCL = $(RRE_FLOW)/pins.tcl
 
 # PLACEMENT

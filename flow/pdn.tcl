@@ -45,14 +45,13 @@ set logic_power [expr {1.5e3 * ([lindex $power 7] + [lindex $power 11] + [lindex
 set logic_density [expr {$logic_power / $cell_area * $::env(PLACE_DENSITY)}]
 
 # IR-DROP BUDGET
-# The grid is sized for 1.5% of the 0.7 V supply on each rail, half the 3% limit. The
-# estimate below spreads the current evenly, and run 010 measured twice its figure at
-# the context macros, which draw their 1 mW through a few straps. The drop is summed
-# over the rail, the M5 and M6 runs and the via stacks, at the higher current density
-# of the macros or of logic packed at the placement density. The sheet resistances are
-# the platform's layer RC at minimum width.
+# The grid is sized for 1.5% of the 0.7 V supply on each rail, the block's half of the
+# 3% limit. The M7 pitch is a setting of the flow, since the stripes are the block's
+# supply pins. The estimate below spreads the current evenly over the rail, the M5
+# and M6 runs and the via stacks, at the higher current density of the macros or of
+# logic packed at the placement density. The sheet resistances are the platform's
+# layer RC at minimum width.
 set supply 0.7
-set budget [expr {0.015 * $supply}]
 set macro_density [expr {$macro_power / $macro_area}]
 set density [expr {max($macro_density, $logic_density) * 1e-3 / $supply}]
 set sheet [dict create M1 1.27 M2 0.83 M5 0.46 M6 0.38 M7 0.40]
@@ -65,6 +64,7 @@ set m5_pitch 2.7
 set m6_w 0.288
 set m6_pitch 5.4
 set m7_w 0.544
+set m7_pitch $::env(PDN_M7_PITCH)
 
 set rail_r [expr {1.0 / ($rail_w / [dict get $sheet M1] + $rail_w / [dict get $sheet M2])}]
 set drop_rail [expr {$density * $rail_pitch * $rail_r * $m5_pitch * $m5_pitch / 8}]
@@ -72,19 +72,7 @@ set drop_m5 [expr {$density * $m5_pitch * [dict get $sheet M5] / $m5_w * $m6_pit
 set stack_r [expr {[dict get $via V1] + [dict get $via V2] + [dict get $via V3] + [dict get $via V4]}]
 set drop_stack [expr {$density * $rail_pitch * $m5_pitch * $stack_r}]
 set drop_v5 [expr {$density * $m5_pitch * $m6_pitch * [dict get $via V5] / 8}]
-set m6_budget [expr {$budget - $drop_rail - $drop_m5 - $drop_stack - $drop_v5}]
-
-# M7 pitch: the M6 run between stripes grows with its square, and the V6 arrays under
-# each crossing (eight cuts at the pitch below) with the pitch itself.
-if {$m6_budget <= 0} {
-  utl::error FLW 940 "Grid: the rails, M5 and vias alone exceed the drop budget."
-}
-set m6_r [expr {[dict get $sheet M6] / $m6_w}]
-set square [expr {$density * $m6_pitch * $m6_r / 8}]
-set linear [expr {$density * $m6_pitch * [dict get $via V6] / 8}]
-set m7_pitch [expr {(-$linear + sqrt($linear * $linear + 4 * $square * $m6_budget)) / (2 * $square)}]
-set m7_pitch [expr {floor($m7_pitch / 0.128) * 0.128}]
-set drop_m6 [expr {$density * $m6_pitch * $m6_r * $m7_pitch * $m7_pitch / 8}]
+set drop_m6 [expr {$density * $m6_pitch * [dict get $sheet M6] / $m6_w * $m7_pitch * $m7_pitch / 8}]
 set drop_v6 [expr {$density * $m6_pitch * $m7_pitch * [dict get $via V6] / 8}]
 set drop [expr {$drop_rail + $drop_m5 + $drop_stack + $drop_v5 + $drop_m6 + $drop_v6}]
 
@@ -110,8 +98,8 @@ add_pdn_stripe -grid core -layer M7 -width $m7_w -pitch $m7_pitch -offset [expr 
 # (20 mV in run 010). A VDD stripe at the edge itself ends that run.
 add_pdn_stripe -grid core -layer M7 -width $m7_w -nets {VDD} -offset 1.0 -pitch $m7_pitch -number_of_straps 1 -snap_to_grid
 
-# A 64x28 context macro draws its 1 mW through a few straps within 15 um, so a
-# stripe of each net stands over it unless one of that net lies within 4 um already
+# A 64x28 context macro draws its current through the straps within its 14.6 um, so
+# a stripe of each net stands over it unless one of that net lies within 4 um already
 # (21 mV at context macro A without). A stripe keeps 2 um from the other net's.
 set core_x [[$block getCoreArea] xMin]
 proc regular_stripes {net core_x dbu pitch} {
@@ -176,6 +164,25 @@ foreach inst [$block getInsts] {
     lappend macro_masters [[$inst getMaster] getName]
   }
 }
-define_pdn_grid -name macros -macro -cells [lsort -unique $macro_masters] -voltage_domains CORE \
-  -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
+set macro_masters [lsort -unique $macro_masters]
+set halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
+
+# A context macro draws about 5 mW, its clock pin's Liberty power and the 1 mW of the
+# limits, on 88 um2. Over its 6 um height the core grid has one M6 strap of each net,
+# which carried the whole current sideways to the stripe, and the M6 straps over the
+# macro read up to 9.5 of its 13.6 mV (run 019). The macro's own grid replaces the
+# core's M5 and M6 there: M5 every 1.152 um, and three M6 straps of each net at twice
+# the core's width, with vias straight up to the M7 stripes that cross the macro.
+set context_m5_pitch 1.152
+set context_m6_w 0.576
+set context_m6_pitch 2.176
+define_pdn_grid -name context -macro -cells fakeram7_64x28 -voltage_domains CORE -halo $halo
+add_pdn_stripe -grid context -layer M5 -width $m5_w -pitch $context_m5_pitch -offset 0.27 -snap_to_grid
+add_pdn_stripe -grid context -layer M6 -width $context_m6_w -pitch $context_m6_pitch -offset 0.3 -snap_to_grid
+add_pdn_connect -grid context -layers {M4 M5}
+add_pdn_connect -grid context -layers {M5 M6}
+add_pdn_connect -grid context -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+set other_masters [lsearch -all -inline -not -exact $macro_masters fakeram7_64x28]
+define_pdn_grid -name macros -macro -cells $other_masters -voltage_domains CORE -halo $halo
 add_pdn_connect -grid macros -layers {M4 M5}

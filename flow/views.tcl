@@ -100,6 +100,8 @@ switch $step {
     # Each pin shape is put on the edge of the L that it touches. Edges follow the
     # outline counterclockwise from the southwest corner, and pins on an edge go from
     # west to east or from south to north. Supply stripes come last, from west to east.
+    # A stripe is filed as area even where it ends near an edge, as those under the
+    # notch do, 0.072 um below its floor.
     source $root/flow/outline.tcl
     set outline [l_outline]
     set width [dict get $outline die_x1]
@@ -119,6 +121,7 @@ switch $step {
     set dbu [[$block getTech] getDbUnitsPerMicron]
     set rows {}
     foreach bterm [$block getBTerms] {
+      set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
       foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {
           set x0 [expr {double([$box xMin]) / $dbu}]
@@ -131,7 +134,7 @@ switch $step {
           set rank [expr {[llength $edges] / 2}]
           set along $x
           set index 0
-          foreach {edge line} $edges {
+          foreach {edge line} [expr {$supply ? {} : $edges}] {
             lassign $line axis at low high
             if {$axis eq "x"} {
               set gap [expr {min(abs($x0 - $at), abs($x1 - $at))}]

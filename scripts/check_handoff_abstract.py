@@ -5,8 +5,8 @@ Usage: python3 scripts/check_handoff_abstract.py LEF PINS_CSV GDS
 The LEF's size must be the die's bounding box, its pins must be those of the pin
 list and of the GDS (name, layer and rectangle), its obstructions and pins must
 cover every shape of the GDS on M1 to M7, and it may name no layer above M7. The
-pin list must run by edge, in the documented order, and along each edge. Exits 1
-on any miss, and on a file that it cannot read.
+pin list must run by edge, in the documented order, and along each edge, with every
+supply pin as edge area. Exits 1 on any miss, and on a file that it cannot read.
 """
 
 import csv
@@ -22,6 +22,7 @@ LABEL_DATATYPE = 2
 DIE_LAYER = (235, 0)
 EDGES = ["south", "east", "notch_south", "notch_west", "north", "west", "area"]
 REACH_UM = 0.1
+SUPPLY_USES = {"POWER", "GROUND"}
 
 failures = []
 
@@ -32,7 +33,7 @@ def fail(message):
 
 
 def read_lef(path):
-    """Size, pins as {name: (direction, [(layer, box)])} and obstructions as {layer: [box]}, in nm."""
+    """Size, pins as {name: (direction, [(layer, box)], use)} and obstructions as {layer: [box]}, in nm."""
     size = None
     pins = {}
     obstructions = {}
@@ -50,9 +51,11 @@ def read_lef(path):
                 size = (round(float(words[1]) * 1000), round(float(words[3]) * 1000))
             elif key == "PIN":
                 pin = words[1]
-                pins[pin] = [None, []]
+                pins[pin] = [None, [], None]
             elif key == "DIRECTION" and pin:
                 pins[pin][0] = words[1]
+            elif key == "USE" and pin:
+                pins[pin][2] = words[1]
             elif key == "OBS":
                 in_obs = True
             elif key == "LAYER":
@@ -116,11 +119,11 @@ def edge_lines(outline):
     }
 
 
-def edge_of(box_um, lines):
-    """The edge that a pin rectangle touches and its place along it; supply stripes are 'area'."""
+def edge_of(box_um, lines, supply):
+    """The edge that a pin rectangle touches and its place along it; a supply pin is 'area' wherever it lies."""
     x0, y0, x1, y1 = box_um
     x, y = (x0 + x1) / 2, (y0 + y1) / 2
-    for name in EDGES[:-1]:
+    for name in [] if supply else EDGES[:-1]:
         axis, at, low, high = lines[name]
         if axis == "x":
             gap, inside, along = min(abs(x0 - at), abs(x1 - at)), low <= y <= high, y
@@ -168,7 +171,7 @@ def main():
 
     # PINS: LEF AGAINST GDS
     lef_shapes = set()
-    for name, (direction, shapes) in lef_pins.items():
+    for name, (direction, shapes, _) in lef_pins.items():
         if not shapes:
             fail(f"LEF pin {name} has no shape")
         for layer, box in shapes:
@@ -193,7 +196,7 @@ def main():
         fail(f"LEF pin {item[0]} on {item[1]} at {[value / 1000 for value in item[2:]]} has no equal pin shape in the GDS")
     for item in sorted(gds_shapes - lef_shapes)[:10]:
         fail(f"GDS pin {item[0]} on {item[1]} at {[value / 1000 for value in item[2:]]} has no equal pin shape in the LEF")
-    for name, (direction, shapes) in sorted(lef_pins.items()):
+    for name, (direction, shapes, _) in sorted(lef_pins.items()):
         places = [point for layer, _ in shapes for point in labels.get((name, layer), [])]
         if not any(box.left <= x <= box.right and box.bottom <= y <= box.top
                    for _, box in shapes for x, y in places):
@@ -225,7 +228,7 @@ def main():
     directions = {}
     for row in rows:
         directions.setdefault(row["pin"], set()).add(row["direction"])
-    for name, (direction, _) in sorted(lef_pins.items()):
+    for name, (direction, _, _) in sorted(lef_pins.items()):
         listed = directions.get(name, set())
         if listed and listed != {direction}:
             fail(f"pin {name} is {direction} in the LEF and {'/'.join(sorted(listed))} in the pin list")
@@ -233,9 +236,11 @@ def main():
     # PIN ORDER
     previous = None
     for number, row, box in placed:
-        edge, along = edge_of(box, lines)
+        supply = lef_pins[row["pin"]][2] in SUPPLY_USES
+        edge, along = edge_of(box, lines, supply)
         if row["edge"] != edge:
-            fail(f"{pins_path}:{number}: {row['pin']} is on the {edge} edge, listed as {row['edge']}")
+            where = "a supply pin, filed as area" if supply else f"on the {edge} edge"
+            fail(f"{pins_path}:{number}: {row['pin']} is {where}, listed as {row['edge']}")
             continue
         place = (EDGES.index(edge), along)
         if previous is not None and place < previous[0]:
@@ -254,7 +259,7 @@ def main():
         for box in obstructions.get(layer, []):
             cover.insert(db.Box(round(box.left / to_nm), round(box.bottom / to_nm),
                                 round(box.right / to_nm), round(box.top / to_nm)))
-        for _, (_, shapes) in lef_pins.items():
+        for _, (_, shapes, _) in lef_pins.items():
             for pin_layer, box in shapes:
                 if pin_layer == layer:
                     cover.insert(db.Box(round(box.left / to_nm), round(box.bottom / to_nm),
