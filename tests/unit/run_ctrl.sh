@@ -11,7 +11,7 @@ for count in $slices; do
   mkdir -p "$dir"
   # Large functions stay whole: when Verilator splits the bench's initial block, a fork
   # can lose its join counter.
-  if ! verilator --binary --timing -j 4 -O2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --assert --x-assign unique --x-initial unique \
+  if ! verilator --binary --timing -j "${UNIT_JOBS:-4}" -O2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --assert --x-assign unique --x-initial unique \
        --output-split-cfuncs 0 \
        --top-module tb_ctrl -GSLICES="$count" -Mdir "$dir" \
        "$root/tests/unit/tb_ctrl.sv" "$rtl_dir/rre_pkg.sv" $(ls "$rtl_dir"/*.sv | grep -v rre_pkg.sv) \

@@ -2,7 +2,7 @@
 # Builds and runs the SLICES = 3 unit bench; the last line is BENCH PASS or BENCH FAIL.
 set -e
 cd "$(dirname "$0")/../.."
-out=build/tb/unit
+out=${UNIT_BUILD:-build}/tb/unit
 mkdir -p "$out"
 rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 models=$(ls models/*.sv)

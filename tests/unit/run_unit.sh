@@ -13,7 +13,7 @@ status=0
 
 for bench in $benches; do
   mkdir -p "$build/$bench"
-  if ! verilator --binary --timing -j 4 -O2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --assert \
+  if ! verilator --binary --timing -j "${UNIT_JOBS:-4}" -O2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --assert \
        --x-assign unique --x-initial unique \
        -I"$root/tests/unit" --top-module "$bench" -Mdir "$build/$bench" \
        "$root/tests/unit/$bench.sv" $rtl $models > "$build/$bench/build.log" 2>&1; then

@@ -436,6 +436,26 @@ module tb_ctrl;
           $sformatf("completion %h, expected qpi %0d psn %0d length %0d status %0d", seen, qpi, psn, length, status));
   endtask
 
+  // The first completion of the QP, wherever it stands among those of other QPs.
+  task automatic expect_cq_of_qp(input int qpi, input int psn, input int length, input int status, input bit last);
+    int at;
+    qpi = qp(qpi);
+    at = -1;
+    foreach (cq_seen[c]) begin
+      if (at < 0 && cq_seen[c][63:56] == 8'(qpi)) begin
+        at = c;
+      end
+    end
+    if (at < 0) begin
+      check(1'b0, $sformatf("missing completion of qpi %0d psn %0d", qpi, psn));
+      return;
+    end
+    check(cq_seen[at] == {8'(qpi), 24'(psn), 29'(length), 2'(status), last},
+          $sformatf("completion %h, expected qpi %0d psn %0d length %0d status %0d", cq_seen[at], qpi, psn, length, status));
+    cq_seen.delete(at);
+    cq_cycle.delete(at);
+  endtask
+
   task automatic expect_ack(input int qpi, input int psn);
     logic [31:0] seen;
     qpi = qp(qpi);
@@ -833,9 +853,9 @@ module tb_ctrl;
     expect_quiet("registrations with retirements between them");
   endtask
 
-  // A read that finishes done clears its QP's retry count, so with a limit of one a gap
+  // The packet that fills a gap clears its QP's retry count, so with a limit of one a gap
   // in a later read is asked for again instead of closing the QP.
-  task automatic count_cleared_by_done();
+  task automatic count_cleared_by_accept();
     logic [31:0] value;
     ring_access(1'b1, 8'h01, 32'd1, value);
     check(value == 32'd1, "ring: CONTROL write");
@@ -861,7 +881,7 @@ module tb_ctrl;
     expect_ack(110, 7001);
     expect_cq(110, 7002, 300, 0, 1'b1);
     expect_ack(110, 7003);
-    expect_quiet("retry count cleared by a done read");
+    expect_quiet("retry count cleared by an accepted packet");
     ring_access(1'b1, 8'h01, 32'd7, value);
     check(value == 32'd7, "ring: CONTROL restored");
   endtask
@@ -1123,9 +1143,9 @@ module tb_ctrl;
     check(latency[0] <= 11 && latency[1] <= 11, "latency over 11 cycles");
   endtask
 
-  // READs of one QP stream in while two others see a gap in every read: each gap checks
-  // the retry count and each read that finishes clears it, so checks, clears and walks
-  // compete with registration for the sequencer.
+  // READs of one QP stream in while two others see a gap in every read, so the walks
+  // that retire the finished reads compete with registration for the sequencer while
+  // every gap is checked against the retry count.
   task automatic registration_under_load();
     int gap_qps [2];
     int gap_reads [$];
@@ -1226,6 +1246,8 @@ module tb_ctrl;
   // request is dropped unchecked, and one whose check meets the OPEN in the input
   // register is dropped after the check. No request may be offered for a read that
   // the OPEN flushed, but for one checked in the two cycles before the OPEN is seen.
+  // The check rarely meets an OPEN that is taken at once, so the last case holds the
+  // OPEN behind two flushes whose packets wait on hw_.
   int cancel_count = 0;
   int drop_count = 0;
 
@@ -1237,6 +1259,7 @@ module tb_ctrl;
   task automatic reissues_across_open();
     int open_taken;
     int cancels_before;
+    int cancels_waiting;
     // Dropped unchecked in the queue
     open_qp(61, 100, 1);
     open_qp(62, 200, 1);
@@ -1289,6 +1312,52 @@ module tb_ctrl;
       expect_cq(62, 1000 * d + 1000, 400, 2, 1'b1);
       expect_quiet("reissue across OPEN");
     end
+    // Checked while the OPEN waits behind two draining flushes
+    cancels_waiting = cancel_count;
+    open_qp(63, 100, 1);
+    open_qp(2, 200, 1);
+    open_qp(61, 300, 1);
+    open_qp(62, 400, 1);
+    send_req(1'b0, 63, 100, 2, 0, 64'h3D3000, 64'hF6000, 400, 1'b1);
+    send_req(1'b0, 2, 200, 2, 0, 64'h3D4000, 64'hF7000, 400, 1'b1);
+    send_req(1'b0, 61, 300, 2, 0, 64'h3D5000, 64'hF8000, 400, 1'b1);
+    send_req(1'b0, 62, 400, 2, 0, 64'h3D6000, 64'hF9000, 400, 1'b1);
+    send_req(1'b0, 62, 402, 2, 0, 64'h3D7000, 64'hFA000, 400, 1'b1);
+    idle(registration_bound);
+    hw_tready = 1'b0;
+    retry_ready = 1'b0;
+    send_packet(63, 100, 0, 1'b0, 256);
+    send_packet(2, 200, 0, 1'b0, 256);
+    idle(10);
+    open_qp(63, 1100, 1);
+    open_qp(2, 1200, 1);
+    send_packet(61, 301, 2, 1'b0, 400 - 256);
+    send_packet(62, 401, 2, 1'b0, 400 - 256);
+    idle(30);
+    open_qp(62, 1400, 1);
+    send_packet(62, 403, 2, 1'b0, 400 - 256);
+    idle(30);
+    check(dut.u_retire.in_valid && dut.u_retire.in_op && dut.u_retire.in_qpi == 8'(qp(62)) && &dut.u_retire.record_busy,
+          "reissues across OPEN: the OPEN does not wait behind two draining flushes");
+    check(retry_valid && retry_qpi == 8'(qp(61)) && dut.u_retire.retry_fill == 2'd3,
+          "reissues across OPEN: the two requests do not wait behind a held one");
+    retry_ready = 1'b1;
+    idle(30);
+    check(cancel_count == cancels_waiting + 2,
+          $sformatf("reissues across OPEN: %0d of 2 requests dropped on meeting the waiting OPEN", cancel_count - cancels_waiting));
+    hw_tready = 1'b1;
+    idle(100);
+    send_packet(61, 300, 0, 1'b0, 256);
+    idle(60);
+    hw_seen.delete();
+    expect_retry(61, 300, 1, 64'hF8000, 256);
+    expect_cq_of_qp(63, 100, 400, 2, 1'b1);
+    expect_cq_of_qp(2, 200, 400, 2, 1'b1);
+    expect_cq_of_qp(62, 400, 400, 2, 1'b1);
+    expect_cq_of_qp(62, 402, 400, 2, 1'b1);
+    expect_cq_of_qp(61, 300, 400, 0, 1'b1);
+    expect_ack(61, 301);
+    expect_quiet("reissues checked while an OPEN waits");
     check(cancel_count > cancels_before, "reissues across OPEN: no checked request met a waiting OPEN");
     $display("reissues across OPEN: %0d dropped unchecked, %0d dropped after the check", drop_count, cancel_count - cancels_before);
   endtask
@@ -1535,7 +1604,7 @@ module tb_ctrl;
     walk_over_ready();
     probe_after_wrap();
     registrations_with_retirements();
-    count_cleared_by_done();
+    count_cleared_by_accept();
     throughput();
     random_traffic(1);
     random_traffic(2);
