@@ -11,7 +11,7 @@ bits of the microarchitecture cycle by cycle against a sequential reference.
 
 Both are built and run by the make fragment ``model/model.mk``::
 
-    make -f model/model.mk model        # both models, rules as now specified
+    make -f model/model.mk model        # every run below
     make -f model/model.mk model-cex    # every restored faulty rule must fail
 
 The fragment installs ``rumur`` if it is missing, compiles the generated C
@@ -19,6 +19,42 @@ with ``cc -O2 -mcx16`` and runs each checker on four threads with a limit of
 300 s. A run passes only if the checker exits cleanly, prints its state count
 and "No error found", and every cover property was hit. Results go to
 ``build/model/``.
+
+Runs
+----
+
+The message-level model is too large to check every rule at one size within
+five minutes, so it is run four times with different constants. The fragment
+writes a copy of the model per run with those constants set. A cover that a
+run cannot reach, with its network or its sizes, is left out of that copy by
+name. The checker counts an unhit cover as an error and then skips the
+liveness proof, so leaving it in would cost the proof.
+
+================================= ======================================== =====================================
+run                               set in the copy                          checks
+================================= ======================================== =====================================
+``rre_protocol``                  nothing                                  every property on a lossy network
+``rre_protocol_reordering``       a network that only reorders, gap        that reordering alone never closes
+                                  requests free (rule change 10), reissue  a QP, with the proposed retry count
+                                  queue of 2, 2 headers past the slice,
+                                  OPEN waits
+``rre_protocol_reordering_limit`` as above, but every request counts, and  that the retry count as now
+                                  a retry limit of 2                       specified holds once the limit
+                                                                           reaches the queue depth
+``rre_protocol_drain``            ingress, flushes of other QPs, one read, the drain records against the
+                                  one pool entry and one read entry,       reissue queue and ingress, and
+                                  reissue queue of 2, 2 headers past the   deadlock freedom of the
+                                  slice, OPEN waits                        retry-limit close
+``rre_pipeline``                  nothing                                  slots, bypasses and fresh bits
+================================= ======================================== =====================================
+
+The covers left out are the retry-limit close, timer requests, retry-limit
+completions, answers that start inside a read, the clear of a non-zero count,
+a close flag forgotten by OPEN and requests dropped for a pending close in
+both reordering runs (the network loses nothing and the timer never expires),
+two requests in the queue and requests dropped for a waiting OPEN in
+``rre_protocol``, and stale headers in ``rre_protocol_drain``, which has one
+pool entry.
 
 Message-level model
 -------------------
@@ -28,41 +64,63 @@ the host memory.
 
 * The send side registers READs of 1 to ``MAX_PACKETS`` packets. A READ
   starts at the QP's next PSN or one after it, so that PSNs of other requests
-  can lie between two reads. An OPEN sets the QP's next PSN as its PSN.
-* The responder answers every READ and every reissue by PSN. The network may
+  can lie between two reads. An OPEN sets the QP's next PSN as its PSN. With
+  ``OPEN_WAITS`` an OPEN first waits in the registration register, which holds
+  off every READ until the OPEN takes effect.
+* The responder answers every READ and every request taken on ``retry_`` by
+  PSN, an answer as a new READ from the first PSN asked for. The network may
   lose any response, deliver it more than once and deliver responses in any
   order. At any moment the network may fall silent for good, after which
   every response, reissued ones too, is lost and only the retransmit timer
-  can move the engine on.
+  can move the engine on. With ``REORDERING_ONLY`` it neither loses nor
+  duplicates a response, and the timer never expires.
 * The engine classifies a response at the slice (refused, stray, or a hit
   that moves the expected PSN and yields a gap range), keeps up to
   ``FLIGHT_DEPTH`` headers past the slice, and decides them in order at the
-  pool (stale, duplicate, accepted). Accepted packets wait for ``hw_`` in a
-  queue of ``HOST_DEPTH``. Retirement follows each QP's list in registration
-  order and gives the completion, the acknowledgment of a done read and the
-  freeing of the pool entry. OPEN and the retry-limit close flush the QP with
-  the counting rule of the microarchitecture. The retransmit timer sends a
-  probe through the same header path, and every reissue counts toward the
-  retry limit.
+  pool (stale, duplicate, accepted). With ``INGRESS`` a response first waits
+  in ingress, and it is dispatched to the slice only while the reissue queue
+  has room for every push still possible. Accepted packets wait for ``hw_``
+  in a queue of ``HOST_DEPTH``. Retirement follows each QP's list in
+  registration order and gives the completion, the acknowledgment of a done
+  read and the freeing of the pool entry. The retransmit timer sends a probe
+  through the same header path.
+* Gap ranges and probes push requests into the reissue queue. The head is
+  checked, dropped or made, and a made request is offered on ``retry_`` until
+  it is taken. A request over the limit raises the QP's close flag and leaves
+  the queue. Every accepted packet and every OPEN clears the QP's retry count.
+* OPEN and the retry-limit close each wait for one of ``RECORD_COUNT`` drain
+  records. A record counts the packets in ingress, then the items past the
+  slice, then the packets queued for ``hw_``, and flushed reads retire once
+  their QP holds no record. With ``OTHER_QP_FLUSHES`` an OPEN or close of a
+  QP outside the model may take a free record at any moment.
 * The host memory records, per read, which packets were written.
 
 PSNs are modular. Every rule works on PSN differences, so each QP's PSNs are
 kept relative to its next PSN and the model needs no bound on the number of
 registrations.
 
+Sizes of the first run (the other runs change them as given under Runs):
+
 ============================ ======= =============================================
 size                         value   note
 ============================ ======= =============================================
-QPs                          1       2 in a separate run, see below
+QPs                          1       others only as flushes in the drain run
 pool entries                 2
 read entries per QP          2
 packets per read             1 to 2
 PSN space                    16      modular, 8 ahead and 8 behind
 retry limit                  1       ``CONTROL`` bits 2:0
-headers past the slice       2       headers and timer probes
+headers past the slice       1       headers and timer probes
 packets waiting for ``hw_``  2
+reissue queue                1       3 in the engine
+drain records                2
+packets in ingress           1       only with ``INGRESS``
 reads alive                  2       registered, or with responses in the network
 ============================ ======= =============================================
+
+A reissue queue of two is the smallest at which two requests of one QP wait
+together, and one packet in ingress with every record busy is the smallest
+picture of the circular wait of counterexample 9.
 
 Properties of the message-level model:
 
@@ -78,19 +136,30 @@ data                each packet is written once, to its own read's buffer, never
                     completion has every byte written
 order               the retire list follows registration order; each completion is
                     for the oldest uncompleted registration of its QP; an
-                    acknowledgment carries the read's last PSN; a reissue asks only
-                    for PSNs of one read of an open QP registered since its last
-                    OPEN, and only for the read that the gap or the probe was about
+                    acknowledgment carries the read's last PSN
+requests            a request that is made, whether sent or closing, is for an open
+                    QP, for PSNs of one unfinished read registered since the QP's
+                    last OPEN, and for the read that the gap or the probe was about,
+                    so it never counts against a QP opened after it arose; no request
+                    that reaches the check names a free pool entry; the classification
+                    takes no packet of its answer as an error; the reissue queue never
+                    overflows, although ingress does not count a header at offset 0 as
+                    a possible push
+retry limit         with a network that only reorders, no check finds the count at the
+                    limit (reordering runs only); a retry-limit close finds its QP open
 liveness            from every state every registered read can still complete, the
                     silent network included, so the timer alone finishes every read
 deadlock            no state without an enabled rule, but the idle state
 =================== ===================================================================
 
-Sixteen cover properties show that the interesting cases are reached: refused,
-stray, stale and duplicate responses, gap and timer reissues, reissues
-dropped for finished reads, the retry-limit close, OPEN flushing reads,
-headers accepted and written for flushed reads, and completions with each
-status.
+Cover properties show that the interesting cases are reached: refused,
+stray, stale and duplicate responses, gap and timer requests, two requests in
+the queue, requests dropped after their read retired, for a marked or a
+complete read, for a pending close and for a waiting OPEN, an answer that
+starts inside a read, a request taken on ``retry_`` after its read finished,
+the clear of a non-zero count by progress, the retry-limit close and a close
+flag forgotten by OPEN, OPEN flushing reads, headers accepted and written for
+flushed reads, and completions with each status.
 
 Pipeline model
 --------------
@@ -172,31 +241,45 @@ flush wait                   10      cycles
 free list                    any     the sequencer may be given any free entry
 ============================ ======= =============================================
 
+The retry count now sits in flip-flops of the retire unit rather than in row
+entry 0, and the reissue queue, the close flag and the drain records hold no
+slot of the macros that this model has. The pipeline model is therefore
+unchanged by the rules of the retry count, the reissue queue and the close.
+
 Results
 -------
 
 The last run of ``make -f model/model.mk model``, four threads:
 
-============== ============ ============= ======== ================================
-model          states       rules fired   time     result
-============== ============ ============= ======== ================================
-rre_protocol   1,570,563    10,267,210    103 s    no error, all 16 covers hit
-rre_pipeline   10,268,283   31,651,162    166 s    no error, all 9 covers hit
-============== ============ ============= ======== ================================
+=============================== ============ ============= ======== ===========================
+run                             states       rules fired   time     result
+=============================== ============ ============= ======== ===========================
+rre_protocol                    1,961,510    12,536,538    123 s    no error, every cover hit
+rre_protocol_reordering         153,904      576,015       7 s      no error, every cover hit
+rre_protocol_reordering_limit   178,052      662,094       8 s      no error, every cover hit
+rre_protocol_drain              1,393,866    7,665,215     62 s     no error, every cover hit
+rre_pipeline                    10,268,283   31,651,162    184 s    no error, all 9 covers hit
+=============================== ============ ============= ======== ===========================
 
-About 74 of the 103 s of the message-level model go to the liveness proof.
-The whole target took 4 min 40 s with compilation.
+The whole target took 7 min 17 s with compilation. ``make -f model/model.mk
+model-cex`` shows all ten counterexamples below again, each with the property
+named in its section.
 
-We also ran the message-level model once with two QPs (pool of 2, 2 reads
-alive, 1 header past the slice, 1 packet waiting for ``hw_``): 5,524,709
-states, no error, 381 s. It is not part of the target because it exceeds
-five minutes. The pipeline model with the retry-limit close and refused READs
-switched on (``RETRY_LIMIT_CLOSE`` and ``REFUSED_READS``) was run once the
-same way: 20,067,791 states, no error, all covers hit, 341 s. The pipeline
-model with two QPs did not finish within 15 minutes and was not checked.
+With rule change 10 a network that only reorders can no longer close a QP
+at all, since only timer requests count and the timer never expires there.
+The run ``rre_protocol_reordering`` therefore shows mainly that every other
+property and the liveness proof hold with the change and two requests in the
+queue. We ran the first run once with the change as well (``GAP_REQUESTS_COUNT``
+set to ``false``): no error, every cover hit, 1,945,682 states, 130 s.
 
-``make -f model/model.mk model-cex`` shows all seven counterexamples below
-again, each with the property named in its section.
+We also ran the reordering run once with every request counting, a retry
+limit of 2, three reads, three pool entries and read entries, and a reissue
+queue of three. It found counterexample 10 at the limit of 2 (17 steps, 4.6
+million states, 88 s, not a shortest trace). The first run with two headers
+past the slice and one packet waiting for ``hw_`` passed in 284 s (4.1 million
+states), too close to the limit for the target. An earlier state of the
+model with two of each did not finish within 300 s. A run with two QPs and the pipeline run with the
+retry-limit close were not repeated for the present rules.
 
 Decisions of the modelling
 --------------------------
@@ -208,22 +291,44 @@ given here, and each belongs in the specification.
   The engine's rules must hold for any order, not only for in-order delivery
   with losses.
 * A QP's READs are registered in increasing PSN order. PSNs of other requests
-  may lie between them.
+  may lie between them. The send side reuses no PSN of a read while a
+  response of it may still arrive or while a request for it is offered or
+  taken on ``retry_``, since the answer to that request is a response too.
+  Requests that wait behind the head are hidden from it.
 * A read that is complete but whose bytes have not all left on ``hw_`` when
   an OPEN arrives finishes flushed.
 * A flush marks every unfinished read of the QP and clears its valid bits at
   once, but leaves the ring's head and count alone. A flushed read keeps its
   ring position until it retires, and its retirement advances the head. A
   refused read holds no read entry, and its retirement leaves the ring alone.
-* The flush waits for the headers past the slice of every QP, then for every
-  packet decided by then to leave the payload path, as the microarchitecture
-  counts them.
+* A flush takes a drain record only when it marks a read. The record waits
+  for every packet taken at ``rsp_`` before the flush to be decided and, if
+  accepted, to leave on ``hw_``. It counts stage by stage, so a timer probe
+  dispatched behind a counted packet may be waited for as well, which only
+  delays the record.
 * The expected PSN moves at the slice for every header that hits a read,
   before the pool has decided it.
 * The retransmit timer may expire at any moment while its QP has a read
-  outstanding. A QP has at most one probe on its way.
-* A reissue counts toward the retry limit when the request is made. A
-  request that would exceed the limit closes the QP and is not sent.
+  outstanding. A QP has at most one probe on its way. In a network that only
+  reorders the timer never expires, since a response later than the timer is
+  indistinguishable from a lost one.
+* A packet may wait in ingress for any number of steps, also while the queue
+  has room, and a timer probe may pass it. Ingress counts the new item as a
+  possible push unless it is at offset 0 of its read, and items past the
+  slice unless they carry no gap range.
+* The check of the head is one step. It reads the retry count as it stands
+  after every clear so far, which covers both outcomes that the
+  specification allows for a check near a clear.
+* A request is dropped at the head when its read has retired while it
+  waited (the engine kills it then), when its read carries a mark (refused,
+  flushed or retry limit), when the read is complete and its last packet has
+  left on ``hw_``, when its QP's close flag is up, or when an OPEN of its QP
+  waits. A request that names a free pool entry at the check is an error.
+* The responder answers a taken request as a new READ from the first PSN
+  asked for. Only these answers carry opcodes in the model, and each is
+  checked against the error class at its place in the read.
+* A close flag waits for any free drain record, and an OPEN of the QP lowers
+  it. An OPEN waits for a free record too.
 * Every header that reads the context writes context A in its odd slot, with
   its expected PSN unchanged for a stray. The fresh bit of a QP is cleared by
   the header that reads it set.
@@ -243,7 +348,11 @@ Counterexamples
 
 Each counterexample below was found with the rule as first written, and the
 model keeps that rule behind a switch (a constant set to ``true`` for the
-rule now specified, ``false`` for the faulty one).
+rule that the runs check, ``false`` for the faulty one). Counterexample 10 is
+the exception: its switch ``GAP_REQUESTS_COUNT`` is ``true`` for the rule as
+the interface specification now states it, which is the faulty one, and only
+the reordering run sets it to ``false``. Traces are the shortest ones found
+on one thread by ``model-cex``.
 
 1. Reissue for a read that has finished
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -251,59 +360,54 @@ rule now specified, ``false`` for the faulty one).
 Switch ``RETRY_NEEDS_UNFINISHED_READ`` in the message-level model; test case
 ``tests/cases/model_cex_1.txt``.
 
-Shortest trace: a READ is registered for a QP that was never opened and is
-refused. Before it retires (its completion can wait behind earlier reads or a
-low ``cq_ready``), the timer expires and probes it. Its window is empty, so
-the pool asks for its only packet on ``retry_``, for a closed QP, and counts
-the request. Two further traces break the same property once the timer is
-restricted to unfinished reads of open QPs. We found them with temporary
-copies of the model that restricted the timer, and only the rule above is
-kept behind the switch. In one, a probe is on its way
-when an OPEN flushes its read. In the other, the second packet of a
-two-packet read arrives first, its header leaves the slice with a gap range,
-an OPEN flushes the read, and the header, accepted at the pool as the
-specification allows, sends its gap request for the flushed read. The OPEN
+Shortest trace (4 steps): a READ is registered for a QP that was never opened
+and is refused. Before it retires (its completion can wait behind earlier
+reads or a low ``cq_ready``), the timer expires and probes it. Its window is
+empty, so the pool pushes a request for its only packet, and the check at
+the head makes it for a closed QP. Two further traces break the same property
+once the timer is restricted to unfinished reads of open QPs. In one, a probe
+is on its way when an OPEN flushes its read. In the other, the second packet
+of a two-packet read arrives first, its header leaves the slice with a gap
+range, an OPEN flushes the read, and the header, accepted at the pool as the
+specification allows, pushes its gap request for the flushed read. The OPEN
 has just cleared the retry count, so the request counts against the new
 connection.
 
-Verdict: the design rule is wrong. The reissue is for PSNs that belong to no
-current read, and it can spend the retry budget of a freshly opened QP.
+Verdict: the design rule was wrong. The request is for PSNs that belong to no
+current read, and it can spend the retry budget of a freshly opened QP. The
+drops at the head (interface specification, section Asking again) remove it.
 
 2. Timer probe of a read that retires on the way
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Switch ``PROBE_HOLDS_RETIREMENT``; test case ``tests/cases/model_cex_2.txt``.
 
-Trace: a READ R1 is registered while its QP is still closed, so it is
-refused, and the QP is then opened. The timer asks for a probe of R1, the
-QP's oldest read. Before the probe reaches the pool, R1 retires and frees its
-pool entry, and the next READ R2 takes that entry. The probe then reads R2's
-descriptor and its empty window and asks again for all of R2, on behalf of
-R1's timer. With the rule of counterexample 1 in place R2 is unfinished and
-its QP open, so the request is sent and counted. Nothing in the trace depends
-on R1 being refused: a done read whose last beat leaves ``hw_`` while the
-probe waits in the header queue retires the same way.
+Shortest trace (5 steps): a refused READ R1 is probed by the timer, retires
+while the probe is on its way and frees its pool entry. The probe then reads
+the freed entry and pushes a request for it. When a READ R2 takes the entry
+first, the probe reads R2's descriptor and its empty window and asks for all
+of R2 on behalf of R1's timer. Nothing in the trace depends on R1
+being refused: a done read whose last beat leaves ``hw_`` while the probe
+waits in the header queue retires the same way.
 
-Verdict: the design rule is wrong. The probe names a pool index, and the pool
-index may belong to another read by the time the probe is read.
+Verdict: the design rule was wrong. The probe names a pool index, and the
+pool index may belong to another read by the time the probe is read.
 
 3. An old response matches a new read
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Switch ``SEND_SIDE_AVOIDS_OLD_PSNS``; no test case.
 
-Trace (22 steps): a refused READ leaves a response in the network. Several
+Trace (23 steps): a refused READ leaves a response in the network. Several
 reads later the PSNs of the QP wrap, and a new READ covers the PSN of that
-response. The old response arrives, hits the new read, is accepted and its
-gap request names the new read; its payload would go to the new read's
-buffer.
+response. The old response arrives, hits the new read and is accepted, and its
+payload is written to the new read's buffer.
 
 Verdict: the model's send side was wrong. The engine cannot tell the two
-responses apart. The interface specification only forbids overlapping
-outstanding reads. It must also forbid the send side to register a READ on
-PSNs that a response of an older read of the QP may still carry. The model
-now keeps to that rule, and it is the constraint that the testbench's
-traffic generator must keep as well.
+responses apart. The send side must not register a READ on PSNs that a
+response of an older read of the QP may still carry, including the answers
+of requests that it took on ``retry_``. The model keeps to that rule, and it
+is the constraint that the testbench's traffic generator must keep as well.
 
 4. OPEN between two headers of one QP
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -320,7 +424,7 @@ A. With a QP that was open before, the same path gives H2 and every later
 header the expected PSN of before the OPEN, so gaps of the next reads are
 missed or invented.
 
-Verdict: the design rule is incomplete. The microarchitecture gives both the
+Verdict: the design rule was incomplete. The microarchitecture gave both the
 fresh bit and the bypass without their order, and the bypass first is wrong.
 
 5. Fresh bit looked up at the decision
@@ -339,7 +443,7 @@ half as zero, and is accepted as a packet of R1: its payload would be written
 after R1's completion, and its bit lands in R2's window, so R2 could
 complete without that packet.
 
-Verdict: the design rule is incomplete. The fresh bit must be captured with
+Verdict: the design rule was incomplete. The fresh bit must be captured with
 the window read, as the entry valid bits are captured with the row read.
 
 6. Fresh bit against the window bypass
@@ -356,7 +460,7 @@ half is still zeroed by the fresh bit, so H2 is accepted too and the packet
 would be written twice. With a two-packet read the second header overwrites
 the first's bit in the same way, and the read never completes.
 
-Verdict: the design rule is incomplete. When the header of the previous pair
+Verdict: the design rule was incomplete. When the header of the previous pair
 wrote the same pool entry, its half wins over the fresh bit.
 
 7. Descriptor macro read and written in one slot
@@ -370,13 +474,112 @@ it writes its descriptor, and in the same slot the retire unit reads the
 descriptor of a complete read at the head of a list. Both accesses go to the
 single-port descriptor macro of one bank.
 
-Verdict: the design rule is incomplete. The microarchitecture, section Slots,
-puts both the registration's descriptor write and the retirement's
+Verdict: the design rule was incomplete. The microarchitecture, section Slots,
+put both the registration's descriptor write and the retirement's
 descriptor read in the pool write slot without saying which waits.
+
+8. Answer to a reissue taken as an error
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Switch ``REISSUE_ANSWERS_ACCEPTED``; test case
+``tests/cases/model_cex_8.txt``.
+
+Trace (5 steps): an OPEN and a two-packet READ. The second packet arrives
+first and pushes a gap request for the first. The request is made, and the
+responder answers it as a new READ of one packet, with opcode only at offset
+0. The rule as first written wants first there, so the answer is an error
+and dropped. A probe from the lowest missing packet gives the same with
+opcode only at the last offset, where last was wanted.
+
+Verdict: the design rule was wrong, and the interface specification, section
+Taking a response, now takes every opcode that an answer can carry. The model
+checks the new rule for every request that it makes, but with reads of at
+most two packets no answer carries middle. For the engine's reads of up to 64
+packets the rule follows from the requests alone: every request lies inside
+one read, so an answer begins at an offset below the read's last one unless
+it is a single packet (first never stands at the last offset), ends above
+offset 0 unless it is a single packet (last never stands at offset 0), and
+has its middle packets strictly inside the read.
+
+9. Retry-limit close at the head of the reissue queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Switch ``CLOSE_LEAVES_QUEUE``, in the run ``rre_protocol_drain``; no test
+case.
+
+Trace (17 steps, deadlock): an OPEN and a two-packet READ. The second packet
+is taken into ingress. The network falls silent, and flushes of two other QPs
+take both drain records, each counting the packet in ingress. The timer
+probes the read three times. The first request is made and counts to the
+limit of 1, and the second finds the count at the limit and, under the first
+rule, waits at the head for a free drain record while the third waits behind
+it. The queue is full, so ingress may not dispatch the packet, so the records
+never drain, so the close never gets a record. An OPEN of the QP waits for a
+record as well. No rule can fire.
+
+In the model the packet waits in ingress by choice while the queue still has
+room, which the engine does not allow. The trace is therefore the circular
+wait of the rules, not a cycle-accurate trace of the first design.
+
+Verdict: the design rule was wrong. With the close flag (microarchitecture,
+section Reissue checks) the head leaves at once, and the run
+``rre_protocol_drain`` finds no deadlock and proves that every read can still
+complete.
+
+10. Reordering alone closes a QP
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Switch ``GAP_REQUESTS_COUNT``, set to ``true`` in the run
+``rre_protocol_reordering``; test case ``tests/cases/model_cex_7.txt``. This
+counterexample holds for the rule of the retry count as the interface
+specification now states it (section Asking again).
+
+Trace (11 steps, retry limit 1, nothing lost, no timer): an OPEN and two
+READs A and B of two packets. The second packet of A and the second packet
+of B arrive first, and both headers pass the slice with a gap range. Both are
+accepted, each clears the retry count, and each pushes a request. The request
+for A's first packet is made and raises the count to 1, and the request for
+B's first packet then finds the count at the limit and closes the QP. The
+first packets of A and B were only late.
+
+Each accepted packet clears the count, but the requests that it and the
+packets before it pushed are checked after the clear, and nothing clears the
+count between those checks. The reissue queue holds three, so three gap
+requests can be checked in a row without progress between them. A limit of 1
+or 2 can therefore be reached by reordering alone. With the limit at the
+queue depth the rule holds, which the run ``rre_protocol_reordering_limit``
+shows at the model's queue of two with a limit of 2, and the one-off run
+above shows the failure at a limit of 2 with a queue of three. The reset
+value of ``CONTROL`` is 7, so the failure needs a limit set below 3. In the
+engine a limit of 1 is enough whenever a request waits on a low
+``retry_ready`` while two later gaps arrive, as in the test case, and even
+with ``retry_ready`` high the first check may land after the second clear,
+which the specification leaves free.
+
+Verdict: the rule of the retry count is wrong for limits below the queue
+depth. The smallest change that removes the counterexample is that a gap
+request does not count toward the retry limit and is not checked against it,
+since the accepted packet that pushes it is progress. Only timer requests
+count. With that change a QP closes only after timer requests without
+progress, so reordering within the timer period can't close it, and both the
+reordering run and a one-off lossy run pass (Results). The alternative is to
+require a retry limit of at least 3 in ``CONTROL``.
 
 Other findings
 ~~~~~~~~~~~~~~
 
+* A request is made for an unfinished read and then offered until taken. A
+  read can finish while its request waits on ``retry_ready``, so a request can
+  be taken on ``retry_`` for a read that has already finished. The cover
+  "request taken after its read finished" is hit in every protocol run. By
+  the same rule a request made before an OPEN of its QP can be taken after
+  it. The interface allows both, since the check is when the request is
+  made. The send side must expect such a request, and it must not reuse its
+  PSNs before the answers are gone (counterexample 3).
+* Once a QP's close flag is up, its requests are dropped, and the close goes
+  ahead even when packets of the QP are accepted before a drain record is
+  free. The reads then finish with status retry limit although the QP made
+  progress.
 * At the stated slot timing no header is ever decided stale in the pipeline
   model. A freed entry's new descriptor is written after the pool read of
   every header that saw the old entry valid, so the tag check never decides.
@@ -390,7 +593,9 @@ Rule changes for the specification
 ----------------------------------
 
 These are the smallest changes that remove the counterexamples. With them the
-models pass.
+models pass. Changes 8 and 9 are in the interface specification and the
+microarchitecture as they now stand. Change 10 is not, and of the runs in the
+target only ``rre_protocol_reordering`` has it.
 
 1. Interface specification, section Asking again: "A request on ``retry_``,
    from a gap or from the timer, is sent only if its read has not finished
@@ -400,7 +605,8 @@ models pass.
    does not retire until the pool has answered the probe."
 3. Interface specification, section Registering a read: "The send side never
    registers a READ on PSNs that a response of an older read of the QP may
-   still carry."
+   still carry, an answer to a request offered or taken on ``retry_``
+   included."
 4. Microarchitecture, section Slots: "A header that finds its QP fresh takes
    its expected PSN from B, even when the header of the previous pair is of
    the same QP."
@@ -412,28 +618,50 @@ models pass.
 7. Microarchitecture, section Slots: "A retirement reads its descriptor only
    in a pool write slot that no registration uses; in a conflict it waits
    one pair."
+8. Interface specification, section Taking a response: an opcode is an error
+   only where no answer to a reissue can carry it.
+9. Microarchitecture, section Reissue checks: a retry-limit close leaves the
+   reissue queue at once and waits in a close flag of its QP for a drain
+   record.
+10. Interface specification, section Asking again: "Only requests of the
+    retransmit timer count toward the retry limit. A gap request follows an
+    accepted packet, which clears the count, and it neither counts nor is
+    checked against the limit."
 
 The decisions listed above should be stated as well.
 
 What the models leave out
 -------------------------
 
-* The pipeline model has one QP, so the bypass's QP compare and headers of
-  other QPs between two headers of one QP are not checked. Its run with two
-  QPs did not finish. The message-level model checks two QPs only in the
-  separate run above.
-* The pipeline model has no timer probes. The retry-limit close and refused
-  READs are behind the switches ``RETRY_LIMIT_CLOSE`` and ``REFUSED_READS``,
-  off in the target because the run then takes longer than five minutes.
+* The message-level model has one QP. Other QPs appear only as flushes that
+  take drain records, so requests of several QPs in one queue, the round
+  robin of the retire unit and the close flags of several QPs are not
+  checked. The pipeline model has one QP as well, so the bypass's QP compare
+  and headers of other QPs between two headers of one QP are not checked.
+* No single run has every feature. The lossy run has one header past the
+  slice, a reissue queue of one and an OPEN that takes effect at once. Two
+  requests in the queue on a lossy network, ingress and the flushes of other
+  QPs are checked only with one read at a time (``rre_protocol_drain``). The
+  target checks rule change 10 only on a network that reorders, and the
+  lossy run with it was made once.
+* Reads have at most two packets, so no answer carries middle, a read has at
+  most one gap request, and a gap request asks for one packet.
+* The engine's timing is not modelled. The check of the head reads the count
+  in one step, the done report comes with the last beat on ``hw_``, and a
+  packet may wait in ingress with room in the queue.
+* The pipeline model has no timer probes, no retry count and no reissue
+  queue. The retry-limit close and refused READs are behind the switches
+  ``RETRY_LIMIT_CLOSE`` and ``REFUSED_READS``, off in the target because the
+  run then takes longer than five minutes.
 * Neither model has the payload path, byte placement, bursts, PMTU and
-  lengths, the error class (at message level it drops a packet like a loss),
-  the opcode check, counters, the register ring or resets.
+  lengths, opcodes of packets other than answers to requests, the error class
+  for them (at message level an error drops a packet like a loss), counters,
+  the register ring or resets.
 * The timer is modelled as an event that can happen at any time; its age,
   the tick and the bound of two to three periods are not checked.
 * Registration head-of-line blocking on ``req_`` is not modelled; the send
-  side picks any registration that can be taken.
+  side picks any registration that can be taken, but for an OPEN that waits.
 * The ``cq_`` and ``ack_`` handshakes of one read are taken in one step, and
   no liveness is checked in the pipeline model.
 * The bound of 16 packets between ``rsp_`` and their packet-done report, and
-  the 16-pair rule for OPEN on a saturated slice, are not modelled. OPEN takes
-  any odd slot.
+  the 16-pair rule for OPEN on a saturated slice, are not modelled.

@@ -7,22 +7,45 @@ const
   MAX_PACKETS: 2;
   PSN_COUNT: 16;           -- PSN space, modular like the 24-bit one
   RETRY_LIMIT: 1;          -- CONTROL bits 2:0
-  FLIGHT_DEPTH: 2;         -- headers and probes between slice and pool
+  INGRESS_DEPTH: 1;        -- packets taken at rsp_ and not yet dispatched
+  FLIGHT_DEPTH: 1;         -- headers and probes between slice and pool
   HOST_DEPTH: 2;           -- accepted packets not yet taken by hw_
+  QUEUE_DEPTH: 1;          -- reissue queue, three in the engine
+  RECORD_COUNT: 2;         -- drain records
   READ_SLOTS: 2;           -- reads known to the send side or still in the network
+
+-- RUNS
+
+  -- The network only reorders: it neither loses nor duplicates a response,
+  -- and the retransmit timer never expires.
+  REORDERING_ONLY: false;
+  -- Packets wait in ingress before the slice, and flushes of QPs outside the
+  -- model take drain records. Without ingress a packet is dispatched as it
+  -- arrives.
+  INGRESS: false;
+  OTHER_QP_FLUSHES: false;
+  -- An OPEN waits in the registration register before it takes effect.
+  OPEN_WAITS: false;
 
 -- RULE SWITCHES
 
-  -- Each switch set to false restores a rule as the specification first
-  -- stated it, so that its counterexample can be shown again.
+  -- Each switch set to false restores a rule as it was first stated, so that
+  -- its counterexample can be shown again.
   RETRY_NEEDS_UNFINISHED_READ: true;
   PROBE_HOLDS_RETIREMENT: true;
   SEND_SIDE_AVOIDS_OLD_PSNS: true;
+  REISSUE_ANSWERS_ACCEPTED: true;
+  CLOSE_LEAVES_QUEUE: true;
+
+  -- Every request counts toward the retry limit, as the interface now states.
+  -- Set to false, only timer requests count.
+  GAP_REQUESTS_COUNT: true;
 
 type
   QpId: scalarset(QP_COUNT);
   PoolId: scalarset(POOL_SIZE);
   ReadId: scalarset(READ_SLOTS);
+  RecordId: scalarset(RECORD_COUNT);
   Psn: 0..PSN_COUNT-1;
   PacketCount: 1..MAX_PACKETS;
   Offset: 0..MAX_PACKETS-1;
@@ -30,6 +53,9 @@ type
   EntryIndex: 0..ENTRY_COUNT-1;
   PacketSet: array[Offset] of boolean;
   Status: enum {ACTIVE, FLUSHED, LIMIT, REFUSED};
+  Opcode: enum {FIRST, MIDDLE, LAST, ONLY};
+  HeadState: enum {WAITING, OFFERED, CLOSING};
+  DrainStage: enum {AT_INGRESS, AT_FLIGHT, AT_HOST};
 
   -- send side, responder and host memory
   ReadRecord: record
@@ -48,6 +74,7 @@ type
     length: 0..POOL_SIZE;
     next: Psn;
     opened: boolean;
+    opening: boolean;       -- an OPEN waits in the registration register
   end;
 
   -- engine
@@ -56,9 +83,7 @@ type
     expected: Psn;
     retries: 0..RETRY_LIMIT;
     probing: boolean;
-    draining: boolean;
-    drainFlight: 0..FLIGHT_DEPTH;
-    drainHost: 0..HOST_DEPTH;
+    closing: boolean;       -- close flag
   end;
 
   Entry: record
@@ -89,6 +114,11 @@ type
     length: 0..POOL_SIZE;
   end;
 
+  IngressItem: record
+    read: ReadId;
+    offset: Offset;
+  end;
+
   FlightItem: record
     probe: boolean;
     qp: QpId;
@@ -107,6 +137,26 @@ type
     completes: boolean;
   end;
 
+  Request: record
+    qp: QpId;
+    pool: PoolId;
+    dead: boolean;          -- its read retired while it waited
+    first: Psn;
+    count: PacketCount;
+    timer: boolean;
+    read: ReadId;           -- the read that the gap or the probe was about
+  end;
+
+  -- A record counts what lies ahead of the flush, stage by stage: the packets
+  -- in ingress, then the items past the slice, then the packets queued for hw_.
+  DrainRecord: record
+    busy: boolean;
+    other: boolean;         -- held by a flush of a QP outside the model
+    qp: QpId;
+    stage: DrainStage;
+    left: 0..INGRESS_DEPTH + FLIGHT_DEPTH + HOST_DEPTH;
+  end;
+
 var
   reads: array[ReadId] of ReadRecord;
   send: array[QpId] of SendQueue;
@@ -116,10 +166,16 @@ var
   slice: array[QpId] of Slice;
   pool: array[PoolId] of PoolEntry;
   retire: array[QpId] of RetireList;
+  ingress: array[0..INGRESS_DEPTH-1] of IngressItem;
+  ingressLength: 0..INGRESS_DEPTH;
   flight: array[0..FLIGHT_DEPTH-1] of FlightItem;
   flightLength: 0..FLIGHT_DEPTH;
   host: array[0..HOST_DEPTH-1] of HostItem;
   hostLength: 0..HOST_DEPTH;
+  queue: array[0..QUEUE_DEPTH-1] of Request;
+  queueLength: 0..QUEUE_DEPTH;
+  head: HeadState;
+  records: array[RecordId] of DrainRecord;
 
 -- PSN ARITHMETIC
 
@@ -157,10 +213,40 @@ begin
   return true;
 end;
 
+-- OPCODES
+
+-- opcode of packet j of a response of m packets
+function OpcodeOf(j: Offset; m: PacketCount): Opcode;
+begin
+  if m = 1 then return ONLY; end;
+  if j = 0 then return FIRST; end;
+  if j = m - 1 then return LAST; end;
+  return MIDDLE;
+end;
+
+-- error class of opcode o at offset k of a read of n packets
+function OpcodeError(o: Opcode; k: Offset; n: PacketCount): boolean;
+begin
+  if !REISSUE_ANSWERS_ACCEPTED then
+    return o != OpcodeOf(k, n);
+  end;
+  switch o
+  case FIRST:  return k = n - 1;
+  case MIDDLE: return k = 0 | k = n - 1;
+  case LAST:   return k = 0;
+  case ONLY:   return false;
+  end;
+end;
+
 -- READ BOOKKEEPING
 
 function ReadReferenced(r: ReadId): boolean;
 begin
+  for i: 0..INGRESS_DEPTH-1 do
+    if i < ingressLength then
+      if ingress[i].read = r then return true; end;
+    end;
+  end;
   for i: 0..FLIGHT_DEPTH-1 do
     if i < flightLength then
       if flight[i].read = r then return true; end;
@@ -170,6 +256,10 @@ begin
     if i < hostLength then
       if host[i].read = r then return true; end;
     end;
+  end;
+  -- the send side sees a request once it is offered on retry_
+  if queueLength > 0 & head = OFFERED then
+    if queue[0].read = r then return true; end;
   end;
   return false;
 end;
@@ -182,6 +272,16 @@ begin
     end;
   end;
   return false;
+end;
+
+function FreeRecord(): boolean;
+begin
+  return exists i: RecordId do !records[i].busy end;
+end;
+
+function Draining(q: QpId): boolean;
+begin
+  return exists i: RecordId do records[i].busy & !records[i].other & records[i].qp = q end;
 end;
 
 -- Idle fields are undefined after every step to keep the state count down.
@@ -213,20 +313,37 @@ begin
     if !context[q].open then
       undefine context[q].expected;
     end;
-    if context[q].draining & context[q].drainFlight = 0 & context[q].drainHost = 0 then
-      context[q].draining := false;
-    end;
-    if !context[q].draining then
-      undefine context[q].drainFlight;
-      undefine context[q].drainHost;
+  end;
+
+  for i: RecordId do
+    if !records[i].busy then
+      undefine records[i];
+      records[i].busy := false;
+    elsif records[i].other then
+      undefine records[i].qp;
     end;
   end;
 
+  for i: 0..INGRESS_DEPTH-1 do
+    if i >= ingressLength then undefine ingress[i]; end;
+  end;
   for i: 0..FLIGHT_DEPTH-1 do
     if i >= flightLength then undefine flight[i]; end;
   end;
   for i: 0..HOST_DEPTH-1 do
     if i >= hostLength then undefine host[i]; end;
+  end;
+  for i: 0..QUEUE_DEPTH-1 do
+    if i >= queueLength then
+      undefine queue[i];
+    elsif i = 0 & head = OFFERED then
+      undefine queue[i].pool;
+      undefine queue[i].dead;
+      undefine queue[i].timer;
+    elsif RETRY_NEEDS_UNFINISHED_READ & queue[i].dead then
+      undefine queue[i];
+      queue[i].dead := true;
+    end;
   end;
 
   -- Every rule works on PSN differences, so the PSNs of each QP are kept
@@ -261,13 +378,61 @@ begin
         end;
       end;
     end;
+    for i: 0..QUEUE_DEPTH-1 do
+      if i < queueLength then
+        if !isundefined(queue[i].qp) then
+          if queue[i].qp = q then
+            queue[i].first := PsnAdd(queue[i].first, shift);
+          end;
+        end;
+      end;
+    end;
+  end;
+end;
+
+-- DRAIN RECORDS
+
+-- A record moves to the next stage once the last item that it counted there
+-- has left it, and counts what that stage holds then.
+procedure Settle(i: RecordId);
+begin
+  if records[i].stage = AT_INGRESS & records[i].left = 0 then
+    records[i].stage := AT_FLIGHT;
+    records[i].left := flightLength;
+  end;
+  if records[i].stage = AT_FLIGHT & records[i].left = 0 then
+    records[i].stage := AT_HOST;
+    records[i].left := hostLength;
+  end;
+  if records[i].stage = AT_HOST & records[i].left = 0 then
+    records[i].busy := false;
+  end;
+end;
+
+procedure RecordStart(i: RecordId);
+begin
+  records[i].busy := true;
+  records[i].stage := AT_INGRESS;
+  records[i].left := ingressLength;
+  Settle(i);
+end;
+
+procedure RecordsPassed(s: DrainStage);
+begin
+  for i: RecordId do
+    if records[i].busy & records[i].stage = s then
+      records[i].left := records[i].left - 1;
+      Settle(i);
+    end;
   end;
 end;
 
 -- FLUSH AND CLOSE
 
+-- Callers wait for a free drain record first.
 procedure Flush(q: QpId; s: Status);
 var any: boolean;
+    taken: boolean;
 begin
   any := false;
   for i: 0..POOL_SIZE-1 do
@@ -284,77 +449,133 @@ begin
     undefine slice[q].entries[e].pool;
   end;
 
-  -- headers past the slice must be decided, then the packets decided so far
-  -- must leave on hw_, before a flushed read may complete
+  -- headers taken before the flush must be decided, and the packets decided
+  -- so far must leave on hw_, before a flushed read may complete
   if any then
-    context[q].draining := true;
-    context[q].drainFlight := flightLength;
-    if flightLength = 0 then
-      context[q].drainHost := hostLength;
-    else
-      context[q].drainHost := 0;
+    taken := false;
+    for i: RecordId do
+      if !taken & !records[i].busy then
+        taken := true;
+        records[i].other := false;
+        records[i].qp := q;
+        RecordStart(i);
+      end;
     end;
+    assert taken "flush without a free drain record";
   end;
 end;
 
 procedure Close(q: QpId);
 begin
-  cover "retry limit closes a QP" context[q].open;
+  assert context[q].open "retry-limit close of a closed QP";
+  cover "retry limit closes a QP" true;
   context[q].open := false;
   Flush(q, LIMIT);
 end;
 
--- REISSUE
+-- REISSUE QUEUE
 
-procedure Reissue(q: QpId; p: PoolId; first: Psn; n: PacketCount; intended: ReadId);
-var found: boolean;
-    base: 0..PSN_COUNT-1;
+procedure Push(req: Request);
 begin
-  assert pool[p].allocated "reissue from a free pool entry";
-  assert pool[p].owner = intended "reissue for another read than the one asked about";
-  assert context[q].open "reissue on a closed QP";
-
-  -- the responder answers by PSN
-  found := false;
-  for r: ReadId do
-    if reads[r].used then
-      if reads[r].qp = q & !reads[r].completed then
-        base := Distance(reads[r].start, first);
-        if reads[r].current & base + n <= reads[r].count then
-          found := true;
-          if !silent then
-            for k: Offset do
-              if k >= base & k < base + n then
-                reads[r].network[k] := true;
-              end;
-            end;
-          end;
-        end;
-      end;
-    end;
+  assert queueLength < QUEUE_DEPTH "reissue request without room in the queue";
+  cover "two requests in the queue" queueLength > 0;
+  queue[queueLength] := req;
+  if GAP_REQUESTS_COUNT then
+    undefine queue[queueLength].timer;
   end;
-  assert found "reissue of PSNs outside the registered reads of the QP";
+  queueLength := queueLength + 1;
 end;
 
-procedure RequestRetry(q: QpId; p: PoolId; first: Psn; n: PacketCount; intended: ReadId);
+procedure Pop();
 begin
-  if RETRY_NEEDS_UNFINISHED_READ then
-    if !context[q].open | !pool[p].allocated then
-      cover "reissue dropped on a closed QP or a free entry" true;
-      return;
-    end;
-    if pool[p].status != ACTIVE then
-      cover "reissue dropped for a finished read" true;
-      return;
-    end;
+  for i: 0..QUEUE_DEPTH-1 do
+    if i + 1 < queueLength then queue[i] := queue[i + 1]; end;
   end;
+  queueLength := queueLength - 1;
+  undefine queue[queueLength];
+  head := WAITING;
+end;
 
-  if context[q].retries < RETRY_LIMIT then
-    context[q].retries := context[q].retries + 1;
-    Reissue(q, p, first, n, intended);
-  else
-    Close(q);
+-- items past the slice that may still push a request
+function Pushers(): 0..FLIGHT_DEPTH;
+var n: 0..FLIGHT_DEPTH;
+begin
+  n := 0;
+  for i: 0..FLIGHT_DEPTH-1 do
+    if i < flightLength then
+      if flight[i].probe | flight[i].gapCount > 0 then n := n + 1; end;
+    end;
   end;
+  return n;
+end;
+
+-- The queue must hold every push still possible once the item is dispatched.
+function Room(push: boolean): boolean;
+begin
+  if push then
+    return queueLength + Pushers() < QUEUE_DEPTH;
+  end;
+  return queueLength + Pushers() <= QUEUE_DEPTH;
+end;
+
+-- A request is checked when it reaches the head. It is dropped unchecked when
+-- its read has retired, is marked (refused, or flushed or closed with its QP),
+-- or is complete with its last packet gone on hw_, when its QP waits to be
+-- closed, or when an OPEN of its QP waits.
+function Dead(req: Request): boolean;
+var p: PoolId;
+begin
+  if req.dead then
+    cover "request dropped after its read retired" true;
+    return true;
+  end;
+  p := req.pool;
+  assert pool[p].allocated "reissue from a free pool entry";
+  if pool[p].status != ACTIVE then
+    cover "request dropped for a finished or flushed read" true;
+    return true;
+  end;
+  if pool[p].ready then
+    cover "request dropped for a complete read" true;
+    return true;
+  end;
+  if context[req.qp].closing then
+    cover "request dropped for a pending close" true;
+    return true;
+  end;
+  if send[req.qp].opening then
+    cover "request dropped for a waiting OPEN" true;
+    return true;
+  end;
+  return false;
+end;
+
+-- The made request must be one that the responder can answer for the read it
+-- was about.
+procedure CheckMade(req: Request);
+var r: ReadId;
+    base: 0..PSN_COUNT-1;
+begin
+  assert pool[req.pool].allocated "reissue from a free pool entry";
+  assert pool[req.pool].owner = req.read "reissue for another read than the one asked about";
+  assert context[req.qp].open "reissue on a closed QP";
+
+  r := req.read;
+  assert reads[r].qp = req.qp & !reads[r].completed
+    "reissue of PSNs outside the registered reads of the QP";
+  assert reads[r].current "reissue of PSNs outside the registered reads of the QP";
+  base := Distance(reads[r].start, req.first);
+  assert base + req.count <= reads[r].count
+    "reissue of PSNs outside the registered reads of the QP";
+
+  -- the responder answers as a new READ from the first PSN asked for
+  for j: Offset do
+    if j < req.count then
+      assert !OpcodeError(OpcodeOf(j, req.count), base + j, reads[r].count)
+        "answer to a reissue classified as an error";
+    end;
+  end;
+  cover "answer that starts inside a read" base > 0;
 end;
 
 -- CLASSIFICATION AT THE SLICE
@@ -416,11 +637,34 @@ begin
   flightLength := flightLength + 1;
 end;
 
+-- ARRIVAL
+
+-- A packet at offset 0 of its read cannot open a gap, so it needs no room.
+function Arrival(k: Offset): boolean;
+begin
+  if INGRESS then
+    return ingressLength < INGRESS_DEPTH;
+  end;
+  return flightLength < FLIGHT_DEPTH & Room(k > 0);
+end;
+
+procedure Arrive(r: ReadId; k: Offset);
+begin
+  if INGRESS then
+    ingress[ingressLength].read := r;
+    ingress[ingressLength].offset := k;
+    ingressLength := ingressLength + 1;
+  else
+    TakeResponse(r, k);
+  end;
+end;
+
 -- DECISION AT THE POOL
 
 procedure DecideHeader(item: FlightItem);
 var p: PoolId;
     h: HostItem;
+    req: Request;
 begin
   p := item.pool;
   if !(pool[p].qp = item.qp & pool[p].start = item.start) then
@@ -442,9 +686,20 @@ begin
   host[hostLength] := h;
   hostLength := hostLength + 1;
 
+  -- progress clears the retry count
+  cover "retry count cleared by progress" context[item.qp].retries > 0;
+  context[item.qp].retries := 0;
+
   if item.gapCount > 0 then
     cover "gap reissue" true;
-    RequestRetry(item.qp, p, item.gapFirst, item.gapCount, item.read);
+    req.qp := item.qp;
+    req.pool := p;
+    req.dead := false;
+    req.first := item.gapFirst;
+    req.count := item.gapCount;
+    req.timer := false;
+    req.read := item.read;
+    Push(req);
   end;
 end;
 
@@ -452,6 +707,7 @@ procedure DecideProbe(item: FlightItem);
 var p: PoolId;
     missing: boolean;
     lowest: Offset;
+    req: Request;
 begin
   p := item.pool;
   context[item.qp].probing := false;
@@ -468,7 +724,14 @@ begin
   end;
   if missing then
     cover "timer reissue" true;
-    RequestRetry(pool[p].qp, p, PsnAdd(pool[p].start, lowest), pool[p].count - lowest, item.read);
+    req.qp := pool[p].qp;
+    req.pool := p;
+    req.dead := false;
+    req.first := PsnAdd(pool[p].start, lowest);
+    req.count := pool[p].count - lowest;
+    req.timer := true;
+    req.read := item.read;
+    Push(req);
   end;
 end;
 
@@ -480,7 +743,7 @@ begin
   case ACTIVE:
     return Full(pool[p].window, pool[p].count) & pool[p].ready;
   case FLUSHED, LIMIT:
-    return !context[q].draining;
+    return !Draining(q);
   case REFUSED:
     return true;
   end;
@@ -514,6 +777,7 @@ begin
     send[q].length := 0;
     send[q].next := 0;
     send[q].opened := false;
+    send[q].opening := false;
   end;
   silent := false;
 
@@ -524,7 +788,7 @@ begin
     context[q].open := false;
     context[q].retries := 0;
     context[q].probing := false;
-    context[q].draining := false;
+    context[q].closing := false;
     slice[q].head := 0;
     slice[q].count := 0;
     for e: EntryIndex do slice[q].entries[e].valid := false; end;
@@ -532,10 +796,17 @@ begin
   end;
   undefine pool;
   for p: PoolId do pool[p].allocated := false; end;
+  undefine ingress;
+  ingressLength := 0;
   undefine flight;
   flightLength := 0;
   undefine host;
   hostLength := 0;
+  undefine queue;
+  queueLength := 0;
+  head := WAITING;
+  undefine records;
+  for i: RecordId do records[i].busy := false; end;
 end;
 
 -- SEND SIDE
@@ -543,6 +814,7 @@ end;
 ruleset q: QpId; p: PoolId; r: ReadId; n: PacketCount; skip: 0..1 do
   rule "register READ"
     !pool[p].allocated & !reads[r].used &
+    !(exists o: QpId do send[o].opening end) &
     (!context[q].open | slice[q].count < ENTRY_COUNT) &
     !(SEND_SIDE_AVOIDS_OLD_PSNS & PsnInUse(q, PsnAdd(send[q].next, skip), n))
   ==>
@@ -593,18 +865,33 @@ ruleset q: QpId; p: PoolId; r: ReadId; n: PacketCount; skip: 0..1 do
 end;
 
 ruleset q: QpId do
+  rule "OPEN taken into the registration register"
+    OPEN_WAITS & !(exists o: QpId do send[o].opening end)
+  ==>
+  begin
+    send[q].opening := true;
+    Tidy();
+  end;
+
+  -- An OPEN flushes with a drain record, so it waits for a free one.
   rule "OPEN"
-    true
+    (send[q].opening | !OPEN_WAITS) & FreeRecord()
   ==>
   var psn: Psn;
   begin
     psn := send[q].next;
     cover "OPEN flushes reads" exists p: PoolId do
       pool[p].allocated & pool[p].qp = q & pool[p].status = ACTIVE end;
+    cover "OPEN forgets a close flag" context[q].closing;
     Flush(q, FLUSHED);
     context[q].open := true;
     context[q].expected := psn;
     context[q].retries := 0;
+    context[q].closing := false;
+    -- first design, a close waiting at the head is forgotten
+    if !CLOSE_LEAVES_QUEUE & head = CLOSING then
+      if queue[0].qp = q then Pop(); end;
+    end;
 
     for r: ReadId do
       if reads[r].used then
@@ -612,6 +899,7 @@ ruleset q: QpId do
       end;
     end;
     send[q].opened := true;
+    send[q].opening := false;
     send[q].next := psn;
 
     Tidy();
@@ -622,24 +910,24 @@ end;
 
 ruleset r: ReadId; k: Offset do
   rule "deliver response"
-    !silent & reads[r].used & flightLength < FLIGHT_DEPTH & reads[r].network[k]
+    !silent & reads[r].used & reads[r].network[k] & Arrival(k)
   ==>
   begin
     reads[r].network[k] := false;
-    TakeResponse(r, k);
+    Arrive(r, k);
     Tidy();
   end;
 
   rule "deliver a duplicate"
-    !silent & reads[r].used & flightLength < FLIGHT_DEPTH & reads[r].network[k]
+    !REORDERING_ONLY & !silent & reads[r].used & reads[r].network[k] & Arrival(k)
   ==>
   begin
-    TakeResponse(r, k);
+    Arrive(r, k);
     Tidy();
   end;
 
   rule "lose response"
-    reads[r].used & reads[r].network[k]
+    !REORDERING_ONLY & reads[r].used & reads[r].network[k]
   ==>
   begin
     reads[r].network[k] := false;
@@ -650,7 +938,7 @@ end;
 -- From here on every response, reissued ones too, is lost, so only the
 -- retransmit timer can move the engine on.
 rule "network goes silent"
-  !silent
+  !REORDERING_ONLY & !silent
 ==>
 begin
   silent := true;
@@ -664,11 +952,27 @@ end;
 
 -- ENGINE
 
+rule "dispatch"
+  INGRESS & ingressLength > 0 & flightLength < FLIGHT_DEPTH & Room(ingress[0].offset > 0)
+==>
+var item: IngressItem;
+begin
+  item := ingress[0];
+  for i: 0..INGRESS_DEPTH-1 do
+    if i + 1 < ingressLength then ingress[i] := ingress[i + 1]; end;
+  end;
+  ingressLength := ingressLength - 1;
+  undefine ingress[ingressLength];
+
+  TakeResponse(item.read, item.offset);
+  RecordsPassed(AT_INGRESS);
+  Tidy();
+end;
+
 rule "decide at the pool"
   flightLength > 0 & hostLength < HOST_DEPTH
 ==>
 var item: FlightItem;
-    reached: array[QpId] of boolean;
 begin
   item := flight[0];
   for i: 0..FLIGHT_DEPTH-1 do
@@ -677,31 +981,13 @@ begin
   flightLength := flightLength - 1;
   undefine flight[flightLength];
 
-  for q: QpId do
-    reached[q] := false;
-    if context[q].draining then
-      if context[q].drainFlight > 0 then
-        context[q].drainFlight := context[q].drainFlight - 1;
-        reached[q] := context[q].drainFlight = 0;
-      end;
-    end;
-  end;
-
   if item.probe then
     DecideProbe(item);
   else
     DecideHeader(item);
   end;
 
-  -- a flush armed by this step already counted the remaining headers
-  for q: QpId do
-    if reached[q] & context[q].draining then
-      if context[q].drainFlight = 0 then
-        context[q].drainHost := hostLength;
-      end;
-    end;
-  end;
-
+  RecordsPassed(AT_FLIGHT);
   Tidy();
 end;
 
@@ -729,20 +1015,32 @@ begin
     pool[h.pool].ready := true;
   end;
 
-  for q: QpId do
-    if context[q].draining then
-      if context[q].drainFlight = 0 & context[q].drainHost > 0 then
-        context[q].drainHost := context[q].drainHost - 1;
-      end;
+  RecordsPassed(AT_HOST);
+  Tidy();
+end;
+
+-- An OPEN or a retry-limit close of another QP takes a record and counts the
+-- packets of every QP ahead of it.
+rule "flush of another QP"
+  OTHER_QP_FLUSHES & FreeRecord() & ingressLength + flightLength + hostLength > 0
+==>
+var taken: boolean;
+begin
+  taken := false;
+  for i: RecordId do
+    if !taken & !records[i].busy then
+      taken := true;
+      records[i].other := true;
+      RecordStart(i);
     end;
   end;
-
   Tidy();
 end;
 
 ruleset q: QpId do
   rule "retransmit timer"
-    retire[q].length > 0 & !context[q].probing & flightLength < FLIGHT_DEPTH
+    !REORDERING_ONLY &
+    retire[q].length > 0 & !context[q].probing & flightLength < FLIGHT_DEPTH & Room(true)
   ==>
   var item: FlightItem;
       p: PoolId;
@@ -778,7 +1076,6 @@ ruleset q: QpId do
     if done then
       assert Full(reads[r].written, reads[r].count) "done before every byte was written";
       assert pool[p].start = reads[r].start & pool[p].count = reads[r].count "ack with a wrong last PSN";
-      context[q].retries := 0;
       cover "read done" true;
     else
       cover "flushed completion" pool[p].status = FLUSHED;
@@ -803,6 +1100,13 @@ ruleset q: QpId do
       slice[q].head := (slice[q].head + 1) % ENTRY_COUNT;
       slice[q].count := slice[q].count - 1;
     end;
+    for i: 0..QUEUE_DEPTH-1 do
+      if i < queueLength & !(i = 0 & head != WAITING) then
+        if !queue[i].dead then
+          if queue[i].pool = p then queue[i].dead := true; end;
+        end;
+      end;
+    end;
     pool[p].allocated := false;
     undefine pool[p].owner;
     undefine pool[p].status;
@@ -811,11 +1115,90 @@ ruleset q: QpId do
 
     Tidy();
   end;
+
+  rule "close"
+    context[q].closing & FreeRecord()
+  ==>
+  begin
+    context[q].closing := false;
+    Close(q);
+    Tidy();
+  end;
+end;
+
+-- REISSUE
+
+rule "check the head"
+  queueLength > 0 & head = WAITING
+==>
+var req: Request;
+    q: QpId;
+begin
+  req := queue[0];
+  if RETRY_NEEDS_UNFINISHED_READ & Dead(req) then
+    Pop();
+  else
+    q := req.qp;
+    CheckMade(req);
+    if !GAP_REQUESTS_COUNT & !req.timer then
+      head := OFFERED;
+    elsif context[q].retries < RETRY_LIMIT then
+      context[q].retries := context[q].retries + 1;
+      head := OFFERED;
+    else
+      assert !REORDERING_ONLY "reordering alone closes a QP";
+      if CLOSE_LEAVES_QUEUE then
+        context[q].closing := true;
+        Pop();
+      else
+        head := CLOSING;
+      end;
+    end;
+  end;
+  Tidy();
+end;
+
+rule "retry_ takes the request"
+  queueLength > 0 & head = OFFERED
+==>
+var req: Request;
+    r: ReadId;
+    base: 0..PSN_COUNT-1;
+begin
+  req := queue[0];
+  r := req.read;
+  cover "request taken after its read finished" reads[r].completed;
+
+  -- the responder answers by PSN
+  if !silent then
+    base := Distance(reads[r].start, req.first);
+    for k: Offset do
+      if k >= base & k < base + req.count then
+        reads[r].network[k] := true;
+      end;
+    end;
+  end;
+  Pop();
+  Tidy();
+end;
+
+-- In the first design a close waited at the head of the queue for a drain
+-- record.
+rule "close at the head"
+  queueLength > 0 & head = CLOSING & FreeRecord()
+==>
+begin
+  Close(queue[0].qp);
+  Pop();
+  Tidy();
 end;
 
 rule "idle"
-  flightLength = 0 & hostLength = 0 &
-  forall q: QpId do retire[q].length = 0 end
+  ingressLength = 0 & flightLength = 0 & hostLength = 0 & queueLength = 0 &
+  forall q: QpId do
+    retire[q].length = 0 & !context[q].closing & !send[q].opening
+  end &
+  forall i: RecordId do !records[i].busy end
 ==>
 begin
 end;
