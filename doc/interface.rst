@@ -286,10 +286,11 @@ The timer expires between two and three periods of the register
 pending or a read to retire, the request is offered at most 61 cycles after the
 expiry, also while headers wait at ``rsp_`` and READs are registered.
 
-Each request on ``retry_`` counts toward the QP's retry limit (register
+Each timer request on ``retry_`` counts toward the QP's retry limit (register
 ``CONTROL``) until the QP makes progress: every accepted packet of the QP clears
-the count, and so does OPEN. A request that would exceed the limit is not sent:
-the QP is closed, and each of its outstanding reads finishes with status retry
+the count, and so does OPEN. A gap request follows a newly accepted packet, so
+it neither counts nor is held to the limit, unless the limit is 0. A request
+that would exceed the limit is not sent: the QP is closed, and each of its outstanding reads finishes with status retry
 limit, in order. The close takes effect once fewer than two earlier flushes are
 draining, and headers classified before then are taken as usual. Later
 responses of the QP are refused until the next OPEN. The count is cleared about seven cycles after the accepted packet's header is
@@ -354,8 +355,8 @@ OPEN with headers of the QP in flight                    each header is classifi
                                                          against the state before or
                                                          after the OPEN
 completion of two QPs ready in one cycle                 order free
-an accepted packet and a request of its QP made within   the request meets the count
-two cycles of the clear                                  before or after the clear
+an accepted packet and a timer request of its QP made    the request meets the count
+within two cycles of the clear                           before or after the clear
 a request made as its read's last packet is reported     sent or dropped
 written
 duplicate of an already finished read                    stray or stale, dropped

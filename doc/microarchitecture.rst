@@ -334,14 +334,17 @@ Reissue checks
 Each QP of a built slice has a retry count of three bits in flip-flops of the
 retire unit. An accepted packet of the QP clears it in the cycle in which the
 pool reports the accept, and so does the commit of an OPEN. A check that sends
-a request adds one.
+a timer request adds one. Gap requests neither count nor meet the limit, but for
+a limit of 0: each follows a newly accepted packet, and several gaps that
+reordering opens at once would otherwise spend a small limit with nothing lost.
 
 Reissue requests wait in a queue of three, which shifts toward its head, so
 ``retry_`` comes straight from the head's flip-flops. Each entry keeps the pool
-index of its read. The head is checked in two cycles: the first compares its
-QP's count with the limit, the second acts on the result. If the count was
-below the limit, the count goes up by one and the head drives ``retry_`` until
-it is taken, and it leaves the queue one cycle after the transfer. Otherwise
+index of its read and whether it is a timer request. The head is checked in
+two cycles: the first compares its QP's count with the limit, the second acts
+on the result. If the count was below the limit, or the head is a gap request,
+the head drives ``retry_`` until it is taken, a timer request adding one to the
+count, and it leaves the queue one cycle after the transfer. Otherwise
 the head leaves at once and sets its QP's close flag. A flagged QP waits for a
 free drain record and is closed by the sequencer, lowest QP first. A flush of
 the QP lowers its flag. The queue therefore never waits for a drain record, and

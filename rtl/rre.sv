@@ -237,6 +237,7 @@ module rre
   logic [31:0]                        retry_push_rkey;
   logic [DESC_LENGTH_W-1:0]           retry_push_length;
   logic [POOL_W-1:0]                  retry_push_pool;
+  logic                               retry_push_probe;
   logic                               retry_room;
 
   logic                               alloc_ready;
@@ -402,6 +403,7 @@ module rre
     .retry_push_rkey   (retry_push_rkey),
     .retry_push_length (retry_push_length),
     .retry_push_pool   (retry_push_pool),
+    .retry_push_probe  (retry_push_probe),
     .alloc_ready       (alloc_ready),
     .alloc_pool        (alloc_pool),
     .alloc             (alloc),
@@ -542,6 +544,7 @@ module rre
     .retry_push_rkey   (retry_push_rkey),
     .retry_push_length (retry_push_length),
     .retry_push_pool   (retry_push_pool),
+    .retry_push_probe  (retry_push_probe),
     .disp_any          (disp_any),
     .disp_qpi          (disp_qpi),
     .retry_room        (retry_room),

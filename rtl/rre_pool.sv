@@ -54,6 +54,7 @@ module rre_pool
   output logic [31:0]                         retry_push_rkey,
   output logic [DESC_LENGTH_W-1:0]            retry_push_length,
   output logic [POOL_W-1:0]                   retry_push_pool,
+  output logic                                retry_push_probe,
 
   // Free list
   output logic                                alloc_ready,
@@ -618,6 +619,7 @@ module rre_pool
     if (fields_valid) begin
       retry_push_qpi <= fields_qpi;
       retry_push_pool <= fields_pool;
+      retry_push_probe <= fields_probe;
       retry_push_psn <= fields_psn;
       retry_push_npkts <= fields_npkts;
       retry_push_remote <= fields_remote;

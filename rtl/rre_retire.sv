@@ -70,6 +70,7 @@ module rre_retire
   input  logic [31:0]                   retry_push_rkey,
   input  logic [DESC_LENGTH_W-1:0]      retry_push_length,
   input  logic [POOL_W-1:0]             retry_push_pool,
+  input  logic                          retry_push_probe,
 
   // Dispatch seen from ingress
   input  logic                          disp_any,
@@ -582,6 +583,7 @@ module rre_retire
 
   logic [RETRY_W-1:0]       retry_store [RETRY_DEPTH];
   logic [POOL_W-1:0]        retry_pool [RETRY_DEPTH];
+  logic [RETRY_DEPTH-1:0]   retry_probe;      // a timer request, which counts
   logic [RETRY_DEPTH-1:0]   retry_dead;
   logic [RETRY_DEPTH-1:0]   retry_match;
   logic                     push_match;
@@ -623,10 +625,12 @@ module rre_retire
       if (retry_push && retry_fill == 2'(i)) begin
         retry_store[i] <= {retry_push_qpi, retry_push_psn, retry_push_npkts, retry_push_remote, retry_push_rkey, retry_push_length};
         retry_pool[i] <= retry_push_pool;
+        retry_probe[i] <= retry_push_probe;
         retry_dead[i] <= shadow_dead[SHADOW-1] || push_match;
       end else if (retry_pop && i < RETRY_DEPTH - 1) begin
         retry_store[i] <= retry_store[i + 1];
         retry_pool[i] <= retry_pool[i + 1];
+        retry_probe[i] <= retry_probe[i + 1];
         retry_dead[i] <= retry_dead[i + 1] || retry_match[i + 1];
       end else begin
         retry_dead[i] <= retry_dead[i] || retry_match[i];
@@ -652,8 +656,8 @@ module rre_retire
 
   // RETRY COUNTS
   // One count per QP of a built slice. Every accepted packet of the QP clears it, and so
-  // does OPEN; a check that sends a request adds one. Accepts come in even cycles and
-  // so do commits, so both clears may land together.
+  // does OPEN; a timer request that is sent adds one. Accepts come in even cycles and so
+  // do commits, so both clears may land together.
   localparam int BUILT_QPS = 64 * SLICES;
 
   logic [2:0]         retry_count [BUILT_QPS];
@@ -673,9 +677,12 @@ module rre_retire
   // HEAD CHECK
   // The head's count is compared with the limit in one cycle and acted on in the next. A
   // dead head, one whose QP has an OPEN waiting in the input register, which flushes its
-  // read, and one whose QP already waits to close leave without counting. A head over
-  // the limit leaves at once and raises its QP's close flag, so the queue never waits
-  // for a drain record.
+  // read, and one whose QP already waits to close leave without counting. A gap request
+  // follows a newly accepted packet, so only timer requests count and meet the limit;
+  // several gaps opened by reordering alone would otherwise spend a small limit. A limit
+  // of zero still closes the QP at its first request of either kind. A request over the
+  // limit leaves at once and raises its QP's close flag, so the queue never waits for a
+  // drain record.
   logic               check_start;
   logic               check_send;
   logic               check_close;
@@ -701,7 +708,7 @@ module rre_retire
   assign check_start = head_valid && !retry_valid && !pop_due && !retry_pop && !check_busy;
   assign check_send = check_busy && !head_dead && !retry_match[0] && !open_waits && !check_closing && !check_over;
   assign check_close = check_busy && !head_dead && !retry_match[0] && !open_waits && !check_closing && check_over;
-  assign count_up = check_send;
+  assign count_up = check_send && retry_probe[0];
   assign count_up_qpi = head_qpi;
 
   always_ff @(posedge clk) begin
@@ -714,7 +721,7 @@ module rre_retire
 
   always_ff @(posedge clk) begin
     if (check_start) begin
-      check_over <= head_count >= cfg_retry_limit;
+      check_over <= (retry_probe[0] || cfg_retry_limit == '0) && head_count >= cfg_retry_limit;
       open_waits <= in_valid && in_op && in_qpi == head_qpi;
       check_closing <= head_closing;
     end
