@@ -289,10 +289,14 @@ are runs of ``faults`` (``+case=N``), which is part of the bench run
      - Reordering alone (1, 0, 3, 2, ...) spends the retry count, which only
        a read finishing done cleared, and closes the QP.
      - serious
-     - The count moves into flip-flops of the retire unit and every accepted
-       packet of the QP clears it, and so does OPEN.
-     - ``faults`` case 3: a 64-packet READ in pairs swapped; the protocol
-       model's reordering property.
+     - The count moves into flip-flops of the retire unit, and every accepted
+       packet of the QP clears it, and so does OPEN. Only timer requests count
+       and meet the limit, since the protocol model showed that two gaps
+       opened at once by reordering still spent a limit of 1 or 2 when every
+       request counted (counterexample 10). A gap request follows a newly
+       accepted packet, so the requests stay bounded by the packets received.
+     - ``faults`` case 3: a 64-packet READ in pairs swapped; the retry test's
+       two reads at a limit of 1; the protocol model's reordering runs.
    * - E4
      - The service encoder takes the lowest asking QP. A QP above others that
        keep finishing reads, or whose timers keep expiring, waits without
@@ -335,3 +339,22 @@ are runs of ``faults`` (``+case=N``), which is part of the bench run
      - moderate
      - Such an item counts as unable to push once the pool sees it.
      - ``faults`` case 8: 403 headers in 800 cycles, against 348 before.
+   * - E9
+     - The block's static drop reads 1.83% on VDD and 1.89% on VSS, over its
+       half of the 3% limit, at the 64x28 context macros: each draws about
+       4.9 mW with its clock pin, which one M6 strap of each net carried
+       sideways to the M7 stripes.
+     - serious
+     - A macro grid over each context macro (M5 every 1.152 um, three M6
+       straps a net) down to the M4 bars.
+     - Sign-off's ir check at the block's 1.5% limit (run 019).
+   * - E10
+     - The M7 stripe pitch, which is the block's supply pin pitch, was worked
+       out from each netlist's power, so a netlist change moved every supply
+       pin; seven stripes under the notch were filed under an edge among the
+       signal pins.
+     - moderate
+     - The pitch is a flow setting, 31.488 um as released, and the pin list
+       files every supply stripe as ``area``.
+     - ``make check-handoff``: the abstract check holds every supply pin to
+       ``area`` and fails on the released pin list (run 019).
