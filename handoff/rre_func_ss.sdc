@@ -31,14 +31,14 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # PORT BUDGETS
-# core_clk from its mean arrival at SS, the register pin gen_slice[0].u_slice.row_end[13][2]$_DFFE_PP_/CLK (early, late)
+# core_clk from its mean arrival at SS, the register pin u_rotate.carry_data[389]$_DFFE_PP_/CLK (early, late)
 set core {-clock core_clk}
-set core_early 305.344
-set core_late 358.813
-# ring_clk from its mean arrival at SS, the register pin u_csr.u_node.out_byte[0][2]$_DFFE_PP_/CLK (early, late)
+set core_early 297.653
+set core_late 349.972
+# ring_clk from its mean arrival at SS, the register pin u_csr.u_node.response_data[9]$_DFFE_PP_/CLK (early, late)
 set ring {-clock ring_clk}
-set ring_early 144.035
-set ring_late 166.726
+set ring_early 203.478
+set ring_late 238.859
 
 # response stream
 set rsp_inputs [get_ports {rsp_tvalid rsp_tdata* rsp_tkeep* rsp_tlast rsp_tuser*}]
