@@ -30,31 +30,44 @@ run cannot reach, with its network or its sizes, is left out of that copy by
 name. The checker counts an unhit cover as an error and then skips the
 liveness proof, so leaving it in would cost the proof.
 
-================================= ======================================== =====================================
-run                               set in the copy                          checks
-================================= ======================================== =====================================
-``rre_protocol``                  nothing                                  every property on a lossy network
-``rre_protocol_reordering``       a network that only reorders, gap        that reordering alone never closes
-                                  requests free (rule change 10), reissue  a QP, with the proposed retry count
-                                  queue of 2, 2 headers past the slice,
-                                  OPEN waits
-``rre_protocol_reordering_limit`` as above, but every request counts, and  that the retry count as now
-                                  a retry limit of 2                       specified holds once the limit
-                                                                           reaches the queue depth
-``rre_protocol_drain``            ingress, flushes of other QPs, one read, the drain records against the
-                                  one pool entry and one read entry,       reissue queue and ingress, and
-                                  reissue queue of 2, 2 headers past the   deadlock freedom of the
-                                  slice, OPEN waits                        retry-limit close
-``rre_pipeline``                  nothing                                  slots, bypasses and fresh bits
-================================= ======================================== =====================================
+=========================== ======================================== =====================================
+run                         set in the copy                          checks
+=========================== ======================================== =====================================
+``rre_protocol``            nothing                                  every property on a lossy network
+``rre_protocol_limit_zero`` a retry limit of 0                       that no request is sent, a gap
+                                                                     request included, and that every
+                                                                     read still completes
+``rre_protocol_reordering`` a network that only reorders, reissue    that reordering alone never closes
+                            queue of 2, 2 headers past the slice,    a QP
+                            OPEN waits
+``rre_protocol_drain``      ingress, flushes of other QPs, one read, the drain records against the
+                            one pool entry and one read entry,       reissue queue and ingress, and
+                            reissue queue of 2, 2 headers past the   deadlock freedom of the
+                            slice, OPEN waits                        retry-limit close
+``rre_pipeline``            nothing                                  slots, bypasses and fresh bits
+=========================== ======================================== =====================================
 
-The covers left out are the retry-limit close, timer requests, retry-limit
-completions, answers that start inside a read, the clear of a non-zero count,
-a close flag forgotten by OPEN and requests dropped for a pending close in
-both reordering runs (the network loses nothing and the timer never expires),
-two requests in the queue and requests dropped for a waiting OPEN in
-``rre_protocol``, and stale headers in ``rre_protocol_drain``, which has one
-pool entry.
+Every run of the message-level model has the retry count of the interface
+specification, section Asking again: only timer requests count and are held
+to the limit, and at a limit of 0 every request closes the QP.
+
+The covers left out are these:
+
+* in ``rre_protocol``, two requests in the queue and requests dropped for a
+  waiting OPEN, which need a queue of two and an OPEN that waits;
+* in ``rre_protocol_limit_zero``, the same two, and the clear of a non-zero
+  count and requests taken after their read finished or after an OPEN, since
+  no request is ever sent;
+* in ``rre_protocol_reordering``, the retry-limit close, timer requests,
+  retry-limit completions, answers that start inside a read, the clear of a
+  non-zero count, a close flag forgotten by OPEN and requests dropped for a
+  pending close, since the network loses nothing and the timer never expires;
+* in ``rre_protocol_drain``, stale headers, since the run has one pool entry.
+
+A gap request made with the count at the limit needs a timer request that is
+checked between the gap's accept and its check. That takes a queue of two and
+a lossy network, so the cover is left out of every run but
+``rre_protocol_drain``.
 
 Message-level model
 -------------------
@@ -86,8 +99,11 @@ the host memory.
   through the same header path.
 * Gap ranges and probes push requests into the reissue queue. The head is
   checked, dropped or made, and a made request is offered on ``retry_`` until
-  it is taken. A request over the limit raises the QP's close flag and leaves
-  the queue. Every accepted packet and every OPEN clears the QP's retry count.
+  it is taken. A timer request that is made adds one to the QP's retry count,
+  and one over the limit raises the QP's close flag and leaves the queue. A
+  gap request is made whatever the count, but for a limit of 0, at which it
+  closes the QP as well. Every accepted packet and every OPEN clears the
+  count.
 * OPEN and the retry-limit close each wait for one of ``RECORD_COUNT`` drain
   records. A record counts the packets in ingress, then the items past the
   slice, then the packets queued for ``hw_``, and flushed reads retire once
@@ -145,8 +161,9 @@ requests            a request that is made, whether sent or closing, is for an o
                     takes no packet of its answer as an error; the reissue queue never
                     overflows, although ingress does not count a header at offset 0 as
                     a possible push
-retry limit         with a network that only reorders, no check finds the count at the
-                    limit (reordering runs only); a retry-limit close finds its QP open
+retry limit         with a network that only reorders, no request closes a QP
+                    (reordering run only); no request is sent at a limit of 0; a
+                    retry-limit close finds its QP open
 liveness            from every state every registered read can still complete, the
                     silent network included, so the timer alone finishes every read
 deadlock            no state without an enabled rule, but the idle state
@@ -156,10 +173,11 @@ Cover properties show that the interesting cases are reached: refused,
 stray, stale and duplicate responses, gap and timer requests, two requests in
 the queue, requests dropped after their read retired, for a marked or a
 complete read, for a pending close and for a waiting OPEN, an answer that
-starts inside a read, a request taken on ``retry_`` after its read finished,
-the clear of a non-zero count by progress, the retry-limit close and a close
-flag forgotten by OPEN, OPEN flushing reads, headers accepted and written for
-flushed reads, and completions with each status.
+starts inside a read, a gap request made with the count at the limit, a
+request taken on ``retry_`` after its read finished and one taken after an
+OPEN of its QP, the clear of a non-zero count by progress, the retry-limit
+close and a close flag forgotten by OPEN, OPEN flushing reads, headers
+accepted and written for flushed reads, and completions with each status.
 
 Pipeline model
 --------------
@@ -254,32 +272,38 @@ The last run of ``make -f model/model.mk model``, four threads:
 =============================== ============ ============= ======== ===========================
 run                             states       rules fired   time     result
 =============================== ============ ============= ======== ===========================
-rre_protocol                    1,961,510    12,536,538    123 s    no error, every cover hit
-rre_protocol_reordering         153,904      576,015       7 s      no error, every cover hit
-rre_protocol_reordering_limit   178,052      662,094       8 s      no error, every cover hit
-rre_protocol_drain              1,393,866    7,665,215     62 s     no error, every cover hit
-rre_pipeline                    10,268,283   31,651,162    184 s    no error, all 9 covers hit
+rre_protocol                    1,945,682    12,428,924    125 s    no error, every cover hit
+rre_protocol_limit_zero         1,486,992    9,362,810     96 s     no error, every cover hit
+rre_protocol_reordering         153,904      576,015       6 s      no error, every cover hit
+rre_protocol_drain              1,430,186    7,889,122     67 s     no error, every cover hit
+rre_pipeline                    10,268,283   31,651,162    191 s    no error, all 9 covers hit
 =============================== ============ ============= ======== ===========================
 
-The whole target took 7 min 17 s with compilation. ``make -f model/model.mk
+The whole target took 9 min 8 s with compilation. ``make -f model/model.mk
 model-cex`` shows all ten counterexamples below again, each with the property
-named in its section.
+named in its section, in 3 min 41 s. Counterexample 10 is still found in 11
+steps with the old count (11,734 states).
 
-With rule change 10 a network that only reorders can no longer close a QP
-at all, since only timer requests count and the timer never expires there.
-The run ``rre_protocol_reordering`` therefore shows mainly that every other
-property and the liveness proof hold with the change and two requests in the
-queue. We ran the first run once with the change as well (``GAP_REQUESTS_COUNT``
-set to ``false``): no error, every cover hit, 1,945,682 states, 130 s.
+A network that only reorders can no longer close a QP, since only timer
+requests count and the timer never expires there. The run
+``rre_protocol_reordering`` therefore shows mainly that every other property
+and the liveness proof hold with two requests in the queue. The gap request
+made with the count at the limit is reached in ``rre_protocol_drain``, and
+``rre_protocol_limit_zero`` shows that a limit of 0 sends nothing and still
+lets every read complete.
 
-We also ran the reordering run once with every request counting, a retry
-limit of 2, three reads, three pool entries and read entries, and a reissue
-queue of three. It found counterexample 10 at the limit of 2 (17 steps, 4.6
-million states, 88 s, not a shortest trace). The first run with two headers
-past the slice and one packet waiting for ``hw_`` passed in 284 s (4.1 million
-states), too close to the limit for the target. An earlier state of the
-model with two of each did not finish within 300 s. A run with two QPs and the pipeline run with the
-retry-limit close were not repeated for the present rules.
+With the old count, ``rre_protocol`` had 1,961,510 states and
+``rre_protocol_drain`` 1,393,866. We also took the exception for a limit of 0
+out of a copy of ``rre_protocol_limit_zero``, so that a gap request was sent
+there: the assertion "reissue sent at a retry limit of 0" stopped it after 6
+steps.
+
+Larger sizes were tried only with earlier rules and are not repeated. The
+first run with two headers past the slice and one packet waiting for ``hw_``
+passed in 284 s (4.1 million states), too close to the limit for the target,
+and an earlier state of the model with two of each did not finish within
+300 s. A run with two QPs and the pipeline run with the retry-limit close
+were not repeated for the present rules.
 
 Decisions of the modelling
 --------------------------
@@ -348,11 +372,10 @@ Counterexamples
 
 Each counterexample below was found with the rule as first written, and the
 model keeps that rule behind a switch (a constant set to ``true`` for the
-rule that the runs check, ``false`` for the faulty one). Counterexample 10 is
-the exception: its switch ``GAP_REQUESTS_COUNT`` is ``true`` for the rule as
-the interface specification now states it, which is the faulty one, and only
-the reordering run sets it to ``false``. Traces are the shortest ones found
-on one thread by ``model-cex``.
+rule that the runs check, ``false`` for the faulty one). The switch of
+counterexample 10, ``GAP_REQUESTS_COUNT``, works the other way round: it is
+``false`` in every run, and ``true`` restores the faulty rule. Traces are the
+shortest ones found on one thread by ``model-cex``.
 
 1. Reissue for a read that has finished
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -530,9 +553,10 @@ complete.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Switch ``GAP_REQUESTS_COUNT``, set to ``true`` in the run
-``rre_protocol_reordering``; test case ``tests/cases/model_cex_7.txt``. This
-counterexample holds for the rule of the retry count as the interface
-specification now states it (section Asking again).
+``rre_protocol_reordering``; test case ``tests/cases/model_cex_7.txt``. The
+faulty rule is the retry count as the interface specification first stated
+it, with every request counting and every accepted packet and OPEN clearing
+the count.
 
 Trace (11 steps, retry limit 1, nothing lost, no timer): an OPEN and two
 READs A and B of two packets. The second packet of A and the second packet
@@ -546,36 +570,45 @@ Each accepted packet clears the count, but the requests that it and the
 packets before it pushed are checked after the clear, and nothing clears the
 count between those checks. The reissue queue holds three, so three gap
 requests can be checked in a row without progress between them. A limit of 1
-or 2 can therefore be reached by reordering alone. With the limit at the
-queue depth the rule holds, which the run ``rre_protocol_reordering_limit``
-shows at the model's queue of two with a limit of 2, and the one-off run
-above shows the failure at a limit of 2 with a queue of three. The reset
-value of ``CONTROL`` is 7, so the failure needs a limit set below 3. In the
-engine a limit of 1 is enough whenever a request waits on a low
-``retry_ready`` while two later gaps arrive, as in the test case, and even
-with ``retry_ready`` high the first check may land after the second clear,
-which the specification leaves free.
+or 2 can therefore be reached by reordering alone. With the faulty rule we
+ran the reordering run once with a retry limit of 2, three reads, three pool
+entries and read entries, and a reissue queue of three. It found the
+counterexample at the limit of 2 (17 steps, 4.6 million states, 88 s, not a
+shortest trace). At the model's queue of two with a limit of 2 the faulty
+rule passed (``rre_protocol_reordering_limit``, 178,052 states), a run that
+the target had until the fix and that the fix makes the same as
+``rre_protocol_reordering``. In the engine a limit of 1 is enough whenever a
+request waits on a low ``retry_ready`` while two later gaps arrive, as in the
+test case, and even with ``retry_ready`` high the first check may land after
+the second clear, which the specification leaves free. The reset value of
+``CONTROL`` is 7, so the failure needs a limit set below 3.
 
-Verdict: the rule of the retry count is wrong for limits below the queue
-depth. The smallest change that removes the counterexample is that a gap
-request does not count toward the retry limit and is not checked against it,
-since the accepted packet that pushes it is progress. Only timer requests
-count. With that change a QP closes only after timer requests without
-progress, so reordering within the timer period can't close it, and both the
-reordering run and a one-off lossy run pass (Results). The alternative is to
-require a retry limit of at least 3 in ``CONTROL``.
+Verdict: the rule of the retry count was wrong for limits below the queue
+depth. The fix is adopted in the interface specification, section Asking
+again, and in the microarchitecture, section Reissue checks. Only timer
+requests count toward the retry limit and are held to it. A gap request
+follows a newly accepted packet, which is progress, so it neither counts nor
+is held to the limit and is sent whatever the count. Every accepted packet
+and OPEN still clear the count. A QP therefore closes only after timer
+requests without progress, and reordering within the timer period can't
+close it. A limit of 0 sends no reissue, so there every request, gap or
+timer, still closes the QP at its check. Every message-level run now has the
+fixed rule, ``rre_protocol_limit_zero`` checks the limit of 0, and the
+faulty rule must still fail in ``model-cex``. The alternative, a retry limit
+of at least 3 in ``CONTROL``, was not taken.
 
 Other findings
 ~~~~~~~~~~~~~~
 
-* A request is made for an unfinished read and then offered until taken. A
-  read can finish while its request waits on ``retry_ready``, so a request can
-  be taken on ``retry_`` for a read that has already finished. The cover
-  "request taken after its read finished" is hit in every protocol run. By
-  the same rule a request made before an OPEN of its QP can be taken after
-  it. The interface allows both, since the check is when the request is
-  made. The send side must expect such a request, and it must not reuse its
-  PSNs before the answers are gone (counterexample 3).
+* A request is checked when it is made, and a made request stays offered on
+  ``retry_`` until it is taken. A request made before its read finishes, or
+  before an OPEN of its QP, can therefore be taken after the read finished or
+  after the OPEN. The covers "request taken after its read finished" and
+  "request taken after an OPEN of its QP" are hit in every run that sends
+  requests. The interface allows both. The send side must expect such a
+  request, and it must not reuse its PSNs until their answers are gone
+  (counterexample 3). The model's send side keeps a read's PSNs while a
+  request for it is offered.
 * Once a QP's close flag is up, its requests are dropped, and the close goes
   ahead even when packets of the QP are accepted before a drain record is
   free. The reads then finish with status retry limit although the QP made
@@ -593,9 +626,8 @@ Rule changes for the specification
 ----------------------------------
 
 These are the smallest changes that remove the counterexamples. With them the
-models pass. Changes 8 and 9 are in the interface specification and the
-microarchitecture as they now stand. Change 10 is not, and of the runs in the
-target only ``rre_protocol_reordering`` has it.
+models pass. Changes 8, 9 and 10 are in the interface specification and the
+microarchitecture as they now stand, and every message-level run has them.
 
 1. Interface specification, section Asking again: "A request on ``retry_``,
    from a gap or from the timer, is sent only if its read has not finished
@@ -623,10 +655,11 @@ target only ``rre_protocol_reordering`` has it.
 9. Microarchitecture, section Reissue checks: a retry-limit close leaves the
    reissue queue at once and waits in a close flag of its QP for a drain
    record.
-10. Interface specification, section Asking again: "Only requests of the
-    retransmit timer count toward the retry limit. A gap request follows an
-    accepted packet, which clears the count, and it neither counts nor is
-    checked against the limit."
+10. Interface specification, section Asking again, and microarchitecture,
+    section Reissue checks: only timer requests count toward the retry limit
+    and are held to it. A gap request follows a newly accepted packet, so it
+    neither counts nor is held to the limit, unless the limit is 0, at which
+    every request closes the QP.
 
 The decisions listed above should be stated as well.
 
@@ -641,9 +674,9 @@ What the models leave out
 * No single run has every feature. The lossy run has one header past the
   slice, a reissue queue of one and an OPEN that takes effect at once. Two
   requests in the queue on a lossy network, ingress and the flushes of other
-  QPs are checked only with one read at a time (``rre_protocol_drain``). The
-  target checks rule change 10 only on a network that reorders, and the
-  lossy run with it was made once.
+  QPs are checked only with one read at a time (``rre_protocol_drain``), and
+  so is a gap request made with the count at the limit. The limit of 0 is
+  checked only at the sizes of the lossy run.
 * Reads have at most two packets, so no answer carries middle, a read has at
   most one gap request, and a gap request asks for one packet.
 * The engine's timing is not modelled. The check of the head reads the count

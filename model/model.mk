@@ -14,26 +14,25 @@ RUMUR_FLAGS = --threads $(MODEL_THREADS) --deadlock-detection stuck
 # the run cannot reach with its network or its sizes is left out of the copy,
 # since an unhit cover counts as an error and the checker then skips the
 # liveness proof.
-MODEL_RUNS := rre_protocol rre_protocol_reordering rre_protocol_reordering_limit \
+MODEL_RUNS := rre_protocol rre_protocol_limit_zero rre_protocol_reordering \
   rre_protocol_drain rre_pipeline
 
 rre_protocol_MODEL := rre_protocol
 rre_protocol_SET :=
-rre_protocol_LEFT_OUT := two_requests_in_the_queue request_dropped_for_a_waiting_OPEN
+rre_protocol_LEFT_OUT := two_requests_in_the_queue request_dropped_for_a_waiting_OPEN \
+  gap_request_made_at_the_limit
+
+rre_protocol_limit_zero_MODEL := rre_protocol
+rre_protocol_limit_zero_SET := RETRY_LIMIT=0
+rre_protocol_limit_zero_LEFT_OUT := two_requests_in_the_queue request_dropped_for_a_waiting_OPEN \
+  gap_request_made_at_the_limit retry_count_cleared_by_progress \
+  request_taken_after_its_read_finished request_taken_after_an_OPEN_of_its_QP
 
 rre_protocol_reordering_MODEL := rre_protocol
-rre_protocol_reordering_SET := REORDERING_ONLY=true GAP_REQUESTS_COUNT=false \
-  QUEUE_DEPTH=2 FLIGHT_DEPTH=2 OPEN_WAITS=true
+rre_protocol_reordering_SET := REORDERING_ONLY=true QUEUE_DEPTH=2 FLIGHT_DEPTH=2 OPEN_WAITS=true
 rre_protocol_reordering_LEFT_OUT := retry_limit_closes_a_QP timer_reissue \
   retry-limit_completion answer_that_starts_inside_a_read retry_count_cleared_by_progress \
-  OPEN_forgets_a_close_flag request_dropped_for_a_pending_close
-
-rre_protocol_reordering_limit_MODEL := rre_protocol
-rre_protocol_reordering_limit_SET := REORDERING_ONLY=true RETRY_LIMIT=2 \
-  QUEUE_DEPTH=2 FLIGHT_DEPTH=2 OPEN_WAITS=true
-rre_protocol_reordering_limit_LEFT_OUT := retry_limit_closes_a_QP timer_reissue \
-  retry-limit_completion answer_that_starts_inside_a_read \
-  OPEN_forgets_a_close_flag request_dropped_for_a_pending_close
+  OPEN_forgets_a_close_flag request_dropped_for_a_pending_close gap_request_made_at_the_limit
 
 rre_protocol_drain_MODEL := rre_protocol
 rre_protocol_drain_SET := INGRESS=true OTHER_QP_FLUSHES=true READ_SLOTS=1 POOL_SIZE=1 \

@@ -37,9 +37,10 @@ const
   REISSUE_ANSWERS_ACCEPTED: true;
   CLOSE_LEAVES_QUEUE: true;
 
-  -- Every request counts toward the retry limit, as the interface now states.
-  -- Set to false, only timer requests count.
-  GAP_REQUESTS_COUNT: true;
+  -- Set to true, every request counts toward the retry limit and is held to
+  -- it, as first stated. Otherwise only timer requests do, but for a limit of
+  -- 0, at which every request closes the QP.
+  GAP_REQUESTS_COUNT: false;
 
 type
   QpId: scalarset(QP_COUNT);
@@ -1140,7 +1141,8 @@ begin
   else
     q := req.qp;
     CheckMade(req);
-    if !GAP_REQUESTS_COUNT & !req.timer then
+    if !GAP_REQUESTS_COUNT & !req.timer & RETRY_LIMIT > 0 then
+      cover "gap request made at the limit" context[q].retries = RETRY_LIMIT;
       head := OFFERED;
     elsif context[q].retries < RETRY_LIMIT then
       context[q].retries := context[q].retries + 1;
@@ -1167,7 +1169,11 @@ var req: Request;
 begin
   req := queue[0];
   r := req.read;
+  assert RETRY_LIMIT > 0 "reissue sent at a retry limit of 0";
   cover "request taken after its read finished" reads[r].completed;
+  if !reads[r].completed then
+    cover "request taken after an OPEN of its QP" !reads[r].current;
+  end;
 
   -- the responder answers by PSN
   if !silent then

@@ -6,7 +6,7 @@ out=${UNIT_BUILD:-build}/tb/unit
 mkdir -p "$out"
 rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 models=$(ls models/*.sv)
-verilator --binary --timing -Wno-fatal --top-module rre_slices3_tb -Mdir "$out/obj" -o rre_slices3_tb \
+verilator --binary --timing -j "${UNIT_JOBS:-4}" -Wno-fatal --top-module rre_slices3_tb -Mdir "$out/obj" -o rre_slices3_tb \
   $rtl $models tb/rre_ref.sv tests/unit/rre_slices3_tb.sv > "$out/build.log" 2>&1 || {
   grep -E "^%Error" "$out/build.log" | head
   echo "BENCH FAIL build"

@@ -701,8 +701,9 @@ module tb_ctrl;
     expect_quiet("refused");
   endtask
 
-  // A READ refused on a QP closed by the retry limit finishes behind the closed QP's reads,
-  // which wait until their accepted payload has left.
+  // At a limit of 0 a gap request closes its QP like a timer request. A READ refused on the
+  // closed QP finishes behind the closed QP's reads, which wait until their accepted
+  // payload has left.
   task automatic refused_behind_drain();
     logic [31:0] value;
     ring_access(1'b1, 8'h01, 32'd0, value);
@@ -853,35 +854,105 @@ module tb_ctrl;
     expect_quiet("registrations with retirements between them");
   endtask
 
-  // The packet that fills a gap clears its QP's retry count, so with a limit of one a gap
-  // in a later read is asked for again instead of closing the QP.
+  // The packet that a timer request asked for clears its QP's retry count, so with a limit
+  // of one the timer asks again for the next read instead of closing the QP.
   task automatic count_cleared_by_accept();
     logic [31:0] value;
     ring_access(1'b1, 8'h01, 32'd1, value);
     check(value == 32'd1, "ring: CONTROL write");
     open_qp(110, 7000, 1);
     send_req(1'b0, 110, 7000, 2, 0, 64'hB0000, 64'hF9000, 400, 1'b1);
-    send_req(1'b0, 110, 7002, 2, 0, 64'hB1000, 64'hFA000, 300, 1'b1);
+    send_req(1'b0, 110, 7002, 1, 0, 64'hB1000, 64'hFA000, 200, 1'b1);
     idle(10);
-    send_packet(110, 7001, 2, 1'b0, 400 - 256);
-    idle(40);
-    expect_retry(110, 7000, 1, 64'hF9000, 256);
     send_packet(110, 7000, 0, 1'b0, 256);
     idle(40);
-    send_packet(110, 7003, 2, 1'b0, 300 - 256);
-    idle(40);
-    expect_retry(110, 7002, 1, 64'hFA000, 256);
-    send_packet(110, 7002, 0, 1'b0, 256);
+    expect_packet_lines(110, 7000, 64'hB0000, 256);
+    idle(3200);
+    expect_retry(110, 7001, 1, 64'hF9100, 400 - 256);
+    expect_quiet("retry count cleared, first timer request");
+    check(dut.u_retire.retry_count[qp(110)] == 3'd1, "retry count cleared: timer request not counted");
+
+    send_packet(110, 7001, 2, 1'b0, 400 - 256);
     idle(40);
     expect_packet_lines(110, 7001, 64'hB0100, 400 - 256);
-    expect_packet_lines(110, 7000, 64'hB0000, 256);
-    expect_packet_lines(110, 7003, 64'hB1100, 300 - 256);
-    expect_packet_lines(110, 7002, 64'hB1000, 256);
     expect_cq(110, 7000, 400, 0, 1'b1);
     expect_ack(110, 7001);
-    expect_cq(110, 7002, 300, 0, 1'b1);
-    expect_ack(110, 7003);
+    expect_quiet("retry count cleared, first read");
+
+    // The next read gets no response; its timer request finds the count cleared.
+    idle(3200);
+    expect_retry(110, 7002, 1, 64'hFA000, 200);
+    expect_quiet("retry count cleared, second timer request");
+    send_packet(110, 7002, 3, 1'b0, 200);
+    idle(40);
+    expect_packet_lines(110, 7002, 64'hB1000, 200);
+    expect_cq(110, 7002, 200, 0, 1'b1);
+    expect_ack(110, 7002);
     expect_quiet("retry count cleared by an accepted packet");
+    ring_access(1'b1, 8'h01, 32'd7, value);
+    check(value == 32'd7, "ring: CONTROL restored");
+  endtask
+
+  // A gap request is sent whatever its QP's count. With a limit of one and retry_ held,
+  // a gap request of read A waits at the head, then A's timer request and a gap request
+  // of read B queue behind it. The timer request takes the count to the limit, and B's
+  // gap request, checked right after it, must still be sent.
+  int gap_checks_at_limit = 0;
+
+  always @(posedge core_clk) begin
+    gap_checks_at_limit <= gap_checks_at_limit + int'(dut.u_retire.check_start && !dut.u_retire.retry_probe[0] &&
+                                                      dut.u_retire.cfg_retry_limit != '0 &&
+                                                      dut.u_retire.head_count >= dut.u_retire.cfg_retry_limit);
+  end
+
+  task automatic gap_at_the_limit();
+    logic [31:0] value;
+    int waited;
+    int at_limit_before;
+    ring_access(1'b1, 8'h01, 32'd1, value);
+    check(value == 32'd1, "ring: CONTROL write");
+    at_limit_before = gap_checks_at_limit;
+    open_qp(111, 7100, 1);
+    send_req(1'b0, 111, 7100, 3, 0, 64'hB2000, 64'hFB000, 700, 1'b1);
+    send_req(1'b0, 111, 7103, 2, 0, 64'hB3000, 64'hFC000, 300, 1'b1);
+    idle(10);
+    retry_ready = 1'b0;
+    send_packet(111, 7102, 2, 1'b0, 700 - 512);
+    idle(40);
+    check(retry_valid && dut.u_retire.retry_fill == 2'd1, "gap at the limit: A's gap request not offered");
+
+    waited = 0;
+    while (dut.u_retire.retry_fill != 2'd2 && waited < 4000) begin
+      idle(1);
+      waited++;
+    end
+    check(dut.u_retire.retry_fill == 2'd2, "gap at the limit: no timer request behind the held one");
+    idle(20);
+    send_packet(111, 7104, 2, 1'b0, 300 - 256);
+    idle(40);
+    check(dut.u_retire.retry_fill == 2'd3, "gap at the limit: B's gap request not queued");
+    retry_ready = 1'b1;
+    idle(40);
+    check(gap_checks_at_limit > at_limit_before, "gap at the limit: no gap request checked at the limit");
+    expect_packet_lines(111, 7102, 64'hB2200, 700 - 512);
+    expect_packet_lines(111, 7104, 64'hB3100, 300 - 256);
+    expect_retry(111, 7100, 2, 64'hFB000, 512);
+    expect_retry(111, 7100, 3, 64'hFB000, 700);
+    expect_retry(111, 7103, 1, 64'hFC000, 256);
+    expect_quiet("gap at the limit, requests");
+
+    send_packet(111, 7100, 0, 1'b0, 256);
+    send_packet(111, 7101, 1, 1'b0, 256);
+    send_packet(111, 7103, 0, 1'b0, 256);
+    idle(40);
+    expect_packet_lines(111, 7100, 64'hB2000, 256);
+    expect_packet_lines(111, 7101, 64'hB2100, 256);
+    expect_packet_lines(111, 7103, 64'hB3000, 256);
+    expect_cq(111, 7100, 700, 0, 1'b1);
+    expect_ack(111, 7102);
+    expect_cq(111, 7103, 300, 0, 1'b1);
+    expect_ack(111, 7104);
+    expect_quiet("gap at the limit");
     ring_access(1'b1, 8'h01, 32'd7, value);
     check(value == 32'd7, "ring: CONTROL restored");
   endtask
@@ -1145,7 +1216,7 @@ module tb_ctrl;
 
   // READs of one QP stream in while two others see a gap in every read, so the walks
   // that retire the finished reads compete with registration for the sequencer while
-  // every gap is checked against the retry count.
+  // every gap request passes the reissue check.
   task automatic registration_under_load();
     int gap_qps [2];
     int gap_reads [$];
@@ -1605,6 +1676,7 @@ module tb_ctrl;
     probe_after_wrap();
     registrations_with_retirements();
     count_cleared_by_accept();
+    gap_at_the_limit();
     throughput();
     random_traffic(1);
     random_traffic(2);
