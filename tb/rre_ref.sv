@@ -309,7 +309,7 @@ package rre_ref;
     bit        open;
     int        pmtu;
     bit [23:0] expected;
-    longint    made[$];        // checks of the requests offered since OPEN
+    longint    made[$];        // checks of the timer requests sent since OPEN
     longint    clears[$];      // clears by accepted packets and OPEN
     longint    maybe_clears[$];
     packet_c   doubtful[$];    // accepted unless a queued request closed the QP
@@ -776,7 +776,7 @@ package rre_ref;
     endfunction
 
     // RETRY COUNT
-    // The count holds the requests checked since the QP's last accepted
+    // The count holds the timer requests checked since the QP's last accepted
     // packet or OPEN. The low count takes every clear as early as it may
     // come, the high count only the clears that surely came.
     function int count_low(qp_c q, longint check);
@@ -812,8 +812,8 @@ package rre_ref;
       return g.rd.complete() && g.rd.data_cycle >= 0 && offered > g.rd.data_cycle + DONE_CYCLES;
     endfunction
 
-    // A request whose check may find the count at the limit closes the QP
-    // instead of being sent, at any time until it is offered.
+    // A gap request is held to the limit only at a limit of zero, where it
+    // closes the QP instead of being sent, at any time until it is offered.
     function bit close_possible(qp_c q, longint cycle);
       foreach (q.gaps[i])
         if (q.gaps[i].doubt && q.gaps[i].risen < 0 && cycle >= q.gaps[i].cycle && !may_drop(q.gaps[i])) return 1;
@@ -826,10 +826,6 @@ package rre_ref;
     function void request_offered(bit [7:0] qpi, bit [23:0] psn, int npkts, longint cycle);
       qp_c q;
       q = qps[qpi];
-      if (cycle - q.open_cycle >= OPEN_CHECK_CYCLES) begin
-        q.made.push_back(cycle - 1);
-        if (q.made.size() > 64) void'(q.made.pop_front());
-      end
       foreach (q.gaps[i])
         if (q.gaps[i].risen < 0 && q.gaps[i].psn == psn && q.gaps[i].npkts == npkts) begin
           q.gaps[i].risen = cycle;
@@ -854,16 +850,10 @@ package rre_ref;
 
     function void gap(qp_c q, read_c r, int first, int n, longint cycle, bit optional);
       retry_c g;
-      int     ahead;
-      ahead = 0;
-      foreach (q.gaps[i])
-        if (q.gaps[i].risen < 0 && !q.gaps[i].optional && !may_drop(q.gaps[i])) ahead++;
-      // no more than a queue of three waits to be made
-      if (ahead > 3) ahead = 3;
       g = new();
       g.rd = r;
       g.optional = optional;
-      g.doubt = ahead + count_high(q, cycle + CLEAR_CYCLES + 2 * COUNT_SLACK + 1) >= retry_limit;
+      g.doubt = retry_limit == 0;
       g.qpi = r.qpi;
       g.psn = r.psn_of(first);
       g.npkts = n;
@@ -1229,7 +1219,7 @@ package rre_ref;
           if (must_drop(g, retry_rise_cycle))
             fail($sformatf("reissue %s offered from cycle %0d for %s, whose last byte hw_ took at %0d",
                            t.text(), retry_rise_cycle, g.rd.name(), g.rd.data_cycle));
-          check_limit(q, t);
+          if (retry_limit == 0) check_limit(q, t);
           void'(q.gaps.pop_front());
           retry_log.push_back(t);
           return;
@@ -1242,6 +1232,10 @@ package rre_ref;
         t.timer = 1;
         q.last_timer_cycle = (cycle - retry_stall_cycle > 4 * timer_tick + 64) ? retry_idle_cycle - PROBE_CYCLES : -1000000;
         check_limit(q, t);
+        if (t.offered - q.open_cycle >= OPEN_CHECK_CYCLES) begin
+          q.made.push_back(t.offered - 1);
+          if (q.made.size() > 64) void'(q.made.pop_front());
+        end
         retry_log.push_back(t);
         return;
       end
@@ -1264,14 +1258,15 @@ package rre_ref;
       end
     endfunction
 
-    // Every request sent must find the count below the limit, even with each
-    // clear taken as early as it may come.
+    // Every timer request sent, and at a limit of zero every request, must
+    // find the count below the limit, even with each clear taken as early as
+    // it may come.
     function void check_limit(qp_c q, retry_c t);
       int n;
       if (t.offered - q.open_cycle < OPEN_CHECK_CYCLES) return;
       n = count_low(q, t.offered - 1);
       if (n >= retry_limit)
-        fail($sformatf("reissue %s beyond the retry limit of %0d: %0d requests were checked since the QP's last accepted packet",
+        fail($sformatf("reissue %s beyond the retry limit of %0d: %0d timer requests were checked since the QP's last accepted packet",
                        t.text(), retry_limit, n));
     endfunction
 

@@ -1028,9 +1028,9 @@ module rre_tb;
   bit traffic_stop;
 
   // Random traffic loses only packets that a later packet of the same read
-  // reveals, and stops losing and swapping on a QP with two reissues in its
-  // count, so reads recover through gaps alone and the count stays far from
-  // the limit. Timer reissues are left to the directed runs.
+  // reveals, and stops losing and swapping on a QP with two timer requests in
+  // its count, so reads recover through gaps alone and the count stays far
+  // from the limit. Timer reissues are left to the directed runs.
   function automatic bit calm(bit [7:0] q);
     return m.count_high(m.qps[q], cycle) >= 2;
   endfunction
@@ -2331,6 +2331,45 @@ module rre_tb;
     drain(4000, "timer beside a held READ");
   endtask
 
+  // RULES FROM THE PROTOCOL MODEL
+  // Counterexample 10: READs A and B of two packets at the limit of one, with
+  // retry_ stalled while the second packets of both come first. Both gap
+  // requests must be sent after the release, and the QP stays open, so the
+  // first packets finish both reads done.
+  task automatic cex_reordered_gaps();
+    read_c       a;
+    read_c       b;
+    longint      count0;
+    if (m.timer_tick < 1000) set_tick(1000);
+    set_limit(1);
+    open_qp(8'h1B, 1, 24'hAB0000);
+    a = new_read(8'h1B, 2, 512, 0);
+    b = new_read(8'h1B, 2, 512, 0);
+    void'(post_read(a));
+    register(b);
+    cycles(int'(SETTLE));
+    count0 = retry_taken;
+    retry_low_until = cycle + 1000000;
+    void'(send(a, 1));
+    void'(send(b, 1));
+    wait_written(b, 256, 400, "counterexample 10, second packets");
+    cycles(40);
+    retry_low_until = cycle;
+    wait_retry(count0 + 2, 400, "counterexample 10, two gap requests at the limit of 1");
+    expect_request(b, 0, 1, "counterexample 10, B's gap");
+    if (retries_seen[retries_seen.size() - 2].psn != a.psn)
+      bench_fail($sformatf("counterexample 10: reissue %s, expected A's gap", retries_seen[retries_seen.size() - 2].text()));
+    cycles(40);
+    if (a.cq_seen || b.cq_seen) bench_fail("counterexample 10: two gap requests closed the QP at the limit of 1");
+    void'(send(a, 0));
+    void'(send(b, 0));
+    expect_done(a, 400, "counterexample 10, A");
+    expect_done(b, 400, "counterexample 10, B");
+    drain(2000, "counterexample 10");
+    if (retry_taken - count0 != 2)
+      bench_fail($sformatf("counterexample 10: %0d reissues, 2 expected", retry_taken - count0));
+  endtask
+
   // RETRY
   task automatic wait_retry(longint count, int limit, string what);
     int n;
@@ -2429,10 +2468,11 @@ module rre_tb;
     drain(2000, "QP opened again");
 
     // Gap requests pile up behind a stalled retry_ at the limit of one. The
-    // first is made and waits on the port, then packets 4 and 6 clear the count
-    // and push two more, which fill the queue of three. After the release the
-    // second is sent and the third closes the QP. A tick of 1,000 keeps the
-    // timer out of the count.
+    // first is made and waits on the port, then packets 4 and 6 push two more,
+    // which fill the queue of three. Gap requests neither count nor meet the
+    // limit, so all three are sent after the release and the QP stays open.
+    // The timer then sends one request and closes the QP at the next. A tick
+    // of 1,000 keeps the timer quiet until the gaps are sent.
     set_tick(1000);
     set_limit(1);
     open_qp(8'h12, 1, 24'hABC000);
@@ -2449,10 +2489,20 @@ module rre_tb;
     wait_written(r, 4 * 256, 400, "packets whose requests fit the queue of three");
     cycles(40);
     retry_low_until = cycle;
-    drain(4000, "retry limit by gaps");
-    if (retry_taken - count0 != 2 || r.cq_status != STATUS_LIMIT || r2.cq_status != STATUS_LIMIT)
-      bench_fail($sformatf("three gap requests queued at the limit of 1: %0d sent, reads finished as %s and %s; 2 and the limit expected",
+    wait_retry(count0 + 3, 400, "three gap requests queued at the limit of 1");
+    cycles(40);
+    if (r.cq_seen || r2.cq_seen)
+      bench_fail("three gap requests queued at the limit of 1 closed the QP");
+    drain(8 * 1000 + 2000, "retry limit by the timer after gaps");
+    if (retry_taken - count0 != 4 || r.cq_status != STATUS_LIMIT || r2.cq_status != STATUS_LIMIT)
+      bench_fail($sformatf("three gap requests and the timer at the limit of 1: %0d sent, reads finished as %s and %s; 4 and the limit expected",
                            retry_taken - count0, status_name(r.cq_status), status_name(r2.cq_status)));
+    cycles(int'(RACE_CYCLES));
+    p = send(r, 8);
+    expect_class(p, CLASS_REFUSED, "a packet of a QP closed by the timer after gap requests");
+    drain(2000, "QP closed after gap requests");
+
+    cex_reordered_gaps();
     set_tick(tick);
 
     // a READ of the QP registered between two timer requests keeps the count,
@@ -2501,45 +2551,45 @@ module rre_tb;
     drain(4000, "retry limit of zero");
     if (retry_taken != count0) bench_fail("a reissue with a retry limit of zero");
 
-    // At the limit of one, a gap request leaves no room for the timer's
-    // request after a duplicate, and room for one after an accepted packet
-    // or an OPEN.
+    // At the limit of one, a timer request leaves no room for another after a
+    // duplicate, and room for one after an accepted packet or an OPEN.
     set_limit(1);
     open_qp(8'h14, 1, 24'h000200);
     r = new_read(8'h14, 4, 4 * 256, 0);
     register(r);
     count0 = retry_taken;
-    void'(send_order(r, '{0, 2}));
-    wait_retry(count0 + 1, 200, "a gap before a duplicate");
+    void'(send_order(r, '{0, 1, 2}));
+    wait_retry(count0 + 1, 4 * tick + 200, "a timer request before a duplicate");
     void'(send(r, 0));
-    drain(20 * tick + 2000, "a duplicate after a gap");
+    drain(20 * tick + 2000, "a duplicate after a timer request");
     if (retry_taken != count0 + 1 || r.cq_status != STATUS_LIMIT)
-      bench_fail($sformatf("after a gap request and a duplicate at the limit of 1: %0d more sent, read finished as %s; none and the limit expected",
+      bench_fail($sformatf("after a timer request and a duplicate at the limit of 1: %0d more sent, read finished as %s; none and the limit expected",
                            retry_taken - count0 - 1, status_name(r.cq_status)));
     open_qp(8'h14, 1, 24'h000300);
     r = new_read(8'h14, 4, 4 * 256, 0);
     register(r);
     count0 = retry_taken;
-    void'(send_order(r, '{0, 2}));
-    wait_retry(count0 + 1, 200, "a gap before the missing packet");
-    void'(send(r, 1));
+    void'(send_order(r, '{0, 1}));
+    wait_retry(count0 + 1, 4 * tick + 200, "a timer request before an accepted packet");
+    expect_request(r, 2, 2, "a timer request before an accepted packet");
+    void'(send(r, 2));
     drain(20 * tick + 2000, "the timer after an accepted packet");
     if (retry_taken != count0 + 2 || r.cq_status != STATUS_LIMIT)
-      bench_fail($sformatf("after a gap request and an accepted packet at the limit of 1: %0d more sent, read finished as %s; one and the limit expected",
+      bench_fail($sformatf("after a timer request and an accepted packet at the limit of 1: %0d more sent, read finished as %s; one and the limit expected",
                            retry_taken - count0 - 1, status_name(r.cq_status)));
     open_qp(8'h14, 1, 24'h000400);
     r = new_read(8'h14, 4, 4 * 256, 0);
     register(r);
     count0 = retry_taken;
-    void'(send_order(r, '{0, 2}));
-    wait_retry(count0 + 1, 200, "a gap before OPEN");
+    void'(send_order(r, '{0, 1}));
+    wait_retry(count0 + 1, 4 * tick + 200, "a timer request before OPEN");
     open_qp(8'h14, 1, 24'h000500);
     r = new_read(8'h14, 2, 512, 0);
     register(r);
     count0 = retry_taken;
     drain(20 * tick + 2000, "the timer after OPEN");
     if (retry_taken != count0 + 1 || r.cq_status != STATUS_LIMIT)
-      bench_fail($sformatf("after a gap request and an OPEN at the limit of 1: %0d timer requests sent, read finished as %s; one and the limit expected",
+      bench_fail($sformatf("after a timer request and an OPEN at the limit of 1: %0d timer requests sent, read finished as %s; one and the limit expected",
                            retry_taken - count0, status_name(r.cq_status)));
 
     // accepted data stuck on hw_ while OPEN flushes the read
@@ -4042,7 +4092,7 @@ module rre_tb;
   // read completes and retires. 50 cycles later the stall ends: the request
   // for 1 is taken and the one for 3 must be dropped. At the limit of one a
   // READ that then gets no packet must still have one timer request sent,
-  // since the dropped request does not count.
+  // since neither gap request counts.
   task automatic fault_request_after_done();
     bit [7:0]    q;
     read_c       r;
@@ -4079,7 +4129,7 @@ module rre_tb;
         count0 = retry_taken;
         drain(8 * tick + 2000, "fault 5, timer after the dropped request");
         if (retry_taken != count0 + 1 || r2.cq_status != STATUS_LIMIT)
-          bench_fail($sformatf("fault 5: at the limit of one, %0d timer requests before %s finished as %s; the dropped request counted",
+          bench_fail($sformatf("fault 5: at the limit of one, %0d timer requests before %s finished as %s; a gap request counted",
                                retry_taken - count0, r2.name(), status_name(r2.cq_status)));
       end
     end
@@ -4273,8 +4323,9 @@ module rre_tb;
   // READ x of 30 packets at the limit of one, with retry_ stalled. Packet 1
   // puts the request for packet 0 on the port, and packets 3 to 29 are gaps,
   // until ingress holds those that could push more. Three OPENs of y, each
-  // with a READ, then flush behind them. After the release every READ must
-  // finish, x at the limit or done, and a READ of a third QP must follow.
+  // with a READ, then flush behind them. After the release the responder
+  // answers, and every READ must finish. Gap requests do not meet the limit,
+  // so x gets all 15 and finishes done, and a READ of a third QP must follow.
   task automatic fault_no_stop();
     bit [7:0]    x;
     bit [7:0]    y;
@@ -4320,8 +4371,9 @@ module rre_tb;
     drain(6000, "fault 1, after the stall on retry_");
     responder_on = 0;
     $display("fault 1: x finished as %s after %0d reissues", status_name(rx.cq_status), retry_taken - count0);
-    if (rx.cq_status != STATUS_LIMIT && rx.cq_status != STATUS_DONE)
-      bench_fail($sformatf("fault 1: %s finished as %s", rx.name(), status_name(rx.cq_status)));
+    if (rx.cq_status != STATUS_DONE || retry_taken - count0 != 15)
+      bench_fail($sformatf("fault 1: %s finished as %s after %0d reissues; done after 15 gap requests expected",
+                           rx.name(), status_name(rx.cq_status), retry_taken - count0));
     if (ry[0].cq_status != STATUS_FLUSHED || ry[1].cq_status != STATUS_FLUSHED || ry[2].cq_status != STATUS_DONE)
       bench_fail($sformatf("fault 1: y's reads finished as %s, %s and %s; flushed, flushed and done expected",
                            status_name(ry[0].cq_status), status_name(ry[1].cq_status), status_name(ry[2].cq_status)));
