@@ -114,11 +114,22 @@ proc drawing_figures {} {
 
   # Slice channel: every net on a slice pin but the clock and the tied inputs leaves
   # through the channel's mouth, and the channel carries them all between two halos.
+  # The scan pins are tied until the chains are stitched after the floorplan, and are
+  # counted as the nets that the stitching makes of them.
   set slice_nets [dict create]
   foreach inst [insts_of rre_slice] {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [[$iterm getMTerm] getName] eq "clk"} {
+      set pin [[$iterm getMTerm] getName]
+      if {[string match scan_in* $pin] || [string match scan_out* $pin]} {
+        dict set slice_nets "[$inst getName]/$pin" 1
+        continue
+      }
+      if {$pin in {scan_en test_mode}} {
+        dict set slice_nets $pin 1
+        continue
+      }
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || $pin eq "clk"} {
         continue
       }
       set tied 0

@@ -91,4 +91,9 @@ set channel [open $::env(RESULTS_DIR)/2_1_outline.txt w]
 puts $channel "flat $flat start_rows $start_rows rows $rows"
 close $channel
 
+# The figures that chose the outline, from which the macro step places the blocks.
+set channel [open $::env(RESULTS_DIR)/2_1_drawing.txt w]
+puts $channel $figures
+close $channel
+
 write_def $::env(RESULTS_DIR)/2_1_floorplan.def

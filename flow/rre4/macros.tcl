@@ -13,7 +13,15 @@ set core_w [expr {$core_x1 - $core_x0}]
 set core_h [expr {$core_y1 - $core_y0}]
 set notch_w [expr {$core_x1 - [dict get $outline core_notch_x]}]
 set notch_h [expr {$core_y1 - [dict get $outline core_notch_y]}]
-set figures [drawing_figures]
+# The floorplan's figures place the blocks. The flow buffers some nets that reach
+# several slices apart after the floorplan, so the count here runs a little higher
+# and is only reported.
+set channel [open $::env(RESULTS_DIR)/2_1_drawing.txt]
+set figures [read $channel]
+close $channel
+set now [drawing_figures]
+puts [format "Macros: %d slice nets and %d of east-west demand now, %d and %d when the outline was chosen" \
+  [dict get $now slice_net_count] [dict get $now demand] [dict get $figures slice_net_count] [dict get $figures demand]]
 set layout [drawing $figures $core_w $core_h $notch_w $notch_h]
 dict with figures {}
 if {![drawing_fits $layout]} {
