@@ -155,16 +155,18 @@ grid                            VDD                    VSS
 =============================== ====================== ======================
 release grid (run 017)          12.8 mV (1.83%),       13.2 mV (1.89%),
                                 context macro B        context macro A
-context macro grid (run 019)    8.7 mV (1.25%), a      8.7 mV (1.24%), a
-                                clock leaf buffer at   clock leaf buffer at
+context macro grid, release     8.7 mV (1.25%), a      8.7 mV (1.24%), a
+netlist (run 019)               clock leaf buffer at   clock leaf buffer at
                                 (134.2, 20.8) um       (122.5, 49.7) um
+context macro grid, run 019     8.97 mV (1.28%)        9.38 mV (1.34%)
+layout
 =============================== ====================== ======================
 
 With their own grid the context macros read 5.6 and 6.0 mV on VDD and 6.7 and
-6.4 mV on VSS. The worst points now lie in the logic south of the middle, halfway
-between two stripes of the net, where the budget above puts them. There the drop
-depends on the M7 pitch and the logic's power, and 1.8 mV remain to the block's
-share.
+6.4 mV on VSS on the release netlist. The worst points now lie in the logic south
+of the middle, halfway between two stripes of the net, where the budget above puts
+them. There the drop depends on the M7 pitch and the logic's power, and on the run
+019 layout 1.1 mV remain to the block's share.
 
 The router's own analysis, set up as sign-off's (the kit's resistances, the M7 pin
 shapes as sources, the macros' Liberty power and the specification's figure) but
