@@ -198,20 +198,21 @@ top's grid from its bumps down to the block's M7 stripes.
 ============ ============= ===================== ===================================
 rail         block's share measured in the block left to the top (bumps to M7)
 ============ ============= ===================== ===================================
-``VDD``      1.5%          1.83%, 12.8 mV        1.17%, 8.2 mV
-``VSS``      1.5%          1.89%, 13.2 mV        1.11%, 7.8 mV
+``VDD``      1.5%          1.28%, 8.97 mV        1.72%, 12.0 mV
+``VSS``      1.5%          1.34%, 9.38 mV        1.66%, 11.6 mV
 ============ ============= ===================== ===================================
 
 The measured drop is sign-off's static analysis with the stripes as ideal sources,
-at the workload's power (run 016, layout of commit ``daea301``). It is over the block's
-design share at the 64x28 context macros, whose 1 mW is the specification's figure
-on a typical-only view, so the top must hold its own part to what the table leaves
-and not to 1.5%.
+at the workload's power, on the run 019 layout. It meets the block's share, so the
+top can take its own 1.5% (10.5 mV) per rail. The block's supply pins are its M7
+stripes at a pitch of 31.488 um, a setting of the flow that no netlist change
+moves; the power-grid note lists their positions.
 
 Power by mode and corner, from ``make power-corners`` on the release layout (run
-017, a rebuild of commit ``daea301`` whose hand-off views equal the committed ones
-byte for byte). Function mode runs the bench's sustained workload on the routed
-netlist. Shift mode assumes that every register and scan input toggles with
+017, a rebuild of commit ``daea301``). It was not measured again on the run 019
+layout, whose sign-off power check reads 180.8 mW for the workload, against
+179.1 mW on the release layout. Function mode runs the bench's sustained workload
+on the routed netlist. Shift mode assumes that every register and scan input toggles with
 probability 0.5 in each 10 ns shift cycle. The macro figure is each fakeram view's
 Liberty power plus the specification's figure for each macro, so it is an estimate.
 

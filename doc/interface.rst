@@ -288,24 +288,27 @@ expiry, also while headers wait at ``rsp_`` and READs are registered.
 
 Each timer request on ``retry_`` counts toward the QP's retry limit (register
 ``CONTROL``) until the QP makes progress: every accepted packet of the QP clears
-the count, and so does OPEN. A gap request follows a newly accepted packet, so
-it neither counts nor is held to the limit, unless the limit is 0. A request
-that would exceed the limit is not sent: the QP is closed, and each of its outstanding reads finishes with status retry
-limit, in order. The close takes effect once fewer than two earlier flushes are
-draining, and headers classified before then are taken as usual. Later
-responses of the QP are refused until the next OPEN. The count is cleared about seven cycles after the accepted packet's header is
-taken, and a request made within two cycles of that may meet the count before
-or after the clear.
+the count, and so does OPEN. A gap request follows a newly accepted packet, so it
+neither counts nor is held to the limit, unless the limit is 0. A request that
+would exceed the limit is not sent: the QP is closed, and each of its outstanding
+reads finishes with status retry limit, in order. The close takes effect once
+fewer than two earlier flushes are draining, and headers classified before then
+are taken as usual. Later responses of the QP are refused until the next OPEN.
+The count is cleared about seven cycles after the accepted packet's header is
+taken, and a request made within two cycles of that may meet the count before or
+after the clear.
 
-Requests wait in a queue of three, and a request is made when it reaches the
-head of that queue. Once made, it is offered on ``retry_`` until taken. It is
-dropped instead, and does not count toward the retry limit, if by then its QP
-has been flushed, closed or found over its limit, an OPEN of its QP taken on
-``req_`` has not yet taken effect, its read has finished, or the host-write
-side has reported the read's last packet written.
-That report comes a few cycles after ``hw_`` takes the packet's last beat, and
-a request made within those cycles may be sent or dropped. So a gap or a timer
-expiry that meets an OPEN or the read's last packet never reaches ``retry_``.
+Requests wait in a queue of three, and a request is made when it reaches the head
+of that queue. Once made, it is offered on ``retry_`` until taken, even if its read
+finishes or an OPEN of its QP takes effect meanwhile, so the send side keeps such
+a request's PSNs from reuse until its answers are gone. A request is dropped
+instead, and does not count toward the retry limit, if by then its QP has been
+flushed, closed or found over its limit, an OPEN of its QP taken on ``req_`` has
+not yet taken effect, its read has finished, or the host-write side has reported
+the read's last packet written. That report comes a few cycles after ``hw_``
+takes the packet's last beat, and a request made within those cycles may be sent
+or dropped. So a gap or a timer expiry that meets an OPEN or the read's last
+packet never reaches ``retry_``.
 
 While three requests wait on ``retry_``, headers that could push another are
 held, so ``rsp_tready`` falls; flushes that wait for those headers are held with

@@ -31,6 +31,7 @@ CI    ``b04f374``             ECO       +45.2        0            +9.5   n/a    
 015   recorded sign-off       sign-off  +10.5        0            +9.7   0          0         38,068
 016   clock roots, release    sign-off  +18.7        0            +8.9   0          0         37,840
 017   release rebuilt         sign-off  +18.7        0            +8.9   1 trk      0         37,840
+019   engine faults, grid     sign-off  +31.3        0            +8.6   2 trk      0         38,747
 ===== ======================= ========= ============ ============ ====== ========== ========= ==============
 
 Run 001 is timed by synthesis alone, with wires estimated from fan-out; its
@@ -74,3 +75,8 @@ sign-off of that layout, whose figures now stand in ``runs/signoff.csv``. Its
 overflow is the last pass of the routing stage's global route (one track over the
 adjusted capacity, with real tracks free), which detailed routing cleared.
 
+Run 019 is a new layout of ``rre`` with the engine's fault fixes, the context
+macros' grid and the fixed supply pins, built at ``3b06a9f``. Its timing is
+sign-off's, from its checks in two runs of that layout, which are not one recorded
+run; its overflow is the routing stage's last global route, with real tracks free,
+and its area the flow's design area at the ECO stage.
