@@ -131,10 +131,20 @@ detailed routing, ECO stage         0 markers                  0 markers
 
 The hand-off views were written again from this layout. The abstract has the same
 pins as the release's; the pin list differs in the edge of the seven notch stripes,
-now ``area``. ``make check-handoff`` passes on the views of the grid's first layout
-(the constraints within 1.7 ps of sign-off at func SS, the timing models within
-their bounds at SS, TT and FF, the abstract, the set-up script, and every kept bad
-case failing).
+now ``area``. ``make check-handoff``, given the layout run's slack report, passes
+the constraints (each mode and corner equal to sign-off's worst slack within
+0.1 ps), the abstract, the set-up script and every kept bad case. It fails the
+timing models at SS and TT on hold at the ``rsp_`` inputs:
+
+::
+
+   check_handoff_model: FAIL SS rsp    input  hold  model    45.157 ps, flat    41.908 ps +3.2 (limit 2.0)
+   check_handoff_model: FAIL TT rsp    input  hold  model    31.557 ps, flat     28.24 ps +3.3 (limit 2.0)
+
+The FF model, at the corner where hold binds, passes, and every insertion delay
+agrees within 0.6 ps. The miss stands in ``signoff/pending``; its cause was not
+traced. On the grid's first layout of the release netlist the same check had
+passed the models and missed the constraints by 0.02 ps.
 
 Other levels
 ------------
@@ -154,6 +164,7 @@ Not checked
 - The whole sign-off did not run as one recorded run; its checks ran in two runs of
   the same layout, so ``runs/signoff.csv`` holds run 017 and the layout is not
   signed off.
+- The hand-off timing models miss their hold tolerance at SS and TT (above).
 - ``make sram-derate`` and ``make power-corners`` were not run on this layout; the
   integration notes' power table is the release layout's.
 - The unit bench's READ-to-row-write bound of 20 cycles is checked on every READ,
