@@ -59,8 +59,8 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=latency +seed=2",
-      "+test=rates +seed=3",
+      "+test=latency,smallreads +seed=2",
+      "+test=rates,twobeat +seed=3",
       "+test=protocol +seed=4",
       "+test=retry,faults +seed=5",
       "+test=flush +seed=6",

@@ -325,13 +325,21 @@ are runs of ``faults`` (``+case=N``), which is part of the bench run
        and two-beat packets of four-packet READs about 0.67 once the pool
        fills.
      - serious
-     - Not fixed. At one READ every four cycles a registration takes both
-       odd row slots of each pair, so the retirement row reads find no slot,
-       and one engine serves a QP in about 14 cycles. Meeting the rate needs
-       a row path of another shape, a change of the plan that is still to be
-       made.
-     - ``smallreads``, outside the bench lists and listed as a miss: 476 and
-       924 beats per 1,000 cycles after the fixes above, 404 and 666 before.
+     - At one READ every four cycles registration takes every odd row slot
+       and every other pool write slot, and a walk retired one read every
+       four cycles, the next stopping when a registration read replaced the
+       slice's copy of the row. A retirement row read now lands in a walk copy
+       of its own in the slice and takes an even slot that no header wants, or
+       an odd one that the sequencer leaves. The walk judges an entry a cycle,
+       and a descriptor is read in a pool read slot that no item takes or in a
+       pool write slot that registration leaves, into a retirement queue of
+       three, so reads retire one every two cycles.
+     - ``smallreads`` (in the run ``latency,smallreads``) and ``twobeat`` (in
+       ``rates,twobeat``), each judged over two windows of 4,000 cycles
+       12,000 cycles apart: 1,000 beats per 1,000 cycles in all four, against
+       476 and 418, and 924 and 666 on the RTL of run 019. ``rates``:
+       one-packet READs answered at once register at 250 per 1,000 cycles,
+       against 133.
    * - E8
      - A header at offset 0 of its read, which can push no reissue request,
        holds dispatch back like a gap, so one-beat packets out of PSN order

@@ -326,7 +326,7 @@ one-beat packets                             one header every two cycles
 READs of one packet on one slice             one registration every four cycles
 header to first host-write beat, no stall    at most 11 cycles
 last host-write beat to its completion       15 or 16 cycles
-finished reads of one QP, back to back       one retirement every four cycles
+finished reads of one QP, back to back       one retirement every two cycles
 ============================================ ==========================================
 
 The two retirement rows hold with ``cq_ready`` and ``ack_ready`` high and
@@ -335,7 +335,7 @@ retirement of another QP. A count is taken from the edge at which ``hw_`` takes
 the read's last beat to the first edge at which ``cq_valid`` and ``ack_valid``
 are high, and both rise together. The engine works in two-cycle slots, so the
 count is 15 or 16 depending on the slot in which the beat is taken. Reads of
-one QP that are finished when the read ahead of them retires are offered four
+one QP that are finished when the read ahead of them retires are offered two
 edges apart.
 
 Collisions on one resource

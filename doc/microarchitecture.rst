@@ -62,13 +62,17 @@ single-port without a write mask.
 memory          read                         write
 =============== ============================ ==================================================
 context A       header, even                 header's expected PSN, odd slot of the next pair
-context B       header, even; registration   OPEN and retry-limit close, odd
+context B       header or retirement row     OPEN and retry-limit close, odd
+                read, even; registration
                 and retirement row read, odd
-rows            header, even; the row        the row sequence, the odd slot after its read
+rows            header or retirement row     the row sequence, the odd slot after its read
+                read, even; the row
                 sequence and retirement, odd
 descriptors     header or probe, pool read   registration, the pool write slot after its
-                slot; retirement, pool       commit
-                write slot
+                slot; retirement, a pool     commit
+                read slot that no item
+                takes or a pool write slot
+                that registration leaves
 windows         header or probe, pool read   header, pool write slot of the next pair
                 slot
 payload FIFO    one beat a cycle, read or    (one access a cycle, so the FIFO fills or
@@ -119,8 +123,8 @@ numbers from retire and the retirement frees only decode.
 
 Only the row sequencer of the retire unit writes rows, always as a read in one
 odd slot and a write of the whole row in the next, with the slice holding the
-row in between. A retirement row read uses the same copy in the slice and writes
-nothing. The slice takes the ring's head and count, the tail slot and the
+row in between. A retirement row read writes nothing and lands in a copy of its
+own in the slice (Retirement). The slice takes the ring's head and count, the tail slot and the
 slots inside the ring in the read slot, since only a free, which keeps the
 tail, can change them before the write. Retire holds the row number from the
 read slot to the write slot, and the write slot takes it from a copy in the
@@ -210,7 +214,7 @@ Timer probes
 A QP's timer is two bits of age, advanced by a global tick of ``TIMER_TICK``
 cycles while the QP's ring holds a read, and cleared while it is empty and by
 every accepted header. At age three the QP asks the retire unit for service.
-The service reads the QP's row in a free odd slot and restarts the age. If the
+The service reads the QP's row (Retirement) and restarts the age. If the
 head entry is live and its read is not ready, it asks ingress for a probe of
 that read, with its pool index and the PMTU from B. The probe takes a pair
 that no header wants, or the next pair once it has waited 16 pairs, passes the
@@ -260,9 +264,10 @@ row in O1, and writes the row back in O3 with the flushed mark on every entry
 from the head for the count that is still live. A retry-limit close does the
 same with the retry-limit mark.
 
-The sequencer takes, in order of priority, a retirement row read, a close and a
-registration. A retirement row read on the slot of a waiting registration
-delays it by one pair. Closes are few, one for each QP that reaches its limit,
+The sequencer takes, in order of priority, a close, a registration and a
+retirement row read, which mostly finds an even slot instead (Retirement). A
+retirement row read that has waited four pairs goes first and delays a waiting
+registration by one pair. Closes are few, one for each QP that reaches its limit,
 and a retirement row read is followed by at least one pair in which the engine
 asks for no slot, so a READ taken with a read entry free has its row write land
 at most 20 cycles after the edge that takes it. The unit testbench checks the
@@ -286,9 +291,13 @@ last, in three cycles, so an asking QP waits for at most one service of each
 other asking QP. An idle engine takes an event at once when the encoder offers
 nothing. No QP asks before the context clear after a reset has
 run, because the timer ages and the slices' ring counts have no reset and hold
-stale values until then. One engine serves a QP at a time. It reads the QP's
-row in a free odd slot, which clears the QP's request, since the walk sees
-every event before that read. Request bits are set and cleared through
+stale values until then. An expired QP that the encoder offers while a probe
+waits is left for the encoder's next answer, since its service could make no
+probe. One engine serves a QP at a time. Once every read that it issued before
+has been freed, it reads the QP's row in an even slot that no header of the
+slice takes, or in an odd slot that the sequencer leaves. That read clears the
+QP's request, since the walk sees every event before it. An even read is not
+taken while a flush is under way, since it could miss the flush's marks. Request bits are set and cleared through
 registered ports one cycle after the event, and a set wins over a clear in the
 same cycle, which keeps that order. The walk then goes from the head entry
 while the entry is finished:
@@ -301,23 +310,37 @@ refused         always
 flushed, limit  no drain record of the QP is busy
 =============== ==================================================================
 
-The engine selects each entry from the slice's copy in one cycle, registers the
-group of 16 ready bits that holds its pool index in the next, and judges the
-entry with its ready bit in the cycle after. A finished entry retires with its
-mark as status (live means done). Its descriptor is read in a pool write slot
-that registration leaves free and lands in the retirement stage in the odd
-cycle after. In the next even cycle the pool entry and the slice's head entry are
-freed and the last PSN is summed. From the cycle after, the stage hands the
-read to the output registers of ``cq_`` and ``ack_`` once both are empty, so
-the completion and the acknowledgment are offered together. The ready inputs
-only clear the valid registers, and the stage and the walk act one cycle later
-on what they hold. The next read of the walk is issued when the stage is empty
-or hands over in that cycle, so a walk retires one read every four cycles.
-Later entries come from the slice's copy of the row. A sequence that reads
-another row of the same slice replaces that copy, so the walk then stops after
-the read that it is retiring and asks for service again. A walk also stops when
-the stage holds a read that the output registers cannot take while another QP
-waits, and when a registration waits for an entry of another QP.
+The row lands in the slice's walk copy, flip-flops apart from the sequencer's
+copy: the head, the count, the PMTU from B and the pool index and mark of all 16
+entries. The pointers are taken as the row lands. An append in that cycle counts
+from the next, as its entry is not in the row read, and only the walk frees heads.
+Registrations and flushes go on reading rows meanwhile and leave the walk copy
+alone, and a slice replaces it only with the engine's next row read. An even
+slot is taken on the request alone, so the slice may read a row that the engine
+then does not take, which only ever replaces a copy that no walk uses.
+
+The walk judges one entry a cycle in three stages: it selects the entry from the
+walk copy, registers the group of 16 ready bits that holds its pool index, and
+judges the entry with its ready bit. It stalls while the judged entry waits for
+a slot. Entries after the head are judged before the reads ahead of them retire.
+This is safe because a ready bit only rises while its read is in the ring and a
+flushed entry's drain record can only end, so a finished entry stays finished,
+and an entry judged too early ends the walk and is served again on the report
+that finishes it. A finished entry retires with its mark as status (live means
+done). Its descriptor is read in the pool write slot after an odd cycle in which
+registration stores none, or in the pool read slot after an even cycle in which
+no item takes it, and lands two cycles after the issue in a retirement queue of
+three. In the first even cycle at the queue's head, the read's pool entry and the
+slice's head entry are freed and the last PSN is summed. From the cycle after,
+the head goes to the output registers of ``cq_`` and ``ack_`` once both are
+empty, so the completion and the acknowledgment are offered together. A read is
+issued only with room for it in the queue, counting the reads in flight, so
+finished reads of one QP retire one every two cycles. The ready inputs only clear
+the valid registers, and the stage and the walk act one cycle later on what they
+hold. An append to the walked QP lies beyond the count that the copy took, and a
+flush of it stops the walk. A walk also stops when the queue holds a read that
+the output registers cannot take while another QP waits, and when a registration
+waits for an entry of another QP.
 
 A flush clears the QP's valid bits at once, so later headers find no read, and
 marks its live entries in the row (Registration). It takes one of two drain

@@ -198,6 +198,9 @@ module rre
   logic [SLICES-1:0][2:0]             reg_pmtu;
   logic [SLICES-1:0][3:0]             walk_head;
   logic [SLICES-1:0][4:0]             walk_count;
+  logic [SLICES-1:0][4:0]             seq_count;
+  logic [SLICES-1:0]                  walk_valid;
+  logic [ROW_W-1:0]                   walk_row;
   logic [SLICES-1:0][ENTRIES-1:0][WALK_W-1:0] walk_entries;
   logic [SLICES-1:0][63:0]            busy_rows;
   logic [SLICES-1:0]                  head_free;
@@ -246,6 +249,7 @@ module rre
   logic                               pool_free_valid;
   logic [POOL_W-1:0]                  pool_free_index;
   logic                               desc_valid;
+  logic                               desc_late;
   logic                               desc_write;
   logic [POOL_W-1:0]                  desc_pool;
   logic [DESC_W-1:0]                  desc_wdata;
@@ -338,6 +342,9 @@ module rre
       .ctl_mark     (ctl_mark),
       .ctl_entry    (ctl_entry),
       .reg_open     (reg_open[s]),
+      .seq_count    (seq_count[s]),
+      .walk_valid   (walk_valid[s]),
+      .walk_row     (walk_row),
       .reg_pmtu     (reg_pmtu[s]),
       .walk_head    (walk_head[s]),
       .walk_count   (walk_count[s]),
@@ -411,6 +418,7 @@ module rre
     .free_pool         (pool_free_index),
     .pool_free         (pool_free),
     .desc_valid        (desc_valid),
+    .desc_late         (desc_late),
     .desc_write        (desc_write),
     .desc_pool         (desc_pool),
     .desc_wdata        (desc_wdata),
@@ -516,6 +524,9 @@ module rre
     .reg_pmtu          (reg_pmtu),
     .walk_head         (walk_head),
     .walk_count        (walk_count),
+    .seq_count         (seq_count),
+    .walk_valid        (walk_valid),
+    .walk_row          (walk_row),
     .walk_entries      (walk_entries),
     .busy_rows         (busy_rows),
     .head_free         (head_free),
@@ -526,6 +537,7 @@ module rre
     .pool_free_valid   (pool_free_valid),
     .pool_free_index   (pool_free_index),
     .desc_valid        (desc_valid),
+    .desc_late         (desc_late),
     .desc_write        (desc_write),
     .desc_pool         (desc_pool),
     .desc_wdata        (desc_wdata),
@@ -546,6 +558,8 @@ module rre
     .retry_push_pool   (retry_push_pool),
     .retry_push_probe  (retry_push_probe),
     .disp_any          (disp_any),
+    .disp_valid        (disp_valid),
+    .late_valid        (late_valid),
     .disp_qpi          (disp_qpi),
     .retry_room        (retry_room),
     .done_valid        (done_valid),

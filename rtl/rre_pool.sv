@@ -64,8 +64,10 @@ module rre_pool
   input  logic [POOL_W-1:0]                   free_pool,
   output logic [9:0]                          pool_free,
 
-  // Descriptor port of retire, pool write slot
+  // Descriptor port of retire, pool write slot, or a read in a pool read slot that no
+  // item takes
   input  logic                                desc_valid,
+  input  logic                                desc_late,
   input  logic                                desc_write,
   input  logic [POOL_W-1:0]                   desc_pool,
   input  logic [DESC_W-1:0]                   desc_wdata,
@@ -137,11 +139,12 @@ module rre_pool
       .rdata (desc_bank_rdata[b])
     );
 
-    assign desc_ce[b] = odd ? late_valid && item_pool[8] == 1'(b) : desc_valid && desc_pool[8] == 1'(b);
+    assign desc_ce[b] = odd ? (late_valid ? item_pool[8] == 1'(b) : desc_late && desc_pool[8] == 1'(b)) :
+                              desc_valid && desc_pool[8] == 1'(b);
   end
 
   assign desc_we = !odd && desc_write;
-  assign desc_addr = odd ? item_pool[7:0] : desc_pool[7:0];
+  assign desc_addr = odd && late_valid ? item_pool[7:0] : desc_pool[7:0];
 
   rre_sram #(.DEPTH(256), .WIDTH(128)) u_window (
     .clk   (clk),
@@ -160,8 +163,17 @@ module rre_pool
   logic retire_bank;
 
   always_ff @(posedge clk) begin
-    if (!odd && desc_valid && !desc_write) begin
+    if ((!odd && desc_valid && !desc_write) || (odd && desc_late)) begin
       retire_bank <= desc_pool[8];
+    end
+  end
+
+  always_ff @(posedge clk) begin : check_late_read
+    static bit reset_seen = 1'b0;
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen && odd && desc_late) begin
+      assert (!late_valid);
     end
   end
 

@@ -37,6 +37,9 @@ module rre_retire
   output logic [ROW_W-1:0]              query_row,
   input  logic [SLICES-1:0]             query_full,
   input  logic [SLICES-1:0]             reg_open,
+  input  logic [SLICES-1:0][4:0]        seq_count,
+  output logic [SLICES-1:0]             walk_valid,
+  output logic [ROW_W-1:0]              walk_row,
   input  logic [SLICES-1:0][2:0]        reg_pmtu,
   input  logic [SLICES-1:0][3:0]        walk_head,
   input  logic [SLICES-1:0][4:0]        walk_count,
@@ -52,6 +55,7 @@ module rre_retire
   output logic                          pool_free_valid,
   output logic [POOL_W-1:0]             pool_free_index,
   output logic                          desc_valid,
+  output logic                          desc_late,
   output logic                          desc_write,
   output logic [POOL_W-1:0]             desc_pool,
   output logic [DESC_W-1:0]             desc_wdata,
@@ -74,7 +78,9 @@ module rre_retire
 
   // Dispatch seen from ingress
   input  logic                          disp_any,
+  input  logic [SLICES-1:0]             disp_valid,
   input  logic [QPI_W-1:0]              disp_qpi,
+  input  logic                          late_valid,
   output logic                          retry_room,
 
   // Packet done reports and credits
@@ -281,15 +287,11 @@ module rre_retire
   localparam logic [3:0] ENG_READ = 4'd2;
   localparam logic [3:0] ENG_CAPTURE = 4'd3;
   localparam logic [3:0] ENG_COPY = 4'd4;
-  localparam logic [3:0] ENG_SELECT = 4'd5;
-  localparam logic [3:0] ENG_LOOK = 4'd6;
-  localparam logic [3:0] ENG_JUDGE = 4'd7;
-  localparam logic [3:0] ENG_ISSUE = 4'd8;
-  logic                  read_valid;
-  logic                  ret_valid;
-  logic                  free_pending;
+  localparam logic [3:0] ENG_WALK = 4'd5;
   logic                  ret_open;
   logic                  eng_grant;
+  logic                  eng_first;        // the engine waited long enough to go before registration
+  logic                  walk_take;
   logic [QPI_W-1:0]      head_qpi;
   logic                  head_valid;
   logic                  head_dead;
@@ -332,16 +334,19 @@ module rre_retire
   logic                     append_refused;
   logic                     flush_end;
 
-  // A retirement row read goes first, then a close, then registration.
+  // A close goes first, then registration, then a retirement row read, which mostly
+  // finds an even slot instead. A retirement row read that has waited four pairs goes
+  // before both.
   logic register_ready;
   logic close_want;
+  logic eng_wants;
 
-  assign seq_idle = !odd && !seq_busy && !eng_grant;
+  assign seq_idle = !odd && !seq_busy;
   assign write_due = !odd && seq_busy;
   assign register_ready = in_op ? !in_built || flush_free : alloc_ready && !in_fresh && !in_full && (in_built || ret_open);
   assign close_want = close_any && flush_free;
-  assign close_go = seq_idle && close_want;
-  assign register_free = seq_idle && in_valid && register_ready && !close_want;
+  assign close_go = seq_idle && close_want && !(eng_first && eng_wants);
+  assign register_free = seq_idle && in_valid && register_ready && !close_want && !(eng_first && eng_wants);
   assign commit_read = register_free && !in_op;
   assign commit_built = commit_read && in_built;
   assign commit_unbuilt = commit_read && !in_built;
@@ -397,7 +402,7 @@ module rre_retire
     work_count = '0;
     for (int s = 0; s < SLICES; s++) begin
       if (work_qpi[7:6] == 2'(s)) begin
-        work_count = walk_count[s];
+        work_count = seq_count[s];
       end
     end
   end
@@ -888,82 +893,139 @@ module rre_retire
   assign done_qpi = track_qpi[track_read];
 
   // RETIREMENT STAGE
-  // The descriptor is read in a pool write slot that registration leaves free and lands
-  // in the odd cycle after. The pool entry and the ring head are freed in the next even
-  // cycle, while the last PSN is summed. From the cycle after, the stage hands the read
-  // to the output registers of cq_ and ack_ once both are empty, and holds it meanwhile.
-  // The ready inputs only clear the output valids, so the stage and the walk act on
-  // registered state.
+  // A read of the walk is issued in an odd cycle for the pool write slot after it, when
+  // registration stores no descriptor there, or in an even cycle for the pool read slot
+  // after it, when no item takes that slot. Its descriptor lands two cycles after the
+  // issue in a queue of three, which hands its head to the output registers of cq_ and
+  // ack_ once both are empty. The head's pool entry and ring head are freed in an even
+  // cycle first, while its last PSN is summed, so the queue hands one read every two
+  // cycles. The ready inputs only clear the output valids, so the stage and the walk act
+  // on registered state. A read is issued only with room for it in the queue, counting
+  // the reads still in flight.
+  localparam int RET_DEPTH = 3;
+
   logic                     issue;
-  logic [POOL_W-1:0]        read_pool;
-  logic [1:0]               read_status;
-  logic [1:0]               ret_status;
+  logic                     issue_odd;        // for the pool write slot
+  logic                     issue_even;       // for the pool read slot
+  logic [1:0]               read_flight;      // issued one and two cycles ago
+  logic [POOL_W-1:0]        read_pool [2];
+  logic [1:0]               read_status [2];
+  logic [POOL_W-1:0]        issue_pool;
+  logic [1:0]               issue_status;
+  logic                     land;
+  logic [RET_DEPTH-1:0]     ret_valid;
+  logic                     ret_freed;        // the head is freed
+  logic [1:0]               ret_status [RET_DEPTH];
+  logic [POOL_W-1:0]        ret_pools [RET_DEPTH];
+  logic [QPI_W-1:0]         ret_qpis [RET_DEPTH];
+  logic [PSN_W-1:0]         ret_psns [RET_DEPTH];
+  logic [NPKTS_W-1:0]       ret_npkts [RET_DEPTH];
+  logic [DESC_LENGTH_W-1:0] ret_lengths [RET_DEPTH];
+  logic [RET_DEPTH-1:0]     ret_lasts;
   logic [QPI_W-1:0]         ret_qpi;
-  logic [PSN_W-1:0]         ret_psn;
-  logic [NPKTS_W-1:0]       ret_npkts;
-  logic [DESC_LENGTH_W-1:0] ret_length;
-  logic                     ret_last;
   logic [PSN_W-1:0]         ret_end;
   logic                     ret_hand;
   logic                     ret_stuck;
+  logic                     ret_room;
+  logic                     frees_done;       // no read issued is left to free
+  logic [1:0]               ret_fill;
+  logic [1:0]               ret_slot;         // the entry that a push fills
   logic [DESC_LENGTH_W-1:0] cq_bytes;
 
-  assign ret_open = !read_valid && !ret_valid && !free_pending;
-  assign ret_hand = ret_valid && !free_pending && !cq_valid && !ack_valid;
-  assign free_now = !odd_engine && free_pending;
+  always_comb begin
+    ret_fill = '0;
+    for (int i = 0; i < RET_DEPTH; i++) begin
+      ret_fill = ret_fill + 2'(ret_valid[i]);
+    end
+  end
+
+  assign land = read_flight[1];
+  assign ret_open = read_flight == '0 && ret_valid == '0;
+  assign ret_room = 3'(ret_fill) + 3'(read_flight[0]) + 3'(read_flight[1]) < 3'(RET_DEPTH);
+  assign frees_done = read_flight == '0 && ret_valid[RET_DEPTH-1:1] == '0 && (!ret_valid[0] || ret_freed);
+  assign ret_hand = ret_valid[0] && ret_freed && !cq_valid && !ack_valid;
+  assign free_now = !odd_engine && ret_valid[0] && !ret_freed;
+  assign ret_pool = ret_pools[0];
+  assign ret_qpi = ret_qpis[0];
+  assign issue = issue_odd || issue_even;
+  assign ret_slot = ret_fill - 2'(ret_hand);
 
   // The stage counts as held from the cycle after the output registers first refuse it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ret_stuck <= 1'b0;
     end else begin
-      ret_stuck <= ret_valid && !free_pending && !ret_hand;
+      ret_stuck <= ret_valid[0] && ret_freed && !ret_hand;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_valid <= 1'b0;
-      ret_valid <= 1'b0;
-      free_pending <= 1'b0;
+      read_flight <= '0;
     end else begin
-      if (issue) begin
-        read_valid <= 1'b1;
-      end else if (odd_engine) begin
-        read_valid <= 1'b0;
+      read_flight <= {read_flight[0], issue};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_pool[0] <= issue_pool;
+    read_status[0] <= issue_status;
+    read_pool[1] <= read_pool[0];
+    read_status[1] <= read_status[0];
+  end
+
+  // A READ of a slice that is not built finishes at once, from the input register, with
+  // no entry to free. The queue shifts toward entry 0 as its head leaves.
+  logic ret_push;
+
+  assign ret_push = land || commit_unbuilt;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ret_valid <= '0;
+      ret_freed <= 1'b0;
+    end else begin
+      for (int i = 0; i < RET_DEPTH; i++) begin
+        ret_valid[i] <= (ret_push && i == int'(ret_slot)) || (ret_hand ? i < RET_DEPTH - 1 && ret_valid[i + 1] : ret_valid[i]);
       end
-      if ((odd_engine && read_valid) || commit_unbuilt) begin
-        ret_valid <= 1'b1;
-      end else if (ret_hand) begin
-        ret_valid <= 1'b0;
-      end
-      if (odd_engine && read_valid) begin
-        free_pending <= 1'b1;
+      if (ret_hand || !ret_valid[0]) begin
+        ret_freed <= ret_hand && ret_valid[1] ? 1'b0 : commit_unbuilt;
       end else if (free_now) begin
-        free_pending <= 1'b0;
+        ret_freed <= 1'b1;
       end
     end
   end
 
-  // A READ of a slice that is not built finishes at once, from the input register.
   always_ff @(posedge clk) begin
-    if (odd_engine && read_valid) begin
-      ret_pool <= read_pool;
-      ret_status <= read_status;
-      ret_qpi <= desc_rdata[DESC_QPI +: QPI_W];
-      ret_psn <= desc_rdata[DESC_PSN +: PSN_W];
-      ret_npkts <= desc_rdata[DESC_NPKTS +: NPKTS_W];
-      ret_length <= desc_rdata[DESC_LENGTH +: DESC_LENGTH_W];
-      ret_last <= desc_rdata[DESC_LAST];
-    end else if (commit_unbuilt) begin
-      ret_status <= STATUS_REFUSED;
-      ret_qpi <= in_qpi;
-      ret_psn <= in_psn;
-      ret_length <= in_length;
-      ret_last <= in_last;
+    for (int i = 0; i < RET_DEPTH; i++) begin
+      if (ret_push && i == int'(ret_slot)) begin
+        if (land) begin
+          ret_pools[i] <= read_pool[1];
+          ret_status[i] <= read_status[1];
+          ret_qpis[i] <= desc_rdata[DESC_QPI +: QPI_W];
+          ret_psns[i] <= desc_rdata[DESC_PSN +: PSN_W];
+          ret_npkts[i] <= desc_rdata[DESC_NPKTS +: NPKTS_W];
+          ret_lengths[i] <= desc_rdata[DESC_LENGTH +: DESC_LENGTH_W];
+          ret_lasts[i] <= desc_rdata[DESC_LAST];
+        end else begin
+          ret_status[i] <= STATUS_REFUSED;
+          ret_qpis[i] <= in_qpi;
+          ret_psns[i] <= in_psn;
+          ret_lengths[i] <= in_length;
+          ret_lasts[i] <= in_last;
+        end
+      end else if (ret_hand && i < RET_DEPTH - 1) begin
+        ret_status[i] <= ret_status[i + 1];
+        ret_pools[i] <= ret_pools[i + 1];
+        ret_qpis[i] <= ret_qpis[i + 1];
+        ret_psns[i] <= ret_psns[i + 1];
+        ret_npkts[i] <= ret_npkts[i + 1];
+        ret_lengths[i] <= ret_lengths[i + 1];
+        ret_lasts[i] <= ret_lasts[i + 1];
+      end
     end
     if (free_now) begin
-      ret_end <= ret_psn + PSN_W'(ret_npkts) - 1'b1;
+      ret_end <= ret_psns[0] + PSN_W'(ret_npkts[0]) - 1'b1;
     end
   end
 
@@ -979,11 +1041,11 @@ module rre_retire
       cq_last <= 1'b0;
     end else begin
       cq_valid <= ret_hand || (cq_valid && !cq_ready);
-      ack_valid <= (ret_hand && ret_status == STATUS_DONE) || (ack_valid && !ack_ready);
+      ack_valid <= (ret_hand && ret_status[0] == STATUS_DONE) || (ack_valid && !ack_ready);
       evt_completed <= cq_valid && cq_ready;
       if (ret_hand) begin
-        cq_status <= ret_status;
-        cq_last <= ret_last;
+        cq_status <= ret_status[0];
+        cq_last <= ret_lasts[0];
       end
     end
   end
@@ -991,8 +1053,8 @@ module rre_retire
   always_ff @(posedge clk) begin
     if (ret_hand) begin
       cq_qpi <= ret_qpi;
-      cq_psn <= ret_psn;
-      cq_bytes <= ret_length;
+      cq_psn <= ret_psns[0];
+      cq_bytes <= ret_lengths[0];
       ack_qpi <= ret_qpi;
       ack_psn <= ret_end;
     end
@@ -1001,22 +1063,23 @@ module rre_retire
   assign cq_length = 32'(cq_bytes);
 
   // DESCRIPTOR PORT
-  logic [POOL_W-1:0] sel_pool;
-
+  // The pool index loads in every cycle, for the slot of the next.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       desc_valid <= 1'b0;
       desc_write <= 1'b0;
-    end else if (odd_strobe) begin
-      desc_valid <= store_now || issue;
-      desc_write <= store_now;
+      desc_late <= 1'b0;
+    end else begin
+      desc_late <= issue_even;
+      if (odd_strobe) begin
+        desc_valid <= store_now || issue_odd;
+        desc_write <= store_now;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (odd_strobe) begin
-      desc_pool <= store_now ? work_pool : sel_pool;
-    end
+    desc_pool <= store_now ? work_pool : issue_pool;
   end
 
   // FREES
@@ -1116,24 +1179,37 @@ module rre_retire
   logic                  take_done;
   logic                  eng_abort;
   logic                  eng_stop;
-  logic                  copy_lost;
   logic                  eng_yield;
   logic [ENTRIES-1:0]    walk_place;       // position of the walk in the ring, one hot
   logic [4:0]            walk_left;
   logic [1:0]            sel_mark;
+  logic [POOL_W-1:0]     sel_pool;
   logic                  sel_live;
-  logic                  look_go;
-  logic                  sel_ready;
   logic                  draining;
   logic                  finished;
   logic                  hurry_other;      // a READ of another QP waits for an entry
   logic                  done_last;
   logic [QPI_W-1:0]      done_qpi_last;
-  logic [WALK_W-1:0]     slice_entry;      // the entry at walk_place
+  logic [WALK_W-1:0]     walk_entry;       // the entry at walk_place
   logic [3:0]            slice_head;
   logic [4:0]            slice_count;
   logic [2:0]            slice_pmtu;
   logic [2:0]            eng_pmtu;
+  logic                  walk_advance;
+  logic                  walk_first;       // the head is still to be selected
+  logic                  sel_valid;
+  logic                  sel_first;
+  logic                  look_valid;
+  logic                  look_first;
+  logic                  look_live;
+  logic [1:0]            look_mark;
+  logic [POOL_W-1:0]     look_pool;
+  logic                  look_ready;
+  logic                  judge_valid;
+  logic                  judge_go;
+  logic [1:0]            judge_mark;
+  logic [POOL_W-1:0]     judge_pool;
+  logic [15:0]           ready_word;
 
   // The encoder takes QPs in turn. It keeps which groups of 16 QPs ask, both in all and
   // above the QP that it picked last, takes the first group above that QP, or else the
@@ -1221,14 +1297,70 @@ module rre_retire
   assign direct_release = eng_idle && !note_append && !hurry && !pick_valid && release_now;
   assign direct_done = eng_idle && !note_append && !hurry && !pick_valid && !release_now && done_ready;
   assign eng_direct = direct_note || direct_hurry || direct_release || direct_done;
-  assign eng_pick = eng_idle && pick_valid && !note_append && !hurry;
+  // The encoder may still offer a QP for its timer alone while a probe waits. Such a
+  // pick waits for the encoder's next answer, since its service would make no probe
+  // and the QP would wait a whole round.
+  assign eng_pick = eng_idle && pick_valid && !note_append && !hurry && !(pick_expired && !pending[pick_qpi] && probe_valid);
   assign direct_qpi = note_append ? note_qpi : (hurry ? in_qpi : (release_now ? release_qpi : done_qpi));
-  assign eng_grant = eng_state == ENG_SLOT && !odd_engine && !seq_busy && !read_valid && !free_pending;
   assign eng_abort = flush_go && !eng_idle && flush_target == eng_qpi;
-  assign eng_stop = eng_state == ENG_ISSUE && look_go && ret_stuck && pick_valid && !note_append;
-  assign issue = eng_state == ENG_ISSUE && look_go && odd_engine && !read_valid && (!ret_valid || ret_hand) && !free_pending && !store_now &&
-                 !note_append;
-  assign eng_yield = issue && ((copy_lost && walk_left > 5'd1) || hurry_other);
+  assign eng_stop = eng_state == ENG_WALK && judge_valid && judge_go && ret_stuck && pick_valid && !note_append;
+  assign eng_yield = issue && hurry_other;
+
+  // ROW READ OF A SERVICE
+  // The engine asks its slice for an even slot that no header takes, and takes an odd
+  // one when the sequencer has nothing to do, both once every read it issued has been
+  // freed. An even read is not taken while a flush is under way, since that read could
+  // miss the flush's marks. The slice takes an even slot on the request alone, so it
+  // may read a row that the engine then does not take; that copy is replaced before
+  // the engine's next service uses one.
+  logic       walk_req;
+  logic       eng_even;                   // the service read its row in an even slot
+  logic [2:0] eng_wait;
+  logic       eng_disp;
+
+  always_comb begin
+    eng_disp = 1'b0;
+    for (int s = 0; s < SLICES; s++) begin
+      eng_disp = eng_disp | (eng_slices[s] && disp_valid[s]);
+    end
+  end
+
+  logic walk_offer;
+
+  assign walk_offer = eng_state == ENG_SLOT && !odd_engine && walk_req && !eng_disp && frees_done &&
+                      !(seq_busy && work_kind == WORK_FLUSH);
+  assign walk_take = walk_offer && !eng_abort;
+  assign eng_wants = eng_state == ENG_SLOT && frees_done && !walk_offer;
+  assign eng_grant = eng_wants && seq_idle && (eng_first || (!close_want && !(in_valid && register_ready)));
+  assign eng_first = eng_wait == 3'd4;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_req <= 1'b0;
+      eng_wait <= '0;
+    end else begin
+      walk_req <= ((eng_state == ENG_SLOT && !walk_take && !eng_grant) || eng_pick || eng_direct) && !eng_abort && frees_done;
+      if (eng_state != ENG_SLOT) begin
+        eng_wait <= '0;
+      end else if (!odd_engine && frees_done && !eng_first) begin
+        eng_wait <= eng_wait + 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      walk_valid[s] = walk_req && eng_slices[s];
+    end
+  end
+
+  assign walk_row = eng_qpi[ROW_W-1:0];
+
+  always_ff @(posedge clk) begin
+    if (eng_state == ENG_SLOT) begin
+      eng_even <= walk_take;
+    end
+  end
 
   // A READ that waits for a read entry of its QP gets that QP served first: once when
   // it starts to wait and again after each done report of the QP. A walk of another
@@ -1248,29 +1380,6 @@ module rre_retire
       end else if (!held_last || (done_last && done_qpi_last == in_qpi)) begin
         hurry <= 1'b1;
       end
-    end
-  end
-
-  // The walk reads later entries from the slice's copy of the row. A sequence that reads
-  // a row of the same slice meanwhile replaces that copy, so the walk stops after the
-  // read it is retiring and asks for service again. The loss is noted from the row read
-  // strobes, while the slice still holds the old copy for the entry selected next.
-  logic eng_slice_read;
-
-  always_comb begin
-    eng_slice_read = 1'b0;
-    for (int s = 0; s < SLICES; s++) begin
-      if (eng_qpi[7:6] == 2'(s)) begin
-        eng_slice_read = ctl_valid[s];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (eng_grant) begin
-      copy_lost <= 1'b0;
-    end else if (eng_slice_read && (ctl_read || ctl_flush)) begin
-      copy_lost <= 1'b1;
     end
   end
 
@@ -1295,8 +1404,8 @@ module rre_retire
   end
 
   always_comb begin
-    case (sel_mark)
-      STATUS_DONE:    finished = sel_ready;
+    case (look_mark)
+      STATUS_DONE:    finished = look_ready;
       STATUS_REFUSED: finished = 1'b1;
       default:        finished = !draining;
     endcase
@@ -1310,14 +1419,11 @@ module rre_retire
     end else begin
       case (eng_state)
         ENG_IDLE:    eng_state <= eng_pick || eng_direct ? ENG_SLOT : ENG_IDLE;
-        ENG_SLOT:    eng_state <= eng_grant ? ENG_READ : ENG_SLOT;
-        ENG_READ:    eng_state <= ENG_CAPTURE;
+        ENG_SLOT:    eng_state <= eng_grant || walk_take ? ENG_READ : ENG_SLOT;
+        ENG_READ:    eng_state <= eng_even ? ENG_COPY : ENG_CAPTURE;
         ENG_CAPTURE: eng_state <= ENG_COPY;
-        ENG_COPY:    eng_state <= ENG_SELECT;
-        ENG_SELECT:  eng_state <= ENG_LOOK;
-        ENG_LOOK:    eng_state <= ENG_JUDGE;
-        ENG_JUDGE:   eng_state <= ENG_ISSUE;
-        default:     eng_state <= !look_go || eng_stop || eng_yield ? ENG_IDLE : (issue ? ENG_SELECT : ENG_ISSUE);
+        ENG_COPY:    eng_state <= ENG_WALK;
+        default:     eng_state <= (judge_valid && !judge_go) || eng_stop || eng_yield ? ENG_IDLE : ENG_WALK;
       endcase
     end
   end
@@ -1329,67 +1435,92 @@ module rre_retire
         eng_slices[s] <= (eng_pick ? pick_qpi[7:6] : direct_qpi[7:6]) == 2'(s);
       end
       eng_probe <= eng_pick && pick_expired && !probe_valid;
-    end else if (eng_state == ENG_JUDGE) begin
+    end else if (walk_advance && look_valid && look_first) begin
       eng_probe <= 1'b0;
     end
   end
 
   // ROW AND WALK
-  // The head entry, the count and the PMTU are taken once the slice holds the row.
+  // The head entry, the count and the PMTU are taken once the slice holds the row. The
+  // walk then judges one entry a cycle through three stages, selecting it from the
+  // slice's copy, registering the group of 16 ready bits that holds its pool index and
+  // judging it with its ready bit, and stalls while the judged entry waits for a slot.
+  // Entries after the head are judged before the reads ahead of them retire: a ready
+  // bit only rises while its read is in the ring, and a flushed entry's drain record
+  // can only end, so a finished entry stays finished and one judged too early ends the
+  // walk, to be served again on the report that finishes it.
 
   always_comb begin
     slice_head = '0;
     slice_count = '0;
     slice_pmtu = '0;
-    slice_entry = '0;
+    walk_entry = '0;
     for (int s = 0; s < SLICES; s++) begin
       if (eng_slices[s]) begin
         slice_head = walk_head[s];
         slice_count = walk_count[s];
         slice_pmtu = reg_pmtu[s];
         for (int e = 0; e < ENTRIES; e++) begin
-          slice_entry = slice_entry | (walk_place[e] ? walk_entries[s][e] : '0);
+          walk_entry = walk_entry | (walk_place[e] ? walk_entries[s][e] : '0);
         end
       end
     end
   end
 
+  assign walk_advance = eng_state == ENG_WALK && (!judge_valid || issue);
+
   always_ff @(posedge clk) begin
     if (eng_state == ENG_COPY) begin
       walk_place <= ENTRIES'(1) << slice_head;
       walk_left <= slice_count;
-    end else if (issue) begin
+      walk_first <= 1'b1;
+    end else if (walk_advance) begin
       walk_place <= {walk_place[ENTRIES-2:0], walk_place[ENTRIES-1]};
-      walk_left <= walk_left - 1'b1;
+      walk_left <= walk_left - 5'(walk_left != '0);
+      walk_first <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (eng_state == ENG_SELECT) begin
-      {sel_mark, sel_pool} <= slice_entry;
+    if (!rst_n || eng_state != ENG_WALK) begin
+      sel_valid <= 1'b0;
+      look_valid <= 1'b0;
+      judge_valid <= 1'b0;
+    end else if (walk_advance) begin
+      sel_valid <= 1'b1;
+      look_valid <= sel_valid;
+      judge_valid <= look_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (walk_advance) begin
+      {sel_mark, sel_pool} <= walk_entry;
       sel_live <= walk_left != '0;
-    end
-    if (eng_state == ENG_JUDGE) begin
-      look_go <= sel_live && finished;
-    end
-  end
-
-  // The ready bit of the selected entry comes from 512 flops: its group of 16 is
-  // registered in the cycle after the select, and the bit is picked in the next.
-  logic [15:0] ready_word;
-
-  always_ff @(posedge clk) begin
-    ready_word <= ready[16 * sel_pool[POOL_W-1:4] +: 16];
-  end
-
-  assign sel_ready = ready_word[sel_pool[3:0]];
-
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      read_pool <= sel_pool;
-      read_status <= sel_mark;
+      sel_first <= walk_first;
+      look_mark <= sel_mark;
+      look_pool <= sel_pool;
+      look_live <= sel_live;
+      look_first <= sel_first;
+      ready_word <= ready[16 * sel_pool[POOL_W-1:4] +: 16];
+      judge_go <= look_live && finished;
+      judge_mark <= look_mark;
+      judge_pool <= look_pool;
     end
   end
+
+  assign look_ready = ready_word[look_pool[3:0]];
+
+  // A read goes to the pool write slot after an odd cycle that stores no descriptor, or
+  // to the pool read slot after an even cycle that no item takes.
+  logic walk_issue;
+
+  assign walk_issue = eng_state == ENG_WALK && judge_valid && judge_go && ret_room && !eng_abort &&
+                      (odd_engine ? !store_now && !note_append : !late_valid);
+  assign issue_odd = walk_issue && odd_engine;
+  assign issue_even = walk_issue && !odd_engine;
+  assign issue_pool = judge_pool;
+  assign issue_status = judge_mark;
 
   // SERVICE REQUESTS
   // Done reports of completing packets and releases of drain records set requests
@@ -1407,8 +1538,8 @@ module rre_retire
   logic             release_set_last;
   logic [QPI_W-1:0] release_qpi_last;
 
-  assign port_set = !eng_grant;
-  assign port_write = (note_append && !direct_note) || eng_abort || eng_stop || eng_yield || eng_grant;
+  assign port_set = !(eng_grant || walk_take);
+  assign port_write = (note_append && !direct_note) || eng_abort || eng_stop || eng_yield || eng_grant || walk_take;
   assign port_qpi = note_append ? note_qpi : eng_qpi;
 
   always_ff @(posedge clk) begin
@@ -1456,7 +1587,7 @@ module rre_retire
   logic probe_set;
   logic probe_cancel;
 
-  assign probe_set = eng_state == ENG_JUDGE && eng_probe && sel_live && sel_mark == STATUS_DONE && !sel_ready;
+  assign probe_set = walk_advance && look_valid && look_first && eng_probe && look_live && look_mark == STATUS_DONE && !look_ready;
   assign probe_cancel = (flush_now && probe_qpi == flush_qpi) || (free_now && probe_pool == ret_pool) || (accept_valid && accept_qpi == probe_qpi);
 
   always_ff @(posedge clk) begin
@@ -1472,7 +1603,7 @@ module rre_retire
   always_ff @(posedge clk) begin
     if (probe_set) begin
       probe_qpi <= eng_qpi;
-      probe_pool <= sel_pool;
+      probe_pool <= look_pool;
       probe_pmtu <= eng_pmtu;
     end
   end

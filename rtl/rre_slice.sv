@@ -32,6 +32,11 @@ module rre_slice
   input  logic [1:0]              ctl_mark,
   input  logic [ENTRY_USED_W-1:0] ctl_entry,
   output logic                    reg_open,
+  output logic [4:0]              seq_count,
+
+  // Retirement row reads from retire, in an even slot that no header takes
+  input  logic                    walk_valid,
+  input  logic [ROW_W-1:0]        walk_row,
   output logic [2:0]              reg_pmtu,
   output logic [3:0]              walk_head,
   output logic [4:0]              walk_count,
@@ -190,8 +195,10 @@ module rre_slice
   logic                    row_read_now;
   logic                    row_write_now;
   logic                    append_now;
+  logic                    walk_take;
 
   assign header_read = !odd && disp_valid;
+  assign walk_take = !odd && walk_valid && !disp_valid;
   assign flush_now = odd && ctl_valid && ctl_flush;
   assign open_now = flush_now && ctl_open;
   assign row_read_now = odd && ctl_valid && (ctl_read || ctl_flush || ctl_walk);
@@ -199,21 +206,26 @@ module rre_slice
   assign append_now = row_write_now && reg_append;
 
   // MEMORY PORTS
-  // Headers own the even cycle. Context A takes the expected PSN in the odd cycle of
-  // the next pair; B and the rows serve retire in the odd cycle.
+  // Headers own the even cycle, and a retirement row read takes one that no header
+  // wants. Context A takes the expected PSN in the odd cycle of the next pair; B and
+  // the rows serve retire in the odd cycle.
+  logic [ROW_W-1:0] even_row;
+
+  assign even_row = disp_valid ? disp_row : walk_row;
+
   assign a_ce = odd ? res_valid : disp_valid;
   assign a_we = odd;
   assign a_addr = odd ? res_row : disp_row;
   assign a_wdata = {4'd0, expected_final};
 
-  assign b_ce = clearing || (odd ? ctl_valid && (ctl_read || ctl_flush || ctl_walk) : disp_valid);
+  assign b_ce = clearing || (odd ? ctl_valid && (ctl_read || ctl_flush || ctl_walk) : disp_valid || walk_take);
   assign b_we = clearing || flush_now;
-  assign b_addr = clearing ? clear_row : (odd ? ctl_row : disp_row);
+  assign b_addr = clearing ? clear_row : (odd ? ctl_row : even_row);
   assign b_wdata = clearing ? '0 : ctl_context;
 
-  assign row_ce = odd ? row_read_now || row_write_now : disp_valid;
+  assign row_ce = odd ? row_read_now || row_write_now : disp_valid || walk_take;
   assign row_we = row_write_now;
-  assign row_addr = odd ? ctl_row : disp_row;
+  assign row_addr = odd ? ctl_row : even_row;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
@@ -632,20 +644,49 @@ module rre_slice
   end
 
   always_ff @(posedge clk) begin
-    if (reg_pending && (reg_append || reg_walk)) begin
+    if (reg_pending && reg_append) begin
       reg_context <= b_rdata;
     end
   end
 
   assign reg_open = reg_context[B_VALID];
-  assign reg_pmtu = reg_context[B_PMTU +: 3];
-  assign walk_head = reg_head;
-  assign walk_count = reg_count;
+  assign seq_count = reg_count;
 
-  always_comb begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      walk_entries[e] = {reg_word[e][ENTRY_MARK +: 2], reg_word[e][ENTRY_POOL +: POOL_W]};
+  // WALK COPY
+  // A retirement row read, in an odd slot or in an even one, lands here in the cycle
+  // after it, apart from the sequencer's copy, which a registration or flush may be
+  // changing meanwhile. The pointers are taken as the row lands: only the walk frees
+  // heads, and it has none left to free, and an append in that cycle counts from the
+  // next, as its entry is not in the row read.
+  logic                             walk_load;
+  logic                             walk_pending;
+  logic [ROW_W-1:0]                 walk_load_row;
+  logic [ENTRIES-1:0][WALK_W-1:0]   walk_word;
+  logic [2:0]                       walk_pmtu;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_pending <= 1'b0;
+    end else begin
+      walk_pending <= walk_take;
     end
   end
+
+  assign walk_load = walk_pending || (reg_pending && reg_walk);
+  assign walk_load_row = walk_pending ? walk_row : held_row;
+
+  always_ff @(posedge clk) begin
+    if (walk_load) begin
+      walk_head <= ring_head[walk_load_row];
+      walk_count <= ring_count[walk_load_row];
+      walk_pmtu <= b_rdata[B_PMTU +: 3];
+      for (int e = 0; e < ENTRIES; e++) begin
+        walk_word[e] <= {row_rdata[ENTRY_W * e + ENTRY_MARK +: 2], row_rdata[ENTRY_W * e + ENTRY_POOL +: POOL_W]};
+      end
+    end
+  end
+
+  assign reg_pmtu = walk_pmtu;
+  assign walk_entries = walk_word;
 
 endmodule

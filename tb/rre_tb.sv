@@ -1287,7 +1287,7 @@ module rre_tb;
   // after hw_ takes its last beat, and finished reads of one QP behind it
   // follow every RETIRE_CYCLES.
   localparam longint RETIRE_DELAY = 15;
-  localparam longint RETIRE_CYCLES = 4;
+  localparam longint RETIRE_CYCLES = 2;
 
   task automatic wait_offered(read_c r, int limit);
     int n;
@@ -1473,9 +1473,8 @@ module rre_tb;
   endtask
 
   // READs of one packet on one slice, 400 back to back with no retirement
-  // beside them, must come at one registration every four cycles. Then the
-  // same stream runs with each READ answered as soon as it may be, which
-  // gives the rate with retirements beside it as a figure.
+  // beside them, must come at one registration every four cycles, and so must
+  // the same stream with each READ answered as soon as it may be.
   task automatic rate_registrations();
     read_c    order[$];
     read_c    posted[$];
@@ -1521,6 +1520,9 @@ module rre_tb;
     foreach (posted[i])
       if (posted[i].taken_cycle >= from && posted[i].taken_cycle < from + window) taken++;
     $display("FIGURE retired_registrations_per_kcycle %0d", taken * 1000 / window);
+    if (taken * 1000 / window < 250)
+      bench_fail($sformatf("one slice, READs of one packet answered at once: %0d registrations in %0d cycles; one every four cycles is specified",
+                           taken, window));
     while (order.size() > 0) begin
       @(negedge core_clk);
       while (rsp_queue.size() < 6 && head_sendable(order, 0)) begin
@@ -4448,84 +4450,84 @@ module rre_tb;
   endtask
 
   // SMALL READS
-  // One-packet READs of four beats from 32 QPs of one slice, each QP kept at
-  // 16 outstanding, each answered once it may be. Then four-packet READs of
-  // two-beat packets from the 64 QPs of one slice, 512 registered ahead and
-  // then eight kept outstanding on each QP, judged once the reads registered
-  // ahead are used up. Both must run at one beat per cycle, as the rates
-  // table gives.
-  task automatic test_smallreads();
-    longint rate[2];
+  // Case 0: one-packet READs of four beats from 32 QPs of one slice, each QP
+  // kept at 16 outstanding, each answered once it may be. Case 1: four-packet
+  // READs of two-beat packets from the 64 QPs of one slice, 512 registered
+  // ahead and then eight kept outstanding on each QP, judged once the reads
+  // registered ahead are used up. Each is judged in two windows of 4,000
+  // cycles, the second 12,000 cycles after the first, once the pool has had
+  // time to fill behind a slow retirement. Both must run at one beat per
+  // cycle, as the rates table gives.
+  task automatic small_reads(int c);
+    longint   rate[2];
+    bit [7:0] qps[$];
+    read_c    order[$];
+    longint   start;
+    longint   beats0;
+    int       next_qp;
+    int       npkts;
+    int       most;
+    longint   warm;
+    string    name;
+    rate = '{0, 0};
     watchdog = cycle + 100000;
     all_ready();
     set_tick(32'hFFFF);
-    for (int c = 0; c < 2; c++) begin
-      bit [7:0] qps[$];
-      read_c    order[$];
-      longint   start;
-      longint   beats0;
-      longint   done0;
-      int       next_qp;
-      int       npkts;
-      int       most;
-      longint   warm;
-      npkts = (c == 0) ? 1 : 4;
-      warm = (c == 0) ? 3000 : 9000;
-      most = (c == 0) ? 16 : 8;
-      for (int j = 0; j < ((c == 0) ? 32 : 64); j++) qps.push_back(8'((1 % slices) * 64 + j));
-      open_all(qps, (c == 0) ? 2 : 1);
-      next_qp = 0;
-      if (c == 1) begin
-        req_item_c it;
-        for (int j = 0; j < most; j++)
-          foreach (qps[i]) begin
-            order.push_back(new_read(qps[i], npkts, npkts * 256, 0));
-            it = post_read(order[order.size() - 1]);
-          end
-        wait_taken(it, 20000);
-      end
-      start = cycle;
-      beats0 = 0;
-      done0 = 0;
-      while (cycle < start + warm + 4000) begin
-        @(negedge core_clk);
-        for (int t = 0; t < qps.size() && req_queue.size() < 2; t++) begin
-          bit [7:0] q;
-          q = qps[next_qp];
-          next_qp = (next_qp + 1) % qps.size();
-          if (m.outstanding(q) < most) begin
-            read_c r;
-            r = new_read(q, npkts, npkts * ((c == 0) ? 512 : 256), 0);
-            void'(post_read(r));
-            order.push_back(r);
-          end
+    npkts = (c == 0) ? 1 : 4;
+    warm = (c == 0) ? 3000 : 9000;
+    most = (c == 0) ? 16 : 8;
+    name = (c == 0) ? "small_read" : "full_pool_two_beat";
+    for (int j = 0; j < ((c == 0) ? 32 : 64); j++) qps.push_back(8'((1 % slices) * 64 + j));
+    open_all(qps, (c == 0) ? 2 : 1);
+    next_qp = 0;
+    if (c == 1) begin
+      req_item_c it;
+      for (int j = 0; j < most; j++)
+        foreach (qps[i]) begin
+          order.push_back(new_read(qps[i], npkts, npkts * 256, 0));
+          it = post_read(order[order.size() - 1]);
         end
-        while (rsp_queue.size() < 6 && head_sendable(order, 0)) begin
-          void'(send(order[0], order[0].sent));
-          order[0].sent++;
-          if (order[0].sent == npkts) void'(order.pop_front());
-        end
-        if (cycle == start + warm) begin
-          beats0 = rsp_beats;
-          done0 = cq_taken;
-        end
-      end
-      rate[c] = (rsp_beats - beats0) * 1000 / 4000;
-      $display("FIGURE %s_beats_per_kcycle %0d", (c == 0) ? "small_read" : "full_pool_two_beat", rate[c]);
-      $display("small reads, case %0d: %0d beats and %0d completions in 4000 cycles", c + 1, rsp_beats - beats0, cq_taken - done0);
-      while (order.size() > 0) begin
-        @(negedge core_clk);
-        while (rsp_queue.size() < 6 && head_sendable(order, 0)) begin
-          void'(send(order[0], order[0].sent));
-          order[0].sent++;
-          if (order[0].sent == npkts) void'(order.pop_front());
-        end
-      end
-      drain(40000, "small reads");
+      wait_taken(it, 20000);
     end
-    check_counters("small reads");
+    start = cycle;
+    beats0 = 0;
+    while (cycle < start + warm + 16000) begin
+      @(negedge core_clk);
+      for (int t = 0; t < qps.size() && req_queue.size() < 2; t++) begin
+        bit [7:0] q;
+        q = qps[next_qp];
+        next_qp = (next_qp + 1) % qps.size();
+        if (m.outstanding(q) < most) begin
+          read_c r;
+          r = new_read(q, npkts, npkts * ((c == 0) ? 512 : 256), 0);
+          void'(post_read(r));
+          order.push_back(r);
+        end
+      end
+      while (rsp_queue.size() < 6 && head_sendable(order, 0)) begin
+        void'(send(order[0], order[0].sent));
+        order[0].sent++;
+        if (order[0].sent == npkts) void'(order.pop_front());
+      end
+      for (int w = 0; w < 2; w++) begin
+        if (cycle == start + warm + 12000 * w) beats0 = rsp_beats;
+        if (cycle == start + warm + 12000 * w + 4000) rate[w] = (rsp_beats - beats0) * 1000 / 4000;
+      end
+    end
+    $display("FIGURE %s_beats_per_kcycle %0d", name, rate[0]);
+    $display("FIGURE %s_late_beats_per_kcycle %0d", name, rate[1]);
+    while (order.size() > 0) begin
+      @(negedge core_clk);
+      while (rsp_queue.size() < 6 && head_sendable(order, 0)) begin
+        void'(send(order[0], order[0].sent));
+        order[0].sent++;
+        if (order[0].sent == npkts) void'(order.pop_front());
+      end
+    end
+    drain(40000, name);
+    check_counters(name);
     if (rate[0] < 1000 || rate[1] < 1000)
-      bench_fail($sformatf("small reads: %0d and %0d beats per 1000 cycles; one beat per cycle is specified", rate[0], rate[1]));
+      bench_fail($sformatf("%s: %0d and %0d beats per 1000 cycles in the two windows; one beat per cycle is specified", name, rate[0], rate[1]));
   endtask
 
   // MAIN
@@ -4647,7 +4649,7 @@ module rre_tb;
     foreach (tests[i])
       if (!(tests[i] inside {"workload", "latency", "rates", "protocol", "retry", "flush", "pool",
                              "backpressure", "random", "resets", "ring", "slices", "fourstate",
-                             "faults", "smallreads"}))
+                             "faults", "smallreads", "twobeat"}))
         bench_fail($sformatf("no test named %s", tests[i]));
     foreach (tests[i]) begin
       if (i > 0) drain(40000, $sformatf("end of %s", tests[i - 1]));
@@ -4689,7 +4691,8 @@ module rre_tb;
   initial forever begin @(step); if (current == "slices") begin test_slices(); busy = 0; end end
   initial forever begin @(step); if (current == "fourstate") begin test_fourstate(); busy = 0; end end
   initial forever begin @(step); if (current == "faults") begin test_faults(); busy = 0; end end
-  initial forever begin @(step); if (current == "smallreads") begin test_smallreads(); busy = 0; end end
+  initial forever begin @(step); if (current == "smallreads") begin small_reads(0); busy = 0; end end
+  initial forever begin @(step); if (current == "twobeat") begin small_reads(1); busy = 0; end end
 
   // WATCHDOG
   initial begin

@@ -20,6 +20,7 @@ module pool_miter (
   input  logic         free_valid,
   input  logic [8:0]   free_pool,
   input  logic         desc_valid,
+  input  logic         desc_late,
   input  logic         desc_write,
   input  logic [8:0]   desc_pool,
   input  logic [255:0] desc_wdata,
@@ -42,7 +43,7 @@ module pool_miter (
     .res_error(res_error), .res_stray(res_stray), .res_hit(res_hit), .res_pool(res_pool), \
     .res_offset(res_offset), .res_distance(res_distance), .res_ahead(res_ahead), .res_pmtu(res_pmtu), \
     .alloc(alloc), .free_valid(free_valid), .free_pool(free_pool), .desc_valid(desc_valid), \
-    .desc_write(desc_write), .desc_pool(desc_pool), .desc_wdata(desc_wdata), \
+    .desc_late(desc_late), .desc_write(desc_write), .desc_pool(desc_pool), .desc_wdata(desc_wdata), \
     .mem_desc0_rdata(desc0_rdata), .mem_desc1_rdata(desc1_rdata), .mem_window_rdata(window_rdata), \
     .decide(out[0]), .decide_accept(out[1]), .decide_completes(out[2]), .decide_pool(out[11:3]), \
     .decide_qpi(out[19:12]), .decide_lines(out[32:20]), .decide_host(out[96:33]), .decide_lkey(out[128:97]), \

@@ -174,8 +174,21 @@ module tb_ctrl;
         check(1'b0, "reissue push out of step with its item");
       end
       if (int'(dut.u_retire.note_append && !dut.u_retire.direct_note) +
-          int'(dut.u_retire.eng_abort || dut.u_retire.eng_stop || dut.u_retire.eng_yield || dut.u_retire.eng_grant) > 1) begin
+          int'(dut.u_retire.eng_abort || dut.u_retire.eng_stop || dut.u_retire.eng_yield || dut.u_retire.eng_grant ||
+               dut.u_retire.walk_take) > 1) begin
         check(1'b0, "two writers on the service request port");
+      end
+      if (dut.u_retire.eng_grant && (dut.u_retire.walk_take || dut.u_retire.seq_go)) begin
+        check(1'b0, "a retirement row read granted an odd slot that is taken");
+      end
+      if (dut.u_retire.walk_take && (dut.u_retire.disp_valid & dut.u_retire.eng_slices) != '0) begin
+        check(1'b0, "a retirement row read taken in an even slot of a header");
+      end
+      if (dut.u_retire.ret_push && dut.u_retire.ret_fill == 2'd3 && !dut.u_retire.ret_hand) begin
+        check(1'b0, "retirement queue overflow");
+      end
+      if (dut.u_retire.issue_even && dut.u_retire.late_valid) begin
+        check(1'b0, "a descriptor read issued for a pool read slot that an item takes");
       end
       if (dut.u_retire.append_now && dut.u_retire.work_count[4]) begin
         check(1'b0, "a READ appended to a ring of 16");
