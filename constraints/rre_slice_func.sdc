@@ -49,18 +49,18 @@ if {[info exists ::env(RRE_PORT_CLOCKS)] && $::env(RRE_PORT_CLOCKS) eq "virtual"
 }
 
 # headers and retire control, 380 ps outside
-set control_inputs [get_ports {rst_n disp_valid disp_psn* disp_opcode* disp_error ctl_valid ctl_read ctl_flush ctl_open ctl_walk ctl_write ctl_context* ctl_mark* ctl_entry* free_valid}]
+set control_inputs [get_ports {rst_n disp_valid disp_psn* disp_opcode* disp_error ctl_valid ctl_read ctl_flush ctl_open ctl_walk ctl_write ctl_context* ctl_mark* ctl_entry* free_valid walk_valid}]
 set_input_delay {*}$core -max 380 $control_inputs
 set_input_delay {*}$core -min 0 $control_inputs
 
 # row numbers, 300 ps outside
 # Each selects or decodes one of the 64 rows inside, through a wide buffer tree.
-set row_inputs [get_ports {disp_row* disp_rows* ctl_row* free_row*}]
+set row_inputs [get_ports {disp_row* disp_rows* ctl_row* free_row* walk_row*}]
 set_input_delay {*}$core -max 300 $row_inputs
 set_input_delay {*}$core -min 0 $row_inputs
 
 # registered results, 420 ps outside
-set result_outputs [get_ports {cleared reg_open reg_pmtu* walk_head* walk_count* walk_entries* busy_rows* res_*}]
+set result_outputs [get_ports {cleared reg_open seq_count* reg_pmtu* walk_head* walk_count* walk_entries* busy_rows* res_*}]
 set_output_delay {*}$core -max 420 $result_outputs
 set_output_delay {*}$core -min 0 $result_outputs
 

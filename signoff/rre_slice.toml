@@ -19,12 +19,12 @@ sdc = ["constraints/rre_slice_shift.sdc"]
 # from the top's registers and outputs leave the slice's registers, but query_row
 # passes to query_full through a 64-row select with no register between.
 [[timing.port]]
-name = ["rst_n", "disp_valid", "disp_psn*", "disp_opcode*", "disp_error", "ctl_valid", "ctl_read", "ctl_flush", "ctl_open", "ctl_walk", "ctl_write", "ctl_context*", "ctl_mark*", "ctl_entry*", "free_valid"]
+name = ["rst_n", "disp_valid", "disp_psn*", "disp_opcode*", "disp_error", "ctl_valid", "ctl_read", "ctl_flush", "ctl_open", "ctl_walk", "ctl_write", "ctl_context*", "ctl_mark*", "ctl_entry*", "free_valid", "walk_valid"]
 modes = ["func"]
 input_ns = [0.0, 0.380]
 
 [[timing.port]]
-name = ["disp_row*", "ctl_row*", "free_row*"]
+name = ["disp_row*", "ctl_row*", "free_row*", "walk_row*"]
 modes = ["func"]
 input_ns = [0.0, 0.300]
 
@@ -39,7 +39,7 @@ modes = ["func"]
 output_ns = [0.0, 0.210]
 
 [[timing.port]]
-name = ["cleared", "reg_open", "reg_pmtu*", "walk_head*", "walk_count*", "walk_entries*", "busy_rows*", "res_*"]
+name = ["cleared", "reg_open", "seq_count*", "reg_pmtu*", "walk_head*", "walk_count*", "walk_entries*", "busy_rows*", "res_*"]
 modes = ["func"]
 output_ns = [0.0, 0.420]
 

@@ -28,9 +28,9 @@ proc field_of {name} {
 set west_fields {res_refused res_error res_stray res_hit res_ahead res_pool res_offset res_distance res_pmtu
   disp_valid disp_error disp_opcode disp_row disp_rows disp_psn
   free_valid free_row query_row query_full
-  ctl_valid ctl_read ctl_flush ctl_open ctl_walk ctl_write ctl_row ctl_mark ctl_context ctl_entry
+  ctl_valid ctl_read ctl_flush ctl_open ctl_walk ctl_write ctl_row ctl_mark ctl_context ctl_entry walk_valid walk_row
   rst_n test_mode scan_en scan_in0 scan_out0}
-set east_fields {scan_in1 scan_out1 cleared reg_open reg_pmtu walk_head walk_count walk_entries busy_rows}
+set east_fields {scan_in1 scan_out1 cleared reg_open seq_count reg_pmtu walk_head walk_count walk_entries busy_rows}
 
 set west {}
 set east {}
