@@ -224,8 +224,9 @@ switch $step {
 
   model {
     # TIMING MODEL
-    # The model is written from the functional hand-off constraints of this corner
-    # without their driving cells, since one would be counted into every arc.
+    # The model is written from the functional hand-off constraints of this corner.
+    # Their driving cell stays off the clock ports, since there it would be counted
+    # into every arc.
     read_spef $views/rre.spef
     set name rre_func_[string tolower $corner]
     set channel [open $views/$name.sdc r]
@@ -239,6 +240,62 @@ switch $step {
     if {[info exists ::env(VIEW_MODEL_TCL)]} {
       source $::env(VIEW_MODEL_TCL)
     }
+
+    # INPUT WIRES
+    # The input checks are taken from an ideal ramp at each pin, whose slew the timer
+    # raises by ln 9 times the Elmore delay of the wire, while the top drives the pin
+    # as a lumped load. Long wires to the first cell thus read hold too well (3.2 ps
+    # at rsp_tdata[402], 1.5 kohm). For early timing, each wire's Elmore delay is set
+    # so that the ramp from the hand-off driver into the lumped load reaches the first
+    # cell with the slew that the driver gives there through the real wire. Its delay
+    # then comes out short, on the safe side for hold. The ramps of the tables ignore
+    # the driving cell set here on the data inputs.
+    set drivers [lsearch -all -inline -regexp $lines {^\s*set_driving_cell\s}]
+    if {[llength $drivers] != 1
+        || ![regexp {\-lib_cell\s+(\S+)\s+-pin\s+(\S+)\s+\[all_inputs\]} [lindex $drivers 0] -> drive_cell drive_pin]} {
+      error "views: $name.sdc does not give one driving cell for all inputs"
+    }
+    set_driving_cell -lib_cell $drive_cell -pin $drive_pin [all_inputs -no_clocks]
+    set wires {}
+    foreach port [all_inputs -no_clocks] {
+      set net [get_nets -quiet -of_objects $port]
+      if {$net eq ""} {
+        continue
+      }
+      foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+        set slews {}
+        foreach edge {rise fall} {
+          lappend slews [get_property $load slew_min_$edge]
+        }
+        lappend wires [list $port $net $load $slews]
+      }
+    }
+    foreach wire $wires {
+      lassign $wire port net load
+      sta::set_pi_model -min $port [sta::capacitance_sta_ui [$net capacitance [sta::cmd_corner] min]] 0 0
+      sta::set_elmore -min $port $load 0
+    }
+    set elmores {}
+    foreach wire $wires {
+      lassign $wire port net load slews
+      set elmore ""
+      foreach edge {rise fall} wire_slew $slews {
+        set lumped_slew [get_property $load slew_min_$edge]
+        if {![string is double -strict $wire_slew] || ![string is double -strict $lumped_slew]} {
+          error "views: no early slew at [get_full_name $load]"
+        }
+        set value [expr {max(0.0, ($wire_slew - $lumped_slew) / log(9.0))}]
+        if {$elmore eq "" || $value < $elmore} {
+          set elmore $value
+        }
+      }
+      lappend elmores $elmore
+    }
+    foreach wire $wires elmore $elmores {
+      lassign $wire port net load
+      sta::set_elmore -min $port $load $elmore
+    }
+    puts [format "views: %d input wires, early Elmore delay up to %.1f ps" [llength $wires] [tcl::mathfunc::max 0 {*}$elmores]]
 
     set lib $views/rre_[string tolower $corner].lib
     write_timing_model -library_name rre_[string tolower $corner] -cell_name rre $lib
