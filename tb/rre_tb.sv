@@ -1788,6 +1788,12 @@ module rre_tb;
     void'(send_order(r, '{0, 1, 3, 4, 2, 7, 5, 6, 11, 8, 9, 10}));
     drain(4000, "gaps within a read");
 
+    // duplicates of packets taken ahead of a gap, before it fills
+    r = new_read(8'h01, 6, 6 * 256, 0);
+    register(r);
+    void'(send_order(r, '{0, 2, 3, 2, 3, 1, 4, 5}));
+    drain(4000, "duplicates ahead of a gap");
+
     // one-beat reads back to back on one QP
     set.delete();
     for (int i = 0; i < 16; i++) begin
@@ -2856,6 +2862,39 @@ module rre_tb;
     send_all(r);
     drain(4000, "read after OPEN");
 
+    // On every row, OPEN to an earlier PSN behind a one-beat packet of the QP,
+    // with nothing on rsp_ since, so that rsp_tuser still names the QP's row
+    // while the OPEN's fresh bit waits for the first header. The first header
+    // must take the OPEN's PSN: the second packet is lost, and the third asks
+    // for it at once.
+    for (int row = 0; row < 64; row++) begin
+      bit [7:0] q;
+      int       seen;
+      longint   sent;
+      q = 8'(row);
+      open_qp(q, 1, 24'h030000);
+      r = new_read(q, 1, rnd(1, 128), 0);
+      register(r);
+      send_all(r);
+      drain(4000, "one-beat read before OPEN");
+      open_qp(q, 1, 24'h02FF00);
+      cycles(8);
+      r = new_read(q, 3, 3 * 256, 0);
+      register(r);
+      seen = retries_seen.size();
+      void'(send_order(r, '{0, 2}));
+      drain_sent(2000);
+      sent = cycle;
+      while (!(retries_seen.size() > seen && retries_seen[retries_seen.size() - 1].qpi == q &&
+               retries_seen[retries_seen.size() - 1].psn == r.psn_of(1))) begin
+        @(negedge core_clk);
+        if (cycle > sent + 200)
+          bench_fail($sformatf("OPEN behind a one-beat packet of QP 0x%02h: no request for the lost packet 200 cycles after the one past it", q));
+      end
+      void'(send(r, 1));
+      drain(4000, "read after OPEN behind a one-beat packet");
+    end
+
     // OPEN while headers of the QP are in flight, at every offset
     for (int d = 0; d < 12; d++) begin
       open_qp(8'h22, 1, 24'h100000 + 24'(d * 256));
@@ -3183,6 +3222,17 @@ module rre_tb;
     check_counters("pool, model cases");
     retire_pairs(qps, extra_qps);
     check_counters("pool, reads retired in pairs");
+
+    // every pool entry holds a read whose second packet comes first, and every
+    // first packet comes after all second ones, so that each finds its window in
+    // the memory and not forwarded from the header before it
+    watchdog = cycle + 60000;
+    fill_pool(qps, reads);
+    foreach (reads[i]) void'(send(reads[i], 1));
+    foreach (reads[i]) void'(send(reads[i], 0));
+    drain(40000, "second packet first on every pool entry");
+    check_pool_free(512);
+    check_counters("pool, second packet first");
   endtask
 
   // FULL POOL BEHIND STALLED COMPLETIONS
