@@ -31,14 +31,14 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # PORT BUDGETS
-# core_clk from its mean arrival at FF, the register pin u_rotate.carry_data[796]$_DFFE_PP_/CLK (early, late)
+# core_clk from its mean arrival at FF, the register pin gen_slice[0].u_slice.entry_valid[3][0]$_DFF_P_/CLK (early, late)
 set core {-clock core_clk}
-set core_early 181.024
-set core_late 209.506
-# ring_clk from its mean arrival at FF, the register pin u_csr.u_node.response_data[9]$_DFFE_PP_/CLK (early, late)
+set core_early 188.103
+set core_late 218.698
+# ring_clk from its mean arrival at FF, the register pin u_ring_reset.first_stage[2]$_DFF_PN0_/CLK (early, late)
 set ring {-clock ring_clk}
-set ring_early 124.231
-set ring_late 143.538
+set ring_early 94.916
+set ring_late 108.716
 
 # response stream
 set rsp_inputs [get_ports {rsp_tvalid rsp_tdata* rsp_tkeep* rsp_tlast rsp_tuser*}]

@@ -31,14 +31,14 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # PORT BUDGETS
-# core_clk from its mean arrival at SS, the register pin u_rotate.carry_data[389]$_DFFE_PP_/CLK (early, late)
+# core_clk from its mean arrival at SS, the register pin u_payload.store_data[6][666]$_DFFE_PP_/CLK (early, late)
 set core {-clock core_clk}
-set core_early 297.653
-set core_late 349.972
-# ring_clk from its mean arrival at SS, the register pin u_csr.u_node.response_data[9]$_DFFE_PP_/CLK (early, late)
+set core_early 302.301
+set core_late 358.333
+# ring_clk from its mean arrival at SS, the register pin u_csr.u_node.out_count[0]$_SDFF_PP0_/CLK (early, late)
 set ring {-clock ring_clk}
-set ring_early 203.478
-set ring_late 238.859
+set ring_early 151.674
+set ring_late 175.133
 
 # response stream
 set rsp_inputs [get_ports {rsp_tvalid rsp_tdata* rsp_tkeep* rsp_tlast rsp_tuser*}]

@@ -31,14 +31,14 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # PORT BUDGETS
-# core_clk from its mean arrival at TT, the register pin u_rotate.carry_data[617]$_DFFE_PP_/CLK (early, late)
+# core_clk from its mean arrival at TT, the register pin u_payload.store_data[1][734]$_DFFE_PP_/CLK (early, late)
 set core {-clock core_clk}
-set core_early 222.908
-set core_late 259.339
-# ring_clk from its mean arrival at TT, the register pin u_csr.u_node.response_data[9]$_DFFE_PP_/CLK (early, late)
+set core_early 228.295
+set core_late 268.741
+# ring_clk from its mean arrival at TT, the register pin u_ring_reset.first_stage[0]$_DFF_PN0_/CLK (early, late)
 set ring {-clock ring_clk}
-set ring_early 152.858
-set ring_late 177.938
+set ring_early 115.656
+set ring_late 132.881
 
 # response stream
 set rsp_inputs [get_ports {rsp_tvalid rsp_tdata* rsp_tkeep* rsp_tlast rsp_tuser*}]

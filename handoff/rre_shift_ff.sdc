@@ -35,14 +35,14 @@ set_load 5 [all_outputs]
 # PORT BUDGETS
 # Every port has 40% of the period outside. Chain 15 and the ring interface
 # count against ring_clk, the other ports against core_clk.
-# core_clk from its mean arrival at FF, the register pin u_rotate.carry_data[796]$_DFFE_PP_/CLK (early, late)
+# core_clk from its mean arrival at FF, the register pin gen_slice[0].u_slice.entry_valid[3][0]$_DFF_P_/CLK (early, late)
 set core {-clock core_clk}
-set core_early 181.024
-set core_late 209.506
-# ring_clk from its mean arrival at FF, the register pin u_csr.u_node.response_data[9]$_DFFE_PP_/CLK (early, late)
+set core_early 188.103
+set core_late 218.698
+# ring_clk from its mean arrival at FF, the register pin u_ring_reset.first_stage[2]$_DFF_PN0_/CLK (early, late)
 set ring {-clock ring_clk}
-set ring_early 124.231
-set ring_late 143.538
+set ring_early 94.916
+set ring_late 108.716
 set budget [expr {0.4 * $core_period}]
 
 set core_inputs [get_ports {rsp_tvalid rsp_tdata* rsp_tkeep* rsp_tlast rsp_tuser* req_valid req_op req_qpi* req_psn* req_npkts* req_pmtu* req_host_addr* req_remote_addr* req_lkey* req_rkey* req_length* req_last hw_tready ack_ready retry_ready cq_ready scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
