@@ -1,6 +1,7 @@
 # Usage: tclsh scripts/check_floorplan_selftest.tcl PLACED.def
 # Damages a copy of the placed layout as tests/cases/floorplan_damage.tcl does and
-# requires check_floorplan.tcl to fail it on keepout, pins, macros and chains.
+# requires check_floorplan.tcl to fail it on keepout, pins, macros and chains, and
+# a copy of the floorplan with one row less on utilization.
 set root [file normalize [file join [file dirname [info script]] ..]]
 if {[llength $argv] != 1} {
   puts stderr "usage: check_floorplan_selftest.tcl PLACED.def"
@@ -25,13 +26,26 @@ if {[catch {exec openroad -no_init -exit [file join $root tests cases floorplan_
 }
 puts [join [lsearch -all -inline [split $output "\n"] damage:*] "\n"]
 
-set status [catch {exec tclsh [file join $root scripts check_floorplan.tcl] $damaged \
-  [file join [file dirname $placed] 2_1_floorplan.def] 2>@1} output]
-file delete $damaged
+# The floorplan without its first row.
+set floorplan [file join [file dirname $placed] 2_1_floorplan.def]
+set short_floorplan [file join $scratch check_floorplan_rows_[pid].def]
+set channel [open $floorplan]
+set text [read $channel]
+close $channel
+if {![regsub {\nROW [^\n]*} $text {} text]} {
+  puts "selftest: FAIL, $floorplan has no row to take out"
+  exit 1
+}
+set channel [open $short_floorplan w]
+puts -nonewline $channel $text
+close $channel
+
+set status [catch {exec tclsh [file join $root scripts check_floorplan.tcl] $damaged $short_floorplan 2>@1} output]
+file delete $damaged $short_floorplan
 puts [join [lsearch -all -inline [split $output "\n"] check_floorplan:*] "\n"]
 
 set missing {}
-foreach item {keepout pins macros chains} {
+foreach item {utilization keepout pins macros chains} {
   if {![regexp "check_floorplan: FAIL $item " $output]} {
     lappend missing $item
   }
@@ -43,4 +57,4 @@ if {!$status || [llength $missing] > 0} {
   puts "selftest: FAIL, the damaged layout was passed on: [expr {$status ? $missing : "everything"}]"
   exit 1
 }
-puts "selftest: PASS, the damaged layout failed keepout, pins, macros and chains"
+puts "selftest: PASS, the damaged layout failed utilization, keepout, pins, macros and chains"
