@@ -2409,6 +2409,35 @@ module rre_tb;
     end
   endtask
 
+  // On every built QP in turn, a READ whose packets are all lost, and which is
+  // the last one registered, so that the input register still holds its QP, is
+  // closed by its timer at a limit of 1.
+  task automatic limit_behind_registration();
+    set_limit(1);
+    set_tick(16);
+    for (int s = 0; s < slices; s++)
+      for (int row = 0; row < 64; row++) begin
+        bit [7:0] q;
+        read_c    r;
+        longint   start;
+        q = 8'(s * 64 + row);
+        open_qp(q, 1, 24'($urandom));
+        r = new_read(q, 2, 512, 0);
+        register(r);
+        start = cycle;
+        while (!r.cq_seen) begin
+          @(negedge core_clk);
+          if (cycle > start + 2000)
+            bench_fail($sformatf("limit behind a registration: %s not closed 2000 cycles after it was taken", r.name()));
+        end
+        if (r.cq_status != STATUS_LIMIT)
+          bench_fail($sformatf("limit behind a registration: %s finished as %s; the limit expected",
+                               r.name(), status_name(r.cq_status)));
+      end
+    drain(2000, "limit behind a registration");
+    check_counters("limit behind a registration");
+  endtask
+
   task automatic test_retry();
     int          tick;
     read_c       r;
@@ -2422,6 +2451,7 @@ module rre_tb;
     sweep_timers();
     timer_window();
     timer_beside_held();
+    limit_behind_registration();
     tick = 32;
     set_tick(tick);
     set_limit(3);
