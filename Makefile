@@ -466,7 +466,7 @@ prove-slice-mutants:
 	$(PROVE) tests/formal/slice.sby m107_open FAIL m107
 
 # A94 at the engine, one task for each group of the inductive invariant
-PROBE_GROUPS = final phase sequence store ring copy walk window probe
+PROBE_GROUPS = final phase sequence store ring copy walk window load probe
 
 prove-probe-count:
 	for group in $(PROBE_GROUPS); do \

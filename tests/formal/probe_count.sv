@@ -142,12 +142,12 @@ module probe_count_proof
 
   // UNIT STATE
   logic [3:0]          eng_state;
-  logic                walk_states;      // select to issue
+  logic                walk_states;      // copy taken, the walk judges and issues
   logic                watched_walk;     // the walk serves the watched row
   logic [ROW_BITS-1:0] row_word;         // the watched row in the row memories
 
   assign eng_state = dut.u_retire.eng_state;
-  assign walk_states = eng_state >= 4'd5 && eng_state <= 4'd8;
+  assign walk_states = eng_state == 4'd5;
 
   assign watched_walk = dut.u_retire.eng_qpi[ROW_W-1:0] == watch_row;
   assign row_word = {dut.gen_slice[0].u_slice.gen_row[2].u_row.gen_64x256.u_macro.memory[watch_row],
@@ -290,12 +290,12 @@ module probe_count_proof
         store_7: assert (dut.u_retire.desc_write);
       end
     end
-    if (dut.u_retire.desc_write) begin
+    // The write strobes load in odd cycles and hold through the odd cycle after the
+    // write slot, when the pool index already names the next read slot's entry.
+    if (dut.u_retire.desc_write && !dut.u_retire.odd_engine) begin
       store_8: assert (dut.u_retire.desc_valid && dut.u_retire.seq_busy && dut.u_retire.work_kind == 2'd0
               && dut.u_retire.seq_step != 2'd0 && dut.u_retire.desc_pool == dut.u_retire.work_pool);
-      if (!dut.u_retire.odd_engine) begin
-        store_9: assert (count_ok(dut.u_retire.desc_wdata));
-      end
+      store_9: assert (count_ok(dut.u_retire.desc_wdata));
     end
     if (dut.u_retire.seq_busy && dut.u_retire.work_kind == 2'd0 && dut.u_retire.seq_step == 2'd2
         && dut.u_retire.work_pool == watch) begin
@@ -344,82 +344,100 @@ module probe_count_proof
   end
 
   // WALK
-  // Until a row read of another sequence replaces the slice's copy, the slots still to
-  // be retired lie in it. The copy is replaced at the end of the cycle after that read.
-  logic walk_copy;
+  // A service's row lands in the slice's walk copy in the cycle after its read, an odd
+  // read through the sequencer's strobes or an even one that the slice takes on the
+  // engine's request. From the copy on, nothing loads the walk copy until the next
+  // service, and the slots still to be judged lie in it. The select and look stages
+  // hold entries of that window.
+  logic [ROW_W-1:0] walk_copy_row;
+  logic             walk_load;
+
+  assign walk_load = dut.gen_slice[0].u_slice.walk_load;
 
   always_ff @(posedge clk) begin
-    if (dut.gen_slice[0].u_slice.reg_pending) begin
-      walk_copy <= eng_state == 4'd3;
+    if (walk_load) begin
+      walk_copy_row <= dut.gen_slice[0].u_slice.walk_load_row;
     end
   end
 
   always_comb begin
-    walk_1: assert (eng_state <= 4'd8);
-    if (eng_state == 4'd2 || eng_state == 4'd4 || eng_state == 4'd6) begin
+    walk_1: assert (eng_state <= 4'd5);
+    if (eng_state == 4'd2) begin
       walk_2: assert (dut.u_retire.odd_engine);
     end
-    if (eng_state == 4'd3 || eng_state == 4'd5 || eng_state == 4'd7) begin
-      walk_3: assert (!dut.u_retire.odd_engine);
+    if (eng_state == 4'd3) begin
+      walk_3: assert (!dut.u_retire.odd_engine && !dut.u_retire.eng_even);
     end
     if (eng_state != 4'd0) begin
       walk_4: assert (dut.u_retire.eng_slices[0] == (dut.u_retire.eng_qpi[7:6] == 2'd0));
     end
-    if (eng_state == 4'd2) begin
+    if (eng_state == 4'd2 && !dut.u_retire.eng_even) begin
       walk_5: assert (dut.u_retire.ctl_walk && dut.u_retire.ctl_valid[0] == dut.u_retire.eng_slices[0]);
+      walk_20: assert (dut.u_retire.ctl_row == dut.u_retire.eng_qpi[ROW_W-1:0]);
     end
-    if (eng_state == 4'd2 || eng_state == 4'd3) begin
+    if (eng_state == 4'd2 && dut.u_retire.eng_even) begin
+      walk_21: assert (dut.gen_slice[0].u_slice.walk_pending == dut.u_retire.eng_slices[0]);
+      walk_22: assert (!dut.u_retire.ctl_walk);
+    end
+    if ((eng_state == 4'd2 && !dut.u_retire.eng_even) || eng_state == 4'd3) begin
       walk_6: assert (!dut.u_retire.seq_busy);
+    end
+    if (eng_state == 4'd3) begin
+      walk_24: assert (dut.gen_slice[0].u_slice.held_row == dut.u_retire.eng_qpi[ROW_W-1:0]);
     end
     if (eng_state == 4'd3 && dut.u_retire.eng_slices[0]) begin
       walk_7: assert (dut.gen_slice[0].u_slice.reg_pending);
-      walk_8: assert (!dut.gen_slice[0].u_slice.reg_append && !dut.gen_slice[0].u_slice.reg_flush);
+      walk_8: assert (!dut.gen_slice[0].u_slice.reg_append && !dut.gen_slice[0].u_slice.reg_flush && dut.gen_slice[0].u_slice.reg_walk);
     end
-    if (eng_state == 4'd2 || eng_state == 4'd3 || eng_state == 4'd4) begin
-      walk_9: assert (!dut.u_retire.copy_lost);
+    if (dut.gen_slice[0].u_slice.reg_pending && dut.gen_slice[0].u_slice.reg_walk) begin
+      walk_9: assert (eng_state == 4'd3 && dut.u_retire.eng_slices[0]);
     end
-    if (eng_state >= 4'd3 && eng_state <= 4'd8 && dut.u_retire.eng_slices[0] && (eng_state == 4'd3 || (walk_copy && !dut.gen_slice[0].u_slice.reg_pending))) begin
-      walk_19: assert (copy_row == dut.u_retire.eng_qpi[ROW_W-1:0]);
+    if (dut.u_retire.walk_req) begin
+      walk_10: assert (eng_state == 4'd1 && dut.u_retire.frees_done);
     end
-    if (eng_state == 4'd2) begin
-      walk_20: assert (dut.u_retire.ctl_row == dut.u_retire.eng_qpi[ROW_W-1:0]);
+    if (dut.gen_slice[0].u_slice.walk_pending) begin
+      walk_11: assert ((eng_state == 4'd2 && dut.u_retire.eng_even && dut.u_retire.eng_slices[0]) || eng_state <= 4'd1);
+      walk_23: assert (dut.gen_slice[0].u_slice.odd);
     end
-    if (eng_state == 4'd4 && dut.u_retire.eng_slices[0]) begin
-      walk_10: assert (copy_whole);
-    end
-    if (eng_state >= 4'd4 && eng_state <= 4'd8 && dut.u_retire.eng_slices[0] && !dut.u_retire.copy_lost) begin
-      walk_11: assert (walk_copy && !dut.gen_slice[0].u_slice.reg_pending);
+    if (eng_state == 4'd4 || eng_state == 4'd5) begin
+      walk_14: assert (!walk_load);
+      if (dut.u_retire.eng_slices[0]) begin
+        walk_19: assert (walk_copy_row == dut.u_retire.eng_qpi[ROW_W-1:0]);
+      end
     end
     if (walk_states) begin
       walk_12: assert (dut.u_retire.walk_place != '0 && (dut.u_retire.walk_place & (dut.u_retire.walk_place - 1'b1)) == '0);
       if (!dut.u_retire.eng_slices[0]) begin
         walk_13: assert (dut.u_retire.walk_left == '0);
-      end
-      if (dut.gen_slice[0].u_slice.reg_pending && dut.u_retire.eng_slices[0]) begin
-        walk_14: assert (dut.u_retire.copy_lost);
+        walk_15: assert (!(dut.u_retire.sel_valid && dut.u_retire.sel_live) && !(dut.u_retire.look_valid && dut.u_retire.look_live));
       end
     end
-    if (eng_state == 4'd5 && watched_walk && dut.u_retire.walk_left != '0 && dut.u_retire.slice_entry[POOL_W-1:0] == watch) begin
-      walk_15: assert (watch_ok);
+    if (walk_states && watched_walk && dut.u_retire.sel_valid && dut.u_retire.sel_live && dut.u_retire.sel_pool == watch) begin
+      walk_16: assert (watch_ok);
     end
-    if (eng_state == 4'd6 || eng_state == 4'd7 || eng_state == 4'd8) begin
-      walk_16: assert (dut.u_retire.sel_live == (dut.u_retire.walk_left != '0));
-    end
-    if (eng_state == 4'd8 && dut.u_retire.look_go) begin
-      walk_17: assert (dut.u_retire.sel_live);
-    end
-    if ((eng_state == 4'd6 || eng_state == 4'd7 || eng_state == 4'd8) && watched_walk && dut.u_retire.sel_live
-        && dut.u_retire.sel_pool == watch) begin
-      walk_18: assert (watch_ok);
+    if (walk_states && watched_walk && dut.u_retire.look_valid && dut.u_retire.look_live && dut.u_retire.look_pool == watch) begin
+      walk_17: assert (watch_ok);
     end
   end
 
+  // The walk copy as it lands holds, in the ring's slots, the row as the memory has it,
+  // and the slots still to be judged keep it.
   for (genvar e = 0; e < ENTRIES; e++) begin : gen_window
     always_comb begin
-      if (walk_states && walk_copy && watched_walk && dut.u_retire.eng_slices[0]
-          && in_window(dut.u_retire.walk_place, dut.u_retire.walk_left, e)
-          && dut.gen_slice[0].u_slice.reg_word[e][ENTRY_POOL +: POOL_W] == watch) begin
+      if (walk_load && dut.gen_slice[0].u_slice.walk_load_row == watch_row
+          && in_ring(dut.gen_slice[0].u_slice.ring_head[watch_row], dut.gen_slice[0].u_slice.ring_count[watch_row], e)
+          && dut.gen_slice[0].u_slice.row_rdata[ENTRY_W * e + ENTRY_POOL +: POOL_W] == watch) begin
+        load_1: assert (watch_ok);
+      end
+      if (eng_state == 4'd4 && watched_walk && dut.u_retire.eng_slices[0]
+          && in_ring(dut.gen_slice[0].u_slice.walk_head, dut.gen_slice[0].u_slice.walk_count, e)
+          && dut.gen_slice[0].u_slice.walk_word[e][POOL_W-1:0] == watch) begin
         window_1: assert (watch_ok);
+      end
+      if (walk_states && watched_walk && dut.u_retire.eng_slices[0]
+          && in_window(dut.u_retire.walk_place, dut.u_retire.walk_left, e)
+          && dut.gen_slice[0].u_slice.walk_word[e][POOL_W-1:0] == watch) begin
+        window_2: assert (watch_ok);
       end
     end
   end
