@@ -117,21 +117,24 @@ they were no independent bound.
 
 The insertion delay of each tree runs from the clock pin, with the constraints'
 driver, to its earliest register clock pin (early) and its latest (late), the
-memories included. The figures are the flat timing of the layout of run 016, in ps.
+memories included. The figures are the flat timing of the layout of run 020, in ps.
 The models' clock tree paths, derated, agree within 0.6 ps.
 
 ====== ================ ================ ================ ================
 corner ``core_clk``     ``core_clk``     ``ring_clk``     ``ring_clk``
        early            late             early            late
 ====== ================ ================ ================ ================
-SS     220.0            384.3            140.5            171.0
-TT     166.1            286.7            106.2            130.3
-FF     135.9            232.7            86.9             107.7
+SS     202.6            383.4            145.2            183.2
+TT     157.5            290.9            110.8            137.5
+FF     130.8            239.0            91.3             112.4
 ====== ================ ================ ================ ================
 
-On that layout every group of every model is within its tolerance. The largest
-optimistic difference is the hold of the ``req_`` inputs, 1.5 ps at SS and 1.7 ps at
-TT and FF against 2 ps, and the largest pessimistic one 1.1 ps.
+On that layout every group of every model is within its tolerance
+(``make check-handoff``). The largest optimistic difference in hold is 0.2 ps (the
+``req_`` outputs at SS and the ring outputs at TT) against 2 ps, and in setup the
+ring inputs' 2.0 ps at TT against 75 ps. The largest pessimistic one is the hold of
+the ``req_`` inputs, 1.4 ps at FF. The ``rsp_`` inputs' hold reads 0.4 to 0.5 ps
+below flat timing at every corner.
 
 How the models are kept close
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -145,6 +148,17 @@ beside its pin (0.7 um of wire), as ``core_clk`` does (5.6 um), and each ready i
 (``hw_tready``, ``ack_ready``, ``retry_ready``, ``cq_ready``) its port buffer. With
 an ideal ramp at every input in both, the earlier layout's model and flat timing
 agreed within 0.3 ps at these ports.
+
+A model takes its input checks from an ideal ramp at each pin, and the timer
+raises that ramp's slew by ln 9 times the Elmore delay of the wire to the first
+cell, while the top drives the pin as a lumped load whose slew already holds most
+of the wire's. A long input wire was therefore slowed twice and read hold too well:
+on the run 019 layout the 1.48 kohm wire of ``rsp_tdata[402]`` to its port buffer
+put the SS model's ``rsp_`` input hold 3.2 ps above flat timing. For early timing
+each input wire now gets the Elmore delay that makes the ramp from the hand-off
+driver reach the first cell with the slew that the driver gives there through the
+real wire. Its delay then comes out a little short, on the safe side for hold, and
+setup keeps the extracted wire.
 
 The router's timer times the inputs of a gate that carry one signal as switching
 together, which OpenSTA does not. On the earlier layout that term took 8.6 ps off
@@ -198,37 +212,35 @@ top's grid from its bumps down to the block's M7 stripes.
 ============ ============= ===================== ===================================
 rail         block's share measured in the block left to the top (bumps to M7)
 ============ ============= ===================== ===================================
-``VDD``      1.5%          1.28%, 8.97 mV        1.72%, 12.0 mV
-``VSS``      1.5%          1.34%, 9.38 mV        1.66%, 11.6 mV
+``VDD``      1.5%          1.19%, 8.30 mV        1.81%, 12.7 mV
+``VSS``      1.5%          1.24%, 8.65 mV        1.76%, 12.3 mV
 ============ ============= ===================== ===================================
 
 The measured drop is sign-off's static analysis with the stripes as ideal sources,
-at the workload's power, on the run 019 layout. It meets the block's share, so the
+at the workload's power, on the run 020 layout. It meets the block's share, so the
 top can take its own 1.5% (10.5 mV) per rail. The block's supply pins are its M7
 stripes at a pitch of 31.488 um, a setting of the flow that no netlist change
 moves; the power-grid note lists their positions.
 
-Power by mode and corner, from ``make power-corners`` on the release layout (run
-017, a rebuild of commit ``daea301``). It was not measured again on the run 019
-layout, whose sign-off power check reads 180.8 mW for the workload, against
-179.1 mW on the release layout. Function mode runs the bench's sustained workload
-on the routed netlist. Shift mode assumes that every register and scan input toggles with
-probability 0.5 in each 10 ns shift cycle. The macro figure is each fakeram view's
-Liberty power plus the specification's figure for each macro, so it is an estimate.
+Power by mode and corner, from ``make power-corners`` on the run 020 layout.
+Function mode runs the bench's sustained workload on the routed netlist. Shift mode
+assumes that every register and scan input toggles with probability 0.5 in each
+10 ns shift cycle. The macro figure is each fakeram view's Liberty power plus the
+specification's figure for each macro, so it is an estimate.
 
 ===== ====== ========= ========== ============= ============= ==============
 mode  corner total mW  internal   switching     leakage       macros (share)
 ===== ====== ========= ========== ============= ============= ==============
-func  SS     162.0     92.1       29.5          2.47          84.8 (52%)
-func  TT     180.5     103.2      37.7          1.65          84.8 (47%)
-func  FF     209.4     121.8      48.0          1.61          84.8 (40%)
-shift SS     53.2      8.7        4.1           2.44          42.8 (81%)
-shift TT     54.8      9.9        5.2           1.65          42.8 (78%)
-shift FF     58.3      12.0       6.7           1.61          42.8 (73%)
+func  SS     163.2     92.7       30.0          2.51          84.8 (52%)
+func  TT     181.9     103.9      38.3          1.66          84.8 (47%)
+func  FF     211.3     122.9      48.8          1.61          84.8 (40%)
+shift SS     53.7      8.9        4.3           2.46          42.8 (80%)
+shift TT     55.4      10.3       5.5           1.65          42.8 (77%)
+shift FF     59.1      12.5       7.0           1.61          42.8 (72%)
 ===== ====== ========= ========== ============= ============= ==============
 
 The TT function figure agrees with sign-off's power check on the same layout
-within 1% (180.5 against 179.1 mW, ``--only power``). The specification's macro
+within 1.5% (181.9 against 179.3 mW, ``--only power``). The specification's macro
 figure has no mode, so it is counted in shift too, which is pessimistic there.
 
 Clocks
@@ -239,9 +251,9 @@ own tree inside the block, built from the clock pin. The top balances its own
 registers at the core ports against the block's registers, whose insertion delay
 the table under Hand-off views gives by corner. Every core port budget counts from
 the mean clock arrival of the block's port registers. The spread of those
-registers' arrivals (port skew) is within sign-off's bound at every corner: 21.3 ps
-at SS against 35.7 ps, 15.2 ps at TT and 12.9 ps at FF, and 4.5 to 5.0 ps for
-``ring_clk`` (run 016).
+registers' arrivals (port skew) is within sign-off's bound at every corner: 19.9 ps
+at SS against 35.7 ps, 19.1 ps at TT and 18.1 ps at FF, and 3.4 to 5.3 ps for
+``ring_clk`` (run 020).
 
 Port budgets
 ------------
@@ -277,10 +289,10 @@ ready inputs
 gate with the last stage of its port's reset chain, which clears the port as the
 reset falls.
 
-On the layout of run 015 the worst slack of all was on the ports: ``rsp_tkeep`` into
-the ingress skid register and ``hw_tready`` into the rotator's output word, about
-+10 ps at SS. The layout of run 016 reads +18.7 ps at worst, and its worst path
-was not traced for these notes.
+The worst setup slack of the run 020 layout is on a port, +15.4 ps at SS from
+``hw_tready`` into the rotator's output word, whose load enable fans out to the
+1,024 data bits through a buffer tree. The worst hold slack, +9.9 ps at FF, is on a
+scan path inside the block.
 
 Resets
 ------
@@ -366,12 +378,15 @@ Known limits
   at ``rsp_`` per 1,000 cycles, against 1,000 for aligned ones. Each packet then
   takes three host lines, so ``hw_`` is full.
 * The fakeram views are typical only. The constraints allow their delays 10%. The
-  kit's own cells around them are 1.615 times slower at SS than at TT, and with the
-  SRAM arcs scaled by that ratio SS setup still meets, up to a ratio of 1.688
-  (``make sram-derate``). Every figure through an SRAM is an estimate.
+  kit's own cells around them are 1.599 times slower at SS than at TT in setup
+  arcs, and with the SRAM arcs scaled by that ratio SS setup still meets by 9.1 ps;
+  at a ratio of 2 it misses by 73.6 ps (``make sram-derate``, run 020). Every figure
+  through an SRAM is an estimate.
 * The models' agreement with flat timing rests on the router writing them and
-  OpenSTA reading them, each as set up here. The nearest item to its tolerance is
-  the ``req_`` inputs' hold, 0.3 ps inside at TT and FF.
+  OpenSTA reading them, each as set up here. The input wires' early delays are
+  matched for the hand-off driver, a ``BUFx4``; a top that drives the inputs
+  otherwise should expect the ``rsp_`` input hold to differ from flat timing by a
+  few picoseconds more.
 
 Derivative ``rre4``
 -------------------

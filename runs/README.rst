@@ -32,6 +32,7 @@ CI    ``b04f374``             ECO       +45.2        0            +9.5   n/a    
 016   clock roots, release    sign-off  +18.7        0            +8.9   0          0         37,840
 017   release rebuilt         sign-off  +18.7        0            +8.9   1 trk      0         37,840
 019   engine faults, grid     sign-off  +31.3        0            +8.6   2 trk      0         38,747
+020   small-READ rate         sign-off  +15.4        0            +9.9   1 trk      0         39,102
 ===== ======================= ========= ============ ============ ====== ========== ========= ==============
 
 Run 001 is timed by synthesis alone, with wires estimated from fan-out; its
@@ -80,3 +81,9 @@ macros' grid and the fixed supply pins, built at ``3b06a9f``. Its timing is
 sign-off's, from its checks in two runs of that layout, which are not one recorded
 run; its overflow is the routing stage's last global route, with real tracks free,
 and its area the flow's design area at the ECO stage.
+
+Run 020 is a new layout of ``rre`` with the retirement rework that runs one-packet
+READs at one beat per cycle, built from the content of ``400e728``, and the
+recorded sign-off of that layout at ``67a2b7d`` (SIGNOFF PASS), whose figures now
+stand in ``runs/signoff.csv``. Its overflow is the routing stage's last global
+route, with real tracks free, and its area the flow's design area at the ECO stage.

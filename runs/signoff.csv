@@ -1,26 +1,31 @@
 name,figure,value
 rre,bench_beats_per_kcycle,1000
+rre,bench_full_pool_two_beat_beats_per_kcycle,1000
+rre,bench_full_pool_two_beat_late_beats_per_kcycle,1000
 rre,bench_latency_cycles,10
 rre,bench_misaligned_beats_per_kcycle,666
 rre,bench_one_beat_headers_per_kcycle,503
 rre,bench_one_slice_beats_per_kcycle,1000
 rre,bench_registration_cycles,4
-rre,bench_retired_registrations_per_kcycle,122
+rre,bench_retired_registrations_per_kcycle,250
 rre,bench_saturated_slice_beats_per_kcycle,1000
 rre,bench_saturated_slice_latency_cycles,9
-rre,cell_area_um2,19781.3
+rre,bench_small_read_beats_per_kcycle,1000
+rre,bench_small_read_late_beats_per_kcycle,1000
+rre,bench_unordered_one_beat_headers_per_800_cycles,403
+rre,cell_area_um2,20838.7
 rre,core_area_um2,68770.4
 rre,die_area_um2,69349.7
 rre,excepted_endpoints,406
 rre,exceptions,26
-rre,hold_slack_ns,0.008886
+rre,hold_slack_ns,0.009907
 rre,max_delays_ns,24.714
 rre,period_ns,0.714
-rre,power_mw,179.077
-rre,setup_slack_ns,0.018681
-rre,synth_cells,88020
-rre,timed_endpoints,130444
-rre,wire_length_um,1.06726e+06
+rre,power_mw,179.316
+rre,setup_slack_ns,0.015433
+rre,synth_cells,93420
+rre,timed_endpoints,134394
+rre,wire_length_um,1.11851e+06
 rre_slice,bench_beats_per_kcycle,1000
 rre_slice,bench_latency_cycles,10
 rre_slice,bench_misaligned_beats_per_kcycle,667
