@@ -34,8 +34,8 @@ export SDC_FILE            ?= $(RRE_ROOT)/constraints/rre_flow.sdc
 # FLOORPLAN
 # The stock floorplan is a placeholder: floorplan.tcl redraws the die as the L. At
 # the first RTL freeze, 793 rows gave 56% starting utilization of synthesized cells
-# and macros (run 013). The outline keeps those rows, and the floorplan check holds
-# the utilization within a point of 56%.
+# and macros (run 013). The outline keeps those rows, which later RTL fixes fill
+# further, and the floorplan check holds the L to them.
 export CORE_UTILIZATION  = 56
 export CORE_ROWS         = 793
 export CORE_ASPECT_RATIO = 0.667
