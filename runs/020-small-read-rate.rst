@@ -153,4 +153,6 @@ Not checked
   reads -4.8 ps at func SS (``signoff/pending``). ``rre4`` ran to placement and its
   early sign-off only.
 - The protocol models were not run again; the protocol rules did not change.
+- The unit bench checks the 20-cycle bound from a READ to its row write on every
+  READ, but no case drives a READ near it (worst 6 cycles at each slice count).
 - Every figure through an SRAM rests on the typical-only fakeram views.
