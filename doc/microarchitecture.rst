@@ -124,11 +124,11 @@ numbers from retire and the retirement frees only decode.
 Only the row sequencer of the retire unit writes rows, always as a read in one
 odd slot and a write of the whole row in the next, with the slice holding the
 row in between. A retirement row read writes nothing and lands in a copy of its
-own in the slice (Retirement). The slice takes the ring's head and count, the tail slot and the
-slots inside the ring in the read slot, since only a free, which keeps the
-tail, can change them before the write. Retire holds the row number from the
-read slot to the write slot, and the write slot takes it from a copy in the
-slice, which an assertion compares with retire's.
+own in the slice (Retirement). The slice takes the ring's head and count, the
+tail slot and the slots inside the ring in the read slot, since only a free,
+which keeps the tail, can change them before the write. Retire holds the row
+number from the read slot to the write slot, and the write slot takes it from a
+copy in the slice, which an assertion compares with retire's.
 
 A descriptor is 256 bits in the bank given by pool index bit 8:
 
@@ -297,9 +297,9 @@ probe. One engine serves a QP at a time. Once every read that it issued before
 has been freed, it reads the QP's row in an even slot that no header of the
 slice takes, or in an odd slot that the sequencer leaves. That read clears the
 QP's request, since the walk sees every event before it. An even read is not
-taken while a flush is under way, since it could miss the flush's marks. Request bits are set and cleared through
-registered ports one cycle after the event, and a set wins over a clear in the
-same cycle, which keeps that order. The walk then goes from the head entry
+taken while a flush is under way, since it could miss the flush's marks. Request
+bits are set and cleared through registered ports one cycle after the event, and
+a set wins over a clear in the same cycle, which keeps that order. The walk then goes from the head entry
 while the entry is finished:
 
 =============== ==================================================================
