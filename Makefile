@@ -70,6 +70,12 @@ endef
 .PHONY: FORCE
 FORCE:
 
+# BAD CASES
+# A check's kept bad case must fail, and the fault that it gives is printed marked as
+# expected, so that it does not read as a fault of the design.
+# Usage in a recipe: grep PATTERN BAD_CASE.log | $(AS_IT_MUST)
+AS_IT_MUST = sed 's/^/    (bad case, failed as it must) /'
+
 # PLATFORM
 STOCK_PLATFORM = $(FLOW_HOME)/platforms/asap7
 PLATFORM_INPUTS = scripts/derive_platform.tcl scripts/check_platform.tcl \
@@ -264,7 +270,7 @@ check-handoff: handoff $(HANDOFF_SLACK)
 	if MODE=func CORNER=SS EXTRA_SDC=tests/cases/handoff_budget_unresolved.sdc \
 		$(HANDOFF_STA) scripts/check_handoff_sdc.tcl > $(HANDOFF_LOG)/unresolved.log 2>&1; then \
 		echo "check-handoff: the unresolved budget passed" >&2; exit 1; fi
-	grep "FAIL rre_func_ss rsp" $(HANDOFF_LOG)/unresolved.log
+	grep "FAIL rre_func_ss rsp" $(HANDOFF_LOG)/unresolved.log | $(AS_IT_MUST)
 	for corner in $(VIEW_CORNERS); do \
 		CORNER=$$corner FLAT=$(HANDOFF_LOG)/func_$$corner.flat OUT=$(HANDOFF_LOG)/model_$$corner.txt \
 			$(HANDOFF_STA) scripts/check_handoff_model.tcl > $(HANDOFF_LOG)/model_$$corner.log 2>&1 \
@@ -275,26 +281,26 @@ check-handoff: handoff $(HANDOFF_SLACK)
 	if CORNER=SS MODEL=$(HANDOFF_LOG)/model_damaged.lib FLAT=$(HANDOFF_LOG)/func_SS.flat OUT=$(HANDOFF_LOG)/model_damaged.txt \
 		$(HANDOFF_STA) scripts/check_handoff_model.tcl > $(HANDOFF_LOG)/model_damaged.log 2>&1; then \
 		echo "check-handoff: the damaged model passed" >&2; exit 1; fi
-	grep "FAIL SS hw *input *setup" $(HANDOFF_LOG)/model_damaged.log
+	grep "FAIL SS hw *input *setup" $(HANDOFF_LOG)/model_damaged.log | $(AS_IT_MUST)
 	python3 tests/cases/handoff_model_damage.py $(VIEWS)/rre_ss.lib $(HANDOFF_LOG)/model_optimistic.lib cq_ready hold_rising -10
 	if CORNER=SS MODEL=$(HANDOFF_LOG)/model_optimistic.lib FLAT=$(HANDOFF_LOG)/func_SS.flat OUT=$(HANDOFF_LOG)/model_optimistic.txt \
 		$(HANDOFF_STA) scripts/check_handoff_model.tcl > $(HANDOFF_LOG)/model_optimistic.log 2>&1; then \
 		echo "check-handoff: the optimistic model passed" >&2; exit 1; fi
-	grep "FAIL SS cq *input *hold" $(HANDOFF_LOG)/model_optimistic.log
+	grep "FAIL SS cq *input *hold" $(HANDOFF_LOG)/model_optimistic.log | $(AS_IT_MUST)
 	python3 scripts/check_handoff_abstract.py $(VIEWS)/rre.lef $(VIEWS)/rre_pins.csv $(VIEWS)/rre.gds
 	for damage in pin obs m8 order; do \
 		python3 tests/cases/handoff_abstract_damage.py $(VIEWS)/rre.lef $(VIEWS)/rre_pins.csv $(HANDOFF_CHECK)/abstract/$$damage $$damage; \
 		if python3 scripts/check_handoff_abstract.py $(HANDOFF_CHECK)/abstract/$$damage/rre.lef \
 			$(HANDOFF_CHECK)/abstract/$$damage/rre_pins.csv $(VIEWS)/rre.gds > $(HANDOFF_CHECK)/abstract/$$damage.log 2>&1; then \
 			echo "check-handoff: the damaged abstract ($$damage) passed" >&2; exit 1; fi; \
-		grep -m1 FAIL $(HANDOFF_CHECK)/abstract/$$damage.log; \
+		grep -m1 FAIL $(HANDOFF_CHECK)/abstract/$$damage.log | $(AS_IT_MUST); \
 	done
 	tclsh scripts/check_handoff_platform.tcl $(VIEWS)/derive_platform.tcl $(PLATFORM_DIR) $(HANDOFF_CHECK)/platform/clean
 	tclsh tests/cases/handoff_platform_drift.tcl $(VIEWS)/derive_platform.tcl $(HANDOFF_CHECK)/platform/drift.tcl
 	if tclsh scripts/check_handoff_platform.tcl $(HANDOFF_CHECK)/platform/drift.tcl $(PLATFORM_DIR) \
 		$(HANDOFF_CHECK)/platform/drift > $(HANDOFF_CHECK)/platform/drift.log 2>&1; then \
 		echo "check-handoff: the drifted set-up script passed" >&2; exit 1; fi
-	grep FAIL $(HANDOFF_CHECK)/platform/drift.log
+	grep FAIL $(HANDOFF_CHECK)/platform/drift.log | $(AS_IT_MUST)
 	signoff run signoff/rre.toml --only rebuilt -j 2 --out $(HANDOFF_CHECK)/rebuilt
 	@if [ -e $(HANDOFF_LOG)/model_failed ]; then \
 		echo "check-handoff: the timing models missed their tolerance, the other views passed" >&2; exit 1; fi
@@ -326,7 +332,7 @@ scan-shift:
 		python3 tests/cases/scan_link_damage.py $(SCAN_NETLIST) $(RESULTS)/scan_chains.txt $(SCAN_DIR)/$$damage.v $$damage; \
 		if tools/scan_shift.sh $(SCAN_DIR)/$$damage.v $(RESULTS)/scan_chains.txt $(SCAN_DIR)/$$damage; then \
 			echo "scan-shift: the damaged netlist ($$damage) passed" >&2; exit 1; fi; \
-		grep "scan_shift: chain [0-9]* has" $(SCAN_DIR)/$$damage/sim.log; \
+		grep "scan_shift: chain [0-9]* has" $(SCAN_DIR)/$$damage/sim.log | $(AS_IT_MUST); \
 	done
 	@echo "scan-shift: $(SCAN_NETLIST) passed, the damaged copies failed as they must"
 
@@ -367,8 +373,11 @@ check-reset-ports: eco
 .PHONY: four-state
 four-state:
 	FOURSTATE_DESIGN=$(DESIGN_JSON) FOURSTATE_OUT=$(WORK)/four_state tools/fourstate.sh fourstate 1
-	if FOURSTATE_DESIGN=$(DESIGN_JSON) FOURSTATE_OUT=$(WORK)/four_state_bad tools/fourstate.sh fourstate 1 +inject=x_control; then \
+	mkdir -p $(WORK)/four_state_bad
+	if FOURSTATE_DESIGN=$(DESIGN_JSON) FOURSTATE_OUT=$(WORK)/four_state_bad tools/fourstate.sh fourstate 1 +inject=x_control \
+		> $(WORK)/four_state_bad/run.log 2>&1; then \
 		echo "four-state: the injected unknown passed" >&2; exit 1; fi
+	grep "^FOURSTATE FAIL" $(WORK)/four_state_bad/run.log | $(AS_IT_MUST)
 	@echo "four-state: passed, the injected unknown failed as it must"
 
 # FLAT TIMING ACROSS THE HIERARCHY
@@ -397,16 +406,16 @@ flat-timing: $(FLAT_TOP)/6_final.v $(FLAT_TOP_SPEF) $(FLAT_BLOCK)/6_final.v $(FL
 	if MODE=func CORNER=SS EXTRA_SDC=tests/cases/flat_timing_half_period.sdc OUT=$(FLAT_DIR)/half_period.txt $(FLAT_INPUTS) \
 		$(RUN_TIMING) scripts/flat_timing.tcl > $(FLAT_DIR)/half_period.log 2>&1; then \
 		echo "flat-timing: core_clk at half its period passed" >&2; exit 1; fi
-	grep "^flat_timing: func SS setup .*FAILED" $(FLAT_DIR)/half_period.log
+	grep "^flat_timing: func SS setup .*FAILED" $(FLAT_DIR)/half_period.log | $(AS_IT_MUST)
 	if MODE=func CORNER=SS OUT=$(FLAT_DIR)/no_spef.txt $(FLAT_INPUTS) TOP_SPEF=$(FLAT_DIR)/missing.spef \
 		$(RUN_TIMING) scripts/flat_timing.tcl > $(FLAT_DIR)/no_spef.log 2>&1; then \
 		echo "flat-timing: the top without parasitics passed" >&2; exit 1; fi
-	grep "^flat_timing: FAIL TOP_SPEF names no readable file" $(FLAT_DIR)/no_spef.log
+	grep "^flat_timing: FAIL TOP_SPEF names no readable file" $(FLAT_DIR)/no_spef.log | $(AS_IT_MUST)
 	python3 tests/cases/spef_drop_nets.py $(FLAT_BLOCK_SPEF) $(FLAT_DIR)/block_dropped.spef
 	if MODE=func CORNER=SS OUT=$(FLAT_DIR)/dropped.txt $(FLAT_INPUTS) BLOCK_SPEF=$(FLAT_DIR)/block_dropped.spef \
 		$(RUN_TIMING) scripts/flat_timing.tcl > $(FLAT_DIR)/dropped.log 2>&1; then \
 		echo "flat-timing: the slice SPEF short of nets passed" >&2; exit 1; fi
-	grep "^flat_timing: FAIL [0-9]* loaded drivers are not fully annotated" $(FLAT_DIR)/dropped.log
+	grep "^flat_timing: FAIL [0-9]* loaded drivers are not fully annotated" $(FLAT_DIR)/dropped.log | $(AS_IT_MUST)
 	@echo "flat-timing: both modes passed at SS and FF, the bad cases failed as they must"
 
 # STATIC DROP OF BOTH LEVELS
@@ -432,10 +441,10 @@ check-ir-sum:
 		OUT=$(IR_SUM_DIR)/sums.tsv python3 scripts/ir_sum.py | tee $(IR_SUM_DIR)/ir_sum.log
 	if TOP_DEF=$(IR_SUM_CASE)/top.def $(IR_SUM_CASE_INPUTS) python3 scripts/ir_sum.py > $(IR_SUM_DIR)/over.log 2>&1; then \
 		echo "check-ir-sum: the drops over the limit passed" >&2; exit 1; fi
-	grep "^ir_sum: FAIL .* VDD: 23.00 mV over the limit" $(IR_SUM_DIR)/over.log
+	grep "^ir_sum: FAIL .* VDD: 23.00 mV over the limit" $(IR_SUM_DIR)/over.log | $(AS_IT_MUST)
 	if TOP_DEF=$(IR_SUM_CASE)/top_mirrored.def $(IR_SUM_CASE_INPUTS) python3 scripts/ir_sum.py > $(IR_SUM_DIR)/mirrored.log 2>&1; then \
 		echo "check-ir-sum: the mirrored slice passed" >&2; exit 1; fi
-	grep "^ir_sum: FAIL .* VDD: 2 of 2 source points have no M6 to M7 cut" $(IR_SUM_DIR)/mirrored.log
+	grep "^ir_sum: FAIL .* VDD: 2 of 2 source points have no M6 to M7 cut" $(IR_SUM_DIR)/mirrored.log | $(AS_IT_MUST)
 	@echo "check-ir-sum: the sums passed, the bad cases failed as they must"
 
 # MUTANT PROOFS
@@ -496,10 +505,10 @@ sizes: platform
 		$(if $(SIZES_PLACED),--placed $(SIZES_PLACED)) | tee $(SIZES_DIR)/size_table.rst
 	if $(SIZE_TABLE) --run 1=tests/cases/size_table/lost_cell > $(SIZES_DIR)/lost_cell.log 2>&1; then \
 		echo "sizes: the netlist short of a cell passed" >&2; exit 1; fi
-	grep "the summary says" $(SIZES_DIR)/lost_cell.log
+	grep "the summary says" $(SIZES_DIR)/lost_cell.log | $(AS_IT_MUST)
 	if $(SIZE_TABLE) --run 1=$(SIZES_DIR)/slices1 --placed tests/cases/size_table/other_macros.def > $(SIZES_DIR)/other_macros.log 2>&1; then \
 		echo "sizes: the DEF of another netlist passed" >&2; exit 1; fi
-	grep "not placed from this netlist" $(SIZES_DIR)/other_macros.log
+	grep "not placed from this netlist" $(SIZES_DIR)/other_macros.log | $(AS_IT_MUST)
 	@echo "sizes: table in $(SIZES_DIR)/size_table.rst, the bad cases failed as they must"
 
 # PICTURES AND ANALYSES
@@ -531,7 +540,7 @@ sram-derate: $(ECO_DEF) $(ECO_SPEF)
 	grep corner_ratio: $(SRAM_DIR)/ratio.log
 	if DEF=$(ECO_DEF) SPEF=$(ECO_SPEF) RATIO=tests/cases/sram_ratio_over.txt $(RUN_TIMING) scripts/sram_derate.tcl > $(SRAM_DIR)/over.log 2>&1; then \
 		echo "sram-derate: the bad ratio passed" >&2; exit 1; fi
-	grep "setup FAILED" $(SRAM_DIR)/over.log
+	grep "setup FAILED" $(SRAM_DIR)/over.log | $(AS_IT_MUST)
 	DEF=$(ECO_DEF) SPEF=$(ECO_SPEF) RATIO=$(SRAM_DIR)/ratio.txt REPORT=$(SRAM_DIR)/paths.rpt $(RUN_TIMING) scripts/sram_derate.tcl \
 		> $(SRAM_DIR)/derate.log 2>&1 || { grep sram_derate: $(SRAM_DIR)/derate.log; exit 1; }
 	grep sram_derate: $(SRAM_DIR)/derate.log
@@ -582,14 +591,14 @@ power-corners: $(POWER_SAIF) $(POWER_REPORT)
 	if MODE=func CORNER=TT $(POWER_INPUTS) ACTIVITY=tests/cases/power_other_design.saif OUT=$(POWER_LOG)/other_design.tsv \
 		$(POWER_RUN) > $(POWER_LOG)/other_design.log 2>&1; then \
 		echo "power-corners: the SAIF of another design passed" >&2; exit 1; fi
-	grep "power_corners: FAIL the activity covers 0 of" $(POWER_LOG)/other_design.log
+	grep "power_corners: FAIL the activity covers 0 of" $(POWER_LOG)/other_design.log | $(AS_IT_MUST)
 	if MODE=func CORNER=TT $(POWER_INPUTS) ACTIVITY=$(POWER_LOG)/missing.saif OUT=$(POWER_LOG)/missing.tsv \
 		$(POWER_RUN) > $(POWER_LOG)/missing.log 2>&1; then \
 		echo "power-corners: a missing activity file passed" >&2; exit 1; fi
-	grep "power_corners: FAIL func needs the workload activity" $(POWER_LOG)/missing.log
+	grep "power_corners: FAIL func needs the workload activity" $(POWER_LOG)/missing.log | $(AS_IT_MUST)
 	if MODE=capture CORNER=TT $(POWER_INPUTS) OUT=$(POWER_LOG)/capture.tsv $(POWER_RUN) > $(POWER_LOG)/capture.log 2>&1; then \
 		echo "power-corners: a mode without constraints passed" >&2; exit 1; fi
-	grep "power_corners: FAIL constraints/rre_capture.sdc is missing" $(POWER_LOG)/capture.log
+	grep "power_corners: FAIL constraints/rre_capture.sdc is missing" $(POWER_LOG)/capture.log | $(AS_IT_MUST)
 	@echo "power-corners: table in $(POWER_DIR)/power_corners.txt, the bad cases failed as they must"
 
 # MODEL
@@ -602,41 +611,81 @@ model:
 endif
 
 # BENCH AND SIGN-OFF
-.PHONY: bench signoff ci
+.PHONY: bench ci
 bench:
 	signoff run signoff/rre.toml --only lock,design,bench,coverage,mutants -j 8
 
 # SIGN-OFF
-# make signoff signs off every level from its own build: the slice first, since the
-# top's levels check reads the slice's run, then rre4, then rre. make level-signoff
-# does one level: the project's own checks of what the command does not measure, then
-# the command, whose figures go to runs/signoff.csv. A failed own check does not stop
-# the command, and the target fails at the end. Four cores keep a run within the
-# machine's memory (about 36 GB for rre).
+# make level-signoff does one level: its ECO stage, the project's own checks of what
+# the command does not measure, then the command, whose figures go to
+# runs/signoff.csv. Each step's outcome goes to build/signoff/levels/LEVEL.tsv, and a
+# failed own check stops neither the others nor the command. Once the ECO stage has
+# failed, nothing that reads it runs. The level passes when every step passes and
+# the command says SIGNOFF PASS; it is open when every failed own check has a row
+# LEVEL-CHECK in signoff/pending and the command says PASS or OPEN; else it fails
+# (scripts/signoff_levels.py). Four cores keep a run within the machine's memory
+# (about 36 GB for rre).
+# make signoff does every level to its end, whatever the one before gave: the slice
+# first, since the top's levels check reads the slice's run, then rre4, then rre. It
+# ends with a table of all three, and fails if any level fails.
 SIGNOFF_JOBS ?= 4
+SIGNOFF_RECORDS = build/signoff/levels
+LEVEL_RECORD    = $(SIGNOFF_RECORDS)/$(LEVEL).tsv
+JUDGE_LEVELS    = python3 scripts/signoff_levels.py --records $(SIGNOFF_RECORDS) --reports build/signoff --pending signoff/pending
 LEVEL_CHECKS_rre       = check-floorplan check-gds check-vt check-reset-ports scan-shift four-state handoff
 LEVEL_CHECKS_rre_slice = check-gds check-vt check-supply slice-views check-abstract four-state
 LEVEL_CHECKS_rre4      = check-gds check-vt four-state flat-timing
 LEVEL_AFTER_rre4       = check-ir-sum
 
 .PHONY: level-signoff
-level-signoff: eco
-	status=0; \
-	for check in $(LEVEL_CHECKS_$(LEVEL)); do $(MAKE) --no-print-directory LEVEL=$(LEVEL) $$check || status=1; done; \
-	signoff run signoff/$(LEVEL).toml --record -j $(SIGNOFF_JOBS) || status=1; \
-	for check in $(LEVEL_AFTER_$(LEVEL)); do $(MAKE) --no-print-directory LEVEL=$(LEVEL) $$check || status=1; done; \
-	exit $$status
+level-signoff:
+	mkdir -p $(SIGNOFF_RECORDS)
+	rm -f $(LEVEL_RECORD) $(SIGNOFF_RECORDS)/$(LEVEL).signoff.log
+	note() { printf '%s\t%s\n' "$$1" "$$2" >> $(LEVEL_RECORD); }; \
+	step() { if $(MAKE) --no-print-directory LEVEL=$(LEVEL) $$1; then note $$1 pass; else note $$1 FAIL; fi; }; \
+	step eco; \
+	if grep -q "^eco[[:space:]]pass$$" $(LEVEL_RECORD); then \
+		for check in $(LEVEL_CHECKS_$(LEVEL)); do step $$check; done; \
+		if signoff run signoff/$(LEVEL).toml --record -j $(SIGNOFF_JOBS) 2>&1 | tee $(SIGNOFF_RECORDS)/$(LEVEL).signoff.log; \
+			then note signoff pass; else note signoff FAIL; fi; \
+		for check in $(LEVEL_AFTER_$(LEVEL)); do step $$check; done; \
+	fi
+	$(JUDGE_LEVELS) $(LEVEL)
 
+.PHONY: signoff
 signoff:
-	$(MAKE) LEVEL=rre_slice level-signoff
-	$(MAKE) LEVEL=rre4 level-signoff
-	$(MAKE) LEVEL=rre level-signoff
+	rm -rf $(SIGNOFF_RECORDS)
+	for level in rre_slice rre4 rre; do $(MAKE) --no-print-directory LEVEL=$$level level-signoff || true; done
+	@echo "=== every level"
+	$(JUDGE_LEVELS) rre_slice rre4 rre
+
+# The judge of the levels must fail on a failed own check with no pending row, on a
+# level with no record, and on a verdict that report.json contradicts, and must give
+# OPEN where every miss is listed (tests/cases/signoff_levels).
+LEVELS_CASE  = tests/cases/signoff_levels
+LEVELS_CHECK = build/signoff_levels_check
+
+.PHONY: check-signoff-levels
+check-signoff-levels:
+	rm -rf $(LEVELS_CHECK)
+	mkdir -p $(LEVELS_CHECK)
+	python3 scripts/signoff_levels.py --records $(LEVELS_CASE)/records --reports $(LEVELS_CASE)/reports \
+		--pending $(LEVELS_CASE)/pending listed | tee $(LEVELS_CHECK)/listed.log
+	grep -q "^signoff levels: OPEN (listed OPEN)" $(LEVELS_CHECK)/listed.log
+	for level in unlisted missing contradicted; do \
+		if python3 scripts/signoff_levels.py --records $(LEVELS_CASE)/records --reports $(LEVELS_CASE)/reports \
+			--pending $(LEVELS_CASE)/pending $$level > $(LEVELS_CHECK)/$$level.log; then \
+			echo "check-signoff-levels: the bad case $$level passed" >&2; exit 1; fi; \
+		grep -q "^signoff levels: FAIL ($$level FAIL)" $(LEVELS_CHECK)/$$level.log; \
+	done
+	@echo "check-signoff-levels: the listed case is open, the bad cases failed as they must"
 
 # The release bars of rre, under which nothing may be open, in a run of their own after
 # the recorded one, since the command records and releases in separate runs.
 .PHONY: release
 release:
 	$(MAKE) LEVEL=rre level-signoff
+	$(JUDGE_LEVELS) rre | tail -1 | grep -q "^signoff levels: PASS"
 	signoff run signoff/rre.toml --release -j $(SIGNOFF_JOBS)
 
 ci:

@@ -42,7 +42,9 @@ close $channel
 
 set status [catch {exec tclsh [file join $root scripts check_floorplan.tcl] $damaged $short_floorplan 2>@1} output]
 file delete $damaged $short_floorplan
-puts [join [lsearch -all -inline [split $output "\n"] check_floorplan:*] "\n"]
+foreach line [lsearch -all -inline [split $output "\n"] check_floorplan:*] {
+  puts "    (bad case, failed as it must) $line"
+}
 
 set missing {}
 foreach item {utilization keepout pins macros chains} {

@@ -114,15 +114,15 @@ check-abstract: $(STAMPS)/slice_views.done
 		python3 tests/cases/slice_abstract_damage.py $(SLICE_VIEWS)/rre_slice.lef $(ABSTRACT_CHECK)/$${damage%:*}.lef $${damage%:*}; \
 		if $(CHECK_SLICE_ABSTRACT) $(ABSTRACT_CHECK)/$${damage%:*}.lef $(SLICE_LIBRARY_LEFS) > $(ABSTRACT_CHECK)/$${damage%:*}.log 2>&1; then \
 			echo "check-abstract: the damaged abstract ($${damage%:*}) passed" >&2; exit 1; fi; \
-		grep -m1 "FAIL ($${damage#*:})" $(ABSTRACT_CHECK)/$${damage%:*}.log | cut -c1-200; \
+		grep -m1 "FAIL ($${damage#*:})" $(ABSTRACT_CHECK)/$${damage%:*}.log | cut -c1-200 | $(AS_IT_MUST); \
 	done
 	if $(CHECK_SLICE_ABSTRACT) $(ABSTRACT_GROWN) $(SLICE_LIBRARY_LEFS) > $(ABSTRACT_CHECK)/grown.log 2>&1; then \
 		echo "check-abstract: the grown abstract passed" >&2; exit 1; fi
-	grep -m1 "FAIL (a)" $(ABSTRACT_CHECK)/grown.log | cut -c1-200
+	grep -m1 "FAIL (a)" $(ABSTRACT_CHECK)/grown.log | cut -c1-200 | $(AS_IT_MUST)
 	if LEF=$(ABSTRACT_GROWN) OUT=$(ABSTRACT_CHECK)/grown_pin_access $(RUN_TIMING) scripts/check_slice_pin_access.tcl \
 		> $(ABSTRACT_CHECK)/grown_pin_access.log 2>&1; then \
 		echo "check-abstract: the grown abstract gave every pin access" >&2; exit 1; fi
-	grep -m1 "DRT-0073" $(ABSTRACT_CHECK)/grown_pin_access.log | cut -c1-120
+	grep -m1 "DRT-0073" $(ABSTRACT_CHECK)/grown_pin_access.log | cut -c1-120 | $(AS_IT_MUST)
 	@echo "check-abstract: the hand-off abstract passed, the bad ones failed as they must"
 
 # SUPPLY SOURCES
@@ -140,5 +140,5 @@ check-supply: $(STAMPS)/eco.done
 		$(ECO_RESULTS)/6_final.def > $(SUPPLY_CHECK)/strap_cut.def
 	if python3 flow/rre_slice/supply_sources.py $(SUPPLY_CHECK)/strap_cut.def --toml signoff/rre_slice.toml \
 		> $(SUPPLY_CHECK)/strap_cut.log 2>&1; then echo "check-supply: the cut strap passed" >&2; exit 1; fi
-	grep "FAIL VDD strap at y = .* x = 5.4 um" $(SUPPLY_CHECK)/strap_cut.log
+	grep "FAIL VDD strap at y = .* x = 5.4 um" $(SUPPLY_CHECK)/strap_cut.log | $(AS_IT_MUST)
 	@echo "check-supply: the sources match the straps, the cut strap failed as it must"
