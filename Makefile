@@ -95,8 +95,10 @@ platform: $(PLATFORM_STAMPS)/platform.done
 # The derived platform must pass and the kept bad LEF must fail.
 check-platform: platform
 	tclsh scripts/check_platform.tcl $(PLATFORM_DIR)
-	if tclsh scripts/check_platform.tcl tests/cases/platform_m8_kept.lef; then \
+	mkdir -p build/platform_check
+	if tclsh scripts/check_platform.tcl tests/cases/platform_m8_kept.lef > build/platform_check/m8_kept.log 2>&1; then \
 		echo "check-platform: the bad case passed" >&2; exit 1; fi
+	grep FAIL build/platform_check/m8_kept.log | $(AS_IT_MUST)
 	@echo "check-platform: derived platform passed, bad case failed as it must"
 
 # SYNTHESIS
@@ -330,7 +332,8 @@ scan-shift:
 	tools/scan_shift.sh $(SCAN_NETLIST) $(RESULTS)/scan_chains.txt $(SCAN_DIR)/netlist
 	for damage in skip swap clock; do \
 		python3 tests/cases/scan_link_damage.py $(SCAN_NETLIST) $(RESULTS)/scan_chains.txt $(SCAN_DIR)/$$damage.v $$damage; \
-		if tools/scan_shift.sh $(SCAN_DIR)/$$damage.v $(RESULTS)/scan_chains.txt $(SCAN_DIR)/$$damage; then \
+		if tools/scan_shift.sh $(SCAN_DIR)/$$damage.v $(RESULTS)/scan_chains.txt $(SCAN_DIR)/$$damage \
+			> $(SCAN_DIR)/$$damage.log 2>&1; then \
 			echo "scan-shift: the damaged netlist ($$damage) passed" >&2; exit 1; fi; \
 		grep "scan_shift: chain [0-9]* has" $(SCAN_DIR)/$$damage/sim.log | $(AS_IT_MUST); \
 	done
@@ -341,8 +344,9 @@ scan-shift:
 check-gds: eco
 	tclsh scripts/check_gds_layers.tcl $(ECO_RESULTS)/6_final.gds
 	tclsh tests/cases/gds_above_m7.tcl $(WORK)/gds_above_m7.gds
-	if tclsh scripts/check_gds_layers.tcl $(WORK)/gds_above_m7.gds; then \
+	if tclsh scripts/check_gds_layers.tcl $(WORK)/gds_above_m7.gds > $(WORK)/gds_above_m7.log 2>&1; then \
 		echo "check-gds: the bad case passed" >&2; exit 1; fi
+	grep "FAIL shapes above M7" $(WORK)/gds_above_m7.log | $(AS_IT_MUST)
 	@echo "check-gds: final GDS passed, bad case failed as it must"
 
 # SLVT may hold at most 28% of the standard cells of the final layout, and the kept
@@ -350,8 +354,9 @@ check-gds: eco
 .PHONY: check-vt
 check-vt: eco
 	tclsh scripts/check_vt_share.tcl $(ECO_RESULTS)/6_final.def
-	if tclsh scripts/check_vt_share.tcl tests/cases/vt_share_over.def; then \
+	if tclsh scripts/check_vt_share.tcl tests/cases/vt_share_over.def > $(WORK)/vt_share_over.log 2>&1; then \
 		echo "check-vt: the bad case passed" >&2; exit 1; fi
+	grep "SLVT is .* over" $(WORK)/vt_share_over.log | $(AS_IT_MUST)
 	@echo "check-vt: final layout passed, bad case failed as it must"
 
 # Every valid and ready port must fall from its reset pin, through the clear of its
