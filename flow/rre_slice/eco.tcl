@@ -284,6 +284,13 @@ if {$setup < $setup_margin} {
   sram_scale $sram_cells [expr {1.10 / 1.05}]
   set_timing_derate -late 1.0 -cell_check $sram_cells
 }
+# Where the repair with the SRAM paths scaled leaves a miss as constrained, or was
+# taken back as it ended worse there (the slice's SRAM paths read over 20 ps short
+# when scaled), the paths that sign-off judges are repaired as constrained. The
+# scaled figure is printed after the routing, as before.
+if {[sta::worst_slack -max] < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+}
 if {$hold < $hold_margin} {
   repair_timing -hold -hold_margin $hold_margin -verbose
 }
