@@ -630,9 +630,9 @@ bench:
 # LEVEL-CHECK in signoff/pending and the command says PASS or OPEN; else it fails
 # (scripts/signoff_levels.py). Four cores keep a run within the machine's memory
 # (about 36 GB for rre).
-# make signoff does every level to its end, whatever the one before gave: the slice
-# first, since the top's levels check reads the slice's run, then rre4, then rre. It
-# ends with a table of all three, and fails if any level fails.
+# make signoff does every level to its end, whatever the one before gave: rre, the
+# released block, first, then the slice, then rre4, whose levels check reads the
+# slice's run. It ends with a table of all three, and fails if any level fails.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_RECORDS = build/signoff/levels
 LEVEL_RECORD    = $(SIGNOFF_RECORDS)/$(LEVEL).tsv
@@ -660,9 +660,9 @@ level-signoff:
 .PHONY: signoff
 signoff:
 	rm -rf $(SIGNOFF_RECORDS)
-	for level in rre_slice rre4 rre; do $(MAKE) --no-print-directory LEVEL=$$level level-signoff || true; done
+	for level in rre rre_slice rre4; do $(MAKE) --no-print-directory LEVEL=$$level level-signoff || true; done
 	@echo "=== every level"
-	$(JUDGE_LEVELS) rre_slice rre4 rre
+	$(JUDGE_LEVELS) rre rre_slice rre4
 
 # The judge of the levels must fail on a failed own check with no pending row, on a
 # level with no record, and on a verdict that report.json contradicts, and must give
