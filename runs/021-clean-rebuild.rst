@@ -53,8 +53,11 @@ audits of func and shift at SS, which signoff 1.6d runs port by port: after 120
 minutes, patience 2's time-out, the shift audit was stopped by it, and the func audit
 had reached 1,977 of 2,990 ports. A CI run shared the machine for most of that time.
 The run was stopped, and ``signoff/rre.toml`` now gives every tool four times its
-default time (``ad47f7f``). The recorded run with patience 4 had not ended when this
-record was written.
+default time (``ad47f7f``). The recorded run with patience 4, started at
+``55d0385``, passed 16 checks in its first 90 minutes (bench, slack, electrical and
+corners among them, none failed), and had not ended when this work stopped: its audits
+at SS, started 60 minutes in, went at about 28 ports a minute and had about two
+hours to go. That recorded run is still to be made.
 
 ``rre_slice``
 -------------
@@ -110,5 +113,5 @@ CI
 
 ``.ci/run`` on a clean clone of ``aac703a`` passed 31 of 31 steps in about 93
 minutes, beside the sign-off run above, with the new step for the levels' judge.
-Later commits change the sign-off configuration's patience, the pending list and
-documents.
+A second run on a clean clone of ``55d0385`` passed 31 of 31 in about 85 minutes.
+Later commits change documents only.

@@ -94,4 +94,4 @@ row is the ECO stage's own timing, and its overflow (the routing stage's last gl
 route) and area (the flow's design area at the ECO stage) are this run's; all equal
 run 020's, as the layout came out the same. Its sign-off run was stopped on
 signoff 1.6d's timing audits at SS, and the recorded run with more time had not ended
-when this table was written. The slice and ``rre4`` rows of the run are in its record.
+when this work stopped. The slice and ``rre4`` rows of the run are in its record.
