@@ -54,7 +54,7 @@ minutes, patience 2's time-out, the shift audit was stopped by it, and the func 
 had reached 1,977 of 2,990 ports. A CI run shared the machine for most of that time.
 The run was stopped, and ``signoff/rre.toml`` now gives every tool four times its
 default time (``ad47f7f``). The recorded run with patience 4, started at
-``55d0385``, passed 16 checks in its first 90 minutes (bench, slack, electrical and
+``55d0385``, passed 18 checks in its first 95 minutes (bench, slack, electrical and
 corners among them, none failed), and had not ended when this work stopped: its audits
 at SS, started 60 minutes in, went at about 28 ports a minute and had about two
 hours to go. That recorded run is still to be made.
