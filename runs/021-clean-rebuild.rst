@@ -4,7 +4,7 @@
 ``make signoff`` on a clean checkout of ``923c70b``, on a machine with an empty
 build folder, stopped at the slice level, so ``rre`` was not signed off. This run
 built every level again from synthesis in an empty build folder on a new machine,
-found the causes, and signed off each level that can be signed off.
+found the causes, and signed off ``rre``.
 
 Causes
 ------
@@ -46,18 +46,37 @@ the SRAMs scaled), and sign-off's rebuilt check found the hand-off views equal t
 committed ones. Its own checks passed (floorplan, GDS layers, SLVT share, reset
 fall, scan shift, four-state and the hand-off views).
 
-Its sign-off run at ``ab26e19`` passed 21 checks, with frozen and antenna not
-applicable, over 163 minutes, and had not finished clocks, constraints, exceptions,
-SDC, DRC, macros, mutants and the netlist simulations. Those wait on the timing
-audits of func and shift at SS, which signoff 1.6d runs port by port: after 120
-minutes, patience 2's time-out, the shift audit was stopped by it, and the func audit
-had reached 1,977 of 2,990 ports. A CI run shared the machine for most of that time.
-The run was stopped, and ``signoff/rre.toml`` now gives every tool four times its
-default time (``ad47f7f``). The recorded run with patience 4, started at
-``55d0385``, passed 18 checks in its first 95 minutes (bench, slack, electrical and
-corners among them, none failed), and had not ended when this work stopped: its audits
-at SS, started 60 minutes in, went at about 28 ports a minute and had about two
-hours to go. That recorded run is still to be made.
+Its first sign-off run, at ``ab26e19``, passed 21 checks and was stopped: signoff
+1.6d runs the timing audits at SS port by port, and after 120 minutes, patience 2's
+time-out, the shift audit had been stopped by it and the func audit had reached
+1,977 of 2,990 ports, with a CI run sharing the machine. ``signoff/rre.toml`` now
+gives every tool four times its default time (``ad47f7f``). A recorded run with
+patience 4, started at ``55d0385``, passed 18 checks and was stopped with its audits
+about two hours from their end.
+
+The recorded run was then made on a clean checkout of ``6c6a36d``, in an empty build
+folder on a faster machine: ``make LEVEL=rre level-signoff`` with four sign-off jobs
+and nothing else running. It built the layout from synthesis through the ECO stage
+in 13 minutes with the ECO figures above, passed every own check in the next 11
+(each kept bad case failed as it must), and its sign-off took 119 minutes, in which
+the SS timing audits ran side by side for 74 minutes (func) and 57 (shift). The 27 figures that it
+wrote to ``runs/signoff.csv`` equal the committed ones, so the file did not change.
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      11 of 11 items passed, 8 s
+   PASS  slack        42 of 42 items passed, 1333 s
+   PASS  routing      6 of 6 items passed, 4016 s
+   PASS  exceptions   3 of 3 items passed, 5785 s
+   PASS  drc          3 of 3 items passed, 6607 s
+   PASS  mutants      2 of 2 items passed, 6832 s
+   setup_slack_ns=0.015433 hold_slack_ns=0.009907 timed_endpoints=1.3439e+05
+   SIGNOFF PASS rre: 30 passed; not applicable: frozen, antenna, levels, record
+   signoff levels: PASS (rre PASS)
+
+The mutant check's survivors are 94 and 102, proved equivalent, and 107, open as
+before (``tb/README.rst``).
 
 ``rre_slice``
 -------------
@@ -114,4 +133,4 @@ CI
 ``.ci/run`` on a clean clone of ``aac703a`` passed 31 of 31 steps in about 93
 minutes, beside the sign-off run above, with the new step for the levels' judge.
 A second run on a clean clone of ``55d0385`` passed 31 of 31 in about 85 minutes.
-Later commits change documents only.
+Later commits change documents and a comment only.

@@ -33,7 +33,7 @@ CI    ``b04f374``             ECO       +45.2        0            +9.5   n/a    
 017   release rebuilt         sign-off  +18.7        0            +8.9   1 trk      0         37,840
 019   engine faults, grid     sign-off  +31.3        0            +8.6   2 trk      0         38,747
 020   small-READ rate         sign-off  +15.4        0            +9.9   1 trk      0         39,102
-021   clean rebuild           ECO       +13.5        0            +10.2  1 trk      0         39,102
+021   clean rebuild           sign-off  +15.4        0            +9.9   1 trk      0         39,102
 ===== ======================= ========= ============ ============ ====== ========== ========= ==============
 
 Run 001 is timed by synthesis alone, with wires estimated from fan-out; its
@@ -89,9 +89,9 @@ recorded sign-off of that layout at ``67a2b7d`` (SIGNOFF PASS), whose figures no
 stand in ``runs/signoff.csv``. Its overflow is the routing stage's last global
 route, with real tracks free, and its area the flow's design area at the ECO stage.
 
-Run 021 rebuilt every level in an empty build folder on a new machine. Its ``rre``
-row is the ECO stage's own timing, and its overflow (the routing stage's last global
-route) and area (the flow's design area at the ECO stage) are this run's; all equal
-run 020's, as the layout came out the same. Its sign-off run was stopped on
-signoff 1.6d's timing audits at SS, and the recorded run with more time had not ended
-when this work stopped. The slice and ``rre4`` rows of the run are in its record.
+Run 021 rebuilt every level in an empty build folder on a new machine, and its
+recorded sign-off of ``rre`` at ``6c6a36d`` (SIGNOFF PASS) wrote the same figures to
+``runs/signoff.csv`` as run 020's. Its timing is that sign-off's, its overflow the
+routing stage's last global route and its area the flow's design area at the ECO
+stage. All equal run 020's, as the layout came out the same. The slice and ``rre4``
+rows of the run are in its record.
